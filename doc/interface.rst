@@ -1,0 +1,586 @@
+Espinho-SPI4 interface
+======================
+
+Espinho-SPI4 takes packets from a network processor on a 16-channel SPI-4.2
+link, stores each packet whole, and sends it as a GFP-F client frame with a
+linear extension header on a 64-bit mapper port. This document gives what you
+see at the ports and registers, fully enough to build a testbench from. The
+protocol background is in "SPI-4.2 interface protocol analysis" and "GFP
+protocol (edited version)"; where this document is stricter, this document
+applies.
+
+``NUM_CHANNELS`` (N below) is 16. Channel numbers 0 to N-1 are SPI-4.2 port
+addresses 0 to N-1. Address 255 carries configuration commands.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Clock
+     - Description
+   * - ``clk_core``
+     - in
+     - 1
+     -
+     - Core clock, 166.67 MHz. Test clock in scan shift.
+   * - ``rst_core_n``
+     - in
+     - 1
+     - async
+     - Core reset, active low
+   * - ``clk_spi``
+     - in
+     - 1
+     -
+     - PHY word clock, 155.52 MHz
+   * - ``rst_spi_n``
+     - in
+     - 1
+     - async
+     - SPI-4.2 link reset, active low
+   * - ``spi_data``
+     - in
+     - 64
+     - clk_spi
+     - Four 16-bit lanes, the first in time in bits 63:48
+   * - ``spi_ctl``
+     - in
+     - 4
+     - clk_spi
+     - ``spi_ctl[i]`` marks the lane in bits 16i+15:16i as a control word
+   * - ``spi_valid``
+     - in
+     - 1
+     - clk_spi
+     - Word strobe; a word is taken in every cycle with ``spi_valid`` high
+   * - ``map_data``
+     - out
+     - 64
+     - clk_core
+     - GFP-F byte stream, the first byte in bits 63:56
+   * - ``map_valid``
+     - out
+     - 1
+     - clk_core
+     - A word is offered
+   * - ``map_ready``
+     - in
+     - 1
+     - clk_core
+     - The mapper takes the word; a transfer is a cycle with both high
+   * - ``stat_clk``
+     - out
+     - 1
+     -
+     - Status clock, 41.67 MHz, forwarded from the block's quarter-rate clock
+   * - ``stat_data``
+     - out
+     - 2
+     - stat_clk
+     - SPI-4.2 FIFO status (TSTAT), changes after the rising edge of ``stat_clk``
+   * - ``rpl_clk``
+     - out
+     - 1
+     -
+     - Reply clock, 41.67 MHz, the same waveform as ``stat_clk``
+   * - ``rpl_data``
+     - out
+     - 32
+     - rpl_clk
+     - Reply word
+   * - ``rpl_valid``
+     - out
+     - 1
+     - rpl_clk
+     - A reply word is offered
+   * - ``rpl_ready``
+     - in
+     - 1
+     - rpl_clk
+     - The receiver takes the word; a transfer is a rising edge with both high
+   * - ``test_mode``
+     - in
+     - 1
+     - static
+     - Scan test mode: every clock is ``clk_core`` and both resets are held off
+   * - ``scan_en``
+     - in
+     - 1
+     - clk_core
+     - Scan shift enable
+   * - ``scan_in``
+     - in
+     - 8
+     - clk_core
+     - Scan chain inputs
+   * - ``scan_out``
+     - out
+     - 8
+     - clk_core
+     - Scan chain outputs, tied low in the RTL until the chains are stitched
+
+Hold ``test_mode`` and ``scan_en`` low in functional operation.
+
+SPI-4.2 input
+-------------
+
+Lane format
+~~~~~~~~~~~
+
+Every lane carries one SPI-4.2 16-bit word as defined in "SPI-4.2 interface
+protocol analysis", section 2.1 (data path). The lanes of one ``spi_data``
+word are taken in the order bits 63:48, 47:32, 31:16, 15:0. Within a data lane
+bits 15:8 are the earlier byte.
+
+A control word (``spi_ctl`` bit set) has these fields:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Use
+   * - 15
+     - Type
+     - 1: payload control, data follows. 0: idle or training control
+   * - 14:13
+     - EOPS
+     - End of the burst before this word: 00 no EOP, 01 EOP abort, 10 EOP with
+       2 valid bytes in the last data lane, 11 EOP with 1 valid byte
+   * - 12
+     - SOP
+     - The data after this word starts a packet
+   * - 11:4
+     - ADR
+     - Port address of the data after this word
+   * - 3:0
+     - DIP-4
+     - Check code
+
+DIP-4
+~~~~~
+
+The block checks DIP-4 on every control word that follows a data lane or
+another control word. The code covers every data lane since the previous
+control word, then the control word itself with its DIP-4 field set to 1111.
+A 16-bit code starts at zero. For each word in turn, the code is rotated left
+by one bit and the word is XORed into it. The four check bits are then
+
+* ``dip4[3] = c[15] ^ c[11] ^ c[7] ^ c[3]``
+* ``dip4[2] = c[14] ^ c[10] ^ c[6] ^ c[2]``
+* ``dip4[1] = c[13] ^ c[9] ^ c[5] ^ c[1]``
+* ``dip4[0] = c[12] ^ c[8] ^ c[4] ^ c[0]``
+
+Training
+~~~~~~~~
+
+A training control word is 0FFF and a training data word is F000, both with
+the lane's control flag as the pattern gives (control word flagged, data word
+not). Training words are dropped. A training data word does not enter the
+DIP-4 code. A training sequence ends an open burst like an idle control word
+without EOP.
+
+Synchronization
+~~~~~~~~~~~~~~~
+
+The decoder starts out of sync after either reset. It goes in sync after 8
+consecutive control words with a correct DIP-4, and out of sync after 4
+consecutive control words with a DIP-4 error. While out of sync every data lane
+is dropped, every open packet is closed as errored, and the status port sends
+framing ("11") continuously.
+
+A single control word with a DIP-4 error closes every open packet as errored,
+and the data lanes after it are dropped up to the next control word. Its other
+fields are not used.
+
+Packets
+~~~~~~~
+
+For channel c (address below N), a payload control word with SOP opens a packet,
+and the data lanes that follow it belong to that packet until the next control
+word. Every burst but the last of a packet must hold a multiple of 8 data lanes
+(16 bytes). A control word with EOPS 10 or 11 ends the packet with 2 or 1 valid
+bytes in its last lane. The packet length is counted in bytes from its data
+lanes.
+
+These cases close the packet of channel c as errored, which is not sent:
+
+* EOPS 01 (abort);
+* a payload control word with SOP on channel c while a packet of c is open;
+* a burst without EOP whose data lanes are not a multiple of 8;
+* a DIP-4 error or loss of sync;
+* the cut rule below.
+
+Data lanes for a channel with no open packet (no SOP seen) are dropped. A
+payload control word whose address is N or more and not 255 starts a burst
+that is dropped, and the event is counted in ``BAD_ADDRESS``.
+
+Buffering and the cut rule
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Channel c owns R = 2 x floor(1024 / N) segments of 16 bytes (128 segments, 2
+KB, at N = 16). Segments of a packet are written in order around the region.
+The block never writes a segment that holds an unread packet. A packet is cut
+(closed as errored and dropped, the rest of it discarded up to its EOP) when
+either
+
+* a block of it arrives and the region has no free segment, or
+* it holds every used segment of its region, does not end with the block just
+  stored, and fewer than MaxBurst2 segments of the region are free.
+
+Blocks of a cut packet are still charged to the channel's credit. The largest
+packet that is always stored is (R - MaxBurst2 + 1) x 16 bytes, 1,936 bytes at
+N = 16 and MaxBurst2 of 8. A packet from 1 byte to that size is sent once,
+whole and in order, with the frames of its channel in the order their packets
+ended.
+
+Credit, as the block counts it
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The block assumes the source keeps the SPI-4.2 credit rules of "SPI-4.2
+interface protocol analysis", section 2.2 (FIFO status channel), applied when
+the status arrives: Starving sets the channel's credit to MaxBurst1 blocks,
+Hungry raises it to MaxBurst2 blocks if it is lower, and Satisfied leaves it.
+Each burst uses one block for every 16 bytes, and one for a shorter last part.
+Address 255 is used with MaxBurst1 and MaxBurst2 of 1 block.
+
+For every address the block keeps two counts, ``held`` (credit granted by the
+latest Starving or Hungry) and ``older`` (credit granted before it that may
+still arrive), and one timer.
+
+* Starving is sent when ``older`` is 0, ``held`` is below MaxBurst1, the
+  region's free segments less ``held`` are at least MaxBurst1, and the shared
+  limit below allows MaxBurst1 more.
+* Hungry is sent when Starving is not, ``older`` is 0, ``held`` is below
+  MaxBurst2, the free segments less ``held`` are at least MaxBurst2, and the
+  shared limit allows MaxBurst2 more.
+* Otherwise Satisfied is sent.
+
+When Starving or Hungry is sent, ``older`` takes the value of ``held``,
+``held`` becomes MaxBurst1 or MaxBurst2, and the timer is loaded with
+``ROUND_TRIP``. When the timer runs out, ``older`` becomes 0. Each arriving
+block takes one from ``older`` if it is not zero, else from ``held``; a block
+that finds both zero is counted in ``CREDIT_OVERRUN``.
+
+Satisfied changes nothing, so credit that the source still holds stays counted
+until its blocks arrive. A new grant is sent only once the blocks of the one
+before have arrived or the round trip since it has passed. Because ``held`` is
+below MaxBurst2 whenever Hungry is sent, the source's credit after a Hungry is
+exactly MaxBurst2, and after a Starving exactly MaxBurst1. Each address
+therefore counts at most twice its largest grant.
+
+The shared limit: the sum of ``held + older`` over every address stays within
+``GRANT_LIMIT`` blocks (at most 64) and within the free entries of the
+descriptor queue less the pending descriptors. Program ``GRANT_LIMIT`` to at
+least (N + 1) x MaxBurst1 + 2. Every channel can then hold a full grant while
+another is granted again, so a channel with credit to spend is never kept
+waiting by idle ones for longer than one round trip and one calendar pass.
+
+``ROUND_TRIP`` is in clk_core cycles, counted from the cycle in which the status
+is chosen. It must cover the status leaving the block, the source acting on it,
+and the last block that the source sent under the credit before it arriving at
+``spi_data``, plus 12 cycles for the input FIFO and decoder.
+
+FIFO status output
+------------------
+
+The status sequence follows "SPI-4.2 interface protocol analysis", section 2.2:
+one "11" framing word, ``CAL_LEN`` x ``CAL_M`` statuses from the calendar, then
+the DIP-2 word, repeated. One status word leaves per ``stat_clk`` cycle. The
+status of calendar entry k is 00 Starving, 01 Hungry or 10 Satisfied as given
+above; an entry whose address is N or more and not 255 is Satisfied.
+
+DIP-2 covers the statuses since the framing word. A 2-bit code starts at zero;
+for each status in turn it is rotated left by one bit and the status is XORed
+into it. The DIP-2 word sent is the code inverted.
+
+The port sends "11" continuously while the decoder is out of sync, while
+``CONTROL.STAT_EN`` is 0, and for the first pass after either reset.
+
+A status reflects a change of the channel's buffer fill within 3 ``stat_clk``
+cycles of the change, at the channel's next calendar slot after that.
+
+Mapper output
+-------------
+
+Frames
+~~~~~~
+
+Every stored packet that was not closed as errored leaves as one GFP-F client
+data frame, as described in "GFP protocol (edited version)", sections 1 and 2:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bytes
+     - Field
+     - Value
+   * - 2
+     - PLI
+     - 8 + payload length, + 4 with FCS
+   * - 2
+     - cHEC
+     - CRC-16 of the PLI
+   * - 2
+     - Type
+     - PTI 000, PFI = ``CONTROL.FCS_EN``, EXI 0001 (linear), UPI = ``UPI``
+   * - 2
+     - tHEC
+     - CRC-16 of the type field
+   * - 1
+     - CID
+     - Channel number
+   * - 1
+     - Spare
+     - 00
+   * - 2
+     - eHEC
+     - CRC-16 of CID and spare
+   * - n
+     - Payload
+     - The packet's bytes in order
+   * - 4
+     - pFCS
+     - Only with ``CONTROL.FCS_EN``: CRC-32 of the payload
+
+The four bytes of PLI and cHEC are XORed with B6AB31E0. Every byte after them
+up to the end of the frame (the payload area) is scrambled by the
+self-synchronous x43+1 scrambler, whose state runs only through payload-area
+bytes, most significant bit first. An idle frame is four zero bytes XORed with
+B6AB31E0, and does not advance the scrambler. The scrambler state is all zeros
+after core reset.
+
+The HECs use the generator x16+x12+x5+1 with a zero initial value. The FCS
+uses the CRC-32 generator of IEEE 802.3 with an all-ones initial value, the
+result inverted and sent most significant byte first, over bits taken most
+significant first.
+
+Timing
+~~~~~~
+
+Frames follow each other with no gap and are not aligned to the word. When no
+frame is ready at a frame boundary, idle frames are sent until one is. From the
+end of core reset, ``map_valid`` is high in every cycle. A 1,518-byte packet
+leaves in at most 192 cycles from the cycle that carries its frame's first byte
+to the cycle that carries its last byte, while ``map_ready`` is high.
+``map_ready`` low holds the word on ``map_data`` until it is taken; the stream
+is not changed by a stall.
+
+Frames leave in the order in which their packets ended on the SPI-4.2 link,
+over all channels.
+
+Throughput
+~~~~~~~~~~
+
+With packets of 256 bytes and more spread over the channels, the block takes
+the full SPI-4.2 input rate (64 bits at 155.52 MHz) with ``GRANT_LIMIT`` and
+MaxBurst1 set as above. Packets shorter than 16 bytes are held to about 83
+million packets per second by the descriptor queue, which the credit loop
+enforces.
+
+Configuration
+-------------
+
+Commands
+~~~~~~~~
+
+A packet on address 255 holds commands of 8 bytes each, in the order of the
+table. Bytes after the last whole command are ignored. An errored packet on
+address 255 executes the commands that arrived before the error.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Byte
+     - Field
+   * - 0
+     - Opcode: 01 write, 02 read
+   * - 1
+     - Tag, returned in the reply
+   * - 2, 3
+     - Register address, most significant byte first
+   * - 4 to 7
+     - Write data, most significant byte first (ignored by a read)
+
+Commands are executed in order, one at a time. A command that arrives while the
+command buffer (8 commands) is full is dropped and counted in ``CFG_DROPPED``.
+The status of address 255 is Satisfied while the command buffer lacks room for
+2 commands or the reply buffer lacks room for 2 replies.
+
+Replies
+~~~~~~~
+
+Every executed command gives one reply of two words on ``rpl_data``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Word
+     - Bits
+     - Field
+   * - 0
+     - 31:24
+     - Result: 00 done, 01 unknown opcode, 02 unknown address
+   * - 0
+     - 23:16
+     - Tag
+   * - 0
+     - 15:0
+     - Register address
+   * - 1
+     - 31:0
+     - Read data; for a write, the register's value after the write
+
+The reply buffer holds 4 replies. A command waits in the command buffer until
+the reply buffer has room for its reply. Replies leave in command order.
+
+A write and a read of one register in one packet are executed in packet order.
+A counter that an event increments in the same cycle as a read returns the
+value before the event.
+
+Registers
+~~~~~~~~~
+
+Addresses are byte addresses of 32-bit registers. Bits not named read as 0 and
+ignore writes. A write to a read-only register is executed and changes nothing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x45535034
+     -
+   * - 0x004
+     - ``STATUS``
+     - RO
+     -
+     - 0: decoder in sync
+   * - 0x008
+     - ``CONTROL``
+     - RW
+     - 0x00000001
+     - 0: ``STAT_EN``; 1: ``FCS_EN``
+   * - 0x00C
+     - ``UPI``
+     - RW
+     - 0x00000001
+     - 7:0: user payload identifier
+   * - 0x010
+     - ``MAXBURST1``
+     - RW
+     - 3
+     - 6:0: MaxBurst1 in blocks, 1 to 64
+   * - 0x014
+     - ``MAXBURST2``
+     - RW
+     - 2
+     - 6:0: MaxBurst2 in blocks, 1 to MaxBurst1
+   * - 0x018
+     - ``GRANT_LIMIT``
+     - RW
+     - 64
+     - 6:0: shared limit in blocks, at most 64
+   * - 0x01C
+     - ``ROUND_TRIP``
+     - RW
+     - 256
+     - 11:0: credit round trip in clk_core cycles
+   * - 0x020
+     - ``CAL_LEN``
+     - RW
+     - N + 1
+     - 6:0: calendar length, 1 to 64
+   * - 0x024
+     - ``CAL_M``
+     - RW
+     - 1
+     - 3:0: calendar repetitions, 1 to 15
+   * - 0x100 + 4k
+     - ``CALENDAR[k]``
+     - RW
+     - k for k < N, 255 for k = N, else 0
+     - 7:0: port address of entry k, k from 0 to 63
+   * - 0x200
+     - ``DIP4_ERRORS``
+     - RO
+     - 0
+     - 15:0: control words with a DIP-4 error
+   * - 0x204
+     - ``SYNC_LOSSES``
+     - RO
+     - 0
+     - 15:0: changes from in sync to out of sync
+   * - 0x208
+     - ``BAD_ADDRESS``
+     - RO
+     - 0
+     - 15:0: bursts to an address that is not served
+   * - 0x20C
+     - ``CUT_PACKETS``
+     - RO
+     - 0
+     - 15:0: packets cut for want of room
+   * - 0x210
+     - ``ERRORED_PACKETS``
+     - RO
+     - 0
+     - 15:0: packets closed as errored for any other reason
+   * - 0x214
+     - ``CREDIT_OVERRUN``
+     - RO
+     - 0
+     - 15:0: blocks that arrived with no credit counted
+   * - 0x218
+     - ``CFG_DROPPED``
+     - RO
+     - 0
+     - 15:0: commands dropped for a full command buffer
+   * - 0x21C
+     - ``FRAMES_SENT``
+     - RO
+     - 0
+     - 15:0: client frames sent
+
+Counters wrap. Writes to registers other than these are answered with result
+02. A value outside a field's range is stored as written; the block then
+behaves as for the nearest value in range.
+
+Resets
+------
+
+Both resets are active low, asynchronous at the pins, and must be held for at
+least 16 ``clk_core`` cycles with ``clk_core`` and ``clk_spi`` running.
+
+``rst_core_n`` resets every register of the core, the half-rate and
+quarter-rate logic, every counter and configuration register, and the clock
+divider. The block first stops ``stat_clk`` and ``rpl_clk`` low at the end of a
+high phase, then resets the divider, so neither forwarded clock has a short
+pulse. While the core is in reset, ``map_valid`` and ``rpl_valid`` are low,
+``map_ready`` and ``rpl_ready`` are ignored, every SPI-4.2 word is dropped, and
+``stat_clk`` and ``rpl_clk`` are stopped low. After release, both divided
+clocks run in fixed phase to ``clk_core`` within 8 cycles, the forwarded clocks
+start again, and the status port sends framing until the decoder is in sync.
+Every stored packet and every credit count is lost.
+
+``rst_spi_n`` resets the write side of the input FIFO. Both its edges are
+synchronized into ``clk_core``, where it empties the read side of the FIFO and
+puts the decoder out of sync, so every open packet is closed as errored and the
+status port sends framing. Packets already complete are sent as usual, the
+mapper and reply ports keep running, and configuration is kept. After release
+the decoder needs 8 good control words to go in sync.
+
+A word on ``spi_data`` in the first ``clk_spi`` cycle after ``rst_spi_n``
+rises can be lost, so send idle or training words first. A transfer on the
+mapper port in the first cycle after core reset ends is a normal transfer.

@@ -1,0 +1,455 @@
+Espinho-SPI4 specification
+==========================
+
+Espinho-SPI4 is the transmit direction of a packet-over-transport line card.
+Packets from a network processor arrive on a 16-channel SPI-4.2 interface, are
+stored whole in an on-chip packet buffer, and leave as GFP-F frames with a
+linear extension header in one OC-192c payload. The block is one flat level,
+``espinho``, in IHP SG13G2, implemented with OpenROAD-flow-scripts. Its ports,
+registers and protocol behaviour are given in the interface document
+(doc/interface.rst); this document gives the design that meets them.
+
+Data flow
+---------
+
+A 64-bit SPI-4.2 word (four 16-bit lanes) arrives from the PHY macro in every
+``clk_spi`` cycle and crosses into ``clk_core`` through an asynchronous FIFO.
+The control decoder checks DIP-4, drops idle and training words and tags every
+data lane with its burst address. The packer gathers the lanes of each
+channel into 16-byte segments, allocates them in the channel's region of the
+packet buffer and hands them to the write scheduler with the descriptor of
+every packet that ends. The write scheduler writes segments into the eight
+buffer macros and each descriptor into the descriptor queue once every segment
+of its packet is in the macros. The read scheduler takes descriptors in order,
+reads their segments from both banks, and the encapsulator turns them into
+GFP-F frames on the 64-bit mapper port. The credit unit sets each address's
+status from its buffer fill and the credit that the source may still hold, and
+the status source sends those statuses on TSTAT by the calendar.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Clock
+     - Function
+   * - Clocks and resets
+     - ``clk_rst``
+     - clk_core
+     - Divider, test clock multiplexers, forwarded clock gates, reset sequencing
+   * - Input FIFO
+     - ``spi_fifo``
+     - clk_spi to clk_core
+     - 16 words of 68 bits, Gray-coded pointers
+   * - Control decoder
+     - ``spi_decode``
+     - clk_core
+     - Control words, DIP-4, training, sync state
+   * - Packer
+     - ``spi_pack``
+     - clk_core
+     - Per-channel packet state, segments, region allocation and fill, cut
+       rule, address 255 commands
+   * - Write scheduler
+     - ``buf_write``
+     - clk_core
+     - Write queue, pending descriptors, macro port A, phase counter
+   * - Packet buffer
+     - ``pkt_buffer``
+     - clk_half
+     - Eight macros in two banks, read-data registers
+   * - Descriptor queue
+     - ``desc_queue``
+     - clk_half, clk_core
+     - One macro, head and tail pointers, read-data register
+   * - Read scheduler
+     - ``buf_read``
+     - clk_core
+     - Descriptor prefetch, segment reads, prefetch FIFO, segment release,
+       phase counter
+   * - Credit
+     - ``credit``
+     - clk_core
+     - Per-address credit counts and status
+   * - Encapsulator
+     - ``gfp_encap``
+     - clk_core
+     - Headers and HECs, FCS, byte packer, scrambler, idle frames, skid buffer
+   * - Status source
+     - ``stat_gen``
+     - clk_qtr
+     - Calendar sequence, framing, DIP-2
+   * - Configuration
+     - ``cfg_regs``
+     - clk_qtr, clk_core
+     - Command and reply buffers, registers, calendar, counters
+
+SRAMs, clock gates, synchronizers and clock multiplexers are used only through
+the wrappers ``sram_2p_1024x32``, ``sram_2p_512x32``, ``clock_gate``
+(sg13g2_slgcp_1), ``sync_cell`` and ``clock_mux`` (sg13g2_mux2_1).
+
+Sizes
+-----
+
+The size parameter is ``NUM_CHANNELS`` (N), 16 planned and 8 to 20 accepted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value at N = 16
+     - Rule
+   * - Region R
+     - 128 segments
+     - 2 x floor(1024 / N); even, so consecutive segments alternate banks
+   * - Largest packet always stored
+     - 1,936 bytes
+     - (R - MaxBurst2 + 1) x 16, MaxBurst2 of 8
+   * - Descriptor length field
+     - 13 bits
+     - 4,096 bytes at N = 8
+   * - Write queue
+     - 48 segments
+     - 64 blocks at two packets per word, one macro write per half cycle when
+       consecutive segments share a bank
+   * - Pending descriptors
+     - 48
+     - 64 packets against 83.3 million descriptor writes per second
+   * - Input FIFO
+     - 16 words
+     - synchronizer latency and pointer round trip
+   * - Prefetch FIFO
+     - 8 segments
+     - five-cycle read latency at one segment per cycle
+
+Both queue sizes follow from the shared limit of 64 blocks. SPI-4.2 allows two
+packets in one 64-bit word when two channels alternate (each channel's SOPs
+stay 8 lanes apart), so 64 one-block packets can arrive in 32 words, or 206
+ns. In that time the descriptor queue takes 17 descriptors, and the write queue
+takes 17 segments when every pair shares a bank, leaving 47 of each.
+
+Descriptor
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 31:30
+     - spare, 0
+   * - 29
+     - error
+   * - 28:16
+     - length in bytes (for an errored packet, 16 x the segments written)
+   * - 15:5
+     - start segment
+   * - 4:0
+     - channel
+
+Clocking
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Period
+     - Setup uncertainty
+     - Contents
+   * - clk_core
+     - port ``clk_core``
+     - 6.0 ns
+     - 0.18 ns
+     - front end, schedulers, credit, encapsulator
+   * - clk_half
+     - divider in ``clk_rst``
+     - 12.0 ns
+     - 0.36 ns
+     - the nine macros and their read-data registers
+   * - clk_qtr
+     - divider in ``clk_rst``
+     - 24.0 ns
+     - 0.72 ns
+     - status source, configuration, reply port
+   * - clk_spi
+     - port ``clk_spi``
+     - 6.43 ns
+     - 0.193 ns
+     - FIFO write side
+   * - stat_clk, rpl_clk
+     - clk_qtr on output ports
+     - 24.0 ns
+     - 0.72 ns
+     - forwarded clocks
+   * - clk_test (shift)
+     - port ``clk_core``
+     - 40.0 ns
+     - 1.2 ns
+     - every flip-flop, dividers bypassed
+
+Hold uncertainty is 0.05 ns on every clock.
+
+The divider is a 2-bit counter on ``clk_core``. ``clk_qtr`` is its bit 1 and
+``clk_half`` the inverse of its bit 0, so both rise on the step from count 1 to
+count 2, and ``clk_half`` also on the step from 3 to 0. Every rising edge of
+``clk_qtr`` coincides with one of ``clk_half`` and one of ``clk_core``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Count after the ``clk_core`` edge
+     - 0
+     - 1
+     - 2
+     - 3
+   * - ``clk_half``
+     - rises
+     - falls
+     - rises
+     - falls
+   * - ``clk_qtr``
+     - falls
+     - low
+     - rises
+     - high
+
+The write and read schedulers keep their own 2-bit phase counter, released in
+the same cycle as the divider, and an assertion in the top level checks that
+both equal the divider count in every cycle. A core register that drives macro
+inputs loads only on edges to an odd count, so macro inputs change half way
+between two ``clk_half`` edges, and the path from ``clk_core`` to ``clk_half``
+has one core period. Read data is registered on ``clk_half`` beside the macros
+and taken by ``clk_core`` on the following edge to an odd count.
+
+A buffer read takes four core cycles from the core address register to the
+core data register: the address loads on the edge to count 1, the macro reads
+on the edge to count 2, the read-data register loads on the edge to count 0,
+and the core register on the edge to count 1.
+
+The divider flip-flops are a clock-generation point, clocked at the root and
+outside the ``clk_core`` skew group. The generated clocks are defined on the
+outputs of the ``clock_mux`` cells after the divider.
+
+Resets
+~~~~~~
+
+``rst_core_n`` is synchronized on both edges into ``clk_core``. Its request
+first closes the latch gates of ``stat_clk`` and ``rpl_clk`` (they can close
+only while ``clk_qtr`` is low) and five cycles later asserts ``core_rst_n``,
+which resets the divider synchronously and every other register of the
+``clk_core``, ``clk_half`` and ``clk_qtr`` family asynchronously. The three
+clocks are one synchronous family, so one reset, timed for recovery and removal
+against each, serves all three and releases them in one known cycle. Release
+also follows five cycles after the request ends.
+
+``rst_spi_n`` and ``core_rst_n`` together clear the write side of the input
+FIFO through a synchronizer on ``clk_spi`` (asserted at once, released
+synchronously). ``rst_spi_n`` also reaches ``clk_core`` through a two-stage
+synchronizer on both edges as ``link_rst``, which clears the read side of the
+FIFO synchronously and puts the decoder out of sync. The write pointer reaches
+``clk_core`` through three stages, so the read side is blocked before the
+cleared pointer arrives.
+
+In ``shift`` mode ``test_mode`` holds both reset requests inactive.
+
+Modes
+~~~~~
+
+The two modes are ``func`` and ``shift``. In ``shift``, ``test_mode`` selects
+``clk_core`` at every clock multiplexer (``clk_spi`` and both divider outputs),
+so one test clock at 25 MHz reaches every flip-flop and macro. ``scan_en``
+opens every clock gate through its test enable and forces every macro enable
+low.
+
+Units
+-----
+
+Input FIFO
+~~~~~~~~~~
+
+Sixteen entries of 68 bits (data and lane control flags), written in every
+``clk_spi`` cycle with ``spi_valid`` high. Pointers are 5-bit Gray counts. Each
+entry is a register bank behind its own clock gate. The core reads one word in
+every cycle in which the FIFO is not empty; the core is 7% faster than the
+input, so the FIFO never fills in operation. A write that finds the FIFO full
+is dropped.
+
+Control decoder
+~~~~~~~~~~~~~~~
+
+The decoder takes one word per cycle and never stalls. It gives, for each lane
+in the port's lane order, a record to the packer:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``lane_kind``
+     - Meaning
+     - Fields used
+   * - 00
+     - nothing
+     -
+   * - 01
+     - data lane of the burst to ``lane_addr``
+     - ``lane_data``, ``lane_addr``, ``lane_sop`` (first lane of a packet)
+   * - 10
+     - end of the burst to ``lane_addr``
+     - ``lane_addr``, ``lane_eops``
+   * - 11
+     - close every open packet as errored
+     -
+
+A record of kind 10 is given for every control word that ends a burst,
+including EOPS 00. Bursts to an address that is not served give no records.
+The decoder gives kind 11 for a DIP-4 error and when it leaves sync, and gives
+nothing else while out of sync.
+
+Packer
+~~~~~~
+
+For each channel the packer holds the open packet's state (start segment,
+segments written, byte count, error), a partial segment of up to 7 lanes, its
+region's write pointer and its fill. Fill counts the segments that are
+allocated and not yet released by the read scheduler. The packer gives at most
+two segments and two descriptors per cycle, in order, together with one credit
+block for each 16-byte block or shorter last block that arrives. It applies the
+cut rule of the interface document and refuses a new packet (dropping it and
+counting it as cut) while fewer than N + 4 pending-descriptor entries are free,
+so that every open packet can still end. Lanes to address 255 are gathered into
+8-byte commands for the configuration unit.
+
+Write scheduler
+~~~~~~~~~~~~~~~
+
+The write queue holds 48 segments in arrival order. On each edge to an odd
+count it issues the oldest segment, and the next one too when it is for the
+other bank, to port A of its bank. Each descriptor waits in the
+pending-descriptor FIFO until every segment queued before it has been issued,
+then is pushed to the descriptor queue, one per ``clk_half`` cycle.
+
+Descriptor queue
+~~~~~~~~~~~~~~~~
+
+A ring of 512 entries in the 512x32 macro. A push writes at the tail on the
+next ``clk_half`` edge. An entry counts as present once it is in the macro, so
+a read never meets the write of the same entry. A pop reads the head; its data
+is in the core four cycles later.
+
+Read scheduler
+~~~~~~~~~~~~~~
+
+The read scheduler prefetches descriptors. An errored descriptor releases its
+segments at once without reading them. For every other descriptor it reads the
+segments in order, one on each bank per ``clk_half`` cycle, into an 8-segment
+prefetch FIFO, and releases each segment once its data has reached the core
+register. The encapsulator takes one segment per cycle with the frame's
+channel and length on the first.
+
+Encapsulator
+~~~~~~~~~~~~
+
+The payload path ahead of the byte packer is 128 bits wide. The packer takes
+up to 16 bytes a cycle and gives 8. Headers and their HECs are formed from the
+descriptor. The FCS is computed on the segments, 16 bytes a cycle, with the
+last segment's bytes finished over two cycles. The x43+1 scrambler works on
+the packed payload-area stream, 64 bits a cycle, and the core header (XORed
+with B6AB31E0) or an idle frame is inserted after it, four bytes at a time.
+``map_ready`` drives only a two-entry skid buffer.
+
+A 1,518-byte frame is 1,534 bytes on the line with FCS (core header 4, type
+header 4, extension header 4, payload, FCS 4), or 191.75 words, so the bound of
+192 cycles allows no bubble. Back-to-back frames of that size start at byte
+offsets 0, 6, 4 and 2 of the word and span 192 or 193 words, always 192
+cycles or less from first to last byte. At the full input rate a 256-byte
+packet takes 32.25 ``clk_spi`` cycles (207.4 ns) to arrive and 34 core cycles
+(204 ns) to leave, so the encapsulator never idles between frames while a
+descriptor is waiting.
+
+Credit
+~~~~~~
+
+The credit unit keeps ``held``, ``older`` and a timer for each of the N + 1
+addresses (index N is address 255) and chooses a status for each in every
+cycle by the rules of the interface document. Address 255 uses grants of one
+block and its room is the configuration unit's command and reply buffers.
+The status source samples the status of the next calendar entry on
+``clk_qtr`` and reports each Starving or Hungry that it sends by toggling
+``grant_toggle`` with the address index; the credit unit then updates that
+address. One status leaves per ``clk_qtr`` cycle, four core cycles, so every
+grant is counted before the next status is sampled.
+
+Fill reaches the encoded status within 3 ``clk_qtr`` cycles: fill changes in
+core cycle t, the status register follows in t + 1, ``clk_qtr`` samples it at
+most 4 cycles later and the status word leaves on the next ``clk_qtr`` edge.
+
+Status source and configuration
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The status source runs on ``clk_qtr``. The configuration unit's registers are
+on ``clk_qtr``; every ``clk_core`` unit copies the fields it uses into its own
+registers. The event counters run on ``clk_core`` and are read from
+``clk_qtr`` as synchronous paths. The command buffer is written from
+``clk_core`` and read on ``clk_qtr``.
+
+Memories
+--------
+
+The packet buffer is eight RM_IHPSG13_2P_1024x32_c2_bm_bist macros, 32 KB as
+2,048 segments of 128 bits. Segment address bit 0 selects the bank and bits
+10:1 the row. Bank b holds macros 4b to 4b+3, and macro k of a bank holds
+bytes 4k to 4k+3 of the segment (macro 0 the first bytes). Port A writes and
+port B reads, both on ``clk_half``. Byte masks are tied high, BIST inputs tied
+off, and A_DLY and B_DLY tied to 1.
+
+The descriptor queue is one RM_IHPSG13_2P_512x32_c2_bm_bist.
+
+Floorplan
+---------
+
+The die is a 3:2 rectangle sized for 52% utilization, counted as standard-cell
+area plus macro area over core area. The macros take 2.26 mm2, so with about
+0.8 mm2 of cells after scan, clock tree and repair the core is about 2,970 x
+1,980 um. The flow derives the outline from the synthesized area.
+
+The eight buffer macros form a block of two columns and four rows in the
+middle of the die, with a vertical corridor of about 60 um between the columns
+for the clock trunk. The top row is unflipped, its pins facing down, and the
+second row is mirrored (MX), its pins facing up, so that bank 0 faces a
+horizontal pin channel of about 120 um. Rows three and four repeat this for
+bank 1. Each channel holds its bank's read-data registers and input hold
+buffers, with write data arriving from the west and read data leaving to the
+east. The PHY front end lies in the west region, the read scheduler and
+encapsulator in the east region with the descriptor macro below the keep-out,
+and the status and configuration logic in a strip along the south edge. A
+200 x 200 um keep-out in the north-east corner has placement and routing
+blockages on every layer, and the power grid is cut around it.
+
+Signals route on Metal1 to Metal5. The grid is Metal1 rails, horizontal Metal5
+stripes and vertical TopMetal1 stripes; TopMetal2 is left to the chip. Metal5
+stripes cross the macros' Metal4 supply pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Side
+   * - PHY (``clk_spi``, ``rst_spi_n``, ``spi_*``)
+     - west
+   * - Mapper (``map_*``)
+     - east
+   * - Status and replies (``stat_*``, ``rpl_*``)
+     - south
+   * - Chip clock (``clk_core``, ``rst_core_n``)
+     - south, centre
+   * - Test (``test_mode``, ``scan_*``)
+     - north, west of the keep-out
+
+Test
+----
+
+Every flip-flop is a scan flip-flop (sg13g2_sdfrbpq) on eight balanced chains,
+stitched by location after global placement. No chain ends on a synchronizer's
+first stage. A chain that passes between the ``clk_spi`` and ``clk_core`` trees
+gets a lockup latch (sg13g2_dllrq_1).
