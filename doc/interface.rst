@@ -355,10 +355,11 @@ bytes, most significant bit first. An idle frame is four zero bytes XORed with
 B6AB31E0, and does not advance the scrambler. The scrambler state is all zeros
 after core reset.
 
-The HECs use the generator x16+x12+x5+1 with a zero initial value. The FCS
-uses the CRC-32 generator of IEEE 802.3 with an all-ones initial value, the
-result inverted and sent most significant byte first, over bits taken most
-significant first.
+The HECs use the generator x16+x12+x5+1 with a zero initial value, over bits
+taken most significant first (the HEC of a PLI of 0004 is 4084). The FCS uses
+the CRC-32 generator 04C11DB7 with an all-ones initial value, over bits taken
+most significant first, with the result inverted and sent most significant
+byte first (the FCS of the ASCII string "123456789" is FC891918).
 
 Timing
 ~~~~~~

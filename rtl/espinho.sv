@@ -175,6 +175,7 @@ module espinho #(
     buf_write u_buf_write (
         .clk               (clk_core),
         .rst_n             (core_rst_n),
+        .scan_en           (scan_en),
         .seg_valid         (seg_valid),
         .seg_addr          (seg_addr),
         .seg_data          (seg_data),
@@ -241,6 +242,7 @@ module espinho #(
     ) u_buf_read (
         .clk              (clk_core),
         .rst_n            (core_rst_n),
+        .scan_en          (scan_en),
         .phase            (read_phase),
         .dq_count         (dq_count),
         .dq_pop           (dq_pop),

@@ -1,0 +1,168 @@
+Design review
+=============
+
+The plan was reviewed before design work against the requirements alone, by
+working concrete cases through it: area and pin counts against the floorplan,
+timing budgets across boundaries and corners, the clock and power plans, and
+the design's own hazards. A second review of the plan followed the same method.
+The table lists each fault that was shown with its failing case, the fix, and
+the test or run that covers it. Test names are runs of the top-level testbench
+(``+test=NAME``) unless another source is given.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Credit set to MaxBurst1 whenever a status is sent. A channel in every
+       second calendar slot gets a status every 48 ns; blocks sent under an
+       older grant are charged to the newer one, about 26 blocks reach 12 free
+       segments, and the ring pointer overwrites an unread packet that then
+       leaves with a valid FCS.
+     - serious
+     - Every grant is counted until its blocks arrive or a later grant has
+       replaced it and the round trip has passed. The packer never writes a
+       segment that is not free, and cuts the packet instead.
+     - Murphi message model; ``r1`` (channel in every second slot, late
+       spending source)
+   * - R2
+     - A guard of N x MaxBurst1 free descriptor entries needs 544 of 512
+       entries at MaxBurst1 of 34, so nothing is ever granted.
+     - serious
+     - Descriptor and write-queue entries form one shared pool; a grant is sent
+       only while the pool's free entries less all outstanding credit cover it.
+     - Murphi message model; ``workload``
+   * - R3
+     - One-byte packets round robin on 16 channels put two packets in a word:
+       311 M segments and descriptors per second against 166.7 M segment and
+       83.3 M descriptor writes, so about 119 segments and 188 descriptors wait.
+     - serious
+     - Total outstanding credit capped by ``GRANT_LIMIT`` (at most 64); write
+       queue and pending descriptors sized for 64 blocks at two packets per
+       word; the short-packet rate is stated in the interface document.
+     - ``short`` (one-byte packets on every channel, accepted rate measured)
+   * - R4
+     - A 2,000-byte packet in an empty 128-segment region stalls when free space
+       drops under MaxBurst2 and the channel hangs. At 8 channels a 4,096-byte
+       packet stores length 0 in a 12-bit field.
+     - serious
+     - Cut rule: an errored descriptor at once, the rest discarded up to EOP.
+       Length field of 13 bits. Largest packet always stored stated as
+       (R - MaxBurst2 + 1) x 16 bytes.
+     - ``long``; Murphi message model at the region limit
+   * - R5
+     - Address 255 has no calendar entry, so a compliant source never sends
+       configuration, and one that does loses commands without notice while
+       ``rpl_ready`` is low.
+     - serious
+     - Address 255 has a calendar entry and its own status from the command and
+       reply buffers; excess commands are dropped and counted.
+     - ``config`` (``rpl_ready`` low for 10 us under a stream of commands)
+   * - R6
+     - ``frame_cycles`` counted in words spanned gives 193 for back-to-back
+       frames with no bubble; ``input_mbps`` counted as payload gives 9,877
+       Mb/s at 256 bytes with no fault.
+     - serious
+     - ``frame_cycles`` is the cycle of the last byte less that of the first;
+       ``input_mbps`` is the bus rate times the share of cycles sent without
+       waiting for credit, in steady state.
+     - ``workload`` (both FIGURE lines and the sign-off goals);
+       ``backtoback``
+   * - R7
+     - The divider at the root as the write scheduler's phase source: either
+       the crossing skew misses 0.5 ns or the path from the divider to the
+       phase register has 1 ns of skew inside ``clk_core``.
+     - serious
+     - Divider flip-flops are a clock-generation point outside the ``clk_core``
+       skew group; the schedulers keep their own phase counters, asserted equal
+       to the divider; a corridor between the macro columns carries the trunk.
+     - top-level assertions in every bench run; crossing clock-arrival report
+       at both corners
+   * - R8
+     - A stock tree from the south-centre root reaches a far flip-flop through
+       16 to 17 stages, about 3.0 ns against 2.7 ns.
+     - serious
+     - Scripted trunk of sg13g2_buf_16 on Metal4 and Metal5 to taps in each
+       logic region; the tree tool builds only below the taps.
+     - insertion-delay script on the routed design, both corners (not yet
+       run: the clock tree is built in the first full pass)
+   * - R9
+     - The chip's own drop from bump to block adds to the block's 3%.
+     - raised as serious
+     - No change: the block is one flat level, so the 3% per rail is its own,
+       measured from the points where the chip's TopMetal2 meets the block's
+       TopMetal1 stripes.
+     - sign-off drop check with those sources (not yet run)
+   * - R10
+     - ``clk_half`` from bit 0 and ``clk_qtr`` from bit 1 of an up counter:
+       ``clk_qtr`` rises where ``clk_half`` falls, while the SDC times them as
+       rising together.
+     - minor
+     - ``clk_half`` is the inverse of bit 0; the SDC edges are checked against
+       the four-state simulation.
+     - four-state simulation of the divided clocks (not yet run)
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - Each status replaced the source's credit in the plan, but Satisfied
+       leaves credit usable. A grant that expired after the round trip while
+       the source still held it is spent together with a new one: 32 blocks
+       meet 16 free segments and a good packet is cut.
+     - serious
+     - Credit is counted as ``held`` and ``older``. Satisfied changes nothing,
+       and ``older`` is cleared only a round trip after a later Starving or
+       Hungry. A new grant is sent only once ``older`` is zero.
+     - Murphi message model (late-spending source); ``r1``
+   * - S2
+     - The plan's cut rule also fired when the shared limit or the pool was
+       briefly exhausted, so a 1,518-byte packet could be discarded in an empty
+       region.
+     - serious
+     - The cut rule reads only the region's free segments against MaxBurst2,
+       and a block that finds no free segment.
+     - ``long``; ``workload`` (``CUT_PACKETS`` must stay 0)
+   * - S3
+     - Idle channels could hold the whole shared limit, each renewing its grant
+       just before the round trip expired, so an active channel never got
+       credit.
+     - serious
+     - A grant is renewed only after the previous one has been spent or has
+       expired, and ``GRANT_LIMIT`` must be at least (N + 1) x MaxBurst1 + 2, so
+       every channel can hold a full grant while another is renewed.
+     - ``status``; Murphi message model (deadlock check)
+   * - S4
+     - ``rst_spi_n`` cleared the FIFO read side asynchronously in the middle of
+       core traffic, so the decoder could capture a mixed word.
+     - serious
+     - ``rst_spi_n`` reaches ``clk_core`` through a synchronizer on both edges
+       and clears the read side synchronously; the write pointer has a third
+       synchronizer stage.
+     - ``reset_spi``; sign-off crossing check
+   * - S5
+     - Core reset cleared the divider asynchronously and could leave a 0.2 ns
+       pulse on ``rpl_clk`` and ``stat_clk`` to a receiver that is still
+       running.
+     - serious
+     - The reset request is synchronized first, the forwarded clocks are
+       stopped by a latch gate while ``clk_qtr`` is low, and the divider is
+       reset five cycles later.
+     - ``reset_core`` (pulse widths of both forwarded clocks)
