@@ -441,8 +441,8 @@ The reply buffer holds 4 replies. A command waits in the command buffer until
 the reply buffer has room for its reply. Replies leave in command order.
 
 A write and a read of one register in one packet are executed in packet order.
-A counter that an event increments in the same cycle as a read returns the
-value before the event.
+When an event increments a counter in the cycle in which the counter is read,
+the order is free: the read returns the value before or after that event.
 
 Registers
 ~~~~~~~~~

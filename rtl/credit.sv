@@ -1,0 +1,345 @@
+// Credit and address status
+
+module credit #(
+    parameter int NUM_CHANNELS = 16
+) (
+    input  logic                          clk,
+    input  logic                          rst_n,
+    input  logic [NUM_CHANNELS*9-1:0]     fill,
+    input  logic [1:0]                    block_valid,
+    input  logic [9:0]                    block_index,
+    input  logic [6:0]                    max_burst1,
+    input  logic [6:0]                    max_burst2,
+    input  logic [6:0]                    grant_limit,
+    input  logic [11:0]                   round_trip,
+    input  logic [9:0]                    dq_count,
+    input  logic [6:0]                    dq_free,
+    input  logic                          cmd_room,
+    output logic [(NUM_CHANNELS+1)*2-1:0] address_status,
+    input  logic                          grant_toggle,
+    input  logic [4:0]                    grant_index,
+    input  logic [1:0]                    grant_status,
+    output logic [1:0]                    overrun_event
+);
+
+    localparam int ADDRESSES = NUM_CHANNELS + 1;
+    localparam int REGION = 2 * (1024 / NUM_CHANNELS);
+    localparam int PAIRS = (ADDRESSES + 1) / 2;
+    localparam int GROUPS = (PAIRS + 3) / 4;
+    localparam int QUEUE_ENTRIES = 512;
+    localparam int PENDING_ENTRIES = 48;
+
+    // Copy configuration from clk_qtr
+    logic [6:0]  burst1_copy;
+    logic [6:0]  burst2_copy;
+    logic [6:0]  limit_copy;
+    logic [11:0] round_trip_copy;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            burst1_copy <= 7'd3;
+            burst2_copy <= 7'd2;
+            limit_copy <= 7'd64;
+            round_trip_copy <= 12'd256;
+        end else begin
+            burst1_copy <= max_burst1;
+            burst2_copy <= max_burst2;
+            limit_copy <= grant_limit;
+            round_trip_copy <= round_trip;
+        end
+    end
+
+    // Bring configuration into range
+    logic [6:0] burst1_range;
+    logic [6:0] burst2_range;
+    logic [6:0] burst1;
+    logic [6:0] burst2;
+    logic [6:0] limit;
+    logic [9:0] room_bound1;
+    logic [9:0] room_bound2;
+
+    assign burst1_range = (burst1_copy == 7'd0) ? 7'd1 : (burst1_copy > 7'd64) ? 7'd64 : burst1_copy;
+    assign burst2_range = (burst2_copy == 7'd0) ? 7'd1 : (burst2_copy > burst1_range) ? burst1_range : burst2_copy;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            burst1 <= 7'd3;
+            burst2 <= 7'd2;
+            limit <= 7'd64;
+            room_bound1 <= 10'(REGION - 3);
+            room_bound2 <= 10'(REGION - 2);
+        end else begin
+            burst1 <= burst1_range;
+            burst2 <= burst2_range;
+            limit <= (limit_copy > 7'd64) ? 7'd64 : limit_copy;
+            room_bound1 <= 10'(REGION) - {3'd0, burst1_range};
+            room_bound2 <= 10'(REGION) - {3'd0, burst2_range};
+        end
+    end
+
+    // Capture the grant from clk_qtr
+    logic       toggle_sample;
+    logic       toggle_seen;
+    logic [4:0] grant_index_sample;
+    logic [1:0] grant_status_sample;
+    logic       grant_apply;
+    logic [6:0] grant_amount;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            toggle_sample <= 1'b0;
+            toggle_seen <= 1'b0;
+            grant_index_sample <= 5'd0;
+            grant_status_sample <= 2'b10;
+        end else begin
+            toggle_sample <= grant_toggle;
+            toggle_seen <= toggle_sample;
+            grant_index_sample <= grant_index;
+            grant_status_sample <= grant_status;
+        end
+    end
+
+    assign grant_apply = (toggle_sample != toggle_seen) && !grant_status_sample[1] && grant_index_sample <= 5'(NUM_CHANNELS);
+
+    // Choose the grant size
+    always_comb begin
+        if (!grant_apply) begin
+            grant_amount = 7'd0;
+        end else if (grant_index_sample == 5'(NUM_CHANNELS)) begin
+            grant_amount = 7'd1;
+        end else if (grant_status_sample[0]) begin
+            grant_amount = burst2;
+        end else begin
+            grant_amount = burst1;
+        end
+    end
+
+    // Per-address counts
+    logic [6:0]           held [ADDRESSES];
+    logic [6:0]           older [ADDRESSES];
+    logic [11:0]          timer [ADDRESSES];
+    logic [ADDRESSES-1:0] first_lost;
+    logic [ADDRESSES-1:0] second_lost;
+    logic                 allow_burst1;
+    logic                 allow_burst2;
+    logic                 allow_single;
+
+    for (genvar a = 0; a < ADDRESSES; a++) begin : g_address
+        logic       first_hit;
+        logic       second_hit;
+        logic [1:0] arrivals;
+        logic [1:0] from_older;
+        logic [1:0] remaining;
+        logic [1:0] from_held;
+        logic [1:0] lost;
+        logic [6:0] older_left;
+        logic [6:0] held_left;
+        logic       granted;
+        logic       starving;
+        logic       hungry;
+
+        // Charge arriving blocks, older credit first
+        assign first_hit = block_valid[0] && block_index[4:0] == 5'(a);
+        assign second_hit = block_valid[1] && block_index[9:5] == 5'(a);
+        assign arrivals = {1'b0, first_hit} + {1'b0, second_hit};
+        assign from_older = (older[a] >= {5'd0, arrivals}) ? arrivals : older[a][1:0];
+        assign remaining = arrivals - from_older;
+        assign from_held = (held[a] >= {5'd0, remaining}) ? remaining : held[a][1:0];
+        assign lost = remaining - from_held;
+        assign older_left = older[a] - {5'd0, from_older};
+        assign held_left = held[a] - {5'd0, from_held};
+
+        // Name the block that found no credit
+        assign first_lost[a] = first_hit && (lost == 2'd2 || (lost == 2'd1 && !second_hit));
+        assign second_lost[a] = second_hit && lost != 2'd0;
+
+        // Apply a grant or age the older credit
+        assign granted = grant_apply && grant_index_sample == 5'(a);
+
+        always_ff @(posedge clk or negedge rst_n) begin
+            if (!rst_n) begin
+                held[a] <= 7'd0;
+                older[a] <= 7'd0;
+                timer[a] <= 12'd0;
+            end else if (granted) begin
+                held[a] <= grant_amount;
+                older[a] <= held_left;
+                timer[a] <= round_trip_copy;
+            end else begin
+                held[a] <= held_left;
+                older[a] <= (timer[a] == 12'd0) ? 7'd0 : older_left;
+                timer[a] <= (timer[a] == 12'd0) ? 12'd0 : timer[a] - 12'd1;
+            end
+        end
+
+        // Choose the status
+        if (a < NUM_CHANNELS) begin : g_channel
+            logic [9:0] committed;
+
+            assign committed = {1'b0, fill[a*9 +: 9]} + {3'd0, held[a]};
+            assign starving = older[a] == 7'd0 && held[a] < burst1 && committed <= room_bound1 && allow_burst1;
+            assign hungry = older[a] == 7'd0 && held[a] < burst2 && committed <= room_bound2 && allow_burst2;
+        end else begin : g_command
+            assign starving = older[a] == 7'd0 && held[a] == 7'd0 && cmd_room && allow_single;
+            assign hungry = 1'b0;
+        end
+
+        always_ff @(posedge clk or negedge rst_n) begin
+            if (!rst_n) begin
+                address_status[2*a +: 2] <= 2'b10;
+            end else if (starving) begin
+                address_status[2*a +: 2] <= 2'b00;
+            end else if (hungry) begin
+                address_status[2*a +: 2] <= 2'b01;
+            end else begin
+                address_status[2*a +: 2] <= 2'b10;
+            end
+        end
+    end
+
+    // Report blocks without credit
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            overrun_event <= 2'b00;
+        end else begin
+            overrun_event <= {|second_lost, |first_lost};
+        end
+    end
+
+    // Sum outstanding credit by pairs of addresses
+    logic [8:0] pair_sum [PAIRS];
+
+    for (genvar p = 0; p < PAIRS; p++) begin : g_pair
+        logic [8:0] second_part;
+
+        if (2 * p + 1 < ADDRESSES) begin : g_full
+            assign second_part = {2'd0, held[2*p+1]} + {2'd0, older[2*p+1]};
+        end else begin : g_single
+            assign second_part = 9'd0;
+        end
+
+        always_ff @(posedge clk or negedge rst_n) begin
+            if (!rst_n) begin
+                pair_sum[p] <= 9'd0;
+            end else begin
+                pair_sum[p] <= {2'd0, held[2*p]} + {2'd0, older[2*p]} + second_part;
+            end
+        end
+    end
+
+    // Sum pairs in groups of four
+    logic [10:0] group_sum_next [GROUPS];
+    logic [10:0] group_sum [GROUPS];
+
+    always_comb begin
+        for (int g = 0; g < GROUPS; g++) begin
+            group_sum_next[g] = 11'd0;
+            for (int i = 0; i < 4; i++) begin
+                if (4 * g + i < PAIRS) begin
+                    group_sum_next[g] = group_sum_next[g] + {2'd0, pair_sum[4*g+i]};
+                end
+            end
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            for (int g = 0; g < GROUPS; g++) begin
+                group_sum[g] <= 11'd0;
+            end
+        end else begin
+            group_sum <= group_sum_next;
+        end
+    end
+
+    // Track free descriptor entries
+    // Pool and headroom are 13-bit two's complement, because outstanding credit
+    // can exceed a limit that was lowered while it was held.
+    logic [12:0] pool;
+    logic [12:0] pool_limit;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            pool <= 13'(QUEUE_ENTRIES - PENDING_ENTRIES);
+            pool_limit <= 13'd64;
+        end else begin
+            pool <= 13'(QUEUE_ENTRIES - PENDING_ENTRIES) - {3'd0, dq_count} + {6'd0, dq_free};
+            pool_limit <= (pool[12] || pool[11:0] < {5'd0, limit}) ? pool : {6'd0, limit};
+        end
+    end
+
+    // Subtract the outstanding total
+    logic [12:0] total_groups;
+    logic [12:0] base;
+
+    always_comb begin
+        total_groups = 13'd0;
+        for (int g = 0; g < GROUPS; g++) begin
+            total_groups = total_groups + {2'd0, group_sum[g]};
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            base <= 13'd0;
+        end else begin
+            base <= pool_limit - total_groups;
+        end
+    end
+
+    // Add back grants that the sum has not seen yet
+    // The sum lags the counts by four cycles. Grants are at least four cycles
+    // apart, so at most one recent amount is nonzero and an OR stands in for
+    // their sum. Each grant size is subtracted in parallel and the grant being
+    // applied picks the result, to keep the grant decode off the subtractor.
+    // Blocks and expiries are left out, which only makes the headroom smaller.
+    logic [6:0]  recent1;
+    logic [6:0]  recent2;
+    logic [6:0]  recent3;
+    logic [12:0] base_less_recent;
+    logic [12:0] base_less_burst1;
+    logic [12:0] base_less_burst2;
+    logic [12:0] base_less_single;
+    logic [12:0] headroom;
+
+    assign base_less_recent = base - {6'd0, recent1 | recent2 | recent3};
+    assign base_less_burst1 = base - {6'd0, burst1};
+    assign base_less_burst2 = base - {6'd0, burst2};
+    assign base_less_single = base - 13'd1;
+
+    // Pick with an AND-OR so that synthesis does not share one subtractor
+    logic pick_recent;
+    logic pick_single;
+    logic pick_burst2;
+    logic pick_burst1;
+
+    assign pick_recent = !grant_apply;
+    assign pick_single = grant_apply && grant_index_sample == 5'(NUM_CHANNELS);
+    assign pick_burst2 = grant_apply && grant_index_sample != 5'(NUM_CHANNELS) && grant_status_sample[0];
+    assign pick_burst1 = grant_apply && grant_index_sample != 5'(NUM_CHANNELS) && !grant_status_sample[0];
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            recent1 <= 7'd0;
+            recent2 <= 7'd0;
+            recent3 <= 7'd0;
+            headroom <= 13'd0;
+        end else begin
+            recent1 <= grant_amount;
+            recent2 <= recent1;
+            recent3 <= recent2;
+            headroom <= (base_less_recent & {13{pick_recent}})
+                      | (base_less_single & {13{pick_single}})
+                      | (base_less_burst2 & {13{pick_burst2}})
+                      | (base_less_burst1 & {13{pick_burst1}});
+        end
+    end
+
+    grants_four_cycles_apart: assert property (@(posedge clk) grant_amount == 7'd0 || (recent1 | recent2 | recent3) == 7'd0);
+
+    // Compare headroom with each grant size
+    assign allow_burst1 = !headroom[12] && headroom[11:0] >= {5'd0, burst1};
+    assign allow_burst2 = !headroom[12] && headroom[11:0] >= {5'd0, burst2};
+    assign allow_single = !headroom[12] && headroom[11:0] != 12'd0;
+
+endmodule
