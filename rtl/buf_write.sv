@@ -1,0 +1,399 @@
+// Write scheduler
+
+module buf_write (
+    input  logic         clk,
+    input  logic         rst_n,
+    input  logic         scan_en,
+    input  logic [1:0]   seg_valid,
+    input  logic [21:0]  seg_addr,
+    input  logic [255:0] seg_data,
+    input  logic [1:0]   desc_valid,
+    input  logic [63:0]  desc_data,
+    output logic [6:0]   wq_free,
+    output logic [6:0]   dq_free,
+    output logic [1:0]   phase,
+    output logic [1:0]   bank_write,
+    output logic [19:0]  bank_write_address,
+    output logic [255:0] bank_write_data,
+    output logic         dq_push,
+    output logic [31:0]  dq_push_data
+);
+
+    // Both queues hold 48 entries as two halves of 24, even and odd positions
+    // in arrival order. Two entries that arrive together always land in
+    // different halves, so no entry needs an input multiplexer.
+    localparam int HALF = 24;
+    localparam logic [6:0] DEPTH = 7'd48;
+
+    function automatic logic [4:0] advance(input logic [4:0] index);
+        return (index == 5'(HALF - 1)) ? 5'd0 : index + 5'd1;
+    endfunction
+
+    // Count the phase
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            phase <= 2'd0;
+        end else begin
+            phase <= phase + 2'd1;
+        end
+    end
+
+    // Accept segments
+    logic [1:0]   seg_accept;
+    logic         seg_any;
+    logic         seg_both;
+    logic [1:0]   seg_count;
+    logic [138:0] slot_entry [2];
+
+    assign seg_accept[0] = seg_valid[0] & (wq_free != 7'd0);
+    assign seg_accept[1] = seg_valid[1] & (seg_accept[0] ? (wq_free > 7'd1) : (wq_free != 7'd0));
+    assign seg_any = |seg_accept;
+    assign seg_both = &seg_accept;
+    assign seg_count = {1'b0, seg_accept[0]} + {1'b0, seg_accept[1]};
+    assign slot_entry[0] = {seg_addr[10:0], seg_data[127:0]};
+    assign slot_entry[1] = {seg_addr[21:11], seg_data[255:128]};
+
+    // Steer arrivals to the two halves
+    logic         tail_odd;
+    logic [4:0]   even_tail;
+    logic [4:0]   odd_tail;
+    logic         even_write;
+    logic         odd_write;
+    logic [138:0] even_input;
+    logic [138:0] odd_input;
+
+    assign even_write = tail_odd ? seg_both : seg_any;
+    assign odd_write = tail_odd ? seg_any : seg_both;
+    assign even_input = (~tail_odd & seg_valid[0]) ? slot_entry[0] : slot_entry[1];
+    assign odd_input = (tail_odd & seg_valid[0]) ? slot_entry[0] : slot_entry[1];
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            tail_odd <= 1'b0;
+            even_tail <= 5'd0;
+            odd_tail <= 5'd0;
+        end else begin
+            tail_odd <= tail_odd ^ (seg_any & ~seg_both);
+            if (even_write) begin
+                even_tail <= advance(even_tail);
+            end
+            if (odd_write) begin
+                odd_tail <= advance(odd_tail);
+            end
+        end
+    end
+
+    // Store queue entries
+    logic [HALF-1:0][138:0] even_table;
+    logic [HALF-1:0][138:0] odd_table;
+
+    for (genvar index = 0; index < HALF; index++) begin : gen_segment
+        logic         even_clk;
+        logic         odd_clk;
+        logic [138:0] even_entry;
+        logic [138:0] odd_entry;
+
+        clock_gate u_even_gate (
+            .clk        (clk),
+            .enable     (even_write & (even_tail == 5'(index))),
+            .test_enable(scan_en),
+            .gated_clk  (even_clk)
+        );
+
+        clock_gate u_odd_gate (
+            .clk        (clk),
+            .enable     (odd_write & (odd_tail == 5'(index))),
+            .test_enable(scan_en),
+            .gated_clk  (odd_clk)
+        );
+
+        always_ff @(posedge even_clk) begin
+            even_entry <= even_input;
+        end
+
+        always_ff @(posedge odd_clk) begin
+            odd_entry <= odd_input;
+        end
+
+        assign even_table[index] = even_entry;
+        assign odd_table[index] = odd_entry;
+    end
+
+    // Read the two oldest entries
+    logic         head_odd;
+    logic [4:0]   even_head;
+    logic [4:0]   odd_head;
+    logic [138:0] even_oldest;
+    logic [138:0] odd_oldest;
+
+    assign even_oldest = even_table[even_head];
+    assign odd_oldest = odd_table[odd_head];
+
+    // Decide the next issue one cycle ahead
+    // The decision is taken in the odd cycle and sees the arrivals of that
+    // cycle through a bypass of the bank bit, so the even cycle has only the
+    // read multiplexers ahead of the bank registers.
+    logic even_oldest_bank;
+    logic odd_oldest_bank;
+    logic oldest_bank;
+    logic second_bank;
+    logic have_one;
+    logic have_two;
+    logic pair;
+    logic [1:0] issue_bank;
+    logic bank0_from_odd;
+
+    assign even_oldest_bank = (even_write & (even_tail == even_head)) ? even_input[128] : even_oldest[128];
+    assign odd_oldest_bank = (odd_write & (odd_tail == odd_head)) ? odd_input[128] : odd_oldest[128];
+    assign oldest_bank = head_odd ? odd_oldest_bank : even_oldest_bank;
+    assign second_bank = head_odd ? even_oldest_bank : odd_oldest_bank;
+    assign have_one = (wq_free != DEPTH) | seg_any;
+    assign have_two = (wq_free < DEPTH - 7'd1) | ((wq_free != DEPTH) & seg_any) | seg_both;
+    assign pair = have_two & (oldest_bank != second_bank);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            issue_bank <= 2'b00;
+            bank0_from_odd <= 1'b0;
+        end else if (phase[0]) begin
+            issue_bank[0] <= oldest_bank ? pair : have_one;
+            issue_bank[1] <= oldest_bank ? have_one : pair;
+            bank0_from_odd <= head_odd ^ oldest_bank;
+        end
+    end
+
+    // Issue on the edge to an odd count
+    // Macro inputs change only half way between clk_half edges, which gives the
+    // crossing into clk_half a full core period.
+    logic       issue_edge;
+    logic       issue_any;
+    logic       issue_both;
+    logic [1:0] issue_count;
+
+    assign issue_edge = ~phase[0];
+    assign issue_any = issue_edge & (|issue_bank);
+    assign issue_both = issue_edge & (&issue_bank);
+    assign issue_count = {1'b0, issue_bank[0]} + {1'b0, issue_bank[1]};
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            bank_write <= 2'b00;
+            head_odd <= 1'b0;
+            even_head <= 5'd0;
+            odd_head <= 5'd0;
+        end else if (issue_edge) begin
+            bank_write <= issue_bank;
+            head_odd <= head_odd ^ (issue_any & ~issue_both);
+            if (issue_both | (issue_any & ~head_odd)) begin
+                even_head <= advance(even_head);
+            end
+            if (issue_both | (issue_any & head_odd)) begin
+                odd_head <= advance(odd_head);
+            end
+        end
+    end
+
+    // Load the bank registers
+    for (genvar bank = 0; bank < 2; bank++) begin : gen_bank
+        logic         bank_clk;
+        logic         from_odd;
+        logic [137:0] source;
+        logic [137:0] held;
+
+        assign from_odd = bank0_from_odd ^ (bank == 1);
+        assign source = from_odd ? {odd_oldest[138:129], odd_oldest[127:0]} : {even_oldest[138:129], even_oldest[127:0]};
+
+        clock_gate u_bank_gate (
+            .clk        (clk),
+            .enable     (issue_edge & issue_bank[bank]),
+            .test_enable(scan_en),
+            .gated_clk  (bank_clk)
+        );
+
+        always_ff @(posedge bank_clk) begin
+            held <= source;
+        end
+
+        assign bank_write_address[10*bank +: 10] = held[137:128];
+        assign bank_write_data[128*bank +: 128] = held[127:0];
+    end
+
+    // Count free entries
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            wq_free <= DEPTH;
+        end else begin
+            wq_free <= wq_free - 7'(seg_count) + (issue_edge ? 7'(issue_count) : 7'd0);
+        end
+    end
+
+    // Count segments in and out
+    // Marks are 8 bits. A waiting descriptor trails the issue count by at most
+    // 48 segments, and a ready one leads it by less than 100 because one
+    // descriptor leaves per clk_half cycle, so the sign bit of the difference
+    // tells them apart.
+    logic [7:0] enqueued;
+    logic [7:0] issued;
+    logic [7:0] mark;
+
+    assign mark = enqueued + 8'(seg_count);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            enqueued <= 8'd0;
+            issued <= 8'd0;
+        end else begin
+            enqueued <= mark;
+            if (issue_edge) begin
+                issued <= issued + 8'(issue_count);
+            end
+        end
+    end
+
+    // Accept descriptors
+    logic [1:0]  desc_accept;
+    logic        desc_any;
+    logic        desc_both;
+    logic [1:0]  desc_count;
+    logic [37:0] desc_slot [2];
+
+    assign desc_accept[0] = desc_valid[0] & (dq_free != 7'd0);
+    assign desc_accept[1] = desc_valid[1] & (desc_accept[0] ? (dq_free > 7'd1) : (dq_free != 7'd0));
+    assign desc_any = |desc_accept;
+    assign desc_both = &desc_accept;
+    assign desc_count = {1'b0, desc_accept[0]} + {1'b0, desc_accept[1]};
+    assign desc_slot[0] = {mark, desc_data[29:0]};
+    assign desc_slot[1] = {mark, desc_data[61:32]};
+
+    // Steer descriptors to the two halves
+    logic        desc_tail_odd;
+    logic [4:0]  desc_even_tail;
+    logic [4:0]  desc_odd_tail;
+    logic        desc_even_write;
+    logic        desc_odd_write;
+    logic [37:0] desc_even_input;
+    logic [37:0] desc_odd_input;
+
+    assign desc_even_write = desc_tail_odd ? desc_both : desc_any;
+    assign desc_odd_write = desc_tail_odd ? desc_any : desc_both;
+    assign desc_even_input = (~desc_tail_odd & desc_valid[0]) ? desc_slot[0] : desc_slot[1];
+    assign desc_odd_input = (desc_tail_odd & desc_valid[0]) ? desc_slot[0] : desc_slot[1];
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            desc_tail_odd <= 1'b0;
+            desc_even_tail <= 5'd0;
+            desc_odd_tail <= 5'd0;
+        end else begin
+            desc_tail_odd <= desc_tail_odd ^ (desc_any & ~desc_both);
+            if (desc_even_write) begin
+                desc_even_tail <= advance(desc_even_tail);
+            end
+            if (desc_odd_write) begin
+                desc_odd_tail <= advance(desc_odd_tail);
+            end
+        end
+    end
+
+    // Store pending descriptors
+    logic [HALF-1:0][37:0] desc_even_table;
+    logic [HALF-1:0][37:0] desc_odd_table;
+
+    for (genvar index = 0; index < HALF; index++) begin : gen_descriptor
+        logic        even_clk;
+        logic        odd_clk;
+        logic [37:0] even_entry;
+        logic [37:0] odd_entry;
+
+        clock_gate u_even_gate (
+            .clk        (clk),
+            .enable     (desc_even_write & (desc_even_tail == 5'(index))),
+            .test_enable(scan_en),
+            .gated_clk  (even_clk)
+        );
+
+        clock_gate u_odd_gate (
+            .clk        (clk),
+            .enable     (desc_odd_write & (desc_odd_tail == 5'(index))),
+            .test_enable(scan_en),
+            .gated_clk  (odd_clk)
+        );
+
+        always_ff @(posedge even_clk) begin
+            even_entry <= desc_even_input;
+        end
+
+        always_ff @(posedge odd_clk) begin
+            odd_entry <= desc_odd_input;
+        end
+
+        assign desc_even_table[index] = even_entry;
+        assign desc_odd_table[index] = odd_entry;
+    end
+
+    // Push the oldest descriptor once its segments have issued
+    logic        desc_head_odd;
+    logic [4:0]  desc_even_head;
+    logic [4:0]  desc_odd_head;
+    logic [37:0] desc_oldest;
+    logic        desc_waiting;
+    logic [7:0]  desc_lead;
+    logic        desc_ready;
+    logic        push_now;
+
+    assign desc_oldest = desc_head_odd ? desc_odd_table[desc_odd_head] : desc_even_table[desc_even_head];
+    assign desc_waiting = dq_free != DEPTH;
+    assign desc_lead = issued - desc_oldest[37:30];
+    assign desc_ready = desc_waiting & ~desc_lead[7];
+    assign push_now = phase[0] & desc_ready;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            dq_push <= 1'b0;
+            desc_head_odd <= 1'b0;
+            desc_even_head <= 5'd0;
+            desc_odd_head <= 5'd0;
+        end else begin
+            dq_push <= push_now;
+            if (push_now) begin
+                desc_head_odd <= ~desc_head_odd;
+                if (desc_head_odd) begin
+                    desc_odd_head <= advance(desc_odd_head);
+                end else begin
+                    desc_even_head <= advance(desc_even_head);
+                end
+            end
+        end
+    end
+
+    logic        push_clk;
+    logic [29:0] push_held;
+
+    clock_gate u_push_gate (
+        .clk        (clk),
+        .enable     (push_now),
+        .test_enable(scan_en),
+        .gated_clk  (push_clk)
+    );
+
+    always_ff @(posedge push_clk) begin
+        push_held <= desc_oldest[29:0];
+    end
+
+    assign dq_push_data = {2'b00, push_held};
+
+    // Count free descriptor entries
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            dq_free <= DEPTH;
+        end else begin
+            dq_free <= dq_free - 7'(desc_count) + 7'(push_now);
+        end
+    end
+
+    // Check that the packer keeps within the free counts
+    segment_accepted: assert property (@(posedge clk) disable iff (!rst_n) seg_accept == seg_valid);
+    descriptor_accepted: assert property (@(posedge clk) disable iff (!rst_n) desc_accept == desc_valid);
+    mark_in_range: assert property (@(posedge clk) disable iff (!rst_n) (desc_waiting & desc_lead[7]) |-> (desc_lead >= 8'd208));
+
+endmodule
