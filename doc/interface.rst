@@ -365,8 +365,11 @@ Timing
 ~~~~~~
 
 Frames follow each other with no gap and are not aligned to the word. When no
-frame is ready at a frame boundary, idle frames are sent until one is. From the
-end of core reset, ``map_valid`` is high in every cycle. A 1,518-byte packet
+frame is ready at a frame boundary, idle frames are sent until one is.
+``map_valid`` rises within 12 cycles after ``rst_core_n`` rises and is then
+high in every cycle. It falls inside a frame only if the packet buffer cannot
+deliver the frame's next bytes in time, which does not happen at the rates that
+the credit loop allows. A 1,518-byte packet
 leaves in at most 192 cycles from the cycle that carries its frame's first byte
 to the cycle that carries its last byte, while ``map_ready`` is high.
 ``map_ready`` low holds the word on ``map_data`` until it is taken; the stream
@@ -552,7 +555,7 @@ ignore writes. A write to a read-only register is executed and changes nothing.
      - ``FRAMES_SENT``
      - RO
      - 0
-     - 15:0: client frames sent
+     - 15:0: client frames started on the mapper port
 
 Counters wrap. Writes to registers other than these are answered with result
 02. A value outside a field's range is stored as written; the block then
