@@ -1,0 +1,52 @@
+include = "signoff/espinho.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/flow/results/ihp-sg13g2/espinho/base/1_2_yosys.v"
+odb = "build/flow/results/ihp-sg13g2/espinho/base/6_final.odb"
+gds = "build/flow/results/ihp-sg13g2/espinho/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+vars = { SCAN_EN_HELD = "1" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_2P_1024x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+# Clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_spi_fifo/write_gray", "u_spi_fifo/read_gray"]
+reason = "Gray-coded FIFO pointers, the write pointer into clk_core through three stages and the read pointer into clk_spi through two"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_spi_fifo/entry"]
+reason = "FIFO words are held from their write until the synchronized write pointer shows them to the read side"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_spi_n", "u_clk_rst/core_rst_n"]
+modes = ["func"]
+reason = "Both reset pins reach only the request synchronizers on clk_core and the clk_spi reset synchronizer, which the core reset also clears"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "rst_spi_n", "u_clk_rst/core_rst_n"]
+modes = ["shift"]
+reason = "test_mode holds both reset requests and the clk_spi reset clear inactive, and one test clock reaches every register"
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "The chains are stitched after global placement; the RTL ties scan_out low and leaves scan_in unread"
