@@ -128,9 +128,9 @@ Second review
        the source still held it is spent together with a new one: 32 blocks
        meet 16 free segments and a good packet is cut.
      - serious
-     - Credit is counted as ``held`` and ``older``. Satisfied changes nothing,
-       and ``older`` is cleared only a round trip after a later Starving or
-       Hungry. A new grant is sent only once ``older`` is zero.
+     - Credit is counted per address as ``held``, the credit granted less the
+       blocks arrived. Satisfied changes nothing and nothing expires, so
+       credit that the source keeps stays counted until it is spent.
      - Murphi message model (late-spending source); ``r1``
    * - S2
      - The plan's cut rule also fired when the shared limit or the pool was
@@ -145,10 +145,10 @@ Second review
        just before the round trip expired, so an active channel never got
        credit.
      - serious
-     - A grant is renewed only after the previous one has been spent or has
-       expired, and ``GRANT_LIMIT`` must be at least (N + 1) x MaxBurst1 + 2, so
-       every channel can hold a full grant while another is renewed.
-     - ``status``; Murphi message model (deadlock check)
+     - Grants never expire and are renewed only when spent, and
+       ``GRANT_LIMIT`` must be at least N x MaxBurst1 + 1, so every channel
+       and address 255 can hold a full grant at once.
+     - ``workload``; Murphi message model (deadlock check)
    * - S4
      - ``rst_spi_n`` cleared the FIFO read side asynchronously in the middle of
        core traffic, so the decoder could capture a mixed word.
@@ -166,3 +166,38 @@ Second review
        stopped by a latch gate while ``clk_qtr`` is low, and the divider is
        reset five cycles later.
      - ``reset_core`` (pulse widths of both forwarded clocks)
+
+Model checking
+--------------
+
+The buffer ownership and credit loop, and the two schedulers across the clock
+phases, were model-checked before the RTL was written (doc/models.rst). Each
+counterexample changed the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - With ``held`` and ``older`` counts, a grant sent while one block of the
+       previous grant was unspent reset the source's credit, but the count kept
+       the lost block. The count stayed one too high, and a packet holding 3
+       of 4 segments left its channel at Satisfied for good.
+     - serious
+     - A grant is sent only while ``held`` is 0, which makes the count exact;
+       ``older``, its timer and ``ROUND_TRIP`` were removed.
+     - Murphi message model; ``long`` (a packet of the largest always-stored
+       size completes)
+   * - M2
+     - With ``map_ready`` low the read scheduler kept reading one segment per
+       bank in every ``clk_half`` cycle and overflowed the prefetch FIFO.
+     - serious
+     - A read starts only while the prefetch FIFO has room for it and for every
+       read in flight.
+     - Murphi cycle model; ``stalls`` (``map_ready`` low for 200 cycles in a
+       long frame)

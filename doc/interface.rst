@@ -249,42 +249,35 @@ Hungry raises it to MaxBurst2 blocks if it is lower, and Satisfied leaves it.
 Each burst uses one block for every 16 bytes, and one for a shorter last part.
 Address 255 is used with MaxBurst1 and MaxBurst2 of 1 block.
 
-For every address the block keeps two counts, ``held`` (credit granted by the
-latest Starving or Hungry) and ``older`` (credit granted before it that may
-still arrive), and one timer.
+For every address the block keeps one count, ``held``: the credit it has
+granted less the blocks that have arrived. With a compliant source ``held`` is
+never less than the source's credit plus its blocks in flight, and is exactly
+that when it reaches zero.
 
-* Starving is sent when ``older`` is 0, ``held`` is below MaxBurst1, the
-  region's free segments less ``held`` are at least MaxBurst1, and the shared
-  limit below allows MaxBurst1 more.
-* Hungry is sent when Starving is not, ``older`` is 0, ``held`` is below
-  MaxBurst2, the free segments less ``held`` are at least MaxBurst2, and the
-  shared limit allows MaxBurst2 more.
+* Starving is sent when ``held`` is 0, the region's free segments are at least
+  MaxBurst1, and the shared limit below allows MaxBurst1 more.
+* Hungry is sent when Starving is not, ``held`` is 0, the free segments are at
+  least MaxBurst2, and the shared limit allows MaxBurst2 more.
 * Otherwise Satisfied is sent.
 
-When Starving or Hungry is sent, ``older`` takes the value of ``held``,
-``held`` becomes MaxBurst1 or MaxBurst2, and the timer is loaded with
-``ROUND_TRIP``. When the timer runs out, ``older`` becomes 0. Each arriving
-block takes one from ``older`` if it is not zero, else from ``held``; a block
-that finds both zero is counted in ``CREDIT_OVERRUN``.
+When Starving or Hungry is sent, ``held`` becomes MaxBurst1 or MaxBurst2. Each
+arriving block takes one from ``held``; a block that finds it zero is counted
+in ``CREDIT_OVERRUN``. Satisfied changes nothing, so credit that the source
+still holds stays counted until its blocks arrive, however long the source
+keeps it.
 
-Satisfied changes nothing, so credit that the source still holds stays counted
-until its blocks arrive. A new grant is sent only once the blocks of the one
-before have arrived or the round trip since it has passed. Because ``held`` is
-below MaxBurst2 whenever Hungry is sent, the source's credit after a Hungry is
-exactly MaxBurst2, and after a Starving exactly MaxBurst1. Each address
-therefore counts at most twice its largest grant.
+A grant is sent only while ``held`` is 0, because only then does the source's
+credit after the status equal the grant exactly. A grant sent while blocks of
+the one before were still in flight would reset the source's credit and lose
+the unspent part, while the block's count kept it, so the count would stay too
+high and could hold the channel at Satisfied for good. One channel alone
+therefore receives at most MaxBurst1 blocks per calendar slot of its own.
 
-The shared limit: the sum of ``held + older`` over every address stays within
+The shared limit: the sum of ``held`` over every address stays within
 ``GRANT_LIMIT`` blocks (at most 64) and within the free entries of the
 descriptor queue less the pending descriptors. Program ``GRANT_LIMIT`` to at
-least (N + 1) x MaxBurst1 + 2. Every channel can then hold a full grant while
-another is granted again, so a channel with credit to spend is never kept
-waiting by idle ones for longer than one round trip and one calendar pass.
-
-``ROUND_TRIP`` is in clk_core cycles, counted from the cycle in which the status
-is chosen. It must cover the status leaving the block, the source acting on it,
-and the last block that the source sent under the credit before it arriving at
-``spi_data``, plus 12 cycles for the input FIFO and decoder.
+least N x MaxBurst1 + 1, so that every channel and address 255 can hold a full
+grant at once and an idle channel never keeps an active one waiting.
 
 FIFO status output
 ------------------
@@ -496,11 +489,6 @@ ignore writes. A write to a read-only register is executed and changes nothing.
      - RW
      - 64
      - 6:0: shared limit in blocks, at most 64
-   * - 0x01C
-     - ``ROUND_TRIP``
-     - RW
-     - 256
-     - 11:0: credit round trip in clk_core cycles
    * - 0x020
      - ``CAL_LEN``
      - RW

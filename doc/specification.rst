@@ -341,10 +341,14 @@ Read scheduler
 ~~~~~~~~~~~~~~
 
 The read scheduler prefetches descriptors. An errored descriptor releases its
-segments at once without reading them. For every other descriptor it reads the
+segments without reading them. For every other descriptor it reads the
 segments in order, one on each bank per ``clk_half`` cycle, into an 8-segment
 prefetch FIFO, and releases each segment once its data has reached the core
-register. The encapsulator takes one segment per cycle with the frame's
+register. A read starts only while the prefetch FIFO has room for it and for
+every read already in flight, so a long ``map_ready`` stall stops the reads
+and never overflows the FIFO. Errored descriptors keep their place in order,
+so a segment is never released ahead of an unread segment of an earlier packet
+of the same channel. The encapsulator takes one segment per cycle with the frame's
 channel and length on the first.
 
 Encapsulator
@@ -370,15 +374,17 @@ descriptor is waiting.
 Credit
 ~~~~~~
 
-The credit unit keeps ``held``, ``older`` and a timer for each of the N + 1
-addresses (index N is address 255) and chooses a status for each in every
-cycle by the rules of the interface document. Address 255 uses grants of one
-block and its room is the configuration unit's command and reply buffers.
-The status source samples the status of the next calendar entry on
-``clk_qtr`` and reports each Starving or Hungry that it sends by toggling
-``grant_toggle`` with the address index; the credit unit then updates that
-address. One status leaves per ``clk_qtr`` cycle, four core cycles, so every
-grant is counted before the next status is sampled.
+The credit unit keeps the count ``held`` for each of the N + 1 addresses
+(index N is address 255) and chooses a status for each in every cycle by the
+rules of the interface document. Address 255 uses grants of one block and its
+room is the configuration unit's command and reply buffers. The status source
+samples the status of the next calendar entry on ``clk_qtr`` and reports each
+Starving or Hungry that it sends by toggling ``grant_toggle`` with the address
+index; the credit unit then sets that address's count to the grant. One status
+leaves per ``clk_qtr`` cycle, four core cycles, so every grant is counted
+before the next status is sampled. The sum of the counts that the shared limit
+reads lags by four cycles; grants in those cycles are subtracted from the
+headroom directly, and arriving blocks are not, which errs on the safe side.
 
 Fill reaches the encoded status within 3 ``clk_qtr`` cycles: fill changes in
 core cycle t, the status register follows in t + 1, ``clk_qtr`` samples it at

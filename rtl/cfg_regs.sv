@@ -20,7 +20,6 @@ module cfg_regs #(
     output logic [6:0]  max_burst1,
     output logic [6:0]  max_burst2,
     output logic [6:0]  grant_limit,
-    output logic [11:0] round_trip,
     output logic [6:0]  cal_len,
     output logic [3:0]  cal_m,
     input  logic [5:0]  cal_index,
@@ -49,7 +48,7 @@ module cfg_regs #(
     localparam int MAXBURST1 = 4;
     localparam int MAXBURST2 = 5;
     localparam int GRANT_LIMIT = 6;
-    localparam int ROUND_TRIP = 7;
+    localparam int HOLE = 7;
     localparam int CAL_LEN = 8;
     localparam int CAL_M = 9;
 
@@ -232,7 +231,7 @@ module cfg_regs #(
 
     assign word = current_address[7:2];
     assign aligned = current_address[15:10] == 6'd0 && current_address[1:0] == 2'd0;
-    assign page_registers = aligned && current_address[9:8] == 2'd0 && word < 6'(REGISTERS);
+    assign page_registers = aligned && current_address[9:8] == 2'd0 && word < 6'(REGISTERS) && word != 6'(HOLE);
     assign page_calendar = aligned && current_address[9:8] == 2'd1;
     assign page_counters = aligned && current_address[9:8] == 2'd2 && word < 6'(COUNTERS);
     assign known = page_registers || page_calendar || page_counters;
@@ -379,24 +378,6 @@ module cfg_regs #(
         end
     end
 
-    // Credit round trip
-    logic round_trip_clock;
-
-    clock_gate u_round_trip_gate (
-        .clk        (clk_qtr),
-        .enable     (register_load[ROUND_TRIP]),
-        .test_enable(scan_en),
-        .gated_clk  (round_trip_clock)
-    );
-
-    always_ff @(posedge round_trip_clock or negedge rst_n) begin
-        if (!rst_n) begin
-            round_trip <= 12'd256;
-        end else begin
-            round_trip <= current_data[11:0];
-        end
-    end
-
     // Calendar length
     logic cal_len_clock;
 
@@ -476,7 +457,6 @@ module cfg_regs #(
         read_value = read_value | ({32{register_select[MAXBURST1]}} & {25'd0, max_burst1});
         read_value = read_value | ({32{register_select[MAXBURST2]}} & {25'd0, max_burst2});
         read_value = read_value | ({32{register_select[GRANT_LIMIT]}} & {25'd0, grant_limit});
-        read_value = read_value | ({32{register_select[ROUND_TRIP]}} & {20'd0, round_trip});
         read_value = read_value | ({32{register_select[CAL_LEN]}} & {25'd0, cal_len});
         read_value = read_value | ({32{register_select[CAL_M]}} & {28'd0, cal_m});
         read_value = read_value | ({32{calendar_select}} & {24'd0, calendar[word]});

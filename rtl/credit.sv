@@ -11,7 +11,6 @@ module credit #(
     input  logic [6:0]                    max_burst1,
     input  logic [6:0]                    max_burst2,
     input  logic [6:0]                    grant_limit,
-    input  logic [11:0]                   round_trip,
     input  logic [9:0]                    dq_count,
     input  logic [6:0]                    dq_free,
     input  logic                          cmd_room,
@@ -33,19 +32,16 @@ module credit #(
     logic [6:0]  burst1_copy;
     logic [6:0]  burst2_copy;
     logic [6:0]  limit_copy;
-    logic [11:0] round_trip_copy;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             burst1_copy <= 7'd3;
             burst2_copy <= 7'd2;
             limit_copy <= 7'd64;
-            round_trip_copy <= 12'd256;
         end else begin
             burst1_copy <= max_burst1;
             burst2_copy <= max_burst2;
             limit_copy <= grant_limit;
-            round_trip_copy <= round_trip;
         end
     end
 
@@ -116,8 +112,6 @@ module credit #(
 
     // Per-address counts
     logic [6:0]           held [ADDRESSES];
-    logic [6:0]           older [ADDRESSES];
-    logic [11:0]          timer [ADDRESSES];
     logic [ADDRESSES-1:0] first_lost;
     logic [ADDRESSES-1:0] second_lost;
     logic                 allow_burst1;
@@ -128,59 +122,49 @@ module credit #(
         logic       first_hit;
         logic       second_hit;
         logic [1:0] arrivals;
-        logic [1:0] from_older;
-        logic [1:0] remaining;
         logic [1:0] from_held;
         logic [1:0] lost;
-        logic [6:0] older_left;
         logic [6:0] held_left;
         logic       granted;
         logic       starving;
         logic       hungry;
 
-        // Charge arriving blocks, older credit first
+        // Charge arriving blocks
         assign first_hit = block_valid[0] && block_index[4:0] == 5'(a);
         assign second_hit = block_valid[1] && block_index[9:5] == 5'(a);
         assign arrivals = {1'b0, first_hit} + {1'b0, second_hit};
-        assign from_older = (older[a] >= {5'd0, arrivals}) ? arrivals : older[a][1:0];
-        assign remaining = arrivals - from_older;
-        assign from_held = (held[a] >= {5'd0, remaining}) ? remaining : held[a][1:0];
-        assign lost = remaining - from_held;
-        assign older_left = older[a] - {5'd0, from_older};
+        assign from_held = (held[a] >= {5'd0, arrivals}) ? arrivals : held[a][1:0];
+        assign lost = arrivals - from_held;
         assign held_left = held[a] - {5'd0, from_held};
 
         // Name the block that found no credit
         assign first_lost[a] = first_hit && (lost == 2'd2 || (lost == 2'd1 && !second_hit));
         assign second_lost[a] = second_hit && lost != 2'd0;
 
-        // Apply a grant or age the older credit
+        // Apply a grant
+        // A grant is chosen only while held is zero and nothing else raises it,
+        // so the grant replaces the count.
         assign granted = grant_apply && grant_index_sample == 5'(a);
 
         always_ff @(posedge clk or negedge rst_n) begin
             if (!rst_n) begin
                 held[a] <= 7'd0;
-                older[a] <= 7'd0;
-                timer[a] <= 12'd0;
             end else if (granted) begin
                 held[a] <= grant_amount;
-                older[a] <= held_left;
-                timer[a] <= round_trip_copy;
             end else begin
                 held[a] <= held_left;
-                older[a] <= (timer[a] == 12'd0) ? 7'd0 : older_left;
-                timer[a] <= (timer[a] == 12'd0) ? 12'd0 : timer[a] - 12'd1;
             end
         end
 
         // Choose the status
         if (a < NUM_CHANNELS) begin : g_channel
-            logic [9:0] committed;
+            logic [8:0] used;
 
-            assign committed = {1'b0, fill[a*9 +: 9]} + {3'd0, held[a]};
-            assign starving = older[a] == 7'd0 && held[a] < burst1 && committed <= room_bound1 && allow_burst1;
-            assign hungry = older[a] == 7'd0 && held[a] < burst2 && committed <= room_bound2 && allow_burst2;
+            assign used = fill[a*9 +: 9];
+            assign starving = held[a] == 7'd0 && {1'b0, used} <= room_bound1 && allow_burst1;
+            assign hungry = held[a] == 7'd0 && {1'b0, used} <= room_bound2 && allow_burst2;
         end else begin : g_command
-            assign starving = older[a] == 7'd0 && held[a] == 7'd0 && cmd_room && allow_single;
+            assign starving = held[a] == 7'd0 && cmd_room && allow_single;
             assign hungry = 1'b0;
         end
 
@@ -213,7 +197,7 @@ module credit #(
         logic [8:0] second_part;
 
         if (2 * p + 1 < ADDRESSES) begin : g_full
-            assign second_part = {2'd0, held[2*p+1]} + {2'd0, older[2*p+1]};
+            assign second_part = {2'd0, held[2*p+1]};
         end else begin : g_single
             assign second_part = 9'd0;
         end
@@ -222,7 +206,7 @@ module credit #(
             if (!rst_n) begin
                 pair_sum[p] <= 9'd0;
             end else begin
-                pair_sum[p] <= {2'd0, held[2*p]} + {2'd0, older[2*p]} + second_part;
+                pair_sum[p] <= {2'd0, held[2*p]} + second_part;
             end
         end
     end
@@ -292,7 +276,7 @@ module credit #(
     // apart, so at most one recent amount is nonzero and an OR stands in for
     // their sum. Each grant size is subtracted in parallel and the grant being
     // applied picks the result, to keep the grant decode off the subtractor.
-    // Blocks and expiries are left out, which only makes the headroom smaller.
+    // Blocks are left out, which only makes the headroom smaller.
     logic [6:0]  recent1;
     logic [6:0]  recent2;
     logic [6:0]  recent3;

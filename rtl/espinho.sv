@@ -110,7 +110,6 @@ module espinho #(
     logic [6:0]                        max_burst1;
     logic [6:0]                        max_burst2;
     logic [6:0]                        grant_limit;
-    logic [11:0]                       round_trip;
     logic                              stat_en;
     logic                              fcs_en;
     logic [7:0]                        upi;
@@ -305,7 +304,6 @@ module espinho #(
         .max_burst1    (max_burst1),
         .max_burst2    (max_burst2),
         .grant_limit   (grant_limit),
-        .round_trip    (round_trip),
         .dq_count      (dq_count),
         .dq_free       (dq_free),
         .cmd_room      (cmd_room),
@@ -359,7 +357,6 @@ module espinho #(
         .max_burst1       (max_burst1),
         .max_burst2       (max_burst2),
         .grant_limit      (grant_limit),
-        .round_trip       (round_trip),
         .cal_len          (cal_len),
         .cal_m            (cal_m),
         .cal_index        (cal_index),
