@@ -22,24 +22,73 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_core", "period_ns": 6.0, "target_ns": 6.0},
-    {"port": "clk_spi", "period_ns": 6.43, "target_ns": 6.43}
+    {
+      "port": "clk_core",
+      "period_ns": 6.0,
+      "target_ns": 6.0
+    },
+    {
+      "port": "clk_spi",
+      "period_ns": 6.43,
+      "target_ns": 6.43
+    }
   ],
-  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "rst_spi_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "rst_spi_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "espinho_tb",
-    "files": ["tb/espinho_tb.sv"],
+    "files": [
+      "tb/espinho_tb_pkg.sv",
+      "tb/spi_source.sv",
+      "tb/map_checker.sv",
+      "tb/reply_monitor.sv",
+      "tb/espinho_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=stalls",
+      "+test=core_reset",
+      "+test=link_reset",
+      "+test=errors",
+      "+test=config",
+      "+test=late_credit",
+      "+test=short_packets",
+      "+test=long_packets",
+      "+test=vectors"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/espinho_model.py",
-  "macros": ["RM_IHPSG13_2P_1024x32_c2_bm_bist", "RM_IHPSG13_2P_512x32_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_2P_1024x32_c2_bm_bist",
+    "RM_IHPSG13_2P_512x32_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc"]},
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
   "goal": null,
-  "lineage": {"kind": "own", "documents": []}
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

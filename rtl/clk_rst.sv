@@ -31,7 +31,11 @@ module clk_rst (
     // Stop the forwarded clocks, then reset the family
     // The latch gate closes only while clk_qtr is low, and the reset follows five
     // cycles later, after the gate has seen at least one low phase.
+    // Keep the reset register active high so that a power-up value of zero
+    // still gives core_rst_n a falling edge, which registers behind stopped
+    // clocks need in simulation.
     logic [4:0] reset_delay;
+    logic       core_reset;
     logic       forward_enable;
 
     always_ff @(posedge clk_core) begin
@@ -39,11 +43,13 @@ module clk_rst (
     end
 
     always_ff @(posedge clk_core) begin
-        core_rst_n <= core_request_n ? (core_rst_n | (&reset_delay)) : (|reset_delay);
+        core_reset <= core_request_n ? (core_reset & ~(&reset_delay)) : ~(|reset_delay);
     end
 
+    assign core_rst_n = ~core_reset;
+
     always_ff @(posedge clk_core) begin
-        forward_enable <= core_request_n & core_rst_n;
+        forward_enable <= core_request_n & ~core_reset;
     end
 
     // Divider

@@ -1,0 +1,866 @@
+// Espinho-SPI4 top-level testbench
+
+`timescale 1ns/1ps
+
+module espinho_tb;
+
+    import espinho_tb_pkg::*;
+
+    // Register addresses
+    localparam int REG_ID = 'h000;
+    localparam int REG_STATUS = 'h004;
+    localparam int REG_CONTROL = 'h008;
+    localparam int REG_UPI = 'h00C;
+    localparam int REG_MAXBURST1 = 'h010;
+    localparam int REG_MAXBURST2 = 'h014;
+    localparam int REG_GRANT_LIMIT = 'h018;
+    localparam int REG_ROUND_TRIP = 'h01C;
+    localparam int REG_CAL_LEN = 'h020;
+    localparam int REG_CAL_M = 'h024;
+    localparam int REG_CALENDAR = 'h100;
+    localparam int REG_DIP4_ERRORS = 'h200;
+    localparam int REG_SYNC_LOSSES = 'h204;
+    localparam int REG_BAD_ADDRESS = 'h208;
+    localparam int REG_CUT_PACKETS = 'h20C;
+    localparam int REG_ERRORED_PACKETS = 'h210;
+    localparam int REG_CREDIT_OVERRUN = 'h214;
+    localparam int REG_CFG_DROPPED = 'h218;
+    localparam int REG_FRAMES_SENT = 'h21C;
+
+    real         period_ns = 6.0;
+    real         spi_period_ns = 6.43;
+    logic        clk_core = 1'b0;
+    logic        clk_spi = 1'b0;
+    logic        rst_core_n = 1'b0;
+    logic        rst_spi_n = 1'b0;
+
+    logic [63:0] spi_data;
+    logic [3:0]  spi_ctl;
+    logic        spi_valid;
+    logic [63:0] source_data;
+    logic [3:0]  source_ctl;
+    logic        source_valid;
+    logic [63:0] vector_data = 64'h0;
+    logic [3:0]  vector_ctl = 4'h0;
+    logic        vector_valid = 1'b0;
+    logic [63:0] map_data;
+    logic        map_valid;
+    logic        map_ready;
+    logic        stat_clk;
+    logic [1:0]  stat_data;
+    logic        rpl_clk;
+    logic [31:0] rpl_data;
+    logic        rpl_valid;
+    logic        rpl_ready;
+    logic [7:0]  scan_out;
+
+    // Clocks
+    initial begin
+        void'($value$plusargs("period_ns=%f", period_ns));
+        forever begin
+            #(period_ns / 2.0) clk_core = ~clk_core;
+        end
+    end
+
+    initial begin
+        #1.37;
+        forever begin
+            #(spi_period_ns / 2.0) clk_spi = ~clk_spi;
+        end
+    end
+
+    assign spi_data = vectors_mode ? vector_data : source_data;
+    assign spi_ctl = vectors_mode ? vector_ctl : source_ctl;
+    assign spi_valid = vectors_mode ? vector_valid : source_valid;
+
+    espinho dut (
+        .clk_core  (clk_core),
+        .rst_core_n(rst_core_n),
+        .clk_spi   (clk_spi),
+        .rst_spi_n (rst_spi_n),
+        .spi_data  (spi_data),
+        .spi_ctl   (spi_ctl),
+        .spi_valid (spi_valid),
+        .map_data  (map_data),
+        .map_valid (map_valid),
+        .map_ready (map_ready),
+        .stat_clk  (stat_clk),
+        .stat_data (stat_data),
+        .rpl_clk   (rpl_clk),
+        .rpl_data  (rpl_data),
+        .rpl_valid (rpl_valid),
+        .rpl_ready (rpl_ready),
+        .test_mode (1'b0),
+        .scan_en   (1'b0),
+        .scan_in   (8'h00),
+        .scan_out  (scan_out)
+    );
+
+    spi_source source (
+        .clk_spi  (clk_spi),
+        .stat_clk (stat_clk),
+        .stat_data(stat_data),
+        .spi_data (source_data),
+        .spi_ctl  (source_ctl),
+        .spi_valid(source_valid)
+    );
+
+    map_checker mapper (
+        .clk_core (clk_core),
+        .rst_core_n(rst_core_n),
+        .map_data (map_data),
+        .map_valid(map_valid),
+        .map_ready(map_ready)
+    );
+
+    reply_monitor replies (
+        .rpl_clk  (rpl_clk),
+        .rpl_data (rpl_data),
+        .rpl_valid(rpl_valid),
+        .rpl_ready(rpl_ready)
+    );
+
+    // Core-side checks of the reset and forwarded clocks
+    int core_reset_cycles = 0;
+
+    always @(posedge clk_core) begin
+        core_cycle++;
+    end
+
+    always @(negedge clk_core) begin
+        if (stat_clk !== rpl_clk) fail("stat_clk and rpl_clk differ");
+        if (!rst_core_n) core_reset_cycles++;
+        else core_reset_cycles = 0;
+        if (core_reset_cycles > 10) begin
+            if (rpl_valid) fail("rpl_valid high in core reset");
+            if (stat_clk) fail("stat_clk running in core reset");
+        end
+    end
+
+    realtime stat_rise = 0.0;
+    realtime stat_fall = 0.0;
+    bit      stat_seen = 0;
+
+    always @(posedge stat_clk) begin
+        if (stat_seen && $realtime - stat_fall < 2.0 * period_ns - 0.01) begin
+            fail($sformatf("stat_clk low for %0.2f ns", $realtime - stat_fall));
+        end
+        stat_rise = $realtime;
+        stat_seen = 1;
+    end
+
+    always @(negedge stat_clk) begin
+        if (stat_seen && ($realtime - stat_rise < 2.0 * period_ns - 0.01 || $realtime - stat_rise > 2.0 * period_ns + 0.01)) begin
+            fail($sformatf("stat_clk high for %0.2f ns", $realtime - stat_rise));
+        end
+        stat_fall = $realtime;
+    end
+
+    // Play tests/cases/vectors_in.hex into the SPI-4.2 port
+    logic [71:0] vector_words[16384];
+    int          vector_lines = 0;
+    bit          vector_playing = 0;
+    int          vector_index = 0;
+
+    always @(posedge clk_spi) begin
+        if (vector_playing) begin
+            if (vector_index < vector_lines) begin
+                vector_valid <= vector_words[vector_index][68];
+                vector_ctl <= vector_words[vector_index][67:64];
+                vector_data <= vector_words[vector_index][63:0];
+                vector_index++;
+            end else begin
+                vector_valid <= 1'b0;
+            end
+        end
+    end
+
+    // Register model
+    int model[int];
+    int next_tag = 1;
+    int expected_dip4 = 0;
+    int expected_sync_losses = 0;
+    int expected_bad_address = 0;
+    int expected_cut = 0;
+    int expected_errored = 0;
+    int expected_dropped = 0;
+    int overrun_low = 0;
+    int overrun_high = 0;
+    byte unsigned batch_bytes[$];
+    reply_t batch_replies[$];
+
+    function automatic void reset_model();
+        model.delete();
+        model[REG_ID] = 32'h45535034;
+        model[REG_STATUS] = 1;
+        model[REG_CONTROL] = 1;
+        model[REG_UPI] = 1;
+        model[REG_MAXBURST1] = 3;
+        model[REG_MAXBURST2] = 2;
+        model[REG_GRANT_LIMIT] = 64;
+        model[REG_ROUND_TRIP] = 256;
+        model[REG_CAL_LEN] = CHANNELS + 1;
+        model[REG_CAL_M] = 1;
+        for (int entry = 0; entry < 64; entry++) begin
+            model[REG_CALENDAR + 4 * entry] = (entry < CHANNELS) ? entry : ((entry == CHANNELS) ? 255 : 0);
+        end
+        for (int address = REG_DIP4_ERRORS; address <= REG_FRAMES_SENT; address += 4) model[address] = 0;
+        expected_dip4 = 0;
+        expected_sync_losses = 0;
+        expected_bad_address = 0;
+        expected_cut = 0;
+        expected_errored = 0;
+        expected_dropped = 0;
+        overrun_low = 0;
+        overrun_high = 0;
+        fcs_enabled = 0;
+        upi_value = 1;
+        frames_seen = 0;
+        default_calendar();
+    endfunction
+
+    function automatic int field_mask(int address);
+        case (address)
+            REG_CONTROL: return 'h3;
+            REG_UPI: return 'hFF;
+            REG_MAXBURST1, REG_MAXBURST2, REG_GRANT_LIMIT, REG_CAL_LEN: return 'h7F;
+            REG_ROUND_TRIP: return 'hFFF;
+            REG_CAL_M: return 'hF;
+            default: return (address >= REG_CALENDAR && address < REG_CALENDAR + 256) ? 'hFF : 0;
+        endcase
+    endfunction
+
+    function automatic void add_command(int opcode, int address, int value, int result, bit check_data, int expected);
+        reply_t reply;
+        reply.tag = next_tag;
+        reply.address = address;
+        reply.result = result;
+        reply.check_data = check_data;
+        reply.data = expected;
+        batch_replies.push_back(reply);
+        batch_bytes.push_back(opcode[7:0]);
+        batch_bytes.push_back(next_tag[7:0]);
+        batch_bytes.push_back(address[15:8]);
+        batch_bytes.push_back(address[7:0]);
+        for (int shift = 24; shift >= 0; shift -= 8) batch_bytes.push_back(value[shift +: 8]);
+        next_tag = (next_tag + 1) % 256;
+    endfunction
+
+    // Queue a write, expecting the register's value after it
+    function automatic void queue_write(int address, int value);
+        int mask;
+        mask = field_mask(address);
+        if (mask != 0) begin
+            model[address] = value & mask;
+            add_command(1, address, value, 0, 1, model[address]);
+        end else if (model.exists(address)) begin
+            add_command(1, address, value, 0, address < REG_DIP4_ERRORS, model[address]);
+        end else begin
+            add_command(1, address, value, 2, 0, 0);
+        end
+    endfunction
+
+    function automatic void queue_read(int address);
+        if (model.exists(address)) add_command(2, address, 0, 0, address < REG_DIP4_ERRORS || address > REG_FRAMES_SENT, model[address]);
+        else add_command(2, address, 0, 2, 0, 0);
+    endfunction
+
+    function automatic void queue_expect(int address, int value);
+        add_command(2, address, 0, 0, 1, value);
+    endfunction
+
+    // Send the queued commands as one packet on address 255
+    function automatic void send_batch(int extra_bytes = 0, bit ignore_credit = 0, int kept = 1000);
+        packet_t packet;
+        foreach (batch_replies[position]) begin
+            if (position < kept) expected_replies.push_back(batch_replies[position]);
+        end
+        for (int position = 0; position < extra_bytes; position++) batch_bytes.push_back(8'hA5);
+        foreach (batch_bytes[position]) config_bytes.push_back(batch_bytes[position]);
+        packet.id = next_packet_id++;
+        packet.index = CONFIG_INDEX;
+        packet.address = 255;
+        packet.length = batch_bytes.size();
+        packet.stop_bytes = batch_bytes.size();
+        packet.kind = KIND_CONFIG;
+        packet.ignore_credit = ignore_credit;
+        channel_queue[CONFIG_INDEX].push_back(packet);
+        batch_bytes.delete();
+        batch_replies.delete();
+    endfunction
+
+    task automatic wait_replies(int limit_ns = 20000);
+        realtime start;
+        start = $realtime;
+        while (expected_replies.size() > 0) begin
+            @(posedge clk_core);
+            if ($realtime - start > limit_ns) fail($sformatf("%0d replies missing", expected_replies.size()));
+        end
+    endtask
+
+    task automatic configure();
+        send_batch();
+        wait_replies();
+    endtask
+
+    // Read every counter and compare with what the run caused
+    task automatic check_counters();
+        int tag;
+        queue_expect(REG_DIP4_ERRORS, expected_dip4 & 'hFFFF);
+        queue_expect(REG_SYNC_LOSSES, expected_sync_losses & 'hFFFF);
+        queue_expect(REG_BAD_ADDRESS, expected_bad_address & 'hFFFF);
+        queue_expect(REG_CUT_PACKETS, expected_cut & 'hFFFF);
+        queue_expect(REG_ERRORED_PACKETS, expected_errored & 'hFFFF);
+        tag = next_tag;
+        queue_read(REG_CREDIT_OVERRUN);
+        queue_expect(REG_CFG_DROPPED, expected_dropped & 'hFFFF);
+        queue_expect(REG_FRAMES_SENT, frames_seen & 'hFFFF);
+        queue_expect(REG_STATUS, 1);
+        configure();
+        if (reply_values[tag] < overrun_low || reply_values[tag] > overrun_high) begin
+            fail($sformatf("CREDIT_OVERRUN %0d, expected %0d to %0d", reply_values[tag], overrun_low, overrun_high));
+        end
+        note($sformatf("counters checked, %0d frames", frames_seen));
+    endtask
+
+    // Wait for the link and the first grants
+    task automatic wait_link(int limit_ns = 20000);
+        realtime start;
+        start = $realtime;
+        while (!status_up) begin
+            @(posedge clk_core);
+            if ($realtime - start > limit_ns) fail("status frames did not start");
+        end
+    endtask
+
+    task automatic wait_full_credit(int limit_ns = 20000);
+        realtime start;
+        bit full;
+        start = $realtime;
+        full = 0;
+        while (!full) begin
+            @(posedge clk_core);
+            full = status_up;
+            for (int entry = 0; entry < cal_length; entry++) begin
+                if (calendar[entry] < CHANNELS && credit[calendar[entry]] != max_burst1) full = 0;
+            end
+            if ($realtime - start > limit_ns) fail("channels did not receive their first grants");
+        end
+    endtask
+
+    task automatic wait_ns(real time_ns);
+        #(time_ns);
+    endtask
+
+    // Wait until every packet has been sent and every frame has arrived
+    task automatic drain(int limit_ns = 30000);
+        realtime start;
+        start = $realtime;
+        while (queued_packets() > 0 || open_packets > 0 || expected_frames.size() > 0 || expected_replies.size() > 0) begin
+            @(posedge clk_core);
+            if ($realtime - start > limit_ns) begin
+                fail($sformatf("%0d packets not sent, %0d frames missing, next expected on channel %0d",
+                    queued_packets() + open_packets, expected_frames.size(),
+                    expected_frames.size() > 0 ? expected_frames[0].channel : -1));
+            end
+        end
+        wait_ns(1000);
+    endtask
+
+    task automatic quiesce();
+        source_hold = 1;
+        while (quiet_cycles < 24) @(posedge clk_spi);
+    endtask
+
+    task automatic reset_both();
+        core_reset_active = 1;
+        link_reset_active = 1;
+        rst_core_n = 1'b0;
+        rst_spi_n = 1'b0;
+        repeat (24) @(posedge clk_core);
+        reset_model();
+        @(negedge clk_core);
+        rst_core_n = 1'b1;
+        rst_spi_n = 1'b1;
+        core_reset_active = 0;
+        link_reset_active = 0;
+    endtask
+
+    task automatic start_link();
+        status_loss_allowed = 1;
+        reset_both();
+        wait_link();
+        wait_full_credit();
+        status_loss_allowed = 0;
+        note("link in sync, grants received");
+    endtask
+
+    // Program a calendar while every data channel holds its whole grant
+    task automatic program_calendar(int entries[17], int repeats);
+        wait_full_credit();
+        calendar_changing = 1;
+        cal_repeat_before = cal_repeat;
+        for (int entry = 0; entry < CHANNELS; entry++) begin
+            queue_write(REG_CALENDAR + 4 * entry, entries[entry]);
+            calendar[entry] = entries[entry];
+        end
+        queue_write(REG_CAL_M, repeats);
+        cal_repeat = repeats;
+        configure();
+        wait_ns(2.0 * 24.0 * (cal_length * (repeats > cal_repeat_before ? repeats : cal_repeat_before) + 2));
+        cal_repeat_before = cal_repeat;
+        calendar_changing = 0;
+    endtask
+
+    task automatic program_bursts(int burst1, int burst2);
+        burst_size_changing = 1;
+        max_burst1_before = max_burst1;
+        max_burst2_before = max_burst2;
+        max_burst1 = burst1;
+        max_burst2 = burst2;
+        queue_write(REG_MAXBURST1, burst1);
+        queue_write(REG_MAXBURST2, burst2);
+        configure();
+        wait_ns(2.0 * 24.0 * (cal_length * cal_repeat + 2));
+        burst_size_changing = 0;
+    endtask
+
+    task automatic program_framing(bit fcs, int upi);
+        queue_write(REG_CONTROL, {fcs, 1'b1});
+        queue_write(REG_UPI, upi);
+        configure();
+        fcs_enabled = fcs;
+        upi_value = upi;
+    endtask
+
+    task automatic run_traffic(real time_ns, int min_length, int max_length, int channels = CHANNELS);
+        auto_min_length = min_length;
+        auto_max_length = max_length;
+        auto_channels = channels;
+        source_hold = 0;
+        auto_traffic = 1;
+        wait_ns(time_ns);
+        auto_traffic = 0;
+    endtask
+
+    // Runs
+    task automatic run_workload();
+        real share;
+        longint start_cycle;
+        int sent_before;
+        start_link();
+        program_framing(1, 8'h2A);
+        note("workload: mixed packets of 256 to 1518 bytes");
+        auto_min_length = 256;
+        auto_max_length = 1518;
+        auto_channels = CHANNELS;
+        auto_traffic = 1;
+        wait_ns(1500);
+        window_open = 1;
+        wait_ns(10000);
+        window_open = 0;
+        auto_traffic = 0;
+        drain();
+        share = 1.0 - real'(wait_cycles) / real'(window_cycles);
+        note($sformatf("input window %0d cycles, %0d waiting for credit", window_cycles, wait_cycles));
+
+        note("workload: back-to-back frames of 1518 bytes");
+        map_ready_mode = 2;
+        for (int channel = 0; channel < 6; channel++) void'(add_packet(channel * 2, 1518));
+        while (queued_packets() > 0 || open_packets > 0) @(posedge clk_core);
+        wait_ns(500);
+        map_ready_mode = 0;
+        drain();
+        if (long_frames_seen < 4) fail($sformatf("only %0d frames of 1518 bytes measured", long_frames_seen));
+        check_counters();
+        $display("FIGURE frame_cycles %0d", frame_cycles_max);
+        $display("FIGURE input_mbps %0d", $rtoi(64.0 * 155.52 * share));
+    endtask
+
+    task automatic run_stalls();
+        start_link();
+        program_framing(0, 8'h10);
+        note("stalls: random map_ready");
+        map_ready_mode = 1;
+        map_ready_percent = 40;
+        run_traffic(3000, 1, 1936);
+        note("stalls: map_ready low for 3 us");
+        map_ready_mode = 2;
+        run_traffic(3000, 1, 600);
+        map_ready_mode = 1;
+        map_ready_percent = 70;
+        drain();
+        map_ready_mode = 0;
+        check_counters();
+    endtask
+
+    task automatic run_core_reset();
+        start_link();
+        program_framing(1, 8'h33);
+        map_ready_mode = 1;
+        map_ready_percent = 60;
+        note("core reset: traffic");
+        run_traffic(2500, 64, 1518);
+        map_ready_mode = 0;
+        auto_traffic = 1;
+        wait_ns(300);
+        note("core reset: asserted in mid-traffic");
+        status_loss_allowed = 1;
+        core_reset_active = 1;
+        rst_core_n = 1'b0;
+        auto_traffic = 0;
+        repeat (30) @(posedge clk_core);
+        for (int index = 0; index < QUEUES; index++) channel_queue[index].delete();
+        reset_model();
+        @(negedge clk_core);
+        rst_core_n = 1'b1;
+        core_reset_active = 0;
+        note("core reset: released");
+        wait_link();
+        wait_full_credit();
+        status_loss_allowed = 0;
+
+        // Check that configuration and counters are back at their reset values
+        queue_read(REG_ID);
+        queue_read(REG_CONTROL);
+        queue_read(REG_UPI);
+        queue_read(REG_MAXBURST1);
+        queue_read(REG_CAL_LEN);
+        queue_read(REG_CALENDAR + 4 * CHANNELS);
+        configure();
+        check_counters();
+        note("core reset: traffic after release");
+        run_traffic(1500, 64, 1518);
+        drain();
+        check_counters();
+    endtask
+
+    task automatic run_link_reset();
+        int open_count;
+        start_link();
+        program_framing(1, 8'h44);
+        map_ready_mode = 1;
+        map_ready_percent = 50;
+        note("link reset: traffic");
+        run_traffic(2500, 256, 1518);
+        auto_traffic = 1;
+        quiesce();
+        auto_traffic = 0;
+        open_count = dut_open_packets;
+        note($sformatf("link reset: asserted with %0d packets open", open_count));
+        rpl_ready_mode = 2;
+        queue_read(REG_ID);
+        queue_read(REG_UPI);
+        send_batch();
+        wait_ns(1500);
+        status_loss_allowed = 1;
+        link_reset_active = 1;
+        rst_spi_n = 1'b0;
+        repeat (8) @(negedge stat_clk);
+        repeat (12) begin
+            @(negedge stat_clk);
+            if (stat_data != 2'b11) fail("status port does not send framing in link reset");
+        end
+        rpl_ready_mode = 0;
+        repeat (4) @(posedge clk_core);
+        @(negedge clk_spi);
+        rst_spi_n = 1'b1;
+        link_reset_active = 0;
+        note("link reset: released");
+        wait_replies();
+        expected_errored += open_count;
+        expected_sync_losses += 1;
+        wait_link();
+        status_loss_allowed = 0;
+        source_hold = 0;
+        run_traffic(1500, 256, 1518);
+        drain();
+        map_ready_mode = 0;
+        check_counters();
+    endtask
+
+    task automatic run_errors();
+        int open_count;
+        start_link();
+        program_framing(1, 8'h55);
+        note("errors: single DIP-4 error in mid-traffic");
+        run_traffic(2000, 256, 1518);
+        auto_traffic = 1;
+        quiesce();
+        auto_traffic = 0;
+        open_count = dut_open_packets;
+        abandon_request = 1;
+        corrupt_requests = 1;
+        while (corrupt_requests > 0) @(posedge clk_spi);
+        expected_dip4 += 1;
+        expected_errored += open_count;
+        note($sformatf("errors: %0d packets closed", open_count));
+        source_hold = 0;
+        drain();
+        check_counters();
+
+        note("errors: abort, restart, odd burst, unserved address");
+        void'(add_packet(1, 300, KIND_ABORT));
+        void'(add_packet(4, 1));
+        expected_errored += 1;
+        drain();
+        check_counters();
+        void'(add_packet(2, 400, KIND_RESTART, 128));
+        void'(add_packet(2, 100));
+        expected_errored += 1;
+        drain();
+        check_counters();
+        void'(add_packet(3, 300, KIND_ODD_BURST, 70));
+        void'(add_packet(3, 200));
+        expected_errored += 1;
+        drain();
+        check_counters();
+        void'(add_packet(20, 32, KIND_UNSERVED));
+        void'(add_packet(5, 77));
+        expected_bad_address += 1;
+        drain();
+        check_counters();
+
+        note("errors: loss of sync and training");
+        run_traffic(1000, 256, 1518);
+        auto_traffic = 1;
+        quiesce();
+        auto_traffic = 0;
+        open_count = dut_open_packets;
+        abandon_request = 1;
+        status_loss_allowed = 1;
+        corrupted_words = 0;
+        corrupt_requests = 1000000;
+        while (status_up) @(posedge clk_core);
+        repeat (12) begin
+            @(negedge stat_clk);
+            if (stat_data != 2'b11) fail("status port does not send framing out of sync");
+        end
+        corrupt_requests = 0;
+        @(posedge clk_spi);
+        train_request = 1;
+        expected_dip4 += corrupted_words;
+        expected_sync_losses += 1;
+        expected_errored += open_count;
+        note($sformatf("errors: %0d control words with DIP-4 errors, training", corrupted_words));
+        wait_link();
+        status_loss_allowed = 0;
+        source_hold = 0;
+        run_traffic(1000, 256, 1518);
+        drain();
+        check_counters();
+    endtask
+
+    task automatic run_config();
+        int entries[17];
+        start_link();
+        note("config: reset values");
+        queue_read(REG_ID);
+        queue_read(REG_STATUS);
+        queue_read(REG_CONTROL);
+        queue_read(REG_UPI);
+        queue_read(REG_MAXBURST1);
+        queue_read(REG_MAXBURST2);
+        queue_read(REG_GRANT_LIMIT);
+        queue_read(REG_ROUND_TRIP);
+        queue_read(REG_CAL_LEN);
+        queue_read(REG_CAL_M);
+        foreach (entries[entry]) queue_read(REG_CALENDAR + 4 * entry);
+        queue_read(REG_CALENDAR + 4 * 63);
+        configure();
+
+        note("config: writes, masks and unknown commands");
+        rpl_ready_mode = 1;
+        rpl_ready_percent = 30;
+        queue_write(REG_UPI, 32'hFFFFFF5A);
+        queue_write(REG_ROUND_TRIP, 32'hFFFF0100);
+        queue_write(REG_GRANT_LIMIT, 32'h0000FF40);
+        queue_write(REG_ID, 32'h12345678);
+        queue_write(REG_FRAMES_SENT, 32'h5);
+        queue_write(REG_CALENDAR + 4 * 40, 32'h1AB);
+        queue_read(REG_CALENDAR + 4 * 40);
+        queue_write(REG_CALENDAR + 4 * 41, 7);
+        queue_read(REG_CALENDAR + 4 * 41);
+        queue_write('h300, 1);
+        queue_read('h028);
+        add_command(7, REG_ID, 0, 1, 0, 0);
+        queue_read(REG_UPI);
+        send_batch(3);
+        wait_replies();
+        upi_value = 8'h5A;
+        rpl_ready_mode = 0;
+
+        note("config: rpl_ready low for 10 us under a stream of commands");
+        rpl_ready_mode = 2;
+        for (int command = 0; command < 24; command++) begin
+            queue_read(REG_CALENDAR + 4 * (command % 20));
+            if (command % 2 == 1) send_batch();
+        end
+        wait_ns(10000);
+        if (replies_seen > 0 && expected_replies.size() < 24 && rpl_ready) fail("reply taken while rpl_ready low");
+        rpl_ready_mode = 0;
+        wait_replies();
+
+        note("config: commands beyond the buffers");
+        rpl_ready_mode = 2;
+        wait_ns(500);
+        for (int command = 0; command < 20; command++) queue_read(REG_CALENDAR + 4 * command);
+        send_batch(0, 1, 12);
+        expected_dropped += 8;
+        overrun_low = 8;
+        overrun_high = 10;
+        wait_ns(3000);
+        rpl_ready_mode = 0;
+        wait_replies();
+
+        note("config: calendar with unserved addresses, CAL_M of 2");
+        foreach (entries[entry]) entries[entry] = (entry == 3) ? 200 : ((entry == 9) ? 254 : entry);
+        program_calendar(entries, 2);
+        queue_read(REG_CAL_M);
+        queue_read(REG_CALENDAR + 4 * 3);
+        configure();
+        void'(add_packet(0, 100));
+        void'(add_packet(9, 100));
+        void'(add_packet(15, 1200));
+        drain();
+        check_counters();
+
+        note("config: STAT_EN cleared");
+        status_loss_allowed = 1;
+        queue_write(REG_CONTROL, 0);
+        configure();
+        wait_ns(200);
+        repeat (2 * (2 * CHANNELS + 4)) begin
+            @(negedge stat_clk);
+            if (stat_data != 2'b11) fail("status port sends statuses with STAT_EN cleared");
+        end
+    endtask
+
+    task automatic run_late_credit();
+        int entries[17];
+        start_link();
+        program_framing(1, 8'h61);
+        note("late credit: channel 0 in every second slot");
+        foreach (entries[entry]) entries[entry] = (entry % 2 == 1) ? 0 : 1 + entry / 2;
+        program_calendar(entries, 1);
+        source_latency = 40;
+        source_late = 1;
+        map_ready_mode = 1;
+        map_ready_percent = 25;
+        for (int packet = 0; packet < 6; packet++) void'(add_packet(0, 1518));
+        run_traffic(3000, 64, 1518, 1);
+        for (int channel = 1; channel <= 8; channel++) void'(add_packet(channel, 300));
+        run_traffic(2000, 1400, 1518, 1);
+        map_ready_mode = 0;
+        drain();
+        check_counters();
+    endtask
+
+    task automatic run_short_packets();
+        longint first_cycle;
+        int first_count;
+        real rate;
+        start_link();
+        program_framing(0, 8'h01);
+        note("short packets: 1 byte on every channel");
+        auto_min_length = 1;
+        auto_max_length = 1;
+        auto_channels = CHANNELS;
+        auto_traffic = 1;
+        wait_ns(1000);
+        first_count = packets_sent;
+        first_cycle = spi_cycle;
+        wait_ns(3000);
+        rate = real'(packets_sent - first_count) / (real'(spi_cycle - first_cycle) * spi_period_ns / 1000.0);
+        auto_traffic = 0;
+        drain();
+        check_counters();
+        $display("FIGURE short_packets_per_us %0d", $rtoi(rate));
+    endtask
+
+    task automatic run_long_packets();
+        int entries[17];
+        int lengths[8] = '{1936, 2000, 1936, 2000, 1000, 2000, 64, 1936};
+        start_link();
+        program_framing(1, 8'h77);
+        note("long packets: channel 0 with MaxBurst2 of 8");
+        foreach (entries[entry]) entries[entry] = (entry % 2 == 0) ? 0 : 17 + entry;
+        program_calendar(entries, 1);
+        program_bursts(8, 8);
+        foreach (lengths[position]) begin
+            void'(add_packet(0, lengths[position], lengths[position] == 2000 ? KIND_CUT : KIND_NORMAL));
+            if (lengths[position] == 2000) expected_cut++;
+        end
+        drain(40000);
+        check_counters();
+    endtask
+
+    task automatic run_vectors();
+        for (int line = 0; line < 16384; line++) vector_words[line] = {1'b1, 71'h0};
+        $readmemh("tests/cases/vectors_in.hex", vector_words);
+        while (vector_lines < 16384 && !vector_words[vector_lines][71]) vector_lines++;
+        if (vector_lines == 0 || vector_count == 0) fail("tests/cases/vectors_in.hex or vectors_out.hex has no data");
+        note($sformatf("vectors: %0d words in, %0d bytes out", vector_lines, vector_count));
+        vectors_mode = 1;
+        status_loss_allowed = 1;
+        rst_core_n = 1'b0;
+        rst_spi_n = 1'b0;
+        repeat (24) @(posedge clk_core);
+        @(negedge clk_core);
+        rst_core_n = 1'b1;
+        rst_spi_n = 1'b1;
+        @(posedge clk_spi);
+        vector_playing = 1;
+        while (vector_index < vector_lines) @(posedge clk_spi);
+        wait_ns(4000);
+        while (vector_position < vector_count) begin
+            @(posedge clk_core);
+            if ($realtime > 1000.0 * 200) break;
+        end
+        if (vector_position != vector_count) begin
+            fail($sformatf("%0d of %0d client frame bytes arrived", vector_position, vector_count));
+        end
+        wait_ns(2000);
+        note($sformatf("vectors: %0d frames matched", frames_seen));
+    endtask
+
+    // Watchdog
+    real watchdog_us = 100.0;
+
+    initial begin
+        #(watchdog_us * 1000.0);
+        fail($sformatf("watchdog after %0.0f us", watchdog_us));
+    end
+
+    initial begin
+        int seed;
+        if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+        if ($value$plusargs("seed=%d", seed)) void'($urandom(seed));
+        if (hec_of(16'h0004) != 16'h4084) fail("HEC function does not match the interface document");
+        begin
+            logic [31:0] code;
+            string digits;
+            digits = "123456789";
+            code = 32'hFFFFFFFF;
+            for (int position = 0; position < 9; position++) code = fcs_step(code, digits[position]);
+            if (~code != 32'hFC891918) fail("FCS function does not match the interface document");
+        end
+        note($sformatf("test %s, clk_core %0.2f ns", test_name, period_ns));
+        case (test_name)
+            "workload": run_workload();
+            "stalls": run_stalls();
+            "core_reset": run_core_reset();
+            "link_reset": run_link_reset();
+            "errors": run_errors();
+            "config": run_config();
+            "late_credit": run_late_credit();
+            "short_packets": run_short_packets();
+            "long_packets": run_long_packets();
+            "vectors": run_vectors();
+            default: fail($sformatf("unknown test %s", test_name));
+        endcase
+        if (!failed) $display("BENCH PASS");
+        $finish;
+    end
+
+endmodule

@@ -1,0 +1,224 @@
+// Espinho-SPI4 testbench shared state
+
+`timescale 1ns/1ps
+
+package espinho_tb_pkg;
+
+    localparam int CHANNELS = 16;
+    localparam int CONFIG_INDEX = 16;
+    localparam int UNSERVED_INDEX = 17;
+    localparam int QUEUES = 18;
+
+    // Packet kinds
+    localparam int KIND_NORMAL = 0;
+    localparam int KIND_ABORT = 1;
+    localparam int KIND_RESTART = 2;
+    localparam int KIND_ODD_BURST = 3;
+    localparam int KIND_CUT = 4;
+    localparam int KIND_UNSERVED = 5;
+    localparam int KIND_CONFIG = 6;
+
+    typedef struct packed {
+        int id;
+        int index;
+        int address;
+        int length;
+        int kind;
+        int stop_bytes;
+        bit ignore_credit;
+    } packet_t;
+
+    typedef struct packed {
+        int id;
+        int channel;
+        int length;
+    } frame_t;
+
+    typedef struct packed {
+        int tag;
+        int address;
+        int result;
+        bit check_data;
+        int data;
+    } reply_t;
+
+    // Run state
+    string test_name = "";
+    bit    failed = 0;
+    longint core_cycle = 0;
+
+    // Traffic queues, one for each channel, address 255 and unserved addresses
+    packet_t channel_queue[QUEUES][$];
+    int      next_packet_id = 1;
+    byte unsigned config_bytes[$];
+
+    // Frames expected on the mapper port, in order of their EOP
+    frame_t  expected_frames[$];
+    int      frames_seen = 0;
+    int      frame_cycles_max = 0;
+    int      long_frames_seen = 0;
+    bit      fcs_enabled = 0;
+    int      upi_value = 1;
+    bit      vectors_mode = 0;
+    int      vector_position = 0;
+    int      vector_count = 0;
+    int      map_ready_mode = 0;
+    int      map_ready_percent = 100;
+
+    // Replies expected on rpl_data
+    reply_t  expected_replies[$];
+    int      reply_values[int];
+    int      replies_seen = 0;
+    int      rpl_ready_mode = 0;
+    int      rpl_ready_percent = 100;
+
+    // Source control
+    bit      source_hold = 0;
+    bit      source_late = 0;
+    int      source_latency = 8;
+    int      corrupt_requests = 0;
+    int      corrupted_words = 0;
+    bit      abandon_request = 0;
+    bit      train_request = 0;
+    bit      auto_traffic = 0;
+    int      auto_min_length = 256;
+    int      auto_max_length = 1518;
+    int      auto_channels = 16;
+    bit      link_reset_active = 0;
+    bit      core_reset_active = 0;
+    bit      status_loss_allowed = 1;
+    bit      calendar_changing = 0;
+    bit      burst_size_changing = 0;
+    int      calendar[64];
+    int      cal_length = 17;
+    int      cal_repeat = 1;
+    int      cal_repeat_before = 1;
+    int      max_burst1 = 3;
+    int      max_burst2 = 2;
+    int      max_burst1_before = 3;
+    int      max_burst2_before = 2;
+
+    // Source observations
+    int      credit[QUEUES];
+    bit      status_up = 0;
+    int      status_frames = 0;
+    int      open_packets = 0;
+    int      dut_open_packets = 0;
+    longint  spi_cycle = 0;
+    longint  wait_cycles = 0;
+    longint  window_cycles = 0;
+    bit      window_open = 0;
+    int      packets_sent = 0;
+    int      source_lanes_queued = 0;
+    longint  quiet_cycles = 0;
+
+    function automatic void fail(string message);
+        if (!failed) $display("BENCH FAIL %0t ns: %s", $time, message);
+        failed = 1;
+        $finish;
+    endfunction
+
+    function automatic void note(string message);
+        $display("%0t ns: %s", $time, message);
+    endfunction
+
+    // Pick a pseudo-random payload byte from packet and position
+    function automatic logic [7:0] payload_byte(int id, int position);
+        logic [31:0] mix;
+        mix = id * 32'h9E3779B1 + position * 32'h85EBCA77;
+        mix = mix ^ (mix >> 15);
+        return mix[7:0] ^ mix[23:16];
+    endfunction
+
+    // Advance the GFP header check by one byte
+    function automatic logic [15:0] hec_step(logic [15:0] code, logic [7:0] data);
+        for (int bit_index = 7; bit_index >= 0; bit_index--) begin
+            logic feedback;
+            feedback = code[15] ^ data[bit_index];
+            code = {code[14:0], 1'b0};
+            if (feedback) code = code ^ 16'h1021;
+        end
+        return code;
+    endfunction
+
+    // Advance the payload FCS by one byte
+    function automatic logic [31:0] fcs_step(logic [31:0] code, logic [7:0] data);
+        for (int bit_index = 7; bit_index >= 0; bit_index--) begin
+            logic feedback;
+            feedback = code[31] ^ data[bit_index];
+            code = {code[30:0], 1'b0};
+            if (feedback) code = code ^ 32'h04C11DB7;
+        end
+        return code;
+    endfunction
+
+    function automatic logic [15:0] hec_of(logic [15:0] field);
+        return hec_step(hec_step(16'h0000, field[15:8]), field[7:0]);
+    endfunction
+
+    // Fold the 16-bit DIP-4 code into four check bits
+    function automatic logic [3:0] dip4_fold(logic [15:0] code);
+        logic [3:0] check;
+        for (int bit_index = 0; bit_index < 4; bit_index++) begin
+            check[bit_index] = code[bit_index] ^ code[bit_index + 4] ^ code[bit_index + 8] ^ code[bit_index + 12];
+        end
+        return check;
+    endfunction
+
+    function automatic logic [15:0] dip4_step(logic [15:0] code, logic [15:0] word);
+        return {code[14:0], code[15]} ^ word;
+    endfunction
+
+    function automatic int max_burst1_for(int index);
+        if (index == CONFIG_INDEX) return 1;
+        if (burst_size_changing && max_burst1_before < max_burst1) return max_burst1_before;
+        return max_burst1;
+    endfunction
+
+    function automatic int max_burst2_for(int index);
+        if (index == CONFIG_INDEX) return 1;
+        if (burst_size_changing && max_burst2_before < max_burst2) return max_burst2_before;
+        return max_burst2;
+    endfunction
+
+    function automatic int index_of_address(int address);
+        if (address < CHANNELS) return address;
+        if (address == 255) return CONFIG_INDEX;
+        return UNSERVED_INDEX;
+    endfunction
+
+    function automatic void default_calendar();
+        for (int entry = 0; entry < 64; entry++) begin
+            calendar[entry] = (entry < CHANNELS) ? entry : ((entry == CHANNELS) ? 255 : 0);
+        end
+        cal_length = CHANNELS + 1;
+        cal_repeat = 1;
+        cal_repeat_before = 1;
+        max_burst1 = 3;
+        max_burst2 = 2;
+        max_burst1_before = 3;
+        max_burst2_before = 2;
+    endfunction
+
+    function automatic int add_packet(int address, int length, int kind = KIND_NORMAL, int stop_bytes = 0);
+        packet_t packet;
+        packet.id = next_packet_id;
+        packet.index = index_of_address(address);
+        packet.address = address;
+        packet.length = length;
+        packet.kind = kind;
+        packet.stop_bytes = (stop_bytes > 0) ? stop_bytes : length;
+        packet.ignore_credit = (kind == KIND_UNSERVED);
+        next_packet_id++;
+        channel_queue[packet.index].push_back(packet);
+        return packet.id;
+    endfunction
+
+    function automatic int queued_packets();
+        int total;
+        total = 0;
+        for (int index = 0; index < QUEUES; index++) total += channel_queue[index].size();
+        return total;
+    endfunction
+
+endpackage

@@ -1,0 +1,207 @@
+// GFP-F mapper port checker
+
+`timescale 1ns/1ps
+
+module map_checker (
+    input  logic        clk_core,
+    input  logic        rst_core_n,
+    input  logic [63:0] map_data,
+    input  logic        map_valid,
+    output logic        map_ready
+);
+
+    import espinho_tb_pkg::*;
+
+    // Frame being received
+    logic [7:0]  header[4];
+    int          header_count = 0;
+    bit          in_payload = 0;
+    int          payload_left = 0;
+    int          offset = 0;
+    logic [15:0] pli = 16'h0;
+    logic [15:0] type_field = 16'h0;
+    logic [15:0] check_field = 16'h0;
+    logic [7:0]  cid = 8'h0;
+    logic [7:0]  spare = 8'h0;
+    int          payload_length = 0;
+    bit          has_fcs = 0;
+    logic [31:0] fcs = 32'hFFFFFFFF;
+    logic [31:0] fcs_received = 32'h0;
+    logic [42:0] history = 43'h0;
+    frame_t      frame;
+    longint      first_cycle = 0;
+    bit          stalled = 0;
+
+    // Port state
+    bit          started = 0;
+    bit          held_word = 0;
+    logic [63:0] last_data = 64'h0;
+    int          reset_cycles = 0;
+    int          release_cycles = 0;
+
+    // Vectors expected on the wire
+    logic [8:0]  vector_bytes[262144];
+
+    initial begin
+        map_ready = 1'b1;
+        if ($test$plusargs("test=vectors")) load_vectors();
+    end
+
+    function automatic void load_vectors();
+        for (int position = 0; position < 262144; position++) vector_bytes[position] = 9'h100;
+        $readmemh("tests/cases/vectors_out.hex", vector_bytes);
+        vector_count = 0;
+        while (vector_count < 262144 && vector_bytes[vector_count] != 9'h100) vector_count++;
+    endfunction
+
+    function automatic logic [7:0] descramble(logic [7:0] scrambled);
+        logic [7:0] clear;
+        for (int bit_index = 7; bit_index >= 0; bit_index--) begin
+            clear[bit_index] = scrambled[bit_index] ^ history[42];
+            history = {history[41:0], scrambled[bit_index]};
+        end
+        return clear;
+    endfunction
+
+    function automatic void compare_vector(logic [7:0] wire_byte);
+        if (!vectors_mode) return;
+        if (vector_position >= vector_count) fail($sformatf("client frame byte %0d beyond the %0d bytes of vectors_out", vector_position, vector_count));
+        else if (vector_bytes[vector_position][7:0] != wire_byte) begin
+            fail($sformatf("client frame byte %0d is %02h, vectors_out has %02h", vector_position, wire_byte, vector_bytes[vector_position][7:0]));
+        end
+        vector_position++;
+    endfunction
+
+    // Check the payload headers once the extension header is complete
+    function automatic void check_headers();
+        has_fcs = type_field[12];
+        payload_length = pli - 8 - (has_fcs ? 4 : 0);
+        if (type_field[15:13] != 3'b000) fail($sformatf("PTI %b", type_field[15:13]));
+        if (type_field[11:8] != 4'b0001) fail($sformatf("EXI %b", type_field[11:8]));
+        if (!vectors_mode && has_fcs != fcs_enabled) fail($sformatf("PFI %b with FCS_EN %b", has_fcs, fcs_enabled));
+        if (!vectors_mode && type_field[7:0] != upi_value[7:0]) fail($sformatf("UPI %02h, expected %02h", type_field[7:0], upi_value[7:0]));
+        if (spare != 8'h00) fail($sformatf("spare byte %02h", spare));
+        if (cid >= CHANNELS) fail($sformatf("CID %0d", cid));
+        if (payload_length < 1) fail($sformatf("PLI %0d leaves no payload", pli));
+        if (vectors_mode) return;
+        if (expected_frames.size() == 0) begin
+            fail($sformatf("unexpected frame on channel %0d, %0d bytes", cid, payload_length));
+            return;
+        end
+        frame = expected_frames[0];
+        expected_frames.delete(0);
+        if (frame.channel != cid || frame.length != payload_length) begin
+            fail($sformatf("frame on channel %0d of %0d bytes, expected packet %0d on channel %0d of %0d bytes",
+                cid, payload_length, frame.id, frame.channel, frame.length));
+        end
+    endfunction
+
+    // Take one byte of the stream
+    function automatic void take_byte(logic [7:0] wire_byte);
+        logic [7:0] clear;
+        if (!in_payload) begin
+            if (header_count == 0) begin
+                first_cycle = core_cycle;
+                stalled = 0;
+            end
+            header[header_count] = wire_byte;
+            header_count++;
+            if (header_count < 4) return;
+            header_count = 0;
+            pli = {header[0], header[1]} ^ 16'hB6AB;
+            check_field = {header[2], header[3]} ^ 16'h31E0;
+            if (check_field != hec_of(pli)) fail($sformatf("cHEC %04h for PLI %04h", check_field, pli));
+            if (pli == 16'h0000) return;
+            if (pli < 16'd4) fail($sformatf("PLI %0d", pli));
+            for (int position = 0; position < 4; position++) compare_vector(header[position]);
+            in_payload = 1;
+            payload_left = pli;
+            offset = 0;
+            fcs = 32'hFFFFFFFF;
+            return;
+        end
+
+        // Descramble the payload area
+        compare_vector(wire_byte);
+        clear = descramble(wire_byte);
+        case (offset)
+            0: type_field[15:8] = clear;
+            1: type_field[7:0] = clear;
+            2: check_field[15:8] = clear;
+            3: begin
+                check_field[7:0] = clear;
+                if (check_field != hec_of(type_field)) fail($sformatf("tHEC %04h for type %04h", check_field, type_field));
+            end
+            4: cid = clear;
+            5: spare = clear;
+            6: check_field[15:8] = clear;
+            7: begin
+                check_field[7:0] = clear;
+                if (check_field != hec_of({cid, spare})) fail($sformatf("eHEC %04h for CID %02h", check_field, cid));
+                check_headers();
+            end
+            default: begin
+                if (offset < 8 + payload_length) begin
+                    fcs = fcs_step(fcs, clear);
+                    if (!vectors_mode && clear != payload_byte(frame.id, offset - 8)) begin
+                        fail($sformatf("packet %0d on channel %0d: byte %0d is %02h, expected %02h",
+                            frame.id, frame.channel, offset - 8, clear, payload_byte(frame.id, offset - 8)));
+                    end
+                end else begin
+                    fcs_received = {fcs_received[23:0], clear};
+                end
+            end
+        endcase
+        offset++;
+        payload_left--;
+        if (payload_left > 0) return;
+
+        // Close the frame
+        in_payload = 0;
+        if (has_fcs && fcs_received != ~fcs) fail($sformatf("FCS %08h, expected %08h, channel %0d", fcs_received, ~fcs, cid));
+        frames_seen++;
+        if (payload_length == 1518 && !stalled) begin
+            long_frames_seen++;
+            if (core_cycle - first_cycle > frame_cycles_max) frame_cycles_max = int'(core_cycle - first_cycle);
+        end
+    endfunction
+
+    always @(posedge clk_core) begin
+        bit transfer;
+        transfer = map_valid && map_ready;
+
+        // Clear everything while the core is in reset
+        if (!rst_core_n) begin
+            reset_cycles++;
+            release_cycles = 0;
+            started = 0;
+            held_word = 0;
+            header_count = 0;
+            in_payload = 0;
+            history = 43'h0;
+            expected_frames.delete();
+            if (reset_cycles > 10 && map_valid) fail("map_valid high in core reset");
+        end else begin
+            reset_cycles = 0;
+            release_cycles++;
+            if (!started && map_valid) started = 1;
+            if (!started && release_cycles > 40) fail("map_valid low 40 cycles after core reset");
+            if (started && !map_valid) fail("map_valid low after core reset");
+            if (held_word && map_data != last_data) fail("map_data changed during a stall");
+            if ((header_count > 0 || in_payload) && map_valid && !map_ready) stalled = 1;
+            held_word = map_valid && !map_ready;
+            last_data = map_data;
+            if (transfer && !core_reset_active) begin
+                for (int position = 0; position < 8; position++) take_byte(map_data[63 - 8 * position -: 8]);
+            end
+        end
+
+        // Drive the ready pattern
+        case (map_ready_mode)
+            0: map_ready <= 1'b1;
+            1: map_ready <= ($urandom_range(99) < map_ready_percent);
+            default: map_ready <= 1'b0;
+        endcase
+    end
+
+endmodule

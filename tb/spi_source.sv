@@ -1,0 +1,426 @@
+// SPI-4.2 source model
+
+`timescale 1ns/1ps
+
+module spi_source (
+    input  logic        clk_spi,
+    input  logic        stat_clk,
+    input  logic [1:0]  stat_data,
+    output logic [63:0] spi_data,
+    output logic [3:0]  spi_ctl,
+    output logic        spi_valid
+);
+
+    import espinho_tb_pkg::*;
+
+    typedef struct packed {
+        longint apply_cycle;
+        int     index;
+        int     status;
+    } grant_t;
+
+    // Lanes waiting to go out: bit 17 marks a wait for credit, bit 16 a control word
+    logic [17:0] lanes[$];
+    logic [15:0] dip_code = 16'h0000;
+    logic [1:0]  pending_eops = 2'b00;
+    bit          last_was_control = 1;
+    longint      lane_count = 0;
+    longint      last_sop[QUEUES];
+    int          round_robin = 0;
+
+    // Open packet of each queue
+    bit          is_open[QUEUES];
+    packet_t     current[QUEUES];
+    int          sent_bytes[QUEUES];
+    bit          restart_open[QUEUES];
+
+    grant_t      grants[$];
+
+    // Status frame being received
+    logic [1:0]  frame_words[$];
+    int          framing_run = 0;
+    bit          in_frame = 0;
+    bit          checked = 0;
+
+    initial begin
+        spi_data = 64'h0;
+        spi_ctl = 4'h0;
+        spi_valid = 1'b0;
+        for (int index = 0; index < QUEUES; index++) begin
+            is_open[index] = 0;
+            restart_open[index] = 0;
+            credit[index] = 0;
+            last_sop[index] = -100;
+        end
+    end
+
+    // Queue one control word with its DIP-4
+    function automatic void push_control(logic [15:0] word, bit corrupt, bit waiting);
+        logic [15:0] code;
+        code = dip4_step(dip_code, {word[15:4], 4'hF});
+        word[3:0] = dip4_fold(code);
+        if (corrupt) word[3:0] = ~word[3:0];
+        lanes.push_back({waiting, 1'b1, word});
+        dip_code = 16'h0000;
+        last_was_control = 1;
+        lane_count++;
+    endfunction
+
+    function automatic void push_data(logic [15:0] word);
+        lanes.push_back({2'b00, word});
+        dip_code = dip4_step(dip_code, word);
+        last_was_control = 0;
+        lane_count++;
+    endfunction
+
+    function automatic void push_idle(bit waiting);
+        bit corrupt;
+        corrupt = 0;
+        if (corrupt_requests > 0 && last_was_control && pending_eops == 2'b00) begin
+            corrupt = 1;
+            corrupt_requests--;
+            corrupted_words++;
+        end
+        push_control({1'b0, pending_eops, 13'h0000}, corrupt, waiting);
+        pending_eops = 2'b00;
+    endfunction
+
+    // Queue a training sequence after an idle control word
+    function automatic void push_training();
+        push_idle(0);
+        for (int repeat_index = 0; repeat_index < 2; repeat_index++) begin
+            for (int lane = 0; lane < 10; lane++) push_control(16'h0FFF, 0, 0);
+            for (int lane = 0; lane < 10; lane++) begin
+                lanes.push_back({2'b00, 16'hF000});
+                lane_count++;
+            end
+        end
+        last_was_control = 1;
+    endfunction
+
+    function automatic logic [7:0] next_config_byte();
+        logic [7:0] value;
+        value = config_bytes[0];
+        config_bytes.delete(0);
+        return value;
+    endfunction
+
+    function automatic int blocks_left(int index);
+        int remaining;
+        remaining = current[index].stop_bytes - sent_bytes[index];
+        return (remaining + 15) / 16;
+    endfunction
+
+    function automatic bit has_work(int index);
+        return is_open[index] || channel_queue[index].size() > 0;
+    endfunction
+
+    // Decide whether a queue may start a burst now
+    function automatic bit eligible(int index);
+        if (!has_work(index)) return 0;
+        if (index == UNSERVED_INDEX) return 1;
+        if (!is_open[index] && channel_queue[index][0].ignore_credit) return 1;
+        if (!status_up) return 0;
+        if (credit[index] < 1) return 0;
+        if (!is_open[index] && lane_count - last_sop[index] < 8) return 0;
+        if (source_late && index != CONFIG_INDEX) begin
+            bit due;
+            int burst;
+            due = 0;
+            burst = credit[index] * 2 + 3;
+            foreach (grants[position]) begin
+                if (grants[position].index == index && grants[position].apply_cycle - spi_cycle <= burst) due = 1;
+            end
+            return due;
+        end
+        return 1;
+    endfunction
+
+    // Add a packet of random length to an idle channel
+    function automatic void refill();
+        if (!auto_traffic) return;
+        for (int channel = 0; channel < auto_channels; channel++) begin
+            if (channel_queue[channel].size() == 0 && !is_open[channel]) begin
+                void'(add_packet(channel, $urandom_range(auto_max_length, auto_min_length)));
+            end
+        end
+    endfunction
+
+    // Queue one burst of a queue, with its payload control word
+    function automatic void push_burst(int index);
+        int blocks;
+        int burst_bytes;
+        bit start;
+        packet_t packet;
+        start = !is_open[index];
+        if (start) begin
+            current[index] = channel_queue[index][0];
+            channel_queue[index].delete(0);
+            is_open[index] = 1;
+            restart_open[index] = 0;
+            sent_bytes[index] = 0;
+            last_sop[index] = lane_count;
+            open_packets++;
+        end
+        packet = current[index];
+        blocks = blocks_left(index);
+        if (!packet.ignore_credit && index != UNSERVED_INDEX) begin
+            if (blocks > credit[index]) blocks = credit[index];
+            credit[index] -= blocks;
+        end else if (index == CONFIG_INDEX) begin
+            credit[index] = 0;
+        end
+        burst_bytes = blocks * 16;
+        if (burst_bytes > packet.stop_bytes - sent_bytes[index]) burst_bytes = packet.stop_bytes - sent_bytes[index];
+        push_control({1'b1, pending_eops, start, packet.address[7:0], 4'h0}, 0, 0);
+        pending_eops = 2'b00;
+        for (int position = 0; position < burst_bytes; position += 2) begin
+            logic [7:0] first;
+            logic [7:0] second;
+            first = (index == CONFIG_INDEX) ? next_config_byte() : payload_byte(packet.id, sent_bytes[index] + position);
+            second = 8'h00;
+            if (position + 1 < burst_bytes) begin
+                second = (index == CONFIG_INDEX) ? next_config_byte() : payload_byte(packet.id, sent_bytes[index] + position + 1);
+            end
+            push_data({first, second});
+        end
+        sent_bytes[index] += burst_bytes;
+        if (sent_bytes[index] < packet.stop_bytes) return;
+
+        // Close the packet as its kind asks
+        is_open[index] = 0;
+        open_packets--;
+        packets_sent++;
+        if (packet.kind == KIND_ABORT) begin
+            pending_eops = 2'b01;
+        end else if (packet.kind == KIND_RESTART || packet.kind == KIND_ODD_BURST) begin
+            pending_eops = 2'b00;
+            restart_open[index] = (packet.kind == KIND_RESTART);
+        end else begin
+            pending_eops = (burst_bytes % 2 == 1) ? 2'b11 : 2'b10;
+        end
+        if (packet.kind == KIND_NORMAL && index < CHANNELS) begin
+            frame_t frame;
+            frame.id = packet.id;
+            frame.channel = index;
+            frame.length = packet.length;
+            expected_frames.push_back(frame);
+        end
+    endfunction
+
+    // Plan lanes until a whole word can leave
+    function automatic void plan();
+        while (lanes.size() < 4) begin
+            int chosen;
+            bit wanting;
+            if (train_request) begin
+                train_request = 0;
+                push_training();
+                continue;
+            end
+            refill();
+            chosen = -1;
+            wanting = 0;
+            if (!core_reset_active) begin
+                for (int step = 0; step < QUEUES; step++) begin
+                    int index;
+                    index = (round_robin + step) % QUEUES;
+                    if (source_hold && index != CONFIG_INDEX) continue;
+                    if (has_work(index)) wanting = 1;
+                    if (chosen < 0 && eligible(index)) chosen = index;
+                end
+            end
+            if (chosen >= 0) begin
+                round_robin = (chosen + 1) % QUEUES;
+                push_burst(chosen);
+            end else begin
+                push_idle(wanting && status_up && !source_hold);
+            end
+        end
+    endfunction
+
+    // Apply statuses whose latency has passed
+    function automatic void apply_grants();
+        while (grants.size() > 0 && grants[0].apply_cycle <= spi_cycle) begin
+            grant_t grant;
+            grant = grants[0];
+            grants.delete(0);
+            if (grant.status == 0) begin
+                credit[grant.index] = max_burst1_for(grant.index);
+            end else if (grant.status == 1) begin
+                if (credit[grant.index] < max_burst2_for(grant.index)) credit[grant.index] = max_burst2_for(grant.index);
+            end
+        end
+    endfunction
+
+    // Drive one word per clk_spi cycle
+    always @(posedge clk_spi) begin
+        logic [63:0] data;
+        logic [3:0]  control;
+        bit          waiting;
+        spi_cycle++;
+        if (core_reset_active || link_reset_active) begin
+            lanes.delete();
+            grants.delete();
+            for (int index = 0; index < QUEUES; index++) begin
+                if (is_open[index]) open_packets--;
+                is_open[index] = 0;
+                restart_open[index] = 0;
+                if (core_reset_active) credit[index] = 0;
+            end
+            dip_code = 16'h0000;
+            pending_eops = 2'b00;
+            last_was_control = 1;
+            if (core_reset_active) channel_queue[CONFIG_INDEX].delete();
+            if (core_reset_active) config_bytes.delete();
+            train_request = 1;
+        end
+        if (core_reset_active) begin
+            status_up = 0;
+            checked = 0;
+            in_frame = 0;
+            framing_run = 0;
+        end
+        if (abandon_request) begin
+            abandon_request = 0;
+            for (int index = 0; index < CHANNELS; index++) begin
+                if (is_open[index]) open_packets--;
+                is_open[index] = 0;
+                restart_open[index] = 0;
+            end
+        end
+        apply_grants();
+        plan();
+        dut_open_packets = 0;
+        for (int index = 0; index < CHANNELS; index++) dut_open_packets += (is_open[index] || restart_open[index]) ? 1 : 0;
+        waiting = 0;
+        for (int lane = 0; lane < 4; lane++) begin
+            logic [17:0] entry;
+            entry = lanes[0];
+            lanes.delete(0);
+            data[63 - 16 * lane -: 16] = entry[15:0];
+            control[3 - lane] = entry[16];
+            if (entry[17]) waiting = 1;
+        end
+        if (control == 4'hF && !data[63] && !data[47] && !data[31] && !data[15]) quiet_cycles++;
+        else quiet_cycles = 0;
+        source_lanes_queued = lanes.size();
+        if (window_open) begin
+            window_cycles++;
+            if (waiting) wait_cycles++;
+        end
+        spi_data <= data;
+        spi_ctl <= control;
+        spi_valid <= 1'b1;
+    end
+
+    function automatic int frame_statuses();
+        return cal_length * cal_repeat;
+    endfunction
+
+    function automatic int address_at(int position);
+        return calendar[position % cal_length];
+    endfunction
+
+    // Hand a status to the credit pipeline
+    function automatic void take_status(int position, logic [1:0] status);
+        grant_t grant;
+        int address;
+        if (calendar_changing) begin
+            address = (position % cal_length == CHANNELS) ? 255 : 0;
+            if (address != 255 && status != 2'b10) begin
+                fail($sformatf("status %b at position %0d while the calendar changes, for a channel that holds full credit", status, position));
+            end
+        end else begin
+            address = address_at(position);
+        end
+        if (address >= CHANNELS && address != 255) begin
+            if (status != 2'b10) fail($sformatf("status %b for unserved address %0d", status, address));
+            return;
+        end
+        grant.apply_cycle = spi_cycle + source_latency;
+        grant.index = index_of_address(address);
+        grant.status = status;
+        grants.push_back(grant);
+    endfunction
+
+    function automatic logic [1:0] dip2_of(int count);
+        logic [1:0] code;
+        code = 2'b00;
+        for (int position = 0; position < count; position++) begin
+            code = {code[0], code[1]} ^ frame_words[position];
+        end
+        return ~code;
+    endfunction
+
+    // Check a finished frame against one or two candidate lengths
+    function automatic void finish_frame();
+        int size;
+        int candidates[2];
+        bit matched;
+        int matched_statuses;
+        size = frame_words.size();
+        matched_statuses = 0;
+        candidates[0] = cal_length * cal_repeat;
+        candidates[1] = cal_length * (calendar_changing ? cal_repeat_before : cal_repeat);
+        matched = 0;
+        foreach (candidates[choice]) begin
+            int statuses;
+            statuses = candidates[choice];
+            if (!matched && size == statuses + 1 && dip2_of(statuses) == frame_words[statuses]) begin
+                matched = 1;
+                matched_statuses = statuses;
+            end
+            if (!matched && size == statuses && dip2_of(statuses) == 2'b11) begin
+                matched = 1;
+                matched_statuses = statuses;
+            end
+        end
+        if (!matched) begin
+            foreach (candidates[choice]) begin
+                if (size == candidates[choice] + 1) fail($sformatf("status frame of %0d statuses has a wrong DIP-2", candidates[choice]));
+            end
+            if (!status_loss_allowed) fail($sformatf("status frame of %0d words, expected %0d statuses and DIP-2", size, candidates[0]));
+            status_up = 0;
+            checked = 0;
+            return;
+        end
+        if (!checked || calendar_changing) begin
+            for (int position = 0; position < matched_statuses; position++) begin
+                take_status(position, frame_words[position]);
+            end
+        end
+        checked = 1;
+        status_up = 1;
+        status_frames++;
+    endfunction
+
+    // Receive the FIFO status frames
+    always @(negedge stat_clk) begin
+        logic [1:0] word;
+        word = stat_data;
+        if (word == 2'b11) begin
+            if (in_frame) finish_frame();
+            in_frame = 0;
+            framing_run++;
+            if (framing_run > 2) begin
+                if (status_up && !status_loss_allowed) fail("status port sends framing continuously");
+                status_up = 0;
+                checked = 0;
+            end
+        end else begin
+            if (!in_frame && framing_run == 0) begin
+                if (!status_loss_allowed) fail("status word outside a frame");
+            end else begin
+                if (!in_frame) frame_words.delete();
+                in_frame = 1;
+                frame_words.push_back(word);
+                if (checked && !calendar_changing && frame_words.size() <= frame_statuses()) begin
+                    take_status(frame_words.size() - 1, word);
+                end
+            end
+            framing_run = 0;
+        end
+    end
+
+endmodule
