@@ -13,9 +13,9 @@ Reference model
 ``model/espinho_model.py`` uses the Python standard library only. It contains
 DIP-4 and DIP-2, the GFP core, type and extension headers with their HECs, the
 FCS, the x43+1 scrambler and descrambler, idle frames, frame building from
-packets, the credit counts of one address (``held``, ``older`` and the timer,
-the status choice, grants and block charges) and a decoder that turns a
-stream of ``spi_data`` words back into packets. Run its self-test with::
+packets, the credit count ``held`` of every address with the status choice,
+grants and block charges, and a decoder that turns a stream of ``spi_data``
+words back into packets. Run its self-test with::
 
     python3 model/espinho_model.py --self-test
 
@@ -43,7 +43,8 @@ The self-test checks values that do not come from the model itself:
    * - Descrambler on scrambled data
      - the data
 
-The self-test fails on a wrong FCS generator and on a scrambler delay of 42.
+The self-test fails on a wrong FCS generator, on a scrambler delay of 42 and
+on a grant sent while a block of the previous grant is still held.
 
 Vectors
 -------
@@ -99,17 +100,15 @@ Message model
 ``model/credit.m`` covers two channels with regions of 4 segments, MaxBurst1 of
 2 and MaxBurst2 of 1. The source may spend its credit at any moment and ends a
 packet after any block. Statuses travel in a queue of 2 and blocks in a queue
-of 2. The sink keeps ``held``, ``older`` and the timer of each channel, chooses
-statuses by the rules of the interface document and charges every arriving
-block. The packer allocates segments, applies both cut rules and writes
-descriptors. The write queue, the pending-descriptor FIFO, the descriptor
-queue of 3 entries, the reader and segment release follow.
+of 2. The sink keeps ``held`` for each channel, chooses statuses by the rules
+in "Espinho-SPI4 interface", section "Credit, as the block counts it", and
+charges every arriving block. The packer allocates segments, applies both cut
+rules and writes descriptors. The write queue, the pending-descriptor FIFO,
+the descriptor queue of 3 entries, the reader and segment release follow.
 
-The round trip is modelled as a mark. When the source acts on a grant, it puts
-a mark for that channel into the block stream, and the timer of the channel
-can run out only once the mark of its latest grant has reached the sink. So
-``older`` is cleared only after every block sent before the status arrived has
-arrived, which is what ``ROUND_TRIP`` must guarantee.
+The model has no round-trip time. A status in flight is an entry of the status
+queue, and the grant it carries is counted with the source's credit until the
+source takes it.
 
 .. list-table::
    :header-rows: 1
@@ -121,12 +120,12 @@ arrived, which is what ``ROUND_TRIP`` must guarantee.
        allocated, a release finds it written, and ``fill`` equals the used
        segments
    * - No overrun
-     - Source credit plus blocks in flight never exceed ``held + older``, and
-       a block that finds both zero is an error
+     - Source credit plus the blocks and grants in flight never exceed
+       ``held``, and a block that finds ``held`` zero is an error
    * - Room
-     - ``held + older`` never exceeds the free segments of the region, and
-       the outstanding credit with the pending and queued descriptors stays
-       within the descriptor queue
+     - ``held`` never exceeds the free segments of the region, and the sum of
+       ``held`` with the pending and queued descriptors stays within the
+       descriptor queue
    * - Data
      - A descriptor reaches the queue only when every one of its segments is
        written, and the reader reads only written segments
@@ -134,12 +133,13 @@ arrived, which is what ``ROUND_TRIP`` must guarantee.
      - Every descriptor carries the number of descriptors ahead of it, which
        must be 0 when it is read
    * - Deadlock
-     - No state without an enabled rule, and no channel that has an open
-       packet, no credit, nothing in flight and a region holding only that
-       packet, where no status but Satisfied can be chosen
+     - No state without an enabled rule, ``held`` is 0 whenever the source
+       has no credit and nothing is in flight for the channel, and no channel
+       has an open packet, no credit, nothing in flight and a region holding
+       only that packet while no status but Satisfied can be chosen
 
-A message that a state does not expect (a mark with no grant outstanding, an
-SOP while a packet is open, a block with no open packet) is an error.
+A message that a state does not expect (an SOP while a packet is open, a
+block with no open packet) is an error.
 
 The model leaves out address 255, DIP-4 errors and loss of sync (and with them
 the rule that refuses a packet while fewer than N + 4 pending entries are
@@ -175,31 +175,37 @@ and pending FIFO share one pool, which stands for the shared credit limit.
 Findings
 --------
 
+Each model found one fault in the specification as first written, and the
+specification has taken the change shown.
+
 .. list-table::
    :header-rows: 1
 
    * - Model
      - Counterexample
-     - Proposed change to the specification
+     - Change taken
    * - Message
-     - Starving grants 2 blocks and one arrives, so ``held`` is 1. A second
-       Starving sets ``older`` to 1 and ``held`` to 2, and the source sets
-       its credit to 2, dropping the block it had not spent. Its next two
-       blocks are charged to ``older`` and then ``held``, which leaves
-       ``held`` at 1 while the source holds nothing. The open packet holds 3
-       of 4 segments. Starving needs 2 free segments beyond ``held``, Hungry
-       needs ``held`` below 1, and the cut needs fewer than 1 free segment,
-       so the channel waits for ever (14 steps).
-     - Send Starving or Hungry only while ``held`` is 0. The source then
-       never holds unspent credit when a grant arrives, ``older`` is always
-       0, and the credit count is exact. One channel alone then receives at
-       most MaxBurst1 blocks per status round trip.
+     - The sink kept a second count, ``older``, for the credit of the grant
+       before the latest one, cleared by a timer of ``ROUND_TRIP`` cycles, and
+       could grant whenever ``held`` was below the grant. Starving grants 2
+       blocks and one arrives, so ``held`` is 1. A second Starving sets
+       ``older`` to 1 and ``held`` to 2, and the source sets its credit to 2,
+       dropping the block it had not spent. Its next two blocks are charged
+       to ``older`` and then ``held``, which leaves ``held`` at 1 while the
+       source holds nothing. The open packet holds 3 of 4 segments, so
+       neither status can be granted and the cut rule does not apply. The
+       channel waits for ever (14 steps).
+     - Starving or Hungry is sent only while ``held`` is 0, and sets ``held``
+       to the grant. The source then never holds unspent credit when a grant
+       arrives, and the count is exact. ``older``, the timer and the
+       ``ROUND_TRIP`` register were removed. One channel alone receives at
+       most MaxBurst1 blocks per calendar slot of its own.
    * - Cycle
      - The encapsulator stops taking segments (``map_ready`` low) while a
        4-segment frame is read. Reads go on at one per bank per ``clk_half``
        cycle and the prefetch FIFO overflows (23 steps).
-     - State that the read scheduler starts a segment read only while the
-       prefetch FIFO has room for it and for every read in flight.
+     - The read scheduler starts a segment read only while the prefetch FIFO
+       has room for it and for every read in flight.
 
 At full size the first case needs only a packet that fills its region to
 within MaxBurst2 segments. With MaxBurst2 of 8, a packet of 120 stored
@@ -207,12 +213,20 @@ segments leaves 8 free, and one block of unspent credit dropped by a Starving
 holds the channel at Satisfied, although packets of up to 1,936 bytes are
 specified as always stored.
 
-A failing run stops at the first counterexample, so its state count varies
-from run to run with four threads.
+A cut of a stuck packet without an arriving block was also tried as a fix. It
+makes a descriptor that no block paid for, and the model then breaks the
+descriptor limit, so it was not taken.
 
-A cut of a stuck packet without an arriving block was tried as the other fix.
-It makes a descriptor that no block paid for, and the model then breaks the
-descriptor limit, so it is not proposed.
+To show that the checks still catch the old behaviour, each model was also run
+from a copy with the old rule put back. In the message model the grant
+condition became ``held`` below the grant, without ``older``. It fails after
+five rules: Starving grants 2, the source takes it and sends one block, the
+sink charges that block, and a second Starving is sent while the source still
+holds 1 block. The source can spend that block before the status arrives and
+2 more after it, 3 blocks against a count of 2, so the invariant "source never
+holds more than the sink counts" fails. In the
+cycle model the room condition was taken out of the read scheduler, and the
+prefetch FIFO overflows again.
 
 .. list-table::
    :header-rows: 1
@@ -222,21 +236,24 @@ descriptor limit, so it is not proposed.
      - States explored
      - Result
    * - Message
-     - as written
-     - about 8,000
-     - deadlock predicate fails
+     - grant while ``held`` is below the grant
+     - 29
+     - no-overrun invariant fails
    * - Message
-     - grant only while ``held`` is 0
-     - 16,664,868
-     - passes, 173 s on 4 threads
+     - as specified
+     - 4,019,622
+     - passes, 50 s on 4 threads
    * - Cycle
-     - as written
-     - 1,000 to 8,000
+     - read without the room condition
+     - 1,720
      - prefetch FIFO overflows
    * - Cycle
-     - read waits for room
+     - as specified
      - 247,198
      - passes, 2 s
+
+A failing run stops at the first counterexample, so its state count varies
+from run to run with four threads.
 
 Decisions
 ---------
@@ -264,7 +281,4 @@ Install Rumur (Debian package ``rumur``) and run::
 
 The generated C is compiled with ``-O2 -mcx16`` and every run is limited to
 five minutes and four threads. Output goes to ``build/model/``, and a failing
-run leaves its counterexample in a ``.failed`` log. Both models check the rules
-as written and fail with the counterexamples above. Each has one constant
-(``GrantOnlyWhenSpent``, ``ReadWaitsForRoom``) that turns on the proposed
-change. Set it to ``true`` once the specification takes the change.
+run leaves its counterexample in a ``.failed`` log. Both models pass.
