@@ -1,0 +1,61 @@
+# Espinho-SPI4 flow settings
+
+PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+FLOW_SCRIPTS := $(PROJECT_ROOT)/flow
+SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM_NAMES := RM_IHPSG13_2P_1024x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist
+
+export DESIGN_NAME = espinho
+export DESIGN_NICKNAME = espinho
+export PLATFORM = ihp-sg13g2
+
+# Sources and constraints
+export VERILOG_FILES = $(sort $(wildcard $(PROJECT_ROOT)/rtl/*.sv))
+export SDC_FILE = $(PROJECT_ROOT)/constraints/func.sdc
+export SYNTH_HDL_FRONTEND = slang
+# Every memory is a macro behind a wrapper, so register arrays stay flops
+export SYNTH_SLANG_ARGS = --no-implicit-memories
+
+# Macros, with their slow and fast views
+export ADDITIONAL_LEFS = $(foreach name,$(SRAM_NAMES),$(SRAM_DIR)/lef/$(name).lef)
+export ADDITIONAL_GDS = $(foreach name,$(SRAM_NAMES),$(SRAM_DIR)/gds/$(name).gds)
+export ADDITIONAL_LIBS = $(foreach name,$(SRAM_NAMES),$(SRAM_DIR)/lib/$(name)_slow_1p08V_125C.lib)
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                        $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                        $(foreach name,$(SRAM_NAMES),$(SRAM_DIR)/lib/$(name)_fast_1p32V_m55C.lib)
+export LIB_FILES = $(SLOW_LIB_FILES)
+
+# Synthesis
+# Flops with QN have no plain scan twin among the sdfrbpq cells, so keep
+# synthesis to the Q-only flop.
+export DONT_USE_CELLS += sg13g2_dfrbp_1 sg13g2_dfrbp_2 sg13g2_sdfrbp_1 sg13g2_sdfrbp_2 sg13g2_sdfbbp_1
+export ABC_AREA = 1
+export REMOVE_ABC_BUFFERS = 1
+export SYNTH_HIERARCHICAL = 1
+
+# Floorplan
+-include $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/$(or $(FLOW_VARIANT),base)/outline.mk
+export MAKE_TRACKS = $(FLOW_SCRIPTS)/tracks.tcl
+export FASTROUTE_TCL = $(FLOW_SCRIPTS)/fastroute.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/floorplan.tcl
+export IO_CONSTRAINTS = $(FLOW_SCRIPTS)/pins.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/macros.tcl
+export POST_MACRO_PLACE_TCL = $(FLOW_SCRIPTS)/regions.tcl
+export TAPCELL_TCL = $(FLOW_SCRIPTS)/rows.tcl
+export PDN_TCL = $(FLOW_SCRIPTS)/pdn.tcl
+export POST_PDN_TCL = $(FLOW_SCRIPTS)/clock_cells.tcl
+
+# Placement
+export PLACE_DENSITY = 0.62
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+
+# Repair and tree
+export HOLD_SLACK_MARGIN = 0.05
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+
+# Routing
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
