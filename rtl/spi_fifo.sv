@@ -1,0 +1,118 @@
+// SPI-4.2 input FIFO
+
+module spi_fifo (
+    input  logic        clk_spi,
+    input  logic        spi_wr_rst_n,
+    input  logic [63:0] spi_data,
+    input  logic [3:0]  spi_ctl,
+    input  logic        spi_valid,
+    input  logic        clk_core,
+    input  logic        core_rst_n,
+    input  logic        link_rst,
+    input  logic        scan_en,
+    output logic        word_valid,
+    output logic [63:0] word_data,
+    output logic [3:0]  word_ctl
+);
+
+    localparam int DEPTH = 16;
+
+    // Write pointer
+    logic [4:0] write_binary;
+    logic [4:0] write_gray;
+    logic [4:0] read_gray_spi;
+    logic       full;
+    logic       write;
+    logic [4:0] write_binary_next;
+
+    assign full = write_gray == {~read_gray_spi[4:3], read_gray_spi[2:0]};
+    assign write = spi_valid & ~full;
+    assign write_binary_next = write_binary + 5'd1;
+
+    always_ff @(posedge clk_spi or negedge spi_wr_rst_n) begin
+        if (!spi_wr_rst_n) begin
+            write_binary <= '0;
+            write_gray <= '0;
+        end else if (write) begin
+            write_binary <= write_binary_next;
+            write_gray <= write_binary_next ^ (write_binary_next >> 1);
+        end
+    end
+
+    // Entries, one gated bank each
+    logic [DEPTH-1:0][67:0] entry;
+
+    for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+        logic entry_clk;
+
+        clock_gate u_gate (
+            .clk        (clk_spi),
+            .enable     (write && write_binary[3:0] == i),
+            .test_enable(scan_en),
+            .gated_clk  (entry_clk)
+        );
+
+        always_ff @(posedge entry_clk) begin
+            entry[i] <= {spi_ctl, spi_data};
+        end
+    end
+
+    // Pointer synchronizers
+    logic [4:0] read_binary;
+    logic [4:0] read_gray;
+    logic [4:0] write_gray_core;
+
+    for (genvar b = 0; b < 5; b++) begin : g_sync
+        sync_cell #(
+            .STAGES(3)
+        ) u_write_sync (
+            .clk    (clk_core),
+            .clear_n(core_rst_n),
+            .d      (write_gray[b]),
+            .q      (write_gray_core[b])
+        );
+
+        sync_cell #(
+            .STAGES(2)
+        ) u_read_sync (
+            .clk    (clk_spi),
+            .clear_n(spi_wr_rst_n),
+            .d      (read_gray[b]),
+            .q      (read_gray_spi[b])
+        );
+    end
+
+    // Read one word per cycle while not empty
+    // The read side is held empty while link_rst is high, so the write pointer
+    // can be cleared on the clk_spi side without the core seeing a torn value.
+    logic       read;
+    logic [4:0] read_binary_next;
+
+    assign read = !link_rst && read_gray != write_gray_core;
+    assign read_binary_next = read_binary + 5'd1;
+
+    always_ff @(posedge clk_core or negedge core_rst_n) begin
+        if (!core_rst_n) begin
+            read_binary <= '0;
+            read_gray <= '0;
+            word_valid <= 1'b0;
+        end else if (link_rst) begin
+            read_binary <= '0;
+            read_gray <= '0;
+            word_valid <= 1'b0;
+        end else begin
+            word_valid <= read;
+            if (read) begin
+                read_binary <= read_binary_next;
+                read_gray <= read_binary_next ^ (read_binary_next >> 1);
+            end
+        end
+    end
+
+    always_ff @(posedge clk_core) begin
+        if (read) begin
+            {word_ctl, word_data} <= entry[read_binary[3:0]];
+        end
+    end
+
+endmodule
