@@ -24,9 +24,9 @@ module cfg_regs #(
     output logic [3:0]  cal_m,
     input  logic [5:0]  cal_index,
     output logic [7:0]  cal_entry,
-    input  logic        dip4_error_event,
+    input  logic [2:0]  dip4_error_event,
     input  logic        sync_loss_event,
-    input  logic        bad_address_event,
+    input  logic [2:0]  bad_address_event,
     input  logic [1:0]  cut_event,
     input  logic [1:0]  errored_event,
     input  logic [1:0]  overrun_event,
@@ -119,16 +119,16 @@ module cfg_regs #(
 
     // Count events
     logic [15:0] event_count [COUNTERS];
-    logic [1:0]  event_increment [COUNTERS];
+    logic [2:0]  event_increment [COUNTERS];
 
-    assign event_increment[DIP4_ERRORS] = {1'b0, dip4_error_event};
-    assign event_increment[SYNC_LOSSES] = {1'b0, sync_loss_event};
-    assign event_increment[BAD_ADDRESS] = {1'b0, bad_address_event};
-    assign event_increment[CUT_PACKETS] = {1'b0, cut_event[0]} + {1'b0, cut_event[1]};
-    assign event_increment[ERRORED_PACKETS] = {1'b0, errored_event[0]} + {1'b0, errored_event[1]};
-    assign event_increment[CREDIT_OVERRUN] = {1'b0, overrun_event[0]} + {1'b0, overrun_event[1]};
-    assign event_increment[CFG_DROPPED] = {1'b0, command_drop};
-    assign event_increment[FRAMES_SENT] = {1'b0, frame_event};
+    assign event_increment[DIP4_ERRORS] = dip4_error_event;
+    assign event_increment[SYNC_LOSSES] = {2'd0, sync_loss_event};
+    assign event_increment[BAD_ADDRESS] = bad_address_event;
+    assign event_increment[CUT_PACKETS] = {2'd0, cut_event[0]} + {2'd0, cut_event[1]};
+    assign event_increment[ERRORED_PACKETS] = {2'd0, errored_event[0]} + {2'd0, errored_event[1]};
+    assign event_increment[CREDIT_OVERRUN] = {2'd0, overrun_event[0]} + {2'd0, overrun_event[1]};
+    assign event_increment[CFG_DROPPED] = {2'd0, command_drop};
+    assign event_increment[FRAMES_SENT] = {2'd0, frame_event};
 
     always_ff @(posedge clk_core or negedge rst_n) begin
         if (!rst_n) begin
@@ -137,7 +137,7 @@ module cfg_regs #(
             end
         end else begin
             for (int i = 0; i < COUNTERS; i++) begin
-                event_count[i] <= event_count[i] + {14'd0, event_increment[i]};
+                event_count[i] <= event_count[i] + {13'd0, event_increment[i]};
             end
         end
     end

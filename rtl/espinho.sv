@@ -82,9 +82,9 @@ module espinho #(
     logic [3:0]  lane_sop;
     logic [7:0]  lane_eops;
     logic        in_sync;
-    logic        dip4_error_event;
+    logic [2:0]  dip4_error_event;
     logic        sync_loss_event;
-    logic        bad_address_event;
+    logic [2:0]  bad_address_event;
 
     spi_decode #(
         .NUM_CHANNELS(NUM_CHANNELS)

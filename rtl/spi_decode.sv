@@ -15,9 +15,9 @@ module spi_decode #(
     output logic [3:0]  lane_sop,
     output logic [7:0]  lane_eops,
     output logic        in_sync,
-    output logic        dip4_error_event,
+    output logic [2:0]  dip4_error_event,
     output logic        sync_loss_event,
-    output logic        bad_address_event
+    output logic [2:0]  bad_address_event
 );
 
     localparam logic [1:0] CLASS_NONE = 2'd0;
@@ -294,28 +294,14 @@ module spi_decode #(
         lane_data <= sync_data;
     end
 
-    // Pace error and address events to one per cycle
-    // A word can hold up to four failing or misaddressed control words, so the
-    // surplus waits in a small saturating backlog for the counters.
-    logic [3:0] dip_backlog;
-    logic [3:0] address_backlog;
-    logic [4:0] dip_total;
-    logic [4:0] address_total;
-
-    assign dip_total = 5'(dip_backlog) + 5'(sync_dip_errors);
-    assign address_total = 5'(address_backlog) + 5'(bad_addresses_next);
-
+    // Report error and address counts
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            dip_backlog <= '0;
-            address_backlog <= '0;
-            dip4_error_event <= 1'b0;
-            bad_address_event <= 1'b0;
+            dip4_error_event <= 3'd0;
+            bad_address_event <= 3'd0;
         end else begin
-            dip4_error_event <= dip_total != 0;
-            bad_address_event <= address_total != 0;
-            dip_backlog <= dip_total > 5'd15 ? 4'd15 : 4'(dip_total - (dip_total != 0));
-            address_backlog <= address_total > 5'd15 ? 4'd15 : 4'(address_total - (address_total != 0));
+            dip4_error_event <= sync_dip_errors;
+            bad_address_event <= bad_addresses_next;
         end
     end
 

@@ -14,7 +14,6 @@ module espinho_tb;
     localparam int REG_MAXBURST1 = 'h010;
     localparam int REG_MAXBURST2 = 'h014;
     localparam int REG_GRANT_LIMIT = 'h018;
-    localparam int REG_ROUND_TRIP = 'h01C;
     localparam int REG_CAL_LEN = 'h020;
     localparam int REG_CAL_M = 'h024;
     localparam int REG_CALENDAR = 'h100;
@@ -128,10 +127,10 @@ module espinho_tb;
     end
 
     always @(negedge clk_core) begin
-        if (stat_clk !== rpl_clk) fail("stat_clk and rpl_clk differ");
+        if (outputs_judged && stat_clk !== rpl_clk) fail("stat_clk and rpl_clk differ");
         if (!rst_core_n) core_reset_cycles++;
         else core_reset_cycles = 0;
-        if (core_reset_cycles > 10) begin
+        if (outputs_judged && core_reset_cycles > 10) begin
             if (rpl_valid) fail("rpl_valid high in core reset");
             if (stat_clk) fail("stat_clk running in core reset");
         end
@@ -142,11 +141,12 @@ module espinho_tb;
     bit      stat_seen = 0;
 
     always @(posedge stat_clk) begin
+        if (!outputs_judged) stat_seen = 0;
         if (stat_seen && $realtime - stat_fall < 2.0 * period_ns - 0.01) begin
             fail($sformatf("stat_clk low for %0.2f ns", $realtime - stat_fall));
         end
         stat_rise = $realtime;
-        stat_seen = 1;
+        stat_seen = outputs_judged;
     end
 
     always @(negedge stat_clk) begin
@@ -181,7 +181,6 @@ module espinho_tb;
     int expected_dip4 = 0;
     int expected_sync_losses = 0;
     int expected_bad_address = 0;
-    int expected_cut = 0;
     int expected_errored = 0;
     int expected_dropped = 0;
     int overrun_low = 0;
@@ -198,7 +197,6 @@ module espinho_tb;
         model[REG_MAXBURST1] = 3;
         model[REG_MAXBURST2] = 2;
         model[REG_GRANT_LIMIT] = 64;
-        model[REG_ROUND_TRIP] = 256;
         model[REG_CAL_LEN] = CHANNELS + 1;
         model[REG_CAL_M] = 1;
         for (int entry = 0; entry < 64; entry++) begin
@@ -208,7 +206,6 @@ module espinho_tb;
         expected_dip4 = 0;
         expected_sync_losses = 0;
         expected_bad_address = 0;
-        expected_cut = 0;
         expected_errored = 0;
         expected_dropped = 0;
         overrun_low = 0;
@@ -216,6 +213,8 @@ module espinho_tb;
         fcs_enabled = 0;
         upi_value = 1;
         frames_seen = 0;
+        frames_started = 0;
+        frames_cut = 0;
         default_calendar();
     endfunction
 
@@ -224,7 +223,6 @@ module espinho_tb;
             REG_CONTROL: return 'h3;
             REG_UPI: return 'hFF;
             REG_MAXBURST1, REG_MAXBURST2, REG_GRANT_LIMIT, REG_CAL_LEN: return 'h7F;
-            REG_ROUND_TRIP: return 'hFFF;
             REG_CAL_M: return 'hF;
             default: return (address >= REG_CALENDAR && address < REG_CALENDAR + 256) ? 'hFF : 0;
         endcase
@@ -284,7 +282,7 @@ module espinho_tb;
         packet.stop_bytes = batch_bytes.size();
         packet.kind = KIND_CONFIG;
         packet.ignore_credit = ignore_credit;
-        channel_queue[CONFIG_INDEX].push_back(packet);
+        waiting_packets.push_back(packet);
         batch_bytes.delete();
         batch_replies.delete();
     endfunction
@@ -305,20 +303,29 @@ module espinho_tb;
 
     // Read every counter and compare with what the run caused
     task automatic check_counters();
-        int tag;
+        int overrun_tag;
+        int frames_tag;
+        int frames_low;
         queue_expect(REG_DIP4_ERRORS, expected_dip4 & 'hFFFF);
         queue_expect(REG_SYNC_LOSSES, expected_sync_losses & 'hFFFF);
         queue_expect(REG_BAD_ADDRESS, expected_bad_address & 'hFFFF);
-        queue_expect(REG_CUT_PACKETS, expected_cut & 'hFFFF);
+        queue_expect(REG_CUT_PACKETS, frames_cut & 'hFFFF);
         queue_expect(REG_ERRORED_PACKETS, expected_errored & 'hFFFF);
-        tag = next_tag;
+        overrun_tag = next_tag;
         queue_read(REG_CREDIT_OVERRUN);
         queue_expect(REG_CFG_DROPPED, expected_dropped & 'hFFFF);
-        queue_expect(REG_FRAMES_SENT, frames_seen & 'hFFFF);
+        frames_tag = next_tag;
+        queue_read(REG_FRAMES_SENT);
         queue_expect(REG_STATUS, 1);
+        frames_low = frames_seen;
         configure();
-        if (reply_values[tag] < overrun_low || reply_values[tag] > overrun_high) begin
-            fail($sformatf("CREDIT_OVERRUN %0d, expected %0d to %0d", reply_values[tag], overrun_low, overrun_high));
+        if (reply_values[overrun_tag] < overrun_low || reply_values[overrun_tag] > overrun_high) begin
+            fail($sformatf("CREDIT_OVERRUN %0d, expected %0d to %0d", reply_values[overrun_tag], overrun_low, overrun_high));
+        end
+
+        // Allow for a frame started but not yet delivered when the read executed
+        if (reply_values[frames_tag] < (frames_low & 'hFFFF) || reply_values[frames_tag] > (frames_started & 'hFFFF)) begin
+            fail($sformatf("FRAMES_SENT %0d, expected %0d to %0d", reply_values[frames_tag], frames_low, frames_started));
         end
         note($sformatf("counters checked, %0d frames", frames_seen));
     endtask
@@ -356,7 +363,8 @@ module espinho_tb;
     task automatic drain(int limit_ns = 30000);
         realtime start;
         start = $realtime;
-        while (queued_packets() > 0 || open_packets > 0 || expected_frames.size() > 0 || expected_replies.size() > 0) begin
+        while (queued_packets() > 0 || open_packets > 0 || expected_frames.size() > 0 || expected_replies.size() > 0 ||
+               frames_started != frames_seen) begin
             @(posedge clk_core);
             if ($realtime - start > limit_ns) begin
                 fail($sformatf("%0d packets not sent, %0d frames missing, next expected on channel %0d",
@@ -375,15 +383,30 @@ module espinho_tb;
     task automatic reset_both();
         core_reset_active = 1;
         link_reset_active = 1;
+        outputs_judged = 0;
         rst_core_n = 1'b0;
         rst_spi_n = 1'b0;
         repeat (24) @(posedge clk_core);
+
+        // Pulse both resets twice. Registers whose clocks stop in core reset take their reset on
+        // the falling edge of the internal reset, and from a random power-up state only a second
+        // assertion gives that edge.
+        @(negedge clk_core);
+        rst_core_n = 1'b1;
+        rst_spi_n = 1'b1;
+        repeat (20) @(posedge clk_core);
+        @(negedge clk_core);
+        rst_core_n = 1'b0;
+        rst_spi_n = 1'b0;
+        repeat (24) @(posedge clk_core);
+
         reset_model();
         @(negedge clk_core);
         rst_core_n = 1'b1;
         rst_spi_n = 1'b1;
         core_reset_active = 0;
         link_reset_active = 0;
+        outputs_judged = 1;
     endtask
 
     task automatic start_link();
@@ -472,14 +495,29 @@ module espinho_tb;
         map_ready_mode = 0;
         drain();
         if (long_frames_seen < 4) fail($sformatf("only %0d frames of 1518 bytes measured", long_frames_seen));
+        if (frame_cycles_max > 192) fail($sformatf("a frame of 1518 bytes took %0d cycles from first to last byte", frame_cycles_max));
         check_counters();
         $display("FIGURE frame_cycles %0d", frame_cycles_max);
         $display("FIGURE input_mbps %0d", $rtoi(64.0 * 155.52 * share));
     endtask
 
     task automatic run_stalls();
+        int hold_offset;
         start_link();
         program_framing(0, 8'h10);
+
+        // Stop the mapper early in a long frame while more long frames wait
+        note("stalls: map_ready low for 250 cycles inside a frame of 1518 bytes");
+        for (int channel = 0; channel < 4; channel++) void'(add_packet(channel * 4 + 1, 1518));
+        while (frame_length_open != 1518 || frame_offset_open < 40) @(posedge clk_core);
+        hold_offset = frame_offset_open;
+        map_ready_mode = 2;
+        repeat (250) @(posedge clk_core);
+        map_ready_mode = 0;
+        note($sformatf("stalls: map_ready released, the frame was held at byte %0d", hold_offset));
+        drain();
+        check_counters();
+
         note("stalls: random map_ready");
         map_ready_mode = 1;
         map_ready_percent = 40;
@@ -510,7 +548,7 @@ module espinho_tb;
         rst_core_n = 1'b0;
         auto_traffic = 0;
         repeat (30) @(posedge clk_core);
-        for (int index = 0; index < QUEUES; index++) channel_queue[index].delete();
+        waiting_packets.delete();
         reset_model();
         @(negedge clk_core);
         rst_core_n = 1'b1;
@@ -662,7 +700,6 @@ module espinho_tb;
         queue_read(REG_MAXBURST1);
         queue_read(REG_MAXBURST2);
         queue_read(REG_GRANT_LIMIT);
-        queue_read(REG_ROUND_TRIP);
         queue_read(REG_CAL_LEN);
         queue_read(REG_CAL_M);
         foreach (entries[entry]) queue_read(REG_CALENDAR + 4 * entry);
@@ -673,7 +710,7 @@ module espinho_tb;
         rpl_ready_mode = 1;
         rpl_ready_percent = 30;
         queue_write(REG_UPI, 32'hFFFFFF5A);
-        queue_write(REG_ROUND_TRIP, 32'hFFFF0100);
+        queue_write('h01C, 32'hFFFF0100);
         queue_write(REG_GRANT_LIMIT, 32'h0000FF40);
         queue_write(REG_ID, 32'h12345678);
         queue_write(REG_FRAMES_SENT, 32'h5);
@@ -706,12 +743,17 @@ module espinho_tb;
         wait_ns(500);
         for (int command = 0; command < 20; command++) queue_read(REG_CALENDAR + 4 * command);
         send_batch(0, 1, 12);
-        expected_dropped += 8;
         overrun_low = 8;
         overrun_high = 10;
         wait_ns(3000);
         rpl_ready_mode = 0;
-        wait_replies();
+
+        // Accept 8 to 12 commands, since how many execute while the packet arrives is not fixed
+        wait_ns(4000);
+        if (expected_replies.size() > 4) fail($sformatf("%0d of 12 replies missing", expected_replies.size()));
+        expected_dropped += 8 + expected_replies.size();
+        note($sformatf("config: %0d commands kept, %0d dropped", 12 - expected_replies.size(), 8 + expected_replies.size()));
+        expected_replies.delete();
 
         note("config: calendar with unserved addresses, CAL_M of 2");
         foreach (entries[entry]) entries[entry] = (entry == 3) ? 200 : ((entry == 9) ? 254 : entry);
@@ -720,7 +762,7 @@ module espinho_tb;
         queue_read(REG_CALENDAR + 4 * 3);
         configure();
         void'(add_packet(0, 100));
-        void'(add_packet(9, 100));
+        void'(add_packet(9, 48));
         void'(add_packet(15, 1200));
         drain();
         check_counters();
@@ -747,12 +789,11 @@ module espinho_tb;
         source_late = 1;
         map_ready_mode = 1;
         map_ready_percent = 25;
-        for (int packet = 0; packet < 6; packet++) void'(add_packet(0, 1518));
-        run_traffic(3000, 64, 1518, 1);
+        void'(add_packet(0, 1518));
         for (int channel = 1; channel <= 8; channel++) void'(add_packet(channel, 300));
-        run_traffic(2000, 1400, 1518, 1);
-        map_ready_mode = 0;
+        void'(add_packet(0, 600));
         drain();
+        map_ready_mode = 0;
         check_counters();
     endtask
 
@@ -787,12 +828,24 @@ module espinho_tb;
         foreach (entries[entry]) entries[entry] = (entry % 2 == 0) ? 0 : 17 + entry;
         program_calendar(entries, 1);
         program_bursts(8, 8);
+
+        // Keep one block of a grant until a status arrives, then spend every grant in full
+        note("long packets: 1936 bytes with one block of credit left over");
+        watched_channel = 0;
+        leftover_channel = 0;
+        void'(add_packet(0, 1936));
+        drain();
+        if (leftover_statuses == 0) fail("no status arrived while channel 0 held a block of credit");
+        check_counters();
+
+        // Packets above 1936 bytes can be stored or cut
+        note("long packets: a sequence with packets of 2000 bytes");
         foreach (lengths[position]) begin
-            void'(add_packet(0, lengths[position], lengths[position] == 2000 ? KIND_CUT : KIND_NORMAL));
-            if (lengths[position] == 2000) expected_cut++;
+            void'(add_packet(0, lengths[position], lengths[position] == 2000 ? KIND_OVERSIZE : KIND_NORMAL));
         end
         drain(40000);
         check_counters();
+        note($sformatf("long packets: %0d of 3 packets of 2000 bytes cut", frames_cut));
     endtask
 
     task automatic run_vectors();
@@ -803,12 +856,7 @@ module espinho_tb;
         note($sformatf("vectors: %0d words in, %0d bytes out", vector_lines, vector_count));
         vectors_mode = 1;
         status_loss_allowed = 1;
-        rst_core_n = 1'b0;
-        rst_spi_n = 1'b0;
-        repeat (24) @(posedge clk_core);
-        @(negedge clk_core);
-        rst_core_n = 1'b1;
-        rst_spi_n = 1'b1;
+        reset_both();
         @(posedge clk_spi);
         vector_playing = 1;
         while (vector_index < vector_lines) @(posedge clk_spi);

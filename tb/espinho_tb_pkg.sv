@@ -14,7 +14,7 @@ package espinho_tb_pkg;
     localparam int KIND_ABORT = 1;
     localparam int KIND_RESTART = 2;
     localparam int KIND_ODD_BURST = 3;
-    localparam int KIND_CUT = 4;
+    localparam int KIND_OVERSIZE = 4;
     localparam int KIND_UNSERVED = 5;
     localparam int KIND_CONFIG = 6;
 
@@ -29,9 +29,11 @@ package espinho_tb_pkg;
     } packet_t;
 
     typedef struct packed {
-        int id;
-        int channel;
-        int length;
+        int     id;
+        int     channel;
+        int     length;
+        longint lane;
+        bit     may_cut;
     } frame_t;
 
     typedef struct packed {
@@ -47,14 +49,20 @@ package espinho_tb_pkg;
     bit    failed = 0;
     longint core_cycle = 0;
 
-    // Traffic queues, one for each channel, address 255 and unserved addresses
-    packet_t channel_queue[QUEUES][$];
+    // Packets waiting to be sent, in order for each queue. Verilator 5.046 loses entries when
+    // push_back or delete(0) is called on one queue of an array of queues, so all queues share
+    // one list.
+    packet_t waiting_packets[$];
     int      next_packet_id = 1;
     byte unsigned config_bytes[$];
 
     // Frames expected on the mapper port, in order of their EOP
     frame_t  expected_frames[$];
     int      frames_seen = 0;
+    int      frames_started = 0;
+    int      frames_cut = 0;
+    int      frame_length_open = 0;
+    int      frame_offset_open = 0;
     int      frame_cycles_max = 0;
     int      long_frames_seen = 0;
     bit      fcs_enabled = 0;
@@ -75,6 +83,9 @@ package espinho_tb_pkg;
     // Source control
     bit      source_hold = 0;
     bit      source_late = 0;
+    int      leftover_channel = -1;
+    int      leftover_statuses = 0;
+    int      watched_channel = -1;
     int      source_latency = 8;
     int      corrupt_requests = 0;
     int      corrupted_words = 0;
@@ -87,6 +98,7 @@ package espinho_tb_pkg;
     bit      link_reset_active = 0;
     bit      core_reset_active = 0;
     bit      status_loss_allowed = 1;
+    bit      outputs_judged = 0;
     bit      calendar_changing = 0;
     bit      burst_size_changing = 0;
     int      calendar[64];
@@ -210,15 +222,35 @@ package espinho_tb_pkg;
         packet.stop_bytes = (stop_bytes > 0) ? stop_bytes : length;
         packet.ignore_credit = (kind == KIND_UNSERVED);
         next_packet_id++;
-        channel_queue[packet.index].push_back(packet);
+        waiting_packets.push_back(packet);
         return packet.id;
     endfunction
 
     function automatic int queued_packets();
-        int total;
-        total = 0;
-        for (int index = 0; index < QUEUES; index++) total += channel_queue[index].size();
-        return total;
+        return waiting_packets.size();
+    endfunction
+
+    function automatic int first_waiting(int index);
+        foreach (waiting_packets[position]) begin
+            if (waiting_packets[position].index == index) return position;
+        end
+        return -1;
+    endfunction
+
+    // Take the oldest waiting packet of a queue
+    function automatic packet_t take_packet(int index);
+        packet_t packet;
+        int position;
+        position = first_waiting(index);
+        packet = waiting_packets[position];
+        waiting_packets.delete(position);
+        return packet;
+    endfunction
+
+    function automatic void drop_packets(int index);
+        for (int position = waiting_packets.size() - 1; position >= 0; position--) begin
+            if (waiting_packets[position].index == index) waiting_packets.delete(position);
+        end
     endfunction
 
 endpackage

@@ -84,6 +84,17 @@ module map_checker (
         if (cid >= CHANNELS) fail($sformatf("CID %0d", cid));
         if (payload_length < 1) fail($sformatf("PLI %0d leaves no payload", pli));
         if (vectors_mode) return;
+        frame_length_open = payload_length;
+
+        // Skip oversize packets that were cut instead of sent
+        while (expected_frames.size() > 0 && expected_frames[0].may_cut &&
+               (expected_frames[0].channel != cid || expected_frames[0].length != payload_length)) begin
+            note($sformatf("packet %0d on channel %0d of %0d bytes was not sent", expected_frames[0].id,
+                expected_frames[0].channel, expected_frames[0].length));
+            expected_frames.delete(0);
+            frames_cut++;
+        end
+
         if (expected_frames.size() == 0) begin
             fail($sformatf("unexpected frame on channel %0d, %0d bytes", cid, payload_length));
             return;
@@ -91,8 +102,17 @@ module map_checker (
         frame = expected_frames[0];
         expected_frames.delete(0);
         if (frame.channel != cid || frame.length != payload_length) begin
-            fail($sformatf("frame on channel %0d of %0d bytes, expected packet %0d on channel %0d of %0d bytes",
-                cid, payload_length, frame.id, frame.channel, frame.length));
+            int later;
+            string found;
+            later = -1;
+            foreach (expected_frames[position]) begin
+                if (later < 0 && expected_frames[position].channel == cid && expected_frames[position].length == payload_length) later = position;
+            end
+            if (later < 0) found = "no such packet is expected";
+            else found = $sformatf("it matches packet %0d, %0d places later, whose EOP was %0d lanes after the expected one",
+                expected_frames[later].id, later + 1, expected_frames[later].lane - frame.lane);
+            fail($sformatf("frame on channel %0d of %0d bytes, expected packet %0d on channel %0d of %0d bytes; %s",
+                cid, payload_length, frame.id, frame.channel, frame.length, found));
         end
     endfunction
 
@@ -113,6 +133,7 @@ module map_checker (
             if (check_field != hec_of(pli)) fail($sformatf("cHEC %04h for PLI %04h", check_field, pli));
             if (pli == 16'h0000) return;
             if (pli < 16'd4) fail($sformatf("PLI %0d", pli));
+            frames_started++;
             for (int position = 0; position < 4; position++) compare_vector(header[position]);
             in_payload = 1;
             payload_left = pli;
@@ -153,11 +174,13 @@ module map_checker (
             end
         endcase
         offset++;
+        frame_offset_open = offset;
         payload_left--;
         if (payload_left > 0) return;
 
         // Close the frame
         in_payload = 0;
+        frame_length_open = 0;
         if (has_fcs && fcs_received != ~fcs) fail($sformatf("FCS %08h, expected %08h, channel %0d", fcs_received, ~fcs, cid));
         frames_seen++;
         if (payload_length == 1518 && !stalled) begin
@@ -180,12 +203,13 @@ module map_checker (
             in_payload = 0;
             history = 43'h0;
             expected_frames.delete();
-            if (reset_cycles > 10 && map_valid) fail("map_valid high in core reset");
-        end else begin
+            frame_length_open = 0;
+            if (outputs_judged && reset_cycles > 10 && map_valid) fail("map_valid high in core reset");
+        end else if (outputs_judged) begin
             reset_cycles = 0;
             release_cycles++;
             if (!started && map_valid) started = 1;
-            if (!started && release_cycles > 40) fail("map_valid low 40 cycles after core reset");
+            if (!started && release_cycles > 12) fail("map_valid low 12 cycles after core reset");
             if (started && !map_valid) fail("map_valid low after core reset");
             if (held_word && map_data != last_data) fail("map_data changed during a stall");
             if ((header_count > 0 || in_payload) && map_valid && !map_ready) stalled = 1;

@@ -56,7 +56,7 @@ module reply_monitor (
             default: ready = 1'b0;
         endcase
         rpl_ready = ready;
-        pending = rpl_valid && ready;
+        pending = rpl_valid && ready && outputs_judged;
         pending_data = rpl_data;
     end
 

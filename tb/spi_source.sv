@@ -33,6 +33,8 @@ module spi_source (
     packet_t     current[QUEUES];
     int          sent_bytes[QUEUES];
     bit          restart_open[QUEUES];
+    bit          keep_block[QUEUES];
+    int          stuck_since = -1;
 
     grant_t      grants[$];
 
@@ -49,6 +51,7 @@ module spi_source (
         for (int index = 0; index < QUEUES; index++) begin
             is_open[index] = 0;
             restart_open[index] = 0;
+            keep_block[index] = 0;
             credit[index] = 0;
             last_sop[index] = -100;
         end
@@ -112,16 +115,16 @@ module spi_source (
     endfunction
 
     function automatic bit has_work(int index);
-        return is_open[index] || channel_queue[index].size() > 0;
+        return is_open[index] || first_waiting(index) >= 0;
     endfunction
 
     // Decide whether a queue may start a burst now
     function automatic bit eligible(int index);
         if (!has_work(index)) return 0;
         if (index == UNSERVED_INDEX) return 1;
-        if (!is_open[index] && channel_queue[index][0].ignore_credit) return 1;
+        if (!is_open[index] && waiting_packets[first_waiting(index)].ignore_credit) return 1;
         if (!status_up) return 0;
-        if (credit[index] < 1) return 0;
+        if (credit[index] < (keep_block[index] ? 2 : 1)) return 0;
         if (!is_open[index] && lane_count - last_sop[index] < 8) return 0;
         if (source_late && index != CONFIG_INDEX) begin
             bit due;
@@ -140,7 +143,7 @@ module spi_source (
     function automatic void refill();
         if (!auto_traffic) return;
         for (int channel = 0; channel < auto_channels; channel++) begin
-            if (channel_queue[channel].size() == 0 && !is_open[channel]) begin
+            if (first_waiting(channel) < 0 && !is_open[channel]) begin
                 void'(add_packet(channel, $urandom_range(auto_max_length, auto_min_length)));
             end
         end
@@ -154,8 +157,7 @@ module spi_source (
         packet_t packet;
         start = !is_open[index];
         if (start) begin
-            current[index] = channel_queue[index][0];
-            channel_queue[index].delete(0);
+            current[index] = take_packet(index);
             is_open[index] = 1;
             restart_open[index] = 0;
             sent_bytes[index] = 0;
@@ -166,6 +168,7 @@ module spi_source (
         blocks = blocks_left(index);
         if (!packet.ignore_credit && index != UNSERVED_INDEX) begin
             if (blocks > credit[index]) blocks = credit[index];
+            if (keep_block[index] && blocks == credit[index]) blocks--;
             credit[index] -= blocks;
         end else if (index == CONFIG_INDEX) begin
             credit[index] = 0;
@@ -199,11 +202,13 @@ module spi_source (
         end else begin
             pending_eops = (burst_bytes % 2 == 1) ? 2'b11 : 2'b10;
         end
-        if (packet.kind == KIND_NORMAL && index < CHANNELS) begin
+        if ((packet.kind == KIND_NORMAL || packet.kind == KIND_OVERSIZE) && index < CHANNELS) begin
             frame_t frame;
             frame.id = packet.id;
             frame.channel = index;
             frame.length = packet.length;
+            frame.lane = lane_count;
+            frame.may_cut = (packet.kind == KIND_OVERSIZE);
             expected_frames.push_back(frame);
         end
     endfunction
@@ -243,8 +248,40 @@ module spi_source (
     function automatic void apply_grants();
         while (grants.size() > 0 && grants[0].apply_cycle <= spi_cycle) begin
             grant_t grant;
+            int index;
             grant = grants[0];
             grants.delete(0);
+            index = grant.index;
+
+            // A grant is only due once every block of the previous one has arrived
+            if (grant.status != 2 && credit[index] > 0) begin
+                fail($sformatf("%s for queue %0d while the source still holds %0d blocks",
+                    grant.status == 0 ? "Starving" : "Hungry", index, credit[index]));
+            end
+
+            // Release a kept block once a status has arrived on top of it
+            if (keep_block[index] && credit[index] == 1) begin
+                keep_block[index] = 0;
+                leftover_statuses++;
+                note($sformatf("channel %0d received a status while it held 1 block", index));
+            end
+
+            // Watch for a channel left at Satisfied with nothing to spend
+            if (index == watched_channel) begin
+                if (grant.status == 2 && credit[index] == 0 && is_open[index]) begin
+                    if (stuck_since < 0) stuck_since = status_frames;
+                    if (status_frames - stuck_since > 10) begin
+                        fail($sformatf("channel %0d Satisfied for 10 calendar passes with its packet open and no credit", index));
+                    end
+                end else begin
+                    stuck_since = -1;
+                end
+            end
+
+            if (grant.status != 2 && index == leftover_channel) begin
+                keep_block[index] = 1;
+                leftover_channel = -1;
+            end
             if (grant.status == 0) begin
                 credit[grant.index] = max_burst1_for(grant.index);
             end else if (grant.status == 1) begin
@@ -266,12 +303,13 @@ module spi_source (
                 if (is_open[index]) open_packets--;
                 is_open[index] = 0;
                 restart_open[index] = 0;
+                keep_block[index] = 0;
                 if (core_reset_active) credit[index] = 0;
             end
             dip_code = 16'h0000;
             pending_eops = 2'b00;
             last_was_control = 1;
-            if (core_reset_active) channel_queue[CONFIG_INDEX].delete();
+            if (core_reset_active) drop_packets(CONFIG_INDEX);
             if (core_reset_active) config_bytes.delete();
             train_request = 1;
         end
@@ -338,6 +376,7 @@ module spi_source (
             if (status != 2'b10) fail($sformatf("status %b for unserved address %0d", status, address));
             return;
         end
+        if (vectors_mode) return;
         grant.apply_cycle = spi_cycle + source_latency;
         grant.index = index_of_address(address);
         grant.status = status;
@@ -397,8 +436,10 @@ module spi_source (
 
     // Receive the FIFO status frames
     always @(negedge stat_clk) begin
-        logic [1:0] word;
-        word = stat_data;
+        if (outputs_judged) receive_status(stat_data);
+    end
+
+    function automatic void receive_status(logic [1:0] word);
         if (word == 2'b11) begin
             if (in_frame) finish_frame();
             in_frame = 0;
@@ -421,6 +462,6 @@ module spi_source (
             end
             framing_run = 0;
         end
-    end
+    endfunction
 
 endmodule
