@@ -31,6 +31,7 @@ module spi_pack #(
 );
 
     localparam int REGION = 2 * (1024 / NUM_CHANNELS);
+    localparam int POINTER_BITS = $clog2(REGION);
     localparam int SWEEP_MARGIN = NUM_CHANNELS + 8;
 
     localparam logic [1:0] KIND_DATA = 2'd1;
@@ -58,15 +59,31 @@ module spi_pack #(
         logic       command_last;
     } piece_t;
 
+    // Packet state of one channel, pointers relative to its region
     typedef struct packed {
-        logic        open;
-        logic [10:0] start;
-        logic [8:0]  segs;
-        logic [10:0] wptr;
-        logic [8:0]  fill;
-        logic [8:0]  owed;
-        logic [10:0] owed_start;
+        logic                    open;
+        logic [POINTER_BITS-1:0] start;
+        logic [8:0]              segs;
+        logic [POINTER_BITS-1:0] wptr;
+        logic [8:0]              fill;
+        logic [8:0]              owed;
+        logic [POINTER_BITS-1:0] owed_start;
     } channel_t;
+
+    // Result of one piece applied to the state of its channel
+    typedef struct packed {
+        channel_t                state;
+        logic [1:0]              errors;
+        logic [1:0]              cuts;
+        logic                    cross_write;
+        logic [POINTER_BITS-1:0] cross_pointer;
+        logic                    flush_write;
+        logic [POINTER_BITS-1:0] flush_pointer;
+        logic                    good;
+        logic [12:0]             length;
+        logic [POINTER_BITS-1:0] good_start;
+        logic [8:0]              good_segs;
+    } outcome_t;
 
     function automatic channel_t close_packet(input channel_t state);
         channel_t result;
@@ -80,6 +97,91 @@ module spi_pack #(
         end
         result.open = 1'b0;
         result.segs = '0;
+        return result;
+    endfunction
+
+    function automatic logic [POINTER_BITS-1:0] advance(input logic [POINTER_BITS-1:0] pointer);
+        return pointer == POINTER_BITS'(REGION - 1) ? '0 : pointer + 1'b1;
+    endfunction
+
+    function automatic logic [10:0] region_base(input logic [4:0] chan);
+        return 11'(chan) * 11'(REGION);
+    endfunction
+
+    // Apply the open, full block and end of one piece in time order
+    function automatic outcome_t apply_piece(input channel_t state, input logic sop, input logic full_block,
+                                             input logic finish, input logic [1:0] eops, input logic [2:0] count_after,
+                                             input logic admit, input logic room, input logic [8:0] threshold);
+        outcome_t   result;
+        channel_t   next;
+        logic [3:0] lanes_last;
+
+        result = '0;
+        next = state;
+
+        // Open on SOP, closing a packet left open
+        if (sop) begin
+            if (next.open) begin
+                next = close_packet(next);
+                result.errors = result.errors + 2'd1;
+            end
+            if (admit) begin
+                next.open = 1'b1;
+                next.segs = '0;
+                next.start = next.wptr;
+            end else begin
+                result.cuts = result.cuts + 2'd1;
+            end
+        end
+
+        // Store a full block
+        if (full_block && next.open) begin
+            if (next.fill >= 9'(REGION) || !room) begin
+                next = close_packet(next);
+                result.cuts = result.cuts + 2'd1;
+            end else begin
+                result.cross_write = 1'b1;
+                result.cross_pointer = next.wptr;
+                next.wptr = advance(next.wptr);
+                next.fill = next.fill + 9'd1;
+                next.segs = next.segs + 9'd1;
+                if (next.segs == next.fill && next.fill > threshold
+                    && !(finish && eops[1] && count_after == 0)) begin
+                    next = close_packet(next);
+                    result.cuts = result.cuts + 2'd1;
+                end
+            end
+        end
+
+        // End the burst
+        if (finish && next.open) begin
+            if (!eops[1]) begin
+                if (eops[0] || count_after != 0) begin
+                    next = close_packet(next);
+                    result.errors = result.errors + 2'd1;
+                end
+            end else if (count_after != 0 && (next.fill >= 9'(REGION) || !room)) begin
+                next = close_packet(next);
+                result.cuts = result.cuts + 2'd1;
+            end else begin
+                if (count_after != 0) begin
+                    result.flush_write = 1'b1;
+                    result.flush_pointer = next.wptr;
+                    next.wptr = advance(next.wptr);
+                    next.fill = next.fill + 9'd1;
+                    next.segs = next.segs + 9'd1;
+                end
+                lanes_last = count_after == 0 ? 4'd8 : 4'(count_after);
+                result.good = 1'b1;
+                result.length = 13'({next.segs - 9'd1, 4'd0}) + 13'({lanes_last, 1'b0}) - 13'(eops[0]);
+                result.good_start = next.start;
+                result.good_segs = next.segs;
+                next.open = 1'b0;
+                next.segs = '0;
+            end
+        end
+
+        result.state = next;
         return result;
     endfunction
 
@@ -416,9 +518,9 @@ module spi_pack #(
         command_data <= command_data_next;
     end
 
-    // Stage 2: update the channels
-    channel_t channel [NUM_CHANNELS];
-    logic     config_open;
+    // Stage 2: update the channels of the word
+    channel_t   channel [NUM_CHANNELS];
+    logic       config_open;
     logic [1:0] seg_count_stage2;
 
     // Allow segments only while the write queue keeps its margin
@@ -439,160 +541,222 @@ module spi_pack #(
     logic [31:0]             sweep_desc_next [2];
 
     always_comb begin
-        logic [1:0] slots;
-        logic [1:0] taken;
+        logic [1:0]              slots;
+        logic [NUM_CHANNELS-1:0] pick [2];
+        logic [NUM_CHANNELS-1:0] rest;
+        logic [4:0]              chan;
+        logic [8:0]              owed;
+        logic [POINTER_BITS-1:0] start;
 
         for (int c = 0; c < NUM_CHANNELS; c++) begin
             owed_pending[c] = channel[c].owed != 0;
         end
         slots = dq_free >= 7'(SWEEP_MARGIN) ? 2'd2 - possible_ends : 2'd0;
-        sweep_hit = '0;
-        sweep_valid_next = '0;
-        sweep_desc_next = '{default: '0};
-        taken = '0;
-        for (int c = 0; c < NUM_CHANNELS; c++) begin
-            if (owed_pending[c] && taken < slots) begin
-                sweep_hit[c] = 1'b1;
-                sweep_valid_next[taken[0]] = 1'b1;
-                sweep_desc_next[taken[0]] = {2'b00, 1'b1, channel[c].owed, 4'd0, channel[c].owed_start, 5'(c)};
-                taken = taken + 2'd1;
+
+        // Pick the two lowest channels that owe
+        pick[0] = owed_pending & (~owed_pending + 1'b1);
+        rest = owed_pending & ~pick[0];
+        pick[1] = rest & (~rest + 1'b1);
+        if (slots == 2'd0) begin
+            pick[0] = '0;
+        end
+        if (slots != 2'd2) begin
+            pick[1] = '0;
+        end
+        sweep_hit = pick[0] | pick[1];
+
+        for (int k = 0; k < 2; k++) begin
+            chan = '0;
+            owed = '0;
+            start = '0;
+            for (int c = 0; c < NUM_CHANNELS; c++) begin
+                if (pick[k][c]) begin
+                    chan = chan | 5'(c);
+                    owed = owed | channel[c].owed;
+                    start = start | channel[c].owed_start;
+                end
+            end
+            sweep_valid_next[k] = pick[k] != 0;
+            sweep_desc_next[k] = {2'b00, 1'b1, owed, 4'd0, region_base(chan) + 11'(start), chan};
+        end
+    end
+
+    // Read the channels of the three pieces
+    logic [2:0]              piece_hit;
+    logic [NUM_CHANNELS-1:0] piece_select [3];
+    logic [NUM_CHANNELS-1:0] checkpoint [2];
+    channel_t                loaded [3];
+
+    always_comb begin
+        for (int k = 0; k < 3; k++) begin
+            piece_hit[k] = piece[k].valid && !piece[k].configuration;
+            loaded[k] = '0;
+            for (int c = 0; c < NUM_CHANNELS; c++) begin
+                piece_select[k][c] = piece[k].chan == 5'(c);
+                if (piece_select[k][c]) begin
+                    loaded[k] = loaded[k] | channel[c];
+                end
+            end
+            if ((piece_select[k] & sweep_hit) != 0) begin
+                loaded[k].owed = '0;
+            end
+        end
+        for (int k = 0; k < 2; k++) begin
+            for (int c = 0; c < NUM_CHANNELS; c++) begin
+                checkpoint[k][c] = piece_close_all[k] || piece_abort[k][c];
             end
         end
     end
 
-    // Per-channel update, pieces in time order with the aborts between them
-    channel_t channel_next [NUM_CHANNELS];
-    logic     config_open_next;
-    logic [1:0] errored_count [NUM_CHANNELS];
-    logic [1:0] cut_count [NUM_CHANNELS];
-    logic [1:0] config_errored;
-    logic       cross_write;
-    logic [10:0] cross_addr;
-    logic [1:0] flush_write;
-    logic [10:0] flush_addr [2];
-    logic [1:0] good_valid;
-    logic [31:0] good_desc [2];
-    logic       command_fire;
-    logic [NUM_CHANNELS-1:0] balance_ok;
+    // Apply the pieces in order with the closes between them
+    // A later piece of the same channel continues from the earlier result,
+    // and every other channel picks up the closes that came before its piece.
+    logic     same01;
+    logic     same02;
+    logic     same12;
+    outcome_t outcome [2];
+    channel_t slot [3];
+    logic [2:0] slot_errors [3];
+    logic [1:0] slot_cuts [3];
+
+    assign same01 = piece_hit[0] && piece[1].chan == piece[0].chan;
+    assign same02 = piece_hit[0] && piece[2].chan == piece[0].chan;
+    assign same12 = piece_hit[1] && piece[2].chan == piece[1].chan;
 
     always_comb begin
-        channel_t    state;
-        logic [1:0]  step;
-        logic [10:0] pointer [3];
-        logic [8:0]  level [3];
-        logic [1:0]  errors;
-        logic [1:0]  cuts;
-        logic [3:0]  lanes_last;
-        logic [8:0]  described;
-        logic [8:0]  held_before;
-        logic [8:0]  held_after;
+        channel_t entry;
 
-        lanes_last = '0;
-        held_after = '0;
-        cross_write = 1'b0;
-        cross_addr = '0;
-        flush_write = '0;
-        flush_addr = '{default: '0};
-        good_valid = '0;
-        good_desc = '{default: '0};
+        slot_errors = '{default: '0};
+        slot_cuts = '{default: '0};
+
+        // Run piece 0 and the closes after it
+        outcome[0] = apply_piece(loaded[0], piece[0].sop, piece[0].full_block, piece[0].finish, piece[0].eops,
+                                 piece[0].count_after, admit, queue_ok, cut_threshold);
+        slot[0] = outcome[0].state;
+        slot_errors[0] = 3'(outcome[0].errors);
+        slot_cuts[0] = outcome[0].cuts;
+        if (slot[0].open && (checkpoint[0] & piece_select[0]) != 0) begin
+            slot[0] = close_packet(slot[0]);
+            slot_errors[0] = slot_errors[0] + 3'd1;
+        end
+
+        // Run piece 1
+        entry = loaded[1];
+        if (same01) begin
+            entry = slot[0];
+        end else if (entry.open && (checkpoint[0] & piece_select[1]) != 0) begin
+            entry = close_packet(entry);
+            slot_errors[1] = 3'd1;
+        end
+        outcome[1] = apply_piece(entry, piece[1].sop, piece[1].full_block, piece[1].finish, piece[1].eops,
+                                 piece[1].count_after, admit, queue_ok, cut_threshold);
+        slot[1] = outcome[1].state;
+        slot_errors[1] = slot_errors[1] + 3'(outcome[1].errors);
+        slot_cuts[1] = outcome[1].cuts;
+        if (slot[1].open && (checkpoint[1] & piece_select[1]) != 0) begin
+            slot[1] = close_packet(slot[1]);
+            slot_errors[1] = slot_errors[1] + 3'd1;
+        end
+        if (!(piece_hit[1] && same01) && slot[0].open && (checkpoint[1] & piece_select[0]) != 0) begin
+            slot[0] = close_packet(slot[0]);
+            slot_errors[0] = slot_errors[0] + 3'd1;
+        end
+
+        // Run piece 2
+        // It can only be lane 3 after two separators, so it opens a packet at
+        // most and never ends one.
+        entry = loaded[2];
+        if (same12) begin
+            entry = slot[1];
+        end else if (same02) begin
+            entry = slot[0];
+        end else if (entry.open && ((checkpoint[0] | checkpoint[1]) & piece_select[2]) != 0) begin
+            entry = close_packet(entry);
+            slot_errors[2] = 3'd1;
+        end
+        if (piece[2].sop) begin
+            if (entry.open) begin
+                entry = close_packet(entry);
+                slot_errors[2] = slot_errors[2] + 3'd1;
+            end
+            if (admit) begin
+                entry.open = 1'b1;
+                entry.segs = '0;
+                entry.start = entry.wptr;
+            end else begin
+                slot_cuts[2] = 2'd1;
+            end
+        end
+        slot[2] = entry;
+    end
+
+    // Write the channels back
+    // A channel that no piece touched can still be closed by the word.
+    channel_t                channel_next [NUM_CHANNELS];
+    logic [NUM_CHANNELS-1:0] quiet_close;
+
+    always_comb begin
+        channel_t next;
+
         for (int c = 0; c < NUM_CHANNELS; c++) begin
-            state = channel[c];
-            held_before = (sweep_hit[c] ? 9'd0 : state.owed) + (state.open ? state.segs : 9'd0);
-            described = '0;
+            next = channel[c];
+            quiet_close[c] = 1'b0;
             if (sweep_hit[c]) begin
-                state.owed = '0;
+                next.owed = '0;
             end
-
-            // Region pointer and fill after zero, one and two new segments
-            pointer[0] = state.wptr;
-            for (int k = 1; k < 3; k++) begin
-                pointer[k] = pointer[k-1] == 11'(c * REGION + REGION - 1) ? 11'(c * REGION) : pointer[k-1] + 11'd1;
-                level[k] = state.fill + 9'(k);
+            if (piece_hit[2] && piece_select[2][c]) begin
+                next = slot[2];
+            end else if (piece_hit[1] && piece_select[1][c]) begin
+                next = slot[1];
+            end else if (piece_hit[0] && piece_select[0][c]) begin
+                next = slot[0];
+            end else if (next.open && (checkpoint[0][c] || checkpoint[1][c])) begin
+                next = close_packet(next);
+                quiet_close[c] = 1'b1;
             end
-            level[0] = state.fill;
-            step = '0;
-            errors = '0;
-            cuts = '0;
+            next.fill = next.fill - (release_hit && release_index == 5'(c) ? release_amount : 9'd0);
+            channel_next[c] = next;
+        end
+    end
 
-            for (int o = 0; o < 3; o++) begin
-                if (piece[o].valid && !piece[o].configuration && piece[o].chan == 5'(c)) begin
-                    // Open on SOP, closing a packet left open
-                    if (piece[o].sop) begin
-                        if (state.open) begin
-                            state = close_packet(state);
-                            errors = errors + 2'd1;
-                        end
-                        if (admit) begin
-                            state.open = 1'b1;
-                            state.segs = '0;
-                            state.start = pointer[step];
-                        end else begin
-                            cuts = cuts + 2'd1;
-                        end
-                    end
+    // Count the closes of the word
+    logic [3:0] errors_next;
+    logic [3:0] cuts_next;
 
-                    // Store a full block
-                    if (piece[o].full_block && state.open) begin
-                        if (level[step] >= 9'(REGION) || !queue_ok) begin
-                            state = close_packet(state);
-                            cuts = cuts + 2'd1;
-                        end else begin
-                            cross_write = 1'b1;
-                            cross_addr = pointer[step];
-                            step = step + 2'd1;
-                            state.segs = state.segs + 9'd1;
-                            if (state.segs == level[step] && level[step] > cut_threshold
-                                && !(piece[o].finish && piece[o].eops[1] && piece[o].count_after == 0)) begin
-                                state = close_packet(state);
-                                cuts = cuts + 2'd1;
-                            end
-                        end
-                    end
+    always_comb begin
+        errors_next = '0;
+        cuts_next = '0;
+        for (int k = 0; k < 3; k++) begin
+            if (piece_hit[k]) begin
+                errors_next = errors_next + 4'(slot_errors[k]);
+                cuts_next = cuts_next + 4'(slot_cuts[k]);
+            end
+        end
+    end
 
-                    // End of the burst
-                    if (piece[o].finish && state.open) begin
-                        if (!piece[o].eops[1]) begin
-                            if (piece[o].eops[0] || piece[o].count_after != 0) begin
-                                state = close_packet(state);
-                                errors = errors + 2'd1;
-                            end
-                        end else if (piece[o].count_after != 0 && (level[step] >= 9'(REGION) || !queue_ok)) begin
-                            state = close_packet(state);
-                            cuts = cuts + 2'd1;
-                        end else begin
-                            if (piece[o].count_after != 0) begin
-                                flush_write[o[0]] = 1'b1;
-                                flush_addr[o[0]] = pointer[step];
-                                step = step + 2'd1;
-                                state.segs = state.segs + 9'd1;
-                            end
-                            lanes_last = piece[o].count_after == 0 ? 4'd8 : 4'(piece[o].count_after);
-                            good_valid[o[0]] = 1'b1;
-                            good_desc[o[0]] = {2'b00, 1'b0, 13'({state.segs - 9'd1, 4'd0}) + 13'({lanes_last, 1'b0}) - 13'(piece[o].eops[0]),
-                                               state.start, 5'(c)};
-                            described = described + state.segs;
-                            state.open = 1'b0;
-                            state.segs = '0;
-                        end
-                    end
-                end
+    // Check the segment balance of each written channel
+    logic [2:0] balance_ok;
 
-                // Close everything after an error or an empty burst with EOP
-                if (o < 2 && state.open && (piece_close_all[o] || piece_abort[o][c])) begin
-                    state = close_packet(state);
-                    errors = errors + 2'd1;
+    always_comb begin
+        logic       last;
+        logic [8:0] held_before;
+        logic [8:0] held_after;
+        logic [8:0] described;
+        logic [8:0] added;
+
+        for (int k = 0; k < 3; k++) begin
+            last = k == 2 || (k == 1 && !(piece_hit[2] && same12))
+                || (k == 0 && !(piece_hit[1] && same01) && !(piece_hit[2] && same02));
+            held_before = loaded[k].owed + (loaded[k].open ? loaded[k].segs : 9'd0);
+            held_after = slot[k].owed + (slot[k].open ? slot[k].segs : 9'd0);
+            described = '0;
+            for (int o = 0; o < 2; o++) begin
+                if (piece_hit[o] && outcome[o].good && piece[o].chan == piece[k].chan) begin
+                    described = described + outcome[o].good_segs;
                 end
             end
-
-            state.wptr = pointer[step];
-            state.fill = level[step] - (release_hit && release_index == 5'(c) ? release_amount : 9'd0);
-            channel_next[c] = state;
-            errored_count[c] = errors;
-            cut_count[c] = cuts;
-
-            // Every stored segment stays owed or open until a descriptor covers it
-            held_after = state.owed + (state.open ? state.segs : 9'd0);
-            balance_ok[c] = held_after + described == held_before + 9'(step);
+            added = slot[k].fill - loaded[k].fill;
+            balance_ok[k] = !piece_hit[k] || !last || held_after + described == held_before + added;
         end
     end
 
@@ -600,6 +764,10 @@ module spi_pack #(
     // A command that ends on the last data lane seen so far is held until the
     // next record of its burst, because an EOPS of 11 there leaves it one byte
     // short and it is then dropped.
+    logic       config_open_next;
+    logic [1:0] config_errored;
+    logic       command_fire;
+
     logic        command_held;
     logic [63:0] command_held_data;
     logic        command_hold_next;
@@ -655,7 +823,7 @@ module spi_pack #(
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             for (int c = 0; c < NUM_CHANNELS; c++) begin
-                channel[c] <= '{wptr: 11'(c * REGION), default: '0};
+                channel[c] <= '0;
             end
             config_open <= 1'b0;
             command_held <= 1'b0;
@@ -677,18 +845,23 @@ module spi_pack #(
     end
 
     // Stage 2 results
-    logic [2:0]   write_stage2;
-    logic [10:0]  addr_stage2 [3];
-    logic [1:0]   event_x_stage2;
-    logic [1:0]   event_y_stage2;
-    logic [127:0] data_x_stage2;
-    logic [127:0] data_y_stage2;
-    logic [3:0]   desc_valid_stage2;
-    logic [31:0]  desc_stage2 [4];
-    logic         command_stage2;
-    logic [63:0]  command_data_stage2;
-    logic [1:0]   errored_stage2 [NUM_CHANNELS+1];
-    logic [1:0]   cut_stage2 [NUM_CHANNELS];
+    logic [2:0]              write_stage2;
+    logic [POINTER_BITS-1:0] pointer_stage2 [3];
+    logic [4:0]              write_chan_stage2 [2];
+    logic [1:0]              event_x_stage2;
+    logic [1:0]              event_y_stage2;
+    logic [127:0]            data_x_stage2;
+    logic [127:0]            data_y_stage2;
+    logic [3:0]              desc_valid_stage2;
+    logic [12:0]             length_stage2 [2];
+    logic [POINTER_BITS-1:0] start_stage2 [2];
+    logic [31:0]             sweep_stage2 [2];
+    logic                    command_stage2;
+    logic [63:0]             command_data_stage2;
+    logic [3:0]              errors_stage2;
+    logic [3:0]              cuts_stage2;
+    logic [NUM_CHANNELS-1:0] quiet_close_stage2;
+    logic [1:0]              config_errored_stage2;
 
     assign seg_count_stage2 = 2'(write_stage2[0]) + 2'(write_stage2[1]) + 2'(write_stage2[2]);
 
@@ -699,33 +872,53 @@ module spi_pack #(
             event_y_stage2 <= EVENT_NONE;
             desc_valid_stage2 <= '0;
             command_stage2 <= 1'b0;
-            errored_stage2 <= '{default: '0};
-            cut_stage2 <= '{default: '0};
+            errors_stage2 <= '0;
+            cuts_stage2 <= '0;
+            quiet_close_stage2 <= '0;
+            config_errored_stage2 <= '0;
         end else begin
-            write_stage2 <= {flush_write, cross_write};
+            write_stage2 <= {outcome[1].flush_write && piece_hit[1], outcome[0].flush_write && piece_hit[0],
+                             outcome[0].cross_write && piece_hit[0]};
             event_x_stage2 <= event_x;
             event_y_stage2 <= event_y;
-            desc_valid_stage2 <= {sweep_valid_next, good_valid};
+            desc_valid_stage2 <= {sweep_valid_next, outcome[1].good && piece_hit[1], outcome[0].good && piece_hit[0]};
             command_stage2 <= command_fire || command_emit_held;
-            for (int c = 0; c < NUM_CHANNELS; c++) begin
-                errored_stage2[c] <= errored_count[c];
-            end
-            errored_stage2[NUM_CHANNELS] <= config_errored;
-            cut_stage2 <= cut_count;
+            errors_stage2 <= errors_next;
+            cuts_stage2 <= cuts_next;
+            quiet_close_stage2 <= quiet_close;
+            config_errored_stage2 <= config_errored;
         end
     end
 
     always_ff @(posedge clk) begin
-        addr_stage2 <= '{cross_addr, flush_addr[0], flush_addr[1]};
+        pointer_stage2 <= '{outcome[0].cross_pointer, outcome[0].flush_pointer, outcome[1].flush_pointer};
+        write_chan_stage2 <= '{piece[0].chan, piece[1].chan};
         data_x_stage2 <= data_x;
         data_y_stage2 <= data_y;
-        desc_stage2 <= '{good_desc[0], good_desc[1], sweep_desc_next[0], sweep_desc_next[1]};
+        length_stage2 <= '{outcome[0].length, outcome[1].length};
+        start_stage2 <= '{outcome[0].good_start, outcome[1].good_start};
+        sweep_stage2 <= sweep_desc_next;
         command_data_stage2 <= command_emit_held ? command_held_data : command_data;
     end
 
-    // Stage 3: fill the output slots in order
-    logic       x_written;
-    logic       y_written;
+    // Stage 3: place segments and descriptors in the output slots
+    logic [10:0] addr_stage2 [3];
+    logic [31:0] desc_stage2 [4];
+
+    always_comb begin
+        addr_stage2[0] = region_base(write_chan_stage2[0]) + 11'(pointer_stage2[0]);
+        addr_stage2[1] = region_base(write_chan_stage2[0]) + 11'(pointer_stage2[1]);
+        addr_stage2[2] = region_base(write_chan_stage2[1]) + 11'(pointer_stage2[2]);
+        for (int o = 0; o < 2; o++) begin
+            desc_stage2[o] = {2'b00, 1'b0, length_stage2[o], region_base(write_chan_stage2[o]) + 11'(start_stage2[o]),
+                              write_chan_stage2[o]};
+        end
+        desc_stage2[2] = sweep_stage2[0];
+        desc_stage2[3] = sweep_stage2[1];
+    end
+
+    logic        x_written;
+    logic        y_written;
     logic [10:0] x_addr;
     logic [10:0] y_addr;
 
@@ -773,13 +966,11 @@ module spi_pack #(
     logic [7:0] cut_total;
 
     always_comb begin
-        errored_total = 8'(errored_backlog);
-        cut_total = 8'(cut_backlog);
+        errored_total = 8'(errored_backlog) + 8'(errors_stage2) + 8'(config_errored_stage2);
         for (int c = 0; c < NUM_CHANNELS; c++) begin
-            errored_total = errored_total + 8'(errored_stage2[c]);
-            cut_total = cut_total + 8'(cut_stage2[c]);
+            errored_total = errored_total + 8'(quiet_close_stage2[c]);
         end
-        errored_total = errored_total + 8'(errored_stage2[NUM_CHANNELS]);
+        cut_total = 8'(cut_backlog) + 8'(cuts_stage2);
     end
 
     always_ff @(posedge clk or negedge rst_n) begin
