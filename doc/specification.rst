@@ -310,8 +310,12 @@ Packer
 ~~~~~~
 
 For each channel the packer holds the open packet's state (start segment,
-segments written, byte count, error), a partial segment of up to 7 lanes, its
-region's write pointer and its fill. Fill counts the segments that are
+segments written, byte count, error), its region's write pointer and its fill,
+in one register array. Every burst but the last of a packet holds whole
+segments, so only the burst in progress needs a partial segment of up to 7
+lanes. A word can end one burst, carry a whole short burst and open a third,
+so the packer reads the state of at most three channels, updates them in
+shared logic and writes them back. Fill counts the segments that are
 allocated and not yet released by the read scheduler. The packer gives at most
 two segments and two descriptors per cycle, in order, together with one credit
 block for each 16-byte block or shorter last block that arrives. It applies the
