@@ -1,0 +1,247 @@
+// Four-state reset testbench
+
+`timescale 1ns/1ps
+
+module fourstate_tb;
+
+    localparam real CORE_PERIOD = 6.0;
+    localparam real QTR_PHASE = 2.0 * CORE_PERIOD;
+    localparam int PHASE_LIMIT = 8;
+    localparam int PHASE_WINDOW = 48;
+
+    logic        clk_core = 1'b0;
+    logic        clk_spi = 1'b0;
+    logic        rst_core_n = 1'b0;
+    logic        rst_spi_n = 1'b0;
+    logic [63:0] map_data;
+    logic        map_valid;
+    logic        stat_clk;
+    logic [1:0]  stat_data;
+    logic        rpl_clk;
+    logic [31:0] rpl_data;
+    logic        rpl_valid;
+    logic [7:0]  scan_out;
+
+    int          failures = 0;
+    int          core_cycle = 0;
+    bit          outputs_judged = 0;
+    bit          pulses_judged = 0;
+    int          first_phase = -1;
+
+    always #(CORE_PERIOD / 2.0) clk_core = ~clk_core;
+
+    initial begin
+        #1.37;
+        forever #3.215 clk_spi = ~clk_spi;
+    end
+
+    espinho dut (
+        .clk_core  (clk_core),
+        .rst_core_n(rst_core_n),
+        .clk_spi   (clk_spi),
+        .rst_spi_n (rst_spi_n),
+        .spi_data  (64'h0),
+        .spi_ctl   (4'h0),
+        .spi_valid (1'b1),
+        .map_data  (map_data),
+        .map_valid (map_valid),
+        .map_ready (1'b1),
+        .stat_clk  (stat_clk),
+        .stat_data (stat_data),
+        .rpl_clk   (rpl_clk),
+        .rpl_data  (rpl_data),
+        .rpl_valid (rpl_valid),
+        .rpl_ready (1'b1),
+        .test_mode (1'b0),
+        .scan_en   (1'b0),
+        .scan_in   (8'h00),
+        .scan_out  (scan_out)
+    );
+
+    wire core_rst_n = dut.u_clk_rst.core_rst_n;
+    wire clk_half = dut.u_clk_rst.clk_half;
+    wire clk_qtr = dut.u_clk_rst.clk_qtr;
+
+    task automatic fail(input string text);
+        failures++;
+        if (failures <= 20) $display("fourstate: ERROR at %0.1f ns: %s", $realtime, text);
+    endtask
+
+    always @(posedge clk_core) core_cycle++;
+
+    // Check the control outputs in the middle of every core cycle
+    always @(negedge clk_core) begin
+        if (outputs_judged) begin
+            if ($isunknown(map_valid)) fail("map_valid unknown");
+            if ($isunknown(stat_clk)) fail("stat_clk unknown");
+            if ($isunknown(stat_data)) fail($sformatf("stat_data unknown (%b)", stat_data));
+            if ($isunknown(rpl_clk)) fail("rpl_clk unknown");
+            if ($isunknown(rpl_valid)) fail("rpl_valid unknown");
+            if ($isunknown(scan_out)) fail($sformatf("scan_out unknown (%b)", scan_out));
+        end
+    end
+
+    // Measure every forwarded clock phase
+    realtime stat_edge = 0.0;
+    realtime rpl_edge = 0.0;
+
+    int      phases_seen = 0;
+    realtime shortest_phase = 1.0e9;
+
+    task automatic check_phase(input string name, input realtime last, input bit level);
+        realtime width;
+        width = $realtime - last;
+        if (pulses_judged && last > 0.0) begin
+            phases_seen++;
+            if (width < shortest_phase) shortest_phase = width;
+        end
+        if (pulses_judged && last > 0.0 && width < QTR_PHASE - 0.01) begin
+            fail($sformatf("%s %s phase of %0.2f ns", name, level ? "high" : "low", width));
+        end
+    endtask
+
+    always @(stat_clk) begin
+        if ($isunknown(stat_clk)) begin
+            if (pulses_judged) fail("stat_clk unknown");
+        end else begin
+            check_phase("stat_clk", stat_edge, !stat_clk);
+        end
+        stat_edge = $realtime;
+    end
+
+    always @(rpl_clk) begin
+        if ($isunknown(rpl_clk)) begin
+            if (pulses_judged) fail("rpl_clk unknown");
+        end else begin
+            check_phase("rpl_clk", rpl_edge, !rpl_clk);
+        end
+        rpl_edge = $realtime;
+    end
+
+    // Follow the divided clocks after an internal reset release
+    // Both clocks change only on clk_core edges, so one sample in the middle
+    // of each core cycle gives their waveform. clk_qtr must read 1100 and
+    // clk_half 1010 from the cycle in which both rise, which is the phase.
+    task automatic check_divider(input string label);
+        bit [PHASE_WINDOW-1:0] half_wave;
+        bit [PHASE_WINDOW-1:0] qtr_wave;
+        int locked;
+        int start;
+
+        @(posedge core_rst_n);
+        for (int cycle = 0; cycle < PHASE_WINDOW; cycle++) begin
+            @(negedge clk_core);
+            if ($isunknown({clk_half, clk_qtr})) begin
+                half_wave[cycle] = 1'bx;
+                qtr_wave[cycle] = 1'bx;
+                if (cycle >= PHASE_LIMIT) fail($sformatf("%s: divided clock unknown %0d cycles after release", label, cycle + 1));
+            end else begin
+                half_wave[cycle] = clk_half;
+                qtr_wave[cycle] = clk_qtr;
+            end
+        end
+
+        locked = -1;
+        for (start = 0; start < PHASE_LIMIT && locked < 0; start++) begin
+            bit steady;
+            steady = 1;
+            for (int cycle = start; cycle < PHASE_WINDOW; cycle++) begin
+                int step;
+                step = (cycle - start) % 4;
+                if (half_wave[cycle] !== (step == 0 || step == 2)) steady = 0;
+                if (qtr_wave[cycle] !== (step == 0 || step == 1)) steady = 0;
+            end
+            if (steady) locked = start;
+        end
+
+        if (locked < 0) begin
+            fail($sformatf("%s: divided clocks not in phase within %0d cycles", label, PHASE_LIMIT));
+        end else begin
+            $display("fourstate: %s: clk_half and clk_qtr rise together in cycle %0d after release", label, locked + 1);
+            if (first_phase < 0) first_phase = locked;
+            else if (locked != first_phase) fail($sformatf("%s: phase %0d differs from %0d", label, locked + 1, first_phase + 1));
+        end
+    endtask
+
+    // Check the edges against clk_core and the divider count
+    realtime core_edge = 0.0;
+
+    always @(posedge clk_core) core_edge = $realtime;
+
+    always @(posedge clk_half) begin
+        if (pulses_judged && $realtime != core_edge) fail("clk_half rises away from a clk_core edge");
+        if (pulses_judged && dut.u_clk_rst.divider_count[0] !== 1'b0) begin
+            fail($sformatf("clk_half rises on the step to count %0d", dut.u_clk_rst.divider_count));
+        end
+    end
+
+    always @(posedge clk_qtr) begin
+        if (pulses_judged && $realtime != core_edge) fail("clk_qtr rises away from a clk_core edge");
+        if (pulses_judged && clk_half !== 1'b1) fail("clk_qtr rises without clk_half");
+        if (pulses_judged && dut.u_clk_rst.divider_count !== 2'd2) begin
+            fail($sformatf("clk_qtr rises on the step to count %0d", dut.u_clk_rst.divider_count));
+        end
+    end
+
+    initial begin
+        bit no_reset;
+        no_reset = $test$plusargs("no_reset");
+        if (no_reset) begin
+            rst_core_n = 1'b1;
+            rst_spi_n = 1'b1;
+        end
+
+        // Pulse both resets twice from power-up
+        // Registers behind stopped clocks take their reset only on the falling
+        // edge of the internal reset, which the second assertion provides.
+        if (no_reset) $display("fourstate: power-up, both resets held inactive");
+        else $display("fourstate: power-up, both resets asserted");
+        repeat (24) @(posedge clk_core);
+        @(negedge clk_core);
+        rst_core_n = 1'b1;
+        rst_spi_n = 1'b1;
+        repeat (20) @(posedge clk_core);
+        @(negedge clk_core);
+        if (!no_reset) begin
+            rst_core_n = 1'b0;
+            rst_spi_n = 1'b0;
+        end
+        repeat (24) @(posedge clk_core);
+
+        // Release and follow the divider
+        $display("fourstate: both resets released");
+        @(negedge clk_core);
+        rst_core_n = 1'b1;
+        rst_spi_n = 1'b1;
+        outputs_judged = 1;
+        fork
+            check_divider("power-up reset");
+        join_none
+        repeat (80) @(posedge clk_core);
+        pulses_judged = 1;
+
+        // Assert the core reset in mid-operation at every divider phase
+        for (int phase = 0; phase < 8; phase++) begin
+            repeat (phase + 17) @(posedge clk_core);
+            #(0.7 * phase + 0.4);
+            $display("fourstate: core reset asserted at %0.1f ns, divider count %0d, stat_clk %b",
+                     $realtime, dut.u_clk_rst.divider_count, stat_clk);
+            rst_core_n = 1'b0;
+            repeat (24) @(posedge clk_core);
+            #(0.5 * phase + 1.1);
+            rst_core_n = 1'b1;
+            fork
+                check_divider($sformatf("mid-operation reset %0d", phase));
+            join_none
+            repeat (60) @(posedge clk_core);
+        end
+
+        $display("fourstate: %0d forwarded clock phases, shortest %0.2f ns", phases_seen, shortest_phase);
+        if (phases_seen < 100) fail("too few forwarded clock phases seen");
+        $display("fourstate: %0d core cycles, %0d failures", core_cycle, failures);
+        if (failures == 0) $display("fourstate: testbench PASS");
+        else $display("fourstate: testbench FAIL");
+        $finish;
+    end
+
+endmodule
