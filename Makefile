@@ -2,6 +2,7 @@
 
 FLOW_HOME ?= /opt/orfs/flow
 NUM_CORES ?= 8
+PYTHON_EXE ?= python3
 WORK_HOME := $(CURDIR)/build/flow
 RESULTS := $(WORK_HOME)/results/ihp-sg13g2/espinho/base
 REPORTS := $(WORK_HOME)/reports/ihp-sg13g2/espinho/base
@@ -9,7 +10,7 @@ REPORTS := $(WORK_HOME)/reports/ihp-sg13g2/espinho/base
 ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	WORK_HOME=$(WORK_HOME) NUM_CORES=$(NUM_CORES)
 
-.PHONY: synth floorplan place flow
+.PHONY: synth floorplan place flow picture ci-flow
 
 synth:
 	$(ORFS) synth
@@ -24,3 +25,34 @@ place: floorplan
 	$(ORFS) place
 
 flow: place
+
+# Placed picture for the documents
+PICTURE_ODB ?= $(RESULTS)/3_place.odb
+picture:
+	python3 flow/picture.py $(PICTURE_ODB) doc/layout.png
+
+# CI: synthesis through global placement with the chains stitched, in a
+# variant of its own. Global placement skips its routability pass, which only
+# moves cells, to keep CI short.
+CI_RESULTS := $(WORK_HOME)/results/ihp-sg13g2/espinho/ci
+CI_REPORTS := $(WORK_HOME)/reports/ihp-sg13g2/espinho/ci
+CI_PLACED := $(CI_RESULTS)/3_3_place_gp.odb
+CI_ORFS = $(ORFS) FLOW_VARIANT=ci GPL_ROUTABILITY_DRIVEN=0 SKIP_REPORT_METRICS=1
+
+ci-flow:
+	$(CI_ORFS) synth
+	$(PYTHON_EXE) flow/outline.py --report $(CI_REPORTS)/synth_stat.txt --output $(CI_RESULTS)/outline.mk
+	$(CI_ORFS) floorplan
+	$(CI_ORFS) $(CI_PLACED)
+	@status=0; \
+	for mode in func shift; do \
+		echo "ci-flow: checking the placed database in $$mode mode"; \
+		CHECK_ODB=$(CI_PLACED) CHECK_SDC=$(CURDIR)/constraints/$$mode.sdc \
+			$(CI_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/check_placed.tcl RUN_LOG_NAME_STEM=check_$$mode || status=1; \
+	done; \
+	echo "ci-flow: checking floorplan and scan"; \
+	python3 scripts/check_layout.py $(CI_PLACED) || status=1; \
+	echo "ci-flow: early sign-off run"; \
+	signoff run signoff/espinho.toml --early $(CI_PLACED) --out $(WORK_HOME)/ci-early || status=1; \
+	if [ $$status -ne 0 ]; then echo "ci-flow: FAIL"; exit 1; fi; \
+	echo "ci-flow: PASS"

@@ -49,7 +49,12 @@ export POST_PDN_TCL = $(FLOW_SCRIPTS)/clock_cells.tcl
 
 # Placement
 export PLACE_DENSITY = 0.62
+# The placer's own timing repair adds its buffers to no region, and they are
+# then pushed out of the regions that hold their nets. Buffering is left to
+# the repair step after global placement.
+export GPL_TIMING_DRIVEN = 0
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+export PRE_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/region_members.tcl
 
 # Repair and tree
 export HOLD_SLACK_MARGIN = 0.05

@@ -288,3 +288,9 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 }
 close $chain_file
 utl::info FLW 66 "Stitched $total flops into $chain_count chains with $lockups lockup latches"
+
+# Buffer the scan enable
+source [file join [file dirname [info script]] scan_enable_tree.tcl]
+
+# Connect the supplies of the latches, their ties and the port buffers
+global_connect

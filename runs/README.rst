@@ -33,13 +33,31 @@ stage was not reached.
      - -
      - 3,587 x 2,393 um core, 1.95 mm2 of cells
    * - ``base`` 2
-     - floorplan
+     - global placement, stopped
      - -
      - -
      - -
-     - -
+     - 0.37 in the west region at iteration 520, wire length 16 times its start
      - -
      - 3,587 x 2,393 um core
+   * - ``base`` 3
+     - repair after global placement, stopped before detailed placement
+     - -
+     - -
+     - -
+     - 0.10
+     - -
+     - 112,333 cells and 49.5% utilization at global placement
+   * - ``ci`` 1, packer shared
+     - repair after global placement, ``ci-flow`` failed on the early run (sdc), detailed placement stopped
+     - -20.30 (clk_core, after repair)
+     - -32,421
+     - -
+     - 0.10
+     - -
+     - 3,469 x 2,313 um core, 88,792 cells and 49.9% utilization at global placement
 
 Records: ``floorplan-grid.rst`` (stand-in netlist), ``base-place.rst`` (first
-full-size placement).
+full-size placement), ``place-regions.rst`` (timing-driven placement against
+the region guides), ``place-scan.rst`` (placement with the chains stitched),
+``ci-flow.rst`` (the CI part of the flow on the shared packer).

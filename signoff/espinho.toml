@@ -45,6 +45,11 @@ modes = ["shift"]
 reason = "test_mode holds both reset requests and the clk_spi reset clear inactive, and one test clock reaches every register"
 
 # Scan
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "Lockup latch (sg13g2_dllrq_1) where a scan chain leaves the clk_spi tree for the clk_core tree, added when the chains are stitched after global placement"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -1,0 +1,35 @@
+# Setup slack at the slow corner
+
+source $::env(SCRIPTS_DIR)/load.tcl
+
+# Load the slow corner alone, as sign-off times one corner at a time
+set ::env(CORNERS) slow
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(SLACK_ODB)
+set ::env(SCAN_EN_HELD) 1
+read_sdc $::env(SLACK_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+estimate_parasitics -placement
+
+# Report the worst path of each capturing clock
+puts "slack: worst setup slack by clock"
+set worst [dict create]
+foreach path [find_timing_paths -path_delay max -group_path_count 1 -endpoint_path_count 1] {
+  set clock [get_name [get_property $path endpoint_clock]]
+  set slack [get_property $path slack]
+  if {![dict exists $worst $clock] || $slack < [dict get $worst $clock]} {
+    dict set worst $clock $slack
+  }
+}
+dict for {clock slack} $worst {
+  puts [format "  %-10s %8.3f ns" $clock $slack]
+}
+report_tns
+report_wns
+
+# List the ten worst clk_core paths
+puts "slack: ten worst clk_core paths"
+foreach path [find_timing_paths -path_delay max -path_group clk_core -group_path_count 10 -endpoint_path_count 1] {
+  puts [format "  %8.3f  %s -> %s" [get_property $path slack] \
+    [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+}
