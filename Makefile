@@ -56,3 +56,40 @@ ci-flow:
 	signoff run signoff/espinho.toml --early $(CI_PLACED) --out $(WORK_HOME)/ci-early || status=1; \
 	if [ $$status -ne 0 ]; then echo "ci-flow: FAIL"; exit 1; fi; \
 	echo "ci-flow: PASS"
+
+# Project checks outside sign-off
+CLOCK_ODB ?= $(RESULTS)/4_cts.odb
+PLACED_ODB ?= $(RESULTS)/3_place.odb
+
+.PHONY: fourstate latency clocks utilization model ci
+
+fourstate:
+	$(PYTHON_EXE) scripts/fourstate.py
+
+latency:
+	$(PYTHON_EXE) scripts/latency.py
+
+clocks:
+	CLOCK_ODB=$(CLOCK_ODB) CLOCK_CORNER=slow openroad -exit -no_splash -threads 4 scripts/clock_report.tcl || (echo FAIL; exit 1)
+	CLOCK_ODB=$(CLOCK_ODB) CLOCK_CORNER=fast openroad -exit -no_splash -threads 4 scripts/clock_report.tcl || (echo FAIL; exit 1)
+
+utilization:
+	$(PYTHON_EXE) scripts/utilization.py $(PLACED_ODB)
+
+model:
+	$(MAKE) -C model model
+
+# Continuous integration: every step runs, and the last line counts them
+ci:
+	@mkdir -p build
+	@passed=0; failed=0; \
+	step() { name=$$1; shift; echo "ci: $$name"; \
+		if "$$@"; then passed=$$((passed + 1)); echo "ci: $$name passed"; \
+		else failed=$$((failed + 1)); echo "ci: $$name FAILED"; fi; }; \
+	step "sign-off lock, design, bench and mutants" \
+		signoff run signoff/espinho.toml --only lock,design,bench,mutants --out build/ci-signoff; \
+	step "reference model self-test" python3 model/espinho_model.py --self-test; \
+	step "test vectors match the model" python3 model/make_vectors.py --check; \
+	step "flow through global placement" $(MAKE) ci-flow; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0

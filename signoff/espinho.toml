@@ -55,3 +55,13 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "The chains are stitched after global placement; the RTL ties scan_out low and leaves scan_in unread"
+
+# Scan ports in functional mode
+# The limits budget the scan ports only in shift mode. In functional mode the
+# chains are stitched and idle; these budgets time the chain ends like the
+# mapper port so that no input or output is left without a delay.
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 2.4]
+output_ns = [0.0, 2.4]
