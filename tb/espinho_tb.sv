@@ -165,12 +165,12 @@ module espinho_tb;
     always @(posedge clk_spi) begin
         if (vector_playing) begin
             if (vector_index < vector_lines) begin
-                vector_valid <= vector_words[vector_index][68];
-                vector_ctl <= vector_words[vector_index][67:64];
-                vector_data <= vector_words[vector_index][63:0];
+                vector_valid <= #(INPUT_DELAY_NS) vector_words[vector_index][68];
+                vector_ctl <= #(INPUT_DELAY_NS) vector_words[vector_index][67:64];
+                vector_data <= #(INPUT_DELAY_NS) vector_words[vector_index][63:0];
                 vector_index++;
             end else begin
-                vector_valid <= 1'b0;
+                vector_valid <= #(INPUT_DELAY_NS) 1'b0;
             end
         end
     end
@@ -469,18 +469,34 @@ module espinho_tb;
     // Runs
     task automatic run_workload();
         real share;
-        longint start_cycle;
-        int sent_before;
+        realtime start;
+        int entries[17];
         start_link();
         program_framing(1, 8'h2A);
+
+        // Repeat the calendar so that a slot missed while blocks are in flight costs 17
+        // status words and not 19
+        foreach (entries[entry]) entries[entry] = entry;
+        program_calendar(entries, 4);
         note("workload: mixed packets of 256 to 1518 bytes");
         auto_min_length = 256;
         auto_max_length = 1518;
         auto_channels = CHANNELS;
         auto_traffic = 1;
-        wait_ns(1500);
+
+        // Measure once every channel has completed several packets, so that the common start
+        // of all channels, whose credit the calendar then grants in step, is left out
+        start = $realtime;
+        while (source.completed[source.slowest_channel()] < 3) begin
+            @(posedge clk_spi);
+            if ($realtime - start > 60000) begin
+                fail($sformatf("channel %0d completed %0d packets in 60 us; queue:credit last status:%s",
+                    source.slowest_channel(), source.completed[source.slowest_channel()], source.waiting_queues()));
+            end
+        end
+        note($sformatf("workload: window opens after %0d packets", packets_sent));
         window_open = 1;
-        wait_ns(10000);
+        wait_ns(50000);
         window_open = 0;
         auto_traffic = 0;
         drain();
@@ -873,7 +889,7 @@ module espinho_tb;
     endtask
 
     // Watchdog
-    real watchdog_us = 100.0;
+    real watchdog_us = 250.0;
 
     initial begin
         #(watchdog_us * 1000.0);

@@ -9,6 +9,10 @@ package espinho_tb_pkg;
     localparam int UNSERVED_INDEX = 17;
     localparam int QUEUES = 18;
 
+    // Inputs change this long after their clock edge, inside the port budgets, so that a
+    // zero-delay netlist whose clocks pass through cells never samples them in the same step.
+    localparam real INPUT_DELAY_NS = 1.0;
+
     // Packet kinds
     localparam int KIND_NORMAL = 0;
     localparam int KIND_ABORT = 1;

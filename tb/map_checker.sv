@@ -189,9 +189,19 @@ module map_checker (
         end
     endfunction
 
+    // Sample the outputs half a cycle before each edge, where no ordering of the clock tree
+    // against the output registers can reach them
+    logic [63:0] data_sampled = 64'h0;
+    logic        valid_sampled = 1'b0;
+
+    always @(negedge clk_core) begin
+        data_sampled = map_data;
+        valid_sampled = map_valid;
+    end
+
     always @(posedge clk_core) begin
         bit transfer;
-        transfer = map_valid && map_ready;
+        transfer = valid_sampled && map_ready;
 
         // Clear everything while the core is in reset
         if (!rst_core_n) begin
@@ -204,27 +214,27 @@ module map_checker (
             history = 43'h0;
             expected_frames.delete();
             frame_length_open = 0;
-            if (outputs_judged && reset_cycles > 10 && map_valid) fail("map_valid high in core reset");
+            if (outputs_judged && reset_cycles > 10 && valid_sampled) fail("map_valid high in core reset");
         end else if (outputs_judged) begin
             reset_cycles = 0;
             release_cycles++;
-            if (!started && map_valid) started = 1;
+            if (!started && valid_sampled) started = 1;
             if (!started && release_cycles > 12) fail("map_valid low 12 cycles after core reset");
-            if (started && !map_valid) fail("map_valid low after core reset");
-            if (held_word && map_data != last_data) fail("map_data changed during a stall");
-            if ((header_count > 0 || in_payload) && map_valid && !map_ready) stalled = 1;
-            held_word = map_valid && !map_ready;
-            last_data = map_data;
+            if (started && !valid_sampled) fail("map_valid low after core reset");
+            if (held_word && data_sampled != last_data) fail("map_data changed during a stall");
+            if ((header_count > 0 || in_payload) && valid_sampled && !map_ready) stalled = 1;
+            held_word = valid_sampled && !map_ready;
+            last_data = data_sampled;
             if (transfer && !core_reset_active) begin
-                for (int position = 0; position < 8; position++) take_byte(map_data[63 - 8 * position -: 8]);
+                for (int position = 0; position < 8; position++) take_byte(data_sampled[63 - 8 * position -: 8]);
             end
         end
 
         // Drive the ready pattern
         case (map_ready_mode)
-            0: map_ready <= 1'b1;
-            1: map_ready <= ($urandom_range(99) < map_ready_percent);
-            default: map_ready <= 1'b0;
+            0: map_ready <= #(INPUT_DELAY_NS) 1'b1;
+            1: map_ready <= #(INPUT_DELAY_NS) ($urandom_range(99) < map_ready_percent);
+            default: map_ready <= #(INPUT_DELAY_NS) 1'b0;
         endcase
     end
 

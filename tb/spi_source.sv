@@ -35,6 +35,8 @@ module spi_source (
     bit          restart_open[QUEUES];
     bit          keep_block[QUEUES];
     int          stuck_since = -1;
+    int          last_status[QUEUES];
+    int          completed[QUEUES];
 
     grant_t      grants[$];
 
@@ -54,6 +56,8 @@ module spi_source (
             keep_block[index] = 0;
             credit[index] = 0;
             last_sop[index] = -100;
+            last_status[index] = 3;
+            completed[index] = 0;
         end
     end
 
@@ -194,6 +198,7 @@ module spi_source (
         is_open[index] = 0;
         open_packets--;
         packets_sent++;
+        completed[index]++;
         if (packet.kind == KIND_ABORT) begin
             pending_eops = 2'b01;
         end else if (packet.kind == KIND_RESTART || packet.kind == KIND_ODD_BURST) begin
@@ -278,6 +283,7 @@ module spi_source (
                 end
             end
 
+            last_status[index] = grant.status;
             if (grant.status != 2 && index == leftover_channel) begin
                 keep_block[index] = 1;
                 leftover_channel = -1;
@@ -288,6 +294,27 @@ module spi_source (
                 if (credit[grant.index] < max_burst2_for(grant.index)) credit[grant.index] = max_burst2_for(grant.index);
             end
         end
+    endfunction
+
+    // Name every queue with data, its credit and the last status applied to it
+    function automatic string waiting_queues();
+        string text;
+        string names[4] = '{"starving", "hungry", "satisfied", "none"};
+        text = "";
+        for (int index = 0; index < QUEUES; index++) begin
+            if (has_work(index)) text = {text, $sformatf(" %0d:%0d %s", index, credit[index], names[last_status[index]])};
+        end
+        return text;
+    endfunction
+
+    // Find the traffic channel with the fewest completed packets
+    function automatic int slowest_channel();
+        int slowest;
+        slowest = 0;
+        for (int channel = 1; channel < auto_channels; channel++) begin
+            if (completed[channel] < completed[slowest]) slowest = channel;
+        end
+        return slowest;
     endfunction
 
     // Drive one word per clk_spi cycle
@@ -345,11 +372,14 @@ module spi_source (
         source_lanes_queued = lanes.size();
         if (window_open) begin
             window_cycles++;
-            if (waiting) wait_cycles++;
+            if (waiting) begin
+                wait_cycles++;
+                note($sformatf("waiting for credit, queue:credit last status:%s", waiting_queues()));
+            end
         end
-        spi_data <= data;
-        spi_ctl <= control;
-        spi_valid <= 1'b1;
+        spi_data <= #(INPUT_DELAY_NS) data;
+        spi_ctl <= #(INPUT_DELAY_NS) control;
+        spi_valid <= #(INPUT_DELAY_NS) 1'b1;
     end
 
     function automatic int frame_statuses();
