@@ -274,10 +274,14 @@ high and could hold the channel at Satisfied for good. One channel alone
 therefore receives at most MaxBurst1 blocks per calendar slot of its own.
 
 The shared limit: the sum of ``held`` over every address stays within
-``GRANT_LIMIT`` blocks (at most 64) and within the free entries of the
-descriptor queue less the pending descriptors. Program ``GRANT_LIMIT`` to at
-least N x MaxBurst1 + 1, so that every channel and address 255 can hold a full
-grant at once and an idle channel never keeps an active one waiting.
+``GRANT_LIMIT`` blocks (at most 64), within the free entries of the descriptor
+queue less the pending descriptors, and within the free entries of the write
+queue and of the pending-descriptor queue (60 each) less 8. Program
+``GRANT_LIMIT`` and MaxBurst1 so that N x MaxBurst1 + 1 is at most
+``GRANT_LIMIT`` and at most 52; every channel and address 255 can then hold a
+full grant at once, and an idle channel never keeps an active one waiting. At
+N = 16 MaxBurst1 can be at most 3. With larger values the block stays safe,
+but a channel can wait until idle channels spend their credit.
 
 FIFO status output
 ------------------

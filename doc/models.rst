@@ -142,7 +142,7 @@ A message that a state does not expect (an SOP while a packet is open, a
 block with no open packet) is an error.
 
 The model leaves out address 255, DIP-4 errors and loss of sync (and with them
-the rule that refuses a packet while fewer than N + 4 pending entries are
+the rule that refuses a packet while too few pending entries are
 free), the calendar order (a status can be sent for either channel at any
 time), Satisfied statuses (they change nothing at the source), and the block
 contents. Rumur's ``liveness`` check did not finish within five minutes, so

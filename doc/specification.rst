@@ -109,12 +109,12 @@ The size parameter is ``NUM_CHANNELS`` (N), 16 planned and 8 to 20 accepted.
      - 13 bits
      - 4,096 bytes at N = 8
    * - Write queue
-     - 48 segments
-     - 64 blocks at two packets per word, one macro write per half cycle when
-       consecutive segments share a bank
+     - 60 segments
+     - the credit held by every address at once (N x MaxBurst1 + 1 = 49)
+       plus 8 for the packer's pipeline, three segments to spare
    * - Pending descriptors
-     - 48
-     - 64 packets against 83.3 million descriptor writes per second
+     - 60
+     - as the write queue
    * - Input FIFO
      - 16 words
      - synchronizer latency and pointer round trip
@@ -122,11 +122,16 @@ The size parameter is ``NUM_CHANNELS`` (N), 16 planned and 8 to 20 accepted.
      - 8 segments
      - five-cycle read latency at one segment per cycle
 
-Both queue sizes follow from the shared limit of 64 blocks. SPI-4.2 allows two
-packets in one 64-bit word when two channels alternate (each channel's SOPs
-stay 8 lanes apart), so 64 one-block packets can arrive in 32 words, or 206
-ns. In that time the descriptor queue takes 17 descriptors, and the write queue
-takes 17 segments when every pair shares a bank, leaving 47 of each.
+Both queue sizes follow from the credit rule. SPI-4.2 allows two packets in
+one 64-bit word when two channels alternate (each channel's SOPs stay 8 lanes
+apart), so every block of credit that the source holds can arrive as a
+one-byte packet faster than the descriptor queue takes them (one per
+``clk_half`` cycle). Credit is renewed as blocks arrive, so under a steady
+stream of short packets the queues would grow without bound unless the credit
+unit counts them. It therefore grants only while the sum of held credit fits
+the free entries of both queues less 8. Every channel and address 255 must be
+able to hold a full grant at once (49 blocks at MaxBurst1 of 3), which sets
+the depth of 60.
 
 Descriptor
 ~~~~~~~~~~
@@ -237,12 +242,18 @@ Resets
 
 ``rst_core_n`` is synchronized on both edges into ``clk_core``. Its request
 first closes the latch gates of ``stat_clk`` and ``rpl_clk`` (they can close
-only while ``clk_qtr`` is low) and five cycles later asserts ``core_rst_n``,
-which resets the divider synchronously and every other register of the
-``clk_core``, ``clk_half`` and ``clk_qtr`` family asynchronously. The three
-clocks are one synchronous family, so one reset, timed for recovery and removal
-against each, serves all three and releases them in one known cycle. Release
-also follows five cycles after the request ends.
+only while ``clk_qtr`` is low) and five cycles later asserts the core reset.
+The core reset is copied into four registers, one for the front end (input
+FIFO read side, decoder, packer, write scheduler), one for the back end
+(descriptor queue, read scheduler, encapsulator), one for the control units
+(credit, status source, configuration) and one for the divider. Each copy is
+placed beside its loads to keep recovery paths short. All copies follow the
+core reset one cycle later, so the divider is reset synchronously and every
+other register of the ``clk_core``, ``clk_half`` and ``clk_qtr`` family
+asynchronously, and all are released in the same cycle. The three clocks are
+one synchronous family, so these resets, timed for recovery and removal against
+each clock, release the whole family in one known cycle. Release also follows
+five cycles after the request ends.
 
 ``rst_spi_n`` and ``core_rst_n`` together clear the write side of the input
 FIFO through a synchronizer on ``clk_spi`` (asserted at once, released
@@ -320,14 +331,16 @@ allocated and not yet released by the read scheduler. The packer gives at most
 two segments and two descriptors per cycle, in order, together with one credit
 block for each 16-byte block or shorter last block that arrives. It applies the
 cut rule of the interface document and refuses a new packet (dropping it and
-counting it as cut) while fewer than N + 4 pending-descriptor entries are free,
-so that every open packet can still end. Lanes to address 255 are gathered into
+counting it as cut) while the free pending-descriptor entries, less the
+descriptors its own pipeline may still give, are fewer than the packets open
+now plus 2, so that every open packet can still end. With a compliant source
+the credit rule keeps the queue clear of that bound. Lanes to address 255 are gathered into
 8-byte commands for the configuration unit.
 
 Write scheduler
 ~~~~~~~~~~~~~~~
 
-The write queue holds 48 segments in arrival order. On each edge to an odd
+The write queue holds 60 segments in arrival order. On each edge to an odd
 count it issues the oldest segment, and the next one too when it is for the
 other bank, to port A of its bank. Each descriptor waits in the
 pending-descriptor FIFO until every segment queued before it has been issued,

@@ -35,7 +35,7 @@ proc add_region {block name x0 y0 x1 y1 units} {
   foreach inst [$block getInsts] {
     set inst_name [$inst getName]
     foreach unit $units {
-      if {[string match $unit/* $inst_name]} {
+      if {[unit_member $unit $inst_name]} {
         $group addInst $inst
         incr members
         break

@@ -278,7 +278,9 @@ module buf_read #(
 
     // Steer read data into the prefetch FIFO
     // The FIFO is two halves of four, even and odd positions, so the two
-    // segments of one read always land in different halves.
+    // segments of one read always land in different halves. Each entry also
+    // holds its byte count, worked out here rather than behind the read
+    // multiplexer.
     logic         fifo_tail_odd;
     logic [1:0]   fifo_even_tail;
     logic [1:0]   fifo_odd_tail;
@@ -287,8 +289,13 @@ module buf_read #(
     logic         fifo_even_write;
     logic         fifo_odd_write;
     logic         even_from_bank1;
-    logic [147:0] fifo_even_input;
-    logic [147:0] fifo_odd_input;
+    logic         even_last;
+    logic         odd_last;
+    logic         short_tail;
+    logic [4:0]   even_bytes;
+    logic [4:0]   odd_bytes;
+    logic [152:0] fifo_even_input;
+    logic [152:0] fifo_odd_input;
 
     assign read_any = issue_edge & (|stage2_read);
     assign read_both = issue_edge & (&stage2_read);
@@ -296,13 +303,21 @@ module buf_read #(
     assign fifo_odd_write = fifo_tail_odd ? read_any : read_both;
     assign even_from_bank1 = stage2_first_bank ^ fifo_tail_odd;
 
+    assign even_last = stage2_last & ((&stage2_read) == fifo_tail_odd);
+    assign odd_last = stage2_last & ((&stage2_read) != fifo_tail_odd);
+    assign short_tail = stage2_length[3:0] != 4'd0;
+    assign even_bytes = (even_last & short_tail) ? {1'b0, stage2_length[3:0]} : 5'd16;
+    assign odd_bytes = (odd_last & short_tail) ? {1'b0, stage2_length[3:0]} : 5'd16;
+
     assign fifo_even_input = {stage2_first & ~fifo_tail_odd,
-                              stage2_last & ((&stage2_read) == fifo_tail_odd),
+                              even_last,
+                              even_bytes,
                               stage2_chan,
                               stage2_length,
                               even_from_bank1 ? bank_read_data[255:128] : bank_read_data[127:0]};
     assign fifo_odd_input = {stage2_first & fifo_tail_odd,
-                             stage2_last & ((&stage2_read) != fifo_tail_odd),
+                             odd_last,
+                             odd_bytes,
                              stage2_chan,
                              stage2_length,
                              even_from_bank1 ? bank_read_data[127:0] : bank_read_data[255:128]};
@@ -320,14 +335,14 @@ module buf_read #(
     end
 
     // Store prefetched segments
-    logic [3:0][147:0] fifo_even_table;
-    logic [3:0][147:0] fifo_odd_table;
+    logic [3:0][152:0] fifo_even_table;
+    logic [3:0][152:0] fifo_odd_table;
 
     for (genvar index = 0; index < 4; index++) begin : gen_segment
         logic         even_clk;
         logic         odd_clk;
-        logic [147:0] even_entry;
-        logic [147:0] odd_entry;
+        logic [152:0] even_entry;
+        logic [152:0] odd_entry;
 
         clock_gate u_even_gate (
             .clk        (clk),
@@ -356,31 +371,33 @@ module buf_read #(
     end
 
     // Hand segments to the encapsulator
-    logic         fifo_head_odd;
-    logic [1:0]   fifo_even_head;
-    logic [1:0]   fifo_odd_head;
+    // The head is one-hot over the eight positions in read order (even 0,
+    // odd 0, even 1 and so on), so the read multiplexer is a single AND-OR
+    // with no pointer decode ahead of it.
+    logic [7:0]   head_select;
     logic [3:0]   fifo_count;
-    logic [147:0] fifo_oldest;
+    logic [152:0] fifo_oldest;
     logic         advance;
 
-    assign fifo_oldest = fifo_head_odd ? fifo_odd_table[fifo_odd_head] : fifo_even_table[fifo_even_head];
+    always_comb begin
+        fifo_oldest = '0;
+        for (int index = 0; index < 4; index++) begin
+            fifo_oldest = fifo_oldest | ({153{head_select[2*index]}} & fifo_even_table[index]);
+            fifo_oldest = fifo_oldest | ({153{head_select[2*index+1]}} & fifo_odd_table[index]);
+        end
+    end
+
     assign advance = (fifo_count != 4'd0) & (~seg_valid | seg_ready);
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            fifo_head_odd <= 1'b0;
-            fifo_even_head <= 2'd0;
-            fifo_odd_head <= 2'd0;
+            head_select <= 8'd1;
             fifo_count <= 4'd0;
             reserved <= 4'd0;
             seg_valid <= 1'b0;
         end else begin
-            fifo_head_odd <= fifo_head_odd ^ advance;
-            if (advance & fifo_head_odd) begin
-                fifo_odd_head <= fifo_odd_head + 2'd1;
-            end
-            if (advance & ~fifo_head_odd) begin
-                fifo_even_head <= fifo_even_head + 2'd1;
+            if (advance) begin
+                head_select <= {head_select[6:0], head_select[7]};
             end
             fifo_count <= fifo_count + 4'(read_any) + 4'(read_both) - 4'(advance);
             reserved <= reserved + 4'(issue_edge & issue_one) + 4'(issue_edge & issue_two) - 4'(advance);
@@ -388,11 +405,9 @@ module buf_read #(
         end
     end
 
-    logic        output_clk;
-    logic [4:0]  output_chan;
-    logic [4:0]  oldest_bytes;
-
-    assign oldest_bytes = (fifo_oldest[146] & (fifo_oldest[131:128] != 4'd0)) ? {1'b0, fifo_oldest[131:128]} : 5'd16;
+    // Register every output to the encapsulator
+    logic       output_clk;
+    logic [4:0] output_chan;
 
     clock_gate u_output_gate (
         .clk        (clk),
@@ -409,9 +424,9 @@ module buf_read #(
             output_chan <= 5'd0;
             frame_length <= 13'd0;
         end else begin
-            seg_first <= fifo_oldest[147];
-            seg_last <= fifo_oldest[146];
-            seg_bytes <= oldest_bytes;
+            seg_first <= fifo_oldest[152];
+            seg_last <= fifo_oldest[151];
+            seg_bytes <= fifo_oldest[150:146];
             output_chan <= fifo_oldest[145:141];
             frame_length <= fifo_oldest[140:128];
         end
@@ -428,6 +443,7 @@ module buf_read #(
     descriptor_room: assert property (@(posedge clk) disable iff (!rst_n) dq_pop_valid |-> desc_count < 3'd4);
     pop_returns_expected: assert property (@(posedge clk) disable iff (!rst_n) dq_pop_valid |-> pops_in_flight != 2'd0);
     good_frame_not_empty: assert property (@(posedge clk) disable iff (!rst_n) (load_current & ~next_error) |-> next_length != 13'd0);
+    head_one_hot: assert property (@(posedge clk) disable iff (!rst_n) $onehot0(head_select));
     start_in_region: assert property (@(posedge clk) disable iff (!rst_n) load_current |-> (next_start[10:1] >= next_base) && (next_start[10:1] <= next_last));
 
 endmodule

@@ -19,14 +19,44 @@ module buf_write (
     output logic [31:0]  dq_push_data
 );
 
-    // Both queues hold 48 entries as two halves of 24, even and odd positions
+    // Both queues hold 60 entries as two halves of 30, even and odd positions
     // in arrival order. Two entries that arrive together always land in
     // different halves, so no entry needs an input multiplexer.
-    localparam int HALF = 24;
-    localparam logic [6:0] DEPTH = 7'd48;
+    localparam int HALF = 30;
+    localparam logic [6:0] DEPTH = 7'd60;
+
+    // A segment entry is the bank bit over the 138 bits that go to the macros.
+    // The read multiplexers take it in four slices of at most 35 bits, and
+    // every slice has its own copy of the one-hot head.
+    localparam int SLICES = 4;
+    localparam int SLICE_WIDTH = 35;
 
     function automatic logic [4:0] advance(input logic [4:0] index);
         return (index == 5'(HALF - 1)) ? 5'd0 : index + 5'd1;
+    endfunction
+
+    function automatic logic [HALF-1:0] rotate(input logic [HALF-1:0] select);
+        return {select[HALF-2:0], select[HALF-1]};
+    endfunction
+
+    function automatic logic [138:0] pick_segment(input logic [HALF-1:0][138:0] entries, input logic [SLICES-1:0][HALF-1:0] select);
+        logic [138:0] result;
+        result = '0;
+        for (int index = 0; index < HALF; index++) begin
+            for (int position = 0; position < 139; position++) begin
+                result[position] = result[position] | (entries[index][position] & select[position / SLICE_WIDTH][index]);
+            end
+        end
+        return result;
+    endfunction
+
+    function automatic logic [37:0] pick_descriptor(input logic [HALF-1:0][37:0] entries, input logic [HALF-1:0] select);
+        logic [37:0] result;
+        result = '0;
+        for (int index = 0; index < HALF; index++) begin
+            result = result | (entries[index] & {38{select[index]}});
+        end
+        return result;
     endfunction
 
     // Count the phase
@@ -50,8 +80,8 @@ module buf_write (
     assign seg_any = |seg_accept;
     assign seg_both = &seg_accept;
     assign seg_count = {1'b0, seg_accept[0]} + {1'b0, seg_accept[1]};
-    assign slot_entry[0] = {seg_addr[10:0], seg_data[127:0]};
-    assign slot_entry[1] = {seg_addr[21:11], seg_data[255:128]};
+    assign slot_entry[0] = {seg_addr[0], seg_addr[10:1], seg_data[127:0]};
+    assign slot_entry[1] = {seg_addr[11], seg_addr[21:12], seg_data[255:128]};
 
     // Steer arrivals to the two halves
     logic         tail_odd;
@@ -119,34 +149,36 @@ module buf_write (
         assign odd_table[index] = odd_entry;
     end
 
-    // Read the two oldest entries
-    logic         head_odd;
-    logic [4:0]   even_head;
-    logic [4:0]   odd_head;
-    logic [138:0] even_oldest;
-    logic [138:0] odd_oldest;
+    // Pick the two oldest entries
+    // The head of each half is kept twice, as a binary index for the bypass
+    // compare and as one-hot selects for the multiplexers. An entry written in
+    // the same cycle is taken from the input instead.
+    logic                        head_odd;
+    logic [4:0]                  even_head;
+    logic [4:0]                  odd_head;
+    logic [SLICES-1:0][HALF-1:0] even_select;
+    logic [SLICES-1:0][HALF-1:0] odd_select;
+    logic                        even_bypass;
+    logic                        odd_bypass;
+    logic [138:0]                even_oldest;
+    logic [138:0]                odd_oldest;
 
-    assign even_oldest = even_table[even_head];
-    assign odd_oldest = odd_table[odd_head];
+    assign even_bypass = even_write & (even_tail == even_head);
+    assign odd_bypass = odd_write & (odd_tail == odd_head);
+    assign even_oldest = even_bypass ? even_input : pick_segment(even_table, even_select);
+    assign odd_oldest = odd_bypass ? odd_input : pick_segment(odd_table, odd_select);
 
     // Decide the next issue one cycle ahead
-    // The decision is taken in the odd cycle and sees the arrivals of that
-    // cycle through a bypass of the bank bit, so the even cycle has only the
-    // read multiplexers ahead of the bank registers.
-    logic even_oldest_bank;
-    logic odd_oldest_bank;
-    logic oldest_bank;
-    logic second_bank;
-    logic have_one;
-    logic have_two;
-    logic pair;
+    logic       oldest_bank;
+    logic       second_bank;
+    logic       have_one;
+    logic       have_two;
+    logic       pair;
     logic [1:0] issue_bank;
-    logic bank0_from_odd;
+    logic       bank0_from_odd;
 
-    assign even_oldest_bank = (even_write & (even_tail == even_head)) ? even_input[128] : even_oldest[128];
-    assign odd_oldest_bank = (odd_write & (odd_tail == odd_head)) ? odd_input[128] : odd_oldest[128];
-    assign oldest_bank = head_odd ? odd_oldest_bank : even_oldest_bank;
-    assign second_bank = head_odd ? even_oldest_bank : odd_oldest_bank;
+    assign oldest_bank = head_odd ? odd_oldest[138] : even_oldest[138];
+    assign second_bank = head_odd ? even_oldest[138] : odd_oldest[138];
     assign have_one = (wq_free != DEPTH) | seg_any;
     assign have_two = (wq_free < DEPTH - 7'd1) | ((wq_free != DEPTH) & seg_any) | seg_both;
     assign pair = have_two & (oldest_bank != second_bank);
@@ -169,39 +201,76 @@ module buf_write (
     logic       issue_any;
     logic       issue_both;
     logic [1:0] issue_count;
+    logic       even_advance;
+    logic       odd_advance;
 
     assign issue_edge = ~phase[0];
     assign issue_any = issue_edge & (|issue_bank);
     assign issue_both = issue_edge & (&issue_bank);
     assign issue_count = {1'b0, issue_bank[0]} + {1'b0, issue_bank[1]};
+    assign even_advance = issue_both | (issue_any & ~head_odd);
+    assign odd_advance = issue_both | (issue_any & head_odd);
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             bank_write <= 2'b00;
             head_odd <= 1'b0;
-            even_head <= 5'd0;
-            odd_head <= 5'd0;
         end else if (issue_edge) begin
             bank_write <= issue_bank;
             head_odd <= head_odd ^ (issue_any & ~issue_both);
-            if (issue_both | (issue_any & ~head_odd)) begin
+        end
+    end
+
+    // Advance the heads
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            even_head <= 5'd0;
+            odd_head <= 5'd0;
+            even_select <= {SLICES{HALF'(1)}};
+            odd_select <= {SLICES{HALF'(1)}};
+        end else begin
+            if (even_advance) begin
                 even_head <= advance(even_head);
+                for (int slice = 0; slice < SLICES; slice++) begin
+                    even_select[slice] <= rotate(even_select[slice]);
+                end
             end
-            if (issue_both | (issue_any & head_odd)) begin
+            if (odd_advance) begin
                 odd_head <= advance(odd_head);
+                for (int slice = 0; slice < SLICES; slice++) begin
+                    odd_select[slice] <= rotate(odd_select[slice]);
+                end
             end
         end
+    end
+
+    // Stage the two oldest entries
+    // The stage loads on the edge to an even count, while the heads hold, and
+    // the bank registers take it on the next edge. The issue decision is made
+    // on that same even edge, so no latency is added.
+    logic         next_clk;
+    logic [137:0] even_next;
+    logic [137:0] odd_next;
+
+    clock_gate u_next_gate (
+        .clk        (clk),
+        .enable     (phase[0]),
+        .test_enable(scan_en),
+        .gated_clk  (next_clk)
+    );
+
+    always_ff @(posedge next_clk) begin
+        even_next <= even_oldest[137:0];
+        odd_next <= odd_oldest[137:0];
     end
 
     // Load the bank registers
     for (genvar bank = 0; bank < 2; bank++) begin : gen_bank
         logic         bank_clk;
         logic         from_odd;
-        logic [137:0] source;
         logic [137:0] held;
 
         assign from_odd = bank0_from_odd ^ (bank == 1);
-        assign source = from_odd ? {odd_oldest[138:129], odd_oldest[127:0]} : {even_oldest[138:129], even_oldest[127:0]};
 
         clock_gate u_bank_gate (
             .clk        (clk),
@@ -211,7 +280,7 @@ module buf_write (
         );
 
         always_ff @(posedge bank_clk) begin
-            held <= source;
+            held <= from_odd ? odd_next : even_next;
         end
 
         assign bank_write_address[10*bank +: 10] = held[137:128];
@@ -229,9 +298,9 @@ module buf_write (
 
     // Count segments in and out
     // Marks are 8 bits. A waiting descriptor trails the issue count by at most
-    // 48 segments, and a ready one leads it by less than 100 because one
-    // descriptor leaves per clk_half cycle, so the sign bit of the difference
-    // tells them apart.
+    // 60 segments, and a ready one leads it by at most 120 because one
+    // descriptor leaves per clk_half cycle while at most two segments do, so
+    // the sign bit of the difference tells them apart.
     logic [7:0] enqueued;
     logic [7:0] issued;
     logic [7:0] mark;
@@ -331,19 +400,41 @@ module buf_write (
         assign desc_odd_table[index] = odd_entry;
     end
 
+    // Stage the oldest descriptor
+    // Pushes happen only on edges to an even count, so the oldest descriptor is
+    // staged on the edge before, with a bypass for one written on that edge.
+    logic             desc_head_odd;
+    logic [4:0]       desc_even_head;
+    logic [4:0]       desc_odd_head;
+    logic [HALF-1:0]  desc_even_select;
+    logic [HALF-1:0]  desc_odd_select;
+    logic [37:0]      desc_even_oldest;
+    logic [37:0]      desc_odd_oldest;
+    logic             desc_next_clk;
+    logic [37:0]      desc_next;
+
+    assign desc_even_oldest = (desc_even_write & (desc_even_tail == desc_even_head)) ? desc_even_input : pick_descriptor(desc_even_table, desc_even_select);
+    assign desc_odd_oldest = (desc_odd_write & (desc_odd_tail == desc_odd_head)) ? desc_odd_input : pick_descriptor(desc_odd_table, desc_odd_select);
+
+    clock_gate u_desc_next_gate (
+        .clk        (clk),
+        .enable     (~phase[0]),
+        .test_enable(scan_en),
+        .gated_clk  (desc_next_clk)
+    );
+
+    always_ff @(posedge desc_next_clk) begin
+        desc_next <= desc_head_odd ? desc_odd_oldest : desc_even_oldest;
+    end
+
     // Push the oldest descriptor once its segments have issued
-    logic        desc_head_odd;
-    logic [4:0]  desc_even_head;
-    logic [4:0]  desc_odd_head;
-    logic [37:0] desc_oldest;
     logic        desc_waiting;
     logic [7:0]  desc_lead;
     logic        desc_ready;
     logic        push_now;
 
-    assign desc_oldest = desc_head_odd ? desc_odd_table[desc_odd_head] : desc_even_table[desc_even_head];
     assign desc_waiting = dq_free != DEPTH;
-    assign desc_lead = issued - desc_oldest[37:30];
+    assign desc_lead = issued - desc_next[37:30];
     assign desc_ready = desc_waiting & ~desc_lead[7];
     assign push_now = phase[0] & desc_ready;
 
@@ -353,14 +444,18 @@ module buf_write (
             desc_head_odd <= 1'b0;
             desc_even_head <= 5'd0;
             desc_odd_head <= 5'd0;
+            desc_even_select <= HALF'(1);
+            desc_odd_select <= HALF'(1);
         end else begin
             dq_push <= push_now;
             if (push_now) begin
                 desc_head_odd <= ~desc_head_odd;
                 if (desc_head_odd) begin
                     desc_odd_head <= advance(desc_odd_head);
+                    desc_odd_select <= rotate(desc_odd_select);
                 end else begin
                     desc_even_head <= advance(desc_even_head);
+                    desc_even_select <= rotate(desc_even_select);
                 end
             end
         end
@@ -377,7 +472,7 @@ module buf_write (
     );
 
     always_ff @(posedge push_clk) begin
-        push_held <= desc_oldest[29:0];
+        push_held <= desc_next[29:0];
     end
 
     assign dq_push_data = {2'b00, push_held};
@@ -394,6 +489,8 @@ module buf_write (
     // Check that the packer keeps within the free counts
     segment_accepted: assert property (@(posedge clk) disable iff (!rst_n) seg_accept == seg_valid);
     descriptor_accepted: assert property (@(posedge clk) disable iff (!rst_n) desc_accept == desc_valid);
-    mark_in_range: assert property (@(posedge clk) disable iff (!rst_n) (desc_waiting & desc_lead[7]) |-> (desc_lead >= 8'd208));
+    // The staged descriptor is exact only before an edge to an even count,
+    // which is where the mark is checked.
+    mark_in_range: assert property (@(posedge clk) disable iff (!rst_n) (phase[0] & desc_waiting & desc_lead[7]) |-> (desc_lead >= 8'd208));
 
 endmodule

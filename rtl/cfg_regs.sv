@@ -118,8 +118,12 @@ module cfg_regs #(
     end
 
     // Count events
+    // Register the increments ahead of the counters to keep the event inputs
+    // and the command drop off the 16-bit adders. A counter therefore shows an
+    // event one core cycle later.
     logic [15:0] event_count [COUNTERS];
     logic [2:0]  event_increment [COUNTERS];
+    logic [2:0]  event_step [COUNTERS];
 
     assign event_increment[DIP4_ERRORS] = dip4_error_event;
     assign event_increment[SYNC_LOSSES] = {2'd0, sync_loss_event};
@@ -133,11 +137,13 @@ module cfg_regs #(
     always_ff @(posedge clk_core or negedge rst_n) begin
         if (!rst_n) begin
             for (int i = 0; i < COUNTERS; i++) begin
+                event_step[i] <= 3'd0;
                 event_count[i] <= 16'd0;
             end
         end else begin
             for (int i = 0; i < COUNTERS; i++) begin
-                event_count[i] <= event_count[i] + {13'd0, event_increment[i]};
+                event_step[i] <= event_increment[i];
+                event_count[i] <= event_count[i] + {13'd0, event_step[i]};
             end
         end
     end

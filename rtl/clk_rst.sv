@@ -13,6 +13,9 @@ module clk_rst (
     output logic       stat_clk,
     output logic       rpl_clk,
     output logic       core_rst_n,
+    output logic       front_rst_n,
+    output logic       back_rst_n,
+    output logic       control_rst_n,
     output logic       spi_wr_rst_n,
     output logic       link_rst,
     output logic [1:0] divider_count
@@ -52,9 +55,39 @@ module clk_rst (
         forward_enable <= core_request_n & ~core_reset;
     end
 
+    // Copy the reset for each unit group
+    // Each copy is a register of its own, placed beside its loads, to keep the
+    // recovery paths short. The keep attribute stops synthesis from merging the
+    // copies. All of them follow core_reset one cycle later, so every group and
+    // the divider are released in the same cycle.
+    logic front_reset;
+    logic back_reset;
+    logic control_reset;
+    logic divider_reset;
+
+    (* keep *) always_ff @(posedge clk_core) begin
+        front_reset <= core_reset;
+    end
+
+    (* keep *) always_ff @(posedge clk_core) begin
+        back_reset <= core_reset;
+    end
+
+    (* keep *) always_ff @(posedge clk_core) begin
+        control_reset <= core_reset;
+    end
+
+    (* keep *) always_ff @(posedge clk_core) begin
+        divider_reset <= core_reset;
+    end
+
+    assign front_rst_n = ~front_reset;
+    assign back_rst_n = ~back_reset;
+    assign control_rst_n = ~control_reset;
+
     // Divider
     always_ff @(posedge clk_core) begin
-        if (!core_rst_n) begin
+        if (divider_reset) begin
             divider_count <= 2'd0;
         end else begin
             divider_count <= divider_count + 2'd1;

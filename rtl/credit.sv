@@ -13,6 +13,7 @@ module credit #(
     input  logic [6:0]                    grant_limit,
     input  logic [9:0]                    dq_count,
     input  logic [6:0]                    dq_free,
+    input  logic [6:0]                    wq_free,
     input  logic                          cmd_room,
     output logic [(NUM_CHANNELS+1)*2-1:0] address_status,
     input  logic                          grant_toggle,
@@ -26,7 +27,8 @@ module credit #(
     localparam int PAIRS = (ADDRESSES + 1) / 2;
     localparam int GROUPS = (PAIRS + 3) / 4;
     localparam int QUEUE_ENTRIES = 512;
-    localparam int PENDING_ENTRIES = 48;
+    localparam int PENDING_ENTRIES = 60;
+    localparam int PACKER_RESERVE = 8;
 
     // Copy configuration from clk_qtr
     logic [6:0]  burst1_copy;
@@ -74,41 +76,43 @@ module credit #(
     end
 
     // Capture the grant from clk_qtr
-    logic       toggle_sample;
-    logic       toggle_seen;
-    logic [4:0] grant_index_sample;
-    logic [1:0] grant_status_sample;
-    logic       grant_apply;
-    logic [6:0] grant_amount;
+    // Decode the grant as it is sampled, so that the count update sees only
+    // registered one-hot selects.
+    logic                 toggle_sample;
+    logic                 grant_new;
+    logic                 grant_apply;
+    logic [ADDRESSES-1:0] grant_select;
+    logic                 pick_single;
+    logic                 pick_burst2;
+    logic                 pick_burst1;
+    logic [6:0]           grant_amount;
+
+    assign grant_new = (grant_toggle != toggle_sample) && !grant_status[1];
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             toggle_sample <= 1'b0;
-            toggle_seen <= 1'b0;
-            grant_index_sample <= 5'd0;
-            grant_status_sample <= 2'b10;
+            grant_select <= '0;
+            pick_single <= 1'b0;
+            pick_burst2 <= 1'b0;
+            pick_burst1 <= 1'b0;
         end else begin
             toggle_sample <= grant_toggle;
-            toggle_seen <= toggle_sample;
-            grant_index_sample <= grant_index;
-            grant_status_sample <= grant_status;
+            for (int a = 0; a < ADDRESSES; a++) begin
+                grant_select[a] <= grant_new && grant_index == 5'(a);
+            end
+            pick_single <= grant_new && grant_index == 5'(NUM_CHANNELS);
+            pick_burst2 <= grant_new && grant_index < 5'(NUM_CHANNELS) && grant_status[0];
+            pick_burst1 <= grant_new && grant_index < 5'(NUM_CHANNELS) && !grant_status[0];
         end
     end
 
-    assign grant_apply = (toggle_sample != toggle_seen) && !grant_status_sample[1] && grant_index_sample <= 5'(NUM_CHANNELS);
+    assign grant_apply = pick_single | pick_burst2 | pick_burst1;
 
     // Choose the grant size
-    always_comb begin
-        if (!grant_apply) begin
-            grant_amount = 7'd0;
-        end else if (grant_index_sample == 5'(NUM_CHANNELS)) begin
-            grant_amount = 7'd1;
-        end else if (grant_status_sample[0]) begin
-            grant_amount = burst2;
-        end else begin
-            grant_amount = burst1;
-        end
-    end
+    assign grant_amount = ({7{pick_single}} & 7'd1)
+                        | ({7{pick_burst2}} & burst2)
+                        | ({7{pick_burst1}} & burst1);
 
     // Per-address counts
     logic [6:0]           held [ADDRESSES];
@@ -144,7 +148,7 @@ module credit #(
         // Apply a grant
         // A grant is chosen only while held is zero and nothing else raises it,
         // so the grant replaces the count.
-        assign granted = grant_apply && grant_index_sample == 5'(a);
+        assign granted = grant_select[a];
 
         always_ff @(posedge clk or negedge rst_n) begin
             if (!rst_n) begin
@@ -236,19 +240,28 @@ module credit #(
         end
     end
 
-    // Track free descriptor entries
+    // Track free descriptor and queue entries
     // Pool and headroom are 13-bit two's complement, because outstanding credit
-    // can exceed a limit that was lowered while it was held.
+    // can exceed a limit that was lowered while it was held. Credit held by the
+    // source can arrive as one short packet a block, so the sum of held must
+    // also fit the free entries of both queues, less what the packer's
+    // pipeline may still hand over.
     logic [12:0] pool;
+    logic [12:0] queue_room;
     logic [12:0] pool_limit;
+    logic [12:0] smaller_room;
+
+    assign smaller_room = ($signed(queue_room) < $signed(pool)) ? queue_room : pool;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             pool <= 13'(QUEUE_ENTRIES - PENDING_ENTRIES);
+            queue_room <= 13'(PENDING_ENTRIES - PACKER_RESERVE);
             pool_limit <= 13'd64;
         end else begin
             pool <= 13'(QUEUE_ENTRIES - PENDING_ENTRIES) - {3'd0, dq_count} + {6'd0, dq_free};
-            pool_limit <= (pool[12] || pool[11:0] < {5'd0, limit}) ? pool : {6'd0, limit};
+            queue_room <= ((dq_free < wq_free) ? {6'd0, dq_free} : {6'd0, wq_free}) - 13'(PACKER_RESERVE);
+            pool_limit <= ($signed(smaller_room) < $signed({6'd0, limit})) ? smaller_room : {6'd0, limit};
         end
     end
 
@@ -293,14 +306,8 @@ module credit #(
 
     // Pick with an AND-OR so that synthesis does not share one subtractor
     logic pick_recent;
-    logic pick_single;
-    logic pick_burst2;
-    logic pick_burst1;
 
     assign pick_recent = !grant_apply;
-    assign pick_single = grant_apply && grant_index_sample == 5'(NUM_CHANNELS);
-    assign pick_burst2 = grant_apply && grant_index_sample != 5'(NUM_CHANNELS) && grant_status_sample[0];
-    assign pick_burst1 = grant_apply && grant_index_sample != 5'(NUM_CHANNELS) && !grant_status_sample[0];
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin

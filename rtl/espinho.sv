@@ -29,10 +29,15 @@ module espinho #(
     localparam int FILL_BITS = 9;
 
     // Clocks and resets
+    // Each unit group takes its own copy of the core reset. The copies and
+    // the divider are released in the same cycle, one cycle after core_rst_n.
     logic       clk_half;
     logic       clk_qtr;
     logic       clk_spi_int;
     logic       core_rst_n;
+    logic       front_rst_n;
+    logic       back_rst_n;
+    logic       control_rst_n;
     logic       spi_wr_rst_n;
     logic       link_rst;
     logic [1:0] divider_count;
@@ -50,6 +55,9 @@ module espinho #(
         .stat_clk     (stat_clk),
         .rpl_clk      (rpl_clk),
         .core_rst_n   (core_rst_n),
+        .front_rst_n  (front_rst_n),
+        .back_rst_n   (back_rst_n),
+        .control_rst_n(control_rst_n),
         .spi_wr_rst_n (spi_wr_rst_n),
         .link_rst     (link_rst),
         .divider_count(divider_count)
@@ -67,7 +75,7 @@ module espinho #(
         .spi_ctl     (spi_ctl),
         .spi_valid   (spi_valid),
         .clk_core    (clk_core),
-        .core_rst_n  (core_rst_n),
+        .core_rst_n  (front_rst_n),
         .link_rst    (link_rst),
         .scan_en     (scan_en),
         .word_valid  (word_valid),
@@ -90,7 +98,7 @@ module espinho #(
         .NUM_CHANNELS(NUM_CHANNELS)
     ) u_spi_decode (
         .clk              (clk_core),
-        .rst_n            (core_rst_n),
+        .rst_n            (front_rst_n),
         .link_rst         (link_rst),
         .word_valid       (word_valid),
         .word_data        (word_data),
@@ -137,7 +145,7 @@ module espinho #(
         .NUM_CHANNELS(NUM_CHANNELS)
     ) u_spi_pack (
         .clk          (clk_core),
-        .rst_n        (core_rst_n),
+        .rst_n        (front_rst_n),
         .lane_kind    (lane_kind),
         .lane_data    (lane_data),
         .lane_addr    (lane_addr),
@@ -173,7 +181,7 @@ module espinho #(
 
     buf_write u_buf_write (
         .clk               (clk_core),
-        .rst_n             (core_rst_n),
+        .rst_n             (front_rst_n),
         .scan_en           (scan_en),
         .seg_valid         (seg_valid),
         .seg_addr          (seg_addr),
@@ -215,7 +223,7 @@ module espinho #(
     desc_queue u_desc_queue (
         .clk_core    (clk_core),
         .clk_half    (clk_half),
-        .rst_n       (core_rst_n),
+        .rst_n       (back_rst_n),
         .scan_en     (scan_en),
         .push        (dq_push),
         .push_data   (dq_push_data),
@@ -240,7 +248,7 @@ module espinho #(
         .NUM_CHANNELS(NUM_CHANNELS)
     ) u_buf_read (
         .clk              (clk_core),
-        .rst_n            (core_rst_n),
+        .rst_n            (back_rst_n),
         .scan_en          (scan_en),
         .phase            (read_phase),
         .dq_count         (dq_count),
@@ -268,7 +276,7 @@ module espinho #(
 
     gfp_encap u_gfp_encap (
         .clk         (clk_core),
-        .rst_n       (core_rst_n),
+        .rst_n       (back_rst_n),
         .fcs_en      (fcs_en),
         .upi         (upi),
         .seg_valid   (frame_seg_valid),
@@ -297,7 +305,7 @@ module espinho #(
         .NUM_CHANNELS(NUM_CHANNELS)
     ) u_credit (
         .clk           (clk_core),
-        .rst_n         (core_rst_n),
+        .rst_n         (control_rst_n),
         .fill          (fill),
         .block_valid   (block_valid),
         .block_index   (block_index),
@@ -306,6 +314,7 @@ module espinho #(
         .grant_limit   (grant_limit),
         .dq_count      (dq_count),
         .dq_free       (dq_free),
+        .wq_free       (wq_free),
         .cmd_room      (cmd_room),
         .address_status(address_status),
         .grant_toggle  (grant_toggle),
@@ -322,7 +331,7 @@ module espinho #(
         .NUM_CHANNELS(NUM_CHANNELS)
     ) u_stat_gen (
         .clk           (clk_qtr),
-        .rst_n         (core_rst_n),
+        .rst_n         (control_rst_n),
         .address_status(address_status),
         .in_sync       (in_sync),
         .stat_en       (stat_en),
@@ -342,7 +351,7 @@ module espinho #(
     ) u_cfg_regs (
         .clk_core         (clk_core),
         .clk_qtr          (clk_qtr),
-        .rst_n            (core_rst_n),
+        .rst_n            (control_rst_n),
         .scan_en          (scan_en),
         .cmd_valid        (cmd_valid),
         .cmd_data         (cmd_data),

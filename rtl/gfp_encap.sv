@@ -70,6 +70,7 @@ module gfp_encap (
 
     localparam fcs_rows_t FCS_16_BYTES = fcs_matrix(128);
     localparam fcs_rows_t FCS_4_BYTES = fcs_matrix(32);
+    localparam fcs_rows_t FCS_3_BYTES = fcs_matrix(24);
     localparam fcs_rows_t FCS_2_BYTES = fcs_matrix(16);
     localparam fcs_rows_t FCS_1_BYTE = fcs_matrix(8);
     localparam hec_rows_t HEC_ROWS = hec_matrix();
@@ -99,8 +100,10 @@ module gfp_encap (
     endfunction
 
     // Configuration copies
-    logic       fcs_enable;
-    logic [7:0] user_pid;
+    logic        fcs_enable;
+    logic [7:0]  user_pid;
+    logic [31:0] type_plain;
+    logic [31:0] type_checked;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -112,107 +115,179 @@ module gfp_encap (
         end
     end
 
-    // Running FCS on the input bus
-    // Full segments and the first half of a short last segment are taken here.
-    // The rest of a last segment is finished when it leaves the input buffer.
-    logic [31:0] crc_run;
-    logic [31:0] crc_start;
-    logic [31:0] crc_next;
-    logic        seg_take;
+    // Form both type headers ahead of use
+    always_ff @(posedge clk) begin
+        type_plain <= {8'h01, user_pid, hec({8'h01, user_pid})};
+        type_checked <= {8'h11, user_pid, hec({8'h11, user_pid})};
+    end
 
-    assign seg_take = seg_valid & seg_ready;
-    assign crc_start = seg_first ? 32'hFFFFFFFF : crc_run;
+    // Input register
+    // Segments from the read scheduler are registered before any use. The
+    // queue count includes the segments in the input stages, so seg_ready
+    // never admits more than the queue can hold.
+    localparam int QUEUE_DEPTH = 6;
+
+    logic         seg_take;
+    logic         in_valid;
+    logic [127:0] in_data;
+    logic [4:0]   in_bytes;
+    logic         in_first;
+    logic         in_last;
+    logic [7:0]   in_chan;
+    logic [12:0]  in_length;
+    logic [2:0]   queue_used;
+    logic [2:0]   queue_used_next;
+    logic         pop_seen;
+    logic         entry_pop;
+
+    assign seg_take = seg_valid && seg_ready;
+    assign queue_used_next = queue_used + {2'd0, seg_take} - {2'd0, pop_seen};
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            in_valid <= 1'b0;
+            queue_used <= 3'd0;
+            pop_seen <= 1'b0;
+            seg_ready <= 1'b0;
+        end else begin
+            in_valid <= seg_take;
+            queue_used <= queue_used_next;
+            pop_seen <= entry_pop;
+            seg_ready <= queue_used_next < 3'(QUEUE_DEPTH);
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (seg_take) begin
+            in_data <= seg_data;
+            in_bytes <= seg_bytes;
+            in_first <= seg_first;
+            in_last <= seg_last;
+            in_chan <= frame_chan;
+            in_length <= frame_length;
+        end
+    end
+
+    // Running FCS, 16 bytes a cycle
+    // Full segments and the first half of a short last segment are taken here,
+    // and the rest of a last segment over the next two stages. The FCS option
+    // is sampled once per frame so that every field of a frame agrees.
+    logic [31:0]  crc_run;
+    logic [31:0]  crc_start;
+    logic [31:0]  crc_next;
+    logic         crc_whole;
+    logic         crc_half;
+    logic [127:0] crc_message;
+    logic [31:0]  crc_product;
+    logic         frame_fcs_run;
+    logic         in_fcs;
+
+    assign crc_start = in_first ? 32'hFFFFFFFF : crc_run;
+    assign in_fcs = in_first ? fcs_enable : frame_fcs_run;
 
     // Right-align the first half of a short last segment, so one matrix serves
-    logic        crc_whole;
-    logic        crc_half;
-    logic [127:0] crc_message;
-    logic [31:0] crc_product;
-
-    assign crc_whole = !seg_last || seg_bytes[4];
-    assign crc_half = seg_bytes[3];
-    assign crc_message = crc_whole ? {seg_data[127:96] ^ crc_start, seg_data[95:0]}
-                                   : {64'd0, seg_data[127:96] ^ crc_start, seg_data[95:64]};
+    assign crc_whole = !in_last || in_bytes[4];
+    assign crc_half = in_bytes[3];
+    assign crc_message = crc_whole ? {in_data[127:96] ^ crc_start, in_data[95:0]}
+                                   : {64'd0, in_data[127:96] ^ crc_start, in_data[95:64]};
     assign crc_product = fcs_apply(FCS_16_BYTES, crc_message);
     assign crc_next = (crc_whole || crc_half) ? crc_product : crc_start;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             crc_run <= 32'hFFFFFFFF;
-        end else if (seg_take) begin
+            frame_fcs_run <= 1'b0;
+        end else if (in_valid) begin
             crc_run <= crc_next;
+            frame_fcs_run <= in_fcs;
         end
     end
 
-    // Input buffer, two segments
-    logic [1:0][127:0] entry_data;
-    logic [1:0][4:0]   entry_bytes;
-    logic [1:0]        entry_first;
-    logic [1:0]        entry_last;
-    logic [1:0][7:0]   entry_chan;
-    logic [1:0][12:0]  entry_length;
-    logic [1:0][31:0]  entry_crc;
-    logic [1:0]        entry_count;
-    logic              entry_pop;
-    logic              entry_push_slot;
-    logic [1:0]        entry_count_next;
-
-    assign entry_push_slot = entry_pop ? 1'b0 : entry_count[0];
-    assign entry_count_next = entry_count + {1'b0, seg_take} - {1'b0, entry_pop};
+    logic         sum_valid;
+    logic [127:0] sum_data;
+    logic [4:0]   sum_bytes;
+    logic         sum_first;
+    logic         sum_last;
+    logic [7:0]   sum_chan;
+    logic [12:0]  sum_pli;
+    logic         sum_fcs;
+    logic [31:0]  sum_crc;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            entry_count <= 2'd0;
-            seg_ready <= 1'b0;
+            sum_valid <= 1'b0;
         end else begin
-            entry_count <= entry_count_next;
-            seg_ready <= entry_count_next != 2'd2;
+            sum_valid <= in_valid;
         end
     end
 
     always_ff @(posedge clk) begin
-        if (entry_pop) begin
-            entry_data[0] <= entry_data[1];
-            entry_bytes[0] <= entry_bytes[1];
-            entry_first[0] <= entry_first[1];
-            entry_last[0] <= entry_last[1];
-            entry_chan[0] <= entry_chan[1];
-            entry_length[0] <= entry_length[1];
-            entry_crc[0] <= entry_crc[1];
-        end
-        if (seg_take) begin
-            entry_data[entry_push_slot] <= seg_data;
-            entry_bytes[entry_push_slot] <= seg_bytes;
-            entry_first[entry_push_slot] <= seg_first;
-            entry_last[entry_push_slot] <= seg_last;
-            entry_chan[entry_push_slot] <= frame_chan;
-            entry_length[entry_push_slot] <= frame_length;
-            entry_crc[entry_push_slot] <= crc_next;
+        if (in_valid) begin
+            sum_data <= in_data;
+            sum_bytes <= in_bytes;
+            sum_first <= in_first;
+            sum_last <= in_last;
+            sum_chan <= in_chan;
+            sum_pli <= in_length + (in_fcs ? 13'd12 : 13'd8);
+            sum_fcs <= in_fcs;
+            sum_crc <= crc_next;
         end
     end
 
-    // Finish the FCS of a last segment
-    logic [55:0] tail_bytes;
-    logic [2:0]  tail_count;
-    logic [31:0] tail_crc4;
-    logic [23:0] tail_after4;
-    logic [31:0] tail_crc2;
-    logic [7:0]  tail_last;
-    logic [31:0] tail_crc1;
+    // Take four more bytes of a last segment
+    logic [55:0]  tail_bytes;
+    logic [31:0]  tail_crc4;
+    logic         rest_valid;
+    logic [127:0] rest_data;
+    logic [4:0]   rest_bytes;
+    logic         rest_first;
+    logic         rest_last;
+    logic [7:0]   rest_chan;
+    logic [12:0]  rest_pli;
+    logic         rest_fcs;
+    logic [31:0]  rest_crc;
+    logic [23:0]  rest_tail;
 
-    assign tail_bytes = entry_bytes[0][3] ? entry_data[0][63:8] : entry_data[0][127:72];
-    assign tail_count = entry_bytes[0][2:0];
-    assign tail_crc4 = tail_count[2] ? fcs_apply(FCS_4_BYTES, {tail_bytes[55:24] ^ entry_crc[0], 96'd0}) : entry_crc[0];
-    assign tail_after4 = tail_count[2] ? tail_bytes[23:0] : tail_bytes[55:32];
-    assign tail_crc2 = tail_count[1] ? {tail_crc4[15:0], 16'd0} ^ fcs_apply(FCS_2_BYTES, {tail_after4[23:8] ^ tail_crc4[31:16], 112'd0}) : tail_crc4;
-    assign tail_last = tail_count[1] ? tail_after4[7:0] : tail_after4[23:16];
-    assign tail_crc1 = tail_count[0] ? {tail_crc2[23:0], 8'd0} ^ fcs_apply(FCS_1_BYTE, {tail_last ^ tail_crc2[31:24], 120'd0}) : tail_crc2;
+    assign tail_bytes = sum_bytes[3] ? sum_data[63:8] : sum_data[127:72];
+    assign tail_crc4 = fcs_apply(FCS_4_BYTES, {tail_bytes[55:24] ^ sum_crc, 96'd0});
 
-    // Payload-area items
-    // An item is up to 16 bytes of one frame's payload area and goes straight
-    // into the packer. The type and extension headers lead the first item, so
-    // every later item pairs the second half of one segment with the first half
-    // of the next.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            rest_valid <= 1'b0;
+        end else begin
+            rest_valid <= sum_valid;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (sum_valid) begin
+            rest_data <= sum_data;
+            rest_bytes <= sum_bytes;
+            rest_first <= sum_first;
+            rest_last <= sum_last;
+            rest_chan <= sum_chan;
+            rest_pli <= sum_pli;
+            rest_fcs <= sum_fcs;
+            rest_crc <= sum_bytes[2] ? tail_crc4 : sum_crc;
+            rest_tail <= sum_bytes[2] ? tail_bytes[23:0] : tail_bytes[55:32];
+        end
+    end
+
+    // Take the last one to three bytes
+    logic [31:0] final_crc;
+
+    always_comb begin
+        case (rest_bytes[1:0])
+            2'd1: final_crc = {rest_crc[23:0], 8'd0} ^ fcs_apply(FCS_1_BYTE, {rest_tail[23:16] ^ rest_crc[31:24], 120'd0});
+            2'd2: final_crc = {rest_crc[15:0], 16'd0} ^ fcs_apply(FCS_2_BYTES, {rest_tail[23:8] ^ rest_crc[31:16], 112'd0});
+            2'd3: final_crc = {rest_crc[7:0], 24'd0} ^ fcs_apply(FCS_3_BYTES, {rest_tail ^ rest_crc[31:8], 104'd0});
+            default: final_crc = rest_crc;
+        endcase
+    end
+
+    // Segment queue
+    // Each entry carries the decisions that the item former needs, so the
+    // former only selects. A frame's check value is valid on its last entry.
     typedef enum logic [1:0] {
         FORM_HEAD,
         FORM_BODY,
@@ -220,31 +295,103 @@ module gfp_encap (
         FORM_CHECK
     } form_state_t;
 
+    logic [QUEUE_DEPTH-1:0][127:0] queue_data;
+    logic [QUEUE_DEPTH-1:0]        queue_first;
+    logic [QUEUE_DEPTH-1:0][4:0]   queue_size;
+    logic [QUEUE_DEPTH-1:0][3:0]   queue_held;
+    logic [QUEUE_DEPTH-1:0]        queue_small;
+    logic [QUEUE_DEPTH-1:0]        queue_ends;
+    logic [QUEUE_DEPTH-1:0]        queue_last;
+    form_state_t [QUEUE_DEPTH-1:0] queue_after;
+    logic [QUEUE_DEPTH-1:0]        queue_fcs;
+    logic [QUEUE_DEPTH-1:0][7:0]   queue_chan;
+    logic [QUEUE_DEPTH-1:0][12:0]  queue_pli;
+    logic [QUEUE_DEPTH-1:0][31:0]  queue_check;
+    logic [2:0]                    queue_write;
+    logic [2:0]                    queue_read;
+    logic [2:0]                    queue_count;
+    form_state_t                   rest_after;
+
+    always_comb begin
+        if (!rest_last) begin
+            rest_after = FORM_BODY;
+        end else if (rest_bytes > 5'd8) begin
+            rest_after = FORM_TAIL;
+        end else if (rest_fcs) begin
+            rest_after = FORM_CHECK;
+        end else begin
+            rest_after = FORM_HEAD;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (rest_valid) begin
+            queue_data[queue_write] <= rest_data;
+            queue_first[queue_write] <= rest_first;
+            queue_size[queue_write] <= (rest_bytes >= 5'd8) ? 5'd16 : 5'd8 + {2'd0, rest_bytes[2:0]};
+            queue_held[queue_write] <= rest_bytes[4] ? 4'd8 : {1'b0, rest_bytes[2:0]};
+            queue_small[queue_write] <= !rest_bytes[4] && (rest_bytes[2] == 1'b0 || !rest_fcs);
+            queue_ends[queue_write] <= rest_last && rest_bytes <= 5'd8 && !rest_fcs;
+            queue_last[queue_write] <= rest_last;
+            queue_after[queue_write] <= rest_after;
+            queue_fcs[queue_write] <= rest_fcs;
+            queue_chan[queue_write] <= rest_chan;
+            queue_pli[queue_write] <= rest_pli;
+            queue_check[queue_write] <= ~final_crc;
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            queue_write <= 3'd0;
+            queue_read <= 3'd0;
+            queue_count <= 3'd0;
+        end else begin
+            if (rest_valid) begin
+                queue_write <= (queue_write == 3'(QUEUE_DEPTH - 1)) ? 3'd0 : queue_write + 3'd1;
+            end
+            if (entry_pop) begin
+                queue_read <= (queue_read == 3'(QUEUE_DEPTH - 1)) ? 3'd0 : queue_read + 3'd1;
+            end
+            queue_count <= queue_count + {2'd0, rest_valid} - {2'd0, entry_pop};
+        end
+    end
+
+    // Payload-area items
+    // An item is up to 16 bytes of one frame's payload area and waits in the
+    // item register for the packer. The type and extension headers lead the
+    // first item, so every later item pairs the second half of one segment
+    // with the first half of the next.
     form_state_t  form_state;
     logic [63:0]  held_half;
     logic [3:0]   held_count;
     logic         tail_small;
     logic         frame_fcs;
     logic [31:0]  frame_check;
+    logic [127:0] head_data;
+    logic [7:0]   head_chan;
+    logic [15:0]  head_pli;
+    logic [63:0]  payload_header;
+    logic [95:0]  tail_item;
+    logic         form_entry;
+    logic         form_go;
     logic         item_valid;
     logic [127:0] item_data;
     logic [4:0]   item_size;
     logic         item_start;
     logic         item_end;
-    logic [12:0]  item_length;
+    logic         item_small;
+    logic [31:0]  item_header;
     logic         item_accept;
-    logic [7:0]   type_upper;
-    logic [63:0]  payload_header;
-    logic [4:0]   first_half_size;
-    logic         segment_fcs;
-    logic [95:0]  tail_item;
 
-    assign type_upper = {3'b000, fcs_enable, 4'b0001};
-    assign payload_header = {type_upper, user_pid, hec({type_upper, user_pid}),
-                             entry_chan[0], 8'h00, hec({entry_chan[0], 8'h00})};
-    assign first_half_size = (entry_bytes[0] >= 5'd8) ? 5'd16 : 5'd8 + {2'd0, entry_bytes[0][2:0]};
-    assign segment_fcs = (form_state == FORM_HEAD) ? fcs_enable : frame_fcs;
-    assign entry_pop = item_accept && (form_state == FORM_HEAD || form_state == FORM_BODY);
+    assign head_data = queue_data[queue_read];
+    assign head_chan = queue_chan[queue_read];
+    assign head_pli = {3'd0, queue_pli[queue_read]};
+    assign payload_header = {queue_fcs[queue_read] ? type_checked : type_plain,
+                             head_chan, 8'h00, hec({head_chan, 8'h00})};
+    assign form_entry = form_state == FORM_HEAD || form_state == FORM_BODY;
+    assign form_go = (!item_valid || item_accept) && (!form_entry || queue_count != 3'd0);
+    assign entry_pop = form_go && form_entry;
 
     // Place the FCS after the last bytes of a segment
     always_comb begin
@@ -259,66 +406,66 @@ module gfp_encap (
         end
     end
 
-    always_comb begin
-        item_valid = 1'b1;
-        item_start = 1'b0;
-        item_end = 1'b1;
-        item_length = entry_length[0] + (fcs_enable ? 13'd12 : 13'd8);
-        case (form_state)
-            FORM_HEAD: begin
-                item_valid = entry_count != 2'd0;
-                item_data = {payload_header, entry_data[0][127:64]};
-                item_size = first_half_size;
-                item_start = 1'b1;
-                item_end = entry_last[0] && entry_bytes[0] <= 5'd8 && !fcs_enable;
-            end
-            FORM_BODY: begin
-                item_valid = entry_count != 2'd0;
-                item_data = {held_half, entry_data[0][127:64]};
-                item_size = first_half_size;
-                item_end = entry_last[0] && entry_bytes[0] <= 5'd8 && !frame_fcs;
-            end
-            FORM_TAIL: begin
-                item_data = {tail_item, 32'd0};
-                item_size = {1'b0, held_count} + (frame_fcs ? 5'd4 : 5'd0);
-            end
-            default: begin
-                item_data = {frame_check, 96'd0};
-                item_size = 5'd4;
-            end
-        endcase
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            item_valid <= 1'b0;
+        end else if (form_go) begin
+            item_valid <= 1'b1;
+        end else if (item_accept) begin
+            item_valid <= 1'b0;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (form_go) begin
+            item_start <= form_state == FORM_HEAD;
+            item_header <= {head_pli, hec(head_pli)} ^ CORE_MASK;
+            case (form_state)
+                FORM_HEAD: begin
+                    item_data <= {payload_header, head_data[127:64]};
+                    item_size <= queue_size[queue_read];
+                    item_end <= queue_ends[queue_read];
+                    item_small <= 1'b0;
+                end
+                FORM_BODY: begin
+                    item_data <= {held_half, head_data[127:64]};
+                    item_size <= queue_size[queue_read];
+                    item_end <= queue_ends[queue_read];
+                    item_small <= 1'b0;
+                end
+                FORM_TAIL: begin
+                    item_data <= {tail_item, 32'd0};
+                    item_size <= {1'b0, held_count} + (frame_fcs ? 5'd4 : 5'd0);
+                    item_end <= 1'b1;
+                    item_small <= tail_small;
+                end
+                default: begin
+                    item_data <= {frame_check, 96'd0};
+                    item_size <= 5'd4;
+                    item_end <= 1'b1;
+                    item_small <= 1'b1;
+                end
+            endcase
+        end
     end
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             form_state <= FORM_HEAD;
-            frame_fcs <= 1'b0;
-        end else if (item_accept) begin
-            if (form_state == FORM_HEAD) begin
-                frame_fcs <= fcs_enable;
-            end
-            if (form_state == FORM_TAIL || form_state == FORM_CHECK) begin
-                form_state <= FORM_HEAD;
-            end else if (!entry_last[0]) begin
-                form_state <= FORM_BODY;
-            end else if (entry_bytes[0] > 5'd8) begin
-                form_state <= FORM_TAIL;
-            end else if (segment_fcs) begin
-                form_state <= FORM_CHECK;
-            end else begin
-                form_state <= FORM_HEAD;
-            end
+        end else if (form_go) begin
+            form_state <= form_entry ? queue_after[queue_read] : FORM_HEAD;
         end
     end
 
     always_ff @(posedge clk) begin
         if (entry_pop) begin
-            held_half <= entry_data[0][63:0];
-            held_count <= entry_bytes[0][4] ? 4'd8 : {1'b0, entry_bytes[0][2:0]};
-            tail_small <= !entry_bytes[0][4] && (entry_bytes[0][2] == 1'b0 || !segment_fcs);
+            held_half <= head_data[63:0];
+            held_count <= queue_held[queue_read];
+            tail_small <= queue_small[queue_read];
+            frame_fcs <= queue_fcs[queue_read];
         end
-        if (entry_pop && entry_last[0]) begin
-            frame_check <= ~tail_crc1;
+        if (entry_pop && queue_last[queue_read]) begin
+            frame_check <= queue_check[queue_read];
         end
     end
 
@@ -326,25 +473,28 @@ module gfp_encap (
     // An item is taken while 16 bytes or fewer are held, so every item fits and
     // at least 8 bytes remain whenever one has to wait. Small items are also
     // taken up to 24 bytes held, so that a run of them does not drain the packer.
+    // The header of a frame is kept with the word that holds its first byte.
     logic [31:0][7:0] pack_byte;
     logic [5:0]       pack_write;
     logic [2:0]       pack_read;
     logic [5:0]       pack_fill;
+    logic [5:0]       pack_fill_next;
+    logic             pack_room;
+    logic             pack_room_small;
     logic             pack_boundary;
     logic             pack_flushed;
     logic [3:0]       word_start;
     logic [3:0][2:0]  word_start_at;
-    logic [3:0][12:0] word_length;
+    logic [3:0][31:0] word_header_at;
     logic [3:0]       word_end;
     logic             pack_full;
     logic             pack_flush;
     logic             pack_take;
-    logic             item_small;
     logic [15:0][7:0] rotated_item;
     logic [5:0]       item_end_at;
 
-    assign item_small = form_state == FORM_CHECK || (form_state == FORM_TAIL && tail_small);
-    assign item_accept = item_valid && (pack_fill <= 6'd16 || (item_small && pack_fill <= 6'd24));
+    assign item_accept = item_valid && (pack_room || (item_small && pack_room_small));
+    assign pack_fill_next = pack_fill + (item_accept ? {1'b0, item_size} : 6'd0) - (pack_take && pack_full ? 6'd8 : 6'd0);
     assign pack_full = pack_fill >= 6'd8;
     assign pack_flush = pack_boundary && !pack_flushed && pack_fill != 6'd0;
     assign item_end_at = pack_write + {1'b0, item_size};
@@ -366,7 +516,7 @@ module gfp_encap (
         end
         if (item_accept && item_start) begin
             word_start_at[pack_write[4:3]] <= pack_write[2:0];
-            word_length[pack_write[4:3]] <= item_length;
+            word_header_at[pack_write[4:3]] <= item_header;
         end
     end
 
@@ -375,6 +525,8 @@ module gfp_encap (
             pack_write <= 6'd0;
             pack_read <= 3'd0;
             pack_fill <= 6'd0;
+            pack_room <= 1'b1;
+            pack_room_small <= 1'b1;
             pack_boundary <= 1'b1;
             pack_flushed <= 1'b0;
             word_start <= 4'd0;
@@ -384,7 +536,9 @@ module gfp_encap (
                 pack_write <= item_end_at;
                 pack_boundary <= item_end;
             end
-            pack_fill <= pack_fill + (item_accept ? {1'b0, item_size} : 6'd0) - (pack_take && pack_full ? 6'd8 : 6'd0);
+            pack_fill <= pack_fill_next;
+            pack_room <= pack_fill_next <= 6'd16;
+            pack_room_small <= pack_fill_next <= 6'd24;
             if (pack_take && pack_full) begin
                 pack_read <= pack_read + 3'd1;
                 pack_flushed <= 1'b0;
@@ -410,14 +564,9 @@ module gfp_encap (
     logic [63:0] plain_word;
     logic [63:0] scrambled_word;
     logic [42:0] scramble_state;
-    logic        word_valid;
-    logic        word_partial;
-    logic [2:0]  word_count;
-    logic        word_has_start;
-    logic [2:0]  word_start_byte;
-    logic        word_has_end;
-    logic [15:0] word_pli;
-    logic [31:0] word_header;
+    logic        word_offered;
+    logic        word_load;
+    logic        word_take;
 
     always_comb begin
         for (int i = 0; i < 8; i++) begin
@@ -442,20 +591,63 @@ module gfp_encap (
         end
     end
 
-    assign word_valid = pack_full || pack_flush;
-    assign word_partial = !pack_full;
-    assign word_count = pack_fill[2:0];
-    assign word_has_start = word_start[pack_read[1:0]];
-    assign word_start_byte = word_start_at[pack_read[1:0]];
-    assign word_has_end = word_end[pack_read[1:0]];
-    assign word_pli = {3'd0, word_length[pack_read[1:0]]};
-    assign word_header = {word_pli, hec(word_pli)} ^ CORE_MASK;
+    // Word register
+    // The inserter works from a registered copy of the packer's offer. The
+    // next frame's header is sampled with the word, because the item register
+    // may already hold a later frame by the time a stalled word is used.
+    logic              word_valid;
+    logic [63:0]       word_data;
+    logic              word_partial;
+    logic [2:0]        word_count;
+    logic              word_has_start;
+    logic [2:0]        word_start_byte;
+    logic              word_has_end;
+    logic [31:0]       word_header;
+    logic              word_coming;
+    logic [31:0]       word_coming_header;
+    logic              item_coming;
+    logic [31:0]       item_coming_header;
+
+    assign word_offered = pack_full || pack_flush;
+    assign word_load = word_offered && (!word_valid || word_take);
+    assign pack_take = word_load;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            word_valid <= 1'b0;
+            item_coming <= 1'b0;
+        end else begin
+            if (word_load) begin
+                word_valid <= 1'b1;
+            end else if (word_take) begin
+                word_valid <= 1'b0;
+            end
+            item_coming <= item_valid && item_start;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        item_coming_header <= item_header;
+        if (word_load) begin
+            word_data <= scrambled_word;
+            word_partial <= !pack_full;
+            word_count <= pack_fill[2:0];
+            word_has_start <= word_start[pack_read[1:0]];
+            word_start_byte <= word_start_at[pack_read[1:0]];
+            word_has_end <= word_end[pack_read[1:0]];
+            word_header <= word_header_at[pack_read[1:0]];
+            word_coming <= item_valid && item_start;
+            word_coming_header <= item_header;
+        end
+    end
 
     // Core header and idle insertion, one quad at a time
     // Every header is four bytes, so a payload byte keeps its lane within the
     // quad and only the order of quads changes. At a frame end the next
     // header can be placed from the item entering the packer, a cycle before
     // its bytes can be read, which avoids an idle between close frames.
+    // The item is the one sampled with the word, or while no word waits, the
+    // one of the cycle before.
     logic              insert_wait;
     logic              insert_placed;
     logic [1:0]        insert_lane;
@@ -479,22 +671,22 @@ module gfp_encap (
     logic [31:0]       quad_at_start;
     logic [31:0]       header_quad;
     logic [31:0]       coming_quad;
+    logic [31:0]       coming_header;
     logic [31:0]       idle_quad;
     logic              coming_known;
-    logic [15:0]       coming_pli;
     logic [63:0]       out_word;
     logic              out_push;
     logic              spare_valid;
     logic [63:0]       spare_word;
 
     // Place a coming header only where the resumed word fills a whole output word
-    assign coming_known = item_valid && item_start;
+    assign coming_known = word_valid ? word_coming : item_coming;
+    assign coming_header = word_valid ? word_coming_header : item_coming_header;
     assign place_coming = coming_known && !(insert_wait ? insert_quad : word_count[2]);
-    assign coming_pli = {3'd0, item_length};
     assign slot_lane = insert_wait ? insert_lane : word_count[1:0];
-    assign quad_at_start = word_start_byte[2] ? scrambled_word[31:0] : scrambled_word[63:32];
+    assign quad_at_start = word_start_byte[2] ? word_data[31:0] : word_data[63:32];
     assign header_quad = rotate_quad(word_header, insert_wait ? insert_lane : word_start_byte[1:0]);
-    assign coming_quad = rotate_quad({coming_pli, hec(coming_pli)} ^ CORE_MASK, slot_lane);
+    assign coming_quad = rotate_quad(coming_header, slot_lane);
     assign idle_quad = rotate_quad(CORE_MASK, slot_lane);
 
     // Fill the slots after a frame end
@@ -512,7 +704,7 @@ module gfp_encap (
         slot_low = insert_low;
         slot_need = 2'd2 - carry_count;
         if (!insert_wait && word_valid && word_partial) begin
-            slot_low = word_count[2] ? scrambled_word[31:0] : scrambled_word[63:32];
+            slot_low = word_count[2] ? word_data[31:0] : word_data[63:32];
             if (word_count[2]) begin
                 slot_need = slot_need - 2'd1;
             end
@@ -522,7 +714,7 @@ module gfp_encap (
         end else if (insert_wait && insert_placed) begin
             if (word_valid) begin
                 made_quad[0] = merge_quad(insert_low, quad_at_start, insert_lane);
-                made_quad[1] = scrambled_word[31:0];
+                made_quad[1] = word_data[31:0];
                 made_count = word_start_byte[2] ? 2'd1 : 2'd2;
                 next_wait = 1'b0;
                 next_placed = 1'b0;
@@ -530,32 +722,32 @@ module gfp_encap (
         end else if (insert_wait && word_valid) begin
             made_quad[0] = merge_quad(insert_low, header_quad, insert_lane);
             made_quad[1] = merge_quad(header_quad, quad_at_start, insert_lane);
-            made_quad[2] = scrambled_word[31:0];
+            made_quad[2] = word_data[31:0];
             made_count = word_start_byte[2] ? 2'd2 : 2'd3;
             made_header = 1'b1;
             next_wait = 1'b0;
         end else if (word_valid && word_has_start) begin
             if (word_start_byte[2]) begin
-                made_quad[0] = scrambled_word[63:32];
+                made_quad[0] = word_data[63:32];
                 made_quad[1] = merge_quad(quad_at_start, header_quad, word_start_byte[1:0]);
                 made_quad[2] = merge_quad(header_quad, quad_at_start, word_start_byte[1:0]);
             end else begin
                 made_quad[0] = merge_quad(quad_at_start, header_quad, word_start_byte[1:0]);
                 made_quad[1] = merge_quad(header_quad, quad_at_start, word_start_byte[1:0]);
-                made_quad[2] = scrambled_word[31:0];
+                made_quad[2] = word_data[31:0];
             end
             made_count = 2'd3;
             made_header = 1'b1;
         end else if (!insert_wait && word_valid && !word_partial) begin
-            made_quad[0] = scrambled_word[63:32];
-            made_quad[1] = scrambled_word[31:0];
+            made_quad[0] = word_data[63:32];
+            made_quad[1] = word_data[31:0];
             made_count = 2'd2;
             next_wait = word_has_end;
             next_lane = 2'd0;
             next_quad = 1'b0;
         end else if (insert_wait || word_valid) begin
             if (!insert_wait && word_count[2]) begin
-                made_quad[0] = scrambled_word[63:32];
+                made_quad[0] = word_data[63:32];
             end
             if (slot_need == 2'd2) begin
                 made_quad[0] = merge_quad(slot_low, idle_quad, slot_lane);
@@ -577,7 +769,7 @@ module gfp_encap (
     end
 
     assign out_ready = !spare_valid;
-    assign pack_take = out_ready && carry_count != 2'd2 && word_valid;
+    assign word_take = out_ready && carry_count != 2'd2 && word_valid;
     assign out_push = out_ready && ({1'b0, carry_count} + {1'b0, made_count}) >= 3'd2;
 
     always_comb begin
@@ -649,10 +841,11 @@ module gfp_encap (
     end
 
     // Internal invariants
-    head_takes_first: assert property (@(posedge clk) disable iff (!rst_n) !entry_pop || form_state != FORM_HEAD || entry_first[0]);
-    body_takes_rest: assert property (@(posedge clk) disable iff (!rst_n) !entry_pop || form_state != FORM_BODY || !entry_first[0]);
+    head_takes_first: assert property (@(posedge clk) disable iff (!rst_n) !entry_pop || form_state != FORM_HEAD || queue_first[queue_read]);
+    body_takes_rest: assert property (@(posedge clk) disable iff (!rst_n) !entry_pop || form_state != FORM_BODY || !queue_first[queue_read]);
+    queue_in_range: assert property (@(posedge clk) disable iff (!rst_n) queue_count <= 3'(QUEUE_DEPTH) && queue_count <= queue_used);
     packer_in_range: assert property (@(posedge clk) disable iff (!rst_n) pack_fill <= 6'd32);
-    resume_at_boundary: assert property (@(posedge clk) disable iff (!rst_n) !pack_take || !insert_wait || (out_push && word_has_start && word_start_byte == {insert_quad, insert_lane}));
+    resume_at_boundary: assert property (@(posedge clk) disable iff (!rst_n) !word_take || !insert_wait || (out_push && word_has_start && word_start_byte == {insert_quad, insert_lane}));
     placed_then_data: assert property (@(posedge clk) disable iff (!rst_n) !(insert_wait && insert_placed) || word_valid || carry_count == 2'd2 || !out_ready);
 
 endmodule

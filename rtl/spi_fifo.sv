@@ -85,8 +85,9 @@ module spi_fifo (
     // Read one word per cycle while not empty
     // The read side is held empty while link_rst is high, so the write pointer
     // can be cleared on the clk_spi side without the core seeing a torn value.
-    logic       read;
-    logic [4:0] read_binary_next;
+    logic             read;
+    logic [4:0]       read_binary_next;
+    logic [DEPTH-1:0] read_select;
 
     assign read = !link_rst && read_gray != write_gray_core;
     assign read_binary_next = read_binary + 5'd1;
@@ -95,23 +96,38 @@ module spi_fifo (
         if (!core_rst_n) begin
             read_binary <= '0;
             read_gray <= '0;
+            read_select <= DEPTH'(1);
             word_valid <= 1'b0;
         end else if (link_rst) begin
             read_binary <= '0;
             read_gray <= '0;
+            read_select <= DEPTH'(1);
             word_valid <= 1'b0;
         end else begin
             word_valid <= read;
             if (read) begin
                 read_binary <= read_binary_next;
                 read_gray <= read_binary_next ^ (read_binary_next >> 1);
+                read_select <= {read_select[DEPTH-2:0], read_select[DEPTH-1]};
             end
+        end
+    end
+
+    // Select the oldest entry with a one-hot AND-OR
+    // A one-hot pointer, kept beside the binary one, takes the decode out of
+    // the 68-bit read multiplexer, which spans the whole entry bank.
+    logic [67:0] read_word;
+
+    always_comb begin
+        read_word = '0;
+        for (int i = 0; i < DEPTH; i++) begin
+            read_word = read_word | ({68{read_select[i]}} & entry[i]);
         end
     end
 
     always_ff @(posedge clk_core) begin
         if (read) begin
-            {word_ctl, word_data} <= entry[read_binary[3:0]];
+            {word_ctl, word_data} <= read_word;
         end
     end
 

@@ -60,6 +60,9 @@ module spi_pack #(
     } piece_t;
 
     // Packet state of one channel, pointers relative to its region
+    // Segments of a packet closed as errored are owed to one errored
+    // descriptor; segs is kept after a close outside the pieces until the
+    // next cycle adds it to owed.
     typedef struct packed {
         logic                    open;
         logic [POINTER_BITS-1:0] start;
@@ -70,9 +73,49 @@ module spi_pack #(
         logic [POINTER_BITS-1:0] owed_start;
     } channel_t;
 
+    // Flags of one channel as the decision sees them
+    typedef struct packed {
+        logic open;
+        logic room_one;
+        logic room_two;
+        logic holds_all;
+        logic above;
+    } flags_t;
+
+    // Decisions for one piece on the flags of its channel
+    typedef struct packed {
+        flags_t state;
+        logic   reopen;
+        logic   stored;
+        logic   flush;
+        logic   good;
+        logic   cross_room;
+        logic   cross_cut;
+        logic   flush_room;
+    } decision_t;
+
+    // Working state of one channel while the pieces of a word are replayed
+    // The segment count is the loaded count plus since, or since alone after
+    // a reopen, taken from precomputed sums to keep carry chains out of the
+    // replay.
+    typedef struct packed {
+        logic                    open;
+        logic [POINTER_BITS-1:0] start;
+        logic [2:0][8:0]         segs_plus;
+        logic                    fresh;
+        logic [1:0]              since;
+        logic                    holds;
+        logic [POINTER_BITS-1:0] wptr;
+        logic [1:0]              added;
+        logic                    closed;
+        logic [POINTER_BITS-1:0] closed_start;
+        logic [8:0]              closed_segs;
+        logic [1:0]              closed_extra;
+    } slot_t;
+
     // Result of one piece applied to the state of its channel
     typedef struct packed {
-        channel_t                state;
+        slot_t                   state;
         logic [1:0]              errors;
         logic [1:0]              cuts;
         logic                    cross_write;
@@ -80,24 +123,72 @@ module spi_pack #(
         logic                    flush_write;
         logic [POINTER_BITS-1:0] flush_pointer;
         logic                    good;
-        logic [12:0]             length;
         logic [POINTER_BITS-1:0] good_start;
         logic [8:0]              good_segs;
     } outcome_t;
 
-    function automatic channel_t close_packet(input channel_t state);
-        channel_t result;
+    // Close a packet and note its segments for the owed descriptor
+    // Only the first close of a word can hold segments from earlier words.
+    // Later ones hold at most the two segments that a word can write. The
+    // holds bit stands in for a nonzero segment count, to keep the count's
+    // carry chain off the closes.
+    function automatic logic [8:0] segs_of(input logic fresh, input logic [1:0] since,
+                                           input logic [2:0][8:0] segs_plus);
+        return fresh ? 9'(since) : segs_plus[since];
+    endfunction
+
+    function automatic slot_t close_packet(input slot_t state);
+        slot_t result;
 
         result = state;
-        if (state.segs != 0) begin
-            if (state.owed == 0) begin
-                result.owed_start = state.start;
+        if (state.holds) begin
+            if (!state.closed) begin
+                result.closed = 1'b1;
+                result.closed_start = state.start;
+                result.closed_segs = segs_of(state.fresh, state.since, state.segs_plus);
+            end else begin
+                result.closed_extra = state.closed_extra + state.since;
             end
-            result.owed = state.owed + state.segs;
         end
         result.open = 1'b0;
-        result.segs = '0;
+        result.fresh = 1'b1;
+        result.since = '0;
+        result.holds = 1'b0;
         return result;
+    endfunction
+
+    function automatic flags_t shut(input flags_t state);
+        flags_t result;
+
+        result = state;
+        result.open = 1'b0;
+        return result;
+    endfunction
+
+    // Count set bits with a tree of small adders
+    function automatic logic [6:0] count_set(input logic [63:0] bits);
+        logic [1:0] pairs [32];
+        logic [2:0] fours [16];
+        logic [3:0] eights [8];
+        logic [4:0] sixteens [4];
+        logic [5:0] halves [2];
+
+        for (int i = 0; i < 32; i++) begin
+            pairs[i] = 2'(bits[2*i]) + 2'(bits[2*i+1]);
+        end
+        for (int i = 0; i < 16; i++) begin
+            fours[i] = 3'(pairs[2*i]) + 3'(pairs[2*i+1]);
+        end
+        for (int i = 0; i < 8; i++) begin
+            eights[i] = 4'(fours[2*i]) + 4'(fours[2*i+1]);
+        end
+        for (int i = 0; i < 4; i++) begin
+            sixteens[i] = 5'(eights[2*i]) + 5'(eights[2*i+1]);
+        end
+        for (int i = 0; i < 2; i++) begin
+            halves[i] = 6'(sixteens[2*i]) + 6'(sixteens[2*i+1]);
+        end
+        return 7'(halves[0]) + 7'(halves[1]);
     endfunction
 
     function automatic logic [POINTER_BITS-1:0] advance(input logic [POINTER_BITS-1:0] pointer);
@@ -108,13 +199,72 @@ module spi_pack #(
         return 11'(chan) * 11'(REGION);
     endfunction
 
-    // Apply the open, full block and end of one piece in time order
-    function automatic outcome_t apply_piece(input channel_t state, input logic sop, input logic full_block,
+    // Decide the open, full block and end of one piece in time order
+    // Only booleans are used here. The segment counts follow in the next
+    // stage, which replays the same steps with these verdicts.
+    function automatic decision_t decide_piece(input flags_t state, input logic sop, input logic full_block,
+                                               input logic finish, input logic [1:0] eops, input logic [2:0] count_after,
+                                               input logic admit, input logic queue_ok);
+        decision_t result;
+        flags_t    next;
+
+        result = '0;
+        next = state;
+
+        // Open on SOP
+        if (sop) begin
+            next.open = admit;
+            next.holds_all = 1'b0;
+            result.reopen = admit;
+        end
+
+        // Store a full block, then apply the cut rule
+        if (full_block && next.open) begin
+            result.cross_room = next.room_one && queue_ok;
+            if (!result.cross_room) begin
+                next.open = 1'b0;
+            end else begin
+                result.stored = 1'b1;
+                next.room_one = next.room_two;
+                next.room_two = 1'b0;
+                result.cross_cut = next.holds_all && next.above && !(finish && eops[1] && count_after == 0);
+                if (result.cross_cut) begin
+                    next.open = 1'b0;
+                end
+            end
+        end
+
+        // End the burst
+        if (finish && next.open) begin
+            if (!eops[1]) begin
+                if (eops[0] || count_after != 0) begin
+                    next.open = 1'b0;
+                end
+            end else begin
+                result.flush_room = count_after == 0 || (next.room_one && queue_ok);
+                if (result.flush_room) begin
+                    result.flush = count_after != 0;
+                    result.good = 1'b1;
+                    if (count_after != 0) begin
+                        next.room_one = next.room_two;
+                        next.room_two = 1'b0;
+                    end
+                end
+                next.open = 1'b0;
+            end
+        end
+
+        result.state = next;
+        return result;
+    endfunction
+
+    // Replay one piece with the verdicts of the decision
+    function automatic outcome_t apply_piece(input slot_t state, input logic sop, input logic full_block,
                                              input logic finish, input logic [1:0] eops, input logic [2:0] count_after,
-                                             input logic admit, input logic room, input logic [8:0] threshold);
+                                             input logic admit, input logic cross_room, input logic cross_cut,
+                                             input logic flush_room);
         outcome_t   result;
-        channel_t   next;
-        logic [3:0] lanes_last;
+        slot_t      next;
 
         result = '0;
         next = state;
@@ -127,7 +277,9 @@ module spi_pack #(
             end
             if (admit) begin
                 next.open = 1'b1;
-                next.segs = '0;
+                next.fresh = 1'b1;
+                next.since = '0;
+                next.holds = 1'b0;
                 next.start = next.wptr;
             end else begin
                 result.cuts = result.cuts + 2'd1;
@@ -136,17 +288,17 @@ module spi_pack #(
 
         // Store a full block
         if (full_block && next.open) begin
-            if (next.fill >= 9'(REGION) || !room) begin
+            if (!cross_room) begin
                 next = close_packet(next);
                 result.cuts = result.cuts + 2'd1;
             end else begin
                 result.cross_write = 1'b1;
                 result.cross_pointer = next.wptr;
                 next.wptr = advance(next.wptr);
-                next.fill = next.fill + 9'd1;
-                next.segs = next.segs + 9'd1;
-                if (next.segs == next.fill && next.fill > threshold
-                    && !(finish && eops[1] && count_after == 0)) begin
+                next.added = next.added + 2'd1;
+                next.since = next.since + 2'd1;
+                next.holds = 1'b1;
+                if (cross_cut) begin
                     next = close_packet(next);
                     result.cuts = result.cuts + 2'd1;
                 end
@@ -160,7 +312,7 @@ module spi_pack #(
                     next = close_packet(next);
                     result.errors = result.errors + 2'd1;
                 end
-            end else if (count_after != 0 && (next.fill >= 9'(REGION) || !room)) begin
+            end else if (!flush_room) begin
                 next = close_packet(next);
                 result.cuts = result.cuts + 2'd1;
             end else begin
@@ -168,16 +320,17 @@ module spi_pack #(
                     result.flush_write = 1'b1;
                     result.flush_pointer = next.wptr;
                     next.wptr = advance(next.wptr);
-                    next.fill = next.fill + 9'd1;
-                    next.segs = next.segs + 9'd1;
+                    next.added = next.added + 2'd1;
+                    next.since = next.since + 2'd1;
+                    next.holds = 1'b1;
+                next.holds = 1'b1;
                 end
-                lanes_last = count_after == 0 ? 4'd8 : 4'(count_after);
                 result.good = 1'b1;
-                result.length = 13'({next.segs - 9'd1, 4'd0}) + 13'({lanes_last, 1'b0}) - 13'(eops[0]);
                 result.good_start = next.start;
-                result.good_segs = next.segs;
+                result.good_segs = segs_of(next.fresh, next.since, next.segs_plus);
                 next.open = 1'b0;
-                next.segs = '0;
+                next.fresh = 1'b1;
+                next.since = '0;
             end
         end
 
@@ -186,8 +339,10 @@ module spi_pack #(
     endfunction
 
     // Input registers for configuration and release
+    // The cut threshold is kept less 0, 1 and 2 so that the fill can be
+    // compared with it before the segments of the previous word are added.
     logic [6:0]  burst2;
-    logic [8:0]  cut_threshold;
+    logic [8:0]  cut_threshold [3];
     logic        release_hit;
     logic [4:0]  release_index;
     logic [8:0]  release_amount;
@@ -195,13 +350,15 @@ module spi_pack #(
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             burst2 <= 7'd1;
-            cut_threshold <= 9'(REGION - 1);
+            cut_threshold <= '{9'(REGION - 1), 9'(REGION - 2), 9'(REGION - 3)};
             release_hit <= 1'b0;
             release_index <= '0;
             release_amount <= '0;
         end else begin
             burst2 <= max_burst2 == 0 ? 7'd1 : (max_burst2 > 7'd64 ? 7'd64 : max_burst2);
-            cut_threshold <= 9'(REGION) - 9'(burst2);
+            for (int k = 0; k < 3; k++) begin
+                cut_threshold[k] <= 9'(REGION - k) - 9'(burst2);
+            end
             release_hit <= release_valid;
             release_index <= release_chan;
             release_amount <= release_count;
@@ -213,12 +370,10 @@ module spi_pack #(
     // burst are contiguous, and bursts with data are separated by at least one
     // end or close record, so a word holds at most three pieces. Only the
     // first piece continues the burst carried over from the previous word.
-    logic [2:0]   carry_count;
-    logic         carry_has_data;
-    logic [7:0]   carry_addr;
-    logic [111:0] carry_lanes;
+    logic [2:0] carry_count;
+    logic       carry_has_data;
+    logic [7:0] carry_addr;
 
-    logic [15:0]           time_lane [4];
     logic [2:0]            piece_lanes [3];
     logic [1:0]            piece_first [3];
     logic [7:0]            piece_addr [3];
@@ -238,9 +393,6 @@ module spi_pack #(
         logic [1:0] kind;
         logic [7:0] address;
 
-        for (int t = 0; t < 4; t++) begin
-            time_lane[t] = lane_data[16*(3-t)+:16];
-        end
         piece_lanes = '{default: '0};
         piece_first = '{default: '0};
         piece_addr = '{default: '0};
@@ -297,16 +449,10 @@ module spi_pack #(
         last_piece = index;
     end
 
-    // Count lanes and place them in 16-byte blocks
-    // Position p of a block is the p-th lane in time and lands in bits
-    // 127-16p:112-16p of the segment.
-    logic [3:0]  sum0;
-    logic        cross0;
-    logic [2:0]  count_after [3];
-    logic [15:0] merged0 [8];
-    logic [15:0] tail0 [3];
-    logic [15:0] image1 [3];
-    logic [15:0] image2;
+    // Count lanes of the first piece
+    logic [3:0] sum0;
+    logic       cross0;
+    logic [2:0] count_after [3];
 
     assign sum0 = 4'(carry_count) + 4'(piece_lanes[0]);
     assign cross0 = sum0 >= 4'd8;
@@ -314,39 +460,15 @@ module spi_pack #(
     assign count_after[1] = piece_lanes[1];
     assign count_after[2] = piece_lanes[2];
 
-    always_comb begin
-        int source;
-
-        for (int p = 0; p < 8; p++) begin
-            source = int'(piece_first[0]) + p - int'(carry_count);
-            if (p < int'(carry_count)) begin
-                merged0[p] = carry_lanes[111-16*p-:16];
-            end else if (source >= 0 && source < 4) begin
-                merged0[p] = time_lane[source];
-            end else begin
-                merged0[p] = '0;
-            end
-        end
-        for (int p = 0; p < 3; p++) begin
-            source = int'(piece_first[0]) + 8 - int'(carry_count) + p;
-            tail0[p] = source >= 0 && source < 4 ? time_lane[source] : '0;
-            source = int'(piece_first[1]) + p;
-            image1[p] = source < 4 ? time_lane[source] : '0;
-        end
-        image2 = time_lane[piece_first[2]];
-    end
-
     // Carry the burst that is still open at the end of the word
-    logic [2:0]   carry_count_next;
-    logic         carry_has_data_next;
-    logic [7:0]   carry_addr_next;
-    logic [111:0] carry_lanes_next;
+    logic [2:0] carry_count_next;
+    logic       carry_has_data_next;
+    logic [7:0] carry_addr_next;
 
     always_comb begin
         carry_count_next = carry_count;
         carry_has_data_next = carry_has_data;
         carry_addr_next = carry_addr;
-        carry_lanes_next = carry_lanes;
         if (any_record && !last_is_data) begin
             carry_count_next = '0;
             carry_has_data_next = 1'b0;
@@ -354,19 +476,6 @@ module spi_pack #(
             carry_count_next = count_after[last_piece];
             carry_has_data_next = 1'b1;
             carry_addr_next = piece_addr[last_piece];
-            carry_lanes_next = '0;
-            if (last_piece == 2'd0) begin
-                for (int p = 0; p < 7; p++) begin
-                    carry_lanes_next[111-16*p-:16] = merged0[p];
-                end
-                if (cross0) begin
-                    carry_lanes_next[111-:48] = {tail0[0], tail0[1], tail0[2]};
-                end
-            end else if (last_piece == 2'd1) begin
-                carry_lanes_next[111-:48] = {image1[0], image1[1], image1[2]};
-            end else begin
-                carry_lanes_next[111-:16] = image2;
-            end
         end
     end
 
@@ -382,24 +491,18 @@ module spi_pack #(
         end
     end
 
-    always_ff @(posedge clk) begin
-        carry_lanes <= carry_lanes_next;
-    end
-
-    // Describe the pieces and choose the segment candidates
-    piece_t       piece_next [3];
-    logic [127:0] cross_image;
-    logic [127:0] flush0_image;
-    logic [127:0] flush1_image;
-    logic [1:0]   event_x_next;
-    logic [1:0]   event_y_next;
-    logic [127:0] data_x_next;
-    logic [127:0] data_y_next;
-    logic [63:0]  command_data_next;
-    logic [1:0]   possible_ends_next;
-    logic [1:0]   block_valid_next;
-    logic [9:0]   block_index_next;
-    logic         block_overflow;
+    // Describe the pieces and choose the segment slots
+    piece_t                  piece_next [3];
+    logic [NUM_CHANNELS-1:0] select_next [3];
+    logic [2:0]              same_next;
+    logic [2:0]              close_first_next;
+    logic [2:0]              close_second_next;
+    logic [1:0]              event_x_next;
+    logic [1:0]              event_y_next;
+    logic [1:0]              possible_ends_next;
+    logic [1:0]              block_valid_next;
+    logic [9:0]              block_index_next;
+    logic                    block_overflow;
 
     always_comb begin
         logic       has_cross;
@@ -423,37 +526,37 @@ module spi_pack #(
             piece_next[o].command_last = sum0 == 4'd4 || sum0 == 4'd8;
         end
 
-        for (int p = 0; p < 8; p++) begin
-            cross_image[127-16*p-:16] = merged0[p];
+        // Decode the channels ahead of the update
+        for (int o = 0; o < 3; o++) begin
+            for (int c = 0; c < NUM_CHANNELS; c++) begin
+                select_next[o][c] = piece_addr[o][4:0] == 5'(c);
+            end
+            close_first_next[o] = close_all[0] || (abort_mask[0][NUM_CHANNELS-1:0] & select_next[o]) != 0;
+            close_second_next[o] = close_all[1] || (abort_mask[1][NUM_CHANNELS-1:0] & select_next[o]) != 0;
         end
-        flush0_image = cross0 ? {tail0[0], tail0[1], tail0[2], 80'd0} : cross_image;
-        flush1_image = {image1[0], image1[1], image1[2], 80'd0};
-        command_data_next = cross0 ? cross_image[63:0] : cross_image[127:64];
+        same_next[0] = piece_next[0].valid && !piece_next[0].configuration && piece_addr[1][4:0] == piece_addr[0][4:0];
+        same_next[1] = piece_next[0].valid && !piece_next[0].configuration && piece_addr[2][4:0] == piece_addr[0][4:0];
+        same_next[2] = piece_next[1].valid && !piece_next[1].configuration && piece_addr[2][4:0] == piece_addr[1][4:0];
 
         has_cross = cross0 && !piece_next[0].configuration;
         has_flush0 = piece_finish[0] && piece_eops[0][1] && count_after[0] != 0 && !piece_next[0].configuration;
         has_flush1 = piece_finish[1] && piece_eops[1][1] && !piece_next[1].configuration;
         event_x_next = EVENT_NONE;
         event_y_next = EVENT_NONE;
-        data_x_next = cross_image;
-        data_y_next = flush1_image;
         if (has_cross) begin
             event_x_next = EVENT_CROSS;
             if (has_flush0) begin
                 event_y_next = EVENT_FLUSH0;
-                data_y_next = flush0_image;
             end else if (has_flush1) begin
                 event_y_next = EVENT_FLUSH1;
             end
         end else if (has_flush0) begin
             event_x_next = EVENT_FLUSH0;
-            data_x_next = flush0_image;
             if (has_flush1) begin
                 event_y_next = EVENT_FLUSH1;
             end
         end else if (has_flush1) begin
             event_x_next = EVENT_FLUSH1;
-            data_x_next = flush1_image;
         end
 
         possible_ends_next = 2'(piece_finish[0] && piece_eops[0][1] && !piece_next[0].configuration)
@@ -469,94 +572,216 @@ module spi_pack #(
             block_valid_next[0] = 1'b1;
             block_index_next[4:0] = index0;
         end
+        // Write the slots by constant selects
+        // Yosys writes a variable part-select back with a negative base, which
+        // Verilator then reads as zero, so the netlist and RTL runs would differ.
         if ((piece_finish[0] || piece_close[0]) && count_after[0] != 0) begin
-            block_valid_next[cross0] = 1'b1;
-            block_index_next[5*cross0+:5] = index0;
+            if (cross0) begin
+                block_valid_next[1] = 1'b1;
+                block_index_next[9:5] = index0;
+            end else begin
+                block_valid_next[0] = 1'b1;
+                block_index_next[4:0] = index0;
+            end
         end
         if ((piece_finish[1] || piece_close[1]) && piece_lanes[1] != 0) begin
             block_overflow = block_valid_next[1];
-            block_index_next[5*block_valid_next[0]+:5] = index1;
-            block_valid_next[block_valid_next[0]] = 1'b1;
+            if (block_valid_next[0]) begin
+                block_valid_next[1] = 1'b1;
+                block_index_next[9:5] = index1;
+            end else begin
+                block_valid_next[0] = 1'b1;
+                block_index_next[4:0] = index1;
+            end
         end
     end
 
-    piece_t                piece [3];
-    logic [1:0]            piece_close_all;
-    logic [NUM_CHANNELS:0] piece_abort [2];
-    logic [1:0]            event_x;
-    logic [1:0]            event_y;
-    logic [127:0]          data_x;
-    logic [127:0]          data_y;
-    logic [63:0]           command_data;
-    logic [1:0]            possible_ends;
+    // Lane layout of the word, used again when the segments are built
+    typedef struct packed {
+        logic       any_record;
+        logic       last_is_data;
+        logic [1:0] last_piece;
+        logic [2:0] carry_count;
+        logic       full_block;
+        logic [1:0] first0;
+        logic [1:0] first1;
+        logic [1:0] first2;
+    } layout_t;
+
+    layout_t layout_next;
+
+    assign layout_next = '{any_record: any_record, last_is_data: last_is_data, last_piece: last_piece,
+                           carry_count: carry_count, full_block: cross0, first0: piece_first[0],
+                           first1: piece_first[1], first2: piece_first[2]};
+
+    piece_t                  piece [3];
+    logic [NUM_CHANNELS-1:0] piece_select [3];
+    logic [2:0]              piece_same;
+    logic [2:0]              close_first;
+    logic [2:0]              close_second;
+    logic [1:0]              piece_close_all;
+    logic [NUM_CHANNELS:0]   piece_abort [2];
+    logic [1:0]              block_valid_word;
+    logic [9:0]              block_index_word;
+    logic [2:0]              follows [3];
+    logic [1:0]              event_x;
+    logic [1:0]              event_y;
+    logic [1:0]              possible_ends;
+    layout_t                 layout;
+    logic [63:0]             lanes;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             piece <= '{default: '0};
+            piece_select <= '{default: '0};
+            piece_same <= '0;
+            close_first <= '0;
+            close_second <= '0;
             piece_close_all <= '0;
             piece_abort <= '{default: '0};
+            follows <= '{default: '0};
             event_x <= EVENT_NONE;
             event_y <= EVENT_NONE;
             possible_ends <= '0;
-            block_valid <= '0;
-            block_index <= '0;
+            layout <= '0;
+            block_valid_word <= '0;
+            block_index_word <= '0;
         end else begin
             piece <= piece_next;
+            piece_select <= select_next;
+            piece_same <= same_next;
+            close_first <= close_first_next;
+            close_second <= close_second_next;
             piece_close_all <= close_all;
             piece_abort <= abort_mask;
+            for (int o = 0; o < 3; o++) begin
+                for (int k = 0; k < 3; k++) begin
+                    follows[o][k] <= piece[k].valid && !piece[k].configuration && piece_addr[o][4:0] == piece[k].chan;
+                end
+            end
             event_x <= event_x_next;
             event_y <= event_y_next;
             possible_ends <= possible_ends_next;
-            block_valid <= block_valid_next;
-            block_index <= block_index_next;
+            layout <= layout_next;
+            block_valid_word <= block_valid_next;
+            block_index_word <= block_index_next;
         end
     end
 
     always_ff @(posedge clk) begin
-        data_x <= data_x_next;
-        data_y <= data_y_next;
-        command_data <= command_data_next;
+        lanes <= lane_data;
     end
 
-    // Stage 2: update the channels of the word
-    channel_t   channel [NUM_CHANNELS];
-    logic       config_open;
-    logic [1:0] seg_count_stage2;
+    // Stage 2: decide the word on flags
+    // The decision reads no count. Each channel keeps flags that mark its
+    // region as short of room for one to four more segments, set from the
+    // fill after the latest release and clear at reset. The previous word,
+    // still in the write-back, moves a piece's view of its channel along by
+    // the segments it wrote, so every flag is exact and the decision is the
+    // one that the counts would give. The piece that continues a burst also
+    // gets the cut rule's two flags, fill at or above the threshold and an
+    // open packet that holds every used segment.
+    channel_t                channel [NUM_CHANNELS];
+    logic [3:0]              short_of [NUM_CHANNELS];
+    logic                    config_open;
+    logic [1:0]              seg_count_replay;
+    logic [1:0]              seg_count_stage2;
+    logic [2:0]              defer_valid;
+    logic [NUM_CHANNELS-1:0] defer_select [3];
+    logic [POINTER_BITS-1:0] defer_start [3];
+    logic [8:0]              defer_segs [3];
+    logic [1:0]              defer_extra [3];
+    logic [NUM_CHANNELS-1:0] quiet_pending;
+    logic [6:0]              descriptors_needed;
+    logic [3:0]              desc_valid_stage2;
+    logic [1:0]              possible_ends_replay;
 
     // Allow segments only while the write queue keeps its margin
     // Segments already decided but not yet seen by the write scheduler are
     // subtracted, so the margin of 4 covers only the scheduler's own latency.
-    logic [7:0] queue_room;
+    // The segments of the two later stages are counted a cycle ahead.
     logic       queue_ok;
-    logic       admit;
+    logic [2:0] queue_held;
+    logic [7:0] queue_need;
 
-    assign queue_room = {1'b0, wq_free} - 8'(seg_count_stage2) - 8'(seg_valid[0]) - 8'(seg_valid[1]);
-    assign queue_ok = !queue_room[7] && queue_room >= 8'd4;
-    assign admit = dq_free >= 7'(NUM_CHANNELS + 4);
+    assign queue_need = 8'd4 + 8'(queue_held) + 8'(seg_count_replay);
+    assign queue_ok = {1'b0, wq_free} >= queue_need;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            queue_held <= '0;
+        end else begin
+            queue_held <= 3'(seg_count_replay) + 3'(seg_count_stage2);
+        end
+    end
+
+    // Admit a packet only while every open packet keeps a descriptor entry
+    // The packets admitted by the previous word are added here rather than
+    // into the registered bound.
+    logic       admit;
+    logic [1:0] opened_replay;
+
+    assign admit = {1'b0, dq_free} >= 8'(descriptors_needed) + 8'(opened_replay);
+
+    // Add the closes of earlier words to owed
+    // A channel gets at most one such add, from its last piece or from a
+    // close outside the pieces.
+    logic [8:0]              owed_now [NUM_CHANNELS];
+    logic [POINTER_BITS-1:0] owed_start_now [NUM_CHANNELS];
+    logic [NUM_CHANNELS-1:0] owed_pending;
+    logic [NUM_CHANNELS-1:0] owing;
+
+    always_comb begin
+        logic [8:0]              added;
+        logic [POINTER_BITS-1:0] added_start;
+        logic                    adds;
+
+        for (int c = 0; c < NUM_CHANNELS; c++) begin
+            added = quiet_pending[c] ? channel[c].segs : 9'd0;
+            added_start = quiet_pending[c] ? channel[c].start : '0;
+            adds = quiet_pending[c];
+            for (int k = 0; k < 3; k++) begin
+                if (defer_valid[k] && defer_select[k][c]) begin
+                    added = added | (defer_segs[k] + 9'(defer_extra[k]));
+                    added_start = added_start | defer_start[k];
+                    adds = 1'b1;
+                end
+            end
+            owed_now[c] = channel[c].owed + added;
+            owed_start_now[c] = owing[c] ? channel[c].owed_start : added_start;
+            owed_pending[c] = owing[c] || adds;
+        end
+    end
 
     // Sweep owed errored descriptors into unused descriptor slots
-    logic [NUM_CHANNELS-1:0] owed_pending;
     logic [NUM_CHANNELS-1:0] sweep_hit;
     logic [1:0]              sweep_valid_next;
-    logic [31:0]             sweep_desc_next [2];
+    logic [4:0]              sweep_chan_next [2];
+    logic [8:0]              sweep_owed_next [2];
+    logic [POINTER_BITS-1:0] sweep_start_next [2];
 
     always_comb begin
         logic [1:0]              slots;
         logic [NUM_CHANNELS-1:0] pick [2];
         logic [NUM_CHANNELS-1:0] rest;
+        logic [NUM_CHANNELS-1:0] below [NUM_CHANNELS];
         logic [4:0]              chan;
         logic [8:0]              owed;
         logic [POINTER_BITS-1:0] start;
 
-        for (int c = 0; c < NUM_CHANNELS; c++) begin
-            owed_pending[c] = channel[c].owed != 0;
-        end
-        slots = dq_free >= 7'(SWEEP_MARGIN) ? 2'd2 - possible_ends : 2'd0;
+        slots = dq_free >= 7'(SWEEP_MARGIN) ? 2'd2 - possible_ends_replay : 2'd0;
 
         // Pick the two lowest channels that owe
-        pick[0] = owed_pending & (~owed_pending + 1'b1);
-        rest = owed_pending & ~pick[0];
-        pick[1] = rest & (~rest + 1'b1);
+        // Only owed already stored is picked, so a close reaches the sweep a
+        // cycle after its add. A picked channel still takes its add.
+        for (int c = 0; c < NUM_CHANNELS; c++) begin
+            below[c] = (NUM_CHANNELS)'((1 << c) - 1);
+            pick[0][c] = owing[c] && (owing & below[c]) == 0;
+        end
+        rest = owing & ~pick[0];
+        for (int c = 0; c < NUM_CHANNELS; c++) begin
+            pick[1][c] = rest[c] && (rest & below[c]) == 0;
+        end
         if (slots == 2'd0) begin
             pick[0] = '0;
         end
@@ -572,92 +797,426 @@ module spi_pack #(
             for (int c = 0; c < NUM_CHANNELS; c++) begin
                 if (pick[k][c]) begin
                     chan = chan | 5'(c);
-                    owed = owed | channel[c].owed;
-                    start = start | channel[c].owed_start;
+                    owed = owed | owed_now[c];
+                    start = start | owed_start_now[c];
                 end
             end
             sweep_valid_next[k] = pick[k] != 0;
-            sweep_desc_next[k] = {2'b00, 1'b1, owed, 4'd0, region_base(chan) + 11'(start), chan};
+            sweep_chan_next[k] = chan;
+            sweep_owed_next[k] = owed;
+            sweep_start_next[k] = start;
         end
     end
 
-    // Read the channels of the three pieces
+    // Give credit blocks with the write-back
+    // The credit unit must see a block leave its count no earlier than the
+    // segment enter the fill, or it could grant on a fill that is short by
+    // the blocks in between.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            block_valid <= '0;
+            block_index <= '0;
+        end else begin
+            block_valid <= block_valid_word;
+            block_index <= block_index_word;
+        end
+    end
+
+    // Decisions of the previous word, now in the write-back
+    piece_t                  piece_replay [3];
+    logic [NUM_CHANNELS-1:0] select_replay [3];
+    logic [2:0]              same_replay;
+    logic [2:0]              close_first_replay;
+    logic [2:0]              close_second_replay;
+    logic [1:0]              close_all_replay;
+    logic [NUM_CHANNELS:0]   abort_replay [2];
+    logic [1:0]              event_x_replay;
+    logic [1:0]              event_y_replay;
+    layout_t                 layout_replay;
+    logic [63:0]             lanes_replay;
+    logic                    admit_replay;
+    logic [2:0]              verdict [2];
+    logic [2:0]              write_replay;
+    logic [1:0]              writes_replay [3];
+    logic [2:0]              reopen_replay;
+    logic [2:0]              open_replay;
+    logic [2:0]              replay_hit;
+
+    for (genvar k = 0; k < 3; k++) begin : g_replay_hit
+        assign replay_hit[k] = piece_replay[k].valid && !piece_replay[k].configuration;
+    end
+
+    // Select the flags of the three pieces
     logic [2:0]              piece_hit;
-    logic [NUM_CHANNELS-1:0] piece_select [3];
+    flags_t                  flags_loaded [3];
     logic [NUM_CHANNELS-1:0] checkpoint [2];
-    channel_t                loaded [3];
+    logic [NUM_CHANNELS-1:0] channel_open;
+
+    for (genvar c = 0; c < NUM_CHANNELS; c++) begin : g_open
+        assign channel_open[c] = channel[c].open;
+    end
 
     always_comb begin
+        logic [3:0] short;
+        logic       open;
+        logic       closing;
+        logic       earlier;
+        logic       earlier_open;
+        logic [1:0] count;
+        logic       reopened;
+        logic [1:0] ahead;
+        logic [8:0] fill_now;
+        logic [8:0] segs_now;
+        logic [2:0] at_threshold;
+
         for (int k = 0; k < 3; k++) begin
             piece_hit[k] = piece[k].valid && !piece[k].configuration;
-            loaded[k] = '0;
+            short = '0;
+            open = 1'b0;
+            closing = close_all_replay != 0;
             for (int c = 0; c < NUM_CHANNELS; c++) begin
-                piece_select[k][c] = piece[k].chan == 5'(c);
                 if (piece_select[k][c]) begin
-                    loaded[k] = loaded[k] | channel[c];
+                    short = short | short_of[c];
+                    open = open | channel[c].open;
+                    closing = closing | abort_replay[0][c] | abort_replay[1][c];
                 end
             end
-            if ((piece_select[k] & sweep_hit) != 0) begin
-                loaded[k].owed = '0;
+
+            // Move along by the previous word on the same channel
+            earlier = 1'b0;
+            earlier_open = 1'b0;
+            count = '0;
+            reopened = 1'b0;
+            ahead = '0;
+            for (int j = 0; j < 3; j++) begin
+                if (follows[k][j] && replay_hit[j]) begin
+                    earlier = 1'b1;
+                    earlier_open = open_replay[j];
+                    if (reopen_replay[j]) begin
+                        reopened = 1'b1;
+                        ahead = count;
+                    end
+                    count = count + writes_replay[j];
+                end
+            end
+            flags_loaded[k] = '0;
+            flags_loaded[k].open = earlier ? earlier_open : open && !closing;
+            flags_loaded[k].room_one = !short[count];
+            flags_loaded[k].room_two = count < 2'd3 && !short[count+1];
+
+            // Cut rule flags of the continued burst
+            if (k == 0) begin
+                fill_now = '0;
+                segs_now = '0;
+                for (int c = 0; c < NUM_CHANNELS; c++) begin
+                    if (piece_select[0][c]) begin
+                        fill_now = fill_now | channel[c].fill;
+                        segs_now = segs_now | channel[c].segs;
+                    end
+                end
+                for (int s = 0; s < 3; s++) begin
+                    at_threshold[s] = fill_now >= cut_threshold[s];
+                end
+                flags_loaded[0].above = at_threshold[count];
+                flags_loaded[0].holds_all = reopened ? fill_now == 0 && ahead == 0 : segs_now == fill_now;
             end
         end
         for (int k = 0; k < 2; k++) begin
             for (int c = 0; c < NUM_CHANNELS; c++) begin
-                checkpoint[k][c] = piece_close_all[k] || piece_abort[k][c];
+                checkpoint[k][c] = close_all_replay[k] || abort_replay[k][c];
             end
         end
     end
 
-    // Apply the pieces in order with the closes between them
+    // Decide the pieces in order with the closes between them
     // A later piece of the same channel continues from the earlier result,
     // and every other channel picks up the closes that came before its piece.
-    logic     same01;
-    logic     same02;
-    logic     same12;
-    outcome_t outcome [2];
-    channel_t slot [3];
+    logic       same01;
+    logic       same02;
+    logic       same12;
+    decision_t  decision [2];
+    flags_t     flag_slot [3];
+    logic [2:0] reopen;
+
+    assign same01 = piece_same[0];
+    assign same02 = piece_same[1];
+    assign same12 = piece_same[2];
+
+    always_comb begin
+        flags_t entry;
+
+        // Decide piece 0 and the closes after it
+        decision[0] = decide_piece(flags_loaded[0], piece[0].sop, piece[0].full_block, piece[0].finish,
+                                   piece[0].eops, piece[0].count_after, admit, queue_ok);
+        flag_slot[0] = decision[0].state;
+        if (flag_slot[0].open && close_first[0]) begin
+            flag_slot[0] = shut(flag_slot[0]);
+        end
+
+        // Decide piece 1
+        entry = flags_loaded[1];
+        if (same01) begin
+            entry = flag_slot[0];
+        end else if (entry.open && close_first[1]) begin
+            entry = shut(entry);
+        end
+        decision[1] = decide_piece(entry, piece[1].sop, piece[1].full_block, piece[1].finish, piece[1].eops,
+                                   piece[1].count_after, admit, queue_ok);
+        flag_slot[1] = decision[1].state;
+        if (flag_slot[1].open && close_second[1]) begin
+            flag_slot[1] = shut(flag_slot[1]);
+        end
+        if (!(piece_hit[1] && same01) && flag_slot[0].open && close_second[0]) begin
+            flag_slot[0] = shut(flag_slot[0]);
+        end
+
+        // Decide piece 2, which opens a packet at most
+        entry = flags_loaded[2];
+        if (same12) begin
+            entry = flag_slot[1];
+        end else if (same02) begin
+            entry = flag_slot[0];
+        end else if (entry.open && (close_first[2] || close_second[2])) begin
+            entry = shut(entry);
+        end
+        reopen = {1'b0, decision[1].reopen, decision[0].reopen};
+        if (piece[2].sop) begin
+            entry.open = admit;
+            reopen[2] = admit;
+        end
+        flag_slot[2] = entry;
+    end
+
+    // Bound the descriptors that the next word must leave room for
+    // Open packets and owed descriptors, counted before the word in the
+    // write-back, turn into descriptors of the pipeline or vanish, and only
+    // admitted packets add to them. An add to a channel that already owes is
+    // counted twice, which errs towards refusal. The descriptors of the
+    // pipeline now reach the output register by the next cycle, where the
+    // pending FIFO does not count them yet. The last 2 cover the packets that
+    // the next word can open.
+    logic [6:0] needed_next;
+    logic [1:0] opened;
+
+    assign needed_next = 7'd2 + 7'(opened_replay) + 7'($countones({desc_valid_stage2, defer_valid}))
+                       + count_set(64'({quiet_pending, owing, channel_open}));
+    assign opened = 2'(piece_hit[0] && piece[0].sop) + 2'(piece_hit[1] && piece[1].sop)
+                  + 2'(piece_hit[2] && piece[2].sop);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            piece_replay <= '{default: '0};
+            same_replay <= '0;
+            close_all_replay <= '0;
+            abort_replay <= '{default: '0};
+            event_x_replay <= EVENT_NONE;
+            event_y_replay <= EVENT_NONE;
+            possible_ends_replay <= '0;
+            layout_replay <= '0;
+            seg_count_replay <= '0;
+            write_replay <= '0;
+            writes_replay <= '{default: '0};
+            reopen_replay <= '0;
+            open_replay <= '0;
+            opened_replay <= '0;
+            descriptors_needed <= 7'd2;
+        end else begin
+            piece_replay <= piece;
+            same_replay <= piece_same;
+            close_all_replay <= piece_close_all;
+            abort_replay <= piece_abort;
+            event_x_replay <= event_x;
+            event_y_replay <= event_y;
+            possible_ends_replay <= possible_ends;
+            layout_replay <= layout;
+            seg_count_replay <= (piece_hit[0] ? 2'(decision[0].stored) + 2'(decision[0].flush) : 2'd0)
+                              + (piece_hit[1] ? 2'(decision[1].flush) : 2'd0);
+            write_replay <= {piece_hit[1] && decision[1].flush, piece_hit[0] && decision[0].flush,
+                             piece_hit[0] && decision[0].stored};
+            writes_replay <= '{2'(decision[0].stored) + 2'(decision[0].flush), 2'(decision[1].flush), 2'd0};
+            reopen_replay <= reopen;
+            open_replay <= {flag_slot[2].open, flag_slot[1].open, flag_slot[0].open};
+            opened_replay <= admit ? opened : 2'd0;
+            descriptors_needed <= needed_next;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        select_replay <= piece_select;
+        close_first_replay <= close_first;
+        close_second_replay <= close_second;
+        lanes_replay <= lanes;
+        admit_replay <= admit;
+        for (int k = 0; k < 2; k++) begin
+            verdict[k] <= {decision[k].cross_room, decision[k].cross_cut, decision[k].flush_room};
+        end
+    end
+
+    // Stage 2b: write the previous word back
+    // Counts take precomputed steps of 0, 1 or 2 segments. A channel that no
+    // piece touched can still be closed by the word. Its segments go to owed
+    // in the next cycle.
+    logic [2:0] replay_last;
+
+    assign replay_last[2] = 1'b1;
+    assign replay_last[1] = !(replay_hit[2] && same_replay[2]);
+    assign replay_last[0] = !(replay_hit[1] && same_replay[0]) && !(replay_hit[2] && same_replay[1]);
+
+    channel_t                channel_next [NUM_CHANNELS];
+    logic [3:0]              short_of_next [NUM_CHANNELS];
+    logic [NUM_CHANNELS-1:0] quiet_close;
+
+    always_comb begin
+        channel_t                next;
+        logic                    written;
+        logic                    reopened;
+        logic [1:0]              count;
+        logic [1:0]              ahead;
+        logic [1:0]              since;
+        logic [POINTER_BITS-1:0] pointer [3];
+        logic [8:0]              fill_left;
+        logic [8:0]              fill_step [3];
+        logic [8:0]              segs_step [3];
+
+        for (int c = 0; c < NUM_CHANNELS; c++) begin
+            next = channel[c];
+            written = 1'b0;
+            reopened = 1'b0;
+            count = '0;
+            ahead = '0;
+            since = '0;
+            quiet_close[c] = 1'b0;
+            for (int k = 0; k < 3; k++) begin
+                if (replay_hit[k] && select_replay[k][c]) begin
+                    if (reopen_replay[k]) begin
+                        reopened = 1'b1;
+                        ahead = count;
+                        since = '0;
+                    end
+                    count = count + writes_replay[k];
+                    since = since + writes_replay[k];
+                    next.open = open_replay[k];
+                    written = 1'b1;
+                end
+            end
+            if (!written && next.open && (checkpoint[0][c] || checkpoint[1][c])) begin
+                next.open = 1'b0;
+                quiet_close[c] = 1'b1;
+            end
+
+            // Prepare every step in parallel
+            pointer[0] = channel[c].wptr;
+            pointer[1] = advance(pointer[0]);
+            pointer[2] = advance(pointer[1]);
+            fill_left = channel[c].fill - (release_hit && release_index == 5'(c) ? release_amount : 9'd0);
+            for (int s = 0; s < 3; s++) begin
+                fill_step[s] = fill_left + 9'(s);
+                segs_step[s] = channel[c].segs + 9'(s);
+            end
+
+            // Take the step of the word
+            next.wptr = pointer[count];
+            next.fill = fill_step[count];
+            next.segs = reopened ? 9'(since) : segs_step[count];
+            if (reopened) begin
+                next.start = pointer[ahead];
+            end
+            next.owed = sweep_hit[c] ? 9'd0 : owed_now[c];
+            next.owed_start = owed_start_now[c];
+            channel_next[c] = next;
+            for (int s = 0; s < 4; s++) begin
+                short_of_next[c][s] = next.fill > 9'(REGION - 1 - s);
+            end
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            for (int c = 0; c < NUM_CHANNELS; c++) begin
+                channel[c] <= '0;
+                short_of[c] <= '0;
+            end
+            owing <= '0;
+            quiet_pending <= '0;
+        end else begin
+            channel <= channel_next;
+            short_of <= short_of_next;
+            owing <= owed_pending & ~sweep_hit;
+            for (int c = 0; c < NUM_CHANNELS; c++) begin
+                quiet_pending[c] <= quiet_close[c] && channel[c].segs != 0;
+            end
+        end
+    end
+
+    for (genvar c = 0; c < NUM_CHANNELS; c++) begin : g_fill
+        assign fill[9*c+:9] = channel[c].fill;
+    end
+
+    // Replay the word on the counts of its channels
+    slot_t      loaded [3];
+    outcome_t   outcome [2];
+    slot_t      slot [3];
     logic [2:0] slot_errors [3];
     logic [1:0] slot_cuts [3];
 
-    assign same01 = piece_hit[0] && piece[1].chan == piece[0].chan;
-    assign same02 = piece_hit[0] && piece[2].chan == piece[0].chan;
-    assign same12 = piece_hit[1] && piece[2].chan == piece[1].chan;
+    always_comb begin
+        logic [8:0] segs;
+
+        for (int k = 0; k < 3; k++) begin
+            loaded[k] = '0;
+            segs = '0;
+            for (int c = 0; c < NUM_CHANNELS; c++) begin
+                if (select_replay[k][c]) begin
+                    loaded[k].open = loaded[k].open | channel[c].open;
+                    loaded[k].start = loaded[k].start | channel[c].start;
+                    loaded[k].wptr = loaded[k].wptr | channel[c].wptr;
+                    segs = segs | channel[c].segs;
+                end
+            end
+            loaded[k].holds = segs != 0;
+            for (int s = 0; s < 3; s++) begin
+                loaded[k].segs_plus[s] = segs + 9'(s);
+            end
+        end
+    end
 
     always_comb begin
-        channel_t entry;
+        slot_t entry;
 
         slot_errors = '{default: '0};
         slot_cuts = '{default: '0};
 
         // Run piece 0 and the closes after it
-        outcome[0] = apply_piece(loaded[0], piece[0].sop, piece[0].full_block, piece[0].finish, piece[0].eops,
-                                 piece[0].count_after, admit, queue_ok, cut_threshold);
+        outcome[0] = apply_piece(loaded[0], piece_replay[0].sop, piece_replay[0].full_block, piece_replay[0].finish,
+                                 piece_replay[0].eops, piece_replay[0].count_after, admit_replay, verdict[0][2],
+                                 verdict[0][1], verdict[0][0]);
         slot[0] = outcome[0].state;
         slot_errors[0] = 3'(outcome[0].errors);
         slot_cuts[0] = outcome[0].cuts;
-        if (slot[0].open && (checkpoint[0] & piece_select[0]) != 0) begin
+        if (slot[0].open && close_first_replay[0]) begin
             slot[0] = close_packet(slot[0]);
             slot_errors[0] = slot_errors[0] + 3'd1;
         end
 
         // Run piece 1
         entry = loaded[1];
-        if (same01) begin
+        if (same_replay[0]) begin
             entry = slot[0];
-        end else if (entry.open && (checkpoint[0] & piece_select[1]) != 0) begin
+        end else if (entry.open && close_first_replay[1]) begin
             entry = close_packet(entry);
             slot_errors[1] = 3'd1;
         end
-        outcome[1] = apply_piece(entry, piece[1].sop, piece[1].full_block, piece[1].finish, piece[1].eops,
-                                 piece[1].count_after, admit, queue_ok, cut_threshold);
+        outcome[1] = apply_piece(entry, piece_replay[1].sop, piece_replay[1].full_block, piece_replay[1].finish,
+                                 piece_replay[1].eops, piece_replay[1].count_after, admit_replay, verdict[1][2],
+                                 verdict[1][1], verdict[1][0]);
         slot[1] = outcome[1].state;
         slot_errors[1] = slot_errors[1] + 3'(outcome[1].errors);
         slot_cuts[1] = outcome[1].cuts;
-        if (slot[1].open && (checkpoint[1] & piece_select[1]) != 0) begin
+        if (slot[1].open && close_second_replay[1]) begin
             slot[1] = close_packet(slot[1]);
             slot_errors[1] = slot_errors[1] + 3'd1;
         end
-        if (!(piece_hit[1] && same01) && slot[0].open && (checkpoint[1] & piece_select[0]) != 0) begin
+        if (!(replay_hit[1] && same_replay[0]) && slot[0].open && close_second_replay[0]) begin
             slot[0] = close_packet(slot[0]);
             slot_errors[0] = slot_errors[0] + 3'd1;
         end
@@ -666,57 +1225,30 @@ module spi_pack #(
         // It can only be lane 3 after two separators, so it opens a packet at
         // most and never ends one.
         entry = loaded[2];
-        if (same12) begin
+        if (same_replay[2]) begin
             entry = slot[1];
-        end else if (same02) begin
+        end else if (same_replay[1]) begin
             entry = slot[0];
-        end else if (entry.open && ((checkpoint[0] | checkpoint[1]) & piece_select[2]) != 0) begin
+        end else if (entry.open && (close_first_replay[2] || close_second_replay[2])) begin
             entry = close_packet(entry);
             slot_errors[2] = 3'd1;
         end
-        if (piece[2].sop) begin
+        if (piece_replay[2].sop) begin
             if (entry.open) begin
                 entry = close_packet(entry);
                 slot_errors[2] = slot_errors[2] + 3'd1;
             end
-            if (admit) begin
+            if (admit_replay) begin
                 entry.open = 1'b1;
-                entry.segs = '0;
+                entry.fresh = 1'b1;
+                entry.since = '0;
+                entry.holds = 1'b0;
                 entry.start = entry.wptr;
             end else begin
                 slot_cuts[2] = 2'd1;
             end
         end
         slot[2] = entry;
-    end
-
-    // Write the channels back
-    // A channel that no piece touched can still be closed by the word.
-    channel_t                channel_next [NUM_CHANNELS];
-    logic [NUM_CHANNELS-1:0] quiet_close;
-
-    always_comb begin
-        channel_t next;
-
-        for (int c = 0; c < NUM_CHANNELS; c++) begin
-            next = channel[c];
-            quiet_close[c] = 1'b0;
-            if (sweep_hit[c]) begin
-                next.owed = '0;
-            end
-            if (piece_hit[2] && piece_select[2][c]) begin
-                next = slot[2];
-            end else if (piece_hit[1] && piece_select[1][c]) begin
-                next = slot[1];
-            end else if (piece_hit[0] && piece_select[0][c]) begin
-                next = slot[0];
-            end else if (next.open && (checkpoint[0][c] || checkpoint[1][c])) begin
-                next = close_packet(next);
-                quiet_close[c] = 1'b1;
-            end
-            next.fill = next.fill - (release_hit && release_index == 5'(c) ? release_amount : 9'd0);
-            channel_next[c] = next;
-        end
     end
 
     // Count the closes of the word
@@ -727,7 +1259,7 @@ module spi_pack #(
         errors_next = '0;
         cuts_next = '0;
         for (int k = 0; k < 3; k++) begin
-            if (piece_hit[k]) begin
+            if (replay_hit[k]) begin
                 errors_next = errors_next + 4'(slot_errors[k]);
                 cuts_next = cuts_next + 4'(slot_cuts[k]);
             end
@@ -738,25 +1270,23 @@ module spi_pack #(
     logic [2:0] balance_ok;
 
     always_comb begin
-        logic       last;
         logic [8:0] held_before;
         logic [8:0] held_after;
         logic [8:0] described;
-        logic [8:0] added;
+        logic [8:0] closed_count;
 
         for (int k = 0; k < 3; k++) begin
-            last = k == 2 || (k == 1 && !(piece_hit[2] && same12))
-                || (k == 0 && !(piece_hit[1] && same01) && !(piece_hit[2] && same02));
-            held_before = loaded[k].owed + (loaded[k].open ? loaded[k].segs : 9'd0);
-            held_after = slot[k].owed + (slot[k].open ? slot[k].segs : 9'd0);
+            held_before = loaded[k].open ? loaded[k].segs_plus[0] : 9'd0;
+            held_after = slot[k].open ? segs_of(slot[k].fresh, slot[k].since, slot[k].segs_plus) : 9'd0;
+            closed_count = slot[k].closed ? slot[k].closed_segs + 9'(slot[k].closed_extra) : 9'd0;
             described = '0;
             for (int o = 0; o < 2; o++) begin
-                if (piece_hit[o] && outcome[o].good && piece[o].chan == piece[k].chan) begin
+                if (replay_hit[o] && outcome[o].good && piece_replay[o].chan == piece_replay[k].chan) begin
                     described = described + outcome[o].good_segs;
                 end
             end
-            added = slot[k].fill - loaded[k].fill;
-            balance_ok[k] = !piece_hit[k] || !last || held_after + described == held_before + added;
+            balance_ok[k] = !replay_hit[k] || !replay_last[k]
+                          || held_after + described + closed_count == held_before + 9'(slot[k].added);
         end
     end
 
@@ -769,7 +1299,6 @@ module spi_pack #(
     logic       command_fire;
 
     logic        command_held;
-    logic [63:0] command_held_data;
     logic        command_hold_next;
     logic        command_hold_new;
     logic        command_emit_held;
@@ -784,34 +1313,36 @@ module spi_pack #(
         command_hold_next = command_held;
         command_hold_new = 1'b0;
         command_emit_held = 1'b0;
-        if (command_held && piece[0].valid) begin
+        if (command_held && piece_replay[0].valid) begin
             command_hold_next = 1'b0;
-            command_emit_held = piece[0].has_lanes || !piece[0].finish || piece[0].eops != 2'b11;
+            command_emit_held = piece_replay[0].has_lanes || !piece_replay[0].finish || piece_replay[0].eops != 2'b11;
         end
         for (int o = 0; o < 3; o++) begin
-            if (piece[o].valid && piece[o].configuration) begin
-                if (piece[o].sop) begin
+            if (piece_replay[o].valid && piece_replay[o].configuration) begin
+                if (piece_replay[o].sop) begin
                     if (open) begin
                         errors = errors + 2'd1;
                     end
                     open = 1'b1;
                 end
-                if (piece[o].command && open) begin
-                    if (!piece[o].command_last || piece[o].closed || (piece[o].finish && piece[o].eops != 2'b11)) begin
+                if (piece_replay[o].command && open) begin
+                    if (!piece_replay[o].command_last || piece_replay[o].closed
+                        || (piece_replay[o].finish && piece_replay[o].eops != 2'b11)) begin
                         command_fire = 1'b1;
-                    end else if (!piece[o].finish) begin
+                    end else if (!piece_replay[o].finish) begin
                         command_hold_next = 1'b1;
                         command_hold_new = 1'b1;
                     end
                 end
-                if (piece[o].finish && open) begin
-                    if (piece[o].eops == 2'b01 || (piece[o].eops == 2'b00 && piece[o].count_after != 0)) begin
+                if (piece_replay[o].finish && open) begin
+                    if (piece_replay[o].eops == 2'b01
+                        || (piece_replay[o].eops == 2'b00 && piece_replay[o].count_after != 0)) begin
                         errors = errors + 2'd1;
                     end
-                    open = piece[o].eops == 2'b00 && piece[o].count_after == 0;
+                    open = piece_replay[o].eops == 2'b00 && piece_replay[o].count_after == 0;
                 end
             end
-            if (o < 2 && open && (piece_close_all[o] || piece_abort[o][NUM_CHANNELS])) begin
+            if (o < 2 && open && (close_all_replay[o] || abort_replay[o][NUM_CHANNELS])) begin
                 open = 1'b0;
                 errors = errors + 2'd1;
             end
@@ -822,42 +1353,45 @@ module spi_pack #(
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            for (int c = 0; c < NUM_CHANNELS; c++) begin
-                channel[c] <= '0;
-            end
             config_open <= 1'b0;
             command_held <= 1'b0;
+            defer_valid <= '0;
         end else begin
-            channel <= channel_next;
             config_open <= config_open_next;
             command_held <= command_hold_next;
+            for (int k = 0; k < 3; k++) begin
+                defer_valid[k] <= replay_hit[k] && replay_last[k] && slot[k].closed;
+            end
         end
     end
 
     always_ff @(posedge clk) begin
-        if (command_hold_new) begin
-            command_held_data <= command_data;
+        for (int k = 0; k < 3; k++) begin
+            defer_select[k] <= select_replay[k];
+            defer_start[k] <= slot[k].closed_start;
+            defer_segs[k] <= slot[k].closed_segs;
+            defer_extra[k] <= slot[k].closed_extra;
         end
     end
 
-    for (genvar c = 0; c < NUM_CHANNELS; c++) begin : g_fill
-        assign fill[9*c+:9] = channel[c].fill;
-    end
-
-    // Stage 2 results
+    // Write-back results
     logic [2:0]              write_stage2;
     logic [POINTER_BITS-1:0] pointer_stage2 [3];
     logic [4:0]              write_chan_stage2 [2];
     logic [1:0]              event_x_stage2;
     logic [1:0]              event_y_stage2;
-    logic [127:0]            data_x_stage2;
-    logic [127:0]            data_y_stage2;
-    logic [3:0]              desc_valid_stage2;
-    logic [12:0]             length_stage2 [2];
+    logic [1:0]              event_low_stage2;
+    layout_t                 layout_stage2;
+    logic [63:0]             lanes_stage2;
+    logic [8:0]              good_segs_stage2 [2];
+    logic [3:0]              tail_stage2 [2];
     logic [POINTER_BITS-1:0] start_stage2 [2];
-    logic [31:0]             sweep_stage2 [2];
+    logic [4:0]              sweep_chan_stage2 [2];
+    logic [8:0]              sweep_owed_stage2 [2];
+    logic [POINTER_BITS-1:0] sweep_start_stage2 [2];
     logic                    command_stage2;
-    logic [63:0]             command_data_stage2;
+    logic                    command_emit_stage2;
+    logic                    command_hold_stage2;
     logic [3:0]              errors_stage2;
     logic [3:0]              cuts_stage2;
     logic [NUM_CHANNELS-1:0] quiet_close_stage2;
@@ -870,19 +1404,26 @@ module spi_pack #(
             write_stage2 <= '0;
             event_x_stage2 <= EVENT_NONE;
             event_y_stage2 <= EVENT_NONE;
+            event_low_stage2 <= EVENT_NONE;
             desc_valid_stage2 <= '0;
             command_stage2 <= 1'b0;
+            command_emit_stage2 <= 1'b0;
+            command_hold_stage2 <= 1'b0;
             errors_stage2 <= '0;
             cuts_stage2 <= '0;
             quiet_close_stage2 <= '0;
             config_errored_stage2 <= '0;
         end else begin
-            write_stage2 <= {outcome[1].flush_write && piece_hit[1], outcome[0].flush_write && piece_hit[0],
-                             outcome[0].cross_write && piece_hit[0]};
-            event_x_stage2 <= event_x;
-            event_y_stage2 <= event_y;
-            desc_valid_stage2 <= {sweep_valid_next, outcome[1].good && piece_hit[1], outcome[0].good && piece_hit[0]};
+            write_stage2 <= write_replay;
+            event_x_stage2 <= event_x_replay;
+            event_y_stage2 <= event_y_replay;
+            event_low_stage2 <= event_x_replay != EVENT_NONE && write_replay[event_x_replay - 2'd1] ? event_x_replay
+                                                                                                   : event_y_replay;
+            desc_valid_stage2 <= {sweep_valid_next, outcome[1].good && replay_hit[1],
+                                  outcome[0].good && replay_hit[0]};
             command_stage2 <= command_fire || command_emit_held;
+            command_emit_stage2 <= command_emit_held;
+            command_hold_stage2 <= command_hold_new;
             errors_stage2 <= errors_next;
             cuts_stage2 <= cuts_next;
             quiet_close_stage2 <= quiet_close;
@@ -892,29 +1433,120 @@ module spi_pack #(
 
     always_ff @(posedge clk) begin
         pointer_stage2 <= '{outcome[0].cross_pointer, outcome[0].flush_pointer, outcome[1].flush_pointer};
-        write_chan_stage2 <= '{piece[0].chan, piece[1].chan};
-        data_x_stage2 <= data_x;
-        data_y_stage2 <= data_y;
-        length_stage2 <= '{outcome[0].length, outcome[1].length};
+        write_chan_stage2 <= '{piece_replay[0].chan, piece_replay[1].chan};
+        layout_stage2 <= layout_replay;
+        lanes_stage2 <= lanes_replay;
+        good_segs_stage2 <= '{outcome[0].good_segs, outcome[1].good_segs};
+        tail_stage2 <= '{{piece_replay[0].count_after, piece_replay[0].eops[0]},
+                         {piece_replay[1].count_after, piece_replay[1].eops[0]}};
         start_stage2 <= '{outcome[0].good_start, outcome[1].good_start};
-        sweep_stage2 <= sweep_desc_next;
-        command_data_stage2 <= command_emit_held ? command_held_data : command_data;
+        sweep_chan_stage2 <= sweep_chan_next;
+        sweep_owed_stage2 <= sweep_owed_next;
+        sweep_start_stage2 <= sweep_start_next;
     end
 
-    // Stage 3: place segments and descriptors in the output slots
+    // Stage 3: build the segments from the lanes of the word
+    // Position p of a block is the p-th lane in time and lands in bits
+    // 127-16p:112-16p of the segment. The carried lanes of an open burst are
+    // kept here, behind the channel update.
+    logic [111:0] carry_lanes;
+    logic [15:0]  time_lane [4];
+    logic [15:0]  merged0 [8];
+    logic [15:0]  tail0 [3];
+    logic [15:0]  image1 [3];
+    logic [15:0]  image2;
+
+    always_comb begin
+        int source;
+
+        for (int t = 0; t < 4; t++) begin
+            time_lane[t] = lanes_stage2[16*(3-t)+:16];
+        end
+        for (int p = 0; p < 8; p++) begin
+            source = int'(layout_stage2.first0) + p - int'(layout_stage2.carry_count);
+            if (p < int'(layout_stage2.carry_count)) begin
+                merged0[p] = carry_lanes[111-16*p-:16];
+            end else if (source >= 0 && source < 4) begin
+                merged0[p] = time_lane[source];
+            end else begin
+                merged0[p] = '0;
+            end
+        end
+        for (int p = 0; p < 3; p++) begin
+            source = int'(layout_stage2.first0) + 8 - int'(layout_stage2.carry_count) + p;
+            tail0[p] = source >= 0 && source < 4 ? time_lane[source] : '0;
+            source = int'(layout_stage2.first1) + p;
+            image1[p] = source < 4 ? time_lane[source] : '0;
+        end
+        image2 = time_lane[layout_stage2.first2];
+    end
+
+    logic [127:0] cross_image;
+    logic [127:0] flush0_image;
+    logic [127:0] flush1_image;
+    logic [127:0] data_low;
+    logic [127:0] data_y;
+    logic [63:0]  command_data;
+    logic [111:0] carry_lanes_next;
+
+    always_comb begin
+        for (int p = 0; p < 8; p++) begin
+            cross_image[127-16*p-:16] = merged0[p];
+        end
+        flush0_image = layout_stage2.full_block ? {tail0[0], tail0[1], tail0[2], 80'd0} : cross_image;
+        flush1_image = {image1[0], image1[1], image1[2], 80'd0};
+        command_data = layout_stage2.full_block ? cross_image[63:0] : cross_image[127:64];
+        data_low = event_low_stage2 == EVENT_FLUSH0 ? flush0_image
+                 : (event_low_stage2 == EVENT_FLUSH1 ? flush1_image : cross_image);
+        data_y = event_y_stage2 == EVENT_FLUSH0 ? flush0_image : flush1_image;
+
+        // Keep the lanes of the burst left open
+        carry_lanes_next = carry_lanes;
+        if (layout_stage2.any_record && layout_stage2.last_is_data) begin
+            carry_lanes_next = '0;
+            if (layout_stage2.last_piece == 2'd0) begin
+                for (int p = 0; p < 7; p++) begin
+                    carry_lanes_next[111-16*p-:16] = merged0[p];
+                end
+                if (layout_stage2.full_block) begin
+                    carry_lanes_next[111-:48] = {tail0[0], tail0[1], tail0[2]};
+                end
+            end else if (layout_stage2.last_piece == 2'd1) begin
+                carry_lanes_next[111-:48] = {image1[0], image1[1], image1[2]};
+            end else begin
+                carry_lanes_next[111-:16] = image2;
+            end
+        end
+    end
+
+    logic [63:0] command_held_data;
+
+    always_ff @(posedge clk) begin
+        carry_lanes <= carry_lanes_next;
+        if (command_hold_stage2) begin
+            command_held_data <= command_data;
+        end
+    end
+
+    // Place segments and descriptors in the output slots
     logic [10:0] addr_stage2 [3];
     logic [31:0] desc_stage2 [4];
 
     always_comb begin
+        logic [3:0]  lanes_last;
+        logic [12:0] length;
+
         addr_stage2[0] = region_base(write_chan_stage2[0]) + 11'(pointer_stage2[0]);
         addr_stage2[1] = region_base(write_chan_stage2[0]) + 11'(pointer_stage2[1]);
         addr_stage2[2] = region_base(write_chan_stage2[1]) + 11'(pointer_stage2[2]);
         for (int o = 0; o < 2; o++) begin
-            desc_stage2[o] = {2'b00, 1'b0, length_stage2[o], region_base(write_chan_stage2[o]) + 11'(start_stage2[o]),
+            lanes_last = tail_stage2[o][3:1] == 0 ? 4'd8 : 4'(tail_stage2[o][3:1]);
+            length = 13'({good_segs_stage2[o] - 9'd1, 4'd0}) + 13'({lanes_last, 1'b0}) - 13'(tail_stage2[o][0]);
+            desc_stage2[o] = {2'b00, 1'b0, length, region_base(write_chan_stage2[o]) + 11'(start_stage2[o]),
                               write_chan_stage2[o]};
+            desc_stage2[2+o] = {2'b00, 1'b1, sweep_owed_stage2[o], 4'd0,
+                                region_base(sweep_chan_stage2[o]) + 11'(sweep_start_stage2[o]), sweep_chan_stage2[o]};
         end
-        desc_stage2[2] = sweep_stage2[0];
-        desc_stage2[3] = sweep_stage2[1];
     end
 
     logic        x_written;
@@ -949,9 +1581,12 @@ module spi_pack #(
         desc_data_next = '0;
         taken = 1'b0;
         for (int d = 0; d < 4; d++) begin
-            if (desc_valid_stage2[d]) begin
-                desc_valid_next[taken] = 1'b1;
-                desc_data_next[32*taken+:32] = desc_stage2[d];
+            if (desc_valid_stage2[d] && taken) begin
+                desc_valid_next[1] = 1'b1;
+                desc_data_next[63:32] = desc_stage2[d];
+            end else if (desc_valid_stage2[d]) begin
+                desc_valid_next[0] = 1'b1;
+                desc_data_next[31:0] = desc_stage2[d];
                 taken = 1'b1;
             end
         end
@@ -960,16 +1595,15 @@ module spi_pack #(
     // Count packet events and pace them out two per cycle
     // A close of every channel can end up to NUM_CHANNELS packets at once,
     // so the surplus waits in a saturating backlog.
+    // Closes outside the pieces are counted a cycle later.
     logic [6:0] errored_backlog;
     logic [6:0] cut_backlog;
+    logic [4:0] quiet_count;
     logic [7:0] errored_total;
     logic [7:0] cut_total;
 
     always_comb begin
-        errored_total = 8'(errored_backlog) + 8'(errors_stage2) + 8'(config_errored_stage2);
-        for (int c = 0; c < NUM_CHANNELS; c++) begin
-            errored_total = errored_total + 8'(quiet_close_stage2[c]);
-        end
+        errored_total = 8'(errored_backlog) + 8'(errors_stage2) + 8'(config_errored_stage2) + 8'(quiet_count);
         cut_total = 8'(cut_backlog) + 8'(cuts_stage2);
     end
 
@@ -983,7 +1617,9 @@ module spi_pack #(
             cut_event <= '0;
             errored_backlog <= '0;
             cut_backlog <= '0;
+            quiet_count <= '0;
         end else begin
+            quiet_count <= 5'($countones(quiet_close_stage2));
             seg_valid <= {x_written && y_written, x_written || y_written};
             seg_addr <= {y_addr, x_written ? x_addr : y_addr};
             desc_valid <= desc_valid_next;
@@ -996,9 +1632,9 @@ module spi_pack #(
     end
 
     always_ff @(posedge clk) begin
-        seg_data <= {data_y_stage2, x_written ? data_x_stage2 : data_y_stage2};
+        seg_data <= {data_y, data_low};
         desc_data <= desc_data_next;
-        cmd_data <= command_data_stage2;
+        cmd_data <= command_emit_stage2 ? command_held_data : command_data;
     end
 
     // Invariants
@@ -1008,9 +1644,18 @@ module spi_pack #(
     descriptors_per_word: assert property (@(posedge clk) disable iff (!rst_n) $countones(desc_valid_stage2) <= 2);
     segments_reach_slots: assert property (@(posedge clk) disable iff (!rst_n) $countones(write_stage2) == 32'(x_written) + 32'(y_written));
     no_descriptor_lost: assert property (@(posedge clk) disable iff (!rst_n) &balance_ok);
+    replay_writes_as_decided: assert property (@(posedge clk) disable iff (!rst_n)
+        write_replay == {outcome[1].flush_write && replay_hit[1], outcome[0].flush_write && replay_hit[0],
+                         outcome[0].cross_write && replay_hit[0]});
+    full_block_continues: assert property (@(posedge clk) disable iff (!rst_n)
+        !(piece_hit[0] && piece[0].full_block && piece[0].sop));
 
     for (genvar c = 0; c < NUM_CHANNELS; c++) begin : g_check
+        owing_follows_owed: assert property (@(posedge clk) disable iff (!rst_n) owing[c] == (channel[c].owed != 0));
         fill_within_region: assert property (@(posedge clk) disable iff (!rst_n) channel[c].fill <= 9'(REGION));
+        room_follows_fill: assert property (@(posedge clk) disable iff (!rst_n)
+            short_of[c] == {channel[c].fill > 9'(REGION - 4), channel[c].fill > 9'(REGION - 3),
+                            channel[c].fill > 9'(REGION - 2), channel[c].fill > 9'(REGION - 1)});
         release_within_fill: assert property (@(posedge clk) disable iff (!rst_n)
             !(release_hit && release_index == 5'(c)) || release_amount <= channel[c].fill);
     end
