@@ -41,11 +41,11 @@ module buf_write (
 
     function automatic logic [138:0] pick_segment(input logic [HALF-1:0][138:0] entries, input logic [SLICES-1:0][HALF-1:0] select);
         logic [138:0] result;
+        logic [138:0] mask;
         result = '0;
         for (int index = 0; index < HALF; index++) begin
-            for (int position = 0; position < 139; position++) begin
-                result[position] = result[position] | (entries[index][position] & select[position / SLICE_WIDTH][index]);
-            end
+            mask = {{34{select[3][index]}}, {35{select[2][index]}}, {35{select[1][index]}}, {35{select[0][index]}}};
+            result = result | (entries[index] & mask);
         end
         return result;
     endfunction
