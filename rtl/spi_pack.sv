@@ -573,8 +573,8 @@ module spi_pack #(
             block_index_next[4:0] = index0;
         end
         // Write the slots by constant selects
-        // Yosys writes a variable part-select back with a negative base, which
-        // Verilator then reads as zero, so the netlist and RTL runs would differ.
+        // Yosys writes a variable part-select back with a negative base, and
+        // that form reads as zero in simulation, so netlist and RTL would differ.
         if ((piece_finish[0] || piece_close[0]) && count_after[0] != 0) begin
             if (cross0) begin
                 block_valid_next[1] = 1'b1;

@@ -843,12 +843,26 @@ module espinho_tb;
         note("long packets: channel 0 with MaxBurst2 of 8");
         foreach (entries[entry]) entries[entry] = (entry % 2 == 0) ? 0 : 17 + entry;
         program_calendar(entries, 1);
+
+        // Spend the grants of the channels that left the calendar. Their unspent credit stays
+        // counted against the queues' room and would keep channel 0 waiting with MaxBurst 8.
+        note("long packets: channels 1 to 15 spend their credit");
+        for (int channel = 1; channel < CHANNELS; channel++) begin
+            if (credit[channel] > 0) void'(add_packet(channel, 16 * credit[channel]));
+        end
+        drain();
         program_bursts(8, 8);
 
         // Keep one block of a grant until a status arrives, then spend every grant in full
         note("long packets: 1936 bytes with one block of credit left over");
         watched_channel = 0;
         leftover_channel = 0;
+
+        // Spend the block of address 255 with one read just ahead of the long packet
+        queue_read(REG_ID);
+        send_batch();
+        while (config_bytes.size() > 0) @(posedge clk_spi);
+        alone_channel = 0;
         void'(add_packet(0, 1936));
         drain();
         if (leftover_statuses == 0) fail("no status arrived while channel 0 held a block of credit");

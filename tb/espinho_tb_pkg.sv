@@ -90,6 +90,7 @@ package espinho_tb_pkg;
     int      leftover_channel = -1;
     int      leftover_statuses = 0;
     int      watched_channel = -1;
+    int      alone_channel = -1;
     int      source_latency = 8;
     int      corrupt_requests = 0;
     int      corrupted_words = 0;

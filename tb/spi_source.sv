@@ -161,6 +161,16 @@ module spi_source (
         packet_t packet;
         start = !is_open[index];
         if (start) begin
+
+            // Check that no other address holds credit when this channel's packet opens
+            if (index == alone_channel) begin
+                for (int other = 0; other < QUEUES; other++) begin
+                    if (other != index && credit[other] > 0) begin
+                        fail($sformatf("queue %0d holds %0d blocks when the packet of channel %0d opens", other, credit[other], index));
+                    end
+                end
+                alone_channel = -1;
+            end
             current[index] = take_packet(index);
             is_open[index] = 1;
             restart_open[index] = 0;
