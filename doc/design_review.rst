@@ -31,8 +31,8 @@ First review
      - Every grant is counted until its blocks arrive or a later grant has
        replaced it and the round trip has passed. The packer never writes a
        segment that is not free, and cuts the packet instead.
-     - Murphi message model; ``r1`` (channel in every second slot, late
-       spending source)
+     - Murphi message model; ``late_credit`` (channel in every second slot,
+       late spending source)
    * - R2
      - A guard of N x MaxBurst1 free descriptor entries needs 544 of 512
        entries at MaxBurst1 of 34, so nothing is ever granted.
@@ -45,10 +45,13 @@ First review
        311 M segments and descriptors per second against 166.7 M segment and
        83.3 M descriptor writes, so about 119 segments and 188 descriptors wait.
      - serious
-     - Total outstanding credit capped by ``GRANT_LIMIT`` (at most 64); write
-       queue and pending descriptors sized for 64 blocks at two packets per
-       word; the short-packet rate is stated in the interface document.
-     - ``short`` (one-byte packets on every channel, accepted rate measured)
+     - Total held credit capped by ``GRANT_LIMIT`` (at most 64) and by the
+       free entries of the write queue and the pending descriptors, so credit
+       renewed under a steady stream of short packets cannot overfill them;
+       both queues hold 60 so that every address can hold a full grant; the
+       short-packet rate is stated in the interface document.
+     - ``short_packets`` (one-byte packets on every channel, accepted rate
+       measured)
    * - R4
      - A 2,000-byte packet in an empty 128-segment region stalls when free space
        drops under MaxBurst2 and the channel hangs. At 8 channels a 4,096-byte
@@ -57,7 +60,7 @@ First review
      - Cut rule: an errored descriptor at once, the rest discarded up to EOP.
        Length field of 13 bits. Largest packet always stored stated as
        (R - MaxBurst2 + 1) x 16 bytes.
-     - ``long``; Murphi message model at the region limit
+     - ``long_packets``; Murphi message model at the region limit
    * - R5
      - Address 255 has no calendar entry, so a compliant source never sends
        configuration, and one that does loses commands without notice while
@@ -74,8 +77,8 @@ First review
      - ``frame_cycles`` is the cycle of the last byte less that of the first;
        ``input_mbps`` is the bus rate times the share of cycles sent without
        waiting for credit, in steady state.
-     - ``workload`` (both FIGURE lines and the sign-off goals);
-       ``backtoback``
+     - ``workload`` (both FIGURE lines, back-to-back 1,518-byte frames, and
+       the sign-off goals)
    * - R7
      - The divider at the root as the write scheduler's phase source: either
        the crossing skew misses 0.5 ns or the path from the divider to the
@@ -92,15 +95,16 @@ First review
      - serious
      - Scripted trunk of sg13g2_buf_16 on Metal4 and Metal5 to taps in each
        logic region; the tree tool builds only below the taps.
-     - insertion-delay script on the routed design, both corners (not yet
-       run: the clock tree is built in the first full pass)
+     - scripts/clock_report.tcl on the design with its clock tree, both
+       corners (written; not yet run, since no clock tree is built)
    * - R9
      - The chip's own drop from bump to block adds to the block's 3%.
      - raised as serious
      - No change: the block is one flat level, so the 3% per rail is its own,
        measured from the points where the chip's TopMetal2 meets the block's
        TopMetal1 stripes.
-     - sign-off drop check with those sources (not yet run)
+     - sign-off drop check with those sources (not yet run: needs a routed
+       design)
    * - R10
      - ``clk_half`` from bit 0 and ``clk_qtr`` from bit 1 of an up counter:
        ``clk_qtr`` rises where ``clk_half`` falls, while the SDC times them as
@@ -108,7 +112,7 @@ First review
      - minor
      - ``clk_half`` is the inverse of bit 0; the SDC edges are checked against
        the four-state simulation.
-     - four-state simulation of the divided clocks (not yet run)
+     - four-state simulation of the divided clocks (scripts/fourstate.py)
 
 Second review
 -------------
@@ -131,7 +135,7 @@ Second review
      - Credit is counted per address as ``held``, the credit granted less the
        blocks arrived. Satisfied changes nothing and nothing expires, so
        credit that the source keeps stays counted until it is spent.
-     - Murphi message model (late-spending source); ``r1``
+     - Murphi message model (late-spending source); ``late_credit``
    * - S2
      - The plan's cut rule also fired when the shared limit or the pool was
        briefly exhausted, so a 1,518-byte packet could be discarded in an empty
@@ -139,7 +143,7 @@ Second review
      - serious
      - The cut rule reads only the region's free segments against MaxBurst2,
        and a block that finds no free segment.
-     - ``long``; ``workload`` (``CUT_PACKETS`` must stay 0)
+     - ``long_packets``; ``workload`` (``CUT_PACKETS`` must stay 0)
    * - S3
      - Idle channels could hold the whole shared limit, each renewing its grant
        just before the round trip expired, so an active channel never got
@@ -156,7 +160,7 @@ Second review
      - ``rst_spi_n`` reaches ``clk_core`` through a synchronizer on both edges
        and clears the read side synchronously; the write pointer has a third
        synchronizer stage.
-     - ``reset_spi``; sign-off crossing check
+     - ``link_reset``; four-state simulation (scripts/fourstate.py)
    * - S5
      - Core reset cleared the divider asynchronously and could leave a 0.2 ns
        pulse on ``rpl_clk`` and ``stat_clk`` to a receiver that is still
@@ -165,7 +169,8 @@ Second review
      - The reset request is synchronized first, the forwarded clocks are
        stopped by a latch gate while ``clk_qtr`` is low, and the divider is
        reset five cycles later.
-     - ``reset_core`` (pulse widths of both forwarded clocks)
+     - ``core_reset`` (pulse widths of both forwarded clocks); four-state
+       simulation with resets at every divider phase
 
 Model checking
 --------------
@@ -191,8 +196,8 @@ counterexample changed the specification.
      - serious
      - A grant is sent only while ``held`` is 0, which makes the count exact;
        ``older``, its timer and ``ROUND_TRIP`` were removed.
-     - Murphi message model; ``long`` (a packet of the largest always-stored
-       size completes)
+     - Murphi message model; ``long_packets`` (a packet of the largest
+       always-stored size completes)
    * - M2
      - With ``map_ready`` low the read scheduler kept reading one segment per
        bank in every ``clk_half`` cycle and overflowed the prefetch FIFO.

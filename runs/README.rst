@@ -57,7 +57,17 @@ stage was not reached.
      - -
      - 3,469 x 2,313 um core, 88,792 cells and 49.9% utilization at global placement
 
+   * - ``ci`` 2, pipelined units
+     - repair after global placement; ``ci-flow`` passed
+     - -7.58 (clk_core, after repair)
+     - -11,477
+     - -
+     - 0.099
+     - -
+     - 3,635 x 2,423 um core, 116,480 cells and 51.2% utilization after repair
+
 Records: ``floorplan-grid.rst`` (stand-in netlist), ``base-place.rst`` (first
 full-size placement), ``place-regions.rst`` (timing-driven placement against
 the region guides), ``place-scan.rst`` (placement with the chains stitched),
-``ci-flow.rst`` (the CI part of the flow on the shared packer).
+``ci-flow.rst`` (the CI part of the flow on the shared packer),
+``ci-2.rst`` (the pipelined units and the channel count).

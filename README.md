@@ -1,0 +1,104 @@
+# Espinho-SPI4
+
+Espinho-SPI4 is the transmit direction of a packet-over-transport line card
+block. It takes packets from a network processor on a 16-channel SPI-4.2
+interface, stores each packet whole in eight on-chip SRAM macros, and sends it
+as a GFP-F client frame with a linear extension header on a 64-bit mapper port
+for one OC-192c payload. It reports per-channel buffer status on the SPI-4.2
+FIFO status channel and takes in-band configuration on address 255. The block
+is one flat level, `espinho`, in IHP SG13G2 at 166.67 MHz.
+
+![Placed layout](doc/layout.png)
+
+The picture shows the placed design of run `ci` 2: the front end west (blue),
+the buffer macros in two columns of four with their pin channels, the
+encapsulator east (green) with the descriptor macro below the keep-out (red),
+and the control units in the south strip.
+
+**Status: not signed off.** The design is at the trial netlist: the full RTL
+passes its testbench, and the full-size design is placed on the designed
+floorplan with its scan chains stitched. Placed timing at the slow corner
+still misses the clock, and the design is about twice the planned size. No
+clock tree, routing, GDS or full sign-off run exists yet. Open items are
+listed in `signoff/pending` and below.
+
+## Targets and results
+
+| Target | Requirement | Measured | Source |
+|---|---|---|---|
+| 1,518-byte frame on the mapper port | at most 192 cycles | 192 | testbench `workload`, FIGURE frame_cycles |
+| SPI-4.2 input rate, frames of 256 bytes and up | at least 9,950 Mb/s | 9,949 to 9,953 | testbench `workload`, FIGURE input_mbps |
+| Buffer read, core address to core data register | at most 6 core cycles | 4 | scripts/latency.py on `workload` |
+| Buffer fill to encoded status | at most 3 clk_qtr cycles | 2 | scripts/latency.py on `workload` |
+| Divided clocks in fixed phase after reset | within 8 cycles | cycle 3 to 4 | scripts/fourstate.py on the synthesized netlist |
+| Forwarded clocks in core reset | no short pulse | shortest phase 12.0 ns over 8 resets | scripts/fourstate.py |
+| clk_core setup at the slow corner, placed | about -0.3 ns or better | -7.58 ns | run `ci` 2 after repair, runs/ci-2.rst |
+| Other clocks, placed | met | clk_qtr -0.24 ns, others met | run `ci` 2 |
+| Utilization, cells and macros over core | 52% | 51.2% | run `ci` 2, scripts/utilization.py |
+| Outline | 3:2 | 3,635 x 2,423 um core | run `ci` 2 |
+| Size | about 31,000 cells (ceiling 62,000) | 80,676 synthesized, 116,480 placed | run `ci` 2 |
+| Scan | 8 balanced chains | 8 of 2,763 to 2,764 flip-flops | run `ci` 2, scripts/check_layout.py |
+| Port budgets and constraints | as specified | early sign-off run passes | run `ci` 2 |
+| Testbench | every run passes | 14 of 14 items | sign-off bench check |
+| Mutants | 85% of 30, 70% of 20 | 23 of 30; control passes | sign-off mutant check |
+| Insertion delay, skew, crossing arrivals | 2.7 / 3.2 ns, 0.6 / 0.5 ns | not measured | no clock tree yet |
+| Static IR drop | 3% per rail | not measured | no routed design yet |
+| DRC, LVS, antennas, hold | clean | not run | no routed design yet |
+
+## Using the repository
+
+The test command, which CI runs from a clean checkout:
+
+    make ci
+
+It runs the sign-off command's lock, design, bench and mutant checks, the
+reference model's self-test and vector check, and the flow from synthesis
+through global placement with the scan chains stitched, followed by checks of
+the placed database, the floorplan and scan check and an early sign-off run.
+The last line counts the steps passed and failed. It takes about 35 minutes on
+15 cores.
+
+| Target | What it does |
+|---|---|
+| `make synth`, `make floorplan`, `make place` | Flow stages, in `build/flow` |
+| `make ci-flow` | The CI part of the flow, in its own variant `ci` |
+| `make model` | Murphi models of the credit loop and of the schedulers (outside CI; needs the Debian package `rumur`) |
+| `make fourstate`, `make latency` | Four-state reset simulation; latency bounds |
+| `make clocks`, `make utilization` | Clock report and utilization of a database (`CLOCK_ODB`, `PLACED_ODB`) |
+| `make picture` | The layout picture, from `PICTURE_ODB` |
+
+`build/` holds every generated file. Point it at a cache folder before the
+first build (`ln -s /var/cache/espinho/build build`), or let the flow create
+it.
+
+## Tools
+
+The project needs the installed `signoff` command, which is its sign-off:
+only `SIGNOFF PASS` from it counts as signed off. It also uses
+OpenROAD-flow-scripts with the IHP SG13G2 platform, Yosys with its built-in
+`read_slang`, OpenROAD, Verilator, Icarus Verilog, KLayout and Python 3.
+
+## Documents
+
+| Document | Contents |
+|---|---|
+| doc/specification.rst | The design: units, clocking, memories, floorplan, derived sizes |
+| doc/interface.rst | Ports, registers, commands and everything seen at them |
+| doc/integration.rst | What the chip must provide around the block |
+| doc/design_review.rst | Faults found in the plan, their fixes and covering tests |
+| doc/models.rst | The Murphi models and what they found |
+| runs/README.rst | Every flow run with its figures, and a record of each |
+
+## Repository
+
+| Folder | Contents |
+|---|---|
+| rtl/ | SystemVerilog, one module per file; `espinho.sv` is the top level |
+| tb/ | Self-checking top-level testbench |
+| model/ | Python reference model, vector generator, Murphi models |
+| constraints/ | SDC for the `func` and `shift` modes |
+| flow/ | OpenROAD-flow-scripts configuration and Tcl hooks |
+| scripts/ | The project's own checks |
+| signoff/ | Sign-off configuration, the locked limits and the pending list |
+| tests/ | Test inputs: `cases/` are written by the project |
+| runs/ | Run table and records |
