@@ -295,22 +295,37 @@ module gfp_encap (
         FORM_CHECK
     } form_state_t;
 
-    logic [QUEUE_DEPTH-1:0][127:0] queue_data;
-    logic [QUEUE_DEPTH-1:0]        queue_first;
-    logic [QUEUE_DEPTH-1:0][4:0]   queue_size;
-    logic [QUEUE_DEPTH-1:0][3:0]   queue_held;
-    logic [QUEUE_DEPTH-1:0]        queue_small;
-    logic [QUEUE_DEPTH-1:0]        queue_ends;
-    logic [QUEUE_DEPTH-1:0]        queue_last;
-    form_state_t [QUEUE_DEPTH-1:0] queue_after;
-    logic [QUEUE_DEPTH-1:0]        queue_fcs;
-    logic [QUEUE_DEPTH-1:0][7:0]   queue_chan;
-    logic [QUEUE_DEPTH-1:0][12:0]  queue_pli;
-    logic [QUEUE_DEPTH-1:0][31:0]  queue_check;
+    typedef struct packed {
+        logic [127:0] data;
+        logic         first;
+        logic [4:0]   size;
+        logic [3:0]   held;
+        logic         short_tail;
+        logic         ends;
+        logic         last;
+        form_state_t  after;
+        logic         fcs;
+        logic [7:0]   chan;
+        logic [12:0]  pli;
+        logic [31:0]  check;
+    } queue_entry_t;
+
+    localparam int ENTRY_BITS = $bits(queue_entry_t);
+    localparam int SLICE_BITS = 32;
+    localparam int SLICES = (ENTRY_BITS + SLICE_BITS - 1) / SLICE_BITS;
+
+    queue_entry_t                  queue_entry [QUEUE_DEPTH];
+    queue_entry_t                  rest_entry;
+    queue_entry_t                  head;
+    logic [ENTRY_BITS-1:0]         head_bits;
     logic [2:0]                    queue_write;
-    logic [2:0]                    queue_read;
     logic [2:0]                    queue_count;
     form_state_t                   rest_after;
+
+    // Hold one copy of the one-hot read select for each 32-bit slice of the
+    // entry, so that no flip-flop drives more than about 32 multiplexer
+    // inputs. The copies are kept so that synthesis does not merge them.
+    (* keep *) logic [QUEUE_DEPTH-1:0] queue_pick [SLICES];
 
     always_comb begin
         if (!rest_last) begin
@@ -324,38 +339,69 @@ module gfp_encap (
         end
     end
 
+    // Build the entry
+    always_comb begin
+        rest_entry.data = rest_data;
+        rest_entry.first = rest_first;
+        rest_entry.size = (rest_bytes >= 5'd8) ? 5'd16 : 5'd8 + {2'd0, rest_bytes[2:0]};
+        rest_entry.held = rest_bytes[4] ? 4'd8 : {1'b0, rest_bytes[2:0]};
+        rest_entry.short_tail = !rest_bytes[4] && (rest_bytes[2] == 1'b0 || !rest_fcs);
+        rest_entry.ends = rest_last && rest_bytes <= 5'd8 && !rest_fcs;
+        rest_entry.last = rest_last;
+        rest_entry.after = rest_after;
+        rest_entry.fcs = rest_fcs;
+        rest_entry.chan = rest_chan;
+        rest_entry.pli = rest_pli;
+        rest_entry.check = ~final_crc;
+    end
+
+    // Write by constant index
     always_ff @(posedge clk) begin
-        if (rest_valid) begin
-            queue_data[queue_write] <= rest_data;
-            queue_first[queue_write] <= rest_first;
-            queue_size[queue_write] <= (rest_bytes >= 5'd8) ? 5'd16 : 5'd8 + {2'd0, rest_bytes[2:0]};
-            queue_held[queue_write] <= rest_bytes[4] ? 4'd8 : {1'b0, rest_bytes[2:0]};
-            queue_small[queue_write] <= !rest_bytes[4] && (rest_bytes[2] == 1'b0 || !rest_fcs);
-            queue_ends[queue_write] <= rest_last && rest_bytes <= 5'd8 && !rest_fcs;
-            queue_last[queue_write] <= rest_last;
-            queue_after[queue_write] <= rest_after;
-            queue_fcs[queue_write] <= rest_fcs;
-            queue_chan[queue_write] <= rest_chan;
-            queue_pli[queue_write] <= rest_pli;
-            queue_check[queue_write] <= ~final_crc;
+        for (int e = 0; e < QUEUE_DEPTH; e++) begin
+            if (rest_valid && queue_write == 3'(e)) begin
+                queue_entry[e] <= rest_entry;
+            end
         end
     end
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             queue_write <= 3'd0;
-            queue_read <= 3'd0;
             queue_count <= 3'd0;
+            for (int s = 0; s < SLICES; s++) begin
+                queue_pick[s] <= QUEUE_DEPTH'(1);
+            end
         end else begin
             if (rest_valid) begin
                 queue_write <= (queue_write == 3'(QUEUE_DEPTH - 1)) ? 3'd0 : queue_write + 3'd1;
             end
             if (entry_pop) begin
-                queue_read <= (queue_read == 3'(QUEUE_DEPTH - 1)) ? 3'd0 : queue_read + 3'd1;
+                for (int s = 0; s < SLICES; s++) begin
+                    queue_pick[s] <= {queue_pick[s][QUEUE_DEPTH-2:0], queue_pick[s][QUEUE_DEPTH-1]};
+                end
             end
             queue_count <= queue_count + {2'd0, rest_valid} - {2'd0, entry_pop};
         end
     end
+
+    // Read the head entry by slices
+    for (genvar s = 0; s < SLICES; s++) begin : g_head
+        localparam int LOW = s * SLICE_BITS;
+        localparam int HIGH = (LOW + SLICE_BITS < ENTRY_BITS) ? LOW + SLICE_BITS - 1 : ENTRY_BITS - 1;
+
+        logic [HIGH-LOW:0] slice;
+
+        always_comb begin
+            slice = '0;
+            for (int e = 0; e < QUEUE_DEPTH; e++) begin
+                slice = slice | (queue_entry[e][HIGH:LOW] & {(HIGH - LOW + 1){queue_pick[s][e]}});
+            end
+        end
+
+        assign head_bits[HIGH:LOW] = slice;
+    end
+
+    assign head = head_bits;
 
     // Payload-area items
     // An item is up to 16 bytes of one frame's payload area and waits in the
@@ -384,10 +430,10 @@ module gfp_encap (
     logic [31:0]  item_header;
     logic         item_accept;
 
-    assign head_data = queue_data[queue_read];
-    assign head_chan = queue_chan[queue_read];
-    assign head_pli = {3'd0, queue_pli[queue_read]};
-    assign payload_header = {queue_fcs[queue_read] ? type_checked : type_plain,
+    assign head_data = head.data;
+    assign head_chan = head.chan;
+    assign head_pli = {3'd0, head.pli};
+    assign payload_header = {head.fcs ? type_checked : type_plain,
                              head_chan, 8'h00, hec({head_chan, 8'h00})};
     assign form_entry = form_state == FORM_HEAD || form_state == FORM_BODY;
     assign form_go = (!item_valid || item_accept) && (!form_entry || queue_count != 3'd0);
@@ -423,14 +469,14 @@ module gfp_encap (
             case (form_state)
                 FORM_HEAD: begin
                     item_data <= {payload_header, head_data[127:64]};
-                    item_size <= queue_size[queue_read];
-                    item_end <= queue_ends[queue_read];
+                    item_size <= head.size;
+                    item_end <= head.ends;
                     item_small <= 1'b0;
                 end
                 FORM_BODY: begin
                     item_data <= {held_half, head_data[127:64]};
-                    item_size <= queue_size[queue_read];
-                    item_end <= queue_ends[queue_read];
+                    item_size <= head.size;
+                    item_end <= head.ends;
                     item_small <= 1'b0;
                 end
                 FORM_TAIL: begin
@@ -453,19 +499,19 @@ module gfp_encap (
         if (!rst_n) begin
             form_state <= FORM_HEAD;
         end else if (form_go) begin
-            form_state <= form_entry ? queue_after[queue_read] : FORM_HEAD;
+            form_state <= form_entry ? head.after : FORM_HEAD;
         end
     end
 
     always_ff @(posedge clk) begin
         if (entry_pop) begin
             held_half <= head_data[63:0];
-            held_count <= queue_held[queue_read];
-            tail_small <= queue_small[queue_read];
-            frame_fcs <= queue_fcs[queue_read];
+            held_count <= head.held;
+            tail_small <= head.short_tail;
+            frame_fcs <= head.fcs;
         end
-        if (entry_pop && queue_last[queue_read]) begin
-            frame_check <= queue_check[queue_read];
+        if (entry_pop && head.last) begin
+            frame_check <= head.check;
         end
     end
 
@@ -841,8 +887,12 @@ module gfp_encap (
     end
 
     // Internal invariants
-    head_takes_first: assert property (@(posedge clk) disable iff (!rst_n) !entry_pop || form_state != FORM_HEAD || queue_first[queue_read]);
-    body_takes_rest: assert property (@(posedge clk) disable iff (!rst_n) !entry_pop || form_state != FORM_BODY || !queue_first[queue_read]);
+    for (genvar s = 1; s < SLICES; s++) begin : g_pick_check
+        pick_copies_agree: assert property (@(posedge clk) disable iff (!rst_n) queue_pick[s] == queue_pick[0]);
+    end
+
+    head_takes_first: assert property (@(posedge clk) disable iff (!rst_n) !entry_pop || form_state != FORM_HEAD || head.first);
+    body_takes_rest: assert property (@(posedge clk) disable iff (!rst_n) !entry_pop || form_state != FORM_BODY || !head.first);
     queue_in_range: assert property (@(posedge clk) disable iff (!rst_n) queue_count <= 3'(QUEUE_DEPTH) && queue_count <= queue_used);
     packer_in_range: assert property (@(posedge clk) disable iff (!rst_n) pack_fill <= 6'd32);
     resume_at_boundary: assert property (@(posedge clk) disable iff (!rst_n) !word_take || !insert_wait || (out_push && word_has_start && word_start_byte == {insert_quad, insert_lane}));

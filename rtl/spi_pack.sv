@@ -92,6 +92,8 @@ module spi_pack #(
         logic   cross_room;
         logic   cross_cut;
         logic   flush_room;
+        logic   defer_cut;
+        logic   late_cut;
     } decision_t;
 
     // Working state of one channel while the pieces of a word are replayed
@@ -204,12 +206,18 @@ module spi_pack #(
     // stage, which replays the same steps with these verdicts.
     function automatic decision_t decide_piece(input flags_t state, input logic sop, input logic full_block,
                                                input logic finish, input logic [1:0] eops, input logic [2:0] count_after,
-                                               input logic admit, input logic queue_ok);
+                                               input logic admit, input logic queue_ok, input logic deferred);
         decision_t result;
         flags_t    next;
 
         result = '0;
         next = state;
+
+        // Settle a cut left open by the previous word
+        if (deferred && next.open && !(finish && eops[1] && count_after == 0)) begin
+            result.late_cut = 1'b1;
+            next.open = 1'b0;
+        end
 
         // Open on SOP
         if (sop) begin
@@ -227,7 +235,11 @@ module spi_pack #(
                 result.stored = 1'b1;
                 next.room_one = next.room_two;
                 next.room_two = 1'b0;
-                result.cross_cut = next.holds_all && next.above && !(finish && eops[1] && count_after == 0);
+                // Defer the cut of a block that ends the word, because only
+                // the next record of the burst shows whether the packet ends.
+                result.cross_cut = next.holds_all && next.above && !(finish && eops[1] && count_after == 0)
+                                 && (finish || count_after != 0);
+                result.defer_cut = next.holds_all && next.above && !finish && count_after == 0;
                 if (result.cross_cut) begin
                     next.open = 1'b0;
                 end
@@ -262,12 +274,18 @@ module spi_pack #(
     function automatic outcome_t apply_piece(input slot_t state, input logic sop, input logic full_block,
                                              input logic finish, input logic [1:0] eops, input logic [2:0] count_after,
                                              input logic admit, input logic cross_room, input logic cross_cut,
-                                             input logic flush_room);
+                                             input logic flush_room, input logic late_cut);
         outcome_t   result;
         slot_t      next;
 
         result = '0;
         next = state;
+
+        // Cut a packet that did not end with its deferred block
+        if (late_cut && next.open) begin
+            next = close_packet(next);
+            result.cuts = result.cuts + 2'd1;
+        end
 
         // Open on SOP, closing a packet left open
         if (sop) begin
@@ -323,7 +341,6 @@ module spi_pack #(
                     next.added = next.added + 2'd1;
                     next.since = next.since + 2'd1;
                     next.holds = 1'b1;
-                next.holds = 1'b1;
                 end
                 result.good = 1'b1;
                 result.good_start = next.start;
@@ -835,12 +852,13 @@ module spi_pack #(
     layout_t                 layout_replay;
     logic [63:0]             lanes_replay;
     logic                    admit_replay;
-    logic [2:0]              verdict [2];
+    logic [3:0]              verdict [2];
     logic [2:0]              write_replay;
     logic [1:0]              writes_replay [3];
     logic [2:0]              reopen_replay;
     logic [2:0]              open_replay;
     logic [2:0]              replay_hit;
+    logic [NUM_CHANNELS-1:0] write_last [3];
 
     for (genvar k = 0; k < 3; k++) begin : g_replay_hit
         assign replay_hit[k] = piece_replay[k].valid && !piece_replay[k].configuration;
@@ -883,13 +901,15 @@ module spi_pack #(
             end
 
             // Move along by the previous word on the same channel
+            // follows was registered with the hit of the piece it names, so
+            // the replayed piece's own flags are not needed here.
             earlier = 1'b0;
             earlier_open = 1'b0;
             count = '0;
             reopened = 1'b0;
             ahead = '0;
             for (int j = 0; j < 3; j++) begin
-                if (follows[k][j] && replay_hit[j]) begin
+                if (follows[k][j]) begin
                     earlier = 1'b1;
                     earlier_open = open_replay[j];
                     if (reopen_replay[j]) begin
@@ -937,6 +957,7 @@ module spi_pack #(
     decision_t  decision [2];
     flags_t     flag_slot [3];
     logic [2:0] reopen;
+    logic       cut_deferred;
 
     assign same01 = piece_same[0];
     assign same02 = piece_same[1];
@@ -947,7 +968,7 @@ module spi_pack #(
 
         // Decide piece 0 and the closes after it
         decision[0] = decide_piece(flags_loaded[0], piece[0].sop, piece[0].full_block, piece[0].finish,
-                                   piece[0].eops, piece[0].count_after, admit, queue_ok);
+                                   piece[0].eops, piece[0].count_after, admit, queue_ok, cut_deferred);
         flag_slot[0] = decision[0].state;
         if (flag_slot[0].open && close_first[0]) begin
             flag_slot[0] = shut(flag_slot[0]);
@@ -961,7 +982,7 @@ module spi_pack #(
             entry = shut(entry);
         end
         decision[1] = decide_piece(entry, piece[1].sop, piece[1].full_block, piece[1].finish, piece[1].eops,
-                                   piece[1].count_after, admit, queue_ok);
+                                   piece[1].count_after, admit, queue_ok, 1'b0);
         flag_slot[1] = decision[1].state;
         if (flag_slot[1].open && close_second[1]) begin
             flag_slot[1] = shut(flag_slot[1]);
@@ -985,6 +1006,17 @@ module spi_pack #(
             reopen[2] = admit;
         end
         flag_slot[2] = entry;
+    end
+
+    // Hold a deferred cut until the burst has its next record
+    // The word ended on the block, so the next valid piece 0 continues the
+    // same burst.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            cut_deferred <= 1'b0;
+        end else if (piece[0].valid) begin
+            cut_deferred <= piece_hit[0] && decision[0].defer_cut && flag_slot[0].open;
+        end
     end
 
     // Bound the descriptors that the next word must leave room for
@@ -1020,6 +1052,7 @@ module spi_pack #(
             open_replay <= '0;
             opened_replay <= '0;
             descriptors_needed <= 7'd2;
+            write_last <= '{default: '0};
         end else begin
             piece_replay <= piece;
             same_replay <= piece_same;
@@ -1038,6 +1071,9 @@ module spi_pack #(
             open_replay <= {flag_slot[2].open, flag_slot[1].open, flag_slot[0].open};
             opened_replay <= admit ? opened : 2'd0;
             descriptors_needed <= needed_next;
+            write_last[0] <= piece_hit[0] && !(piece_hit[1] && same01) && !(piece_hit[2] && same02) ? piece_select[0] : '0;
+            write_last[1] <= piece_hit[1] && !(piece_hit[2] && same12) ? piece_select[1] : '0;
+            write_last[2] <= piece_hit[2] ? piece_select[2] : '0;
         end
     end
 
@@ -1048,7 +1084,7 @@ module spi_pack #(
         lanes_replay <= lanes;
         admit_replay <= admit;
         for (int k = 0; k < 2; k++) begin
-            verdict[k] <= {decision[k].cross_room, decision[k].cross_cut, decision[k].flush_room};
+            verdict[k] <= {decision[k].late_cut, decision[k].cross_room, decision[k].cross_cut, decision[k].flush_room};
         end
     end
 
@@ -1062,6 +1098,41 @@ module spi_pack #(
     assign replay_last[1] = !(replay_hit[2] && same_replay[2]);
     assign replay_last[0] = !(replay_hit[1] && same_replay[0]) && !(replay_hit[2] && same_replay[1]);
 
+    // Run each piece on the earlier pieces of its channel
+    // Only the last piece of a channel is written back, and write_last
+    // already holds its channel decoded. Keep the run values as nets, so that
+    // synthesis builds them once rather than copying the adders into every
+    // channel.
+    logic [2:0]            run_member [3];
+    (* keep *) logic [1:0] run_count [3];
+    (* keep *) logic [1:0] run_since [3];
+    (* keep *) logic [1:0] run_ahead [3];
+    (* keep *) logic [2:0] run_reopened;
+
+    assign run_member[0] = 3'b001;
+    assign run_member[1] = {2'b01, same_replay[0]};
+    assign run_member[2] = {1'b1, same_replay[2], same_replay[1]};
+
+    always_comb begin
+        for (int k = 0; k < 3; k++) begin
+            run_count[k] = '0;
+            run_since[k] = '0;
+            run_ahead[k] = '0;
+            run_reopened[k] = 1'b0;
+            for (int j = 0; j <= k; j++) begin
+                if (run_member[k][j]) begin
+                    if (reopen_replay[j]) begin
+                        run_reopened[k] = 1'b1;
+                        run_ahead[k] = run_count[k];
+                        run_since[k] = '0;
+                    end
+                    run_count[k] = run_count[k] + writes_replay[j];
+                    run_since[k] = run_since[k] + writes_replay[j];
+                end
+            end
+        end
+    end
+
     channel_t                channel_next [NUM_CHANNELS];
     logic [3:0]              short_of_next [NUM_CHANNELS];
     logic [NUM_CHANNELS-1:0] quiet_close;
@@ -1070,6 +1141,7 @@ module spi_pack #(
         channel_t                next;
         logic                    written;
         logic                    reopened;
+        logic                    open;
         logic [1:0]              count;
         logic [1:0]              ahead;
         logic [1:0]              since;
@@ -1077,27 +1149,27 @@ module spi_pack #(
         logic [8:0]              fill_left;
         logic [8:0]              fill_step [3];
         logic [8:0]              segs_step [3];
+        logic [3:0]              short_step [3];
 
         for (int c = 0; c < NUM_CHANNELS; c++) begin
             next = channel[c];
             written = 1'b0;
             reopened = 1'b0;
+            open = 1'b0;
             count = '0;
             ahead = '0;
             since = '0;
             quiet_close[c] = 1'b0;
             for (int k = 0; k < 3; k++) begin
-                if (replay_hit[k] && select_replay[k][c]) begin
-                    if (reopen_replay[k]) begin
-                        reopened = 1'b1;
-                        ahead = count;
-                        since = '0;
-                    end
-                    count = count + writes_replay[k];
-                    since = since + writes_replay[k];
-                    next.open = open_replay[k];
-                    written = 1'b1;
-                end
+                written = written | write_last[k][c];
+                reopened = reopened | (write_last[k][c] && run_reopened[k]);
+                open = open | (write_last[k][c] && open_replay[k]);
+                count = count | (run_count[k] & {2{write_last[k][c]}});
+                ahead = ahead | (run_ahead[k] & {2{write_last[k][c]}});
+                since = since | (run_since[k] & {2{write_last[k][c]}});
+            end
+            if (written) begin
+                next.open = open;
             end
             if (!written && next.open && (checkpoint[0][c] || checkpoint[1][c])) begin
                 next.open = 1'b0;
@@ -1112,6 +1184,9 @@ module spi_pack #(
             for (int s = 0; s < 3; s++) begin
                 fill_step[s] = fill_left + 9'(s);
                 segs_step[s] = channel[c].segs + 9'(s);
+                for (int t = 0; t < 4; t++) begin
+                    short_step[s][t] = fill_step[s] > 9'(REGION - 1 - t);
+                end
             end
 
             // Take the step of the word
@@ -1124,9 +1199,7 @@ module spi_pack #(
             next.owed = sweep_hit[c] ? 9'd0 : owed_now[c];
             next.owed_start = owed_start_now[c];
             channel_next[c] = next;
-            for (int s = 0; s < 4; s++) begin
-                short_of_next[c][s] = next.fill > 9'(REGION - 1 - s);
-            end
+            short_of_next[c] = short_step[count];
         end
     end
 
@@ -1189,7 +1262,7 @@ module spi_pack #(
         // Run piece 0 and the closes after it
         outcome[0] = apply_piece(loaded[0], piece_replay[0].sop, piece_replay[0].full_block, piece_replay[0].finish,
                                  piece_replay[0].eops, piece_replay[0].count_after, admit_replay, verdict[0][2],
-                                 verdict[0][1], verdict[0][0]);
+                                 verdict[0][1], verdict[0][0], verdict[0][3]);
         slot[0] = outcome[0].state;
         slot_errors[0] = 3'(outcome[0].errors);
         slot_cuts[0] = outcome[0].cuts;
@@ -1208,7 +1281,7 @@ module spi_pack #(
         end
         outcome[1] = apply_piece(entry, piece_replay[1].sop, piece_replay[1].full_block, piece_replay[1].finish,
                                  piece_replay[1].eops, piece_replay[1].count_after, admit_replay, verdict[1][2],
-                                 verdict[1][1], verdict[1][0]);
+                                 verdict[1][1], verdict[1][0], verdict[1][3]);
         slot[1] = outcome[1].state;
         slot_errors[1] = slot_errors[1] + 3'(outcome[1].errors);
         slot_cuts[1] = outcome[1].cuts;
@@ -1649,6 +1722,11 @@ module spi_pack #(
                          outcome[0].cross_write && replay_hit[0]});
     full_block_continues: assert property (@(posedge clk) disable iff (!rst_n)
         !(piece_hit[0] && piece[0].full_block && piece[0].sop));
+
+    for (genvar k = 0; k < 3; k++) begin : g_last_check
+        last_write_decoded: assert property (@(posedge clk) disable iff (!rst_n)
+            write_last[k] == (replay_hit[k] && replay_last[k] ? select_replay[k] : '0));
+    end
 
     for (genvar c = 0; c < NUM_CHANNELS; c++) begin : g_check
         owing_follows_owed: assert property (@(posedge clk) disable iff (!rst_n) owing[c] == (channel[c].owed != 0));

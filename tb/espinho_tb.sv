@@ -156,6 +156,24 @@ module espinho_tb;
         stat_fall = $realtime;
     end
 
+    // Credit held by the source over every address, against GRANT_LIMIT
+    int limit_watch = 0;
+    int limit_peak = 0;
+    bit limit_armed = 0;
+
+    always @(posedge clk_spi) begin
+        int held_sum;
+        held_sum = 0;
+        for (int index = 0; index <= CONFIG_INDEX; index++) held_sum += credit[index];
+
+        // Check only once credit granted under the old limit has been spent
+        if (limit_watch > 0 && held_sum <= limit_watch) limit_armed = 1;
+        if (limit_armed) begin
+            if (held_sum > limit_peak) limit_peak = held_sum;
+            if (held_sum > limit_watch) fail($sformatf("the source holds %0d blocks, GRANT_LIMIT is %0d", held_sum, limit_watch));
+        end
+    end
+
     // Play tests/cases/vectors_in.hex into the SPI-4.2 port
     logic [71:0] vector_words[16384];
     int          vector_lines = 0;
@@ -653,6 +671,34 @@ module espinho_tb;
         drain();
         check_counters();
 
+        // Data lanes outside a burst still enter DIP-4. The second four are left out of the code sent.
+        note("errors: data lanes between idle control words");
+        stray_request = 1;
+        while (stray_request != 0) @(posedge clk_spi);
+        stray_request = 2;
+        while (stray_request != 0) @(posedge clk_spi);
+        expected_dip4 += 4;
+        wait_ns(500);
+        check_counters();
+
+        note("errors: DIP-4 error with a long packet open on every channel");
+        for (int channel = 0; channel < CHANNELS; channel++) void'(add_packet(channel, 1518));
+        while (!long_packets_advanced(400)) @(posedge clk_spi);
+        quiesce();
+        open_count = dut_open_packets;
+        abandon_request = 1;
+        corrupt_requests = 1;
+        while (corrupt_requests > 0) @(posedge clk_spi);
+        expected_dip4 += 1;
+        expected_errored += open_count;
+        source_hold = 0;
+
+        // Every segment of the closed packets must come free, or the regions cannot take 1936 bytes
+        note($sformatf("errors: %0d packets closed, 1936 bytes on every channel", open_count));
+        for (int channel = 0; channel < CHANNELS; channel++) void'(add_packet(channel, 1936));
+        drain(60000);
+        check_counters();
+
         note("errors: abort, restart, odd burst, unserved address");
         void'(add_packet(1, 300, KIND_ABORT));
         void'(add_packet(4, 1));
@@ -673,6 +719,24 @@ module espinho_tb;
         void'(add_packet(5, 77));
         expected_bad_address += 1;
         drain();
+        check_counters();
+
+        // Mix aborts of packets with stored segments into a stream of 1-byte packets, so that
+        // errored closes meet ends in one word, then check that every region is whole again
+        note("errors: aborts among 1-byte packets");
+        for (int round = 0; round < 4; round++) begin
+            for (int channel = 0; channel < 8; channel++) begin
+                if (round % 2 == 0) void'(add_packet(channel, 300 + 16 * channel, KIND_ABORT));
+                void'(add_packet(channel + 8, 1));
+                void'(add_packet((channel + 3) % 8 + 8, 1));
+            end
+        end
+        expected_errored += 16;
+        drain();
+        check_counters();
+        note("errors: 1936 bytes on channels 0 to 7");
+        for (int channel = 0; channel < 8; channel++) void'(add_packet(channel, 1936));
+        drain(40000);
         check_counters();
 
         note("errors: loss of sync and training");
@@ -704,6 +768,13 @@ module espinho_tb;
         drain();
         check_counters();
     endtask
+
+    function automatic bit long_packets_advanced(int bytes);
+        for (int channel = 0; channel < CHANNELS; channel++) begin
+            if (!source.is_open[channel] || source.sent_bytes[channel] < bytes) return 0;
+        end
+        return 1;
+    endfunction
 
     task automatic run_config();
         int entries[17];
@@ -878,6 +949,61 @@ module espinho_tb;
         note($sformatf("long packets: %0d of 3 packets of 2000 bytes cut", frames_cut));
     endtask
 
+    task automatic run_grant_limit();
+        int entries[17];
+        int pattern[5] = '{0, 1, 8, 9, 2};
+        int lengths[5] = '{1518, 64, 700, 1936, 300};
+        realtime start;
+        start_link();
+        program_framing(1, 8'h66);
+        note("grant limit: channels 0, 1, 2, 8 and 9 in the calendar, MaxBurst 8, GRANT_LIMIT 36");
+        foreach (entries[entry]) entries[entry] = pattern[entry % 5];
+        program_calendar(entries, 1);
+        program_bursts(8, 8);
+        queue_write(REG_GRANT_LIMIT, 36);
+        configure();
+        limit_watch = 36;
+
+        // Release the credit of every channel but channel 2. Channels 0, 1, 8 and 9 then take
+        // 32 blocks and address 255 one, while channel 2 keeps its 3.
+        note("grant limit: every channel but channel 2 spends its credit");
+        for (int channel = 0; channel < CHANNELS; channel++) begin
+            if (channel != 2 && credit[channel] > 0) void'(add_packet(channel, 16 * credit[channel]));
+        end
+        drain();
+        start = $realtime;
+        while (credit[0] != 8 || credit[1] != 8 || credit[8] != 8 || credit[9] != 8) begin
+            @(posedge clk_spi);
+            if ($realtime - start > 20000) fail("channels 0, 1, 8 and 9 did not receive grants of 8 blocks");
+        end
+
+        // A grant to channel 2 now would take the sum to 41
+        note("grant limit: channel 2 spends its credit while four channels hold theirs");
+        void'(add_packet(2, 16 * credit[2]));
+        drain();
+        wait_ns(4000);
+        if (credit[2] != 0) fail($sformatf("channel 2 holds %0d blocks beyond GRANT_LIMIT", credit[2]));
+
+        // Channel 2 would wait for good while the others keep their grants, so it gets traffic
+        // only after the limit is raised
+        note("grant limit: traffic on channels 0, 1, 8 and 9");
+        for (int round = 0; round < 3; round++) begin
+            for (int position = 0; position < 4; position++) void'(add_packet(pattern[position], lengths[(position + round) % 5]));
+        end
+        drain(40000);
+        check_counters();
+
+        note("grant limit: GRANT_LIMIT 64, traffic on channel 2");
+        queue_write(REG_GRANT_LIMIT, 64);
+        configure();
+        limit_watch = 64;
+        void'(add_packet(2, 1518));
+        void'(add_packet(2, 1200));
+        drain();
+        check_counters();
+        note($sformatf("grant limit: at most %0d blocks held", limit_peak));
+    endtask
+
     task automatic run_vectors();
         for (int line = 0; line < 16384; line++) vector_words[line] = {1'b1, 71'h0};
         $readmemh("tests/cases/vectors_in.hex", vector_words);
@@ -934,6 +1060,7 @@ module espinho_tb;
             "late_credit": run_late_credit();
             "short_packets": run_short_packets();
             "long_packets": run_long_packets();
+            "grant_limit": run_grant_limit();
             "vectors": run_vectors();
             default: fail($sformatf("unknown test %s", test_name));
         endcase

@@ -96,6 +96,7 @@ package espinho_tb_pkg;
     int      corrupted_words = 0;
     bit      abandon_request = 0;
     bit      train_request = 0;
+    int      stray_request = 0;
     bit      auto_traffic = 0;
     int      auto_min_length = 256;
     int      auto_max_length = 1518;

@@ -92,6 +92,23 @@ module spi_source (
         pending_eops = 2'b00;
     endfunction
 
+    // Queue data lanes between idle control words, outside any burst
+    // Each lane is followed by two control words, so the four lanes fall in every lane position.
+    function automatic void push_stray(bit covered);
+        push_idle(0);
+        for (int position = 0; position < 4; position++) begin
+            if (covered) begin
+                push_data(16'h1234);
+            end else begin
+                lanes.push_back({2'b00, 16'h1234});
+                lane_count++;
+                last_was_control = 0;
+            end
+            push_idle(0);
+            push_idle(0);
+        end
+    endfunction
+
     // Queue a training sequence after an idle control word
     function automatic void push_training();
         push_idle(0);
@@ -236,6 +253,11 @@ module spi_source (
             if (train_request) begin
                 train_request = 0;
                 push_training();
+                continue;
+            end
+            if (stray_request != 0) begin
+                push_stray(stray_request == 1);
+                stray_request = 0;
                 continue;
             end
             refill();
