@@ -70,6 +70,7 @@
       "+test=late_credit",
       "+test=short_packets",
       "+test=long_packets",
+      "+test=region_fill",
       "+test=grant_limit",
       "+test=vectors"
     ]

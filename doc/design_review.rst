@@ -152,7 +152,8 @@ Second review
      - Grants never expire and are renewed only when spent, and
        ``GRANT_LIMIT`` must be at least N x MaxBurst1 + 1, so every channel
        and address 255 can hold a full grant at once.
-     - ``workload``; Murphi message model (deadlock check)
+     - ``grant_limit`` (held credit never above the limit; traffic completes);
+       ``long_packets``; Murphi message model (deadlock check)
    * - S4
      - ``rst_spi_n`` cleared the FIFO read side asynchronously in the middle of
        core traffic, so the decoder could capture a mixed word.

@@ -66,8 +66,18 @@ stage was not reached.
      - -
      - 3,635 x 2,423 um core, 116,480 cells and 51.2% utilization after repair
 
+   * - ``ci`` 3, largest-packet fix
+     - repair after global placement; ``ci-flow`` passed
+     - -7.02 (clk_core, after repair)
+     - -9,580
+     - -
+     - 0.100
+     - -
+     - 3,636 x 2,423 um core, 51.2% utilization after repair
+
 Records: ``floorplan-grid.rst`` (stand-in netlist), ``base-place.rst`` (first
 full-size placement), ``place-regions.rst`` (timing-driven placement against
 the region guides), ``place-scan.rst`` (placement with the chains stitched),
 ``ci-flow.rst`` (the CI part of the flow on the shared packer),
-``ci-2.rst`` (the pipelined units and the channel count).
+``ci-2.rst`` (the pipelined units and the channel count, with run ``ci`` 3),
+``verification.rst`` (the testbench and mutant runs).

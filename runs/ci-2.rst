@@ -73,3 +73,30 @@ queues of the write scheduler, which the credit rule sizes, and in the
 encapsulator's pipeline. No channel count within 8 to 20 comes near the
 planned 31,000 cells, so ``NUM_CHANNELS`` stays at 16, the planned value,
 and the size is listed as open in ``signoff/pending``.
+
+Run ci 3
+--------
+
+Run ``ci`` 3 repeats the same steps after the packer's fix for the largest
+packets and the shorter packer and encapsulator paths. Synthesis gave 86,597
+cells, of which 6,362 are buffers, and 22,249 flip-flops; every ``ci-flow``
+check passed, the chains came out as eight of 2,774 or 2,775 flip-flops, and
+repair inserted 11,835 buffers. The encapsulator's queue read pointer no
+longer appears among the worst paths.
+
+.. code-block:: text
+
+   slack: worst setup slack by clock
+     clk_core     -7.019 ns
+     clk_spi       0.643 ns
+     clk_half      2.262 ns
+     clk_qtr      -0.255 ns
+     rpl_clk       4.574 ns
+     stat_clk      9.492 ns
+   tns max -9580.18
+   -7.019  u_spi_pack/piece_select[32]$_DFF_PN0_/Q -> u_spi_pack/seg_count_replay[0]$_DFF_PN0_/D
+   -6.761  u_spi_pack/select_replay[33]$_DFF_P_/Q -> u_spi_pack/defer_start[0]$_DFF_P_/D
+
+The worst paths are all inside the packer now, from its piece selects to the
+replay stage's segment counts and deferred errored descriptors. Utilization
+after repair is 51.2%.

@@ -947,6 +947,85 @@ module espinho_tb;
         drain(40000);
         check_counters();
         note($sformatf("long packets: %0d of 3 packets of 2000 bytes cut", frames_cut));
+
+        // Start every burst of channel 0 in the last lane, so that each block ends a word and
+        // the cut of block 121 waits for the next word. 1936 bytes end in that word and 1952 do not.
+        note("long packets: 1936 and 1952 bytes in an empty region, blocks ending words");
+        aligned[0] = 1;
+        aligned_lane = 3;
+        void'(add_packet(0, 1936));
+        drain();
+        void'(add_packet(0, 1952, KIND_CUT));
+        drain();
+        frames_cut += 1;
+        void'(add_packet(0, 1936));
+        void'(add_packet(0, 100));
+        drain();
+        aligned[0] = 0;
+        check_counters();
+    endtask
+
+    task automatic run_region_fill();
+        int lengths[20] = '{17, 18, 19, 33, 20, 1, 34, 17, 2, 18, 35, 17, 21, 18, 3, 17, 33, 19, 18, 17};
+        int sent_before;
+        int sent_total;
+        int head_channel;
+        realtime start;
+        realtime quiet_since;
+        start_link();
+        program_framing(1, 8'h3C);
+
+        // Hold the mapper so that no packet is read, then offer more than a region on every channel
+        note("region fill: map_ready low, 1518 bytes then short packets on every channel");
+        map_ready_mode = 2;
+        wait_ns(200);
+
+        // Start every burst in the first lane, so that a block and a short tail end in one word
+        // and both need room there
+        aligned_lane = 0;
+        for (int channel = 0; channel < CHANNELS; channel++) aligned[channel] = 1;
+        for (int channel = 0; channel < CHANNELS; channel++) void'(add_packet(channel, 1518));
+        for (int position = 0; position < 20; position++) begin
+            for (int channel = 0; channel < CHANNELS; channel++) begin
+                void'(add_packet(channel, lengths[(position + channel) % 20]));
+            end
+        end
+
+        // Wait until no block has been sent for 3 us
+        start = $realtime;
+        quiet_since = $realtime;
+        sent_before = 0;
+        forever begin
+            wait_ns(100);
+            sent_total = 0;
+            for (int channel = 0; channel < CHANNELS; channel++) sent_total += source.blocks_sent[channel];
+            if (sent_total != sent_before) quiet_since = $realtime;
+            sent_before = sent_total;
+            if ($realtime - quiet_since > 3000) break;
+            if ($realtime - start > 80000) fail("blocks still arriving 80 us after the mapper stopped");
+        end
+        note($sformatf("region fill: %0d blocks stored with map_ready low", sent_total));
+
+        // The reader releases some segments of the first frame into its prefetch FIFO, so its
+        // channel may take more than a region
+        head_channel = expected_frames.size() > 0 ? expected_frames[0].channel : -1;
+        for (int channel = 0; channel < CHANNELS; channel++) begin
+            if (channel == head_channel) continue;
+            if (credit[channel] != 0) fail($sformatf("channel %0d holds %0d blocks with its region full", channel, credit[channel]));
+            if (source.blocks_sent[channel] < REGION - 1) begin
+                fail($sformatf("channel %0d Satisfied after %0d blocks, expected Hungry until %0d", channel,
+                    source.blocks_sent[channel], REGION - 1));
+            end
+            if (source.blocks_sent[channel] > REGION) begin
+                fail($sformatf("channel %0d took %0d blocks into a region of %0d", channel, source.blocks_sent[channel], REGION));
+            end
+        end
+
+        note("region fill: map_ready released");
+        map_ready_mode = 0;
+        for (int channel = 0; channel < CHANNELS; channel++) aligned[channel] = 0;
+        drain(60000);
+        check_counters();
     endtask
 
     task automatic run_grant_limit();
@@ -1060,6 +1139,7 @@ module espinho_tb;
             "late_credit": run_late_credit();
             "short_packets": run_short_packets();
             "long_packets": run_long_packets();
+            "region_fill": run_region_fill();
             "grant_limit": run_grant_limit();
             "vectors": run_vectors();
             default: fail($sformatf("unknown test %s", test_name));

@@ -7,6 +7,7 @@ package espinho_tb_pkg;
     localparam int CHANNELS = 16;
     localparam int CONFIG_INDEX = 16;
     localparam int UNSERVED_INDEX = 17;
+    localparam int REGION = 2 * (1024 / CHANNELS);
     localparam int QUEUES = 18;
 
     // Inputs change this long after their clock edge, inside the port budgets, so that a
@@ -21,6 +22,7 @@ package espinho_tb_pkg;
     localparam int KIND_OVERSIZE = 4;
     localparam int KIND_UNSERVED = 5;
     localparam int KIND_CONFIG = 6;
+    localparam int KIND_CUT = 7;
 
     typedef struct packed {
         int id;
@@ -91,6 +93,8 @@ package espinho_tb_pkg;
     int      leftover_statuses = 0;
     int      watched_channel = -1;
     int      alone_channel = -1;
+    bit      aligned[QUEUES];
+    int      aligned_lane = 3;
     int      source_latency = 8;
     int      corrupt_requests = 0;
     int      corrupted_words = 0;

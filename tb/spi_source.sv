@@ -37,6 +37,7 @@ module spi_source (
     int          stuck_since = -1;
     int          last_status[QUEUES];
     int          completed[QUEUES];
+    int          blocks_sent[QUEUES];
 
     grant_t      grants[$];
 
@@ -58,6 +59,8 @@ module spi_source (
             last_sop[index] = -100;
             last_status[index] = 3;
             completed[index] = 0;
+            blocks_sent[index] = 0;
+            aligned[index] = 0;
         end
     end
 
@@ -206,6 +209,12 @@ module spi_source (
         end
         burst_bytes = blocks * 16;
         if (burst_bytes > packet.stop_bytes - sent_bytes[index]) burst_bytes = packet.stop_bytes - sent_bytes[index];
+        blocks_sent[index] += (burst_bytes + 15) / 16;
+
+        // Pad with idle words so that the payload control word takes the chosen lane
+        if (aligned[index]) begin
+            while (lanes.size() % 4 != aligned_lane) push_idle(0);
+        end
         push_control({1'b1, pending_eops, start, packet.address[7:0], 4'h0}, 0, 0);
         pending_eops = 2'b00;
         for (int position = 0; position < burst_bytes; position += 2) begin

@@ -10,37 +10,38 @@ is one flat level, `espinho`, in IHP SG13G2 at 166.67 MHz.
 
 ![Placed layout](doc/layout.png)
 
-The picture shows the placed design of run `ci` 2: the front end west (blue),
+The picture shows the placed design of run `ci` 3: the front end west (blue),
 the buffer macros in two columns of four with their pin channels, the
 encapsulator east (green) with the descriptor macro below the keep-out (red),
 and the control units in the south strip.
 
-**Status: not signed off.** The design is at the trial netlist: the full RTL
-passes its testbench, and the full-size design is placed on the designed
-floorplan with its scan chains stitched. Placed timing at the slow corner
-still misses the clock, and the design is about twice the planned size. No
-clock tree, routing, GDS or full sign-off run exists yet. Open items are
-listed in `signoff/pending` and below.
+**Status: not signed off.** The design is at the trial netlist. The full RTL
+passes its testbench and the mutant bars, and the full-size design is placed
+on the designed floorplan with its scan chains stitched. Placed timing at the
+slow corner still misses clk_core by 7 ns, and the design is about two and a
+half times the planned size. No clock tree, routing, GDS or full sign-off run
+exists yet. Every miss stands in `signoff/pending` with its figure. The
+figures below are from the commit that adds this table, with the runs named.
 
 ## Targets and results
 
 | Target | Requirement | Measured | Source |
 |---|---|---|---|
-| 1,518-byte frame on the mapper port | at most 192 cycles | 192 | testbench `workload`, FIGURE frame_cycles |
-| SPI-4.2 input rate, frames of 256 bytes and up | at least 9,950 Mb/s | 9,949 to 9,953 | testbench `workload`, FIGURE input_mbps |
+| 1,518-byte frame on the mapper port | at most 192 cycles | 192 | sign-off run `mut5`, FIGURE frame_cycles |
+| SPI-4.2 input rate, frames of 256 bytes and up | at least 9,950 Mb/s | 9,949 | sign-off run `mut5`, FIGURE input_mbps |
 | Buffer read, core address to core data register | at most 6 core cycles | 4 | scripts/latency.py on `workload` |
 | Buffer fill to encoded status | at most 3 clk_qtr cycles | 2 | scripts/latency.py on `workload` |
-| Divided clocks in fixed phase after reset | within 8 cycles | cycle 3 to 4 | scripts/fourstate.py on the synthesized netlist |
-| Forwarded clocks in core reset | no short pulse | shortest phase 12.0 ns over 8 resets | scripts/fourstate.py |
-| clk_core setup at the slow corner, placed | about -0.3 ns or better | -7.58 ns | run `ci` 2 after repair, runs/ci-2.rst |
-| Other clocks, placed | met | clk_qtr -0.24 ns, others met | run `ci` 2 |
-| Utilization, cells and macros over core | 52% | 51.2% | run `ci` 2, scripts/utilization.py |
-| Outline | 3:2 | 3,635 x 2,423 um core | run `ci` 2 |
-| Size | about 31,000 cells (ceiling 62,000) | 80,676 synthesized, 116,480 placed | run `ci` 2 |
-| Scan | 8 balanced chains | 8 of 2,763 to 2,764 flip-flops | run `ci` 2, scripts/check_layout.py |
-| Port budgets and constraints | as specified | early sign-off run passes | run `ci` 2 |
-| Testbench | every run passes | 14 of 14 items | sign-off bench check |
-| Mutants | 85% of 30, 70% of 20 | 23 of 30; control passes | sign-off mutant check |
+| Divided clocks in fixed phase after reset | within 8 cycles | cycle 4 | scripts/fourstate.py on the netlist of run `ci` 3 |
+| Forwarded clocks in core reset | no short pulse | shortest phase 12.0 ns over 8 resets | scripts/fourstate.py on the netlist of run `ci` 3 |
+| clk_core setup at the slow corner, placed | about -0.3 ns or better | -7.02 ns | run `ci` 3 after repair, runs/ci-2.rst |
+| Other clocks, placed | met | clk_qtr -0.26 ns, others met | run `ci` 3 |
+| Utilization, cells and macros over core | 52% | 51.2% | run `ci` 3, scripts/utilization.py |
+| Outline | 3:2 | 3,636 x 2,423 um core | run `ci` 3 |
+| Size | about 31,000 cells (ceiling 62,000) | 80,235 synthesized without buffers | run `ci` 3 |
+| Scan | 8 balanced chains | 8 of 2,774 to 2,775 flip-flops | run `ci` 3, scripts/check_layout.py |
+| Port budgets and constraints | as specified | early sign-off run passes | run `ci` 3 |
+| Testbench | every run passes | 16 of 16 items, 12 runs | sign-off run `mut5` |
+| Mutants | 85% of 30, 70% of 20 | 26 of 30, 19 of 20 | sign-off run `mut5` |
 | Insertion delay, skew, crossing arrivals | 2.7 / 3.2 ns, 0.6 / 0.5 ns | not measured | no clock tree yet |
 | Static IR drop | 3% per rail | not measured | no routed design yet |
 | DRC, LVS, antennas, hold | clean | not run | no routed design yet |
