@@ -28,9 +28,9 @@ First review
        segments, and the ring pointer overwrites an unread packet that then
        leaves with a valid FCS.
      - serious
-     - Every grant is counted until its blocks arrive or a later grant has
-       replaced it and the round trip has passed. The packer never writes a
-       segment that is not free, and cuts the packet instead.
+     - Every grant is counted until its blocks arrive, and a new grant is
+       sent only once the count is zero. The packer never writes a segment
+       that is not free, and cuts the packet instead.
      - Murphi message model; ``late_credit`` (channel in every second slot,
        late spending source)
    * - R2
