@@ -64,7 +64,7 @@ The last line counts the steps passed and failed. It takes about 35 minutes on
 | `make synth`, `make floorplan`, `make place` | Flow stages, in `build/flow` |
 | `make ci-flow` | The CI part of the flow, in its own variant `ci` |
 | `make model` | Murphi models of the credit loop and of the schedulers (outside CI; needs the Debian package `rumur`) |
-| `make fourstate`, `make latency` | Four-state reset simulation; latency bounds |
+| `make fourstate`, `make latency` | Four-state reset simulation on the synthesized netlist (after `make synth`); latency bounds in RTL simulation |
 | `make clocks`, `make utilization` | Clock report and utilization of a database (`CLOCK_ODB`, `PLACED_ODB`) |
 | `make picture` | The layout picture, from `PICTURE_ODB` |
 
