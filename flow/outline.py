@@ -9,8 +9,11 @@ import sys
 
 ASPECT = 1.5
 UTILIZATION = 0.52
-# Clock tree, hold and setup repair add 15 to 20% of cell area on this kit
-REPAIR_ALLOWANCE = 0.20
+# Clock tree, hold and setup repair, and the scan enable buffers. Run full 3
+# grew 44% from the synthesized cells with scan to the tree-repaired
+# placement, with chains that ran the full height of the die at every link;
+# 35% is allowed with the chains in placement order.
+REPAIR_ALLOWANCE = 0.35
 SITE_WIDTH = 0.48
 ROW_HEIGHT = 3.78
 MARGIN_X = 31 * SITE_WIDTH

@@ -51,8 +51,10 @@ proc serpentine {flops band_width dbu} {
     set along [expr {$band % 2 ? -$y : $y}]
     lappend keyed [list $band $along $x $inst]
   }
+  # lsort is stable, so sort by the least significant key first: x, then
+  # the position along the band, then the band
   set ordered {}
-  foreach item [lsort -integer -index 0 [lsort -integer -index 2 [lsort -integer -index 1 $keyed]]] {
+  foreach item [lsort -integer -index 0 [lsort -integer -index 1 [lsort -integer -index 2 $keyed]]] {
     lappend ordered [lindex $item 3]
   }
   return $ordered
