@@ -69,6 +69,10 @@ export ENABLE_DPO = 0
 
 # Repair and tree
 export HOLD_SLACK_MARGIN = 0.05
+# Repair the worst 5% of the failing endpoints, without the last pass over
+# every endpoint, which took hours at this size
+export TNS_END_PERCENT = 5
+export SKIP_LAST_GASP = 1
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/clock_trunk.tcl
@@ -79,8 +83,14 @@ export FLOW_SDC = $(PROJECT_ROOT)/constraints/func.sdc
 # Routing
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
+# Setup reads worse with global-route parasitics than after the tree, and
+# better again once extracted, so timing is repaired after the tree and by
+# the ECO stage on the routed database, not at global routing.
+export SKIP_INCREMENTAL_REPAIR = 1
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
-export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+# Each repair round after detailed routing reruns the router over the
+# changed nets, so two rounds bound the run time
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 2
 
 # Finishing
 # Decap cells are left out of the fill, because placed after detailed routing
