@@ -373,6 +373,15 @@ module espinho_tb;
         end
     endtask
 
+    task automatic wait_credit(int channel, int blocks, int limit_ns = 20000);
+        realtime start;
+        start = $realtime;
+        while (credit[channel] != blocks) begin
+            @(posedge clk_spi);
+            if ($realtime - start > limit_ns) fail($sformatf("channel %0d holds %0d blocks, expected %0d", channel, credit[channel], blocks));
+        end
+    endtask
+
     task automatic wait_ns(real time_ns);
         #(time_ns);
     endtask
@@ -718,6 +727,23 @@ module espinho_tb;
         void'(add_packet(20, 32, KIND_UNSERVED));
         void'(add_packet(5, 77));
         expected_bad_address += 1;
+        drain();
+        check_counters();
+
+        // Spend exactly the credit held, then send one block beyond a grant. The extra block
+        // must be counted in CREDIT_OVERRUN and its packet still stored and sent whole.
+        note("errors: channel 6 spends exactly its credit");
+        if (credit[6] == 0) wait_credit(6, max_burst1);
+        void'(add_packet(6, 16 * credit[6]));
+        drain();
+        check_counters();
+        note("errors: channel 6 sends one block beyond a grant");
+        wait_credit(6, max_burst1);
+        void'(add_packet(6, 16 * max_burst1 + 7, KIND_EXCESS));
+        overrun_low += 1;
+        overrun_high += 1;
+        drain();
+        void'(add_packet(6, 300));
         drain();
         check_counters();
 

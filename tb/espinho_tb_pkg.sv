@@ -23,6 +23,7 @@ package espinho_tb_pkg;
     localparam int KIND_UNSERVED = 5;
     localparam int KIND_CONFIG = 6;
     localparam int KIND_CUT = 7;
+    localparam int KIND_EXCESS = 8;
 
     typedef struct packed {
         int id;
@@ -230,7 +231,7 @@ package espinho_tb_pkg;
         packet.length = length;
         packet.kind = kind;
         packet.stop_bytes = (stop_bytes > 0) ? stop_bytes : length;
-        packet.ignore_credit = (kind == KIND_UNSERVED);
+        packet.ignore_credit = (kind == KIND_UNSERVED || kind == KIND_EXCESS);
         next_packet_id++;
         waiting_packets.push_back(packet);
         return packet.id;

@@ -204,7 +204,7 @@ module spi_source (
             if (blocks > credit[index]) blocks = credit[index];
             if (keep_block[index] && blocks == credit[index]) blocks--;
             credit[index] -= blocks;
-        end else if (index == CONFIG_INDEX) begin
+        end else if (index != UNSERVED_INDEX) begin
             credit[index] = 0;
         end
         burst_bytes = blocks * 16;
@@ -243,7 +243,7 @@ module spi_source (
         end else begin
             pending_eops = (burst_bytes % 2 == 1) ? 2'b11 : 2'b10;
         end
-        if ((packet.kind == KIND_NORMAL || packet.kind == KIND_OVERSIZE) && index < CHANNELS) begin
+        if ((packet.kind == KIND_NORMAL || packet.kind == KIND_OVERSIZE || packet.kind == KIND_EXCESS) && index < CHANNELS) begin
             frame_t frame;
             frame.id = packet.id;
             frame.channel = index;
