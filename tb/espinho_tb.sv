@@ -914,6 +914,10 @@ module espinho_tb;
         longint first_cycle;
         int first_count;
         real rate;
+        int backlog_bytes;
+        int backlog_first;
+        longint backlog_cycle;
+        int backlog_idles;
         start_link();
         program_framing(0, 8'h01);
         note("short packets: 1 byte on every channel");
@@ -927,6 +931,43 @@ module espinho_tb;
         wait_ns(3000);
         rate = real'(packets_sent - first_count) / (real'(spi_cycle - first_cycle) * spi_period_ns / 1000.0);
         auto_traffic = 0;
+        drain();
+        check_counters();
+
+        // Packets of 17, 33 and 49 bytes take one byte of their last segment, so one read per
+        // clk_half cycle would fall behind the mapper port, while two reads per clk_half cycle
+        // and one descriptor per two cycles keep ahead of it. With every frame stored before
+        // the mapper resumes, no idle frame may come between them.
+        note("short packets: 128 frames of 17, 33 and 49 bytes held behind map_ready");
+        map_ready_mode = 2;
+        wait_ns(200);
+        backlog_bytes = 0;
+        for (int round = 0; round < 8; round++) begin
+            for (int channel = 0; channel < CHANNELS; channel++) begin
+                int length;
+                length = 17 + 16 * ((round + channel) % 3);
+                backlog_bytes += length + 12;
+                void'(add_packet(channel, length));
+            end
+        end
+        while (queued_packets() > 0 || open_packets > 0) @(posedge clk_core);
+        wait_ns(1500);
+        backlog_first = frames_started;
+        map_ready_mode = 0;
+        while (frames_started == backlog_first) @(posedge clk_core);
+        backlog_cycle = core_cycle;
+        backlog_idles = idle_frames;
+        while (frames_seen < backlog_first + 128) begin
+            @(posedge clk_core);
+            if (core_cycle - backlog_cycle > 4000) fail($sformatf("%0d of 128 frames left in 4000 cycles", frames_seen - backlog_first));
+        end
+        backlog_cycle = core_cycle - backlog_cycle;
+        backlog_idles = idle_frames - backlog_idles;
+        note($sformatf("short packets: 128 frames, %0d bytes, in %0d cycles with %0d idle frames",
+            backlog_bytes, backlog_cycle, backlog_idles));
+        if (backlog_idles != 0) fail($sformatf("%0d idle frames between stored frames", backlog_idles));
+        if (backlog_cycle > (backlog_bytes + 7) / 8 + 2) fail($sformatf("128 stored frames took %0d cycles, %0d bytes allow %0d",
+            backlog_cycle, backlog_bytes, (backlog_bytes + 7) / 8));
         drain();
         check_counters();
         $display("FIGURE short_packets_per_us %0d", $rtoi(rate));

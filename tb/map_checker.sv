@@ -131,7 +131,10 @@ module map_checker (
             pli = {header[0], header[1]} ^ 16'hB6AB;
             check_field = {header[2], header[3]} ^ 16'h31E0;
             if (check_field != hec_of(pli)) fail($sformatf("cHEC %04h for PLI %04h", check_field, pli));
-            if (pli == 16'h0000) return;
+            if (pli == 16'h0000) begin
+                idle_frames++;
+                return;
+            end
             if (pli < 16'd4) fail($sformatf("PLI %0d", pli));
             frames_started++;
             for (int position = 0; position < 4; position++) compare_vector(header[position]);
