@@ -450,6 +450,8 @@ module espinho_tb;
         wait_full_credit();
         calendar_changing = 1;
         cal_repeat_before = cal_repeat;
+        cal_length_before = cal_length;
+        calendar_before = calendar;
         for (int entry = 0; entry < CHANNELS; entry++) begin
             queue_write(REG_CALENDAR + 4 * entry, entries[entry]);
             calendar[entry] = entries[entry];
@@ -462,17 +464,59 @@ module espinho_tb;
         calendar_changing = 0;
     endtask
 
-    task automatic program_bursts(int burst1, int burst2);
+    // Program MaxBurst1 and MaxBurst2, optionally as values out of range that must act as burst1 and burst2
+    task automatic program_bursts(int burst1, int burst2, int written1 = -1, int written2 = -1);
         burst_size_changing = 1;
         max_burst1_before = max_burst1;
         max_burst2_before = max_burst2;
         max_burst1 = burst1;
         max_burst2 = burst2;
-        queue_write(REG_MAXBURST1, burst1);
-        queue_write(REG_MAXBURST2, burst2);
+        queue_write(REG_MAXBURST1, written1 < 0 ? burst1 : written1);
+        queue_write(REG_MAXBURST2, written2 < 0 ? burst2 : written2);
         configure();
         wait_ns(2.0 * 24.0 * (cal_length * cal_repeat + 2));
         burst_size_changing = 0;
+    endtask
+
+    // Program CAL_LEN, and one calendar entry with it, while every channel of the calendar holds credit
+    // A frame in progress when the length changes may end at neither length, so one loss of
+    // status framing is allowed until the new length is seen.
+    task automatic program_length(int written, int length, int entry = -1, int address = 0, bit without_credit = 0);
+        wait_full_credit();
+        calendar_changing = 1;
+        status_loss_allowed = 1;
+        cal_length_before = cal_length;
+        cal_repeat_before = cal_repeat;
+        calendar_before = calendar;
+        if (entry >= 0) begin
+            queue_write(REG_CALENDAR + 4 * entry, address);
+            calendar[entry] = address;
+        end
+        queue_write(REG_CAL_LEN, written);
+        cal_length = length;
+        send_batch(0, without_credit);
+        wait_replies();
+        wait_ns(4.0 * 24.0 * ((length > cal_length_before ? length : cal_length_before) * cal_repeat + 2));
+        wait_link();
+        cal_length_before = cal_length;
+        calendar_changing = 0;
+        status_loss_allowed = 0;
+    endtask
+
+    // Wait until no channel of the calendar has a grant in flight
+    task automatic wait_credit_held(int limit_ns = 20000);
+        realtime start;
+        bit held;
+        start = $realtime;
+        held = 0;
+        while (!held) begin
+            @(posedge clk_core);
+            held = status_up;
+            for (int entry = 0; entry < cal_length; entry++) begin
+                if (calendar[entry] < CHANNELS && credit[calendar[entry]] == 0) held = 0;
+            end
+            if ($realtime - start > limit_ns) fail("a channel of the calendar holds no credit");
+        end
     endtask
 
     task automatic program_framing(bit fcs, int upi);
@@ -831,6 +875,8 @@ module espinho_tb;
         queue_read(REG_CALENDAR + 4 * 40);
         queue_write(REG_CALENDAR + 4 * 41, 7);
         queue_read(REG_CALENDAR + 4 * 41);
+        calendar[40] = 'hAB;
+        calendar[41] = 7;
         queue_write('h300, 1);
         queue_read('h028);
         add_command(7, REG_ID, 0, 1, 0, 0);
@@ -868,6 +914,35 @@ module espinho_tb;
         note($sformatf("config: %0d commands kept, %0d dropped", 12 - expected_replies.size(), 8 + expected_replies.size()));
         expected_replies.delete();
 
+        // Shorten the calendar to 9 entries with address 255 moved into it, then write CAL_LEN
+        // out of range both ways. 0 must act as 1 and 127 as 64. Every packet is a multiple of
+        // 3 blocks, so each channel ends with a whole grant.
+        note("config: CAL_LEN of 9, address 255 in entry 4");
+        program_length(9, 9, 4, 255);
+        void'(add_packet(1, 480));
+        void'(add_packet(5, 144));
+        void'(add_packet(8, 960));
+        drain();
+
+        // Address 255 has no slot in a calendar of one entry, so its commands are sent without credit
+        note("config: CAL_LEN of 0, one entry");
+        program_length(0, 1, -1, 0, 1);
+        overrun_high += 1;
+        void'(add_packet(0, 480));
+        drain();
+        note("config: CAL_LEN of 127, 64 entries");
+        program_length(127, 64, -1, 0, 1);
+        overrun_high += 1;
+        void'(add_packet(0, 960));
+        void'(add_packet(7, 480));
+        void'(add_packet(12, 144));
+        drain();
+        note("config: CAL_LEN of 17");
+        program_length(CHANNELS + 1, CHANNELS + 1, 4, 4);
+        queue_read(REG_CAL_LEN);
+        configure();
+        check_counters();
+
         note("config: calendar with unserved addresses, CAL_M of 2");
         foreach (entries[entry]) entries[entry] = (entry == 3) ? 200 : ((entry == 9) ? 254 : entry);
         program_calendar(entries, 2);
@@ -878,6 +953,26 @@ module espinho_tb;
         void'(add_packet(9, 48));
         void'(add_packet(15, 1200));
         drain();
+        check_counters();
+
+        // MaxBurst1 of 0 must act as 1, with MaxBurst2 above it acting as 1 too
+        note("config: MAXBURST1 and MAXBURST2 of 0");
+        wait_credit_held();
+        program_bursts(1, 1, 0, 0);
+        void'(add_packet(5, 300));
+        void'(add_packet(15, 40));
+        drain();
+
+        // MaxBurst1 of 66 acts as 64, which the shared limit never allows, so every grant is a
+        // Hungry of MaxBurst2
+        note("config: MAXBURST1 of 66, MAXBURST2 of 3");
+        wait_credit_held();
+        program_bursts(64, 3, 66, 3);
+        void'(add_packet(15, 480));
+        void'(add_packet(5, 100));
+        drain();
+        wait_credit_held();
+        program_bursts(3, 2);
         check_counters();
 
         note("config: STAT_EN cleared");
@@ -1139,8 +1234,10 @@ module espinho_tb;
         drain(40000);
         check_counters();
 
-        note("grant limit: GRANT_LIMIT 64, traffic on channel 2");
-        queue_write(REG_GRANT_LIMIT, 64);
+        // 100 must act as 64. The queues hold the sum to 52 blocks, so only a value that wraps
+        // below 44 would keep channel 2 waiting.
+        note("grant limit: GRANT_LIMIT 100, traffic on channel 2");
+        queue_write(REG_GRANT_LIMIT, 100);
         configure();
         limit_watch = 64;
         void'(add_packet(2, 1518));

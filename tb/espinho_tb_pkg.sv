@@ -114,7 +114,9 @@ package espinho_tb_pkg;
     bit      calendar_changing = 0;
     bit      burst_size_changing = 0;
     int      calendar[64];
+    int      calendar_before[64];
     int      cal_length = 17;
+    int      cal_length_before = 17;
     int      cal_repeat = 1;
     int      cal_repeat_before = 1;
     int      max_burst1 = 3;
@@ -214,8 +216,10 @@ package espinho_tb_pkg;
     function automatic void default_calendar();
         for (int entry = 0; entry < 64; entry++) begin
             calendar[entry] = (entry < CHANNELS) ? entry : ((entry == CHANNELS) ? 255 : 0);
+            calendar_before[entry] = calendar[entry];
         end
         cal_length = CHANNELS + 1;
+        cal_length_before = CHANNELS + 1;
         cal_repeat = 1;
         cal_repeat_before = 1;
         max_burst1 = 3;

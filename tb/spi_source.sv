@@ -432,14 +432,16 @@ module spi_source (
     endfunction
 
     // Hand a status to the credit pipeline
-    function automatic void take_status(int position, logic [1:0] status);
+    // While the calendar changes, a frame is read by the calendar whose length it matched.
+    function automatic void take_status(int position, logic [1:0] status, bit earlier = 0);
         grant_t grant;
         int address;
         if (calendar_changing) begin
-            address = (position % cal_length == CHANNELS) ? 255 : 0;
+            address = earlier ? calendar_before[position % cal_length_before] : calendar[position % cal_length];
             if (address != 255 && status != 2'b10) begin
-                fail($sformatf("status %b at position %0d while the calendar changes, for a channel that holds full credit", status, position));
+                fail($sformatf("status %b at position %0d while the calendar changes, for an address that holds credit", status, position));
             end
+            if (address != 255) return;
         end else begin
             address = address_at(position);
         end
@@ -472,7 +474,7 @@ module spi_source (
         size = frame_words.size();
         matched_statuses = 0;
         candidates[0] = cal_length * cal_repeat;
-        candidates[1] = cal_length * (calendar_changing ? cal_repeat_before : cal_repeat);
+        candidates[1] = calendar_changing ? cal_length_before * cal_repeat_before : cal_length * cal_repeat;
         matched = 0;
         foreach (candidates[choice]) begin
             int statuses;
@@ -497,7 +499,7 @@ module spi_source (
         end
         if (!checked || calendar_changing) begin
             for (int position = 0; position < matched_statuses; position++) begin
-                take_status(position, frame_words[position]);
+                take_status(position, frame_words[position], matched_statuses != candidates[0]);
             end
         end
         checked = 1;
