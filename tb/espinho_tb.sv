@@ -1084,7 +1084,11 @@ module espinho_tb;
             if (credit[channel] > 0) void'(add_packet(channel, 16 * credit[channel]));
         end
         drain();
-        program_bursts(8, 8);
+
+        // MaxBurst2 above MaxBurst1 must act as MaxBurst1, so the 1,936-byte packets below are kept
+        // and the 1,952-byte packet is cut as for MaxBurst2 of 8
+        note("long packets: MAXBURST1 8, MAXBURST2 100");
+        program_bursts(8, 8, 8, 100);
 
         // Keep one block of a grant until a status arrives, then spend every grant in full
         note("long packets: 1936 bytes with one block of credit left over");
