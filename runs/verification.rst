@@ -27,6 +27,11 @@ with ``signoff run signoff/espinho.toml --only lock,design,bench,mutants``.
      - 26 of 30
      - 19 of 20, passed
      - frame_cycles 192, input_mbps 9,949, short_packets_per_us 83
+   * - ``mut6``
+     - 15 of 16, ``long_packets`` fails
+     - not judged, a run fails
+     - not judged, a run fails
+     - frame_cycles 192, input_mbps 9,949, short_packets_per_us 83
 
 Netlist reading
 ---------------
@@ -69,6 +74,106 @@ either way). The packer's second descriptor slot (``spi_pack.sv`` line 1657)
 and the read scheduler's second read in a ``clk_half`` cycle
 (``buf_read.sv`` line 154, stuck at 0, which only halves the read rate) are
 not caught, and no test was written for them.
+
+Checks added in ``mut6``
+------------------------
+
+Run ``mut6`` adds checks to five of the twelve runs and adds no run:
+
+* ``errors``: channel 6 spends exactly the credit it holds, then sends a
+  55-byte packet (four blocks) against a grant of three. ``CREDIT_OVERRUN``
+  must read 0 after the first packet and exactly 1 after the second, the
+  second packet must still be stored and sent whole, and a later packet that
+  needs new grants must pass.
+* ``short_packets``: 128 packets of 17, 33 and 49 bytes are stored with
+  ``map_ready`` low, and no idle frame may come between them once the mapper
+  resumes. Each packet takes one byte of its last segment, so one read per
+  ``clk_half`` cycle falls behind the mapper port, while two reads keep ahead
+  of it.
+* ``config``: ``CAL_LEN`` is written as 9 with address 255 moved to entry 4,
+  then as 0 and 127, which must act as 1 and 64, then as 17. Each length
+  carries traffic, and every status frame must hold that many statuses.
+  ``MAXBURST1`` and ``MAXBURST2`` are then written as 0, which must give
+  grants of 1 block, and ``MAXBURST1`` as 66 with ``MAXBURST2`` of 3. 66 acts
+  as 64, which the shared limit never allows, so only Hungry grants of 3
+  blocks may arrive.
+* ``grant_limit``: ``GRANT_LIMIT`` is raised with 100, which must act as 64.
+  The queues hold the sum of credit to 52 blocks, so the run shows only that
+  100 does not act as less than 44.
+* ``long_packets``: MaxBurst1 is 8 and ``MAXBURST2`` is written as 100, which
+  must act as 8, so the 1,936-byte packets must be kept and the 1,952-byte
+  packet cut.
+
+The bench check then reads:
+
+.. code-block:: text
+
+   FAIL  bench        15 of 16 items passed, 60 s
+           fail run/test=long_packets: BENCH FAIL 40041000 ns: 0 packets not sent, 1 frames missing, next expected on channel 0
+
+The 1,936-byte packet on channel 0 is sent from 10.0 us and never leaves. A
+read of the counters once it had been sent (core cycle 3,327) gave
+``CUT_PACKETS`` 1, ``CREDIT_OVERRUN`` 0 and ``MAXBURST2`` 100, so the packet
+was cut. This breaks "Espinho-SPI4 interface", section "Registers" (a value
+out of range acts as the nearest value in range, here 8) together with section
+"Buffering and the cut rule" (packets of up to (R - MaxBurst2 + 1) x 16 bytes
+are always stored). The credit unit limits MaxBurst2 to MaxBurst1
+(``credit.sv`` line 60), but the packer limits its own copy only to 1 to 64
+(``spi_pack.sv`` line 378), so its cut rule acts with MaxBurst2 of 64. The fix
+belongs in the packer. It has not been made, and the run stays failed until
+it is. No row was added to ``signoff/pending``.
+
+Because a run fails, the sign-off coverage and mutant checks end in ERROR on
+``mut6``. They were also run on commit a578074, which holds every other
+check of this section:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before
+     - a578074
+   * - Lines
+     - 97.96% (2,348 of 2,397)
+     - 98.04% (2,350 of 2,397)
+   * - Branches
+     - 95.47% (780 of 817)
+     - 96.08% (785 of 817)
+   * - Mutants, all modules
+     - 26 of 30
+     - 26 of 30
+   * - Mutants, control logic
+     - 18 of 20
+     - 19 of 20
+   * - Simulation time of the twelve runs
+     - 11.0 s
+     - 18.5 s
+
+The range limits in ``credit.sv`` and ``stat_gen.sv`` and the ``CAL_LEN``
+write in ``cfg_regs.sv`` are now reached. The read scheduler's second read
+(``buf_read.sv`` line 154, stuck at 0) is caught: with ``issue_two`` held at
+0 the 128 stored frames show 58 idle frames, and the RTL sends their 5,744
+bytes in 717 cycles with none.
+
+These remain unanswered:
+
+* The packer's second descriptor slot (``spi_pack.sv`` line 1741, mutant 25).
+  A build in which the second descriptor of a cycle replaced the first failed
+  ``short_packets`` within 2.2 us, so two good descriptors in one cycle are
+  already checked. Which path the drawn mutant sits on was not worked out, and
+  no test was written for it.
+* The start segment of an errored packet's descriptor. The read scheduler
+  releases an errored packet's segments by count and never reads its start,
+  and no descriptor field reaches a port, so no port-level test can see it.
+* The packer's refusal of a new packet for want of pending-descriptor entries
+  ("Espinho-SPI4 specification", section "Packer"). A source that keeps the
+  credit rules never reaches it. A source that ignores credit can, but the
+  exact bound then depends on how many descriptors the read side holds while
+  ``map_ready`` is low, which the specification does not give. No run
+  exercises it.
+* The decoder's training-data compare, the FIFO synchronizer stage without
+  reset, the ``clk_spi`` multiplexer's test input and the decoder's bad-word
+  count (``spi_decode.sv`` line 142), as before.
 
 Coverage
 --------
