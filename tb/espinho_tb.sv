@@ -373,6 +373,15 @@ module espinho_tb;
         end
     endtask
 
+    task automatic wait_credit(int channel, int blocks, int limit_ns = 20000);
+        realtime start;
+        start = $realtime;
+        while (credit[channel] != blocks) begin
+            @(posedge clk_spi);
+            if ($realtime - start > limit_ns) fail($sformatf("channel %0d holds %0d blocks, expected %0d", channel, credit[channel], blocks));
+        end
+    endtask
+
     task automatic wait_ns(real time_ns);
         #(time_ns);
     endtask
@@ -441,6 +450,8 @@ module espinho_tb;
         wait_full_credit();
         calendar_changing = 1;
         cal_repeat_before = cal_repeat;
+        cal_length_before = cal_length;
+        calendar_before = calendar;
         for (int entry = 0; entry < CHANNELS; entry++) begin
             queue_write(REG_CALENDAR + 4 * entry, entries[entry]);
             calendar[entry] = entries[entry];
@@ -453,17 +464,59 @@ module espinho_tb;
         calendar_changing = 0;
     endtask
 
-    task automatic program_bursts(int burst1, int burst2);
+    // Program MaxBurst1 and MaxBurst2, optionally as values out of range that must act as burst1 and burst2
+    task automatic program_bursts(int burst1, int burst2, int written1 = -1, int written2 = -1);
         burst_size_changing = 1;
         max_burst1_before = max_burst1;
         max_burst2_before = max_burst2;
         max_burst1 = burst1;
         max_burst2 = burst2;
-        queue_write(REG_MAXBURST1, burst1);
-        queue_write(REG_MAXBURST2, burst2);
+        queue_write(REG_MAXBURST1, written1 < 0 ? burst1 : written1);
+        queue_write(REG_MAXBURST2, written2 < 0 ? burst2 : written2);
         configure();
         wait_ns(2.0 * 24.0 * (cal_length * cal_repeat + 2));
         burst_size_changing = 0;
+    endtask
+
+    // Program CAL_LEN, and one calendar entry with it, while every channel of the calendar holds credit
+    // A frame in progress when the length changes may end at neither length, so one loss of
+    // status framing is allowed until the new length is seen.
+    task automatic program_length(int written, int length, int entry = -1, int address = 0, bit without_credit = 0);
+        wait_full_credit();
+        calendar_changing = 1;
+        status_loss_allowed = 1;
+        cal_length_before = cal_length;
+        cal_repeat_before = cal_repeat;
+        calendar_before = calendar;
+        if (entry >= 0) begin
+            queue_write(REG_CALENDAR + 4 * entry, address);
+            calendar[entry] = address;
+        end
+        queue_write(REG_CAL_LEN, written);
+        cal_length = length;
+        send_batch(0, without_credit);
+        wait_replies();
+        wait_ns(4.0 * 24.0 * ((length > cal_length_before ? length : cal_length_before) * cal_repeat + 2));
+        wait_link();
+        cal_length_before = cal_length;
+        calendar_changing = 0;
+        status_loss_allowed = 0;
+    endtask
+
+    // Wait until no channel of the calendar has a grant in flight
+    task automatic wait_credit_held(int limit_ns = 20000);
+        realtime start;
+        bit held;
+        start = $realtime;
+        held = 0;
+        while (!held) begin
+            @(posedge clk_core);
+            held = status_up;
+            for (int entry = 0; entry < cal_length; entry++) begin
+                if (calendar[entry] < CHANNELS && credit[calendar[entry]] == 0) held = 0;
+            end
+            if ($realtime - start > limit_ns) fail("a channel of the calendar holds no credit");
+        end
     endtask
 
     task automatic program_framing(bit fcs, int upi);
@@ -721,6 +774,23 @@ module espinho_tb;
         drain();
         check_counters();
 
+        // Spend exactly the credit held, then send one block beyond a grant. The extra block
+        // must be counted in CREDIT_OVERRUN and its packet still stored and sent whole.
+        note("errors: channel 6 spends exactly its credit");
+        if (credit[6] == 0) wait_credit(6, max_burst1);
+        void'(add_packet(6, 16 * credit[6]));
+        drain();
+        check_counters();
+        note("errors: channel 6 sends one block beyond a grant");
+        wait_credit(6, max_burst1);
+        void'(add_packet(6, 16 * max_burst1 + 7, KIND_EXCESS));
+        overrun_low += 1;
+        overrun_high += 1;
+        drain();
+        void'(add_packet(6, 300));
+        drain();
+        check_counters();
+
         // Mix aborts of packets with stored segments into a stream of 1-byte packets, so that
         // errored closes meet ends in one word, then check that every region is whole again
         note("errors: aborts among 1-byte packets");
@@ -805,6 +875,8 @@ module espinho_tb;
         queue_read(REG_CALENDAR + 4 * 40);
         queue_write(REG_CALENDAR + 4 * 41, 7);
         queue_read(REG_CALENDAR + 4 * 41);
+        calendar[40] = 'hAB;
+        calendar[41] = 7;
         queue_write('h300, 1);
         queue_read('h028);
         add_command(7, REG_ID, 0, 1, 0, 0);
@@ -842,6 +914,35 @@ module espinho_tb;
         note($sformatf("config: %0d commands kept, %0d dropped", 12 - expected_replies.size(), 8 + expected_replies.size()));
         expected_replies.delete();
 
+        // Shorten the calendar to 9 entries with address 255 moved into it, then write CAL_LEN
+        // out of range both ways. 0 must act as 1 and 127 as 64. Every packet is a multiple of
+        // 3 blocks, so each channel ends with a whole grant.
+        note("config: CAL_LEN of 9, address 255 in entry 4");
+        program_length(9, 9, 4, 255);
+        void'(add_packet(1, 480));
+        void'(add_packet(5, 144));
+        void'(add_packet(8, 960));
+        drain();
+
+        // Address 255 has no slot in a calendar of one entry, so its commands are sent without credit
+        note("config: CAL_LEN of 0, one entry");
+        program_length(0, 1, -1, 0, 1);
+        overrun_high += 1;
+        void'(add_packet(0, 480));
+        drain();
+        note("config: CAL_LEN of 127, 64 entries");
+        program_length(127, 64, -1, 0, 1);
+        overrun_high += 1;
+        void'(add_packet(0, 960));
+        void'(add_packet(7, 480));
+        void'(add_packet(12, 144));
+        drain();
+        note("config: CAL_LEN of 17");
+        program_length(CHANNELS + 1, CHANNELS + 1, 4, 4);
+        queue_read(REG_CAL_LEN);
+        configure();
+        check_counters();
+
         note("config: calendar with unserved addresses, CAL_M of 2");
         foreach (entries[entry]) entries[entry] = (entry == 3) ? 200 : ((entry == 9) ? 254 : entry);
         program_calendar(entries, 2);
@@ -852,6 +953,26 @@ module espinho_tb;
         void'(add_packet(9, 48));
         void'(add_packet(15, 1200));
         drain();
+        check_counters();
+
+        // MaxBurst1 of 0 must act as 1, with MaxBurst2 above it acting as 1 too
+        note("config: MAXBURST1 and MAXBURST2 of 0");
+        wait_credit_held();
+        program_bursts(1, 1, 0, 0);
+        void'(add_packet(5, 300));
+        void'(add_packet(15, 40));
+        drain();
+
+        // MaxBurst1 of 66 acts as 64, which the shared limit never allows, so every grant is a
+        // Hungry of MaxBurst2
+        note("config: MAXBURST1 of 66, MAXBURST2 of 3");
+        wait_credit_held();
+        program_bursts(64, 3, 66, 3);
+        void'(add_packet(15, 480));
+        void'(add_packet(5, 100));
+        drain();
+        wait_credit_held();
+        program_bursts(3, 2);
         check_counters();
 
         note("config: STAT_EN cleared");
@@ -888,6 +1009,10 @@ module espinho_tb;
         longint first_cycle;
         int first_count;
         real rate;
+        int backlog_bytes;
+        int backlog_first;
+        longint backlog_cycle;
+        int backlog_idles;
         start_link();
         program_framing(0, 8'h01);
         note("short packets: 1 byte on every channel");
@@ -901,6 +1026,43 @@ module espinho_tb;
         wait_ns(3000);
         rate = real'(packets_sent - first_count) / (real'(spi_cycle - first_cycle) * spi_period_ns / 1000.0);
         auto_traffic = 0;
+        drain();
+        check_counters();
+
+        // Packets of 17, 33 and 49 bytes take one byte of their last segment, so one read per
+        // clk_half cycle would fall behind the mapper port, while two reads per clk_half cycle
+        // and one descriptor per two cycles keep ahead of it. With every frame stored before
+        // the mapper resumes, no idle frame may come between them.
+        note("short packets: 128 frames of 17, 33 and 49 bytes held behind map_ready");
+        map_ready_mode = 2;
+        wait_ns(200);
+        backlog_bytes = 0;
+        for (int round = 0; round < 8; round++) begin
+            for (int channel = 0; channel < CHANNELS; channel++) begin
+                int length;
+                length = 17 + 16 * ((round + channel) % 3);
+                backlog_bytes += length + 12;
+                void'(add_packet(channel, length));
+            end
+        end
+        while (queued_packets() > 0 || open_packets > 0) @(posedge clk_core);
+        wait_ns(1500);
+        backlog_first = frames_started;
+        map_ready_mode = 0;
+        while (frames_started == backlog_first) @(posedge clk_core);
+        backlog_cycle = core_cycle;
+        backlog_idles = idle_frames;
+        while (frames_seen < backlog_first + 128) begin
+            @(posedge clk_core);
+            if (core_cycle - backlog_cycle > 4000) fail($sformatf("%0d of 128 frames left in 4000 cycles", frames_seen - backlog_first));
+        end
+        backlog_cycle = core_cycle - backlog_cycle;
+        backlog_idles = idle_frames - backlog_idles;
+        note($sformatf("short packets: 128 frames, %0d bytes, in %0d cycles with %0d idle frames",
+            backlog_bytes, backlog_cycle, backlog_idles));
+        if (backlog_idles != 0) fail($sformatf("%0d idle frames between stored frames", backlog_idles));
+        if (backlog_cycle > (backlog_bytes + 7) / 8 + 2) fail($sformatf("128 stored frames took %0d cycles, %0d bytes allow %0d",
+            backlog_cycle, backlog_bytes, (backlog_bytes + 7) / 8));
         drain();
         check_counters();
         $display("FIGURE short_packets_per_us %0d", $rtoi(rate));
@@ -922,7 +1084,11 @@ module espinho_tb;
             if (credit[channel] > 0) void'(add_packet(channel, 16 * credit[channel]));
         end
         drain();
-        program_bursts(8, 8);
+
+        // MaxBurst2 above MaxBurst1 must act as MaxBurst1, so the 1,936-byte packets below are kept
+        // and the 1,952-byte packet is cut as for MaxBurst2 of 8
+        note("long packets: MAXBURST1 8, MAXBURST2 100");
+        program_bursts(8, 8, 8, 100);
 
         // Keep one block of a grant until a status arrives, then spend every grant in full
         note("long packets: 1936 bytes with one block of credit left over");
@@ -1072,8 +1238,10 @@ module espinho_tb;
         drain(40000);
         check_counters();
 
-        note("grant limit: GRANT_LIMIT 64, traffic on channel 2");
-        queue_write(REG_GRANT_LIMIT, 64);
+        // 100 must act as 64. The queues hold the sum to 52 blocks, so only a value that wraps
+        // below 44 would keep channel 2 waiting.
+        note("grant limit: GRANT_LIMIT 100, traffic on channel 2");
+        queue_write(REG_GRANT_LIMIT, 100);
         configure();
         limit_watch = 64;
         void'(add_packet(2, 1518));

@@ -23,6 +23,7 @@ package espinho_tb_pkg;
     localparam int KIND_UNSERVED = 5;
     localparam int KIND_CONFIG = 6;
     localparam int KIND_CUT = 7;
+    localparam int KIND_EXCESS = 8;
 
     typedef struct packed {
         int id;
@@ -70,6 +71,7 @@ package espinho_tb_pkg;
     int      frame_length_open = 0;
     int      frame_offset_open = 0;
     int      frame_cycles_max = 0;
+    int      idle_frames = 0;
     int      long_frames_seen = 0;
     bit      fcs_enabled = 0;
     int      upi_value = 1;
@@ -112,7 +114,9 @@ package espinho_tb_pkg;
     bit      calendar_changing = 0;
     bit      burst_size_changing = 0;
     int      calendar[64];
+    int      calendar_before[64];
     int      cal_length = 17;
+    int      cal_length_before = 17;
     int      cal_repeat = 1;
     int      cal_repeat_before = 1;
     int      max_burst1 = 3;
@@ -212,8 +216,10 @@ package espinho_tb_pkg;
     function automatic void default_calendar();
         for (int entry = 0; entry < 64; entry++) begin
             calendar[entry] = (entry < CHANNELS) ? entry : ((entry == CHANNELS) ? 255 : 0);
+            calendar_before[entry] = calendar[entry];
         end
         cal_length = CHANNELS + 1;
+        cal_length_before = CHANNELS + 1;
         cal_repeat = 1;
         cal_repeat_before = 1;
         max_burst1 = 3;
@@ -230,7 +236,7 @@ package espinho_tb_pkg;
         packet.length = length;
         packet.kind = kind;
         packet.stop_bytes = (stop_bytes > 0) ? stop_bytes : length;
-        packet.ignore_credit = (kind == KIND_UNSERVED);
+        packet.ignore_credit = (kind == KIND_UNSERVED || kind == KIND_EXCESS);
         next_packet_id++;
         waiting_packets.push_back(packet);
         return packet.id;
