@@ -151,6 +151,7 @@ module espinho #(
         .lane_addr    (lane_addr),
         .lane_sop     (lane_sop),
         .lane_eops    (lane_eops),
+        .max_burst1   (max_burst1),
         .max_burst2   (max_burst2),
         .release_valid(release_valid),
         .release_chan (release_chan),

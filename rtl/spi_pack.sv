@@ -10,6 +10,7 @@ module spi_pack #(
     input  logic [31:0]                   lane_addr,
     input  logic [3:0]                    lane_sop,
     input  logic [7:0]                    lane_eops,
+    input  logic [6:0]                    max_burst1,
     input  logic [6:0]                    max_burst2,
     input  logic                          release_valid,
     input  logic [4:0]                    release_chan,
@@ -361,11 +362,15 @@ module spi_pack #(
     // The release is kept as a decoded channel and as fill limits and steps
     // offset by the released count, so that the write-back needs no
     // subtraction ahead of its compares and adds.
+    logic [6:0]              burst1_range;
     logic [6:0]              burst2;
     logic [8:0]              cut_threshold [3];
     logic [NUM_CHANNELS-1:0] release_match;
     logic [9:0]              release_limit [6];
     logic [8:0]              release_step [3];
+
+    // Limit MaxBurst2 to MaxBurst1, as the credit unit does
+    assign burst1_range = max_burst1 == 0 ? 7'd1 : (max_burst1 > 7'd64 ? 7'd64 : max_burst1);
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -375,7 +380,7 @@ module spi_pack #(
             release_limit <= '{default: '0};
             release_step <= '{default: '0};
         end else begin
-            burst2 <= max_burst2 == 0 ? 7'd1 : (max_burst2 > 7'd64 ? 7'd64 : max_burst2);
+            burst2 <= max_burst2 == 0 ? 7'd1 : (max_burst2 > burst1_range ? burst1_range : max_burst2);
             for (int k = 0; k < 3; k++) begin
                 cut_threshold[k] <= 9'(REGION - k) - 9'(burst2);
             end

@@ -32,6 +32,11 @@ with ``signoff run signoff/espinho.toml --only lock,design,bench,mutants``.
      - not judged, a run fails
      - not judged, a run fails
      - frame_cycles 192, input_mbps 9,949, short_packets_per_us 83
+   * - ``mut7``, packer limits MaxBurst2 to MaxBurst1
+     - 16 of 16
+     - 26 of 30
+     - 19 of 20, passed
+     - frame_cycles 192, input_mbps 9,949, short_packets_per_us 83
 
 Netlist reading
 ---------------
@@ -120,8 +125,15 @@ out of range acts as the nearest value in range, here 8) together with section
 are always stored). The credit unit limits MaxBurst2 to MaxBurst1
 (``credit.sv`` line 60), but the packer limits its own copy only to 1 to 64
 (``spi_pack.sv`` line 378), so its cut rule acts with MaxBurst2 of 64. The fix
-belongs in the packer. It has not been made, and the run stays failed until
-it is. No row was added to ``signoff/pending``.
+belongs in the packer.
+
+The packer now takes ``MAXBURST1`` as well and limits its copy of MaxBurst2
+to the range of 1 to MaxBurst1, as the credit unit does. In run ``mut7`` on
+that RTL the bench passes 16 of 16 items (72 s), coverage reads 98.04% of
+lines and 96.22% of branches, and the mutants are caught 26 of 30 and 19 of
+20. The survivors are the four named below and the decoder's bad-word count.
+Run ``full`` 4 was synthesized before this change, so its netlist still
+holds the fault.
 
 Because a run fails, the sign-off coverage and mutant checks end in ERROR on
 ``mut6``. They were also run on commit a578074, which holds every other

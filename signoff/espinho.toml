@@ -1,5 +1,7 @@
 include = ["signoff/espinho.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
+# Multiply every tool's time-out, because the block has over 130,000 placed instances
+patience = 4
 
 [files]
 synth = "build/flow/results/ihp-sg13g2/espinho/base/1_2_yosys.v"
