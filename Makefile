@@ -10,7 +10,7 @@ REPORTS := $(WORK_HOME)/reports/ihp-sg13g2/espinho/base
 ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	WORK_HOME=$(WORK_HOME) NUM_CORES=$(NUM_CORES)
 
-.PHONY: synth floorplan place cts route finish flow views picture ci-flow
+.PHONY: synth floorplan place cts route eco finish flow views picture ci-flow
 
 synth:
 	$(ORFS) synth
@@ -30,7 +30,19 @@ cts: place
 route: cts
 	$(ORFS) route
 
-finish: route
+# Timing ECO on the routed database, once: the result replaces the routed
+# database, and the routed database before it is kept beside it
+eco: $(RESULTS)/5_eco.done
+
+$(RESULTS)/5_eco.done: | route
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	cp $(RESULTS)/5_route.odb $(RESULTS)/5_route_before_eco.odb
+	cp $(RESULTS)/5_route.sdc $(RESULTS)/5_route_before_eco.sdc
+	mv $(RESULTS)/5_route_eco.odb $(RESULTS)/5_route.odb
+	mv $(RESULTS)/5_route_eco.sdc $(RESULTS)/5_route.sdc
+	touch $@
+
+finish: eco
 	$(ORFS) finish
 
 flow: finish
