@@ -28,6 +28,7 @@ export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
 export LIB_FILES = $(SLOW_LIB_FILES)
 
 # Synthesis
+export SYNTH_SCRIPT = $(FLOW_SCRIPTS)/synth.tcl
 # Flops with QN have no plain scan twin among the sdfrbpq cells, so keep
 # synthesis to the Q-only flop.
 export DONT_USE_CELLS += sg13g2_dfrbp_1 sg13g2_dfrbp_2 sg13g2_sdfrbp_1 sg13g2_sdfrbp_2 sg13g2_sdfbbp_1
