@@ -4,11 +4,10 @@ source $::env(SCRIPTS_DIR)/synth_preamble.tcl
 read_checkpoint $::env(RESULTS_DIR)/1_1_yosys_canonicalize.rtlil
 hierarchy -check -top $::env(DESIGN_NAME)
 
-# Every optimization runs with -keepdc. Without it Yosys ties off a flip-flop
-# that has no reset and a constant D input (a descriptor's last-row bits, the
-# fixed bits of the core header) and merges flip-flops with equal inputs, so the
-# netlist holds fewer registers than the RTL and they no longer pair up one to
-# one for the register-by-register comparison with the RTL.
+# Every optimization keeps don't-care bits (-keepdc). Otherwise Yosys ties off
+# flip-flops without reset whose D input is constant and merges flip-flops with
+# equal inputs, and those RTL registers then have no partner in the sign-off
+# comparison with the RTL.
 proc coarse_steps { args } {
   yosys proc
   check
