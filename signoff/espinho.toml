@@ -24,8 +24,8 @@ name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 # Clock-domain crossings
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_spi_fifo/write_gray", "u_spi_fifo/read_gray", "u_spi_fifo/write_binary[4]", "u_spi_fifo/read_binary[4]"]
-reason = "Gray-coded FIFO pointers, the write pointer into clk_core through three stages and the read pointer into clk_spi through two. The top bit of a Gray count equals the binary one, so synthesis keeps one register for both, named after the binary count"
+from = ["u_spi_fifo/write_gray", "u_spi_fifo/read_gray"]
+reason = "Gray-coded FIFO pointers, the write pointer into clk_core through three stages and the read pointer into clk_spi through two"
 
 [[crossing]]
 scheme = "qualified"
@@ -37,12 +37,6 @@ scheme = "reset"
 from = ["rst_core_n", "rst_spi_n", "u_clk_rst/core_reset"]
 modes = ["func"]
 reason = "Both reset pins reach only the request synchronizers on clk_core and the clk_spi reset synchronizer, which the synchronized core reset (core_reset) also clears asynchronously"
-
-# Outputs that the register map leaves at 0
-[[allow]]
-what = "constant_output"
-names = ["rpl_data[27]", "rpl_data[28]", "rpl_data[29]", "rpl_data[31]"]
-reason = "Result codes 00 to 02 in reply word 0 and the register fields read back in word 1 leave these bits at 0, and unnamed register bits read as 0 (interface specification, Replies and Registers)"
 
 # Scan
 [[allow]]
