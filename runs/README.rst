@@ -99,6 +99,14 @@ stage was not reached.
      - -
      - -
      - 57.4% utilization after the tree
+   * - ``keep``, synthesis with don't-care bits kept (``NUM_CORES=3``)
+     - synthesis; sign-off ``rtl`` and ``equiv`` passed
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 94,983 cells, 22,804 flip-flops, 4.03 mm2 with macros
 
 Records: ``floorplan-grid.rst`` (stand-in netlist), ``base-place.rst`` (first
 full-size placement), ``place-regions.rst`` (timing-driven placement against
@@ -108,4 +116,5 @@ the region guides), ``place-scan.rst`` (placement with the chains stitched),
 ``verification.rst`` (the testbench, coverage, mutant and scan shift runs),
 ``unit-timing.rst`` (the reworked packer, encapsulator, write scheduler and
 credit unit), ``full-1.rst`` (runs ``full`` 1 to 3: placement, clock tree,
-timing after the tree and global routing).
+timing after the tree and global routing), ``synth-keep.rst`` (synthesis that
+keeps every register for the comparison with the RTL).
