@@ -99,6 +99,14 @@ stage was not reached.
      - -
      - -
      - 57.4% utilization after the tree
+   * - ``full`` 4, chains in placement order, core for 35% growth
+     - GDS and every sign-off check; ECO stage failed
+     - -1.10 (clk_core, after the tree and repair); -6.14 at sign-off
+     - -646 after the tree; -4,369 at sign-off
+     - -0.32 at sign-off (18 endpoints, slow), -0.20 (154, fast)
+     - 0 after the extra iterations
+     - 0 routing violations, 0 antenna violations; DRC_ROW
+     - 3,781 x 2,521 um core, 136,155 cells, 53.1% utilization after the tree
    * - ``keep``, synthesis with don't-care bits kept (``NUM_CORES=3``)
      - synthesis; sign-off ``rtl`` and ``equiv`` passed
      - -
@@ -116,5 +124,6 @@ the region guides), ``place-scan.rst`` (placement with the chains stitched),
 ``verification.rst`` (the testbench, coverage, mutant and scan shift runs),
 ``unit-timing.rst`` (the reworked packer, encapsulator, write scheduler and
 credit unit), ``full-1.rst`` (runs ``full`` 1 to 3: placement, clock tree,
-timing after the tree and global routing), ``synth-keep.rst`` (synthesis that
-keeps every register for the comparison with the RTL).
+timing after the tree and global routing), ``full-4.rst`` (run ``full`` 4:
+the chain-order fault, routing, GDS and the sign-off run), ``synth-keep.rst``
+(synthesis that keeps every register for the comparison with the RTL).

@@ -144,3 +144,115 @@ row addresses and of the encapsulator's byte-lane registers
 Registers that synthesis removed as constant or merged with an equal register
 would give this, because the check starts both designs from matching but
 otherwise free states. That has not been traced.
+
+Routing and finishing
+---------------------
+
+``make route`` ran global routing without timing repair (``SKIP_INCREMENTAL_REPAIR``),
+antenna repair, detailed routing and fill. The global route took 27 minutes,
+14 of them in pin access, and ended without overflow after its extra
+iterations (13.7 m of wire, Metal2 at 43% and Metal4 at 29% of their adjusted
+tracks). Antenna repair at global routing inserted 634 diodes and 178 jumpers
+and left no violation. Detailed routing took 67 minutes and went from 43,932
+violations after its first pass to 8,641 after the second and none after the
+fifth. The router's own antenna check then found 73 nets, and two repair
+rounds, each with its own pin access and routing, took another 60 minutes and
+left none. The whole route stage took 2 hours 40 minutes on 8 threads.
+
+.. code-block:: text
+
+   5_1_grt     1643 s
+   5_2_route   7996 s   (detailed routing and two antenna rounds)
+   5_3_fill      29 s   Design area 5069347 um^2 53% utilization.
+
+The database was finished and streamed with the platform's own targets
+(``do-finish``, ``do-gds``), without the ECO stage, because the ECO stage
+failed (below) and the sign-off run could not wait for a second attempt.
+``doc/layout.png`` shows ``6_final.odb``.
+
+ECO stage
+---------
+
+``flow/eco.tcl`` was run once, in its own variant ``eco`` on a copy of
+``5_route.odb``, and stopped with an error. With extracted parasitics and the
+functional view (scan enable held at 0) it read a worst setup slack of
++0.300 ns and a worst hold slack of -0.531 ns, both corners loaded. Setup
+repair had nothing to do. Hold repair found 3,771 endpoints and stopped with
+RSZ-0064 at -0.179 ns on a packet-buffer macro's data input. After 1,210 cells
+were changed and 2,099 nets unrouted, ``global_route -end_incremental``
+stopped with GRT-0116 (congestion), so nothing was written. Why the
+incremental route saw congestion in a design whose full route had none has
+not been found.
+
+Sign-off run
+------------
+
+Every check of ``signoff run signoff/espinho.toml`` was run on ``6_final.odb``
+and ``6_final.gds``, as six ``--only`` runs started side by side so that they
+ended within the session (``build/so-full4-function``, ``-logic``,
+``-layout``, ``-timing``, ``-decks`` and ``-project``), with the configuration
+of commit 1cfd85d. The function runs are on the RTL of that commit, which
+limits the packer's MaxBurst2 (``verification.rst``), while the netlist of
+run 4 was synthesized before that fix. No run used ``--record``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Checks
+     - Result
+   * - lock, design, bench, coverage, mutants
+     - pass (16 of 16; 98.04% and 96.22%; 26 of 30 and 19 of 20)
+   * - size, structure, equiv, crossings
+     - pass (92,676 synthesized cells)
+   * - gatesim
+     - fail, 22 of 24: ``long_packets`` on both netlists, from every start,
+       the fault that the RTL fix removed
+   * - rtl
+     - fail: 2,762 of 22,546 registers and 6 outputs differ, because the RTL
+       is newer than the netlist
+   * - placement, antenna, grid, macros, power
+     - pass
+   * - parasitics, corners, sdc, constrained, exceptions
+     - pass (117,460 timed endpoints, 9 exceptions over 172 endpoints)
+   * - electrical
+     - fail, 2 of 19: at the slow corner 517 pins over the slew limit
+       (7.29 ns at a bank register's data input, against 2.51 ns), 169 over
+       capacitance (566 fF against 300) and 6 clock buffers over a fanout
+       of 8
+   * - slack
+     - fail, 21 of 36 (below)
+   * - clocks
+     - fail, 5 of 16: the divider flip-flops on the clock port, port
+       register skew, and the divider's clock slew at the typical corner
+   * - goals
+     - open: input rate 9,949 Mb/s against 9,950
+   * - record
+     - error: ``runs/signoff.csv`` has no row
+   * - rebuilt, levels, faults, frozen
+     - not applicable
+
+.. code-block:: text
+
+   fail setup/func/slow_1p08V_125C: -6.1417 ns, u_spi_pack/same_replay[2] to
+        u_spi_pack/channel[584]/D; 4842 of 45480 endpoints miss
+   fail setup/func/typ_1p20V_25C: -0.88252 ns, the same path; 60 endpoints
+   fail recovery/func/slow_1p08V_125C: -1.3496 ns, u_clk_rst/front_reset to
+        u_spi_pack/short_of[16]/RESET_B; 643 of 3683 endpoints miss
+   fail hold/func/slow_1p08V_125C: -0.3223 ns, 18 endpoints (scan data inputs)
+   fail hold/func/fast_1p32V_m40C: -0.20004 ns, 154 endpoints
+   fail output_hold/func/*: scan_out[5], -0.137 ns at most
+   fail hold/shift/slow_1p08V_125C: -0.43561 ns, 25 endpoints
+   fail output_hold/shift/slow_1p08V_125C: -1.1355 ns, clk_core to rpl_clk
+
+The setup miss comes from the wires, not from logic depth. On the worst path
+a flip-flop drives 333 fF and an ``a22oi_1`` drives 423 fF of routed wire,
+which takes 3.95 ns alone, and the recovery path runs through a chain of eight
+``buf_1`` fan-out buffers that repair at placement built on the packer's reset.
+Timing repair after the tree used placement parasitics, and the route stage
+skipped its design repair together with its timing repair, so no step ever
+fixed slew or capacitance on the routed wires. The next run must keep design
+repair at global routing and reach the ECO stage.
+
+The project's scan shift simulation on ``6_final.odb`` traced 22,365 of
+22,365 scan flip-flops and both lockup latches, and shifted all eight chains
+intact (291 s).

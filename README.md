@@ -10,49 +10,56 @@ is one flat level, `espinho`, in IHP SG13G2 at 166.67 MHz.
 
 ![Placed layout](doc/layout.png)
 
-The picture shows run `full` 3 after the clock tree: the front end and write
+The picture shows run `full` 4 after routing: the front end and write
 scheduler west (blue), the buffer macros in two columns of four with their
 pin channels, the read scheduler and encapsulator east (green) with the
 descriptor macro below the keep-out (red), the control units in the south
 strip (brown), and tree and repair buffers (purple). It is drawn by
-`make picture`.
+`make picture` from `6_final.odb`.
 
-**Status: not signed off.** The full RTL passes its testbench, coverage and
-mutant bars, and the full-size design has been taken through placement, scan
-stitching, the scripted clock trunk and tree, and timing repair (run
-`full` 3). Global routing does not converge: the vertical layers are short of
-tracks, mostly in the west region around the write scheduler's queues
-(runs/full-1.rst). So no detailed route, GDS or full sign-off run exists yet,
-and RTL freeze is not declared: clk_core still misses by 0.91 ns after the
-tree, and the clock tree misses its insertion and skew targets. Every miss
-stands in `signoff/pending` with its figure.
+**Status: not signed off.** Run `full` 4 took the full-size design through
+placement, scan stitching, the scripted clock trunk and tree, global and
+detailed routing, antenna repair, fill and GDS, and the sign-off command ran
+every check on it (runs/full-4.rst). Routing is clean: no overflow, no
+routing violation and no antenna violation. The sign-off run fails on timing
+and on electrical limits, because no repair ran after the tree: with the
+routed wires, the worst setup slack at the slow corner is -6.14 ns, and 517
+pins are over the slew limit. The netlist of run `full` 4 was synthesized
+before the last RTL fix (the packer's MaxBurst2 limit), so its gate-level
+runs fail the test that found that fault. RTL freeze is not declared. Every
+miss stands in `signoff/pending` with its figure.
 
 ## Targets and results
 
 | Target | Requirement | Measured | Source |
 |---|---|---|---|
-| 1,518-byte frame on the mapper port | at most 192 cycles | 192 | sign-off run `mut5`, FIGURE frame_cycles |
-| SPI-4.2 input rate, frames of 256 bytes and up | at least 9,950 Mb/s | 9,949 | sign-off run `mut5`, FIGURE input_mbps |
+| 1,518-byte frame on the mapper port | at most 192 cycles | 192 | sign-off run `mut7`, FIGURE frame_cycles |
+| SPI-4.2 input rate, frames of 256 bytes and up | at least 9,950 Mb/s | 9,949 | sign-off run `mut7`, FIGURE input_mbps |
 | Buffer read, core address to core data register | at most 6 core cycles | 4 | scripts/latency.py on `workload` |
 | Buffer fill to encoded status | at most 3 clk_qtr cycles | 2 | scripts/latency.py on `workload` |
 | Divided clocks in fixed phase after reset | within 8 cycles | cycle 4 | scripts/fourstate.py on the netlist of run `full` 2 |
 | Forwarded clocks in core reset | no short pulse | shortest phase 12.0 ns over 8 resets | scripts/fourstate.py on the netlist of run `full` 2 |
-| clk_core setup at the slow corner | about -0.3 ns or better after placement | -0.91 ns after the tree and repair; -7.30 ns at placement before timing repair (run `full` 2) | run `full` 3, runs/full-1.rst |
-| Other clocks, after the tree | within 5% of their periods | clk_half -0.46 ns, clk_qtr +0.12 ns, clk_spi -0.35 ns | run `full` 3 |
-| Insertion delay | 2.7 ns clk_core, 3.2 ns divided | 4.01, 3.98 and 3.22 ns | run `full` 3, scripts/clock_report.tcl |
-| Skew within a domain, crossing arrivals | 0.6 ns, 0.5 ns | 1.93 ns clk_core; 0.79 ns at crossings (0.47 ns fast corner) | run `full` 3, scripts/clock_report.tcl |
-| Utilization, cells and macros over core | 52% | 51.2% placed (run `ci` 3), 57.4% after the tree | run `full` 3, scripts/utilization.py |
-| Outline | 3:2 | 3,665 x 2,442 um core | run `full` 2 |
-| Size | about 31,000 cells planned; the size check allows 1.5 x 62,000 synthesized | 85,207 synthesized without buffers | run `full` 2 |
-| Scan | 8 balanced chains | 8 of 2,795 to 2,796 flip-flops, 2 lockup latches | run `full` 3 |
+| clk_core setup at the slow corner | about -0.3 ns or better after placement | -1.10 ns after the tree and repair (-0.95 ns on functional paths), placement parasitics | run `full` 4, flow/slack.tcl |
+| Other clocks, after the tree | within 5% of their periods | clk_half +0.71 ns, clk_qtr +0.07 ns, clk_spi -0.73 ns | run `full` 4, flow/slack.tcl |
+| Setup and hold at sign-off | no negative slack | setup -6.14 ns slow, -0.88 ns typical; hold -0.32 ns (18 endpoints) slow, -0.20 ns (154) fast; recovery -1.35 ns | run `full` 4, sign-off slack check |
+| Slew, capacitance, fanout | Liberty and SDC limits | 517 pins over the slew limit, 169 over capacitance, 6 over fanout (slow corner) | run `full` 4, sign-off electrical check |
+| Insertion delay | 2.7 ns clk_core, 3.2 ns divided | 4.09, 4.17 and 3.24 ns | run `full` 4 after the tree, scripts/clock_report.tcl |
+| Skew within a domain, crossing arrivals | 0.6 ns, 0.5 ns | 2.02 ns clk_core; 0.93 ns at crossings (0.51 ns fast corner) | run `full` 4 after the tree, scripts/clock_report.tcl |
+| Utilization, cells and macros over core | 52% +/- 3 | 53.1% after the tree, 53% after fill | run `full` 4, scripts/utilization.py |
+| Outline | 3:2 | 3,781 x 2,521 um core | run `full` 4 |
+| Size | about 31,000 cells planned; the size check allows 1.5 x 62,000 synthesized | 92,676 synthesized, 136,155 placed | run `full` 4 |
+| Scan | 8 balanced chains | 8 of 2,795 to 2,796 flip-flops, 2 lockup latches | run `full` 4 |
 | Scan shift | every chain intact | 8 of 8 after the tree | run `full` 3, scripts/scan_shift.py |
-| Port budgets and constraints | as specified | early sign-off run passes | CI on c7b09a1 |
-| Testbench | every run passes | 16 of 16 items, 12 runs | sign-off run on 0ffee9a |
-| Coverage | 90% of lines and branches | 98.0% and 95.5% | sign-off run on 0ffee9a |
-| Mutants | 85% of 30, 70% of 20 | 26 of 30, 18 of 20 | sign-off run on 0ffee9a |
-| Global routing | no overflow | did not converge; Metal2 at 307% and Metal4 at 101% of their adjusted tracks | runs `full` 1 and 2 |
-| Static IR drop | 3% per rail | not measured | no routed design yet |
-| DRC, LVS, antennas, hold | clean | not run; hold repair stopped short (5,627 endpoints) | run `full` 3 |
+| Port budgets and constraints | as specified | early sign-off run passes | CI |
+| Testbench | every run passes | 16 of 16 items, 12 runs | sign-off run `mut7` |
+| Coverage | 90% of lines and branches | 98.0% and 96.2% | sign-off run `mut7` |
+| Mutants | 85% of 30, 70% of 20 | 26 of 30, 19 of 20 | sign-off run `mut7` |
+| Gate-level runs | every run on both netlists | 22 of 24; `long_packets` fails on the netlists of run `full` 4, which predate the MaxBurst2 fix | run `full` 4, sign-off gatesim check |
+| Global routing | no overflow | none after the router's extra iterations | run `full` 4 |
+| Detailed routing, antennas | clean | no violation after the fifth pass; no antenna violation after two repair rounds | run `full` 4 |
+| Power | from the workload run | POWER_FIGURE | run `full` 4, sign-off power check |
+| Static IR drop | 3% per rail | IR_FIGURE | run `full` 4, sign-off ir check |
+| DRC, LVS | clean | DECKS_FIGURE | run `full` 4, sign-off drc and lvs checks |
 
 ## Using the repository
 
