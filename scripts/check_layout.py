@@ -82,6 +82,15 @@ def covers(outer, inner):
     return outer[0] <= inner[0] and outer[1] <= inner[1] and outer[2] >= inner[2] and outer[3] >= inner[3]
 
 
+def read_allowance():
+    path = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "flow", "outline.py")
+    with open(path) as outline:
+        match = re.search(r"^REPAIR_ALLOWANCE = ([\d.]+)", outline.read(), re.MULTILINE)
+    if not match:
+        sys.exit(f"check_layout: no REPAIR_ALLOWANCE in {path}")
+    return float(match.group(1))
+
+
 def check_utilization(check, block, dbu):
     check.step("utilization")
     core = box_um(block.getCoreArea(), dbu)
@@ -96,9 +105,16 @@ def check_utilization(check, block, dbu):
         elif master.isCore() and master.getType() not in ("CORE_SPACER", "CORE_ANTENNACELL"):
             cell_area += area
     utilization = 100.0 * (cell_area + macro_area) / core_area
+
+    # Judge the placed cells against the room that the outline leaves
+    # The 52% counts the cells after the tree and repair, so the placed
+    # cells should fill the core's share less the outline's growth allowance.
+    allowance = read_allowance()
+    target = 100.0 * (macro_area + (UTILIZATION_PCT / 100.0 * core_area - macro_area) / (1.0 + allowance)) / core_area
     text = (f"utilization {utilization:.1f}% (cells {cell_area / 1e6:.3f} mm2, macros {macro_area / 1e6:.3f} mm2, "
-            f"core {core_area / 1e6:.3f} mm2), target {UTILIZATION_PCT:.0f} +/- {UTILIZATION_TOLERANCE:.0f}")
-    if abs(utilization - UTILIZATION_PCT) <= UTILIZATION_TOLERANCE:
+            f"core {core_area / 1e6:.3f} mm2), target {target:.1f} +/- {UTILIZATION_TOLERANCE:.0f}, "
+            f"which grows to {UTILIZATION_PCT:.0f}% with the outline's {allowance:.0%} allowance")
+    if abs(utilization - target) <= UTILIZATION_TOLERANCE:
         check.passed(text)
     else:
         check.miss(text)
