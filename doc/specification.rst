@@ -464,7 +464,10 @@ Floorplan
 The die is a 3:2 rectangle sized for 52% utilization, counted as standard-cell
 area plus macro area over core area. The macros take 2.26 mm2, so with about
 0.8 mm2 of cells after scan, clock tree and repair the core is about 2,970 x
-1,980 um. The flow derives the outline from the synthesized area.
+1,980 um. The flow derives the outline from the synthesized area, with 35%
+added for scan enable buffers, the clock tree and repair. At 16 channels the
+netlist has about 2.0 mm2 of cells with scan before the tree, so the core is
+about 3,780 x 2,520 um (run ``full`` 4).
 
 The eight buffer macros form a block of two columns and four rows in the
 middle of the die, with a vertical corridor of about 60 um between the columns
@@ -512,7 +515,8 @@ Test
 ----
 
 Every flip-flop is a scan flip-flop (sg13g2_sdfrbpq) on eight balanced chains,
-stitched by location after global placement. No chain ends on a synchronizer's
+stitched by location after global placement, in the order of a serpentine
+through vertical bands 100 um wide. No chain ends on a synchronizer's
 first stage. Every chain starts on a ``clk_core`` flip-flop, since ``scan_in``
 is budgeted against ``clk_core``. A chain that changes between the ``clk_spi``
 and ``clk_core`` trees gets a lockup latch (sg13g2_dllrq_1) at each change.

@@ -14,9 +14,19 @@ if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
   set_dont_use $::env(DONT_USE_CELLS)
 }
 
-# Extract the routed wires
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
+# Read the sign-off run's parasitics, or extract the routed wires
+proc read_parasitics {} {
+  if {[info exists ::env(ECO_SPEF_DIR)]} {
+    read_spef -corner slow $::env(ECO_SPEF_DIR)/slow_1p08V_125C.spef
+    read_spef -corner fast $::env(ECO_SPEF_DIR)/fast_1p32V_m40C.spef
+  } else {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $::env(RESULTS_DIR)/5_eco.spef
+    read_spef $::env(RESULTS_DIR)/5_eco.spef
+  }
+}
+read_parasitics
 puts "eco: before repair"
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
@@ -32,6 +42,7 @@ foreach inst [$block getInsts] {
 # Repair with the extracted wires, then legalize
 remove_fillers
 global_route -start_incremental
+repair_design
 repair_timing -setup -setup_margin 0 -repair_tns $::env(TNS_END_PERCENT) -skip_last_gasp -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 detailed_placement
@@ -62,7 +73,9 @@ dict for {name net} $changed_nets {
 utl::info FLW 80 "ECO changed $changed_cells cells and unrouted [dict size $changed_nets] nets"
 
 # Route the changed nets and fill again
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+# The incremental route reports congestion that the full route did not
+# have (GRT-0116 in run full 4), so the detailed router resolves it.
+global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
   -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
 filler_placement $::env(FILL_CELLS)
@@ -70,7 +83,10 @@ global_connect
 check_placement
 
 # Report the result with the new wires
+define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/5_eco.spef
+read_spef $::env(RESULTS_DIR)/5_eco.spef
 puts "eco: after repair"
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3

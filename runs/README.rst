@@ -105,8 +105,16 @@ stage was not reached.
      - -646 after the tree; -4,369 at sign-off
      - -0.32 at sign-off (18 endpoints, slow), -0.20 (154, fast)
      - 0 after the extra iterations
-     - 0 routing violations, 0 antenna violations; DRC_ROW
+     - 0 routing violations, 0 antenna violations; DRC deck not finished
      - 3,781 x 2,521 um core, 136,155 cells, 53.1% utilization after the tree
+   * - ``full`` 5, MaxBurst2 fix, registers kept (``NUM_CORES=4``)
+     - detailed routing, stopped in its second pass
+     - -1.47 (clk_core, after the tree and repair)
+     - -1,075
+     - RSZ-0064 after 834 hold buffers
+     - 0 after the extra iterations
+     - 45,127 after the first pass
+     - 3,800 x 2,533 um core, 53.2% utilization after the tree
    * - ``keep``, synthesis with don't-care bits kept (``NUM_CORES=3``)
      - synthesis; sign-off ``rtl`` and ``equiv`` passed
      - -

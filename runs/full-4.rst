@@ -210,8 +210,13 @@ run 4 was synthesized before that fix. No run used ``--record``.
    * - rtl
      - fail: 2,762 of 22,546 registers and 6 outputs differ, because the RTL
        is newer than the netlist
-   * - placement, antenna, grid, macros, power
-     - pass
+   * - placement, antenna, grid, macros, routing
+     - pass (136,911 placed cells, 53.2% utilization, 10.8 m of wire, no
+       router violation)
+   * - power, ir
+     - pass: 191.7 mW over the 147.8 us workload run (clock 85.1 mW,
+       sequential 75.4 mW, macros 9.0 mW), static drop 0.15% (1.78 mV) from
+       the feed points
    * - parasitics, corners, sdc, constrained, exceptions
      - pass (117,460 timed endpoints, 9 exceptions over 172 endpoints)
    * - electrical
@@ -230,6 +235,9 @@ run 4 was synthesized before that fix. No run used ``--record``.
      - error: ``runs/signoff.csv`` has no row
    * - rebuilt, levels, faults, frozen
      - not applicable
+   * - drc, lvs
+     - not finished: the kit's extra rules alone were still running after
+       50 minutes, on four tiles at a time, when these records were written
 
 .. code-block:: text
 
@@ -256,3 +264,48 @@ repair at global routing and reach the ECO stage.
 The project's scan shift simulation on ``6_final.odb`` traced 22,365 of
 22,365 scan flip-flops and both lockup latches, and shifted all eight chains
 intact (291 s).
+
+Run full 5
+----------
+
+Run ``full`` 5 began the flow again on the RTL with the MaxBurst2 fix and the
+synthesis script that keeps every register (``synth-keep.rst``), with
+``NUM_CORES=4`` and otherwise the settings of run 4. It was stopped in the
+second pass of detailed routing, to free memory and threads for the sign-off
+run of run 4, so it reached no GDS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, slow corner
+     - ``full`` 4
+     - ``full`` 5
+   * - Synthesized cells, flip-flops
+     - 92,685, 22,419
+     - 95,052, 22,804
+   * - Core
+     - 3,781 x 2,521 um
+     - 3,800 x 2,533 um
+   * - Utilization after the tree
+     - 53.1%
+     - 53.2%
+   * - clk_core worst setup slack after the tree and repair
+     - -1.097 ns
+     - -1.471 ns
+   * - clk_qtr, clk_spi
+     - +0.073, -0.728 ns
+     - -0.261, -0.376 ns
+   * - Hold repair after the tree
+     - complete, 2,592 buffers
+     - stopped (RSZ-0064) after 834 buffers, 7,883 endpoints found
+   * - Global route overflow after the extra iterations
+     - 0
+     - 0
+   * - Detailed routing, first pass
+     - 43,932 violations
+     - 45,127 violations
+
+The worst clk_core path of run 5 is in the packer (``fill`` to
+``verdict``, -1.47 ns), followed by the write scheduler's queue selects and
+its descriptor count into the packer (-1.09 ns). Why hold repair stopped
+short in run 5 and not in run 4 has not been looked into.

@@ -19,8 +19,9 @@ strip (brown), and tree and repair buffers (purple). It is drawn by
 
 **Status: not signed off.** Run `full` 4 took the full-size design through
 placement, scan stitching, the scripted clock trunk and tree, global and
-detailed routing, antenna repair, fill and GDS, and the sign-off command ran
-every check on it (runs/full-4.rst). Routing is clean: no overflow, no
+detailed routing, antenna repair, fill and GDS, and the sign-off command's
+checks ran on it in both modes at every corner, all but DRC and LVS to the
+end (runs/full-4.rst). Routing is clean: no overflow, no
 routing violation and no antenna violation. The sign-off run fails on timing
 and on electrical limits, because no repair ran after the tree: with the
 routed wires, the worst setup slack at the slow corner is -6.14 ns, and 517
@@ -57,9 +58,9 @@ miss stands in `signoff/pending` with its figure.
 | Gate-level runs | every run on both netlists | 22 of 24; `long_packets` fails on the netlists of run `full` 4, which predate the MaxBurst2 fix | run `full` 4, sign-off gatesim check |
 | Global routing | no overflow | none after the router's extra iterations | run `full` 4 |
 | Detailed routing, antennas | clean | no violation after the fifth pass; no antenna violation after two repair rounds | run `full` 4 |
-| Power | from the workload run | POWER_FIGURE | run `full` 4, sign-off power check |
-| Static IR drop | 3% per rail | IR_FIGURE | run `full` 4, sign-off ir check |
-| DRC, LVS | clean | DECKS_FIGURE | run `full` 4, sign-off drc and lvs checks |
+| Power | from the workload run | 191.7 mW over the workload run (clock 85.1 mW, macros 9.0 mW, leakage 0.05 mW) | run `full` 4, sign-off power check |
+| Static IR drop | 3% per rail | 0.15% (1.78 mV) from 647 VDD and 606 VSS feed points | run `full` 4, sign-off ir check |
+| DRC, LVS | clean | not finished: the checks were still running when these records were written | run `full` 4, sign-off drc and lvs checks |
 
 ## Using the repository
 
@@ -76,7 +77,7 @@ about 35 minutes on 15 cores.
 
 | Target | What it does |
 |---|---|
-| `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make finish` | Flow stages, in `build/flow`; `make flow` runs them all |
+| `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make eco`, `make finish` | Flow stages, in `build/flow`; `make flow` runs them all. `make eco` repairs timing on the routed database once (flow/eco.tcl); it has not yet completed on a run |
 | `make views` | Hand-off views in `build/views`: GDS, abstract LEF, Liberty at both corners, netlist, SPEF and SDC |
 | `make signoff` | The flow to GDS, the sign-off run, and every check of the project's own |
 | `make ci-flow` | The CI part of the flow, in its own variant `ci` |
