@@ -40,6 +40,7 @@ foreach inst [$block getInsts] {
 }
 
 # Repair with the extracted wires, then legalize
+source $::env(FASTROUTE_TCL)
 remove_fillers
 global_route -start_incremental
 repair_design
@@ -76,8 +77,7 @@ utl::info FLW 80 "ECO changed $changed_cells cells and unrouted [dict size $chan
 # The incremental route reports congestion that the full route did not
 # have (GRT-0116 in run full 4), so the detailed router resolves it.
 global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
-detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
-  -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
+detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement

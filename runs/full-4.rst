@@ -174,8 +174,8 @@ ECO stage
 ---------
 
 ``flow/eco.tcl`` was run once, in its own variant ``eco`` on a copy of
-``5_route.odb``, and stopped with an error. With extracted parasitics and the
-functional view (scan enable held at 0) it read a worst setup slack of
+``5_route.odb``, and stopped with an error. After extraction, in the
+functional view (scan enable held at 0), it read a worst setup slack of
 +0.300 ns and a worst hold slack of -0.531 ns, both corners loaded. Setup
 repair had nothing to do. Hold repair found 3,771 endpoints and stopped with
 RSZ-0064 at -0.179 ns on a packet-buffer macro's data input. After 1,210 cells
@@ -183,6 +183,41 @@ were changed and 2,099 nets unrouted, ``global_route -end_incremental``
 stopped with GRT-0116 (congestion), so nothing was written. Why the
 incremental route saw congestion in a design whose full route had none has
 not been found.
+
+That first attempt also read the wrong timing: +0.300 ns of setup slack after
+``extract_parasitics``, against -6.142 ns with the sign-off run's SPEF read in,
+so the extracted values did not reach the timer. The flow's final report
+writes and reads a SPEF after extracting, and the script now does the same.
+It also reads the sign-off run's SPEF files for each corner when
+``ECO_SPEF_DIR`` names them, runs design repair before timing repair, and lets
+the incremental global route keep congestion for the detailed router. A second attempt on the same copy,
+with the sign-off run's parasitics, read what sign-off reads (setup -6.142 ns,
+TNS -4,661 ns, hold -0.330 ns) and then did the following:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+   * - Design repair
+     - 170 slew, 154 capacitance and 41 fan-out violations found, 115
+       buffers inserted, 53 cells resized
+   * - Setup repair, worst 5% of 5,562 failing endpoints
+     - -6.14 to -3.84 ns, 1,567 cells resized (RSZ-0062)
+   * - Hold repair
+     - -0.33 to -0.23 ns, 708 buffers (RSZ-0064)
+   * - Unrouted for rerouting
+     - 11,994 nets of 7,230 changed cells
+   * - Incremental global route
+     - ended after 38 minutes with congestion left (GRT-0115, allowed now)
+   * - Detailed route
+     - stopped at once: ``detailed_route`` no longer takes the routing
+       layers as options (DRT-0509); the script now sets them with the
+       flow's global-route settings. No database was written.
+
+Setup repair on the routed database reached about a third of the miss, so
+the next run must repair design limits at global routing, where the cells
+can still move freely, and reach the routed database with margin.
 
 Sign-off run
 ------------

@@ -72,8 +72,8 @@ It runs the sign-off command's lock, design, bench, coverage and mutant
 checks, the reference model's self-test and vector check, and the flow from
 synthesis through global placement with the scan chains stitched, followed by
 checks of the placed database, the floorplan and scan check and an early
-sign-off run. The last line counts the steps passed and failed. It takes
-about 35 minutes on 15 cores.
+sign-off run. The last line counts the steps passed and failed. It took
+22 minutes on 15 cores from a clean clone (commit 2129fbc).
 
 | Target | What it does |
 |---|---|
