@@ -23,8 +23,8 @@ detailed routing, antenna repair, fill and GDS, and the sign-off command's
 checks ran on it in both modes at every corner, all but DRC and LVS to the
 end (runs/full-4.rst). Routing is clean: no overflow, no
 routing violation and no antenna violation. The sign-off run fails on timing
-and on electrical limits, because no repair ran after the tree: with the
-routed wires, the worst setup slack at the slow corner is -6.14 ns, and 517
+and on electrical limits, because no design repair ran on the routed wires:
+with them, the worst setup slack at the slow corner is -6.14 ns, and 517
 pins are over the slew limit. The netlist of run `full` 4 was synthesized
 before the last RTL fix (the packer's MaxBurst2 limit), so its gate-level
 runs fail the test that found that fault. RTL freeze is not declared. Every
@@ -50,7 +50,7 @@ miss stands in `signoff/pending` with its figure.
 | Outline | 3:2 | 3,781 x 2,521 um core | run `full` 4 |
 | Size | about 31,000 cells planned; the size check allows 1.5 x 62,000 synthesized | 92,676 synthesized, 136,155 placed | run `full` 4 |
 | Scan | 8 balanced chains | 8 of 2,795 to 2,796 flip-flops, 2 lockup latches | run `full` 4 |
-| Scan shift | every chain intact | 8 of 8 after the tree | run `full` 3, scripts/scan_shift.py |
+| Scan shift | every chain intact | 8 of 8 after routing | run `full` 4, scripts/scan_shift.py on `6_final.odb` |
 | Port budgets and constraints | as specified | early sign-off run passes | CI |
 | Testbench | every run passes | 16 of 16 items, 12 runs | sign-off run `mut7` |
 | Coverage | 90% of lines and branches | 98.0% and 96.2% | sign-off run `mut7` |
