@@ -80,21 +80,18 @@ set_input_delay -clock rpl_clk -min 0.0 [get_ports rpl_ready]
 # Hold or budget the scan enable
 # Sign-off holds scan_en at 0, its value in operation. The flow leaves it free
 # with the mapper's budget, so that repair also sees the hold of the shift
-# paths. The setup of the enable and of every path into a scan data input is
-# cut here, because the shift mode times them against the 40 ns test clock.
-# Left in, the enable's tree of about 22,000 loads held setup repair at
-# -1.8 ns, and a chain link from scan_in across the die at -2.8 ns, which also
-# kept hold repair off the shift paths.
+# paths. The setup of the enable is cut here, because the shift mode times it
+# against the 40 ns test clock: left in, the enable's tree of about 22,000
+# loads held setup repair at -1.8 ns. The paths into the scan data inputs stay
+# timed, as sign-off times them with the enable held: a chain's first link
+# from its scan_in port read -1.10 ns in run full 4 while the flow had cut it,
+# so repair never buffered it.
 if {[info exists ::env(SCAN_EN_HELD)] && $::env(SCAN_EN_HELD)} {
     set_case_analysis 0 [get_ports scan_en]
 } else {
     set_input_delay {*}$core_clock -max 2.4 [get_ports scan_en]
     set_input_delay {*}$core_clock -min 0.0 [get_ports scan_en]
     set_false_path -setup -from [get_ports scan_en]
-    set scan_data_pins [get_pins -quiet -hierarchical */SCD]
-    if {[llength $scan_data_pins] > 0} {
-        set_false_path -setup -to $scan_data_pins
-    }
 }
 
 # Budget the scan chain ports

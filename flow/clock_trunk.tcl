@@ -163,6 +163,29 @@ set roots [dict create \
   clk_qtr [[[$block findInst u_clk_rst/u_qtr_mux/u_cell] findITerm X] getNet]]
 set tap_nets {}
 set trunk_nets {}
+
+# Put one buffer between the clk_core pin and everything it drives, the
+# divider flip-flops and clock multiplexers included. Without it the pin
+# drove the divider's three flip-flops with no tree between, at 187 ps of
+# clock slew at the typical corner against 150 ps (run full 4). The buffer
+# delays every sink of clk_core alike, so the divided clocks keep their phase.
+set port_net [dict get $roots clk_core]
+set pin_box [[lindex [[$block findBTerm clk_core] getBPins] 0] getBBox]
+set port_sinks {}
+foreach iterm [$port_net getITerms] {
+  if {[$iterm isInputSignal]} {
+    lappend port_sinks $iterm
+  }
+}
+set port_buffer_net [add_trunk_buffer $block clock_trunk_clk_core_port \
+  [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}] $port_net]
+foreach iterm $port_sinks {
+  $iterm disconnect
+  $iterm connect $port_buffer_net
+}
+dict set roots clk_core $port_buffer_net
+assign_ndr -ndr trunk_rule -net [$port_net getName]
+
 dict for {clock root_net} $roots {
   if {$root_net == "NULL"} {
     utl::error FLW 63 "Clock $clock has no root net"
@@ -209,11 +232,27 @@ dict for {clock root_net} $roots {
   # The clk_core pin's driver took 0.7 ns to switch the inputs of 32 chains.
   set chain_root [add_trunk_buffer $block clock_trunk_${clock}_root $root_x $root_y $root_net]
 
+  # Hold every trunk buffer to a fanout of 8: with more than 8 chains, the
+  # root drives a row of fan buffers at the root point, and each of them up to
+  # 8 chains. The root drove 24 chains in run full 4, against the sign-off
+  # fanout limit of 8.
+  set chain_count [dict size $taps]
+  set fan_nets [list $chain_root]
+  if {$chain_count > 8} {
+    set fan_nets {}
+    for {set fan 0} {$fan < ($chain_count + 7) / 8} {incr fan} {
+      lappend fan_nets [add_trunk_buffer $block clock_trunk_${clock}_fan$fan $root_x $root_y $chain_root]
+    }
+  }
+
   # Give every chain of a clock the same number of stages, to balance the taps
   set stages [expr {max(1, int(ceil($longest / $::trunk_step)))}]
+  set chain 0
   dict for {area tap} $taps {
     lassign $tap tap_x tap_y via_x
-    lassign [build_chain $block $chain_root clock_trunk_${clock}_${area} $root_x $root_y $tap_x $tap_y $via_x $stages] \
+    set fan_net [lindex $fan_nets [expr {$chain % [llength $fan_nets]}]]
+    incr chain
+    lassign [build_chain $block $fan_net clock_trunk_${clock}_${area} $root_x $root_y $tap_x $tap_y $via_x $stages] \
       tap_net length
     foreach iterm [dict get $groups $area] {
       $iterm disconnect
@@ -256,7 +295,9 @@ foreach net [$block getNets] {
   }
 }
 dict for {clock root_net} $roots {
-  assign_ndr -ndr trunk_rule -net [$root_net getName]
+  if {[lsearch -exact $trunk_nets [$root_net getName]] < 0} {
+    assign_ndr -ndr trunk_rule -net [$root_net getName]
+  }
 }
 
 # Build trees below the taps, behind the clock gates and on the PHY clock

@@ -84,10 +84,14 @@ export FLOW_SDC = $(PROJECT_ROOT)/constraints/func.sdc
 # Routing
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
-# Setup reads worse with global-route parasitics than after the tree, and
-# better again once extracted, so timing is repaired after the tree and by
-# the ECO stage on the routed database, not at global routing.
-export SKIP_INCREMENTAL_REPAIR = 1
+# Design and timing repair run on the global-route parasitics. Run full 4
+# skipped them and repaired only on the routed database, where setup repair
+# reached -3.84 ns from -6.14 ns and 517 pins were left over the slew limit.
+export SKIP_INCREMENTAL_REPAIR = 0
+# Leave a fifth of the slew and capacitance limits for the difference between
+# global-route estimates and extracted wires
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 # Each repair round after detailed routing reruns the router over the
 # changed nets, so two rounds bound the run time

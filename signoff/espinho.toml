@@ -8,6 +8,13 @@ synth = "build/flow/results/ihp-sg13g2/espinho/base/1_2_yosys.v"
 odb = "build/flow/results/ihp-sg13g2/espinho/base/6_final.odb"
 gds = "build/flow/results/ihp-sg13g2/espinho/base/6_final.gds"
 
+# Run the kit's main DRC deck and density rules, without its extra rules.
+# The extra rules alone ran past 75 minutes on the 3.8 x 2.5 mm core of run
+# full 4 without a result; a release run of a block over 10,000 cells leaves
+# them out as well.
+[decks]
+extra_rules = false
+
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
