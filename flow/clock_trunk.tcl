@@ -155,6 +155,73 @@ proc sink_groups {net areas} {
   return $groups
 }
 
+# Split each clock gate by tap area
+# A write scheduler gate drives one queue entry, whose bits lie along the
+# whole bit-sliced queue (139 flip-flops over 500 x 1,600 um in run full 4).
+# The tree behind such a gate took ten levels and about 1 ns more than the
+# ungated registers beside it, which set most of the clk_core skew and the
+# hold buffers on the queue paths. Each tap area with at least 8 of a gate's
+# registers now gets its own copy of the gate, placed among them.
+set min_gate_sinks 8
+set gate_copies 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![string match sg13g2_slgcp* [$master getName]] && ![string match sg13g2_lgcp* [$master getName]]} {
+    continue
+  }
+  set gated_net [[$inst findITerm GCLK] getNet]
+  if {$gated_net == "NULL"} {
+    continue
+  }
+
+  # Group the gated registers by area
+  set groups [dict create]
+  foreach iterm [$gated_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [pin_location $iterm] x y
+      dict lappend groups [area_of $areas $x $y] $iterm
+    }
+  }
+  set largest ""
+  dict for {area iterms} $groups {
+    if {$largest == "" || [llength $iterms] > [llength [dict get $groups $largest]]} {
+      set largest $area
+    }
+  }
+
+  # Leave small groups on the gate itself
+  dict for {area iterms} $groups {
+    if {$area == $largest || [llength $iterms] < $min_gate_sinks} {
+      continue
+    }
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach iterm $iterms {
+      lassign [pin_location $iterm] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    set copy [odb::dbInst_create $block $master "[$inst getName]_$area"]
+    $copy setLocation [expr {round($sum_x / [llength $iterms])}] [expr {round($sum_y / [llength $iterms])}]
+    $copy setPlacementStatus PLACED
+    foreach pin {CLK GATE SCE} {
+      set input [$inst findITerm $pin]
+      if {$input != "NULL" && [$input getNet] != "NULL"} {
+        [$copy findITerm $pin] connect [$input getNet]
+      }
+    }
+    set copy_net [odb::dbNet_create $block "[$gated_net getName]_$area"]
+    $copy_net setSigType CLOCK
+    [$copy findITerm GCLK] connect $copy_net
+    foreach iterm $iterms {
+      $iterm disconnect
+      $iterm connect $copy_net
+    }
+    incr gate_copies
+  }
+}
+utl::info FLW 66 "Added $gate_copies clock gate copies, one for each tap area of a gate's registers"
+
 # Build the trunks of the core clock and the two divided clocks
 create_ndr -name trunk_rule -width {Metal4:Metal5 *2} -spacing {Metal4:Metal5 *2}
 set roots [dict create \
