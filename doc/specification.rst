@@ -242,7 +242,8 @@ Clock tree
 
 The clock-generation point (the three divider flip-flops and the ``clk_half``
 and ``clk_qtr`` multiplexers) is fixed on the lowest row beside the
-``clk_core`` pin at the centre of the south edge. From there a trunk of
+``clk_core`` pin at the centre of the south edge, behind one sg13g2_buf_16
+that the pin drives alone. From there a trunk of
 sg13g2_buf_16 cells runs to a tap in each logic area that holds sinks of the
 clock: the two pin channels, and every tile of at most 600 um a side of the
 west and east regions and the south strip. A tap sits at the centre of its
@@ -252,11 +253,16 @@ macro columns. The first buffer of
 each trunk stands at the root, and the others are spread evenly along the
 path. Every trunk of one clock has the same number of stages, one for each
 500 um of its longest trunk, so that the taps of a clock are reached through
-equal buffer counts. Trunk nets carry a rule of double width and spacing on
-Metal4 and Metal5.
+equal buffer counts. A root with more than 8 trunks drives them through fan
+buffers at the root, 8 trunks at most each. Trunk nets carry a rule of double
+width and spacing on Metal4 and Metal5.
 
-The tree tool builds the trees below the taps, behind each clock gate and on
-the PHY clock, with clusters of 8 sinks at most. The constraints are read
+A clock gate whose registers lie in several tap areas is copied into each area
+that holds 8 or more of them, and the copy is placed among its registers. The
+write scheduler's queue is bit-sliced, so the registers of one entry span most
+of the west region, and one gate for all of them would put a deep tree behind
+it. The tree tool builds the trees below the taps, behind each clock gate and
+on the PHY clock, with clusters of 8 sinks at most. The constraints are read
 again once the tree is built, so that the port budgets count from the mean
 arrival of the registers they reach, and timing is then repaired.
 
