@@ -36,10 +36,9 @@ eco: $(RESULTS)/5_eco.done
 
 $(RESULTS)/5_eco.done: | route
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_5_eco_route
 	cp $(RESULTS)/5_route.odb $(RESULTS)/5_route_before_eco.odb
-	cp $(RESULTS)/5_route.sdc $(RESULTS)/5_route_before_eco.sdc
 	mv $(RESULTS)/5_route_eco.odb $(RESULTS)/5_route.odb
-	mv $(RESULTS)/5_route_eco.sdc $(RESULTS)/5_route.sdc
 	touch $@
 
 finish: eco

@@ -84,6 +84,7 @@ export PRE_CTS_TCL = $(FLOW_SCRIPTS)/clock_trunk.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
 export FLOW_SDC = $(PROJECT_ROOT)/constraints/func.sdc
+export SHIFT_SDC = $(PROJECT_ROOT)/constraints/shift.sdc
 
 # Routing
 export MIN_ROUTING_LAYER = Metal2

@@ -40,57 +40,26 @@ foreach inst [$block getInsts] {
 }
 
 # Repair with the extracted wires, then legalize
-source $::env(FASTROUTE_TCL)
 remove_fillers
-global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin 0 -repair_tns $::env(TNS_END_PERCENT) -skip_last_gasp -verbose
+repair_timing -setup -setup_margin 0 -repair_tns $::env(TNS_END_PERCENT) -skip_last_gasp \
+  -sequence $::env(SETUP_MOVE_SEQUENCE) -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 detailed_placement
 check_placement -verbose
 
-# Unroute every net on a new, resized or moved cell
-set changed_nets [dict create]
+# List every new, resized or moved cell for the routing step
+set changed [open $::env(RESULTS_DIR)/5_eco_changed.txt w]
 set changed_cells 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
     continue
   }
+  puts $changed $name
   incr changed_cells
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net != "NULL" && [$net getSigType] eq "SIGNAL"} {
-      dict set changed_nets [$net getName] $net
-    }
-  }
 }
-dict for {name net} $changed_nets {
-  set wire [$net getWire]
-  if {$wire != "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-utl::info FLW 80 "ECO changed $changed_cells cells and unrouted [dict size $changed_nets] nets"
+close $changed
+utl::info FLW 81 "ECO repair in the functional view changed $changed_cells cells"
 
-# Route the changed nets and fill again
-# The incremental route reports congestion that the full route did not
-# have (GRT-0116 in run full 4), so the detailed router resolves it.
-global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
-detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement
-
-# Report the result with the new wires
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/5_eco.spef
-read_spef $::env(RESULTS_DIR)/5_eco.spef
-puts "eco: after repair"
-report_worst_slack -max -digits 3
-report_worst_slack -min -digits 3
-report_tns -digits 1
-
-orfs_write_db $::env(RESULTS_DIR)/5_route_eco.odb
-orfs_write_sdc $::env(RESULTS_DIR)/5_route_eco.sdc
+orfs_write_db $::env(RESULTS_DIR)/5_eco_func.odb
