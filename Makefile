@@ -135,6 +135,7 @@ power-sources:
 # project's own checks. Every step runs, and the last line counts them.
 FINAL_ODB := $(RESULTS)/6_final.odb
 SIGNOFF_OUT ?= build/signoff-full
+SIGNOFF_CORES ?= 8
 
 .PHONY: power-sources signoff
 signoff:
@@ -145,7 +146,7 @@ signoff:
 		else failed=$$((failed + 1)); echo "signoff: $$name FAILED"; fi; }; \
 	step "flow to GDS" $(MAKE) flow; \
 	step "supply feed points" $(MAKE) power-sources; \
-	step "sign-off run" signoff run signoff/espinho.toml --out $(SIGNOFF_OUT); \
+	step "sign-off run" signoff run signoff/espinho.toml -j $(SIGNOFF_CORES) --record --out $(SIGNOFF_OUT); \
 	step "utilization" $(MAKE) utilization PLACED_ODB=$(FINAL_ODB); \
 	step "clock trees and crossings" $(MAKE) clocks CLOCK_ODB=$(FINAL_ODB) CLOCK_SPEF=$(RESULTS)/6_final.spef; \
 	step "latency bounds" $(MAKE) latency; \
