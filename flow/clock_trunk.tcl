@@ -164,7 +164,7 @@ proc sink_groups {net areas} {
 # registers now gets its own copy of the gate, placed among them.
 set min_gate_sinks 8
 set gate_copies 0
-foreach inst [$block getInsts] {
+foreach inst [expr {$::env(CLOCK_GATE_COPIES) ? [$block getInsts] : {}}] {
   set master [$inst getMaster]
   if {![string match sg13g2_slgcp* [$master getName]] && ![string match sg13g2_lgcp* [$master getName]]} {
     continue

@@ -74,10 +74,8 @@ export HOLD_SLACK_MARGIN = 0.05
 # every endpoint, which took hours at this size
 export TNS_END_PERCENT = 5
 export SKIP_LAST_GASP = 1
-# Setup repair without its buffering move. In run full 5 that move left 332
-# buffers after the tree, in chains of up to 26 sg13g2_buf_1 of fanout 1 on
-# the worst paths (2.7 ns on the packer's fill to verdict path).
-export SETUP_MOVE_SEQUENCE = unbuffer,sizeup,swap,clone,split
+# Copy clock gates into the tap areas of their registers
+export CLOCK_GATE_COPIES ?= 1
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/clock_trunk.tcl

@@ -42,8 +42,7 @@ foreach inst [$block getInsts] {
 # Repair with the extracted wires, then legalize
 remove_fillers
 repair_design
-repair_timing -setup -setup_margin 0 -repair_tns $::env(TNS_END_PERCENT) -skip_last_gasp \
-  -sequence $::env(SETUP_MOVE_SEQUENCE) -verbose
+repair_timing -setup -setup_margin 0 -repair_tns $::env(TNS_END_PERCENT) -skip_last_gasp -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 detailed_placement
 check_placement -verbose
