@@ -74,8 +74,11 @@ export HOLD_SLACK_MARGIN = 0.05
 # every endpoint, which took hours at this size
 export TNS_END_PERCENT = 5
 export SKIP_LAST_GASP = 1
-# Copy clock gates into the tap areas of their registers
-export CLOCK_GATE_COPIES ?= 1
+# Leave each clock gate whole. Copies of the gates in the tap areas of their
+# registers cut the clk_core skew only from 2.0 to 1.9 ns, while setup after
+# the tree and repair read -2.11 ns with them and -1.07 ns without (runs
+# full 6a and 6b), with 4,022 hold buffers against 3,762.
+export CLOCK_GATE_COPIES ?= 0
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/clock_trunk.tcl
