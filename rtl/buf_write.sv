@@ -26,10 +26,11 @@ module buf_write (
     localparam logic [6:0] DEPTH = 7'd60;
 
     // A segment entry is the bank bit over the 138 bits that go to the macros.
-    // The read multiplexers take it in four slices of at most 35 bits, and
-    // every slice has its own copy of the one-hot head.
-    localparam int SLICES = 4;
-    localparam int SLICE_WIDTH = 35;
+    // The read multiplexers take the 138 bits in eight slices of at most 18
+    // bits, and every slice has its own copy of the one-hot head. The bank bit
+    // feeds the issue decision and has a copy of its own.
+    localparam int SLICES = 8;
+    localparam int SLICE_WIDTH = 18;
 
     function automatic logic [4:0] advance(input logic [4:0] index);
         return (index == 5'(HALF - 1)) ? 5'd0 : index + 5'd1;
@@ -39,13 +40,22 @@ module buf_write (
         return {select[HALF-2:0], select[HALF-1]};
     endfunction
 
-    function automatic logic [138:0] pick_segment(input logic [HALF-1:0][138:0] entries, input logic [SLICES-1:0][HALF-1:0] select);
-        logic [138:0] result;
-        logic [138:0] mask;
+    function automatic logic [137:0] pick_segment(input logic [HALF-1:0][138:0] entries, input logic [SLICES-1:0][HALF-1:0] select);
+        logic [137:0] result;
         result = '0;
         for (int index = 0; index < HALF; index++) begin
-            mask = {{34{select[3][index]}}, {35{select[2][index]}}, {35{select[1][index]}}, {35{select[0][index]}}};
-            result = result | (entries[index] & mask);
+            for (int bit_index = 0; bit_index < 138; bit_index++) begin
+                result[bit_index] = result[bit_index] | (entries[index][bit_index] & select[bit_index / SLICE_WIDTH][index]);
+            end
+        end
+        return result;
+    endfunction
+
+    function automatic logic pick_bank(input logic [HALF-1:0][138:0] entries, input logic [HALF-1:0] select);
+        logic result;
+        result = 1'b0;
+        for (int index = 0; index < HALF; index++) begin
+            result = result | (entries[index][138] & select[index]);
         end
         return result;
     endfunction
@@ -213,6 +223,8 @@ module buf_write (
     logic [4:0]                  odd_head;
     logic [SLICES-1:0][HALF-1:0] even_select;
     logic [SLICES-1:0][HALF-1:0] odd_select;
+    logic [HALF-1:0]             even_bank_select;
+    logic [HALF-1:0]             odd_bank_select;
     logic [138:0]                even_oldest;
     logic [138:0]                odd_oldest;
 
@@ -226,8 +238,10 @@ module buf_write (
     // bank bit feeds the issue decision and is selected apart, from its own
     // copies of the steering, bypass and room flags. These copies are stored
     // inverted so that synthesis cannot merge them with the shared flags.
-    logic [138:0] even_picked;
-    logic [138:0] odd_picked;
+    logic [137:0] even_picked;
+    logic [137:0] odd_picked;
+    logic         even_bank_picked;
+    logic         odd_bank_picked;
     logic         even_from_first;
     logic         even_from_second;
     logic         odd_from_first;
@@ -248,6 +262,8 @@ module buf_write (
 
     assign even_picked = pick_segment(even_table, even_select);
     assign odd_picked = pick_segment(odd_table, odd_select);
+    assign even_bank_picked = pick_bank(even_table, even_bank_select);
+    assign odd_bank_picked = pick_bank(odd_table, odd_bank_select);
 
     assign even_from_first = even_write & even_meets & ~tail_odd & seg_valid[0];
     assign even_from_second = even_write & even_meets & ~(~tail_odd & seg_valid[0]);
@@ -274,14 +290,14 @@ module buf_write (
 
     always_comb begin
         if (!bank_even_pass) begin
-            even_oldest[138] = even_picked[138];
+            even_oldest[138] = even_bank_picked;
         end else if (~bank_odd & seg_valid[0]) begin
             even_oldest[138] = seg_addr[0];
         end else begin
             even_oldest[138] = seg_addr[11];
         end
         if (!bank_odd_pass) begin
-            odd_oldest[138] = odd_picked[138];
+            odd_oldest[138] = odd_bank_picked;
         end else if (bank_odd & seg_valid[0]) begin
             odd_oldest[138] = seg_addr[0];
         end else begin
@@ -395,11 +411,13 @@ module buf_write (
         if (!rst_n) begin
             even_head <= 5'd0;
             even_select <= {SLICES{HALF'(1)}};
+            even_bank_select <= HALF'(1);
         end else begin
             even_head <= advance(even_head);
             for (int slice = 0; slice < SLICES; slice++) begin
                 even_select[slice] <= rotate(even_select[slice]);
             end
+            even_bank_select <= rotate(even_bank_select);
         end
     end
 
@@ -407,11 +425,13 @@ module buf_write (
         if (!rst_n) begin
             odd_head <= 5'd0;
             odd_select <= {SLICES{HALF'(1)}};
+            odd_bank_select <= HALF'(1);
         end else begin
             odd_head <= advance(odd_head);
             for (int slice = 0; slice < SLICES; slice++) begin
                 odd_select[slice] <= rotate(odd_select[slice]);
             end
+            odd_bank_select <= rotate(odd_bank_select);
         end
     end
 
@@ -815,6 +835,8 @@ module buf_write (
 
 
     // Check that the packer keeps within the free counts
+    even_bank_head: assert property (@(posedge clk) disable iff (!rst_n) even_bank_select == even_select[0]);
+    odd_bank_head: assert property (@(posedge clk) disable iff (!rst_n) odd_bank_select == odd_select[0]);
     segment_accepted: assert property (@(posedge clk) disable iff (!rst_n) seg_accept == seg_valid);
     descriptor_accepted: assert property (@(posedge clk) disable iff (!rst_n) desc_accept == desc_valid);
     // The staged descriptor is exact only before an edge to an even count,

@@ -24,6 +24,7 @@ module spi_fifo (
     logic       full;
     logic       write;
     logic [4:0] write_binary_next;
+    logic [DEPTH-1:0] write_select;
 
     assign full = write_gray == {~read_gray_spi[4:3], read_gray_spi[2:0]};
     assign write = spi_valid & ~full;
@@ -33,13 +34,18 @@ module spi_fifo (
         if (!spi_wr_rst_n) begin
             write_binary <= '0;
             write_gray <= '0;
+            write_select <= DEPTH'(1);
         end else if (write) begin
             write_binary <= write_binary_next;
             write_gray <= write_binary_next ^ (write_binary_next >> 1);
+            write_select <= {write_select[DEPTH-2:0], write_select[DEPTH-1]};
         end
     end
 
     // Entries, one gated bank each
+    // The write pointer is kept one-hot as well, so that spi_valid reaches
+    // each gate enable through a single AND. The gates sit early on the
+    // clk_spi tree and leave little of the input budget.
     logic [DEPTH-1:0][67:0] entry;
 
     for (genvar i = 0; i < DEPTH; i++) begin : g_entry
@@ -47,7 +53,7 @@ module spi_fifo (
 
         clock_gate u_gate (
             .clk        (clk_spi),
-            .enable     (write && write_binary[3:0] == i),
+            .enable     (write & write_select[i]),
             .test_enable(scan_en),
             .gated_clk  (entry_clk)
         );
@@ -130,5 +136,8 @@ module spi_fifo (
             {word_ctl, word_data} <= read_word;
         end
     end
+
+    write_select_decoded: assert property (@(posedge clk_spi) disable iff (!spi_wr_rst_n)
+        write_select == DEPTH'(1) << write_binary[3:0]);
 
 endmodule

@@ -365,12 +365,17 @@ module spi_pack #(
     logic [6:0]              burst1_range;
     logic [6:0]              burst2;
     logic [8:0]              cut_threshold [3];
+    logic [8:0]              cut_threshold_next [3];
     logic [NUM_CHANNELS-1:0] release_match;
     logic [9:0]              release_limit [6];
     logic [8:0]              release_step [3];
 
     // Limit MaxBurst2 to MaxBurst1, as the credit unit does
     assign burst1_range = max_burst1 == 0 ? 7'd1 : (max_burst1 > 7'd64 ? 7'd64 : max_burst1);
+
+    for (genvar k = 0; k < 3; k++) begin : g_threshold
+        assign cut_threshold_next[k] = 9'(REGION - k) - 9'(burst2);
+    end
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -381,9 +386,7 @@ module spi_pack #(
             release_step <= '{default: '0};
         end else begin
             burst2 <= max_burst2 == 0 ? 7'd1 : (max_burst2 > burst1_range ? burst1_range : max_burst2);
-            for (int k = 0; k < 3; k++) begin
-                cut_threshold[k] <= 9'(REGION - k) - 9'(burst2);
-            end
+            cut_threshold <= cut_threshold_next;
             for (int c = 0; c < NUM_CHANNELS; c++) begin
                 release_match[c] <= release_valid && release_chan == 5'(c);
             end
@@ -714,6 +717,9 @@ module spi_pack #(
     // open packet that holds every used segment.
     channel_t                channel [NUM_CHANNELS];
     logic [3:0]              short_of [NUM_CHANNELS];
+    logic [2:0]              cut_above [NUM_CHANNELS];
+    logic [NUM_CHANNELS-1:0] holds_even;
+    logic [NUM_CHANNELS-1:0] fill_empty;
     logic                    config_open;
     logic [2:0]              write_replay;
     logic [1:0]              seg_count_replay;
@@ -914,8 +920,8 @@ module spi_pack #(
         logic [1:0] count;
         logic       reopened;
         logic [1:0] ahead;
-        logic [8:0] fill_now;
-        logic [8:0] segs_now;
+        logic       even_now;
+        logic       empty_now;
         logic [2:0] at_threshold;
 
         for (int k = 0; k < 3; k++) begin
@@ -956,20 +962,21 @@ module spi_pack #(
             flags_loaded[k].room_two = count < 2'd3 && !short[count+1];
 
             // Cut rule flags of the continued burst
+            // The compares with the fill are registered per channel, so only
+            // flags pass the select.
             if (k == 0) begin
-                fill_now = '0;
-                segs_now = '0;
+                at_threshold = '0;
+                even_now = 1'b0;
+                empty_now = 1'b0;
                 for (int c = 0; c < NUM_CHANNELS; c++) begin
                     if (piece_select[0][c]) begin
-                        fill_now = fill_now | channel[c].fill;
-                        segs_now = segs_now | channel[c].segs;
+                        at_threshold = at_threshold | cut_above[c];
+                        even_now = even_now | holds_even[c];
+                        empty_now = empty_now | fill_empty[c];
                     end
                 end
-                for (int s = 0; s < 3; s++) begin
-                    at_threshold[s] = fill_now >= cut_threshold[s];
-                end
                 flags_loaded[0].above = at_threshold[count];
-                flags_loaded[0].holds_all = reopened ? fill_now == 0 && ahead == 0 : segs_now == fill_now;
+                flags_loaded[0].holds_all = reopened ? empty_now && ahead == 0 : even_now;
             end
         end
         for (int k = 0; k < 2; k++) begin
@@ -1178,6 +1185,9 @@ module spi_pack #(
 
     channel_t                channel_next [NUM_CHANNELS];
     logic [3:0]              short_of_next [NUM_CHANNELS];
+    logic [2:0]              cut_above_next [NUM_CHANNELS];
+    logic [NUM_CHANNELS-1:0] holds_even_next;
+    logic [NUM_CHANNELS-1:0] fill_empty_next;
     logic [NUM_CHANNELS-1:0] segs_held;
     logic [NUM_CHANNELS-1:0] segs_held_next;
     logic [NUM_CHANNELS-1:0] quiet_close;
@@ -1248,6 +1258,13 @@ module spi_pack #(
             next.owed_start = owed_start_now[c];
             channel_next[c] = next;
             short_of_next[c] = short_step[count];
+
+            // Compare the new fill for the cut rule
+            for (int t = 0; t < 3; t++) begin
+                cut_above_next[c][t] = next.fill >= cut_threshold_next[t];
+            end
+            holds_even_next[c] = next.segs == next.fill;
+            fill_empty_next[c] = next.fill == 0;
             segs_held_next[c] = reopened ? since != 0 : segs_held[c] || count != 0;
         end
     end
@@ -1257,13 +1274,19 @@ module spi_pack #(
             for (int c = 0; c < NUM_CHANNELS; c++) begin
                 channel[c] <= '0;
                 short_of[c] <= '0;
+                cut_above[c] <= '0;
             end
+            holds_even <= '1;
+            fill_empty <= '1;
             owing <= '0;
             quiet_pending <= '0;
             segs_held <= '0;
         end else begin
             channel <= channel_next;
             short_of <= short_of_next;
+            cut_above <= cut_above_next;
+            holds_even <= holds_even_next;
+            fill_empty <= fill_empty_next;
             owing <= owed_pending & ~sweep_hit;
             quiet_pending <= quiet_close & segs_held;
             segs_held <= segs_held_next;
@@ -1832,6 +1855,13 @@ module spi_pack #(
         room_follows_fill: assert property (@(posedge clk) disable iff (!rst_n)
             short_of[c] == {channel[c].fill > 9'(REGION - 4), channel[c].fill > 9'(REGION - 3),
                             channel[c].fill > 9'(REGION - 2), channel[c].fill > 9'(REGION - 1)});
+        cut_follows_fill: assert property (@(posedge clk) disable iff (!rst_n)
+            cut_above[c] == {channel[c].fill >= cut_threshold[2], channel[c].fill >= cut_threshold[1],
+                             channel[c].fill >= cut_threshold[0]});
+        even_follows_fill: assert property (@(posedge clk) disable iff (!rst_n)
+            holds_even[c] == (channel[c].segs == channel[c].fill));
+        empty_follows_fill: assert property (@(posedge clk) disable iff (!rst_n)
+            fill_empty[c] == (channel[c].fill == 0));
         release_within_fill: assert property (@(posedge clk) disable iff (!rst_n)
             !release_match[c] || 10'(channel[c].fill) + 10'(REGION - 1) >= release_limit[0]);
     end
