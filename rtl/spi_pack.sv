@@ -377,6 +377,13 @@ module spi_pack #(
         assign cut_threshold_next[k] = 9'(REGION - k) - 9'(burst2);
     end
 
+    // Offer the next threshold less every sum of step and offset
+    logic [8:0] cut_limit [5];
+
+    for (genvar u = 0; u < 5; u++) begin : g_cut_limit
+        assign cut_limit[u] = 9'(REGION - u) - 9'(burst2);
+    end
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             burst2 <= 7'd1;
@@ -1205,6 +1212,8 @@ module spi_pack #(
         logic [8:0]              fill_step [3];
         logic [8:0]              segs_step [3];
         logic [3:0]              short_step [3];
+        logic [4:0]              reaches;
+        logic [2:0]              small_step;
 
         for (int c = 0; c < NUM_CHANNELS; c++) begin
             next = channel[c];
@@ -1259,12 +1268,21 @@ module spi_pack #(
             channel_next[c] = next;
             short_of_next[c] = short_step[count];
 
-            // Compare the new fill for the cut rule
-            for (int t = 0; t < 3; t++) begin
-                cut_above_next[c][t] = next.fill >= cut_threshold_next[t];
+            // Compare for the cut rule before the step is picked
+            // The fill after a release is never below zero, so the compare of
+            // the unstepped fill with the limit less the step is exact.
+            for (int u = 0; u < 5; u++) begin
+                reaches[u] = fill_step[0] >= cut_limit[u];
             end
-            holds_even_next[c] = next.segs == next.fill;
-            fill_empty_next[c] = next.fill == 0;
+            for (int t = 0; t < 3; t++) begin
+                cut_above_next[c][t] = reaches[count+t];
+            end
+            for (int s = 0; s < 3; s++) begin
+                small_step[s] = fill_step[s][8:2] == 0;
+            end
+            holds_even_next[c] = reopened ? small_step[count] && fill_step[count][1:0] == since
+                                          : channel[c].segs == fill_step[0];
+            fill_empty_next[c] = small_step[count] && fill_step[count][1:0] == 0;
             segs_held_next[c] = reopened ? since != 0 : segs_held[c] || count != 0;
         end
     end
