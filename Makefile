@@ -10,7 +10,7 @@ REPORTS := $(WORK_HOME)/reports/ihp-sg13g2/espinho/base
 ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	WORK_HOME=$(WORK_HOME) NUM_CORES=$(NUM_CORES)
 
-.PHONY: synth floorplan place cts route eco finish flow views picture ci-flow
+.PHONY: synth floorplan place cts route eco finish flow views picture ci-flow lockstep
 
 synth:
 	$(ORFS) synth
@@ -169,3 +169,7 @@ ci:
 	step "flow through global placement" $(MAKE) ci-flow; \
 	echo "ci: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# Compare reworked units with an earlier revision, cycle by cycle
+lockstep:
+	$(MAKE) -C tests/lockstep BUILD=$(CURDIR)/build/lockstep

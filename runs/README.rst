@@ -123,6 +123,14 @@ stage was not reached.
      - -
      - -
      - 94,983 cells, 22,804 flip-flops, 4.03 mm2 with macros
+   * - ``unit`` 2, packer cut flags, bank head copy, one-hot FIFO pointer
+     - unit synthesis at 3.6 ns; sign-off ``lock``, ``design``, ``bench``, ``coverage`` and ``mutants``
+     - -0.31 (``spi_pack`` at 3.6 ns, was -0.45)
+     - -
+     - -
+     - -
+     - -
+     - -
 
 Records: ``floorplan-grid.rst`` (stand-in netlist), ``base-place.rst`` (first
 full-size placement), ``place-regions.rst`` (timing-driven placement against
@@ -134,4 +142,5 @@ the region guides), ``place-scan.rst`` (placement with the chains stitched),
 credit unit), ``full-1.rst`` (runs ``full`` 1 to 3: placement, clock tree,
 timing after the tree and global routing), ``full-4.rst`` (run ``full`` 4:
 the chain-order fault, routing, GDS and the sign-off run), ``synth-keep.rst``
-(synthesis that keeps every register for the comparison with the RTL).
+(synthesis that keeps every register for the comparison with the RTL),
+``unit-timing-2.rst`` (the packer, write scheduler and FIFO after run ``full`` 5).
