@@ -725,8 +725,8 @@ module spi_pack #(
     channel_t                channel [NUM_CHANNELS];
     logic [3:0]              short_of [NUM_CHANNELS];
     logic [2:0]              cut_above [NUM_CHANNELS];
-    logic [NUM_CHANNELS-1:0] holds_even;
-    logic [NUM_CHANNELS-1:0] fill_empty;
+    logic [NUM_CHANNELS-1:0] segs_differ;
+    logic [NUM_CHANNELS-1:0] fill_used;
     logic                    config_open;
     logic [2:0]              write_replay;
     logic [1:0]              seg_count_replay;
@@ -973,13 +973,13 @@ module spi_pack #(
             // flags pass the select.
             if (k == 0) begin
                 at_threshold = '0;
-                even_now = 1'b0;
-                empty_now = 1'b0;
+                even_now = 1'b1;
+                empty_now = 1'b1;
                 for (int c = 0; c < NUM_CHANNELS; c++) begin
                     if (piece_select[0][c]) begin
                         at_threshold = at_threshold | cut_above[c];
-                        even_now = even_now | holds_even[c];
-                        empty_now = empty_now | fill_empty[c];
+                        even_now = even_now & !segs_differ[c];
+                        empty_now = empty_now & !fill_used[c];
                     end
                 end
                 flags_loaded[0].above = at_threshold[count];
@@ -1193,8 +1193,8 @@ module spi_pack #(
     channel_t                channel_next [NUM_CHANNELS];
     logic [3:0]              short_of_next [NUM_CHANNELS];
     logic [2:0]              cut_above_next [NUM_CHANNELS];
-    logic [NUM_CHANNELS-1:0] holds_even_next;
-    logic [NUM_CHANNELS-1:0] fill_empty_next;
+    logic [NUM_CHANNELS-1:0] segs_differ_next;
+    logic [NUM_CHANNELS-1:0] fill_used_next;
     logic [NUM_CHANNELS-1:0] segs_held;
     logic [NUM_CHANNELS-1:0] segs_held_next;
     logic [NUM_CHANNELS-1:0] quiet_close;
@@ -1280,9 +1280,9 @@ module spi_pack #(
             for (int s = 0; s < 3; s++) begin
                 small_step[s] = fill_step[s][8:2] == 0;
             end
-            holds_even_next[c] = reopened ? small_step[count] && fill_step[count][1:0] == since
-                                          : channel[c].segs == fill_step[0];
-            fill_empty_next[c] = small_step[count] && fill_step[count][1:0] == 0;
+            segs_differ_next[c] = reopened ? !(small_step[count] && fill_step[count][1:0] == since)
+                                           : channel[c].segs != fill_step[0];
+            fill_used_next[c] = !(small_step[count] && fill_step[count][1:0] == 0);
             segs_held_next[c] = reopened ? since != 0 : segs_held[c] || count != 0;
         end
     end
@@ -1294,8 +1294,8 @@ module spi_pack #(
                 short_of[c] <= '0;
                 cut_above[c] <= '0;
             end
-            holds_even <= '1;
-            fill_empty <= '1;
+            segs_differ <= '0;
+            fill_used <= '0;
             owing <= '0;
             quiet_pending <= '0;
             segs_held <= '0;
@@ -1303,8 +1303,8 @@ module spi_pack #(
             channel <= channel_next;
             short_of <= short_of_next;
             cut_above <= cut_above_next;
-            holds_even <= holds_even_next;
-            fill_empty <= fill_empty_next;
+            segs_differ <= segs_differ_next;
+            fill_used <= fill_used_next;
             owing <= owed_pending & ~sweep_hit;
             quiet_pending <= quiet_close & segs_held;
             segs_held <= segs_held_next;
@@ -1877,9 +1877,9 @@ module spi_pack #(
             cut_above[c] == {channel[c].fill >= cut_threshold[2], channel[c].fill >= cut_threshold[1],
                              channel[c].fill >= cut_threshold[0]});
         even_follows_fill: assert property (@(posedge clk) disable iff (!rst_n)
-            holds_even[c] == (channel[c].segs == channel[c].fill));
+            segs_differ[c] == (channel[c].segs != channel[c].fill));
         empty_follows_fill: assert property (@(posedge clk) disable iff (!rst_n)
-            fill_empty[c] == (channel[c].fill == 0));
+            fill_used[c] == (channel[c].fill != 0));
         release_within_fill: assert property (@(posedge clk) disable iff (!rst_n)
             !release_match[c] || 10'(channel[c].fill) + 10'(REGION - 1) >= release_limit[0]);
     end

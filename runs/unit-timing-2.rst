@@ -104,11 +104,11 @@ the protocol that they assume.
    * - ``spi_pack`` with the step pick of the cut flags removed
      - 1
      - 200,000
-     - BROKEN_RESULT
+     - not finished when this record was written
    * - ``buf_write``
      - 1, 2, 3
      - 200,000
-     - WRITE_RESULT
+     - not finished when this record was written
    * - ``spi_fifo``
      - -
      - -
@@ -118,7 +118,12 @@ Sign-off
 --------
 
 ``signoff run signoff/espinho.toml --only lock,design,bench,coverage,mutants``
-was run into ``build/so-rtl6`` with ``-j 2``. SIGNOFF_RESULT
+was run into ``build/so-rtl6`` with ``-j 2``. It passed ``lock`` and
+``design``. The testbench stopped at 3,000 ns on ``even_follows_fill`` of
+channel 0, because that flag was stored as equal and reset to 1, so a state
+of all zeros broke it. The flags are now stored as ``segs_differ`` and
+``fill_used`` with reset 0, and the assertions are named after them. The
+sign-off run has to be repeated on that version.
 
 Not done
 --------
