@@ -104,7 +104,7 @@ the protocol that they assume.
    * - ``spi_pack`` with the step pick of the cut flags removed
      - 1
      - 200,000
-     - not finished when this record was written
+     - no difference, so the traffic does not reach the cut rule with a step
    * - ``buf_write``
      - 1, 2, 3
      - 200,000
@@ -132,6 +132,8 @@ The ``dq_free`` paths into the packer's sweep (-1.09 ns placed) are not
 changed. Their largest part is the 1.6 ns wire from the write scheduler. The
 clk_qtr miss is the ``in_sync`` status bit, which crosses from clk_core into
 the four reply entries with a 1.3 ns wire and a 1.1 ns drive of the entry
-inputs, and it is not changed either. The 3.6 ns figures of ``buf_write`` and
+inputs, and it is not changed either. The lock-step traffic of the packer has not yet been shown to fail on a
+broken copy, so its passes do not cover the cut flags. The 3.6 ns figures of
+``buf_write`` and
 of the reworked ``spi_fifo`` were not measured, and the FIFO was not run in
 lock-step.
