@@ -357,25 +357,21 @@ module spi_pack #(
     endfunction
 
     // Input registers for configuration and release
-    // The cut threshold is kept less 0, 1 and 2 so that the fill can be
-    // compared with it before the segments of the previous word are added.
-    // The release is kept as a decoded channel and as fill limits and steps
+    // The cut threshold less 0, 1 and 2 is read only by the cut flag check.
+    // It is stored inverted so that the zero state of power-up, which lasts
+    // until the first reset reaches the packer, agrees with the zero flags
+    // and fill. The release is kept as a decoded channel and as fill limits and steps
     // offset by the released count, so that the write-back needs no
     // subtraction ahead of its compares and adds.
     logic [6:0]              burst1_range;
     logic [6:0]              burst2;
-    logic [8:0]              cut_threshold [3];
-    logic [8:0]              cut_threshold_next [3];
+    logic [8:0]              cut_threshold_n [3];
     logic [NUM_CHANNELS-1:0] release_match;
     logic [9:0]              release_limit [6];
     logic [8:0]              release_step [3];
 
     // Limit MaxBurst2 to MaxBurst1, as the credit unit does
     assign burst1_range = max_burst1 == 0 ? 7'd1 : (max_burst1 > 7'd64 ? 7'd64 : max_burst1);
-
-    for (genvar k = 0; k < 3; k++) begin : g_threshold
-        assign cut_threshold_next[k] = 9'(REGION - k) - 9'(burst2);
-    end
 
     // Offer the next threshold less every sum of step and offset
     logic [8:0] cut_limit [5];
@@ -387,13 +383,15 @@ module spi_pack #(
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             burst2 <= 7'd1;
-            cut_threshold <= '{9'(REGION - 1), 9'(REGION - 2), 9'(REGION - 3)};
+            cut_threshold_n <= '{~9'(REGION - 1), ~9'(REGION - 2), ~9'(REGION - 3)};
             release_match <= '0;
             release_limit <= '{default: '0};
             release_step <= '{default: '0};
         end else begin
             burst2 <= max_burst2 == 0 ? 7'd1 : (max_burst2 > burst1_range ? burst1_range : max_burst2);
-            cut_threshold <= cut_threshold_next;
+            for (int k = 0; k < 3; k++) begin
+                cut_threshold_n[k] <= ~(9'(REGION - k) - 9'(burst2));
+            end
             for (int c = 0; c < NUM_CHANNELS; c++) begin
                 release_match[c] <= release_valid && release_chan == 5'(c);
             end
@@ -1270,7 +1268,10 @@ module spi_pack #(
 
             // Compare for the cut rule before the step is picked
             // The fill after a release is never below zero, so the compare of
-            // the unstepped fill with the limit less the step is exact.
+            // the unstepped fill with the limit less the step is exact. Every
+            // channel's flags are formed again in every cycle, so a change of
+            // MaxBurst1 or MaxBurst2 reaches them in the cycle that it reaches
+            // the threshold.
             for (int u = 0; u < 5; u++) begin
                 reaches[u] = fill_step[0] >= cut_limit[u];
             end
@@ -1874,8 +1875,8 @@ module spi_pack #(
             short_of[c] == {channel[c].fill > 9'(REGION - 4), channel[c].fill > 9'(REGION - 3),
                             channel[c].fill > 9'(REGION - 2), channel[c].fill > 9'(REGION - 1)});
         cut_follows_fill: assert property (@(posedge clk) disable iff (!rst_n)
-            cut_above[c] == {channel[c].fill >= cut_threshold[2], channel[c].fill >= cut_threshold[1],
-                             channel[c].fill >= cut_threshold[0]});
+            cut_above[c] == {channel[c].fill >= ~cut_threshold_n[2], channel[c].fill >= ~cut_threshold_n[1],
+                             channel[c].fill >= ~cut_threshold_n[0]});
         even_follows_fill: assert property (@(posedge clk) disable iff (!rst_n)
             segs_differ[c] == (channel[c].segs != channel[c].fill));
         empty_follows_fill: assert property (@(posedge clk) disable iff (!rst_n)
