@@ -21,38 +21,93 @@ static bool chance(unsigned percent) {
 
 #if defined(UNIT_SPI_PACK)
 
-// Drive bursts on a few channels in time order, lane 3 first, with fills
-// kept near the cut threshold by scarce releases
+static unsigned channel_fill(PAIR *top, unsigned target) {
+    unsigned low = target * 9;
+    uint64_t word = top->fill[low / 32];
+    if (low / 32 + 1 < 5) {
+        word |= (uint64_t)top->fill[low / 32 + 1] << 32;
+    }
+    return (word >> (low % 32)) & 0x1ff;
+}
+
+// Pick a burst size in blocks, mostly small, sometimes out of range
+static unsigned burst_setting() {
+    unsigned roll = draw(100);
+    if (roll < 70) {
+        return 1 + draw(16);
+    } else if (roll < 90) {
+        return 17 + draw(48);
+    }
+    return roll < 95 ? 0 : 65 + draw(63);
+}
+
+// Send legal bursts of 16-bit lanes, lane 3 first, on a few channels at a
+// time. Most packets are long enough to fill a region of 128 segments, and
+// a channel is released only while it has no open packet, mostly in full,
+// so that a new packet often holds every used segment when it reaches the
+// cut threshold. MaxBurst1 and MaxBurst2 change in mid-traffic.
 static void drive(PAIR *top, uint64_t cycle) {
-    static unsigned free_count = 40;
-    static unsigned desc_count = 40;
+    static unsigned free_count = 60;
+    static unsigned desc_count = 60;
     static unsigned channel = 0;
+    static unsigned base = 0;
+    static unsigned burst_left = 0;
+    static int packet_left[16];
     static bool open[16];
     static bool released;
+    static uint64_t next_setting = 0;
     uint8_t kind = 0;
     uint32_t address = 0;
     uint8_t sop = 0;
     uint8_t eops = 0;
 
-    for (int t = 0; t < 4; t++) {
+    // Move traffic to another group of channels now and then
+    if (cycle % 20000 == 0) {
+        base = draw(14);
+    }
+
+    // Leave a whole word idle now and then, as the input FIFO does when it
+    // runs dry, which leaves a burst's channel unwritten for a cycle
+    bool idle = chance(8);
+
+    for (int t = 0; t < 4 && !idle; t++) {
         int lane = 3 - t;
-        unsigned roll = draw(100);
-        if (roll < 70) {
+        if (burst_left > 0) {
             kind |= 1 << (2 * lane);
             address |= channel << (8 * lane);
             if (!open[channel]) {
                 sop |= 1 << lane;
                 open[channel] = true;
             }
-        } else if (roll < 95) {
-            unsigned end = chance(50) ? 2 + draw(2) : draw(2);
-            kind |= (roll < 93 ? 2 : 3) << (2 * lane);
-            address |= channel << (8 * lane);
-            eops |= end << (2 * lane);
-            if (end >= 2 || roll >= 93) {
-                open[channel] = false;
-            }
-            channel = draw(4) + (chance(20) ? draw(12) : 0);
+            burst_left--;
+            packet_left[channel]--;
+            continue;
+        }
+
+        // End the burst, with EOP when the packet is done
+        unsigned end = 0;
+        bool close = false;
+        if (open[channel] && packet_left[channel] <= 0) {
+            end = 2 + draw(2);
+        } else if (open[channel] && chance(1)) {
+            end = chance(50) ? 1 : 0;
+            close = end == 0;
+        }
+        kind |= (close ? 3 : 2) << (2 * lane);
+        address |= channel << (8 * lane);
+        eops |= end << (2 * lane);
+        if (end != 0 || close) {
+            open[channel] = false;
+        }
+
+        // Start the next burst
+        channel = base + draw(3);
+        if (!open[channel]) {
+            packet_left[channel] = chance(30) ? 1 + draw(40) : 700 + draw(500);
+        }
+        burst_left = 8 * (1 + draw(16));
+        if ((int)burst_left >= packet_left[channel]) {
+            burst_left = packet_left[channel];
         }
     }
     top->lane_kind = kind;
@@ -61,27 +116,26 @@ static void drive(PAIR *top, uint64_t cycle) {
     top->lane_eops = eops;
     top->lane_data = generator();
 
-    if (cycle % 4096 == 0) {
-        top->max_burst1 = draw(80);
-        top->max_burst2 = draw(80);
+    if (cycle >= next_setting) {
+        top->max_burst1 = burst_setting();
+        top->max_burst2 = burst_setting();
+        next_setting = cycle + 10 + draw(chance(50) ? 200 : 3000);
     }
 
-    // Release at most every other cycle, and never more than the fill
-    unsigned target = draw(16);
-    unsigned fill = (top->fill[target * 9 / 32] >> (target * 9 % 32)) & 0x1ff;
-    if (target * 9 % 32 > 23) {
-        fill = (((uint64_t)top->fill[target * 9 / 32 + 1] << 32 | top->fill[target * 9 / 32]) >> (target * 9 % 32)) & 0x1ff;
-    }
-    top->release_valid = !released && chance(10) && fill > 0;
+    // Release at most every other cycle, never past the fill, and only a
+    // channel without an open packet
+    unsigned target = base + draw(3);
+    unsigned fill = channel_fill(top, target);
+    top->release_valid = !released && !open[target] && chance(10) && fill > 0;
     top->release_chan = target;
-    top->release_count = fill > 0 ? 1 + draw(fill < 16 ? fill : 16) : 0;
+    top->release_count = fill == 0 ? 0 : (chance(70) ? fill : 1 + draw(fill));
     released = top->release_valid;
 
-    if (chance(5)) {
-        free_count = draw(61);
+    if (chance(2)) {
+        free_count = chance(80) ? 40 + draw(21) : draw(40);
     }
-    if (chance(5)) {
-        desc_count = 20 + draw(41);
+    if (chance(2)) {
+        desc_count = chance(80) ? 40 + draw(21) : draw(40);
     }
     top->wq_free = free_count;
     top->dq_free = desc_count;
@@ -122,6 +176,7 @@ int main(int argc, char **argv) {
     auto context = std::make_unique<VerilatedContext>();
     auto top = std::make_unique<PAIR>(context.get());
     uint64_t busy = 0;
+    uint64_t cuts = 0;
 
     // Leave the units' assertions off, because random inputs break the
     // protocol that they assume. The testbench checks them.
@@ -191,15 +246,18 @@ int main(int argc, char **argv) {
         }
 #if defined(UNIT_SPI_PACK)
         busy += top->seg_valid != 0 || top->cut_event != 0;
+        cuts += top->cut_event != 0;
 #else
         busy += top->bank_write != 0;
 #endif
         if (cycle % 50000 == 0 && cycle > 0) {
-            printf("  cycle %llu, %llu active\n", (unsigned long long)cycle, (unsigned long long)busy);
+            printf("  cycle %llu, %llu active, %llu with a cut\n", (unsigned long long)cycle,
+                   (unsigned long long)busy, (unsigned long long)cuts);
         }
     }
 #endif
-    printf("PASS: %s seed %llu, %llu cycles, %llu with output activity\n", UNIT_NAME,
-           (unsigned long long)seed, (unsigned long long)cycles, (unsigned long long)busy);
+    printf("PASS: %s seed %llu, %llu cycles, %llu with output activity, %llu with a cut\n", UNIT_NAME,
+           (unsigned long long)seed, (unsigned long long)cycles, (unsigned long long)busy,
+           (unsigned long long)cuts);
     return 0;
 }
