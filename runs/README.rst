@@ -124,8 +124,8 @@ stage was not reached.
      - -
      - 94,983 cells, 22,804 flip-flops, 4.03 mm2 with macros
    * - ``unit`` 2, packer cut flags, bank head copy, one-hot FIFO pointer
-     - unit synthesis at 3.6 ns; sign-off ``lock``, ``design``, ``bench``, ``coverage`` and ``mutants``
-     - -0.31 (``spi_pack`` at 3.6 ns, was -0.45)
+     - unit synthesis at 3.6 ns of ``spi_pack``; sign-off ``lock``, ``design``, ``bench`` (16 of 16), ``coverage`` (98.1% lines, 96.2% branches) and ``mutants`` (86.7%, 95.0%) passed; lock-step of the three units, 8 seeds each
+     - -0.31 (``spi_pack`` at 3.6 ns, was -0.45; ``buf_write`` and ``spi_fifo`` not measured)
      - -
      - -
      - -

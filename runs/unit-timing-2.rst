@@ -85,10 +85,50 @@ The packer's worst endpoints after the change are the sweep's, which start at
 Lock-step comparison
 --------------------
 
-``make -C tests/lockstep`` builds each reworked unit beside its revision at
-204a769 in Verilator and compares every output in every cycle on random
-traffic. The units' own assertions are off there, since random inputs break
-the protocol that they assume.
+``make lockstep`` builds each reworked unit beside its revision at 204a769 in
+Verilator and compares every output in every cycle. The units' own assertions
+are off there. ``SOURCE`` points the build at another copy of the unit.
+
+The packer is driven with legal bursts of whole blocks on three channels at a
+time, mostly packets of 700 to 1,200 lanes that fill a region to its cut
+threshold, with idle words between some words of a burst. A channel is
+released only while it has no open packet, mostly in full, so a new packet
+often holds every used segment when it reaches the threshold. MaxBurst1 and
+MaxBurst2 change every 10 to 3,000 cycles, to values from 0 to 127. The first
+version of this traffic, with single packets of a few lanes, passed on a copy
+without the step pick of the cut flags. Two broken copies were made in the
+build folder to show that the new traffic reaches the rule. They are not kept.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Copy of ``spi_pack``
+     - Seeds
+     - Cycles each
+     - Result
+   * - flags picked without the step (``reaches[t]``)
+     - 1
+     - 200,000
+     - differs at cycle 1,766
+   * - flags formed again only on a write or release, so a change of
+       MaxBurst2 leaves them stale
+     - 1, 2
+     - 200,000
+     - seed 1 passes, seed 2 differs at cycle 77,533
+   * - ``rtl6`` at 8148559
+     - 1 to 8
+     - 200,000
+     - no difference, 638 to 688 cycles with a cut in each
+
+.. code-block:: text
+
+   lockstep spi_pack seed 2, 200000 cycles
+   FAIL: outputs differ at cycle 77533
+
+The stale copy is caught by one seed of two, so a stale flag shows at the
+ports only rarely. The flags of every channel are formed again in every
+cycle, so they follow a change of MaxBurst1 or MaxBurst2 in the cycle that
+the threshold does.
 
 .. list-table::
    :header-rows: 1
@@ -97,33 +137,88 @@ the protocol that they assume.
      - Seeds
      - Cycles each
      - Result
-   * - ``spi_pack``
-     - 1, 2, 3
-     - 200,000
-     - no difference, about 49,000 cycles with a segment or cut
-   * - ``spi_pack`` with the step pick of the cut flags removed
-     - 1
-     - 200,000
-     - no difference, so the traffic does not reach the cut rule with a step
    * - ``buf_write``
-     - 1, 2, 3
+     - 1 to 8
      - 200,000
-     - not finished when this record was written
+     - no difference, a bank write in 199,992 cycles or more
    * - ``spi_fifo``
-     - -
-     - -
-     - not run
+     - 1 to 8
+     - 200,000 clk_core cycles
+     - no difference, 127,268 to 134,551 words out
+
+Neither of these two harnesses has been shown to fail on a broken copy.
+
+Cut flag check at power-up
+--------------------------
+
+The sign-off run on 5579f74 (``build/so-rtl6b``) stopped every test at the
+same point:
+
+.. code-block:: text
+
+   [3000] %Error: spi_pack.sv:1876: Assertion failed in
+   espinho_tb.dut.u_spi_pack.g_check[0].cut_follows_fill: 'assert' failed.
+
+Verilator gives that time in picoseconds, so the check failed at the first
+clk_core edge, 3 ns into the run and before any reset. The testbench starts
+every register at zero, and the packer's reset stays inactive until the
+reset request passes ``clk_rst``. At zero the threshold register put a zero
+fill at every threshold, while the flags were zero. The earlier failure of
+``even_follows_fill`` in ``build/so-rtl6`` was the same case, not a fault at
+3,000 ns.
+
+The flags were right in every state reached after a reset. A reset loads the
+threshold for a MaxBurst2 of 1 and clears the flags and fills, and from then
+on every channel's flags are formed in every cycle from the registered
+MaxBurst2 that loads the threshold in the same cycle. The threshold register
+is read only by the check, since the decision now takes the flags. It is
+stored inverted (``cut_threshold_n``), so that the zero state agrees with
+zero flags and fill. This changes no synthesized logic. A power-up state
+other than zero can still fail the check before the first reset, as it can
+fail ``room_follows_fill``.
+
+With this change the ``vectors``, ``config`` and ``region_fill`` tests pass
+in a Verilator build of the testbench made like the sign-off one.
 
 Sign-off
 --------
 
-``signoff run signoff/espinho.toml --only lock,design,bench,coverage,mutants``
-was run into ``build/so-rtl6`` with ``-j 2``. It passed ``lock`` and
-``design``. The testbench stopped at 3,000 ns on ``even_follows_fill`` of
-channel 0, because that flag was stored as equal and reset to 1, so a state
-of all zeros broke it. The flags are now stored as ``segs_differ`` and
-``fill_used`` with reset 0, and the assertions are named after them. The
-sign-off run has to be repeated on that version.
+``signoff run signoff/espinho.toml --only lock,design,bench,coverage,mutants
+-j 3`` was run on f2fe92c into ``build/so-rtl6c``. Every selected check
+passed.
+
+.. code-block:: text
+
+   PASS  bench        16 of 16 items passed, 153 s
+   PASS  coverage     3 of 3 items passed, 160 s
+   PASS  mutants      2 of 2 items passed, 966 s
+   SIGNOFF PARTIAL espinho (not signed off): 5 passed; not run: gatesim, ...
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Result
+     - Bar
+   * - Lines covered
+     - 98.1% (2,379 of 2,426)
+     - 90%
+   * - Branches covered
+     - 96.2% (792 of 823)
+     - 90%
+   * - Mutants killed
+     - 86.7%
+     - 85%
+   * - Control mutants killed
+     - 95.0%
+     - 70%
+
+Five mutants survive: the ``16'hF000`` compare of ``spi_decode`` stuck at 1
+(5), an unreset stage of a FIFO pointer synchronizer (12), the clock of a
+descriptor entry gate in ``buf_read`` stuck at 1 (15), the ``taken`` branch of
+the packer's ``desc_valid_next`` stuck at 0 (29) and bit 0 of the DIP-4 error
+count of ``spi_decode`` stuck at 0 (114). None of them is in the reworked
+logic. Each needs a better test, and none has been removed.
 
 Not done
 --------
@@ -132,8 +227,11 @@ The ``dq_free`` paths into the packer's sweep (-1.09 ns placed) are not
 changed. Their largest part is the 1.6 ns wire from the write scheduler. The
 clk_qtr miss is the ``in_sync`` status bit, which crosses from clk_core into
 the four reply entries with a 1.3 ns wire and a 1.1 ns drive of the entry
-inputs, and it is not changed either. The lock-step traffic of the packer has not yet been shown to fail on a
-broken copy, so its passes do not cover the cut flags. The 3.6 ns figures of
-``buf_write`` and
-of the reworked ``spi_fifo`` were not measured, and the FIFO was not run in
-lock-step.
+inputs, and it is not changed either.
+
+The 3.6 ns unit figures in the results table come from the unit synthesis
+made before the cut flag change of f2fe92c. That change touches only a
+register that synthesis removes, but the units were not synthesized again on
+it. The 3.6 ns figures of ``buf_write`` before and after, and of the reworked
+``spi_fifo``, have still not been measured. Only the first zero power-up state
+has been checked before reset, and no formal proof of the flags has been run.
