@@ -357,14 +357,15 @@ module spi_pack #(
     endfunction
 
     // Input registers for configuration and release
-    // The cut threshold is kept less 0, 1 and 2 so that the fill can be
-    // compared with it before the segments of the previous word are added.
-    // The release is kept as a decoded channel and as fill limits and steps
+    // The cut threshold less 0, 1 and 2 is read only by the cut flag check.
+    // It is stored inverted so that the zero state of power-up, which lasts
+    // until the first reset reaches the packer, agrees with the zero flags
+    // and fill. The release is kept as a decoded channel and as fill limits and steps
     // offset by the released count, so that the write-back needs no
     // subtraction ahead of its compares and adds.
     logic [6:0]              burst1_range;
     logic [6:0]              burst2;
-    logic [8:0]              cut_threshold [3];
+    logic [8:0]              cut_threshold_n [3];
     logic [NUM_CHANNELS-1:0] release_match;
     logic [9:0]              release_limit [6];
     logic [8:0]              release_step [3];
@@ -372,17 +373,24 @@ module spi_pack #(
     // Limit MaxBurst2 to MaxBurst1, as the credit unit does
     assign burst1_range = max_burst1 == 0 ? 7'd1 : (max_burst1 > 7'd64 ? 7'd64 : max_burst1);
 
+    // Offer the next threshold less every sum of step and offset
+    logic [8:0] cut_limit [5];
+
+    for (genvar u = 0; u < 5; u++) begin : g_cut_limit
+        assign cut_limit[u] = 9'(REGION - u) - 9'(burst2);
+    end
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             burst2 <= 7'd1;
-            cut_threshold <= '{9'(REGION - 1), 9'(REGION - 2), 9'(REGION - 3)};
+            cut_threshold_n <= '{~9'(REGION - 1), ~9'(REGION - 2), ~9'(REGION - 3)};
             release_match <= '0;
             release_limit <= '{default: '0};
             release_step <= '{default: '0};
         end else begin
             burst2 <= max_burst2 == 0 ? 7'd1 : (max_burst2 > burst1_range ? burst1_range : max_burst2);
             for (int k = 0; k < 3; k++) begin
-                cut_threshold[k] <= 9'(REGION - k) - 9'(burst2);
+                cut_threshold_n[k] <= ~(9'(REGION - k) - 9'(burst2));
             end
             for (int c = 0; c < NUM_CHANNELS; c++) begin
                 release_match[c] <= release_valid && release_chan == 5'(c);
@@ -714,6 +722,9 @@ module spi_pack #(
     // open packet that holds every used segment.
     channel_t                channel [NUM_CHANNELS];
     logic [3:0]              short_of [NUM_CHANNELS];
+    logic [2:0]              cut_above [NUM_CHANNELS];
+    logic [NUM_CHANNELS-1:0] segs_differ;
+    logic [NUM_CHANNELS-1:0] fill_used;
     logic                    config_open;
     logic [2:0]              write_replay;
     logic [1:0]              seg_count_replay;
@@ -914,8 +925,8 @@ module spi_pack #(
         logic [1:0] count;
         logic       reopened;
         logic [1:0] ahead;
-        logic [8:0] fill_now;
-        logic [8:0] segs_now;
+        logic       even_now;
+        logic       empty_now;
         logic [2:0] at_threshold;
 
         for (int k = 0; k < 3; k++) begin
@@ -956,20 +967,21 @@ module spi_pack #(
             flags_loaded[k].room_two = count < 2'd3 && !short[count+1];
 
             // Cut rule flags of the continued burst
+            // The compares with the fill are registered per channel, so only
+            // flags pass the select.
             if (k == 0) begin
-                fill_now = '0;
-                segs_now = '0;
+                at_threshold = '0;
+                even_now = 1'b1;
+                empty_now = 1'b1;
                 for (int c = 0; c < NUM_CHANNELS; c++) begin
                     if (piece_select[0][c]) begin
-                        fill_now = fill_now | channel[c].fill;
-                        segs_now = segs_now | channel[c].segs;
+                        at_threshold = at_threshold | cut_above[c];
+                        even_now = even_now & !segs_differ[c];
+                        empty_now = empty_now & !fill_used[c];
                     end
                 end
-                for (int s = 0; s < 3; s++) begin
-                    at_threshold[s] = fill_now >= cut_threshold[s];
-                end
                 flags_loaded[0].above = at_threshold[count];
-                flags_loaded[0].holds_all = reopened ? fill_now == 0 && ahead == 0 : segs_now == fill_now;
+                flags_loaded[0].holds_all = reopened ? empty_now && ahead == 0 : even_now;
             end
         end
         for (int k = 0; k < 2; k++) begin
@@ -1178,6 +1190,9 @@ module spi_pack #(
 
     channel_t                channel_next [NUM_CHANNELS];
     logic [3:0]              short_of_next [NUM_CHANNELS];
+    logic [2:0]              cut_above_next [NUM_CHANNELS];
+    logic [NUM_CHANNELS-1:0] segs_differ_next;
+    logic [NUM_CHANNELS-1:0] fill_used_next;
     logic [NUM_CHANNELS-1:0] segs_held;
     logic [NUM_CHANNELS-1:0] segs_held_next;
     logic [NUM_CHANNELS-1:0] quiet_close;
@@ -1195,6 +1210,8 @@ module spi_pack #(
         logic [8:0]              fill_step [3];
         logic [8:0]              segs_step [3];
         logic [3:0]              short_step [3];
+        logic [4:0]              reaches;
+        logic [2:0]              small_step;
 
         for (int c = 0; c < NUM_CHANNELS; c++) begin
             next = channel[c];
@@ -1248,6 +1265,25 @@ module spi_pack #(
             next.owed_start = owed_start_now[c];
             channel_next[c] = next;
             short_of_next[c] = short_step[count];
+
+            // Compare for the cut rule before the step is picked
+            // The fill after a release is never below zero, so the compare of
+            // the unstepped fill with the limit less the step is exact. Every
+            // channel's flags are formed again in every cycle, so a change of
+            // MaxBurst1 or MaxBurst2 reaches them in the cycle that it reaches
+            // the threshold.
+            for (int u = 0; u < 5; u++) begin
+                reaches[u] = fill_step[0] >= cut_limit[u];
+            end
+            for (int t = 0; t < 3; t++) begin
+                cut_above_next[c][t] = reaches[count+t];
+            end
+            for (int s = 0; s < 3; s++) begin
+                small_step[s] = fill_step[s][8:2] == 0;
+            end
+            segs_differ_next[c] = reopened ? !(small_step[count] && fill_step[count][1:0] == since)
+                                           : channel[c].segs != fill_step[0];
+            fill_used_next[c] = !(small_step[count] && fill_step[count][1:0] == 0);
             segs_held_next[c] = reopened ? since != 0 : segs_held[c] || count != 0;
         end
     end
@@ -1257,13 +1293,19 @@ module spi_pack #(
             for (int c = 0; c < NUM_CHANNELS; c++) begin
                 channel[c] <= '0;
                 short_of[c] <= '0;
+                cut_above[c] <= '0;
             end
+            segs_differ <= '0;
+            fill_used <= '0;
             owing <= '0;
             quiet_pending <= '0;
             segs_held <= '0;
         end else begin
             channel <= channel_next;
             short_of <= short_of_next;
+            cut_above <= cut_above_next;
+            segs_differ <= segs_differ_next;
+            fill_used <= fill_used_next;
             owing <= owed_pending & ~sweep_hit;
             quiet_pending <= quiet_close & segs_held;
             segs_held <= segs_held_next;
@@ -1832,6 +1874,13 @@ module spi_pack #(
         room_follows_fill: assert property (@(posedge clk) disable iff (!rst_n)
             short_of[c] == {channel[c].fill > 9'(REGION - 4), channel[c].fill > 9'(REGION - 3),
                             channel[c].fill > 9'(REGION - 2), channel[c].fill > 9'(REGION - 1)});
+        cut_follows_fill: assert property (@(posedge clk) disable iff (!rst_n)
+            cut_above[c] == {channel[c].fill >= ~cut_threshold_n[2], channel[c].fill >= ~cut_threshold_n[1],
+                             channel[c].fill >= ~cut_threshold_n[0]});
+        even_follows_fill: assert property (@(posedge clk) disable iff (!rst_n)
+            segs_differ[c] == (channel[c].segs != channel[c].fill));
+        empty_follows_fill: assert property (@(posedge clk) disable iff (!rst_n)
+            fill_used[c] == (channel[c].fill != 0));
         release_within_fill: assert property (@(posedge clk) disable iff (!rst_n)
             !release_match[c] || 10'(channel[c].fill) + 10'(REGION - 1) >= release_limit[0]);
     end
