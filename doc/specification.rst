@@ -257,12 +257,12 @@ equal buffer counts. A root with more than 8 trunks drives them through fan
 buffers at the root, 8 trunks at most each. Trunk nets carry a rule of double
 width and spacing on Metal4 and Metal5.
 
-A clock gate whose registers lie in several tap areas is copied into each area
-that holds 8 or more of them, and the copy is placed among its registers. The
-write scheduler's queue is bit-sliced, so the registers of one entry span most
-of the west region, and one gate for all of them would put a deep tree behind
-it. The tree tool builds the trees below the taps, behind each clock gate and
-on the PHY clock, with clusters of 8 sinks at most. The constraints are read
+The tree tool builds the trees below the taps, behind each clock gate and on
+the PHY clock, with clusters of 8 sinks at most. Note that the write
+scheduler's queue is bit-sliced, so the registers behind one entry's gate span
+most of the west region and the tree behind that gate is deep. The flow can
+copy each gate into the tap areas of its registers (``CLOCK_GATE_COPIES``),
+but that is off, because it cost about 1 ns of setup slack after repair. The constraints are read
 again once the tree is built, so that the port budgets count from the mean
 arrival of the registers they reach, and timing is then repaired.
 
