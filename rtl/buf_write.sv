@@ -41,14 +41,17 @@ module buf_write (
     endfunction
 
     function automatic logic [137:0] pick_segment(input logic [HALF-1:0][138:0] entries, input logic [SLICES-1:0][HALF-1:0] select);
-        logic [137:0] result;
+        logic [SLICES*SLICE_WIDTH-1:0] result;
+        logic [SLICES*SLICE_WIDTH-1:0] entry;
         result = '0;
         for (int index = 0; index < HALF; index++) begin
-            for (int bit_index = 0; bit_index < 138; bit_index++) begin
-                result[bit_index] = result[bit_index] | (entries[index][bit_index] & select[bit_index / SLICE_WIDTH][index]);
+            entry = (SLICES*SLICE_WIDTH)'(entries[index][137:0]);
+            for (int slice = 0; slice < SLICES; slice++) begin
+                result[slice*SLICE_WIDTH +: SLICE_WIDTH] = result[slice*SLICE_WIDTH +: SLICE_WIDTH]
+                    | (entry[slice*SLICE_WIDTH +: SLICE_WIDTH] & {SLICE_WIDTH{select[slice][index]}});
             end
         end
-        return result;
+        return result[137:0];
     endfunction
 
     function automatic logic pick_bank(input logic [HALF-1:0][138:0] entries, input logic [HALF-1:0] select);
