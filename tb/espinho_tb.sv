@@ -728,11 +728,39 @@ module espinho_tb;
         note("errors: data lanes between idle control words");
         stray_request = 1;
         while (stray_request != 0) @(posedge clk_spi);
+        wait_ns(500);
+        check_counters();
         stray_request = 2;
         while (stray_request != 0) @(posedge clk_spi);
         expected_dip4 += 4;
         wait_ns(500);
         check_counters();
+
+        // Three errors in a row must keep sync, with no framing on the status port, and the
+        // fourth must lose it. The runs of four start in the first and second lane of a word,
+        // so every lane position takes the first or third error of one of them.
+        note("errors: three DIP-4 errors in a row");
+        source_hold = 1;
+        corrupt_lane = 0;
+        corrupt_requests = 3;
+        while (corrupt_requests > 0) @(posedge clk_spi);
+        expected_dip4 += 3;
+        wait_ns(1000);
+        check_counters();
+        for (int lane = 0; lane < 2; lane++) begin
+            note($sformatf("errors: four DIP-4 errors in a row from lane %0d", lane));
+            status_loss_allowed = 1;
+            corrupt_lane = lane;
+            corrupt_requests = 4;
+            while (corrupt_requests > 0) @(posedge clk_spi);
+            expected_dip4 += 4;
+            expected_sync_losses += 1;
+            wait_ns(1000);
+            wait_link();
+            status_loss_allowed = 0;
+            check_counters();
+        end
+        source_hold = 0;
 
         note("errors: DIP-4 error with a long packet open on every channel");
         for (int channel = 0; channel < CHANNELS; channel++) void'(add_packet(channel, 1518));
@@ -807,6 +835,25 @@ module espinho_tb;
         note("errors: 1936 bytes on channels 0 to 7");
         for (int channel = 0; channel < 8; channel++) void'(add_packet(channel, 1936));
         drain(40000);
+        check_counters();
+
+        // A 6-byte packet is a control word and three data lanes, so a stream of them ends one
+        // packet in every word. The errored descriptor of each abort then shares its cycle with
+        // a good one. Every segment of channel 0 must still come free, because with MaxBurst2 of
+        // 2 a packet of 2032 bytes needs all but one of them.
+        note("errors: 16 aborts of 48 bytes on channel 0 among 6-byte packets");
+        for (int round = 0; round < 16; round++) begin
+            void'(add_packet(0, 48, KIND_ABORT));
+            for (int channel = 1; channel < CHANNELS; channel++) begin
+                for (int packet = 0; packet < 3; packet++) void'(add_packet(channel, 6));
+            end
+        end
+        expected_errored += 16;
+        drain(40000);
+        check_counters();
+        note("errors: 2032 bytes on channel 0");
+        void'(add_packet(0, (REGION - max_burst2 + 1) * 16));
+        drain();
         check_counters();
 
         note("errors: loss of sync and training");
@@ -1013,6 +1060,7 @@ module espinho_tb;
         int backlog_first;
         longint backlog_cycle;
         int backlog_idles;
+        longint flood_cycles;
         start_link();
         program_framing(0, 8'h01);
         note("short packets: 1 byte on every channel");
@@ -1064,6 +1112,43 @@ module espinho_tb;
         if (backlog_cycle > (backlog_bytes + 7) / 8 + 2) fail($sformatf("128 stored frames took %0d cycles, %0d bytes allow %0d",
             backlog_cycle, backlog_bytes, (backlog_bytes + 7) / 8));
         drain();
+        check_counters();
+
+        // Offer short packets on every channel with no regard to credit, faster than one
+        // descriptor per clk_half cycle. Statuses are stopped so that the credit counts stay
+        // exact, and each packet must then be sent whole or refused and counted as cut.
+        note("short packets: 320 packets of 1 to 8 bytes beyond credit, STAT_EN cleared");
+        status_loss_allowed = 1;
+        queue_write(REG_CONTROL, 0);
+        configure();
+        wait_ns(1000);
+        blocks_beyond_credit = 0;
+        flood_refused = 0;
+        flood_cycles = core_cycle;
+        for (int round = 0; round < 20; round++) begin
+            for (int channel = 0; channel < CHANNELS; channel++) void'(add_packet(channel, 1 + (round + channel) % 8, KIND_FLOOD));
+        end
+        while (queued_packets() > 0 || open_packets > 0) @(posedge clk_core);
+        flood_cycles = core_cycle - flood_cycles;
+        note($sformatf("short packets: 320 packets offered in %0d cycles", flood_cycles));
+
+        // Restart the statuses with a command sent without credit
+        queue_write(REG_CONTROL, 1);
+        send_batch(0, 1);
+        wait_replies();
+        wait_link();
+        status_loss_allowed = 0;
+        for (int channel = 0; channel < CHANNELS; channel++) void'(add_packet(channel, 100));
+        drain();
+        overrun_low += blocks_beyond_credit;
+        overrun_high += blocks_beyond_credit;
+        note($sformatf("short packets: %0d of 320 packets refused, %0d blocks beyond credit", flood_refused, blocks_beyond_credit));
+        if (flood_refused == 0) fail("no packet refused with more short packets offered than descriptors taken");
+
+        // Refusal must not hold the descriptor path below one descriptor per clk_half cycle
+        if (320 - flood_refused < flood_cycles / 2) begin
+            fail($sformatf("%0d packets kept while offered for %0d cycles", 320 - flood_refused, flood_cycles));
+        end
         check_counters();
         $display("FIGURE short_packets_per_us %0d", $rtoi(rate));
     endtask

@@ -24,6 +24,7 @@ package espinho_tb_pkg;
     localparam int KIND_CONFIG = 6;
     localparam int KIND_CUT = 7;
     localparam int KIND_EXCESS = 8;
+    localparam int KIND_FLOOD = 9;
 
     typedef struct packed {
         int id;
@@ -41,6 +42,7 @@ package espinho_tb_pkg;
         int     length;
         longint lane;
         bit     may_cut;
+        bit     flood;
     } frame_t;
 
     typedef struct packed {
@@ -68,6 +70,7 @@ package espinho_tb_pkg;
     int      frames_seen = 0;
     int      frames_started = 0;
     int      frames_cut = 0;
+    int      flood_refused = 0;
     int      frame_length_open = 0;
     int      frame_offset_open = 0;
     int      frame_cycles_max = 0;
@@ -99,6 +102,7 @@ package espinho_tb_pkg;
     int      aligned_lane = 3;
     int      source_latency = 8;
     int      corrupt_requests = 0;
+    int      corrupt_lane = -1;
     int      corrupted_words = 0;
     bit      abandon_request = 0;
     bit      train_request = 0;
@@ -135,6 +139,7 @@ package espinho_tb_pkg;
     longint  window_cycles = 0;
     bit      window_open = 0;
     int      packets_sent = 0;
+    int      blocks_beyond_credit = 0;
     int      source_lanes_queued = 0;
     longint  quiet_cycles = 0;
 
@@ -236,7 +241,7 @@ package espinho_tb_pkg;
         packet.length = length;
         packet.kind = kind;
         packet.stop_bytes = (stop_bytes > 0) ? stop_bytes : length;
-        packet.ignore_credit = (kind == KIND_UNSERVED || kind == KIND_EXCESS);
+        packet.ignore_credit = (kind == KIND_UNSERVED || kind == KIND_EXCESS || kind == KIND_FLOOD);
         next_packet_id++;
         waiting_packets.push_back(packet);
         return packet.id;

@@ -32,6 +32,11 @@ module map_checker (
     longint      first_cycle = 0;
     bit          stalled = 0;
 
+    // Refusable packets that a frame may stand for, told apart by payload
+    int          candidates[$];
+    logic [7:0]  held_bytes[16];
+    bit          choosing = 0;
+
     // Port state
     bit          started = 0;
     bit          held_word = 0;
@@ -86,6 +91,26 @@ module map_checker (
         if (vectors_mode) return;
         frame_length_open = payload_length;
 
+        // Defer the choice among refusable packets of this channel and length to the payload
+        if (expected_frames.size() > 0 && expected_frames[0].flood) begin
+            candidates.delete();
+            foreach (expected_frames[position]) begin
+                if (expected_frames[position].channel == cid && expected_frames[position].length == payload_length) begin
+                    candidates.push_back(position);
+                end
+                if (!expected_frames[position].may_cut) break;
+            end
+            if (candidates.size() == 0) begin
+                fail($sformatf("frame on channel %0d of %0d bytes matches no packet that may be sent next", cid, payload_length));
+                return;
+            end
+            if (candidates.size() > 1) begin
+                choosing = 1;
+                return;
+            end
+            skip_refused(candidates[0]);
+        end
+
         // Skip oversize packets that were cut instead of sent
         while (expected_frames.size() > 0 && expected_frames[0].may_cut &&
                (expected_frames[0].channel != cid || expected_frames[0].length != payload_length)) begin
@@ -114,6 +139,37 @@ module map_checker (
             fail($sformatf("frame on channel %0d of %0d bytes, expected packet %0d on channel %0d of %0d bytes; %s",
                 cid, payload_length, frame.id, frame.channel, frame.length, found));
         end
+    endfunction
+
+    // Drop the refusable packets ahead of the one that was sent
+    function automatic void skip_refused(int position);
+        repeat (position) begin
+            expected_frames.delete(0);
+            frames_cut++;
+            flood_refused++;
+        end
+    endfunction
+
+    // Pick the first candidate whose payload matches the bytes received
+    function automatic void choose_candidate();
+        int chosen;
+        chosen = -1;
+        foreach (candidates[choice]) begin
+            bit same;
+            same = 1;
+            for (int position = 0; position < payload_length && position < 16; position++) begin
+                if (held_bytes[position] != payload_byte(expected_frames[candidates[choice]].id, position)) same = 0;
+            end
+            if (chosen < 0 && same) chosen = candidates[choice];
+        end
+        choosing = 0;
+        if (chosen < 0) begin
+            fail($sformatf("frame on channel %0d of %0d bytes matches none of %0d packets by payload", cid, payload_length, candidates.size()));
+            return;
+        end
+        skip_refused(chosen);
+        frame = expected_frames[0];
+        expected_frames.delete(0);
     endfunction
 
     // Take one byte of the stream
@@ -167,7 +223,9 @@ module map_checker (
             default: begin
                 if (offset < 8 + payload_length) begin
                     fcs = fcs_step(fcs, clear);
-                    if (!vectors_mode && clear != payload_byte(frame.id, offset - 8)) begin
+                    if (choosing) begin
+                        if (offset < 8 + 16) held_bytes[offset - 8] = clear;
+                    end else if (!vectors_mode && clear != payload_byte(frame.id, offset - 8)) begin
                         fail($sformatf("packet %0d on channel %0d: byte %0d is %02h, expected %02h",
                             frame.id, frame.channel, offset - 8, clear, payload_byte(frame.id, offset - 8)));
                     end
@@ -182,6 +240,7 @@ module map_checker (
         if (payload_left > 0) return;
 
         // Close the frame
+        if (choosing) choose_candidate();
         in_payload = 0;
         frame_length_open = 0;
         if (has_fcs && fcs_received != ~fcs) fail($sformatf("FCS %08h, expected %08h, channel %0d", fcs_received, ~fcs, cid));
@@ -215,6 +274,7 @@ module map_checker (
             header_count = 0;
             in_payload = 0;
             history = 43'h0;
+            choosing = 0;
             expected_frames.delete();
             frame_length_open = 0;
             if (outputs_judged && reset_cycles > 10 && valid_sampled) fail("map_valid high in core reset");

@@ -86,7 +86,9 @@ module spi_source (
     function automatic void push_idle(bit waiting);
         bit corrupt;
         corrupt = 0;
-        if (corrupt_requests > 0 && last_was_control && pending_eops == 2'b00) begin
+        if (corrupt_requests > 0 && last_was_control && pending_eops == 2'b00 &&
+            (corrupt_lane < 0 || lanes.size() % 4 == corrupt_lane)) begin
+            corrupt_lane = -1;
             corrupt = 1;
             corrupt_requests--;
             corrupted_words++;
@@ -146,10 +148,10 @@ module spi_source (
     function automatic bit eligible(int index);
         if (!has_work(index)) return 0;
         if (index == UNSERVED_INDEX) return 1;
+        if (!is_open[index] && lane_count - last_sop[index] < 8) return 0;
         if (!is_open[index] && waiting_packets[first_waiting(index)].ignore_credit) return 1;
         if (!status_up) return 0;
         if (credit[index] < (keep_block[index] ? 2 : 1)) return 0;
-        if (!is_open[index] && lane_count - last_sop[index] < 8) return 0;
         if (source_late && index != CONFIG_INDEX) begin
             bit due;
             int burst;
@@ -205,7 +207,10 @@ module spi_source (
             if (keep_block[index] && blocks == credit[index]) blocks--;
             credit[index] -= blocks;
         end else if (index != UNSERVED_INDEX) begin
-            credit[index] = 0;
+
+            // Spend what credit there is, and count the rest as blocks the block finds no credit for
+            if (blocks > credit[index]) blocks_beyond_credit += blocks - credit[index];
+            credit[index] = (blocks > credit[index]) ? 0 : credit[index] - blocks;
         end
         burst_bytes = blocks * 16;
         if (burst_bytes > packet.stop_bytes - sent_bytes[index]) burst_bytes = packet.stop_bytes - sent_bytes[index];
@@ -243,13 +248,15 @@ module spi_source (
         end else begin
             pending_eops = (burst_bytes % 2 == 1) ? 2'b11 : 2'b10;
         end
-        if ((packet.kind == KIND_NORMAL || packet.kind == KIND_OVERSIZE || packet.kind == KIND_EXCESS) && index < CHANNELS) begin
+        if ((packet.kind == KIND_NORMAL || packet.kind == KIND_OVERSIZE || packet.kind == KIND_EXCESS ||
+             packet.kind == KIND_FLOOD) && index < CHANNELS) begin
             frame_t frame;
             frame.id = packet.id;
             frame.channel = index;
             frame.length = packet.length;
             frame.lane = lane_count;
-            frame.may_cut = (packet.kind == KIND_OVERSIZE);
+            frame.may_cut = (packet.kind == KIND_OVERSIZE || packet.kind == KIND_FLOOD);
+            frame.flood = (packet.kind == KIND_FLOOD);
             expected_frames.push_back(frame);
         end
     endfunction
