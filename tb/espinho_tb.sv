@@ -838,18 +838,27 @@ module espinho_tb;
         check_counters();
 
         // A 6-byte packet is a control word and three data lanes, so a stream of them ends one
-        // packet in every word. The errored descriptor of each abort then shares its cycle with
-        // a good one. Every segment of channel 0 must still come free, because with MaxBurst2 of
-        // 2 a packet of 2032 bytes needs all but one of them.
-        note("errors: 16 aborts of 48 bytes on channel 0 among 6-byte packets");
-        for (int round = 0; round < 16; round++) begin
+        // packet in every word. Every channel holds its grant before the stream starts, so the
+        // abort on channel 0 is closed by the payload control word of another channel and its
+        // errored descriptor shares a cycle with a good one. Every segment of channel 0 must
+        // still come free, because with MaxBurst2 of 2 a packet of 2032 bytes needs all but one.
+        for (int channel = 0; channel < CHANNELS; channel++) begin
+            if (credit[channel] > 0 && credit[channel] < max_burst1) void'(add_packet(channel, 16 * credit[channel]));
+        end
+        drain();
+        for (int round = 0; round < 4; round++) begin
+            note("errors: abort of 48 bytes on channel 0 among 6-byte packets");
+            source_hold = 1;
             void'(add_packet(0, 48, KIND_ABORT));
             for (int channel = 1; channel < CHANNELS; channel++) begin
                 for (int packet = 0; packet < 3; packet++) void'(add_packet(channel, 6));
             end
+            wait_full_credit();
+            source_hold = 0;
+            while (queued_packets() > 0 || open_packets > 0) @(posedge clk_core);
         end
-        expected_errored += 16;
-        drain(40000);
+        expected_errored += 4;
+        drain();
         check_counters();
         note("errors: 2032 bytes on channel 0");
         void'(add_packet(0, (REGION - max_burst2 + 1) * 16));
