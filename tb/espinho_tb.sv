@@ -617,6 +617,25 @@ module espinho_tb;
         drain();
         map_ready_mode = 0;
         check_counters();
+
+        // Errored packets leave nothing on the mapper port, so stored frames around them must
+        // still follow each other without idle frames
+        note("stalls: errored packets between frames held behind map_ready");
+        map_ready_mode = 2;
+        wait_ns(200);
+        for (int round = 0; round < 4; round++) begin
+            for (int channel = 0; channel < 8; channel++) begin
+                void'(add_packet(channel, 200 + 16 * channel));
+                if ((round + channel) % 2 == 0) void'(add_packet(channel + 8, 300, KIND_ABORT));
+                else void'(add_packet(channel + 8, 300, KIND_ODD_BURST, 70));
+            end
+        end
+        expected_errored += 32;
+        while (queued_packets() > 0 || open_packets > 0) @(posedge clk_core);
+        wait_ns(1500);
+        check_backlog(32);
+        drain();
+        check_counters();
     endtask
 
     task automatic run_core_reset();
@@ -893,6 +912,25 @@ module espinho_tb;
         run_traffic(1000, 256, 1518);
         drain();
         check_counters();
+    endtask
+
+    // Release the mapper and check that the stored frames leave without idle frames between them
+    task automatic check_backlog(int count);
+        int first;
+        int idles;
+        longint start;
+        first = frames_started;
+        map_ready_mode = 0;
+        while (frames_started == first) @(posedge clk_core);
+        start = core_cycle;
+        idles = idle_frames;
+        while (frames_seen < first + count) begin
+            @(posedge clk_core);
+            if (core_cycle - start > 8000) fail($sformatf("%0d of %0d stored frames left in 8000 cycles", frames_seen - first, count));
+        end
+        idles = idle_frames - idles;
+        note($sformatf("%0d stored frames in %0d cycles with %0d idle frames", count, core_cycle - start, idles));
+        if (idles != 0) fail($sformatf("%0d idle frames between stored frames", idles));
     endtask
 
     function automatic bit long_packets_advanced(int bytes);
