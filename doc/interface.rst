@@ -239,6 +239,14 @@ N = 16 and MaxBurst2 of 8. A packet from 1 byte to that size is sent once,
 whole and in order, with the frames of its channel in the order their packets
 ended.
 
+A new packet is also refused (dropped and counted in ``CUT_PACKETS``) while the
+pending-descriptor queue has too little room for every open packet to end. A
+source that keeps the credit rules never meets this. A source that ignores
+credit can meet it with short packets that arrive faster than the block takes
+descriptors (one per ``clk_half`` cycle), and each of its packets is then sent
+whole or refused. Blocks of a refused packet are charged like those of a cut
+packet.
+
 Credit, as the block counts it
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

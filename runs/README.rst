@@ -123,6 +123,14 @@ stage was not reached.
      - -
      - -
      - 94,983 cells, 22,804 flip-flops, 4.03 mm2 with macros
+   * - ``bench6``, testbench checks (``-j 3``)
+     - sign-off lock, design, bench, coverage and mutants; bench 15 of 16, ``stalls`` fails on an idle frame after errored packets; 16 of 16, 98.21% of lines, 96.71% of branches and mutants 28 of 30 and 20 of 20 without that check
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
 
 Records: ``floorplan-grid.rst`` (stand-in netlist), ``base-place.rst`` (first
 full-size placement), ``place-regions.rst`` (timing-driven placement against

@@ -37,6 +37,16 @@ with ``signoff run signoff/espinho.toml --only lock,design,bench,mutants``.
      - 26 of 30
      - 19 of 20, passed
      - frame_cycles 192, input_mbps 9,949, short_packets_per_us 83
+   * - ``bench6-clean``, testbench of commit 89cc9a2
+     - 16 of 16
+     - 28 of 30
+     - 20 of 20, passed
+     - frame_cycles 192, input_mbps 9,949, short_packets_per_us 83
+   * - ``bench6``, commit 7d5527e
+     - 15 of 16, ``stalls`` fails
+     - not judged, a run fails
+     - not judged, a run fails
+     - frame_cycles 192, input_mbps 9,949, short_packets_per_us 83
 
 Netlist reading
 ---------------
@@ -186,6 +196,182 @@ These remain unanswered:
 * The decoder's training-data compare, the FIFO synchronizer stage without
   reset, the ``clk_spi`` multiplexer's test input and the decoder's bad-word
   count (``spi_decode.sv`` line 142), as before.
+
+Checks added in ``bench6``
+-------------------------
+
+Run ``bench6`` answers two gaps of ``mut7`` that no run reached and the
+survivors of its mutant draw. It adds checks to four of the twelve runs and
+adds no run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Check
+     - Closes
+   * - ``short_packets``
+     - 320 packets of 1 to 8 bytes on every channel, sent with no regard to
+       credit while ``CONTROL.STAT_EN`` is 0
+     - refusal for want of descriptor room
+   * - ``errors``
+     - counters read between the covered and the uncovered stray data lanes
+     - ``spi_decode.sv`` line 62, training-data compare
+   * - ``errors``
+     - three DIP-4 errors in a row, then two runs of four starting in the
+       first and second lane of a word
+     - ``spi_decode.sv`` line 142, count of DIP-4 errors
+   * - ``errors``
+     - four aborts of 48 bytes on channel 0 among 6-byte packets of every
+       other channel, then a 2,032-byte packet on channel 0
+     - ``spi_pack.sv`` line 1746, second descriptor of a cycle
+   * - ``stalls``
+     - 32 frames held behind ``map_ready`` with an aborted or odd-burst packet
+       after each
+     - errored descriptors between stored frames, fails
+
+Refusal for want of descriptor room. The packer refuses a new packet, drops it
+and counts it as cut while the pending-descriptor queue lacks room ("Espinho-SPI4
+specification", section "Packer"). With statuses stopped, no grant can arrive
+during the burst, so the source's credit and the block's ``held`` count fall
+together and ``CREDIT_OVERRUN`` must equal the blocks sent beyond credit
+exactly. Every packet must leave whole and in order or be refused, and
+``CUT_PACKETS`` must equal the refused packets. The mapper checker now tells
+the packets of one channel and length apart by payload, since a refused packet
+can be followed by a kept one of the same size. Descriptors leave the pending
+queue at one per ``clk_half`` cycle, so the packets kept must be at least half
+the core cycles of the burst. On the current RTL the run reads:
+
+.. code-block:: text
+
+   short packets: 320 packets offered in 300 cycles
+   short packets: 113 of 320 packets refused, 286 blocks beyond credit
+
+The 207 packets kept are the 60 entries of the queue plus about one per
+``clk_half`` cycle. The interface document gave the refusal only through the
+specification, and its section "Buffering and the cut rule" now states it. The
+source model now takes blocks sent without credit off its credit instead of
+clearing it, because the block keeps credit that a source still holds.
+
+Errored descriptors at the mapper port. An errored packet is not sent ("Espinho-SPI4
+interface", section "Frames"), and the encapsulator never idles between frames
+while a descriptor waits ("Espinho-SPI4 specification", section
+"Encapsulator"). The ``stalls`` run stores 32 good frames with an errored
+packet after each, releases ``map_ready`` and counts idle frames between the
+first and last of them. It fails:
+
+.. code-block:: text
+
+   stalls: errored packets between frames held behind map_ready
+   32 stored frames in 1072 cycles with 1 idle frames
+   BENCH FAIL 84009000 ns: 1 idle frames between stored frames
+
+Every frame arrived whole and in order before the failure. Stored frames with
+no errored packet between them leave without idle frames (the backlog of 128
+frames in the ``short_packets`` run), so the idle frame comes from the errored
+descriptors. The read scheduler handles an errored descriptor in a
+``clk_half`` slot of its own (``buf_read.sv`` lines 182 and 224). The cause
+was not worked out further and the RTL was not changed. This is a miss, and
+the check stays in.
+
+Training-data compare. Stray data lanes after an idle control word enter DIP-4
+("Espinho-SPI4 interface", section "DIP-4"). The run sent four covered and four
+uncovered lanes and compared only the total, and a decoder that drops every
+data lane after an idle word gives the same total of four errors. The counters
+are now read after each group, which must give 0 and then 4.
+
+Count of DIP-4 errors. The decoder loses sync after exactly four consecutive
+errors ("Espinho-SPI4 interface", section "Synchronization"). The mutant stops
+the count in one lane position, so it shows only when that lane takes the first
+or third error of a run. Three errors must leave ``SYNC_LOSSES`` unchanged with
+no framing on the status port, and each run of four must add one.
+
+Second descriptor of a cycle. A first form sent 16 aborts paced by grants.
+Each abort closed on an idle control word, because the other channels had
+spent their credit, and the form did not catch a copy of the mutant made by
+hand. The four rounds now wait until every channel holds a whole grant, so each
+abort is closed by the next channel's payload control word inside a stream
+that ends a packet in every word. The mutant then loses a frame in the first
+round:
+
+.. code-block:: text
+
+   BENCH FAIL 156795000 ns: frame on channel 3 of 6 bytes, expected packet 175 on channel 2 of 6 bytes; it matches packet 178, 1 places later, whose EOP was 4 lanes after the expected one
+
+The other two survivors cannot be seen at the ports in functional operation:
+
+* ``sync_cell.sv`` line 14, the third write-pointer synchronizer (bit 2) that
+  loses its reset. The internal core reset lasts at least five ``clk_core``
+  cycles and clears the FIFO's write pointer a cycle before the read side's
+  reset, so the three stages hold zeros before the read side is released. A
+  link reset alone clears these stages in neither version.
+* ``clock_mux.sv`` line 10, pin A1 of the ``clk_spi`` multiplexer stuck at 1.
+  A1 carries ``clk_core`` only while ``test_mode`` is high, which the bench
+  must hold low. The chains are stitched after placement, so the shift that
+  would show it is checked by ``make scan-shift`` on the stitched database.
+
+Sign-off runs
+~~~~~~~~~~~~~
+
+``signoff run signoff/espinho.toml --only lock,design,bench,coverage,mutants
+-j 3`` was run on the testbench of commit 89cc9a2, the last one in which every
+run passes, in ``build/so-bench6-clean``. An earlier run, ``build/so-bench6-pass``,
+took the errors run of commit 294b973 for its bench and coverage and that of
+89cc9a2 for its mutants, because the file changed while it ran. It gave the
+same figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before
+     - ``bench6-clean``
+   * - Bench
+     - 16 of 16
+     - 16 of 16, 168 s
+   * - Simulation time of the twelve runs
+     - 15.1 s
+     - 18.2 s
+   * - Lines
+     - 98.04%
+     - 98.21% (2,355 of 2,398)
+   * - Branches
+     - 96.22%
+     - 96.71% (794 of 821)
+   * - Mutants, all modules
+     - 26 of 30
+     - 28 of 30
+   * - Mutants, control logic
+     - 19 of 20
+     - 20 of 20
+
+The figures before are those of run ``mut7``, with the simulation time of the
+unchanged bench on commit 204a769. The three mutants answered above were
+caught in the errors run, and the survivors are the two that the ports cannot
+show:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 709 s
+           note: survivor 12 (all): rtl/sync_cell.sv:14: u_spi_fifo.g_sync[2].u_write_sync.stage is never reset
+           note: survivor 15 (all): rtl/clock_mux.sv:10: u_buf_read.gen_descriptor[0].u_entry_gate.clk stuck at 1 at pin A1 of u_clk_rst.u_spi_mux.u_cell
+
+Run ``build/so-bench6`` is the same command on commit 7d5527e, which adds the
+``stalls`` check. The bench fails there, so coverage and mutants are not
+judged:
+
+.. code-block:: text
+
+   FAIL  bench        15 of 16 items passed, 204 s
+           fail run/test=stalls: BENCH FAIL 84009000 ns: 1 idle frames between stored frames
+   ERROR coverage     1 of 2 items passed, 209 s
+   ERROR mutants      0 of 1 items passed, 215 s
+   SIGNOFF FAIL espinho (not signed off): 2 passed; failed: bench, coverage, mutants
+
+Not checked: no run resets the link in mid-burst, with packet ends still in
+the FIFO. The link reset run stops the source first, because the documents do
+not say whether a packet whose end is in the FIFO is sent or closed as
+errored.
 
 Coverage
 --------
