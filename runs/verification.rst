@@ -198,7 +198,7 @@ These remain unanswered:
   count (``spi_decode.sv`` line 142), as before.
 
 Checks added in ``bench6``
--------------------------
+--------------------------
 
 Run ``bench6`` answers two gaps of ``mut7`` that no run reached and the
 survivors of its mutant draw. It adds checks to four of the twelve runs and
