@@ -193,7 +193,9 @@ foreach clock {clk_core clk_half clk_qtr} {
 
 # Report both ends of every crossing
 # Each crossing endpoint is listed with the launching register of its worst
-# path. Paths from ports and clock gates' test enables are left out. The pins
+# path. Paths from ports and clock gates' test enables are left out, and so
+# are scan chain links into scan data inputs, which scan_en holds off in
+# operation and the shift mode times on one test clock. The pins
 # of every path are copied out before any property is read, because reading
 # one can free the paths that find_timing_paths returned.
 set crossings {}
@@ -210,6 +212,9 @@ foreach {from to} {clk_core clk_half clk_half clk_core clk_core clk_qtr clk_qtr 
   set counted 0
   foreach item $found {
     lassign $item end_pin path_pins slack
+    if {[get_property $end_pin lib_pin_name] eq "SCD"} {
+      continue
+    }
     set launch_pin ""
     foreach pin $path_pins {
       if {[get_property $pin is_register_clock]} {
