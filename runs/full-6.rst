@@ -1,0 +1,92 @@
+Run full 6: repair at global routing
+====================================
+
+Run ``full`` 6 takes the RTL and synthesis of run ``full`` 5 through the
+flow again, with the changes that run ``full`` 4's sign-off run called for:
+
+* Design and timing repair run on the global-route parasitics
+  (``SKIP_INCREMENTAL_REPAIR=0``), with a fifth of the slew and capacitance
+  limits kept for extraction (``SLEW_MARGIN``, ``CAP_MARGIN``).
+* The flow's view times the scan data inputs, as sign-off does. Only the
+  setup of ``scan_en`` itself stays cut.
+* One sg13g2_buf_16 stands between the ``clk_core`` pin and all its sinks,
+  the divider flip-flops included, and a trunk root with more than 8 trunks
+  drives them through fan buffers.
+* The sign-off configuration leaves out the kit's extra DRC rules.
+
+Synthesis and placement ran once, on 8 threads, at commit 204a769. The tree
+was then built three times from the same placed database, on 4 threads, to
+judge two further changes.
+
+Tree and repair after it
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slow corner, after the tree and repair
+     - ``full`` 5
+     - ``full`` 6, gate copies, no buffering move
+     - ``full`` 6a, gate copies
+     - ``full`` 6b
+   * - clk_core worst setup slack, sign-off view
+     - -1.47 ns
+     - -3.56 ns
+     - -2.11 ns
+     - -1.07 ns
+   * - Total negative slack
+     - -1,075 ns
+     - -5,012 ns
+     - -2,662 ns
+     - -565 ns
+   * - Buffers inserted by setup repair
+     - 332
+     - 0
+     - 172
+     - 286
+   * - Hold buffers
+     - 834 (RSZ-0064)
+     - 4,024
+     - 4,022
+     - 3,762
+   * - Insertion delay, clk_core, clk_half, clk_qtr
+     - -
+     - 3.69, 4.36, 3.04 ns
+     - 3.69, 4.36, 3.04 ns
+     - 3.90, 4.23, 3.04 ns
+   * - Skew, clk_core
+     - -
+     - 1.88 ns
+     - 1.88 ns
+     - 2.09 ns
+
+The slack is from ``flow/slack.tcl`` and the clock figures from
+``scripts/clock_report.tcl``, both with placement parasitics.
+
+The first change removed setup repair's buffering move. In run ``full`` 5
+that move had left chains of up to 26 sg13g2_buf_1 of fanout 1 on the worst
+packer path, 2.7 ns of its -1.47 ns:
+
+.. code-block:: text
+
+   0.163    6.654 v u_spi_pack/rebuffer33344/X (sg13g2_buf_1)
+   0.113    6.767 v u_spi_pack/rebuffer33333/X (sg13g2_buf_1)
+   ...
+   0.105    9.293 v u_spi_pack/rebuffer33305/X (sg13g2_buf_1)
+   0.166    9.419 ^ u_spi_pack/_45296_/Y (sg13g2_nor2_1)
+
+Without the move, repair could only size up the trees of sg13g2_buf_1 that
+design repair builds for the library's fanout limit of 8, and setup read
+-3.56 ns. The move is therefore back in the flow, and the chains remain a
+known weakness of setup repair.
+
+The second change copied each clock gate into every tap area holding 8 or
+more of its registers (307 copies), because a write scheduler gate drives
+139 flip-flops spread over 500 x 1,600 um of the bit-sliced queue, and the
+tree behind it was about 1 ns later than the ungated registers beside it.
+The copies cut the clk_core insertion delay by 0.2 ns and its skew by
+0.2 ns, but setup read -2.11 ns with them against -1.07 ns without (run
+``full`` 6b), so the flow leaves the gates whole (``CLOCK_GATE_COPIES=0``).
+Why the copies cost setup has not been traced.
+
+Run ``full`` 6b continues to routing at commit f8de7bd.
