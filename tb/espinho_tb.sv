@@ -590,6 +590,7 @@ module espinho_tb;
 
     task automatic run_stalls();
         int hold_offset;
+        longint backlog_cycle;
         start_link();
         program_framing(0, 8'h10);
 
@@ -633,7 +634,7 @@ module espinho_tb;
         expected_errored += 32;
         while (queued_packets() > 0 || open_packets > 0) @(posedge clk_core);
         wait_ns(1500);
-        check_backlog(32);
+        check_backlog(32, 8000, backlog_cycle);
         drain();
         check_counters();
     endtask
@@ -915,21 +916,27 @@ module espinho_tb;
     endtask
 
     // Release the mapper and check that the stored frames leave without idle frames between them
-    task automatic check_backlog(int count);
+    task automatic check_backlog(int count, int limit, output longint cycles);
         int first;
         int idles;
+        int idles_first;
         longint start;
         first = frames_started;
         map_ready_mode = 0;
         while (frames_started == first) @(posedge clk_core);
         start = core_cycle;
-        idles = idle_frames;
+        idles_first = idle_frames_at_start;
+        idles = -1;
+
+        // Take the idle count as the last stored frame starts. The checker reads a whole word per
+        // edge, so an idle frame after the backlog can complete in the edge that ends it.
         while (frames_seen < first + count) begin
             @(posedge clk_core);
-            if (core_cycle - start > 8000) fail($sformatf("%0d of %0d stored frames left in 8000 cycles", frames_seen - first, count));
+            if (idles < 0 && frames_started >= first + count) idles = idle_frames_at_start - idles_first;
+            if (core_cycle - start > limit) fail($sformatf("%0d of %0d stored frames left in %0d cycles", frames_seen - first, count, limit));
         end
-        idles = idle_frames - idles;
-        note($sformatf("%0d stored frames in %0d cycles with %0d idle frames", count, core_cycle - start, idles));
+        cycles = core_cycle - start;
+        note($sformatf("%0d stored frames in %0d cycles with %0d idle frames between them", count, cycles, idles));
         if (idles != 0) fail($sformatf("%0d idle frames between stored frames", idles));
     endtask
 
@@ -1104,9 +1111,7 @@ module espinho_tb;
         int first_count;
         real rate;
         int backlog_bytes;
-        int backlog_first;
         longint backlog_cycle;
-        int backlog_idles;
         longint flood_cycles;
         start_link();
         program_framing(0, 8'h01);
@@ -1142,20 +1147,8 @@ module espinho_tb;
         end
         while (queued_packets() > 0 || open_packets > 0) @(posedge clk_core);
         wait_ns(1500);
-        backlog_first = frames_started;
-        map_ready_mode = 0;
-        while (frames_started == backlog_first) @(posedge clk_core);
-        backlog_cycle = core_cycle;
-        backlog_idles = idle_frames;
-        while (frames_seen < backlog_first + 128) begin
-            @(posedge clk_core);
-            if (core_cycle - backlog_cycle > 4000) fail($sformatf("%0d of 128 frames left in 4000 cycles", frames_seen - backlog_first));
-        end
-        backlog_cycle = core_cycle - backlog_cycle;
-        backlog_idles = idle_frames - backlog_idles;
-        note($sformatf("short packets: 128 frames, %0d bytes, in %0d cycles with %0d idle frames",
-            backlog_bytes, backlog_cycle, backlog_idles));
-        if (backlog_idles != 0) fail($sformatf("%0d idle frames between stored frames", backlog_idles));
+        check_backlog(128, 4000, backlog_cycle);
+        note($sformatf("short packets: 128 frames of %0d bytes in all", backlog_bytes));
         if (backlog_cycle > (backlog_bytes + 7) / 8 + 2) fail($sformatf("128 stored frames took %0d cycles, %0d bytes allow %0d",
             backlog_cycle, backlog_bytes, (backlog_bytes + 7) / 8));
         drain();

@@ -75,6 +75,7 @@ package espinho_tb_pkg;
     int      frame_offset_open = 0;
     int      frame_cycles_max = 0;
     int      idle_frames = 0;
+    int      idle_frames_at_start = 0;
     int      long_frames_seen = 0;
     bit      fcs_enabled = 0;
     int      upi_value = 1;

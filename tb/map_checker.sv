@@ -193,6 +193,7 @@ module map_checker (
             end
             if (pli < 16'd4) fail($sformatf("PLI %0d", pli));
             frames_started++;
+            idle_frames_at_start = idle_frames;
             for (int position = 0; position < 4; position++) compare_vector(header[position]);
             in_payload = 1;
             payload_left = pli;
