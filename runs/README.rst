@@ -139,6 +139,14 @@ stage was not reached.
      - -
      - -
      - -
+   * - ``bench7``, backlog idle count fixed (``-j 3``)
+     - sign-off lock, design, bench, coverage and mutants; bench 16 of 16, 98.23% of lines, 96.72% of branches, mutants 28 of 30 and 20 of 20
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
 
 Records: ``floorplan-grid.rst`` (stand-in netlist), ``base-place.rst`` (first
 full-size placement), ``place-regions.rst`` (timing-driven placement against

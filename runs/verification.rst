@@ -47,6 +47,11 @@ with ``signoff run signoff/espinho.toml --only lock,design,bench,mutants``.
      - not judged, a run fails
      - not judged, a run fails
      - frame_cycles 192, input_mbps 9,949, short_packets_per_us 83
+   * - ``bench7``, backlog idle count, commit 513d066
+     - 16 of 16
+     - 28 of 30
+     - 20 of 20, passed
+     - frame_cycles 192, input_mbps 9,949, short_packets_per_us 83
 
 Netlist reading
 ---------------
@@ -372,6 +377,110 @@ Not checked: no run resets the link in mid-burst, with packet ends still in
 the FIFO. The link reset run stops the source first, because the documents do
 not say whether a packet whose end is in the FIFO is sent or closed as
 errored.
+
+Backlog check in ``bench7``
+---------------------------
+
+The ``stalls`` failure of run ``bench6`` comes from the check, not from the
+RTL. A trace of the mapper port, taken apart from the testbench, shows the 32
+stored frames leaving back to back at full line rate (8,576 bytes in 1,072
+words). The idle frame that the check counted starts in the word that carries
+the last byte of frame 32, which reads as that byte, a whole idle header and
+the start of another:
+
+.. code-block:: text
+
+   69 b6ab31e0 b6ab31
+
+The packet after frame 32 was errored and is dropped, so idle fill is correct
+there ("Espinho-SPI4 interface", section "Timing"). The mapper checker takes
+all eight bytes of a word in one clock edge. In that edge the count of ended
+frames reached the end of the backlog and the idle count rose as well, and
+``check_backlog`` read the idle count only after its loop.
+
+The checker now keeps the idle count at the start of each client frame
+(``idle_frames_at_start``), and ``check_backlog`` takes the difference between
+the starts of the first and the last stored frame. Only idle frames that lie
+between two stored frames are counted. The backlog of 128 short frames in the
+``short_packets`` run had the same fault and now uses the same task.
+
+To show that the check still fails when an idle frame falls between stored
+frames, you can build the bench on a copy of the RTL in the build folder. In
+the copy used here, ``gfp_encap`` holds the first item of the channel 5 frame
+with a PLI of 288 for four cycles, once after reset. That frame is the sixth
+of the backlog, so the encapsulator runs dry after the channel 4 frame. The
+``stalls`` run was run once on it:
+
+.. code-block:: text
+
+   60549000 ns: stalls: errored packets between frames held behind map_ready
+   84015000 ns: 32 stored frames in 1073 cycles with 3 idle frames between them
+   BENCH FAIL 84015000 ns: 3 idle frames between stored frames
+
+The copy is not part of the repository. Both benches were built by hand with
+the sign-off command's Verilator options, outside the sign-off run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Before
+     - After
+   * - ``stalls``
+     - FAIL, 1 idle frame counted after the backlog
+     - PASS, 0 idle frames in 1,072 cycles
+   * - ``stalls``, held frame in the copy
+     - not run
+     - FAIL, 3 idle frames in 1,073 cycles
+   * - ``short_packets``
+     - PASS
+     - PASS, 0 idle frames in 717 cycles
+
+``signoff run signoff/espinho.toml --only lock,design,bench,coverage,mutants
+-j 3`` was then run on commit 513d066 in ``build/so-bench7``. Every check
+passed, and the survivors are the two that the ports cannot show (see
+``bench6`` above):
+
+.. code-block:: text
+
+   PASS  bench        16 of 16 items passed, 123 s
+   PASS  coverage     3 of 3 items passed, 174 s
+   PASS  mutants      2 of 2 items passed, 744 s
+           note: survivor 12 (all): rtl/sync_cell.sv:14: u_spi_fifo.g_sync[2].u_write_sync.stage is never reset
+           note: survivor 15 (all): rtl/clock_mux.sv:10: u_buf_read.gen_descriptor[0].u_entry_gate.clk stuck at 1 at pin A1 of u_clk_rst.u_spi_mux.u_cell
+   SIGNOFF PARTIAL espinho (not signed off): 5 passed; not run: gatesim, size, equiv, ...
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``bench6``
+     - ``bench7``
+   * - Bench
+     - 15 of 16, ``stalls`` fails
+     - 16 of 16
+   * - Simulation time of the twelve runs
+     - not judged
+     - 13.2 s
+   * - Lines
+     - not judged
+     - 98.23%
+   * - Branches
+     - not judged
+     - 96.72%
+   * - Mutants, all modules
+     - not judged
+     - 28 of 30
+   * - Mutants, control logic
+     - not judged
+     - 20 of 20
+
+Not checked: the read scheduler spends one ``clk_half`` slot on each errored
+descriptor, and the descriptor queue delivers one descriptor per ``clk_half``
+cycle. A backlog of very short good frames alternating with errored packets,
+well below the 256-byte frames that the rate argument of the specification
+covers, could therefore show idle fill while descriptors wait. No run covers
+that case.
 
 Coverage
 --------
