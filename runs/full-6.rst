@@ -90,3 +90,43 @@ The copies cut the clk_core insertion delay by 0.2 ns and its skew by
 Why the copies cost setup has not been traced.
 
 Run ``full`` 6b continues to routing at commit f8de7bd.
+
+Run full 7: the reworked RTL to the tree
+----------------------------------------
+
+Run ``full`` 7 takes the RTL with the packer's cut flags, the write
+scheduler's sliced read select and the FIFO's one-hot write pointer
+(``unit-timing-2.rst``) through synthesis, placement and the tree on 4
+threads, at commit 57bc7c7, with the settings of run ``full`` 6b. Its first
+attempt stopped in synthesis: the sliced select looped over 30 entries of
+138 bits, past the elaboration's unroll limit of 4,000, which the unit
+simulations had not met. The select now loops over entries and slices.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slow corner, after the tree and repair
+     - ``full`` 6b
+     - ``full`` 7
+   * - clk_core worst setup slack, sign-off view
+     - -1.07 ns
+     - -1.12 ns
+   * - clk_spi, clk_half, clk_qtr
+     - -0.39, +0.70, -0.13 ns
+     - -0.45, +0.24, -0.15 ns
+   * - Total negative slack
+     - -565 ns
+     - -916 ns
+   * - Hold buffers
+     - 3,762
+     - 4,990 (RSZ-0064)
+
+The reworked paths are gone from the top of the list, but the worst slack
+did not move. The ten worst clk_core paths now lie in several units at -0.97
+to -1.12 ns: the packer's segment data, the descriptor hand-off to the write
+scheduler, the queue read select and the encapsulator's byte lanes, with the
+chain input from ``scan_in[0]`` among them. In run ``full`` 6b the launch and
+capture clocks of such paths differ by up to 0.6 ns, and the clk_core skew
+is 2.1 ns against 0.6 ns, so the tree is now the larger lever. No RTL
+change of this run brought clk_core to the -0.3 ns that placement should
+reach.
