@@ -147,6 +147,30 @@ stage was not reached.
      - -
      - -
      - -
+   * - ``full`` 6, repair at global routing, gate copies, no buffering move
+     - tree and repair, stopped at global routing
+     - -3.56 (clk_core, after the tree and repair)
+     - -5,012
+     - 4,024 hold buffers
+     - -
+     - -
+     - 3,815 x 2,533 um core
+   * - ``full`` 6a, as 6 with the buffering move (``NUM_CORES=4``)
+     - tree and repair
+     - -2.11
+     - -2,662
+     - 4,022 hold buffers
+     - -
+     - -
+     - as ``full`` 6
+   * - ``full`` 7, reworked RTL, settings of 6b (``NUM_CORES=4``)
+     - tree and repair; routing continues
+     - -1.12
+     - -916
+     - RSZ-0064 after 4,990 hold buffers
+     - -
+     - -
+     - 3,821 x 2,548 um core
 
 Records: ``floorplan-grid.rst`` (stand-in netlist), ``base-place.rst`` (first
 full-size placement), ``place-regions.rst`` (timing-driven placement against
@@ -159,4 +183,6 @@ credit unit), ``full-1.rst`` (runs ``full`` 1 to 3: placement, clock tree,
 timing after the tree and global routing), ``full-4.rst`` (run ``full`` 4:
 the chain-order fault, routing, GDS and the sign-off run), ``synth-keep.rst``
 (synthesis that keeps every register for the comparison with the RTL),
-``unit-timing-2.rst`` (the packer, write scheduler and FIFO after run ``full`` 5).
+``unit-timing-2.rst`` (the packer, write scheduler and FIFO after run ``full`` 5),
+``full-6.rst`` (runs ``full`` 6 and 7: repair at global routing, the tree with
+and without gate copies, the reworked RTL).
