@@ -100,6 +100,14 @@ set_input_delay {*}$core_clock -min 0.0 [get_ports {scan_in[*]}]
 set_output_delay {*}$core_clock -max 2.4 [get_ports {scan_out[*]}]
 set_output_delay {*}$core_clock -min 0.0 [get_ports {scan_out[*]}]
 
+# Cut the setup of the chain inputs
+# A scan_in port reaches only scan data inputs (scripts/check_layout.py fails
+# otherwise), which scan_en deselects in operation, and the shift mode times
+# it against the test clock. The first flip-flop of a chain can lie across
+# the die from its port (scan_in[0] read -0.98 ns after the tree in run
+# full 7). The hold check stays.
+set_false_path -setup -from [get_ports {scan_in[*]}]
+
 # Bound the asynchronous resets
 # Both reset pins reach only synchronizers (rst_spi_n also the clear of the
 # clk_spi reset synchronizer), so their wiring is bounded to one core period

@@ -310,6 +310,47 @@ def next_stage(net, ends):
     return None, None
 
 
+def scan_input_loads(net):
+    """Every pin that a chain input net reaches through buffers and latches."""
+    pending = [net]
+    seen = set()
+    loads = []
+    while pending:
+        current = pending.pop()
+        if current.getName() in seen:
+            continue
+        seen.add(current.getName())
+        for iterm in current.getITerms():
+            if not iterm.isInputSignal():
+                continue
+            inst = iterm.getInst()
+            pin = iterm.getMTerm().getName()
+            if pin in ("A", "D") and is_passing(inst.getMaster()) and output_net(inst) is not None:
+                pending.append(output_net(inst))
+            else:
+                loads.append(f"{inst.getName()}/{pin}")
+    return loads
+
+
+def check_scan_inputs(check, block):
+    # The functional constraints cut the setup from scan_in on this ground
+    check.step("scan inputs reach only scan data inputs")
+    other = []
+    count = 0
+    for bterm in block.getBTerms():
+        if bterm.getName().startswith("scan_in") and bterm.getNet() is not None:
+            for load in scan_input_loads(bterm.getNet()):
+                count += 1
+                if not load.endswith("/SCD"):
+                    other.append(load)
+    if other:
+        check.miss(f"{len(other)} loads of scan_in are not scan data inputs, for example {other[0]}")
+    elif count == 0:
+        check.miss("no scan_in port reaches a scan data input")
+    else:
+        check.passed(f"the scan_in ports reach {count} scan data inputs and nothing else")
+
+
 def check_chains(check, block):
     check.step("scan chains")
     starts = sorted((b for b in block.getBTerms() if b.getName().startswith("scan_in")), key=lambda b: b.getName())
@@ -383,6 +424,7 @@ def main():
         check.step("scan chains skipped, the database is from before stitching")
     else:
         check_chains(check, block)
+        check_scan_inputs(check, block)
 
     if check.misses:
         print(f"check_layout: FAIL, {len(check.misses)} misses")
