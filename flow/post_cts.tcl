@@ -1,5 +1,56 @@
 # Timing repair after the clock tree
 
+# Split clock buffers that drive more than 8 sinks
+# The tree tool leaves a few of its buffers with 16 sinks (run full 6b),
+# against the fanout limit of 8 that sign-off applies to clocks too. Each
+# such buffer gets a twin on the same input, placed among the half of the
+# sinks that it takes over.
+set block [ord::get_db_block]
+set split_count 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  if {$driver == "NULL" || ![string match sg13g2_buf* [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend sinks $iterm
+    }
+  }
+  if {[llength $sinks] <= 8} {
+    continue
+  }
+
+  # Give the twin the sinks east of the median
+  set buffer [$driver getInst]
+  set ordered [lsort -integer -index 1 [lmap iterm $sinks {list $iterm [lindex [[$iterm getInst] getLocation] 0]}]]
+  set moved [lmap item [lrange $ordered [expr {[llength $ordered] / 2}] end] {lindex $item 0}]
+  set twin [odb::dbInst_create $block [$buffer getMaster] "[$buffer getName]_twin"]
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $moved {
+    lassign [[$iterm getInst] getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  $twin setLocation [expr {$sum_x / [llength $moved]}] [expr {$sum_y / [llength $moved]}]
+  $twin setPlacementStatus PLACED
+  [$twin findITerm A] connect [[$buffer findITerm A] getNet]
+  set twin_net [odb::dbNet_create $block "[$net getName]_twin"]
+  $twin_net setSigType CLOCK
+  [$twin findITerm X] connect $twin_net
+  foreach iterm $moved {
+    $iterm disconnect
+    $iterm connect $twin_net
+  }
+  incr split_count
+}
+utl::info FLW 67 "Split $split_count clock buffers over a fanout of 8"
+
 # Read the constraints again with the tree built, so that the port budgets
 # count from the mean clock arrival of the registers they reach.
 set ::clock_tree_built 1
