@@ -73,11 +73,12 @@ checks, the reference model's self-test and vector check, and the flow from
 synthesis through global placement with the scan chains stitched, followed by
 checks of the placed database, the floorplan and scan check and an early
 sign-off run. The last line counts the steps passed and failed. It took
-22 minutes on 15 cores from a clean clone (commit 2129fbc).
+26 minutes on 15 cores from a clean clone with an empty home folder (commit
+fcfc75f).
 
 | Target | What it does |
 |---|---|
-| `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make eco`, `make finish` | Flow stages, in `build/flow`; `make flow` runs them all. `make eco` repairs timing on the routed database once (flow/eco.tcl); it has not yet completed on a run |
+| `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make eco`, `make finish` | Flow stages, in `build/flow`; `make flow` runs them all. `make eco` repairs the routed database once, in the functional view (flow/eco.tcl) and then for hold in the shift view, and routes the changes (flow/eco_route.tcl) |
 | `make views` | Hand-off views in `build/views`: GDS, abstract LEF, Liberty at both corners, netlist, SPEF and SDC |
 | `make signoff` | The flow to GDS, the sign-off run, and every check of the project's own |
 | `make ci-flow` | The CI part of the flow, in its own variant `ci` |
@@ -86,6 +87,7 @@ sign-off run. The last line counts the steps passed and failed. It took
 | `make clocks`, `make utilization` | Clock report and utilization of a database (`CLOCK_ODB`, `PLACED_ODB`) |
 | `make scan-shift` | Shift simulation through every scan chain of a stitched database (`SCAN_ODB`) |
 | `make picture` | The layout picture, from `PICTURE_ODB` |
+| `make lockstep` | Lock-step comparison of the reworked packer, write scheduler and FIFO with an earlier revision (tests/lockstep) |
 
 `build/` holds every generated file. Point it at a cache folder before the
 first build (`ln -s /var/cache/espinho/build build`), or let the flow create
