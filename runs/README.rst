@@ -154,7 +154,7 @@ stage was not reached.
      - 4,024 hold buffers
      - -
      - -
-     - 3,815 x 2,533 um core
+     - 3,800 x 2,533 um core
    * - ``full`` 6a, as 6 with the buffering move (``NUM_CORES=4``)
      - tree and repair
      - -2.11

@@ -89,7 +89,40 @@ The copies cut the clk_core insertion delay by 0.2 ns and its skew by
 ``full`` 6b), so the flow leaves the gates whole (``CLOCK_GATE_COPIES=0``).
 Why the copies cost setup has not been traced.
 
-Run ``full`` 6b continues to routing at commit f8de7bd.
+Routing of run full 6b
+----------------------
+
+Run ``full`` 6b continued from its tree to routing and GDS at commit f8de7bd,
+on 8 threads. Global routing ended without overflow after 11 extra iterations,
+with 14.1 m of wire and Metal2 at 43% of its adjusted tracks. Design repair on
+the global-route parasitics then inserted 84 buffers for slew and
+capacitance, and timing repair worked for 34 minutes:
+
+.. code-block:: text
+
+   repair_timing -setup_margin 0 -hold_margin 0.05 -repair_tns 5 -skip_last_gasp -verbose
+   [INFO RSZ-0094] Found 2947 endpoints with setup violations.
+       final |  145 | 1333 |  597 | ... |  -0.865 |  -119.8 |  -429.2 |  1325 | u_gfp_encap/pack_byte[80]
+   [WARNING RSZ-0062] Unable to repair all setup violations.
+   [INFO RSZ-0046] Found 527 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 4 hold buffers.
+
+The figures are in the flow's view, with the scan enable free and
+global-route parasitics. Antenna repair at global routing inserted 560
+diodes and 169 jumpers and left no violation. Detailed routing went from
+46,276 violations after its first pass to none after the fifth. The router's
+own antenna check found 63 nets, and two repair rounds left none.
+
+.. code-block:: text
+
+   4_1_cts        16 min 44 s   (4 threads)
+   5_1_grt      1 h 04 min 45 s  (pin access 13 min, repair 40 min)
+   5_2_route    2 h 34 min 27 s  (detailed routing and two antenna rounds)
+   6_report        19 min 22 s   Design area 5148948 um^2 54% utilization.
+
+The database was finished and streamed with the platform's targets, without
+the ECO stage, so that the sign-off run could start within the session. The
+ECO stage ran afterwards on a copy (below).
 
 Run full 7: the reworked RTL to the tree
 ----------------------------------------

@@ -10,7 +10,7 @@ is one flat level, `espinho`, in IHP SG13G2 at 166.67 MHz.
 
 ![Placed layout](doc/layout.png)
 
-The picture shows run `full` 4 after routing: the front end and write
+The picture shows run `full` 6b after routing: the front end and write
 scheduler west (blue), the buffer macros in two columns of four with their
 pin channels, the read scheduler and encapsulator east (green) with the
 descriptor macro below the keep-out (red), the control units in the south
