@@ -163,8 +163,16 @@ stage was not reached.
      - -
      - -
      - as ``full`` 6
+   * - ``full`` 6b, as 6a without gate copies (tree on ``NUM_CORES=4``, routing on 8)
+     - GDS; sign-off checks in parts (the full run ran out of memory)
+     - -3.21 (clk_core, sign-off, slow corner; -1.07 after the tree)
+     - TNS_6B
+     - HOLD_6B
+     - 0 after 11 extra iterations
+     - 0 router violations, 0 antenna violations; DRC deck not finished
+     - 3,800 x 2,533 um core, 53.5% utilization after fill
    * - ``full`` 7, reworked RTL, settings of 6b (``NUM_CORES=4``)
-     - tree and repair; routing continues
+     - global routing, stopped by GRT-0183 (heap underflow) during timing repair at -2.17 ns
      - -1.12
      - -916
      - RSZ-0064 after 4,990 hold buffers

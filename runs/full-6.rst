@@ -163,3 +163,114 @@ capture clocks of such paths differ by up to 0.6 ns, and the clk_core skew
 is 2.1 ns against 0.6 ns, so the tree is now the larger lever. No RTL
 change of this run brought clk_core to the -0.3 ns that placement should
 reach.
+
+Run ``full`` 7 then went on to global routing on 4 threads. Timing repair
+there read -2.17 ns in the flow's view (run ``full`` 6b read -0.87 ns at the
+same step), and the incremental route after it stopped with GRT-0183, a heap
+underflow in the router's 3D maze search on a packer net. No database was
+written.
+
+ECO stage on run full 6b
+------------------------
+
+``flow/eco.tcl`` and ``flow/eco_route.tcl`` of commit 702f086 ran once on a
+copy of run ``full`` 6b's routed database (variant ``eco``, 4 threads). The
+functional step extracted the routed wires and repaired them in the sign-off
+view:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+   * - Before repair, extracted wires
+     - setup -2.60 ns, TNS -898 ns, hold -0.20 ns
+   * - Design repair
+     - 17 slew, 22 fanout and 36 capacitance violations, 26 buffers
+   * - Setup repair, worst 5% of 2,204 failing endpoints
+     - -1.52 ns, TNS -430 ns, 740 cells sized up (RSZ-0062)
+   * - Hold repair
+     - -0.05 ns after 517 buffers (RSZ-0064)
+   * - Shift-mode hold repair
+     - 33 buffers; ``rpl_clk`` stays at -1.08 ns, since the miss is on the
+       forwarded clock itself
+   * - Incremental routing of 9,299 nets on 5,569 changed cells
+     - global route ended; the detailed router stopped at once with
+       DRT-1010 (a non-orthogonal Metal2 wire on the port net ``rpl_data[0]``)
+
+Why the port net carried a diagonal wire has not been traced. No database
+was written, so the stage has still not completed on a run.
+
+Sign-off run of run full 6b
+---------------------------
+
+``signoff run signoff/espinho.toml -j 8 --record`` started on run ``full``
+6b's ``6_final.odb`` and ``6_final.gds`` at commit f8de7bd, with
+``signoff/power_sources.toml`` written again for its die
+(``build/signoff-full6b``). The function checks ran on the RTL and bench of
+that commit. The run was stopped after 66 minutes by the machine's
+out-of-memory killer, when the run itself (14.7 GB), the ECO copy (8 GB), two
+tiled DRC jobs and the main DRC deck in KLayout and the Magic extraction were
+all running, so it printed no verdict and recorded nothing. The checks that
+had printed by then:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - lock, design, size, bench, coverage, structure, equiv
+     - pass (bench 16 of 16)
+   * - gatesim
+     - pass on both netlists; the stale pending row failed
+   * - grid, placement, antenna, crossings, macros
+     - pass
+   * - mutants
+     - pass, 5 survivors with the bench of f8de7bd
+
+Its timing tool had written its reports before it stopped, at every corner
+in both modes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Worst slack
+     - slow
+     - typical
+     - fast
+   * - clk_core setup
+     - -3.21 ns
+     - +0.57 ns
+     - +1.85 ns
+   * - recovery
+     - -0.83 ns
+     - +1.90 ns
+     - +3.45 ns
+   * - clk_spi setup
+     - -0.41 ns
+     - +1.11 ns
+     - +1.95 ns
+   * - clk_core hold
+     - -0.05 ns
+     - -0.08 ns
+     - -0.10 ns
+   * - shift hold (``rpl_clk`` output)
+     - -1.08 ns
+     - -0.73 ns
+     - -0.53 ns
+
+The worst setup path shows what global routing did not see: an
+``a22oi_1`` in the packer drives 367 fF of routed wire at 4.7 ns of slew.
+
+.. code-block:: text
+
+   2  367.4439    4.7008    3.5987    8.8271 ^ u_spi_pack/_44454_/Y (sg13g2_a22oi_1)
+   8   45.1643    0.3279    1.2292   10.0563 ^ u_spi_pack/fanout22706/X (sg13g2_buf_1)
+                                    -3.2131   slack (VIOLATED)
+
+The same timing reports put pins over the slew limit up to 4.72 ns against
+2.51 ns, and over the capacitance limit up to 573 fF against 300 fF, all on
+long routed nets. Global routing's estimates read -0.87 ns in the flow's view
+where the extracted wires read -2.60 ns in the same view, so repair at
+global routing needs either a calibrated estimate or a margin, and the ECO
+stage must complete.

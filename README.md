@@ -17,50 +17,51 @@ descriptor macro below the keep-out (red), the control units in the south
 strip (brown), and tree and repair buffers (purple). It is drawn by
 `make picture` from `6_final.odb`.
 
-**Status: not signed off.** Run `full` 4 took the full-size design through
-placement, scan stitching, the scripted clock trunk and tree, global and
-detailed routing, antenna repair, fill and GDS, and the sign-off command's
-checks ran on it in both modes at every corner, all but DRC and LVS to the
-end (runs/full-4.rst). Routing is clean: no overflow, no
-routing violation and no antenna violation. The sign-off run fails on timing
-and on electrical limits, because no design repair ran on the routed wires:
-with them, the worst setup slack at the slow corner is -6.14 ns, and 517
-pins are over the slew limit. The netlist of run `full` 4 was synthesized
-before the last RTL fix (the packer's MaxBurst2 limit), so its gate-level
-runs fail the test that found that fault. RTL freeze is not declared. Every
-miss stands in `signoff/pending` with its figure.
+**Status: not signed off.** Run `full` 6b took the full-size design through
+placement, scan stitching, the scripted clock trunk and tree, global routing
+with design and timing repair, detailed routing, antenna repair, fill and GDS
+(runs/full-6.rst). Routing is clean: no overflow, no routing violation and no
+antenna violation. The sign-off command's checks ran on it in both modes at
+every corner, but the full run was stopped by the machine running out of
+memory before it printed DRC, LVS and the timing group, so the timing,
+layout and logic checks were run again as `--only` runs. Every check that
+finished passed except timing and electrical limits: setup at the slow
+corner is still short after routing, because the global-route estimates
+read about 2 ns better than the extracted wires. The ECO stage repaired part
+of that on a copy and then stopped in detailed routing. RTL freeze is not
+declared. Every miss stands in `signoff/pending` with its figure.
 
 ## Targets and results
 
 | Target | Requirement | Measured | Source |
 |---|---|---|---|
-| 1,518-byte frame on the mapper port | at most 192 cycles | 192 | sign-off run `mut7`, FIGURE frame_cycles |
-| SPI-4.2 input rate, frames of 256 bytes and up | at least 9,950 Mb/s | 9,949 | sign-off run `mut7`, FIGURE input_mbps |
+| 1,518-byte frame on the mapper port | at most 192 cycles | 192 | sign-off run `bench7`, FIGURE frame_cycles |
+| SPI-4.2 input rate, frames of 256 bytes and up | at least 9,950 Mb/s | 9,949 | sign-off run `bench7`, FIGURE input_mbps |
 | Buffer read, core address to core data register | at most 6 core cycles | 4 | scripts/latency.py on `workload` |
 | Buffer fill to encoded status | at most 3 clk_qtr cycles | 2 | scripts/latency.py on `workload` |
 | Divided clocks in fixed phase after reset | within 8 cycles | cycle 4 | scripts/fourstate.py on the netlist of run `full` 2 |
 | Forwarded clocks in core reset | no short pulse | shortest phase 12.0 ns over 8 resets | scripts/fourstate.py on the netlist of run `full` 2 |
-| clk_core setup at the slow corner | about -0.3 ns or better after placement | -1.10 ns after the tree and repair (-0.95 ns on functional paths), placement parasitics | run `full` 4, flow/slack.tcl |
-| Other clocks, after the tree | within 5% of their periods | clk_half +0.71 ns, clk_qtr +0.07 ns, clk_spi -0.73 ns | run `full` 4, flow/slack.tcl |
-| Setup and hold at sign-off | no negative slack | setup -6.14 ns slow, -0.88 ns typical; hold -0.32 ns (18 endpoints) slow, -0.20 ns (154) fast; recovery -1.35 ns | run `full` 4, sign-off slack check |
-| Slew, capacitance, fanout | Liberty and SDC limits | 517 pins over the slew limit, 169 over capacitance, 6 over fanout (slow corner) | run `full` 4, sign-off electrical check |
-| Insertion delay | 2.7 ns clk_core, 3.2 ns divided | 4.09, 4.17 and 3.24 ns | run `full` 4 after the tree, scripts/clock_report.tcl |
-| Skew within a domain, crossing arrivals | 0.6 ns, 0.5 ns | 2.02 ns clk_core; 0.93 ns at crossings (0.51 ns fast corner) | run `full` 4 after the tree, scripts/clock_report.tcl |
-| Utilization, cells and macros over core | 52% +/- 3 | 53.1% after the tree, 53% after fill | run `full` 4, scripts/utilization.py |
-| Outline | 3:2 | 3,781 x 2,521 um core | run `full` 4 |
-| Size | about 31,000 cells planned; the size check allows 1.5 x 62,000 synthesized | 92,676 synthesized, 136,155 placed | run `full` 4 |
-| Scan | 8 balanced chains | 8 of 2,795 to 2,796 flip-flops, 2 lockup latches | run `full` 4 |
-| Scan shift | every chain intact | 8 of 8 after routing | run `full` 4, scripts/scan_shift.py on `6_final.odb` |
+| clk_core setup at the slow corner | about -0.3 ns or better after placement | -1.07 ns after the tree and repair, placement parasitics (-1.12 ns with the reworked RTL, run `full` 7) | run `full` 6b, flow/slack.tcl |
+| Other clocks, after the tree | within 5% of their periods | clk_half +0.70 ns, clk_qtr -0.13 ns, clk_spi -0.39 ns | run `full` 6b, flow/slack.tcl |
+| Setup and hold at sign-off | no negative slack | setup -3.21 ns slow, +0.57 ns typical; recovery -0.83 ns slow; hold -0.05 ns slow, -0.10 ns fast; shift hold -1.08 ns on the forwarded clock | run `full` 6b, sign-off timing reports |
+| Slew, capacitance, fanout | Liberty and SDC limits | slew up to 4.72 ns against 2.51, capacitance up to 573 fF against 300, two tree buffers with 16 sinks (slow corner) | run `full` 6b, sign-off timing reports |
+| Insertion delay | 2.7 ns clk_core, 3.2 ns divided | 3.88, 3.95 and 2.87 ns | run `full` 6b after routing, scripts/clock_report.tcl with extracted wires |
+| Skew within a domain, crossing arrivals | 0.6 ns, 0.5 ns | 2.08 ns clk_core; 0.89 ns at crossings (0.43 ns fast corner) | run `full` 6b after routing, scripts/clock_report.tcl |
+| Utilization, cells and macros over core | 52% +/- 3 | 53.5% after fill | run `full` 6b, scripts/utilization.py |
+| Outline | 3:2 | 3,800 x 2,533 um core | run `full` 6b |
+| Size | about 31,000 cells planned; the size check allows 1.5 x 62,000 synthesized | 140,897 placed cells after fill; the size check passes | run `full` 6b |
+| Scan | 8 balanced chains | 8 of 2,843 flip-flops | run `full` 6b, scripts/scan_shift.py |
+| Scan shift | every chain intact | 8 of 8 after routing | run `full` 6b, scripts/scan_shift.py on `6_final.odb` |
 | Port budgets and constraints | as specified | early sign-off run passes | CI |
-| Testbench | every run passes | 16 of 16 items, 12 runs | sign-off run `mut7` |
-| Coverage | 90% of lines and branches | 98.0% and 96.2% | sign-off run `mut7` |
-| Mutants | 85% of 30, 70% of 20 | 26 of 30, 19 of 20 | sign-off run `mut7` |
-| Gate-level runs | every run on both netlists | 22 of 24; `long_packets` fails on the netlists of run `full` 4, which predate the MaxBurst2 fix | run `full` 4, sign-off gatesim check |
-| Global routing | no overflow | none after the router's extra iterations | run `full` 4 |
-| Detailed routing, antennas | clean | no violation after the fifth pass; no antenna violation after two repair rounds | run `full` 4 |
+| Testbench | every run passes | 16 of 16 items, 12 runs | sign-off run `bench7` |
+| Coverage | 90% of lines and branches | 98.2% and 96.7% | sign-off run `bench7` |
+| Mutants | 85% of 30, 70% of 20 | 28 of 30, 20 of 20 | sign-off run `bench7` |
+| Gate-level runs | every run on both netlists | every run passes on both netlists of run `full` 6b | run `full` 6b, sign-off gatesim check |
+| Global routing | no overflow | none after 11 extra iterations, with repair on its parasitics | run `full` 6b |
+| Detailed routing, antennas | clean | no violation after the fifth pass; no antenna violation after two repair rounds; sign-off antenna check passes | run `full` 6b |
 | Power | from the workload run | 191.7 mW over the workload run (clock 85.1 mW, macros 9.0 mW, leakage 0.05 mW) | run `full` 4, sign-off power check |
 | Static IR drop | 3% per rail | 0.15% (1.78 mV) from 647 VDD and 606 VSS feed points | run `full` 4, sign-off ir check |
-| DRC, LVS | clean | not finished: the checks were still running when these records were written | run `full` 4, sign-off drc and lvs checks |
+| DRC, LVS | clean | no result: the full sign-off run ran out of memory while the main DRC deck was still running | run `full` 6b |
 
 ## Using the repository
 
