@@ -166,8 +166,8 @@ stage was not reached.
    * - ``full`` 6b, as 6a without gate copies (tree on ``NUM_CORES=4``, routing on 8)
      - GDS; sign-off checks in parts (the full run ran out of memory)
      - -3.21 (clk_core, sign-off, slow corner; -1.07 after the tree)
-     - TNS_6B
-     - HOLD_6B
+     - -1,909
+     - -0.05 slow, -0.10 fast; shift -0.38 and -1.08 (``rpl_clk`` output)
      - 0 after 11 extra iterations
      - 0 router violations, 0 antenna violations; DRC deck not finished
      - 3,800 x 2,533 um core, 53.5% utilization after fill

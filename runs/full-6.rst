@@ -274,3 +274,31 @@ long routed nets. Global routing's estimates read -0.87 ns in the flow's view
 where the extracted wires read -2.60 ns in the same view, so repair at
 global routing needs either a calibrated estimate or a margin, and the ECO
 stage must complete.
+
+The checks that the stopped run had not printed were then run again as two
+``--only`` runs on the same database, one after the other's start and
+without other large jobs: the timing checks with ``--record``
+(``build/so6b-timing``) and the remaining logic and layout checks
+(``build/so6b-rest``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - rtl
+     - pass on run ``full`` 6b's netlist; the stale pending row failed
+   * - size, bench, power
+     - pass
+   * - parasitics, corners
+     - pass
+   * - slack
+     - open: setup -3.21 ns slow on 3,424 endpoints (TNS -1,909 ns),
+       recovery -0.83 ns on 293, hold -0.05 to -0.10 ns on scan data
+       inputs; shift hold -0.38 ns (FIFO Gray count into its synchronizer)
+       and -1.08 ns on the ``rpl_clk`` output
+   * - electrical
+     - open: 181 pins over the slew limit and 94 over capacitance at the
+       slow corner, 2 tree buffers with 16 sinks
+
+DRC and LVS were not run again within the session, so neither has a result.

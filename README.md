@@ -43,8 +43,8 @@ declared. Every miss stands in `signoff/pending` with its figure.
 | Forwarded clocks in core reset | no short pulse | shortest phase 12.0 ns over 8 resets | scripts/fourstate.py on the netlist of run `full` 2 |
 | clk_core setup at the slow corner | about -0.3 ns or better after placement | -1.07 ns after the tree and repair, placement parasitics (-1.12 ns with the reworked RTL, run `full` 7) | run `full` 6b, flow/slack.tcl |
 | Other clocks, after the tree | within 5% of their periods | clk_half +0.70 ns, clk_qtr -0.13 ns, clk_spi -0.39 ns | run `full` 6b, flow/slack.tcl |
-| Setup and hold at sign-off | no negative slack | setup -3.21 ns slow, +0.57 ns typical; recovery -0.83 ns slow; hold -0.05 ns slow, -0.10 ns fast; shift hold -1.08 ns on the forwarded clock | run `full` 6b, sign-off timing reports |
-| Slew, capacitance, fanout | Liberty and SDC limits | slew up to 4.72 ns against 2.51, capacitance up to 573 fF against 300, two tree buffers with 16 sinks (slow corner) | run `full` 6b, sign-off timing reports |
+| Setup and hold at sign-off | no negative slack | setup -3.21 ns slow (3,424 endpoints), +0.57 ns typical; recovery -0.83 ns slow; hold -0.05 ns slow, -0.10 ns fast; shift hold -0.38 ns, and -1.08 ns on the forwarded clock output | run `full` 6b, sign-off slack check (`so6b-timing`) |
+| Slew, capacitance, fanout | Liberty and SDC limits | 181 pins over the slew limit (worst 4.72 ns against 2.51), 94 over capacitance (573 fF against 300), 2 tree buffers with 16 sinks (slow corner) | run `full` 6b, sign-off electrical check (`so6b-timing`) |
 | Insertion delay | 2.7 ns clk_core, 3.2 ns divided | 3.88, 3.95 and 2.87 ns | run `full` 6b after routing, scripts/clock_report.tcl with extracted wires |
 | Skew within a domain, crossing arrivals | 0.6 ns, 0.5 ns | 2.08 ns clk_core; 0.89 ns at crossings (0.43 ns fast corner) | run `full` 6b after routing, scripts/clock_report.tcl |
 | Utilization, cells and macros over core | 52% +/- 3 | 53.5% after fill | run `full` 6b, scripts/utilization.py |
