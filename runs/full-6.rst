@@ -276,8 +276,8 @@ global routing needs either a calibrated estimate or a margin, and the ECO
 stage must complete.
 
 The checks that the stopped run had not printed were then run again as two
-``--only`` runs on the same database, one after the other's start and
-without other large jobs: the timing checks with ``--record``
+``--only`` runs side by side on the same database, with no other large job
+running: the timing checks with ``--record``
 (``build/so6b-timing``) and the remaining logic and layout checks
 (``build/so6b-rest``).
 
