@@ -300,5 +300,13 @@ running: the timing checks with ``--record``
    * - electrical
      - open: 181 pins over the slew limit and 94 over capacitance at the
        slow corner, 2 tree buffers with 16 sinks
+   * - clocks
+     - open: port registers up to 0.73 ns from their mean on clk_core and
+       clk_spi, 2.74 ns on clk_test in shift; 175 ps of clock slew on one
+       packet-buffer register; the divider now has a tree
+   * - sdc, constrained, exceptions, routing
+     - pass
+   * - record
+     - 7 figures written to ``runs/signoff.csv``; the stale pending row failed
 
 DRC and LVS were not run again within the session, so neither has a result.

@@ -24,7 +24,8 @@ with design and timing repair, detailed routing, antenna repair, fill and GDS
 antenna violation. The sign-off command's checks ran on it in both modes at
 every corner, but the full run was stopped by the machine running out of
 memory before it printed DRC, LVS and the timing group, so the timing,
-layout and logic checks were run again as `--only` runs. Every check that
+layout and logic checks were run again as `--only` runs, the timing ones with
+`--record` (runs/signoff.csv). Every check that
 finished passed except timing and electrical limits: setup at the slow
 corner is still short after routing, because the global-route estimates
 read about 2 ns better than the extracted wires. The ECO stage repaired part
