@@ -25,11 +25,14 @@ antenna violation. The sign-off command's checks ran on it in both modes at
 every corner, but the full run was stopped by the machine running out of
 memory before it printed DRC, LVS and the timing group, so the timing,
 layout and logic checks were run again as `--only` runs, the timing ones with
-`--record` (runs/signoff.csv). Every check that
-finished passed except timing and electrical limits: setup at the slow
-corner is still short after routing, because the global-route estimates
-read about 2 ns better than the extracted wires. The ECO stage repaired part
-of that on a copy and then stopped in detailed routing. RTL freeze is not
+`--record` (runs/signoff.csv). Every check that finished passed except
+slack, electrical limits and clock port skew: setup at the slow corner is
+still short after routing, because the global-route estimates read about
+2 ns better than the extracted wires. The ECO stage repaired part of that on
+a copy and then stopped in detailed routing. DRC and LVS have no result.
+Run `full` 6b was built from the RTL of commit f8de7bd. The RTL here is
+newer (the reworked packer, write scheduler and FIFO) and has reached only
+the clock tree and global routing (run `full` 7). RTL freeze is not
 declared. Every miss stands in `signoff/pending` with its figure.
 
 ## Targets and results
