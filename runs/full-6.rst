@@ -310,3 +310,5 @@ running: the timing checks with ``--record``
      - 7 figures written to ``runs/signoff.csv``; the stale pending row failed
 
 DRC and LVS were not run again within the session, so neither has a result.
+The ir, goals, levels and faults checks of ``so6b-rest`` were still running
+when the session ended and were stopped, so they have no result on this run.
