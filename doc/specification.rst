@@ -473,7 +473,8 @@ area plus macro area over core area. The macros take 2.26 mm2, so with about
 1,980 um. The flow derives the outline from the synthesized area, with 35%
 added for scan enable buffers, the clock tree and repair. At 16 channels the
 netlist has about 2.0 mm2 of cells with scan before the tree, so the core is
-about 3,780 x 2,520 um (run ``full`` 4).
+about 3,780 x 2,520 um (run ``full`` 4). The frozen RTL gives the outline in
+the section RTL freeze.
 
 The eight buffer macros form a block of two columns and four rows in the
 middle of the die, with a vertical corridor of about 60 um between the columns
@@ -526,3 +527,37 @@ through vertical bands 100 um wide. No chain ends on a synchronizer's
 first stage. Every chain starts on a ``clk_core`` flip-flop, since ``scan_in``
 is budgeted against ``clk_core``. A chain that changes between the ``clk_spi``
 and ``clk_core`` trees gets a lockup latch (sg13g2_dllrq_1) at each change.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 57bc7c7 (2026-12-20), the last commit that
+changes ``rtl/``. Its last changes were the timing rework of the packer's cut
+flags, the write scheduler's bank head copy and sliced read select, and the
+input FIFO's one-hot write pointer, each cycle-identical at the unit's ports.
+The bench, coverage and mutant checks pass on it. From the freeze on, a change
+to the RTL is a functional change: it needs a failing test or a review row as
+its reason, a new full pass, and a note here.
+
+The outline is frozen with it. ``flow/outline.py`` derives it from the
+synthesized area of the frozen RTL at 52% utilization with 35% allowed for
+scan, the clock tree and repair, in the ratio 3:2 (runs ``full`` 7 and 8, the
+same synthesis):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Outline
+     - Width (um)
+     - Height (um)
+   * - Die
+     - 3,851.04
+     - 2,577.96
+   * - Core
+     - 3,821.28
+     - 2,547.72
+
+The core starts at (14.88, 15.12) um. Timing, the clock tree and the
+electrical limits are still open after the freeze (``signoff/pending``); they
+are to be closed in the physical flow, without RTL changes.
+
