@@ -35,7 +35,11 @@ route: cts
 eco: $(RESULTS)/5_eco.done
 
 $(RESULTS)/5_eco.done: | route
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_rcx.tcl RUN_LOG_NAME_STEM=5_3_eco_rcx \
+		ECO_RCX_DB=5_route.odb ECO_RCX_SPEF=5_eco_route.spef
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_rcx.tcl RUN_LOG_NAME_STEM=5_4_eco_rcx \
+		ECO_RCX_DB=5_eco_func.odb ECO_RCX_SPEF=5_eco_shift.spef
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_5_eco_route
 	cp $(RESULTS)/5_route.odb $(RESULTS)/5_route_before_eco.odb
 	mv $(RESULTS)/5_route_eco.odb $(RESULTS)/5_route.odb

@@ -74,6 +74,8 @@ export HOLD_SLACK_MARGIN = 0.05
 # every endpoint, which took hours at this size
 export TNS_END_PERCENT = 5
 export SKIP_LAST_GASP = 1
+# Delay cells before each forwarded clock output in the ECO stage (flow/eco.tcl)
+export ECO_CLOCK_DELAY_CELLS ?= 3
 # Leave each clock gate whole. Copies of the gates in the tap areas of their
 # registers cut the clk_core skew only from 2.0 to 1.9 ns, while setup after
 # the tree and repair read -2.11 ns with them and -1.07 ns without (runs

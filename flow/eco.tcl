@@ -14,16 +14,14 @@ if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
   set_dont_use $::env(DONT_USE_CELLS)
 }
 
-# Read the sign-off run's parasitics, or extract the routed wires
+# Read the sign-off run's parasitics, or those that flow/eco_rcx.tcl
+# extracted from the routed wires in a session of its own
 proc read_parasitics {} {
   if {[info exists ::env(ECO_SPEF_DIR)]} {
     read_spef -corner slow $::env(ECO_SPEF_DIR)/slow_1p08V_125C.spef
     read_spef -corner fast $::env(ECO_SPEF_DIR)/fast_1p32V_m40C.spef
   } else {
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $::env(RCX_RULES)
-    write_spef $::env(RESULTS_DIR)/5_eco.spef
-    read_spef $::env(RESULTS_DIR)/5_eco.spef
+    read_spef $::env(RESULTS_DIR)/5_eco_route.spef
   }
 }
 read_parasitics
@@ -37,6 +35,43 @@ set block [ord::get_db_block]
 set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+# Delay the forwarded clocks at their output buffers
+# In the shift mode stat_clk and rpl_clk are outputs timed against the mean
+# clk_core arrival, and their short path from the clk_qtr trunk misses hold
+# by 1.08 ns at the slow corner and 0.53 ns at the fast corner (run full 6b,
+# sign-off slack check). The repair below does not buffer clock nets, so
+# ECO_CLOCK_DELAY_CELLS sg13g2_dlygate4sd3_1 cells go before each output
+# buffer: the cell's Liberty delay at light load is 0.66 ns slow and 0.29 ns
+# fast, so two leave 0.05 ns at the fast corner and three are used. In the
+# functional mode the later forwarded clock costs its data outputs hold,
+# which the hold repair below gives back, and leaves them 12 ns of setup.
+proc delay_forwarded_clock {block port count} {
+  set master [[ord::get_db] findMaster sg13g2_dlygate4sd3_1]
+  set port_net [[$block findBTerm $port] getNet]
+  set output_buffer [[$port_net getFirstOutput] getInst]
+  set input_iterm [$output_buffer findITerm A]
+  set net [$input_iterm getNet]
+  lassign [$output_buffer getLocation] x y
+  for {set i 0} {$i < $count} {incr i} {
+    set cell [odb::dbInst_create $block $master "${port}_delay_$i"]
+    $cell setLocation $x $y
+    $cell setPlacementStatus PLACED
+    [$cell findITerm A] connect $net
+    set net [odb::dbNet_create $block "${port}_delay_$i"]
+    $net setSigType CLOCK
+    [$cell findITerm X] connect $net
+  }
+  $input_iterm disconnect
+  $input_iterm connect $net
+  utl::info FLW 83 "ECO put $count delay cells before the output buffer of $port"
+}
+if {$::env(ECO_CLOCK_DELAY_CELLS) > 0} {
+  foreach port {stat_clk rpl_clk} {
+    delay_forwarded_clock $block $port $::env(ECO_CLOCK_DELAY_CELLS)
+  }
+  global_connect
 }
 
 # Repair with the extracted wires, then legalize
@@ -60,5 +95,27 @@ foreach inst [$block getInsts] {
 }
 close $changed
 utl::info FLW 81 "ECO repair in the functional view changed $changed_cells cells"
+
+# Unroute the nets of the changed cells
+# Their stored wires still end on the old cells' pins, and extraction of such
+# a wire writes a net without connections, which timing cannot read
+# (STA-1670 on 386 nets of run full 6b). flow/eco_route.tcl routes them.
+set changed_nets [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net != "NULL" && [$net getSigType] in {SIGNAL CLOCK} && [$net getWire] != "NULL"} {
+      dict set changed_nets [$net getName] $net
+    }
+  }
+}
+dict for {name net} $changed_nets {
+  odb::dbWire_destroy [$net getWire]
+}
+utl::info FLW 82 "ECO unrouted [dict size $changed_nets] nets of the changed cells"
 
 orfs_write_db $::env(RESULTS_DIR)/5_eco_func.odb

@@ -14,9 +14,9 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
   set_dont_use $::env(DONT_USE_CELLS)
 }
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/5_eco_shift.spef
+# The wires of the functional step's database, extracted by flow/eco_rcx.tcl
+# in a session of its own; the nets of the cells that it changed carry their
+# old wires until they are routed again
 read_spef $::env(RESULTS_DIR)/5_eco_shift.spef
 puts "eco: shift mode before repair"
 report_worst_slack -min -digits 3
@@ -60,7 +60,7 @@ foreach name [lsort -unique $changed_names] {
   incr changed_cells
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net != "NULL" && [$net getSigType] eq "SIGNAL"} {
+    if {$net != "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
       dict set changed_nets [$net getName] $net
     }
   }
@@ -95,6 +95,8 @@ global_connect
 check_placement
 
 # Report the shift mode with the new wires
+# Extraction here comes after the last detailed routing of the stage
+define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(RESULTS_DIR)/5_eco.spef
 read_spef $::env(RESULTS_DIR)/5_eco.spef
