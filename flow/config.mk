@@ -74,8 +74,15 @@ export HOLD_SLACK_MARGIN = 0.05
 # every endpoint, which took hours at this size
 export TNS_END_PERCENT = 5
 export SKIP_LAST_GASP = 1
-# Delay cells before each forwarded clock output in the ECO stage (flow/eco.tcl)
-export ECO_CLOCK_DELAY_CELLS ?= 3
+# Delay cells before each forwarded clock output in the ECO stage
+# (flow/eco.tcl). Off: on a copy of run full 6b three cells met shift-mode
+# hold at both forwarded clocks, but the ECO session, with both corners
+# loaded, timed the generated clock rpl_clk with slow-corner delays in its
+# fast-corner hold check (0.58 ns for each delay cell, whose fast Liberty
+# delay is 0.29 ns). rpl_data then read -1.47 ns of hold at the fast corner,
+# and the hold repair could not close it. A one-corner check of this case
+# has not been run.
+export ECO_CLOCK_DELAY_CELLS ?= 0
 # Leave each clock gate whole. Copies of the gates in the tap areas of their
 # registers cut the clk_core skew only from 2.0 to 1.9 ns, while setup after
 # the tree and repair read -2.11 ns with them and -1.07 ns without (runs

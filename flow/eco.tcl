@@ -44,9 +44,12 @@ foreach inst [$block getInsts] {
 # sign-off slack check). The repair below does not buffer clock nets, so
 # ECO_CLOCK_DELAY_CELLS sg13g2_dlygate4sd3_1 cells go before each output
 # buffer: the cell's Liberty delay at light load is 0.66 ns slow and 0.29 ns
-# fast, so two leave 0.05 ns at the fast corner and three are used. In the
-# functional mode the later forwarded clock costs its data outputs hold,
-# which the hold repair below gives back, and leaves them 12 ns of setup.
+# fast, so two leave 0.05 ns at the fast corner and three are needed. In the
+# functional mode the later forwarded clock costs its data outputs hold, and
+# this session, with both corners loaded, times the generated clock with
+# slow-corner delays in its fast-corner hold check, so the hold repair below
+# chased a miss of -1.47 ns on rpl_data. The setting is therefore 0 in
+# flow/config.mk.
 proc delay_forwarded_clock {block port count} {
   set master [[ord::get_db] findMaster sg13g2_dlygate4sd3_1]
   set port_net [[$block findBTerm $port] getNet]
