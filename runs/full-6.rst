@@ -201,6 +201,75 @@ view:
 Why the port net carried a diagonal wire has not been traced. No database
 was written, so the stage has still not completed on a run.
 
+The cause was found afterwards by reading the stored wire of ``rpl_data[0]``
+in both databases. In the routed database its path runs from the port pin
+at (1023.84, 0.84) um up to the output buffer. In the functional step's
+database, the same wire is stored from the buffer's pin back to the port:
+the extraction inside the step had ordered every net's wire from its
+driver, and the step then wrote those wires back. The detailed router
+joined the reordered path's last point to a point two segments before it,
+which is the diagonal of DRT-1010.
+
+Second and third trials
+~~~~~~~~~~~~~~~~~~~~~~~
+
+At commit 2e20efa the stage extracts in a session of its own
+(``flow/eco_rcx.tcl``), which never writes the database, and the functional
+step unroutes the nets of every cell that it changes before it writes.
+Without the second change, the extraction of the functional step's database
+wrote 386 nets with no connections, because their stored wires still ended
+on pins of cells that the repair had replaced, and timing stopped at the
+first of them (STA-1670). Both trials ran on fresh copies of the routed
+database (variants ``eco2`` and ``eco3``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step, variant ``eco2`` (4 threads)
+     - Result
+   * - Functional repair
+     - as in the first trial: setup -2.60 to -1.52 ns, hold -0.20 to
+       +0.05 ns after 518 buffers; 5,497 cells changed, 8,851 nets unrouted
+   * - Shift-mode hold repair
+     - 341 endpoints, from -1.07 ns; 183 buffers
+   * - Incremental routing of 11,210 nets on 6,704 changed cells
+     - global route ended; the detailed router read every wire and its
+       first pass reached 50% with 7,034 violations
+
+The ``eco2`` trial was stopped there, after 56 minutes, to free memory for
+the DRC and LVS run of run ``full`` 6b, so the stage has still not written
+a routed database.
+
+The ``eco3`` trial added three sg13g2_dlygate4sd3_1 cells before the output
+buffer of each forwarded clock, since the shift-mode hold repair does not
+buffer clock nets. Timed afterwards in OpenSTA with the shift constraints
+on the extracted wires of the functional step's database (the new nets
+unrouted):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Output
+     - Shift hold, slow
+     - Shift hold, fast
+   * - ``rpl_clk``, ``stat_clk``, run ``full`` 6b
+     - -1.08 ns
+     - -0.53 ns
+   * - ``rpl_clk``, ``stat_clk``, with three delay cells
+     - +0.47 ns
+     - +0.12 ns
+
+In the functional step, though, the hold repair then read -1.76 ns on the
+``rpl_data`` outputs and could not close it (-1.55 ns after some 900
+iterations, RSZ-0064). Its fast-corner report shows why: the capture path of
+the generated clock ``rpl_clk`` carries slow-corner cell delays (0.58 ns per
+delay cell, 0.30 ns in the clock multiplexer) while the launch path carries
+fast ones (0.11 ns in the same multiplexer), so the session, which loads
+both corners, times the generated clock's latency with the slow delays. The
+delay cells are therefore off (``ECO_CLOCK_DELAY_CELLS`` = 0 in
+``flow/config.mk``), and the shift-mode miss on the forwarded clocks stays
+open. A session with the fast corner alone has not been run on this case.
+
 Sign-off run of run full 6b
 ---------------------------
 
