@@ -1,7 +1,12 @@
 # Placement rows
 
-# Cut the rows under the macros and keep a narrow strip clear along their edges
-cut_rows -halo_width_x 2.0 -halo_width_y 2.0
+# Cut the rows under the macros and keep a strip clear along their edges
+# The SRAM macros have N-well at their west edge. With 2.0 um clear, the
+# N-well of the cell at a row's end stopped 1.76 um from the macro's, against
+# the kit's 1.8 um minimum P-well width between N-wells of different nets
+# (rule NW.b1, 439 places along the west edges of all nine macros in run
+# full 6b). With 4.0 um clear the gap is at least 3.76 um.
+cut_rows -halo_width_x 4.0 -halo_width_y 2.0
 
 # Shorten the rows that run into the keep-out, so that no rail enters it
 set block [ord::get_db_block]
