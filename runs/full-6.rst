@@ -381,3 +381,56 @@ running: the timing checks with ``--record``
 DRC and LVS were not run again within the session, so neither has a result.
 The ir, goals, levels and faults checks of ``so6b-rest`` were still running
 when the session ended and were stopped, so they have no result on this run.
+
+Second sign-off run of run full 6b
+----------------------------------
+
+The full run was started again on the same database at commit f8de7bd,
+with the pending list of commit 4881609 (``build/signoff-full6b``,
+``-j 6 --record``). It ran beside run ``full`` 8's global routing and the
+ECO trials, and after 74 minutes the out-of-memory killer stopped it again
+(the run itself at 13.7 GB). It had printed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - lock, design, size, bench, structure, coverage, equiv, placement
+     - pass (bench 16 of 16)
+   * - gatesim, rtl
+     - pass (24 of 24 and 6 of 6 items)
+   * - mutants, antenna, crossings
+     - pass
+
+The checks that no run of run ``full`` 6b had finished were then run as
+``--only`` runs, with the ECO trial stopped, so that nothing else large was
+running beside the DRC and LVS run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Check
+     - Result
+   * - ``so6b-drclvs``
+     - drc
+     - open, 3 of 4 items: 439 violations of NW.b1, the minimum P-well
+       width of 1.8 um between N-wells of different nets, along the west
+       edges of all nine macros (205 on each column of buffer macros, 29 on
+       the descriptor macro); the check took 80 minutes
+   * - ``so6b-gli``
+     - ir
+     - pass: 0.168% (2.01 mV) on VDD and 0.136% (1.64 mV) on VSS, against 3%
+   * - ``so6b-gli``
+     - levels
+     - not applicable: no macro is a hardened block of the project
+   * - ``so6b-goals``
+     - bench, goals, faults
+     - bench 16 of 16; frame_cycles 192 passes, input_mbps 9,949 stays
+       open; faults not applicable (none listed)
+
+The NW.b1 markers lie between the last cell of each row and the macro: the
+rows stopped 2.0 um short of the macro's west edge, and the cell's N-well
+reaches 0.24 um past the cell, which leaves 1.76 um of P-well. The rows now
+stop 4.0 um short (``flow/rows.tcl``); no run has been built with that yet.
