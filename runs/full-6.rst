@@ -419,6 +419,11 @@ running beside the DRC and LVS run:
        width of 1.8 um between N-wells of different nets, along the west
        edges of all nine macros (205 on each column of buffer macros, 29 on
        the descriptor macro); the check took 80 minutes
+   * - ``so6b-drclvs``
+     - lvs
+     - pass: 0 opens, 0 shorts, 0 port faults; 1,366,121 instances,
+       141,560 nets and 197 ports compared; the macros are black boxes; the
+       check took 103 minutes, and failed only on the stale pending row
    * - ``so6b-gli``
      - ir
      - pass: 0.168% (2.01 mV) on VDD and 0.136% (1.64 mV) on VSS, against 3%

@@ -17,23 +17,27 @@ descriptor macro below the keep-out (red), the control units in the south
 strip (brown), and tree and repair buffers (purple). It is drawn by
 `make picture` from `6_final.odb`.
 
-**Status: not signed off.** Run `full` 6b took the full-size design through
-placement, scan stitching, the scripted clock trunk and tree, global routing
-with design and timing repair, detailed routing, antenna repair, fill and GDS
-(runs/full-6.rst). Routing is clean: no overflow, no routing violation and no
-antenna violation. The sign-off command's checks ran on it in both modes at
-every corner, but the full run was stopped by the machine running out of
-memory before it printed DRC, LVS and the timing group, so the timing,
-layout and logic checks were run again as `--only` runs, the timing ones with
-`--record` (runs/signoff.csv). Every check that finished passed except
-slack, electrical limits and clock port skew: setup at the slow corner is
-still short after routing, because the global-route estimates read about
-2 ns better than the extracted wires. The ECO stage repaired part of that on
-a copy and then stopped in detailed routing. DRC and LVS have no result.
-Run `full` 6b was built from the RTL of commit f8de7bd. The RTL here is
-newer (the reworked packer, write scheduler and FIFO) and has reached only
-the clock tree and global routing (run `full` 7). RTL freeze is not
-declared. Every miss stands in `signoff/pending` with its figure.
+**Status: not signed off.** The RTL is frozen at commit 57bc7c7, with the
+outline that its synthesis gives: die 3,851.04 x 2,577.96 um, 3:2
+(doc/specification.rst, RTL freeze). Run `full` 8 takes the frozen RTL
+through placement, scan stitching, the scripted clock trunk and tree, and
+global routing with no overflow (runs/full-8.rst). Run `full` 6b, built from
+the RTL before the last timing rework (commit f8de7bd), is the one pass that
+has reached GDS, and every check of the sign-off command has a result on it
+(runs/full-6.rst). The full sign-off run itself was stopped twice by the
+machine running out of memory, so the checks it had not printed were run as
+`--only` runs. Every check passed except slack, electrical limits, clock
+port skew, DRC and the input-rate goal:
+
+- setup at the slow corner is short after routing (-3.21 ns), because
+  design repair ran only on global-route estimates, and the ECO stage that
+  repairs the extracted wires has not yet written a routed database;
+- the DRC deck finds 439 violations of one rule (NW.b1) where the rows end
+  2 um from the macros' west edges; the rows now stop 4 um short, and no run
+  has that yet;
+- the SPI-4.2 input rate is 9,949 against 9,950 Mb/s.
+
+Every miss stands in `signoff/pending` with its figure.
 
 ## Targets and results
 
@@ -45,14 +49,14 @@ declared. Every miss stands in `signoff/pending` with its figure.
 | Buffer fill to encoded status | at most 3 clk_qtr cycles | 2 | scripts/latency.py on `workload` |
 | Divided clocks in fixed phase after reset | within 8 cycles | cycle 4 | scripts/fourstate.py on the netlist of run `full` 2 |
 | Forwarded clocks in core reset | no short pulse | shortest phase 12.0 ns over 8 resets | scripts/fourstate.py on the netlist of run `full` 2 |
-| clk_core setup at the slow corner | about -0.3 ns or better after placement | -1.07 ns after the tree and repair, placement parasitics (-1.12 ns with the reworked RTL, run `full` 7) | run `full` 6b, flow/slack.tcl |
+| clk_core setup at the slow corner | about -0.3 ns or better after placement | -0.885 ns (TNS -298 ns) after the tree and repair, placement parasitics | run `full` 8, frozen RTL, tree stage log |
 | Other clocks, after the tree | within 5% of their periods | clk_half +0.70 ns, clk_qtr -0.13 ns, clk_spi -0.39 ns | run `full` 6b, flow/slack.tcl |
 | Setup and hold at sign-off | no negative slack | setup -3.21 ns slow (3,424 endpoints), +0.57 ns typical; recovery -0.83 ns slow; hold -0.05 ns slow, -0.10 ns fast; shift hold -0.38 ns, and -1.08 ns on the forwarded clock output | run `full` 6b, sign-off slack check (`so6b-timing`) |
 | Slew, capacitance, fanout | Liberty and SDC limits | 181 pins over the slew limit (worst 4.72 ns against 2.51), 94 over capacitance (573 fF against 300), 2 tree buffers with 16 sinks (slow corner) | run `full` 6b, sign-off electrical check (`so6b-timing`) |
 | Insertion delay | 2.7 ns clk_core, 3.2 ns divided | 3.88, 3.95 and 2.87 ns | run `full` 6b after routing, scripts/clock_report.tcl with extracted wires |
 | Skew within a domain, crossing arrivals | 0.6 ns, 0.5 ns | 2.08 ns clk_core; 0.89 ns at crossings (0.43 ns fast corner) | run `full` 6b after routing, scripts/clock_report.tcl |
 | Utilization, cells and macros over core | 52% +/- 3 | 53.5% after fill | run `full` 6b, scripts/utilization.py |
-| Outline | 3:2 | 3,800 x 2,533 um core | run `full` 6b |
+| Outline | 3:2, 52% utilization | frozen: die 3,851.04 x 2,577.96 um, core 3,821.28 x 2,547.72 um | runs `full` 7 and 8, flow/outline.py |
 | Size | about 31,000 cells planned; the size check allows 1.5 x 62,000 synthesized | 140,897 placed cells after fill; the size check passes | run `full` 6b |
 | Scan | 8 balanced chains | 8 of 2,843 flip-flops | run `full` 6b, scripts/scan_shift.py |
 | Scan shift | every chain intact | 8 of 8 after routing | run `full` 6b, scripts/scan_shift.py on `6_final.odb` |
@@ -63,9 +67,9 @@ declared. Every miss stands in `signoff/pending` with its figure.
 | Gate-level runs | every run on both netlists | every run passes on both netlists of run `full` 6b | run `full` 6b, sign-off gatesim check |
 | Global routing | no overflow | none after 11 extra iterations, with repair on its parasitics | run `full` 6b |
 | Detailed routing, antennas | clean | no violation after the fifth pass; no antenna violation after two repair rounds; sign-off antenna check passes | run `full` 6b |
-| Power | from the workload run | 191.7 mW over the workload run (clock 85.1 mW, macros 9.0 mW, leakage 0.05 mW) | run `full` 4, sign-off power check |
-| Static IR drop | 3% per rail | 0.15% (1.78 mV) from 647 VDD and 606 VSS feed points | run `full` 4, sign-off ir check |
-| DRC, LVS | clean | no result: the full sign-off run ran out of memory while the main DRC deck was still running | run `full` 6b |
+| Power | from the workload run | 192.6 mW over the workload run (internal 145.9 mW, switching 46.7 mW, leakage 0.05 mW) | run `full` 6b, sign-off power check (`so6b-rest`) |
+| Static IR drop | 3% per rail | 0.168% (2.01 mV) on VDD, 0.136% (1.64 mV) on VSS | run `full` 6b, sign-off ir check (`so6b-gli`) |
+| DRC, LVS | clean | DRC: 439 violations of NW.b1 at the macros' west edges, every other rule of the main deck clean (extra rules left out); LVS clean: no open, short or port fault | run `full` 6b, sign-off drc and lvs checks (`so6b-drclvs`) |
 
 ## Using the repository
 
