@@ -11,8 +11,14 @@ if {[info exists ::env(SLACK_PROPAGATED)] && $::env(SLACK_PROPAGATED)} {
   set ::clock_tree_built 1
 }
 read_sdc $::env(SLACK_SDC)
-source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+# Extracted wires when SLACK_SPEF names them (flow/eco_rcx.tcl writes them
+# for a routed database), placement estimates otherwise
+if {[info exists ::env(SLACK_SPEF)] && $::env(SLACK_SPEF) ne ""} {
+  read_spef $::env(SLACK_SPEF)
+} else {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  estimate_parasitics -placement
+}
 
 # Report the worst path of each capturing clock
 puts "slack: worst setup slack by clock"
