@@ -166,6 +166,43 @@ def check_keepout(check, block, tech, dbu, keepout):
         check.passed(f"routing blockages cover the keep-out on all {len(routing_layers)} routing layers")
 
 
+def supply_stripes(block, dbu, net_name):
+    """TopMetal1 stripes of one supply net, as boxes in um."""
+    net = block.findNet(net_name)
+    if net is None:
+        return None
+    stripes = []
+    for swire in net.getSWires():
+        for wire in swire.getWires():
+            if not wire.isVia() and wire.getTechLayer().getName() == "TopMetal1":
+                stripes.append(box_um(wire, dbu))
+    return stripes
+
+
+def check_row_supplies(check, block, dbu):
+    """Every row segment crosses a VDD and a VSS stripe within its length."""
+    check.step("supply stripes over every row")
+    rows = [box_um(row.getBBox(), dbu) for row in block.getRows()]
+    if not rows:
+        check.miss("the database has no rows")
+        return
+    for net_name in ("VDD", "VSS"):
+        stripes = supply_stripes(block, dbu, net_name)
+        if not stripes:
+            check.miss(f"no TopMetal1 stripe on {net_name}")
+            continue
+        unfed = [row for row in rows
+                 if not any(row[0] <= stripe[0] and stripe[2] <= row[2]
+                            and stripe[1] <= row[1] and row[3] <= stripe[3]
+                            for stripe in stripes)]
+        if unfed:
+            first = unfed[0]
+            check.miss(f"{len(unfed)} of {len(rows)} row segments cross no whole {net_name} stripe, "
+                       f"the first from ({first[0]:.2f}, {first[1]:.2f}) to ({first[2]:.2f}, {first[3]:.2f})")
+        else:
+            check.passed(f"each of {len(rows)} row segments crosses a whole {net_name} stripe")
+
+
 def port_side(box, die):
     sides = []
     if box[0] <= die[0]:
@@ -419,6 +456,7 @@ def main():
     check_keepout(check, block, tech, dbu, keepout)
     check_ports(check, block, dbu, die, keepout)
     check_macros(check, block, dbu, keepout)
+    check_row_supplies(check, block, dbu)
     check_routing_layer(check, arguments.config)
     if arguments.before_scan:
         check.step("scan chains skipped, the database is from before stitching")
