@@ -169,13 +169,29 @@ stage was not reached.
      - -1,909
      - -0.05 slow, -0.10 fast; shift -0.38 and -1.08 (``rpl_clk`` output)
      - 0 after 11 extra iterations
-     - 0 router violations, 0 antenna violations; DRC deck not finished
+     - 0 router violations, 0 antenna violations; DRC deck: 439 (NW.b1 at the macros' west edges); LVS clean
      - 3,800 x 2,533 um core, 53.5% utilization after fill
    * - ``full`` 7, reworked RTL, settings of 6b (``NUM_CORES=4``)
      - global routing, stopped by GRT-0183 (heap underflow) during timing repair at -2.17 ns
      - -1.12
      - -916
      - RSZ-0064 after 4,990 hold buffers
+     - -
+     - -
+     - 3,821 x 2,548 um core
+   * - ``full`` 8, frozen RTL, flow of 4881609 (``NUM_CORES=8``, detailed routing on 10)
+     - detailed routing and fill; the final report stopped with PSM-0069 (corridor rows without VDD), so no GDS; ECO stage on a copy
+     - -0.885 after the tree (TNS -298); -1.467 after repair on global-route parasitics; -4.46 on the extracted wires, -3.76 after the ECO stage's repair
+     - -2,313 on the extracted wires (both corners loaded)
+     - -0.168 after the tree (4,654 hold buffers); -0.109 at global routing
+     - 0 after 18 extra iterations
+     - 0 router violations; 1 antenna violation left; no GDS for the DRC deck
+     - 3,821 x 2,548 um core (frozen outline)
+   * - ``full`` 9, rows 4 um clear of the macros, grid about the corridor (``NUM_CORES=4``)
+     - tree
+     - -1.075 after the tree
+     - -259 after the tree
+     - -0.050 after the tree (5,430 hold buffers)
      - -
      - -
      - 3,821 x 2,548 um core
@@ -193,4 +209,5 @@ the chain-order fault, routing, GDS and the sign-off run), ``synth-keep.rst``
 (synthesis that keeps every register for the comparison with the RTL),
 ``unit-timing-2.rst`` (the packer, write scheduler and FIFO after run ``full`` 5),
 ``full-6.rst`` (runs ``full`` 6 and 7: repair at global routing, the tree with
-and without gate copies, the reworked RTL).
+and without gate copies, the reworked RTL, the ECO trials and the sign-off
+runs of run ``full`` 6b), ``full-8.rst`` (run ``full`` 8: the frozen RTL).

@@ -65,8 +65,8 @@ Every miss stands in `signoff/pending` with its figure.
 | Coverage | 90% of lines and branches | 98.2% and 96.7% | sign-off run `bench7` |
 | Mutants | 85% of 30, 70% of 20 | 28 of 30, 20 of 20 | sign-off run `bench7` |
 | Gate-level runs | every run on both netlists | every run passes on both netlists of run `full` 6b | run `full` 6b, sign-off gatesim check |
-| Global routing | no overflow | none after 11 extra iterations, with repair on its parasitics | run `full` 6b |
-| Detailed routing, antennas | clean | no violation after the fifth pass; no antenna violation after two repair rounds; sign-off antenna check passes | run `full` 6b |
+| Global routing | no overflow | none after 18 extra iterations, with repair on its parasitics (run `full` 6b: 11) | run `full` 8 |
+| Detailed routing, antennas | clean | run `full` 6b: no violation after the fifth pass, no antenna violation after two repair rounds, sign-off antenna check passes; run `full` 8: no violation after the fifth pass, 1 antenna violation left after two rounds (`bank_read_data[206]`) | runs `full` 6b and 8 |
 | Power | from the workload run | 192.6 mW over the workload run (internal 145.9 mW, switching 46.7 mW, leakage 0.05 mW) | run `full` 6b, sign-off power check (`so6b-rest`) |
 | Static IR drop | 3% per rail | 0.168% (2.01 mV) on VDD, 0.136% (1.64 mV) on VSS | run `full` 6b, sign-off ir check (`so6b-gli`) |
 | DRC, LVS | clean | DRC: 439 violations of NW.b1 at the macros' west edges, every other rule of the main deck clean (extra rules left out); LVS clean: no open, short or port fault | run `full` 6b, sign-off drc and lvs checks (`so6b-drclvs`) |
