@@ -141,6 +141,51 @@ estimates that read far less capacitance on the same nets. A comparison of
 estimated and extracted capacitance per net has not been made; it is the
 next step before another routing run.
 
+Sign-off timing of run full 8
+-----------------------------
+
+The sign-off command's timing checks ran on run ``full`` 8's final database
+(fill, no ECO stage, no GDS) at commit ac27fa2:
+``signoff run signoff/espinho.toml -j 4 --only
+slack,electrical,clocks,parasitics,corners --record`` (``build/so8-timing``).
+parasitics and corners pass. The misses, at the slow corner unless named:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Run ``full`` 8
+     - Run ``full`` 6b
+   * - clk_core setup
+     - -5.40 ns, 4,601 endpoints, TNS -3,363 ns; -0.69 ns typical
+     - -3.21 ns, 3,424 endpoints; +0.57 ns typical
+   * - recovery
+     - -2.43 ns, 755 endpoints (front-end reset tree)
+     - -0.83 ns
+   * - hold, functional
+     - -0.06 ns slow, -0.09 ns fast (scan data input, FIFO descriptor)
+     - -0.05 to -0.10 ns
+   * - output hold, functional
+     - -0.13 ns on ``scan_out[7]``
+     - none
+   * - hold, shift
+     - -0.34 ns (FIFO Gray count into its synchronizer); -1.04 ns on the
+       ``rpl_clk`` output
+     - -0.38 and -1.08 ns
+   * - slew, capacitance
+     - 310 pins over the slew limit (4.85 ns against 2.51 ns), 154 over
+       capacitance (714 fF against 300 fF)
+     - 181 and 94 pins
+   * - port buffers
+     - ``scan_in[7]`` meets logic with no buffer between
+     - none
+
+The setup, slew and capacitance figures repeat what the extracted view of
+the ECO stage read: the repair at global routing worked on estimates that
+read far less than the routed wires. The figures went to the checkout's
+``runs/signoff.csv`` of that run, not to this repository's, which keeps
+run ``full`` 6b's as the record of the pass that reached GDS.
+
 Run full 9: the grid and row fixes, to the tree
 -----------------------------------------------
 

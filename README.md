@@ -20,8 +20,14 @@ strip (brown), and tree and repair buffers (purple). It is drawn by
 **Status: not signed off.** The RTL is frozen at commit 57bc7c7, with the
 outline that its synthesis gives: die 3,851.04 x 2,577.96 um, 3:2
 (doc/specification.rst, RTL freeze). Run `full` 8 takes the frozen RTL
-through placement, scan stitching, the scripted clock trunk and tree, and
-global routing with no overflow (runs/full-8.rst). Run `full` 6b, built from
+through placement, scan stitching, the scripted clock trunk and tree,
+global routing with no overflow and detailed routing (runs/full-8.rst). Its
+final report found the corridor's rows without VDD, so it has no GDS; the
+grid is now placed about the corridor, and run `full` 9 has that grid up to
+the tree. On run `full` 8's extracted wires the sign-off slack check reads
+-5.40 ns of setup at the slow corner: design repair at global routing worked
+on estimates that read far less capacitance than the routed wires, which
+is the next thing to calibrate. Run `full` 6b, built from
 the RTL before the last timing rework (commit f8de7bd), is the one pass that
 has reached GDS, and every check of the sign-off command has a result on it
 (runs/full-6.rst). The full sign-off run itself was stopped twice by the
@@ -51,7 +57,8 @@ Every miss stands in `signoff/pending` with its figure.
 | Forwarded clocks in core reset | no short pulse | shortest phase 12.0 ns over 8 resets | scripts/fourstate.py on the netlist of run `full` 2 |
 | clk_core setup at the slow corner | about -0.3 ns or better after placement | -0.885 ns (TNS -298 ns) after the tree and repair, placement parasitics | run `full` 8, frozen RTL, tree stage log |
 | Other clocks, after the tree | within 5% of their periods | clk_half +0.70 ns, clk_qtr -0.13 ns, clk_spi -0.39 ns | run `full` 6b, flow/slack.tcl |
-| Setup and hold at sign-off | no negative slack | setup -3.21 ns slow (3,424 endpoints), +0.57 ns typical; recovery -0.83 ns slow; hold -0.05 ns slow, -0.10 ns fast; shift hold -0.38 ns, and -1.08 ns on the forwarded clock output | run `full` 6b, sign-off slack check (`so6b-timing`) |
+| Setup and hold at sign-off, frozen RTL | no negative slack | setup -5.40 ns slow (4,601 endpoints, TNS -3,363 ns), -0.69 ns typical; recovery -2.43 ns; hold -0.06 ns slow, -0.09 ns fast; shift hold -0.34 ns, and -1.04 ns on the forwarded clock output | run `full` 8 without the ECO stage, sign-off slack check (`so8-timing`) |
+| Setup and hold at sign-off, RTL before the freeze | no negative slack | setup -3.21 ns slow (3,424 endpoints), +0.57 ns typical; recovery -0.83 ns slow; hold -0.05 ns slow, -0.10 ns fast; shift hold -0.38 ns, and -1.08 ns on the forwarded clock output | run `full` 6b, sign-off slack check (`so6b-timing`) |
 | Slew, capacitance, fanout | Liberty and SDC limits | 181 pins over the slew limit (worst 4.72 ns against 2.51), 94 over capacitance (573 fF against 300), 2 tree buffers with 16 sinks (slow corner) | run `full` 6b, sign-off electrical check (`so6b-timing`) |
 | Insertion delay | 2.7 ns clk_core, 3.2 ns divided | 3.88, 3.95 and 2.87 ns | run `full` 6b after routing, scripts/clock_report.tcl with extracted wires |
 | Skew within a domain, crossing arrivals | 0.6 ns, 0.5 ns | 2.08 ns clk_core; 0.89 ns at crossings (0.43 ns fast corner) | run `full` 6b after routing, scripts/clock_report.tcl |
