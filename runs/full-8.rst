@@ -147,8 +147,9 @@ Sign-off timing of run full 8
 The sign-off command's timing checks ran on run ``full`` 8's final database
 (fill, no ECO stage, no GDS) at commit ac27fa2:
 ``signoff run signoff/espinho.toml -j 4 --only
-slack,electrical,clocks,parasitics,corners --record`` (``build/so8-timing``).
-parasitics and corners pass. The misses, at the slow corner unless named:
+slack,electrical,clocks,parasitics,corners --record`` (``build/so8-timing``,
+48 minutes). parasitics and corners pass. The misses, at the slow corner
+unless named:
 
 .. list-table::
    :header-rows: 1
@@ -179,6 +180,11 @@ parasitics and corners pass. The misses, at the slow corner unless named:
    * - port buffers
      - ``scan_in[7]`` meets logic with no buffer between
      - none
+   * - clocks
+     - port registers up to 1.04 ns from their mean on clk_core, 0.71 ns on
+       clk_spi, 2.72 ns on clk_test in shift; clock slew up to 537 ps at the
+       typical corner on 11 write-scheduler registers
+     - 0.73, 0.73 and 2.74 ns; 175 ps on one register
 
 The setup, slew and capacitance figures repeat what the extracted view of
 the ECO stage read: the repair at global routing worked on estimates that
