@@ -128,6 +128,11 @@ Its functional step reads the wires extracted in a session of its own:
      - 207 endpoints from -1.08 ns; 93 buffers; 4,250 cells changed and
        7,622 nets unrouted in all
 
+The routing step then unrouted the changed nets and started detailed
+routing on them. It was stopped halfway through the first pass (19,724
+violations open, about 50 minutes in) to end the session, so the stage wrote
+no routed database.
+
 The estimates of global routing read -1.467 ns after their repair, so the
 extracted wires read 3 ns worse, against 1.7 ns in run ``full`` 6b. The
 worst paths in ``flow/slack.tcl``'s view of the extracted wires (slow
