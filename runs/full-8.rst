@@ -130,7 +130,7 @@ Its functional step reads the wires extracted in a session of its own:
 
 The routing step then unrouted the changed nets and started detailed
 routing on them. It was stopped halfway through the first pass (19,724
-violations open, about 50 minutes in) to end the session, so the stage wrote
+violations open, about 45 minutes in) to end the session, so the stage wrote
 no routed database.
 
 The estimates of global routing read -1.467 ns after their repair, so the
