@@ -45,7 +45,13 @@ $(RESULTS)/5_eco.done: | route
 	mv $(RESULTS)/5_route_eco.odb $(RESULTS)/5_route.odb
 	touch $@
 
+# ECO=0 finishes the routed database as it is, without the ECO stage
+ECO ?= 1
+ifeq ($(ECO),1)
 finish: eco
+else
+finish: route
+endif
 	$(ORFS) finish
 
 flow: finish

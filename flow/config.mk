@@ -93,6 +93,11 @@ export CTS_BUF_DISTANCE = 100
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/clock_trunk.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
+# Delay chains before the early subtrees of clk_core, clk_half and clk_qtr
+# (flow/balance_tree.tcl)
+export BALANCE_TREE ?= 0
+export BALANCE_BUFFER = sg13g2_buf_2
+export BALANCE_MIN_GAP = 0.1
 export FLOW_SDC = $(PROJECT_ROOT)/constraints/func.sdc
 export SHIFT_SDC = $(PROJECT_ROOT)/constraints/shift.sdc
 
@@ -102,12 +107,15 @@ export MAX_ROUTING_LAYER = Metal5
 # Design and timing repair run on the global-route parasitics. Run full 4
 # skipped them and repaired only on the routed database, where setup repair
 # reached -3.84 ns from -6.14 ns and 517 pins were left over the slew limit.
-export SKIP_INCREMENTAL_REPAIR = 0
+export SKIP_INCREMENTAL_REPAIR ?= 0
 # Leave a fifth of the slew and capacitance limits for the difference between
 # global-route estimates and extracted wires
 export SLEW_MARGIN = 20
 export CAP_MARGIN = 20
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+# Write the placement and global-route estimates as SPEF for the comparison
+# with the extracted wires (scripts/compare_parasitics.py)
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/post_grt.tcl
 # Each repair round after detailed routing reruns the router over the
 # changed nets, so two rounds bound the run time
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 2

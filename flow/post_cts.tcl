@@ -51,6 +51,14 @@ foreach net [$block getNets] {
 }
 utl::info FLW 67 "Split $split_count clock buffers over a fanout of 8"
 
+# Balance the subtrees of the synchronous clocks (flow/balance_tree.tcl)
+if {$::env(BALANCE_TREE)} {
+  set ::clock_tree_built 1
+  read_sdc $::env(FLOW_SDC)
+  set_propagated_clock [all_clocks]
+  source [file join [file dirname [info script]] balance_tree.tcl]
+}
+
 # Read the constraints again with the tree built, so that the port budgets
 # count from the mean clock arrival of the registers they reach.
 set ::clock_tree_built 1
