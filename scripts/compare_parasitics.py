@@ -44,8 +44,10 @@ def read_spef(path):
     in_name_map = False
 
     def resolve(token):
+        # Escapes differ between writers: a name map holds address_status\\[0\\]
+        # where an inline name may read address_status[0]
         base = token.split(":")[0] if token.startswith("*") else token
-        return names.get(base, base)
+        return names.get(base, base).replace("\\", "")
 
     with handle:
         for number, raw in enumerate(handle, 1):
