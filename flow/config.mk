@@ -113,6 +113,15 @@ export SKIP_INCREMENTAL_REPAIR ?= 0
 export SLEW_MARGIN = 20
 export CAP_MARGIN = 20
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+# Global-route estimates from per-layer wire parasitics fitted to run full
+# 10's extracted wires (flow/setrc.tcl, written by scripts/calibrate_rc.py):
+# the kit's values read Metal5 at 0.086 fF/um where the extracted wires read
+# 0.186, so long nets, which run on Metal4 and Metal5, were read 25 to 35%
+# light. Off until a run has used it.
+export CALIBRATED_RC ?= 0
+ifeq ($(CALIBRATED_RC),1)
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/setrc.tcl
+endif
 # Write the placement and global-route estimates as SPEF for the comparison
 # with the extracted wires (scripts/compare_parasitics.py)
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/post_grt.tcl

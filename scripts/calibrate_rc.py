@@ -1,0 +1,201 @@
+#!/usr/bin/env python3
+"""Fit per-layer wire capacitance and resistance to extracted wires.
+
+Reads a routed database and the SPEF extracted from it. For every signal
+net with a routed wire it sums the wire length on each routing layer and
+counts the vias on each cut layer, and takes the net's total capacitance
+and summed resistance from the SPEF. A least-squares fit over all nets
+then gives the capacitance per um of each layer, and the resistance per um
+of each layer with one resistance per via, that best explain the extracted
+values. The fit is printed beside the kit's set_layer_rc values, which the
+flow's estimates use, and again for long nets alone (100 um or more).
+
+The script judges nothing. It exits 1 when a file is missing, the SPEF
+cannot be parsed, fewer than 90% of the routed nets are in the SPEF, or a
+fit is underdetermined.
+
+Run it under OpenROAD's Python, which has odb:
+    openroad -python -exit -no_splash scripts/calibrate_rc.py ODB SPEF [--tcl FILE --label TEXT]
+With --tcl it writes the fit over all nets as set_layer_rc commands, with
+TEXT naming the run in the file's header.
+"""
+
+import os
+import re
+import sys
+
+HERE = os.path.dirname(os.path.abspath(__file__))
+sys.path.insert(0, HERE)
+
+import compare_parasitics  # noqa: E402
+
+MIN_MATCHED = 0.90
+LONG_UM = 100.0
+
+
+def fail(text):
+    print(f"calibrate_rc: {text}")
+    print("FAIL")
+    sys.exit(1)
+
+
+def kit_values(path):
+    """set_layer_rc values of the kit's setRC.tcl: {layer: (res, cap)} per um"""
+    values = {}
+    try:
+        text = open(path, encoding="utf-8").read()
+    except OSError as err:
+        fail(f"{path}: {err}")
+    pattern = re.compile(r"^set_layer_rc\s+-layer\s+(\S+)\s+-resistance\s+(\S+)\s+-capacitance\s+(\S+)", re.M)
+    for layer, res, cap in pattern.findall(text):
+        # Liberty units of the kit: kohm and pF per um
+        values[layer] = (float(res) * 1000.0, float(cap) * 1000.0)
+    if not values:
+        fail(f"{path}: no set_layer_rc -layer line")
+    return values
+
+
+def cut_name(bottom):
+    """The cut layer above a routing layer: Via1 above Metal1, TopVia1 above Metal5"""
+    names = {"Metal1": "Via1", "Metal2": "Via2", "Metal3": "Via3", "Metal4": "Via4",
+             "Metal5": "TopVia1", "TopMetal1": "TopVia2"}
+    if bottom not in names:
+        fail(f"no cut layer known above {bottom}")
+    return names[bottom]
+
+
+def layer_lengths(odb_path):
+    import odb  # noqa: F401  (OpenROAD's Python)
+    db = odb.dbDatabase.create()
+    if odb.read_db(db, odb_path) is None:
+        fail(f"cannot read {odb_path}")
+    block = db.getChip().getBlock()
+    dbu = block.getDbUnitsPerMicron()
+    nets = {}
+    layers = set()
+    cuts = set()
+    for net in block.getNets():
+        if net.getSigType() not in ("SIGNAL", "CLOCK"):
+            continue
+        wire = net.getWire()
+        if wire is None:
+            continue
+        lengths = {}
+        vias = {}
+        itr = odb.dbWirePathItr()
+        path = odb.dbWirePath()
+        pshape = odb.dbWirePathShape()
+        itr.begin(wire)
+        while itr.getNextPath(path):
+            while itr.getNextShape(pshape):
+                shape = pshape.shape
+                if shape.isVia():
+                    via = shape.getTechVia() or shape.getVia()
+                    name = cut_name(via.getBottomLayer().getName())
+                    vias[name] = vias.get(name, 0) + 1
+                    cuts.add(name)
+                    continue
+                dx, dy = shape.getDX(), shape.getDY()
+                length = (max(dx, dy) - min(dx, dy)) / dbu
+                name = pshape.layer.getName()
+                lengths[name] = lengths.get(name, 0.0) + length
+                layers.add(name)
+        name = net.getName().replace("\\", "")
+        nets[name] = (lengths, vias)
+    return nets, sorted(layers), sorted(cuts)
+
+
+def fit(rows, targets, names):
+    import numpy
+    matrix = numpy.array(rows, dtype=float)
+    vector = numpy.array(targets, dtype=float)
+    if matrix.shape[0] < 10 * matrix.shape[1] or numpy.linalg.matrix_rank(matrix) < matrix.shape[1]:
+        fail(f"too few nets for a fit of {', '.join(names)}")
+    solution, _, _, _ = numpy.linalg.lstsq(matrix, vector, rcond=None)
+    predicted = matrix @ solution
+    total = float(vector.sum())
+    error = float(numpy.abs(predicted - vector).sum()) / total if total else float("nan")
+    return dict(zip(names, solution)), error
+
+
+def main():
+    args = sys.argv[1:]
+    tcl_path = None
+    label = None
+    if len(args) == 6 and args[2] == "--tcl" and args[4] == "--label":
+        tcl_path, label = args[3], args[5]
+        args = args[:2]
+    if len(args) != 2:
+        fail("usage: calibrate_rc.py ODB SPEF [--tcl FILE --label TEXT]")
+    odb_path, spef_path = args
+    platform = os.environ.get("PLATFORM_DIR") or os.path.join(
+        os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "ihp-sg13g2")
+    kit = kit_values(os.path.join(platform, "setRC.tcl"))
+    try:
+        spef = compare_parasitics.read_spef(spef_path)
+    except compare_parasitics.SpefError as err:
+        fail(str(err))
+    nets, layers, cuts = layer_lengths(odb_path)
+    common = [n for n in nets if n in spef]
+    share = len(common) / len(nets) if nets else 0.0
+    print(f"calibrate_rc: {len(nets)} routed nets, {len(common)} in the SPEF ({100 * share:.1f}%)")
+    if share < MIN_MATCHED:
+        fail("the SPEF is not of this database")
+    fit_layers = [layer for layer in layers if any(nets[n][0].get(layer, 0.0) > 0 for n in common)]
+    first_fit = None
+    for subset, chosen in (("all nets", common),
+                          (f"nets of {LONG_UM:g} um or more",
+                           [n for n in common if sum(nets[n][0].values()) >= LONG_UM])):
+        cap_rows = [[nets[n][0].get(layer, 0.0) for layer in fit_layers] for n in chosen]
+        cap_fit, cap_error = fit(cap_rows, [spef[n][0] for n in chosen], fit_layers)
+        res_names = fit_layers + ["via " + cut for cut in cuts]
+        res_rows = [[nets[n][0].get(layer, 0.0) for layer in fit_layers] + [nets[n][1].get(cut, 0) for cut in cuts]
+                    for n in chosen]
+        res_fit, res_error = fit(res_rows, [spef[n][1] for n in chosen], res_names)
+        if first_fit is None:
+            first_fit = (cap_fit, res_fit, cap_error, len(chosen))
+        print()
+        print(f"Fit over {len(chosen)} {subset}: mean absolute error {100 * cap_error:.1f}% of the "
+              f"capacitance, {100 * res_error:.1f}% of the resistance")
+        print(f"{'layer':>10} {'length mm':>10} {'kit fF/um':>10} {'fit fF/um':>10} {'ratio':>6} "
+              f"{'kit ohm/um':>11} {'fit ohm/um':>11} {'ratio':>6}")
+        for layer in fit_layers:
+            length = sum(nets[n][0].get(layer, 0.0) for n in chosen) / 1000.0
+            kit_res, kit_cap = kit.get(layer, (float("nan"), float("nan")))
+            cap = cap_fit[layer]
+            res = res_fit[layer]
+            print(f"{layer:>10} {length:10.1f} {kit_cap:10.4f} {cap:10.4f} "
+                  f"{cap / kit_cap if kit_cap else float('nan'):6.2f} {kit_res:11.4f} {res:11.4f} "
+                  f"{res / kit_res if kit_res else float('nan'):6.2f}")
+        for cut in cuts:
+            count = sum(nets[n][1].get(cut, 0) for n in chosen)
+            print(f"{cut:>10} {count:10d} vias, fit {res_fit["via " + cut]:.3f} ohm each")
+    if tcl_path:
+        write_tcl(tcl_path, first_fit, fit_layers, cuts, label)
+    return 0
+
+
+def write_tcl(path, first_fit, layers, cuts, label):
+    cap_fit, res_fit, cap_error, count = first_fit
+    lines = [
+        "# Wire parasitics for the flow's estimates, fitted to extracted wires",
+        "#",
+        "# Written by scripts/calibrate_rc.py; do not edit by hand. Fitted over",
+        f"# the {count} routed nets of {label};",
+        f"# the capacitance fit leaves a mean absolute error of {100 * cap_error:.1f}% per net.",
+        "# Units are the kit's: kohm and pF per um, kohm per via.",
+    ]
+    for layer in layers:
+        res = max(res_fit[layer], 1e-6) / 1000.0
+        cap = max(cap_fit[layer], 1e-6) / 1000.0
+        lines.append(f"set_layer_rc -layer {layer} -resistance {res:.5E} -capacitance {cap:.5E}")
+    for cut in cuts:
+        res = max(res_fit["via " + cut], 1e-6) / 1000.0
+        lines.append(f"set_layer_rc -via {cut} -resistance {res:.5E}")
+    with open(path, "w", encoding="utf-8") as handle:
+        handle.write("\n".join(lines) + "\n")
+    print(f"calibrate_rc: wrote {path}")
+
+
+if __name__ == "__main__":
+    sys.exit(main())
