@@ -195,6 +195,22 @@ stage was not reached.
      - -
      - -
      - 3,821 x 2,548 um core
+   * - ``full`` 10, frozen RTL, flows of aee2929 and a984b36, no repair at global routing (``NUM_CORES=8``, routing on 14)
+     - GDS and the full sign-off run (``signoff-full``); the ECO stage stopped in rerouting (DRT-0206)
+     - -1.075 after the tree; -10.42 at sign-off (slow corner, extracted wires)
+     - -259 after the tree; -4,753 at sign-off
+     - -0.050 after the tree; -0.13 functional and -1.21 on the ``stat_clk`` output in shift at sign-off
+     - none, after 22 extra iterations
+     - 0 (main deck; density not run)
+     - 3,821 x 2,548 um core, 143,848 placed cells, 53.35%
+   * - ``tree``, variant of ``full`` 10: balanced clock subtrees (``BALANCE_TREE=1``, ``NUM_CORES=2``)
+     - tree
+     - -1.237 after the tree
+     - -234 after the tree
+     - -0.076 after the tree (4,066 hold buffers, 1,529 balancing cells)
+     - -
+     - -
+     - as ``full`` 10
 
 Records: ``floorplan-grid.rst`` (stand-in netlist), ``base-place.rst`` (first
 full-size placement), ``place-regions.rst`` (timing-driven placement against
@@ -210,4 +226,6 @@ the chain-order fault, routing, GDS and the sign-off run), ``synth-keep.rst``
 ``unit-timing-2.rst`` (the packer, write scheduler and FIFO after run ``full`` 5),
 ``full-6.rst`` (runs ``full`` 6 and 7: repair at global routing, the tree with
 and without gate copies, the reworked RTL, the ECO trials and the sign-off
-runs of run ``full`` 6b), ``full-8.rst`` (run ``full`` 8: the frozen RTL).
+runs of run ``full`` 6b), ``full-8.rst`` (run ``full`` 8: the frozen RTL), ``full-10.rst`` (run
+``full`` 10: the full sign-off run, estimated against extracted wires, the
+calibrated wire values, the ECO stage and the balanced tree).

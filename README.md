@@ -10,7 +10,7 @@ is one flat level, `espinho`, in IHP SG13G2 at 166.67 MHz.
 
 ![Placed layout](doc/layout.png)
 
-The picture shows run `full` 6b after routing: the front end and write
+The picture shows run `full` 10 after routing: the front end and write
 scheduler west (blue), the buffer macros in two columns of four with their
 pin channels, the read scheduler and encapsulator east (green) with the
 descriptor macro below the keep-out (red), the control units in the south
@@ -19,64 +19,65 @@ strip (brown), and tree and repair buffers (purple). It is drawn by
 
 **Status: not signed off.** The RTL is frozen at commit 57bc7c7, with the
 outline that its synthesis gives: die 3,851.04 x 2,577.96 um, 3:2
-(doc/specification.rst, RTL freeze). Run `full` 8 takes the frozen RTL
-through placement, scan stitching, the scripted clock trunk and tree,
-global routing with no overflow and detailed routing (runs/full-8.rst). Its
-final report found the corridor's rows without VDD, so it has no GDS; the
-grid is now placed about the corridor, and run `full` 9 has that grid up to
-the tree. On run `full` 8's extracted wires the sign-off slack check reads
--5.40 ns of setup at the slow corner: design repair at global routing worked
-on estimates that read far less capacitance than the routed wires, which
-is the next thing to calibrate. Run `full` 6b, built from
-the RTL before the last timing rework (commit f8de7bd), is the one pass that
-has reached GDS, and every check of the sign-off command has a result on it
-(runs/full-6.rst). The full sign-off run itself was stopped twice by the
-machine running out of memory, so the checks it had not printed were run as
-`--only` runs. Every check passed except slack, electrical limits, clock
-port skew, DRC and the input-rate goal:
+(doc/specification.rst, RTL freeze). Run `full` 10 rebuilt the frozen RTL
+from a clean build folder to GDS, with the grid placed about the macro
+corridor and the rows kept clear of the macros, and ran the sign-off
+command once, whole, in both modes at every corner (runs/full-10.rst). It
+ended `SIGNOFF FAIL`: 24 checks pass, DRC and LVS among them (no violation
+of the main deck, no open, short or port fault); the drc check fails only
+on a pending row that the clean DRC made stale, and that row is now
+removed. Slack, electrical limits, clock port skew and the input-rate goal
+are open:
 
-- setup at the slow corner is short after routing (-3.21 ns), because
-  design repair ran only on global-route estimates, and the ECO stage that
-  repairs the extracted wires has not yet written a routed database;
-- the DRC deck finds 439 violations of one rule (NW.b1) where the rows end
-  2 um from the macros' west edges; the rows now stop 4 um short, and no run
-  has that yet;
+- the run had no design or timing repair after the tree, so setup at the
+  slow corner reads -10.42 ns and 1,131 pins exceed the slew limit. Run
+  `full` 8, with repair at global routing, read -5.40 ns: that repair works
+  on estimates that read long nets 25 to 35% light. Per-layer values fitted
+  to run `full` 10's extracted wires (flow/setrc.tcl) are ready for the next
+  run, which no routed run has used yet;
+- the ECO stage, which repairs the extracted wires, stopped again in its
+  rerouting, this time on the router's connectivity check (DRT-0206);
+- the forwarded clock `stat_clk` misses its shift-mode output hold by
+  1.21 ns, and the clk_core port registers arrive up to 1.12 ns from their
+  mean against 0.5 ns;
 - the SPI-4.2 input rate is 9,949 against 9,950 Mb/s.
 
-Every miss stands in `signoff/pending` with its figure.
+Every miss stands in `signoff/pending` with its figure. The density rules
+were not in that run; they are now in the configuration.
 
 ## Targets and results
 
 | Target | Requirement | Measured | Source |
 |---|---|---|---|
-| 1,518-byte frame on the mapper port | at most 192 cycles | 192 | sign-off run `bench7`, FIGURE frame_cycles |
-| SPI-4.2 input rate, frames of 256 bytes and up | at least 9,950 Mb/s | 9,949 | sign-off run `bench7`, FIGURE input_mbps |
+| 1,518-byte frame on the mapper port | at most 192 cycles | 192 | run `full` 10, full sign-off run (`signoff-full`), FIGURE frame_cycles |
+| SPI-4.2 input rate, frames of 256 bytes and up | at least 9,950 Mb/s | 9,949 | run `full` 10, full sign-off run, FIGURE input_mbps |
 | Buffer read, core address to core data register | at most 6 core cycles | 4 | scripts/latency.py on `workload` |
 | Buffer fill to encoded status | at most 3 clk_qtr cycles | 2 | scripts/latency.py on `workload` |
 | Divided clocks in fixed phase after reset | within 8 cycles | cycle 4 | scripts/fourstate.py on the netlist of run `full` 2 |
 | Forwarded clocks in core reset | no short pulse | shortest phase 12.0 ns over 8 resets | scripts/fourstate.py on the netlist of run `full` 2 |
-| clk_core setup at the slow corner | about -0.3 ns or better after placement | -0.885 ns (TNS -298 ns) after the tree and repair, placement parasitics | run `full` 8, frozen RTL, tree stage log |
+| clk_core setup at the slow corner | about -0.3 ns or better after placement | -1.075 ns (TNS -259 ns) after the tree and repair, placement parasitics; -0.885 ns in run `full` 8 | runs `full` 9 and 10, frozen RTL, tree stage log |
 | Other clocks, after the tree | within 5% of their periods | clk_half +0.70 ns, clk_qtr -0.13 ns, clk_spi -0.39 ns | run `full` 6b, flow/slack.tcl |
-| Setup and hold at sign-off, frozen RTL | no negative slack | setup -5.40 ns slow (4,601 endpoints, TNS -3,363 ns), -0.69 ns typical; recovery -2.43 ns; hold -0.06 ns slow, -0.09 ns fast; shift hold -0.34 ns, and -1.04 ns on the forwarded clock output | run `full` 8 without the ECO stage, sign-off slack check (`so8-timing`) |
-| Setup and hold at sign-off, RTL before the freeze | no negative slack | setup -3.21 ns slow (3,424 endpoints), +0.57 ns typical; recovery -0.83 ns slow; hold -0.05 ns slow, -0.10 ns fast; shift hold -0.38 ns, and -1.08 ns on the forwarded clock output | run `full` 6b, sign-off slack check (`so6b-timing`) |
-| Slew, capacitance, fanout | Liberty and SDC limits | 181 pins over the slew limit (worst 4.72 ns against 2.51), 94 over capacitance (573 fF against 300), 2 tree buffers with 16 sinks (slow corner) | run `full` 6b, sign-off electrical check (`so6b-timing`) |
-| Insertion delay | 2.7 ns clk_core, 3.2 ns divided | 3.88, 3.95 and 2.87 ns | run `full` 6b after routing, scripts/clock_report.tcl with extracted wires |
-| Skew within a domain, crossing arrivals | 0.6 ns, 0.5 ns | 2.08 ns clk_core; 0.89 ns at crossings (0.43 ns fast corner) | run `full` 6b after routing, scripts/clock_report.tcl |
-| Utilization, cells and macros over core | 52% +/- 3 | 53.5% after fill | run `full` 6b, scripts/utilization.py |
-| Outline | 3:2, 52% utilization | frozen: die 3,851.04 x 2,577.96 um, core 3,821.28 x 2,547.72 um | runs `full` 7 and 8, flow/outline.py |
-| Size | about 31,000 cells planned; the size check allows 1.5 x 62,000 synthesized | 140,897 placed cells after fill; the size check passes | run `full` 6b |
+| Setup and hold at sign-off, frozen RTL, no repair after the tree | no negative slack | setup -10.42 ns slow (3,647 endpoints, TNS -4,753 ns), -3.03 ns typical, +0.79 ns fast; recovery -2.48 ns; hold -0.04 ns slow, -0.13 ns fast; output hold -0.05 ns fast on map_data; shift hold -0.35 ns, and -1.21 ns on the `stat_clk` output | run `full` 10, full sign-off run |
+| Setup and hold at sign-off, frozen RTL, repair at global routing | no negative slack | setup -5.40 ns slow (4,601 endpoints, TNS -3,363 ns), -0.69 ns typical; recovery -2.43 ns; hold -0.06 ns slow, -0.09 ns fast; shift hold -0.34 ns, and -1.04 ns on the forwarded clock output | run `full` 8 without the ECO stage, sign-off slack check (`so8-timing`) |
+| Slew, capacitance | Liberty and SDC limits | 1,131 pins over the slew limit (worst 11.36 ns against 2.51), 326 over capacitance (790 fF against 300), slow corner; `scan_in[7]` without a port buffer; run `full` 8: 310 and 154 | run `full` 10, full sign-off run |
+| Insertion delay | 2.7 ns clk_core, 3.2 ns divided | 4.05, 4.55 and 3.22 ns | run `full` 10 after routing, scripts/clock_report.tcl with extracted wires |
+| Skew within a domain, crossing arrivals | 0.6 ns, 0.5 ns | 2.17 ns clk_core; 1.53 ns at crossings (0.66 ns fast corner) | run `full` 10 after routing, scripts/clock_report.tcl |
+| Port register skew | 0.5 ns, 1.2 ns in shift | 1.12 ns clk_core, 0.72 ns clk_spi, 2.79 ns clk_test | run `full` 10, full sign-off run |
+| Utilization, cells and macros over core | 52% +/- 3 | 53.3% after fill | run `full` 10, scripts/utilization.py and the sign-off placement figures |
+| Outline | 3:2, 52% utilization | frozen: die 3,851.04 x 2,577.96 um, core 3,821.28 x 2,547.72 um | runs `full` 7, 8 and 10, flow/outline.py |
+| Size | about 31,000 cells planned; the size check allows 1.5 x 62,000 synthesized | 143,848 placed cells after fill, 89,166 logic cells; the size check passes | run `full` 10, full sign-off run |
 | Scan | 8 balanced chains | 8 of 2,843 flip-flops | run `full` 6b, scripts/scan_shift.py |
 | Scan shift | every chain intact | 8 of 8 after routing | run `full` 6b, scripts/scan_shift.py on `6_final.odb` |
-| Port budgets and constraints | as specified | early sign-off run passes | CI |
-| Testbench | every run passes | 16 of 16 items, 12 runs | sign-off run `bench7` |
-| Coverage | 90% of lines and branches | 98.2% and 96.7% | sign-off run `bench7` |
-| Mutants | 85% of 30, 70% of 20 | 28 of 30, 20 of 20 | sign-off run `bench7` |
-| Gate-level runs | every run on both netlists | every run passes on both netlists of run `full` 6b | run `full` 6b, sign-off gatesim check |
-| Global routing | no overflow | none after 18 extra iterations, with repair on its parasitics (run `full` 6b: 11) | run `full` 8 |
-| Detailed routing, antennas | clean | run `full` 6b: no violation after the fifth pass, no antenna violation after two repair rounds, sign-off antenna check passes; run `full` 8: no violation after the fifth pass, 1 antenna violation left after two rounds (`bank_read_data[206]`) | runs `full` 6b and 8 |
-| Power | from the workload run | 192.6 mW over the workload run (internal 145.9 mW, switching 46.7 mW, leakage 0.05 mW) | run `full` 6b, sign-off power check (`so6b-rest`) |
-| Static IR drop | 3% per rail | 0.168% (2.01 mV) on VDD, 0.136% (1.64 mV) on VSS | run `full` 6b, sign-off ir check (`so6b-gli`) |
-| DRC, LVS | clean | DRC: 439 violations of NW.b1 at the macros' west edges, every other rule of the main deck clean (extra rules left out); LVS clean: no open, short or port fault | run `full` 6b, sign-off drc and lvs checks (`so6b-drclvs`) |
+| Port budgets and constraints | as specified | sdc, constrained and exceptions checks pass; early sign-off run passes | run `full` 10, full sign-off run; CI |
+| Testbench | every run passes | 16 of 16 items, 12 runs | run `full` 10, full sign-off run |
+| Coverage | 90% of lines and branches | 98.2% and 96.7% | run `full` 10, full sign-off run |
+| Mutants | 85% of 30, 70% of 20 | 28 of 30, 20 of 20 | run `full` 10, full sign-off run |
+| Gate-level runs | every run on both netlists | every run passes on the synthesized and the final netlist | run `full` 10, full sign-off run |
+| Global routing | no overflow | none after 22 extra iterations, without repair | run `full` 10 |
+| Detailed routing, antennas | clean | no violation after the fifth pass, no antenna violation after two rounds; the routing and antenna checks pass (0 opens, 0 shorts of 141,512 nets) | run `full` 10 |
+| Power | from the workload run | 199.2 mW over the workload run (internal 150.6 mW, switching 48.6 mW, leakage 0.05 mW) | run `full` 10, full sign-off run |
+| Static IR drop | 3% per rail | 0.136% (1.63 mV) on VDD, 0.137% (1.64 mV) on VSS | run `full` 10, full sign-off run |
+| DRC, LVS | clean | DRC: no violation of the main deck (extra rules left out, density rules not run); LVS clean: no open, short or port fault, 1,384,186 instances compared | run `full` 10, full sign-off run |
 
 ## Using the repository
 
