@@ -273,3 +273,16 @@ The project's checks in ``make signoff``:
      - fail: insertion 4.05, 4.55 and 3.22 ns and skew 2.17, 1.65 and
        0.88 ns on clk_core, clk_half and clk_qtr at the slow corner;
        crossing arrivals differ by up to 1.53 ns slow and 0.66 ns fast
+   * - Latency bounds (``scripts/latency.py``, RTL on ``workload``)
+     - pass: buffer read 4 core cycles (limit 6), fill to status 2 clk_qtr
+       cycles (limit 3)
+   * - Four-state reset (``scripts/fourstate.py``, this run's synthesized
+       netlist)
+     - pass: both divided clocks in phase in cycle 4 after every release,
+       shortest forwarded clock phase 12.0 ns over 592 phases
+   * - Scan shift (``scripts/scan_shift.py`` on ``6_final.odb``)
+     - pass: 8 of 8 chains shift intact (2,889 or 2,890 flip-flops each)
+
+``make signoff`` ended "6 passed, 2 failed": the sign-off run and the clock
+report.
+

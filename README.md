@@ -51,10 +51,10 @@ were not in that run; they are now in the configuration.
 |---|---|---|---|
 | 1,518-byte frame on the mapper port | at most 192 cycles | 192 | run `full` 10, full sign-off run (`signoff-full`), FIGURE frame_cycles |
 | SPI-4.2 input rate, frames of 256 bytes and up | at least 9,950 Mb/s | 9,949 | run `full` 10, full sign-off run, FIGURE input_mbps |
-| Buffer read, core address to core data register | at most 6 core cycles | 4 | scripts/latency.py on `workload` |
-| Buffer fill to encoded status | at most 3 clk_qtr cycles | 2 | scripts/latency.py on `workload` |
-| Divided clocks in fixed phase after reset | within 8 cycles | cycle 4 | scripts/fourstate.py on the netlist of run `full` 2 |
-| Forwarded clocks in core reset | no short pulse | shortest phase 12.0 ns over 8 resets | scripts/fourstate.py on the netlist of run `full` 2 |
+| Buffer read, core address to core data register | at most 6 core cycles | 4 | scripts/latency.py on `workload`, in `make signoff` of run `full` 10 |
+| Buffer fill to encoded status | at most 3 clk_qtr cycles | 2 | scripts/latency.py on `workload`, in `make signoff` of run `full` 10 |
+| Divided clocks in fixed phase after reset | within 8 cycles | cycle 4 | scripts/fourstate.py on the netlist of run `full` 10 |
+| Forwarded clocks in core reset | no short pulse | shortest phase 12.0 ns over 8 resets | scripts/fourstate.py on the netlist of run `full` 10 |
 | clk_core setup at the slow corner | about -0.3 ns or better after placement | -1.075 ns (TNS -259 ns) after the tree and repair, placement parasitics; -0.885 ns in run `full` 8 | runs `full` 9 and 10, frozen RTL, tree stage log |
 | Other clocks, after the tree | within 5% of their periods | clk_half +0.70 ns, clk_qtr -0.13 ns, clk_spi -0.39 ns | run `full` 6b, flow/slack.tcl |
 | Setup and hold at sign-off, frozen RTL, no repair after the tree | no negative slack | setup -10.42 ns slow (3,647 endpoints, TNS -4,753 ns), -3.03 ns typical, +0.79 ns fast; recovery -2.48 ns; hold -0.04 ns slow, -0.13 ns fast; output hold -0.05 ns fast on map_data; shift hold -0.35 ns, and -1.21 ns on the `stat_clk` output | run `full` 10, full sign-off run |
@@ -66,8 +66,8 @@ were not in that run; they are now in the configuration.
 | Utilization, cells and macros over core | 52% +/- 3 | 53.3% after fill | run `full` 10, scripts/utilization.py and the sign-off placement figures |
 | Outline | 3:2, 52% utilization | frozen: die 3,851.04 x 2,577.96 um, core 3,821.28 x 2,547.72 um | runs `full` 7, 8 and 10, flow/outline.py |
 | Size | about 31,000 cells planned; the size check allows 1.5 x 62,000 synthesized | 143,848 placed cells after fill, 89,166 logic cells; the size check passes | run `full` 10, full sign-off run |
-| Scan | 8 balanced chains | 8 of 2,843 flip-flops | run `full` 6b, scripts/scan_shift.py |
-| Scan shift | every chain intact | 8 of 8 after routing | run `full` 6b, scripts/scan_shift.py on `6_final.odb` |
+| Scan | 8 balanced chains | 8 of 2,889 or 2,890 flip-flops | run `full` 10, scripts/scan_shift.py |
+| Scan shift | every chain intact | 8 of 8 after routing | run `full` 10, scripts/scan_shift.py on `6_final.odb` |
 | Port budgets and constraints | as specified | sdc, constrained and exceptions checks pass; early sign-off run passes | run `full` 10, full sign-off run; CI |
 | Testbench | every run passes | 16 of 16 items, 12 runs | run `full` 10, full sign-off run |
 | Coverage | 90% of lines and branches | 98.2% and 96.7% | run `full` 10, full sign-off run |
@@ -96,6 +96,10 @@ sign-off run. The last line counts the steps passed and failed. It took
 | Target | What it does |
 |---|---|
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make eco`, `make finish` | Flow stages, in `build/flow`; `make flow` runs them all. `make eco` repairs the routed database once, on wires extracted in a session of their own (flow/eco_rcx.tcl), in the functional view (flow/eco.tcl) and then for hold in the shift view, and routes the changes (flow/eco_route.tcl) |
+| `make finish ECO=0`, `make signoff ECO=0` | Finish the routed database without the ECO stage |
+| Settings on the command line | `SKIP_INCREMENTAL_REPAIR=1` leaves out repair at global routing; `CALIBRATED_RC=1` has global routing estimate wires with the per-layer values of flow/setrc.tcl; `BALANCE_TREE=1` balances the clock subtrees after the tree (flow/balance_tree.tcl) |
+| `scripts/compare_parasitics.py A.spef B.spef` | Two SPEF files of one netlist side by side, net by net (global routing writes its estimates as `5_1_grt_estimate_*.spef`) |
+| `openroad -python scripts/calibrate_rc.py ODB SPEF --tcl FILE --label TEXT` | Per-layer wire values fitted to extracted wires; wrote flow/setrc.tcl |
 | `make views` | Hand-off views in `build/views`: GDS, abstract LEF, Liberty at both corners, netlist, SPEF and SDC |
 | `make signoff` | The flow to GDS, the sign-off run, and every check of the project's own |
 | `make ci-flow` | The CI part of the flow, in its own variant `ci` |
