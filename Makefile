@@ -45,8 +45,11 @@ $(RESULTS)/5_eco.done: | route
 	mv $(RESULTS)/5_route_eco.odb $(RESULTS)/5_route.odb
 	touch $@
 
-# ECO=0 finishes the routed database as it is, without the ECO stage
-ECO ?= 1
+# ECO=1 runs the ECO stage between routing and finishing. It is off by
+# default, since the stage has not yet written a routed database on any run
+# (run full 10 stopped in its rerouting with DRT-0206), and the flow must
+# reach GDS from a clean checkout.
+ECO ?= 0
 ifeq ($(ECO),1)
 finish: eco
 else

@@ -95,8 +95,8 @@ sign-off run. The last line counts the steps passed and failed. It took
 
 | Target | What it does |
 |---|---|
-| `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make eco`, `make finish` | Flow stages, in `build/flow`; `make flow` runs them all. `make eco` repairs the routed database once, on wires extracted in a session of their own (flow/eco_rcx.tcl), in the functional view (flow/eco.tcl) and then for hold in the shift view, and routes the changes (flow/eco_route.tcl) |
-| `make finish ECO=0`, `make signoff ECO=0` | Finish the routed database without the ECO stage |
+| `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make eco`, `make finish` | Flow stages, in `build/flow`; `make flow` runs them all, without the ECO stage unless `ECO=1`. `make eco` repairs the routed database once, on wires extracted in a session of their own (flow/eco_rcx.tcl), in the functional view (flow/eco.tcl) and then for hold in the shift view, and routes the changes (flow/eco_route.tcl) |
+| `make finish ECO=1`, `make signoff ECO=1` | Run the ECO stage before finishing; the default (`ECO=0`) finishes the routed database as it is, since the stage has not yet completed on any run |
 | Settings on the command line | `SKIP_INCREMENTAL_REPAIR=1` leaves out repair at global routing; `CALIBRATED_RC=1` has global routing estimate wires with the per-layer values of flow/setrc.tcl; `BALANCE_TREE=1` balances the clock subtrees after the tree (flow/balance_tree.tcl) |
 | `scripts/compare_parasitics.py A.spef B.spef` | Two SPEF files of one netlist side by side, net by net (global routing writes its estimates as `5_1_grt_estimate_*.spef`) |
 | `openroad -python scripts/calibrate_rc.py ODB SPEF --tcl FILE --label TEXT` | Per-layer wire values fitted to extracted wires; wrote flow/setrc.tcl |
