@@ -117,8 +117,10 @@ export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 # 10's extracted wires (flow/setrc.tcl, written by scripts/calibrate_rc.py):
 # the kit's values read Metal5 at 0.086 fF/um where the extracted wires read
 # 0.186, so long nets, which run on Metal4 and Metal5, were read 25 to 35%
-# light. Off until a run has used it.
-export CALIBRATED_RC ?= 0
+# light. On the same nets, before any repair, the kit's estimates read setup
+# at -4.77 ns (TNS -2,022 ns), the fitted ones -8.98 ns (TNS -3,342 ns) and
+# the extracted wires -8.85 ns (TNS -3,426 ns) (variant cal of run full 10).
+export CALIBRATED_RC ?= 1
 ifeq ($(CALIBRATED_RC),1)
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/setrc.tcl
 endif

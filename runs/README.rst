@@ -203,6 +203,14 @@ stage was not reached.
      - none, after 22 extra iterations
      - 0 (main deck; density not run)
      - 3,821 x 2,548 um core, 143,848 placed cells, 53.35%
+   * - ``cal``, variant of ``full`` 10: global routing on the fitted wire values (``CALIBRATED_RC=1``, no repair, ``NUM_CORES=8``)
+     - global routing
+     - -8.98 on its estimates (-8.85 extracted, -4.77 on the kit's estimates, same nets)
+     - -3,342 on its estimates
+     - -
+     - none
+     - -
+     - as ``full`` 10
    * - ``tree``, variant of ``full`` 10: balanced clock subtrees (``BALANCE_TREE=1``, ``NUM_CORES=2``)
      - tree
      - -1.237 after the tree

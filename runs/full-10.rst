@@ -109,6 +109,48 @@ Both scripts fail on input they cannot read: ``compare_parasitics.py`` on
 ``tests/cases/parasitics/broken.spef``, and ``calibrate_rc.py`` on a SPEF
 of another netlist.
 
+Variant ``cal`` then ran global routing again from this run's tree with the
+fitted values (``CALIBRATED_RC=1``, no repair, 8 threads; no overflow). Its
+estimates against the same extracted wires:
+
+.. code-block:: text
+
+   calibrated: 2,127.0 pF estimated, 1,987.3 pF extracted, ratio 0.934
+             band (fF)     nets  sum ratio   median     10%     90%
+                   0-5    75737      0.652    0.622   0.285   1.060
+                 20-50    16872      0.964    0.962   0.768   1.138
+                50-100     6674      0.983    0.980   0.768   1.156
+               100-200     1898      1.012    0.969   0.712   1.248
+               200-500      855      0.959    0.949   0.631   1.308
+
+The slack that each set of parasitics gives on these nets, read as SPEF in
+one session with the functional constraints (both corners loaded, worst of
+them):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Parasitics
+     - Setup WNS
+     - TNS
+   * - Global-route estimates, kit values (this run)
+     - -4.765 ns
+     - -2,022 ns
+   * - Global-route estimates, fitted values (variant ``cal``)
+     - -8.980 ns
+     - -3,342 ns
+   * - Extracted wires (this run, before the ECO stage)
+     - -8.845 ns
+     - -3,426 ns
+
+With the fitted values the estimates read the worst slack within 0.14 ns
+and the total within 3% of the extracted wires, where the kit's values
+missed by 4.1 ns. The worst extracted path shows why the gap was so large:
+a scan flip-flop (sg13g2_sdfrbpq_1) drives 2.1 mm of wire, 1.5 mm of it on
+Metal5 (367 fF extracted, 234 fF estimated), and a sg13g2_a22oi_1 drives
+516 fF at 6.6 ns of slew. ``CALIBRATED_RC`` is now on by default, so that
+repair at global routing sees such nets as they will be routed.
+
 Clock balancing, variant tree
 -----------------------------
 

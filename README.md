@@ -33,8 +33,10 @@ are open:
   slow corner reads -10.42 ns and 1,131 pins exceed the slew limit. Run
   `full` 8, with repair at global routing, read -5.40 ns: that repair works
   on estimates that read long nets 25 to 35% light. Per-layer values fitted
-  to run `full` 10's extracted wires (flow/setrc.tcl) are ready for the next
-  run, which no routed run has used yet;
+  to run `full` 10's extracted wires (flow/setrc.tcl) are now on by default:
+  on the same nets, global-route estimates with them read setup at -8.98 ns
+  against -8.85 ns extracted, where the kit's values read -4.77 ns. No run
+  has yet repaired on them;
 - the ECO stage, which repairs the extracted wires, stopped again in its
   rerouting, this time on the router's connectivity check (DRT-0206);
 - the forwarded clock `stat_clk` misses its shift-mode output hold by
@@ -97,7 +99,7 @@ sign-off run. The last line counts the steps passed and failed. It took
 |---|---|
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make eco`, `make finish` | Flow stages, in `build/flow`; `make flow` runs them all, without the ECO stage unless `ECO=1`. `make eco` repairs the routed database once, on wires extracted in a session of their own (flow/eco_rcx.tcl), in the functional view (flow/eco.tcl) and then for hold in the shift view, and routes the changes (flow/eco_route.tcl) |
 | `make finish ECO=1`, `make signoff ECO=1` | Run the ECO stage before finishing; the default (`ECO=0`) finishes the routed database as it is, since the stage has not yet completed on any run |
-| Settings on the command line | `SKIP_INCREMENTAL_REPAIR=1` leaves out repair at global routing; `CALIBRATED_RC=1` has global routing estimate wires with the per-layer values of flow/setrc.tcl; `BALANCE_TREE=1` balances the clock subtrees after the tree (flow/balance_tree.tcl) |
+| Settings on the command line | `SKIP_INCREMENTAL_REPAIR=1` leaves out repair at global routing; `CALIBRATED_RC=0` has global routing estimate wires with the kit's values instead of the per-layer values of flow/setrc.tcl; `BALANCE_TREE=1` balances the clock subtrees after the tree (flow/balance_tree.tcl) |
 | `scripts/compare_parasitics.py A.spef B.spef` | Two SPEF files of one netlist side by side, net by net (global routing writes its estimates as `5_1_grt_estimate_*.spef`) |
 | `openroad -python scripts/calibrate_rc.py ODB SPEF --tcl FILE --label TEXT` | Per-layer wire values fitted to extracted wires; wrote flow/setrc.tcl |
 | `make views` | Hand-off views in `build/views`: GDS, abstract LEF, Liberty at both corners, netlist, SPEF and SDC |
