@@ -92,8 +92,8 @@ checks, the reference model's self-test and vector check, and the flow from
 synthesis through global placement with the scan chains stitched, followed by
 checks of the placed database, the floorplan and scan check and an early
 sign-off run. The last line counts the steps passed and failed. It took
-15 minutes on 15 cores from a clean clone with an empty home folder (commit
-3b165fe), beside a DRC run of 6 threads.
+17 minutes on 15 cores from a clean clone with an empty home folder (commit
+64d8934), beside a DRC run of 6 threads.
 
 | Target | What it does |
 |---|---|
