@@ -328,3 +328,18 @@ The project's checks in ``make signoff``:
 ``make signoff`` ended "6 passed, 2 failed": the sign-off run and the clock
 report.
 
+Density rules
+-------------
+
+With ``density = true`` in the configuration, ``signoff run
+signoff/espinho.toml -j 6 --only drc --out build/so10-drc`` ran the main
+deck and the kit's density rules on this run's GDS. The main deck again
+found no violation. The density rules worked through the whole-chip
+checks (AFil, GFil and the Metal1 to Metal5 j and k rules) in 18 minutes,
+and then about 25 minutes for each minimum-coverage rule over 800 x 800 um
+windows (M1Fil.h, M2Fil.h) and 3 to 10 minutes for each maximum-coverage
+rule. It was stopped at the end of the session, 80 minutes in, while
+checking M3Fil.h; the deck writes its report only at the end, so there is
+no density result. At that pace the whole deck needs about 2.5 hours on
+this block. The pending row ``density_rules`` holds this.
+
