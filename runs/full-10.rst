@@ -343,3 +343,13 @@ checking M3Fil.h; the deck writes its report only at the end, so there is
 no density result. At that pace the whole deck needs about 2.5 hours on
 this block. The pending row ``density_rules`` holds this.
 
+
+What the next run changes
+-------------------------
+
+The next full run keeps repair at global routing (the default) and repairs
+on the fitted estimates, which are now on by default, so that design repair
+sees the long Metal4 and Metal5 nets at their routed load. It finishes
+without the ECO stage (now the default) until the stage's rerouting is
+mended, and its full sign-off run needs about 2.5 hours more for the
+density rules.
