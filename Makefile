@@ -112,7 +112,7 @@ CLOCK_ODB ?= $(RESULTS)/4_cts.odb
 PLACED_ODB ?= $(RESULTS)/3_place.odb
 SCAN_ODB ?= $(RESULTS)/6_final.odb
 
-.PHONY: fourstate latency clocks utilization scan-shift model ci
+.PHONY: fourstate latency slack clocks utilization scan-shift model ci
 
 fourstate:
 	$(PYTHON_EXE) scripts/fourstate.py
@@ -120,6 +120,12 @@ fourstate:
 latency:
 	$(PYTHON_EXE) scripts/latency.py
 
+
+# Setup slack at the slow corner after the tree, on placement estimates
+SLACK_ODB ?= $(CLOCK_ODB)
+slack:
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/slack.tcl RUN_LOG_NAME_STEM=slack \
+		SLACK_ODB=$(SLACK_ODB) SLACK_SDC=$(CURDIR)/constraints/func.sdc SLACK_PROPAGATED=1
 
 CLOCK_SPEF ?=
 clocks:

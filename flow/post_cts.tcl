@@ -66,7 +66,25 @@ read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Repair setup and hold, then legalize
-repair_timing_helper
+# Delay gated subtrees that capture failing paths
+source [file join [file dirname [info script]] useful_skew.tcl]
+estimate_parasitics -placement
+
+# Repair setup in rounds, with the tool's stalls cleared between them
+source [file join [file dirname [info script]] repair_paths.tcl]
+upsize_failing_buffers 3
+repair_timing -setup -setup_margin 0 -repair_tns 100 -max_iterations 500 -match_cell_footprint -verbose
+remove_rebuffer_chains
+repair_timing -setup -setup_margin 0 -repair_tns 100 -max_iterations 500 -match_cell_footprint -verbose
+
+# Repair hold, then legalize
+repair_timing_helper -hold
+detailed_placement
+
+# Repair setup again on the legal placement, then hold
+estimate_parasitics -placement
+upsize_failing_buffers 1
+repair_timing -setup -setup_margin 0 -repair_tns 100 -max_iterations 300 -match_cell_footprint -verbose
+repair_timing_helper -hold
 detailed_placement
 check_placement -verbose
