@@ -266,6 +266,18 @@ but that is off, because it cost about 1 ns of setup slack after repair. The con
 again once the tree is built, so that the port budgets count from the mean
 arrival of the registers they reach, and timing is then repaired.
 
+Repair after the tree runs in rounds. The stock repair leaves the fanout
+buffers of the design repair at the smallest size and strings chains of
+small buffers on side branches, and then stalls on both, so before each
+round the data buffers on failing paths are upsized and the chained repair
+buffers are removed (``flow/repair_paths.tcl``). Clock branches whose
+registers capture failing paths, while the paths they launch have slack,
+are delayed by a chain of clock buffers at the branch's driver
+(``flow/useful_skew.tcl``): first whole gated subtrees, then single leaf
+nets once repair has run. This skew is deliberate and adds to the skew
+that the clock report measures within a domain. Hold is repaired last,
+after legalization.
+
 The targets are an insertion delay of 2.7 ns on ``clk_core`` and 3.2 ns
 through the divider, 0.6 ns of skew within a domain, and 0.5 ns between
 ``clk_core`` and a divided clock at the flip-flops of a crossing.

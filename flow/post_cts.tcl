@@ -67,6 +67,7 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # Delay gated subtrees that capture failing paths
+set ::skew_leaves 0
 source [file join [file dirname [info script]] useful_skew.tcl]
 estimate_parasitics -placement
 
@@ -77,6 +78,12 @@ repair_timing -setup -setup_margin 0 -repair_tns 100 -max_iterations 500 -match_
 remove_rebuffer_chains
 repair_timing -setup -setup_margin 0 -repair_tns 100 -max_iterations 500 -match_cell_footprint -verbose
 
+# Delay gated subtrees and leaf nets for what repair left
+set ::skew_leaves 1
+source [file join [file dirname [info script]] useful_skew.tcl]
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0 -repair_tns 100 -max_iterations 300 -match_cell_footprint -verbose
+
 # Repair hold, then legalize
 repair_timing_helper -hold
 detailed_placement
@@ -84,6 +91,7 @@ detailed_placement
 # Repair setup again on the legal placement, then hold
 estimate_parasitics -placement
 upsize_failing_buffers 1
+remove_rebuffer_chains
 repair_timing -setup -setup_margin 0 -repair_tns 100 -max_iterations 300 -match_cell_footprint -verbose
 repair_timing_helper -hold
 detailed_placement

@@ -1,17 +1,19 @@
-# Useful skew on gated subtrees
+# Useful skew on gated subtrees and leaf nets
 
-# Delay a gated subtree whose registers capture failing paths
+# Delay clock branches whose registers capture failing paths
 # Gated registers that capture from a deeper gated tree see up to 0.8 ns of
 # skew against them (run full 10: even_select to even_next in the write
-# scheduler), while the paths they launch keep over 2 ns of slack. For each
-# clock gate whose subtree holds registers only, the subtree is delayed by a
-# chain of clock buffers between the gate and the tree's root buffer, by the
-# capture shortfall at most and never into the launch slack less a margin.
-# Hold repair runs afterwards.
+# scheduler), while the paths they launch keep slack. Each clock gate's
+# subtree, and then each leaf net, that holds registers only is delayed by a
+# chain of clock buffers at its driver: by the capture shortfall at most,
+# and never into the launch slack less a margin. The tree tool ignores
+# clock latency set on pins, so the delay is built here. Hold repair runs
+# afterwards.
 set skew_margin 0.2
 set skew_stage 0.12
 set skew_buffer sg13g2_buf_8
 set skew_max_stages 8
+set skew_pass [incr ::skew_passes]
 
 # Collect the register clock pins below a net, through clock buffers
 proc subtree_sinks { net } {
@@ -28,6 +30,10 @@ proc subtree_sinks { net } {
         lappend sinks {*}[subtree_sinks $output]
       }
     } elseif {[$inst findITerm Q] ne "NULL" && [$inst findITerm D] ne "NULL"} {
+      set output [[$inst findITerm Q] getNet]
+      if {$output ne "NULL" && [$output getSigType] eq "CLOCK"} {
+        set ::skew_other_sink 1
+      }
       lappend sinks $inst
     } elseif {[string match clkload* [$inst getName]]} {
       continue
@@ -38,23 +44,48 @@ proc subtree_sinks { net } {
   return $sinks
 }
 
+# Gate outputs first, then, when ::skew_leaves is set, the nets of clock
+# buffers that drive registers
 set block [ord::get_db_block]
-set delayed 0
-foreach gate [$block getInsts] {
-  if {[[$gate getMaster] getName] ne "sg13g2_slgcp_1"} {
+set branches {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"} {
+    lappend branches [list $inst [[$inst findITerm GCLK] getNet]]
+  }
+}
+foreach inst [$block getInsts] {
+  if {!$::skew_leaves || ![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
     continue
   }
-  set gated_net [[$gate findITerm GCLK] getNet]
-  if {$gated_net eq "NULL"} {
+  set net [[$inst findITerm X] getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set leaf 1
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getInst] findITerm D] eq "NULL"
+        && ![string match clkload* [[$iterm getInst] getName]]} {
+      set leaf 0
+    }
+  }
+  if {$leaf} {
+    lappend branches [list $inst $net]
+  }
+}
+
+set delayed 0
+foreach branch $branches {
+  lassign $branch driver net
+  if {$net eq "NULL"} {
     continue
   }
   set ::skew_other_sink 0
-  set sinks [subtree_sinks $gated_net]
+  set sinks [subtree_sinks $net]
   if {$::skew_other_sink || [llength $sinks] == 0} {
     continue
   }
 
-  # Worst slack captured and launched by the subtree
+  # Worst slack captured and launched by the branch
   set capture_slack 1e9
   set launch_slack 1e9
   foreach inst $sinks {
@@ -77,21 +108,22 @@ foreach gate [$block getInsts] {
     continue
   }
 
-  # Chain the buffers at the gate, ahead of the tree's loads
+  # Chain the buffers at the driver, ahead of the branch's loads
   set loads {}
-  foreach iterm [$gated_net getITerms] {
+  foreach iterm [$net getITerms] {
     if {[$iterm isInputSignal]} {
       lappend loads $iterm
     }
   }
-  lassign [$gate getLocation] x y
-  set feed $gated_net
+  lassign [$driver getLocation] x y
+  set feed $net
   for {set stage 0} {$stage < $stages} {incr stage} {
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $skew_buffer] "[$gate getName]_skew_$stage"]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $skew_buffer] \
+      "[$driver getName]_skew_${skew_pass}_$stage"]
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
     [$buffer findITerm A] connect $feed
-    set feed [odb::dbNet_create $block "[$gated_net getName]_skew_$stage"]
+    set feed [odb::dbNet_create $block "[$net getName]_skew_${skew_pass}_$stage"]
     $feed setSigType CLOCK
     [$buffer findITerm X] connect $feed
   }
@@ -100,7 +132,7 @@ foreach gate [$block getInsts] {
     $iterm connect $feed
   }
   utl::info FLW 70 [format "Delayed %s by %d buffers: capture slack %.3f ns, launch slack %.3f ns, %d registers" \
-    [$gated_net getName] $stages $capture_slack $launch_slack [llength $sinks]]
+    [$net getName] $stages $capture_slack $launch_slack [llength $sinks]]
   incr delayed
 }
-utl::info FLW 71 "Delayed $delayed gated subtrees"
+utl::info FLW 71 "Useful skew, pass $skew_pass: delayed $delayed of [llength $branches] clock branches"
