@@ -275,8 +275,12 @@ registers capture failing paths, while the paths they launch have slack,
 are delayed by a chain of clock buffers at the branch's driver
 (``flow/useful_skew.tcl``): first whole gated subtrees, then single leaf
 nets once repair has run. This skew is deliberate and adds to the skew
-that the clock report measures within a domain. Hold is repaired last,
-after legalization.
+that the clock report measures within a domain. Hold is repaired after
+legalization. A last round then repairs the design to a slew of 1 ns,
+tighter than Liberty's limit, because small cells on long nets otherwise
+keep slews above 1.3 ns that setup repair does not buffer, and repairs
+setup and hold once more. The tighter limit is lifted before hold repair,
+which needs the slow delay cells.
 
 The targets are an insertion delay of 2.7 ns on ``clk_core`` and 3.2 ns
 through the divider, 0.6 ns of skew within a domain, and 0.5 ns between

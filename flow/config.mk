@@ -96,6 +96,8 @@ export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
 # Delay chains before the early subtrees of clk_core, clk_half and clk_qtr
 # (flow/balance_tree.tcl)
 export BALANCE_TREE ?= 0
+# Design repair to a 1 ns slew before the last setup repair (flow/post_cts.tcl)
+export FINAL_SLEW_REPAIR ?= 1
 export BALANCE_BUFFER = sg13g2_buf_2
 export BALANCE_MIN_GAP = 0.1
 export FLOW_SDC = $(PROJECT_ROOT)/constraints/func.sdc

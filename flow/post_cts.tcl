@@ -92,6 +92,19 @@ detailed_placement
 estimate_parasitics -placement
 upsize_failing_buffers 1
 remove_rebuffer_chains
+
+# Repair slew to 1 ns before the last setup repair
+# Small cells on long nets stay within Liberty's slew limit at 1.3 ns and
+# more, and cost up to 1 ns on the worst paths with their setup times,
+# since setup repair does not buffer them (variant repair c, packer). The
+# limit is the flow's own and is lifted again at once, so that hold repair
+# can still use the delay cells.
+if {[info exists ::env(FINAL_SLEW_REPAIR)] && $::env(FINAL_SLEW_REPAIR)} {
+  set_max_transition 1.0 [current_design]
+  repair_design -match_cell_footprint -verbose
+  set_max_transition 10.0 [current_design]
+  estimate_parasitics -placement
+}
 repair_timing -setup -setup_margin 0 -repair_tns 100 -max_iterations 300 -match_cell_footprint -verbose
 repair_timing_helper -hold
 detailed_placement

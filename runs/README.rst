@@ -197,7 +197,7 @@ stage was not reached.
      - 3,821 x 2,548 um core
    * - ``full`` 10, frozen RTL, flows of aee2929 and a984b36, no repair at global routing (``NUM_CORES=8``, routing on 14)
      - GDS and the full sign-off run (``signoff-full``); the ECO stage stopped in rerouting (DRT-0206)
-     - -1.075 after the tree; -10.42 at sign-off (slow corner, extracted wires)
+     - -1.075 after the tree (the repair's last figure; ``make slack`` reads -1.273 on the stage's database, after hold repair and legalization); -10.42 at sign-off (slow corner, extracted wires)
      - -259 after the tree; -4,753 at sign-off
      - -0.050 after the tree; -0.13 functional and -1.21 on the ``stat_clk`` output in shift at sign-off
      - none, after 22 extra iterations
@@ -220,6 +220,15 @@ stage was not reached.
      - -
      - as ``full`` 10
 
+   * - ``repair`` a to e, variants of ``full`` 10: the tree stage again on its placement with rounds of repair (``NUM_CORES=8``)
+     - tree
+     - -0.733 (a, upsizing and chain removal), -0.411 (b, with useful skew on gated subtrees), -0.425 (c, and on leaf nets), -0.544 and -0.530 (d and e, design repair to 1 ns of slew first); ``make slack``
+     - -67, -28.6, -10.9, -23.4, -23.0
+     - 3,122, 3,249 and 3,205 hold buffers (a to c); -1.08 on one scan link (d, e)
+     - -
+     - -
+     - as ``full`` 10; 53.50% with run c's tree and repair
+
 Records: ``floorplan-grid.rst`` (stand-in netlist), ``base-place.rst`` (first
 full-size placement), ``place-regions.rst`` (timing-driven placement against
 the region guides), ``place-scan.rst`` (placement with the chains stitched),
@@ -236,4 +245,6 @@ the chain-order fault, routing, GDS and the sign-off run), ``synth-keep.rst``
 and without gate copies, the reworked RTL, the ECO trials and the sign-off
 runs of run ``full`` 6b), ``full-8.rst`` (run ``full`` 8: the frozen RTL), ``full-10.rst`` (run
 ``full`` 10: the full sign-off run, estimated against extracted wires, the
-calibrated wire values, the ECO stage and the balanced tree).
+calibrated wire values, the ECO stage and the balanced tree),
+``tree-repair.rst`` (variants ``repair``: the stalls of repair after the
+tree, upsizing, chain removal and useful skew).

@@ -45,7 +45,8 @@ Fix
 3. useful skew on gated subtrees and leaf nets for what is left, and setup
    repair;
 4. hold repair and legalization, then one more round of upsizing, chain
-   removal, setup repair, hold repair and legalization.
+   removal, design repair to a slew of 1 ns (from run g on), setup repair,
+   hold repair and legalization.
 
 Useful skew delays a clock branch by a chain of sg13g2_buf_8 at its
 driver, by the capture shortfall at most and by no more than the slack of
@@ -101,6 +102,13 @@ Results
      - -23.0 ns
      - +0.313 ns
      - hold -1.08 ns left
+   * - ``repair`` g
+     - as c, with design repair to 1 ns of slew before the last setup
+       repair (``FINAL_SLEW_REPAIR=1``, 4 threads)
+     - -0.167 ns
+     - -2.19 ns
+     - +0.313 ns
+     - 3,205 and 115; hold -0.011 ns
 
 In run c, clk_half reads +0.713 ns, clk_qtr +0.583 ns and rpl_clk +1.545 ns.
 45 gated subtrees and 72 branches after repair were delayed, by 221 buffers
@@ -126,14 +134,35 @@ scan link at -1.08 ns (``u_pkt_buffer/gen_bank[1].read_data[123]``, scan
 data input), which run c had repaired from the same -2.62 ns. In run d the
 tighter limit had stayed in force during hold repair; run e lifted it and
 read the same. The cause was not found within these runs, so the step is
-left out, and the flow is that of run c. Run f repeats run c's flow from
-the same placement to show that the stage repeats exactly.
+left out of that place. Run f repeated run c's flow from the same placement
+on 8 threads and wrote a database identical to run c's, byte for byte, so
+the stage repeats exactly.
+
+Run g moves that design repair to the last round, after the first hold
+repair and legalization, and lifts the limit at once. It inserted 888
+buffers in 842 nets; setup repair then read -0.149 ns, and the last hold
+repair and legalization left -0.167 ns (TNS -2.19 ns) on clk_core and
+-0.011 ns of hold at the worst corner (a macro enable, RSZ-0064). clk_half
+reads +0.749 ns, clk_qtr +0.568 ns and clk_spi +0.313 ns. The worst paths
+are spread over the write scheduler's free list into the packer, the
+packer and the encapsulator:
+
+.. code-block:: text
+
+   -0.167  u_buf_write/dq_free[4]$_DFF_PN1_/Q -> u_spi_pack/sweep_owed_stage2[7]$_DFF_P_/D
+   -0.165  u_buf_write/dq_free[4]$_DFF_PN1_/Q -> u_spi_pack/sweep_start_stage2[0]$_DFF_P_/D
+   -0.156  u_spi_pack/writes_replay[4]$_DFF_PN0_/Q -> u_spi_pack/fill_used[6]$_DFF_PN0_/D
+   -0.116  u_gfp_encap/word_valid$_DFFE_PN0P_/Q -> u_gfp_encap/map_data[15]$_DFFE_PP_/D
+
+The database holds 144,576 instances at 53.69% utilization (cells and
+macros over the core), against 143,236 and 53.32% after run ``full`` 10's
+tree. ``FINAL_SLEW_REPAIR`` is now on by default.
 
 Not checked
 -----------
 
 These runs end at the tree. No run has yet routed a database from this
 repair, so its effect on the extracted timing, the electrical limits and
-the clock report after routing is not known. Hold after the stage is
--0.083 ns at the worst corner on a macro write enable (RSZ-0064), as
-before.
+the clock report after routing is not known. The clock report was not run
+on these databases, so the skew that useful skew adds is not measured. The
+cause of the hold stall in runs d and e was not found.
