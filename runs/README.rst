@@ -229,6 +229,24 @@ stage was not reached.
      - -
      - as ``full`` 10; 53.50% with run c's tree and repair
 
+   * - ``repair`` f and g, variants of ``full`` 10: run c's flow again (f, ``NUM_CORES=8``), and with design repair to 1 ns of slew in the last round (g, ``FINAL_SLEW_REPAIR=1``, ``NUM_CORES=4``)
+     - tree
+     - -0.425 (f, the database of run c byte for byte); -0.167 (g); ``make slack``
+     - -10.9 (f), -2.19 (g)
+     - -0.011 at the worst corner (g, 115 buffers in the last round)
+     - -
+     - -
+     - g: 144,576 instances, 53.69%
+
+   * - ``repair`` h, variant of ``full`` 10: the tree stage with the default settings of commit 7f563bd (``NUM_CORES=8``)
+     - tree
+     - -0.167, the database of run g byte for byte; ``make slack``
+     - -2.19
+     - -0.011 at the worst corner
+     - -
+     - -
+     - as g
+
 Records: ``floorplan-grid.rst`` (stand-in netlist), ``base-place.rst`` (first
 full-size placement), ``place-regions.rst`` (timing-driven placement against
 the region guides), ``place-scan.rst`` (placement with the chains stitched),

@@ -156,13 +156,38 @@ packer and the encapsulator:
 
 The database holds 144,576 instances at 53.69% utilization (cells and
 macros over the core), against 143,236 and 53.32% after run ``full`` 10's
-tree. ``FINAL_SLEW_REPAIR`` is now on by default.
+tree. ``FINAL_SLEW_REPAIR`` is now on by default. Run h, the stage with
+the default settings on 8 threads (commit 7f563bd), wrote a database
+identical to run g's, byte for byte.
 
 Not checked
 -----------
 
 These runs end at the tree. No run has yet routed a database from this
 repair, so its effect on the extracted timing, the electrical limits and
-the clock report after routing is not known. The clock report was not run
-on these databases, so the skew that useful skew adds is not measured. The
-cause of the hold stall in runs d and e was not found.
+the clock report after routing is not known. The cause of the hold stall
+in runs d and e was not found.
+
+The clock report (``make clocks``, placement parasitics) on run g's
+database against run ``full`` 10's tree shows what useful skew adds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, slow corner
+     - ``full`` 10 tree
+     - Run g
+   * - clk_core insertion, skew
+     - 3.864 ns, 1.977 ns
+     - 4.043 ns, 2.157 ns
+   * - clk_half insertion, skew
+     - 5.224 ns, 2.019 ns
+     - 5.224 ns, 2.019 ns
+   * - Crossing arrivals, worst difference
+     - 2.000 ns (1,991 of 2,369 pairs over 0.5 ns)
+     - 2.000 ns (1,991 pairs)
+   * - Crossing arrivals, fast corner
+     - 0.956 ns (869 pairs)
+     - 0.956 ns (1,169 pairs)
+
+Both miss the targets of 2.7 ns insertion and 0.6 ns skew, as before.

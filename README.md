@@ -49,6 +49,14 @@ were not in that run; they are now in the configuration, but their first
 run was stopped after 80 minutes without a result (about 25 minutes for
 each of the windowed coverage rules), so they have no result yet.
 
+Repair after the tree now runs in rounds: upsizing of the buffers that the
+stock repair stalls on, removal of its chained buffers, useful skew on
+clock branches and a design repair to a 1 ns slew (doc/specification.rst,
+clock tree). From run `full` 10's placement, the tree stage reads
+-0.167 ns on clk_core at the slow corner with placement parasitics
+(variant `repair` g, runs/tree-repair.rst), where run `full` 10's own tree
+read -1.273 ns. No run has yet routed a database from this repair.
+
 ## Targets and results
 
 | Target | Requirement | Measured | Source |
@@ -59,8 +67,8 @@ each of the windowed coverage rules), so they have no result yet.
 | Buffer fill to encoded status | at most 3 clk_qtr cycles | 2 | scripts/latency.py on `workload`, in `make signoff` of run `full` 10 |
 | Divided clocks in fixed phase after reset | within 8 cycles | cycle 4 | scripts/fourstate.py on the netlist of run `full` 10 |
 | Forwarded clocks in core reset | no short pulse | shortest phase 12.0 ns over 8 resets | scripts/fourstate.py on the netlist of run `full` 10 |
-| clk_core setup at the slow corner | about -0.3 ns or better after placement | -1.075 ns (TNS -259 ns) after the tree and repair, placement parasitics; -0.885 ns in run `full` 8 | runs `full` 9 and 10, frozen RTL, tree stage log |
-| Other clocks, after the tree | within 5% of their periods | clk_half +0.70 ns, clk_qtr -0.13 ns, clk_spi -0.39 ns | run `full` 6b, flow/slack.tcl |
+| clk_core setup at the slow corner | about -0.3 ns or better after placement | -0.167 ns (TNS -2.19 ns) after the tree and repair, placement parasitics, 5% OCV; run `full` 10's own tree read -1.273 ns | variants `repair` g and h of run `full` 10, frozen RTL, `make slack` (runs/tree-repair.rst) |
+| Other clocks, after the tree | within 5% of their periods | clk_half +0.749 ns, clk_qtr +0.568 ns, clk_spi +0.313 ns | variant `repair` g of run `full` 10, `make slack` |
 | Setup and hold at sign-off, frozen RTL, no repair after the tree | no negative slack | setup -10.42 ns slow (3,647 endpoints, TNS -4,753 ns), -3.03 ns typical, +0.79 ns fast; recovery -2.48 ns; hold -0.04 ns slow, -0.13 ns fast; output hold -0.05 ns fast on map_data; shift hold -0.35 ns, and -1.21 ns on the `stat_clk` output | run `full` 10, full sign-off run |
 | Setup and hold at sign-off, frozen RTL, repair at global routing | no negative slack | setup -5.40 ns slow (4,601 endpoints, TNS -3,363 ns), -0.69 ns typical; recovery -2.43 ns; hold -0.06 ns slow, -0.09 ns fast; shift hold -0.34 ns, and -1.04 ns on the forwarded clock output | run `full` 8 without the ECO stage, sign-off slack check (`so8-timing`) |
 | Slew, capacitance | Liberty and SDC limits | 1,131 pins over the slew limit (worst 11.36 ns against 2.51), 326 over capacitance (790 fF against 300), slow corner; `scan_in[7]` without a port buffer; run `full` 8: 310 and 154 | run `full` 10, full sign-off run |
@@ -94,14 +102,14 @@ checks, the reference model's self-test and vector check, and the flow from
 synthesis through global placement with the scan chains stitched, followed by
 checks of the placed database, the floorplan and scan check and an early
 sign-off run. The last line counts the steps passed and failed. It took
-17 minutes on 15 cores from a clean clone with an empty home folder (commit
-64d8934), beside a DRC run of 6 threads.
+15 minutes on 15 cores from a clean clone with an empty home folder (commit
+7f563bd), beside a tree-stage run of 8 threads.
 
 | Target | What it does |
 |---|---|
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make eco`, `make finish` | Flow stages, in `build/flow`; `make flow` runs them all, without the ECO stage unless `ECO=1`. `make eco` repairs the routed database once, on wires extracted in a session of their own (flow/eco_rcx.tcl), in the functional view (flow/eco.tcl) and then for hold in the shift view, and routes the changes (flow/eco_route.tcl) |
 | `make finish ECO=1`, `make signoff ECO=1` | Run the ECO stage before finishing; the default (`ECO=0`) finishes the routed database as it is, since the stage has not yet completed on any run |
-| Settings on the command line | `SKIP_INCREMENTAL_REPAIR=1` leaves out repair at global routing; `CALIBRATED_RC=0` has global routing estimate wires with the kit's values instead of the per-layer values of flow/setrc.tcl; `BALANCE_TREE=1` balances the clock subtrees after the tree (flow/balance_tree.tcl) |
+| Settings on the command line | `SKIP_INCREMENTAL_REPAIR=1` leaves out repair at global routing; `CALIBRATED_RC=0` has global routing estimate wires with the kit's values instead of the per-layer values of flow/setrc.tcl; `BALANCE_TREE=1` balances the clock subtrees after the tree (flow/balance_tree.tcl); `FINAL_SLEW_REPAIR=0` leaves out the design repair to a 1 ns slew in the last round of repair after the tree |
 | `scripts/compare_parasitics.py A.spef B.spef` | Two SPEF files of one netlist side by side, net by net (global routing writes its estimates as `5_1_grt_estimate_*.spef`) |
 | `openroad -python scripts/calibrate_rc.py ODB SPEF --tcl FILE --label TEXT` | Per-layer wire values fitted to extracted wires; wrote flow/setrc.tcl |
 | `make views` | Hand-off views in `build/views`: GDS, abstract LEF, Liberty at both corners, netlist, SPEF and SDC |
@@ -109,6 +117,7 @@ sign-off run. The last line counts the steps passed and failed. It took
 | `make ci-flow` | The CI part of the flow, in its own variant `ci` |
 | `make model` | Murphi models of the credit loop and of the schedulers (outside CI; needs the Debian package `rumur`) |
 | `make fourstate`, `make latency` | Four-state reset simulation on the synthesized netlist (after `make synth`); latency bounds in RTL simulation |
+| `make slack` | Setup slack by clock at the slow corner after the tree, with placement parasitics (`SLACK_ODB`, by default the tree stage's database) |
 | `make clocks`, `make utilization` | Clock report and utilization of a database (`CLOCK_ODB`, `PLACED_ODB`) |
 | `make scan-shift` | Shift simulation through every scan chain of a stitched database (`SCAN_ODB`) |
 | `make picture` | The layout picture, from `PICTURE_ODB` |
