@@ -1,4 +1,4 @@
-# Setup repair helpers
+# Setup repair steps
 
 # Upsize the data buffers on failing paths
 # Timing repair leaves the fanout buffers of repair_design at sg13g2_buf_1
