@@ -163,9 +163,16 @@ identical to run g's, byte for byte.
 Not checked
 -----------
 
-These runs end at the tree. No run has yet routed a database from this
-repair, so its effect on the extracted timing, the electrical limits and
-the clock report after routing is not known. The cause of the hold stall
+These runs end at the tree. A global route from run h's tree (8 threads)
+ended with no overflow after 15 extra iterations (14.97 m of wire, against
+14.70 m in run ``full`` 10). Its design repair inserted 350 buffers in 330
+nets; timing repair then started at -3.348 ns (851 endpoints, TNS -593 ns)
+on the fitted wire values, where variant ``cal`` of run ``full`` 10 read
+-8.98 ns (TNS -3,342 ns) with no repair. The run was stopped there, in its
+first repair iterations, so it has no result after repair. No run has yet
+routed a database from this repair in detail, so its effect on the
+extracted timing, the electrical limits and the clock report after routing
+is not known. The cause of the hold stall
 in runs d and e was not found.
 
 The clock report (``make clocks``, placement parasitics) on run g's
