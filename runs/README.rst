@@ -239,11 +239,11 @@ stage was not reached.
      - g: 144,576 instances, 53.69%
 
    * - ``repair`` h, variant of ``full`` 10: the tree stage with the default settings of commit 7f563bd (``NUM_CORES=8``)
-     - tree
-     - -0.167, the database of run g byte for byte; ``make slack``
-     - -2.19
+     - tree; global routing stopped in its timing repair
+     - -0.167, the database of run g byte for byte; ``make slack``; -3.348 at global routing before timing repair (fitted wire values)
+     - -2.19; -593 at global routing
      - -0.011 at the worst corner
-     - -
+     - none after 15 extra iterations
      - -
      - as g
 
