@@ -1,7 +1,8 @@
 # Espinho-SPI4, flat block: the specification's limits
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 62000                      # ceiling: twice the planned 31,000 placed instances
+cells = 180000                     # ceiling: twice the planned size, corrected at RTL freeze to the
+                                   # frozen RTL's 89,166 logic cells (first estimate 31,000)
 
 [limits]
 ir_drop_pct = 3.0                  # static drop on each rail
@@ -81,3 +82,8 @@ max = 192
 [[goal]]
 figure = "bench_input_mbps"        # FIGURE input_mbps: SPI-4.2 input held, frames of 256 bytes and up
 min = 9950
+
+# Outline, fixed at RTL freeze: die 3,851.04 x 2,577.96 um, 3:2, 52% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 9927828

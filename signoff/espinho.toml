@@ -8,13 +8,15 @@ synth = "build/flow/results/ihp-sg13g2/espinho/base/1_2_yosys.v"
 odb = "build/flow/results/ihp-sg13g2/espinho/base/6_final.odb"
 gds = "build/flow/results/ihp-sg13g2/espinho/base/6_final.gds"
 
-# Run the kit's main DRC deck and its density rules after fill, without its
-# extra rules. The extra rules alone ran past 75 minutes on the 3.8 x 2.5 mm
-# core of run full 4 without a result; a release run of a block over 10,000
-# cells leaves them out as well. The density rules were left out until run
-# full 10, whose full sign-off run noted that density was not checked.
+# Run the kit's main DRC deck, without its extra rules and without the
+# density rules. The extra rules alone ran past 75 minutes on the 3.8 x 2.5 mm
+# core of run full 4 without a result. The block is not filled with metal:
+# the chip fills after assembly and checks density there, over the whole die
+# (doc/integration.rst, Fill and density). Each windowed coverage rule of the
+# density deck takes about 25 minutes on this block, so the deck alone would
+# add about 2.5 hours to a sign-off run (run full 10).
 [decks]
-density = true
+density = false
 extra_rules = false
 
 [[mode]]

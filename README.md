@@ -44,10 +44,10 @@ are open:
   mean against 0.5 ns;
 - the SPI-4.2 input rate is 9,949 against 9,950 Mb/s.
 
-Every miss stands in `signoff/pending` with its figure. The density rules
-were not in that run; they are now in the configuration, but their first
-run was stopped after 80 minutes without a result (about 25 minutes for
-each of the windowed coverage rules), so they have no result yet.
+Every miss stands in `signoff/pending` with its figure. The block is not
+filled with metal: the chip fills after assembly and checks the density
+rules over the whole die, so the block's sign-off leaves the density deck
+out (doc/integration.rst, Fill and density).
 
 Repair after the tree now runs in rounds: upsizing of the buffers that the
 stock repair stalls on, removal of its chained buffers, useful skew on
@@ -89,7 +89,7 @@ read -1.273 ns. No run has yet routed a database from this repair.
 | Detailed routing, antennas | clean | no violation after the fifth pass, no antenna violation after two rounds; the routing and antenna checks pass (0 opens, 0 shorts of 141,512 nets) | run `full` 10 |
 | Power | from the workload run | 199.2 mW over the workload run (internal 150.6 mW, switching 48.6 mW, leakage 0.05 mW) | run `full` 10, full sign-off run |
 | Static IR drop | 3% per rail | 0.136% (1.63 mV) on VDD, 0.137% (1.64 mV) on VSS | run `full` 10, full sign-off run |
-| DRC, LVS | clean | DRC: no violation of the main deck (extra rules left out; the density rules have no result yet); LVS clean: no open, short or port fault, 1,384,186 instances compared | run `full` 10, full sign-off run |
+| DRC, LVS | clean | DRC: no violation of the main deck (extra rules and density rules left out); LVS clean: no open, short or port fault, 1,384,186 instances compared | run `full` 10, full sign-off run |
 
 ## Using the repository
 
