@@ -305,7 +305,10 @@ for each status in turn it is rotated left by one bit and the status is XORed
 into it. The DIP-2 word sent is the code inverted.
 
 The port sends "11" continuously while the decoder is out of sync, while
-``CONTROL.STAT_EN`` is 0, and for the first pass after either reset.
+``CONTROL.STAT_EN`` is 0, and for the first whole pass after core reset, so
+that nothing is granted before the source has seen a whole calendar. After a
+link reset, a loss of sync or ``STAT_EN`` set again, the port sends one framing
+word and then statuses from the first pass.
 
 A status reflects a change of the channel's buffer fill within 3 ``stat_clk``
 cycles of the change, at the channel's next calendar slot after that.
@@ -443,14 +446,11 @@ Every executed command gives one reply of two words on ``rpl_data``:
      - Register address
    * - 1
      - 31:0
-     - Read data; for a write, the register's value after the write
+     - Read data. For a write, the register's value after the write, and 0
+       for results 01 and 02
 
 The reply buffer holds 4 replies. A command waits in the command buffer until
 the reply buffer has room for its reply. Replies leave in command order.
-
-A write and a read of one register in one packet are executed in packet order.
-When an event increments a counter in the cycle in which the counter is read,
-the order is free: the read returns the value before or after that event.
 
 Registers
 ~~~~~~~~~
@@ -585,6 +585,169 @@ status port sends framing. Packets already complete are sent as usual, the
 mapper and reply ports keep running, and configuration is kept. After release
 the decoder needs 8 good control words to go in sync.
 
-A word on ``spi_data`` in the first ``clk_spi`` cycle after ``rst_spi_n``
-rises can be lost, so send idle or training words first. A transfer on the
-mapper port in the first cycle after core reset ends is a normal transfer.
+The words on ``spi_data`` in the first two ``clk_spi`` cycles after
+``rst_spi_n`` rises are lost. After core reset the words are lost until two
+``clk_spi`` cycles after the internal reset ends, which is about 9 ``clk_core``
+cycles after ``rst_core_n`` rises. Send idle or training words first. A
+transfer on the mapper port in the first cycle after core reset ends is a
+normal transfer.
+
+Requests that meet
+------------------
+
+This section gives the outcome wherever two requests can meet on one address,
+register or resource. Where it says that the order is free, a testbench must
+accept either result.
+
+Input and packet buffer
+~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests
+     - Outcome
+   * - Bursts of two or three addresses in one ``spi_data`` word
+     - Taken in lane order, bits 63:48 first. A word can end one burst, carry
+       a whole short burst and open a third.
+   * - Two packets that end in one word
+     - Their frames leave in the lane order of the control words that end them.
+   * - Two segments for one bank in one ``clk_half`` cycle, of one channel or
+       of two
+     - The older segment is written first and the other one ``clk_half``
+       cycle later. Segments are written in arrival order, two in one cycle
+       only when the two oldest are for different banks. Nothing changes at
+       the ports.
+   * - A write and a read of one buffer segment
+     - They never meet. A packet's descriptor enters the descriptor queue only
+       after every segment queued before it has been written, and a segment is
+       written again only after it has been read and released. A write and a read of different rows of one bank in one
+       cycle both proceed.
+   * - A segment released and a segment stored on one channel in one
+       ``clk_core`` cycle
+     - Both change the channel's fill in that cycle.
+   * - A push and a pop of the descriptor queue in one cycle
+     - Both proceed. An entry counts as present only from the ``clk_half``
+       edge that writes it, so a pop never reads an entry on its write edge.
+   * - A word that finds the input FIFO full
+     - The word is dropped. At the specified clock rates the FIFO never fills.
+
+Credit and status
+~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests
+     - Outcome
+   * - A block of an address in the ``clk_core`` cycle in which a grant to it
+       is applied
+     - The grant replaces ``held``, and the block is counted in
+       ``CREDIT_OVERRUN`` and not charged. A compliant source never sends it,
+       because a grant is sent only while ``held`` is 0.
+   * - Two blocks of one address in one word
+     - The earlier block is charged first. With ``held`` at 1 the later one is
+       counted in ``CREDIT_OVERRUN``.
+   * - A change of fill in the cycle in which the status is sampled
+     - The order is free. The status follows the fill before or after the
+       change, within the bound of 3 ``stat_clk`` cycles.
+   * - A write to ``CALENDAR[k]`` while the sequence is at entry k
+     - The write takes effect on the ``clk_qtr`` edge that ends the command's
+       execution. A status whose entry is read on that edge is sent for the
+       old address, and the new address applies from the next pass.
+   * - A write to ``CAL_LEN`` or ``CAL_M`` during a pass
+     - The new value applies from the next status word. The pass ends at the
+       new length, or at once if it is already past it, and its DIP-2 covers
+       the statuses actually sent. The source sees a pass of a length that it
+       does not expect and can lose status framing once.
+   * - A write to ``MAXBURST1`` or ``MAXBURST2`` during traffic
+     - The credit unit uses the new value two ``clk_core`` cycles after the
+       write, both for the status choice and for the size of each grant
+       applied. If the source applies another size, ``held`` no longer
+       matches its credit. A count above it keeps the address at Satisfied
+       until core reset, and a count below it puts the excess blocks in
+       ``CREDIT_OVERRUN``.
+   * - A write to ``GRANT_LIMIT`` below the credit now held
+     - Held credit is kept. No grant is sent until the sum of ``held`` leaves
+       room for one under the new limit.
+   * - ``CONTROL.STAT_EN`` cleared during a pass
+     - Framing from the next ``stat_clk`` cycle, so the pass ends without its
+       DIP-2 word, and no grant is sent. ``held`` is kept.
+   * - Loss of sync, or ``rst_spi_n``, while the source holds credit
+     - ``held`` is kept and the status port sends framing, so the source
+       must keep its credit too.
+   * - Blocks in data lanes that the decoder drops
+     - Lanes after a control word with a DIP-4 error up to the next control
+       word, lanes while out of sync, and words still in the input FIFO at a
+       link reset are not charged. Credit that the source spent on them stays
+       in ``held``, so that address is sent Satisfied until core reset.
+
+Change ``CALENDAR``, ``CAL_LEN``, ``CAL_M``, ``MAXBURST1`` and ``MAXBURST2``
+only while every channel named in the calendar holds credit that it has not
+spent, and change the source's calendar and MaxBurst values at the same time.
+Every status of such a channel is Satisfied and grants nothing, whichever
+calendar the source reads it by. Statuses of address 255 can still grant
+during the change. A source that reads one of them by the other calendar gives
+credit to an address that the block does not count, and the blocks beyond the
+block's count are then counted in ``CREDIT_OVERRUN``. Assert
+``rst_spi_n`` only after the source has sent nothing but idle or training
+words for at least 24 ``clk_spi`` cycles.
+
+Configuration registers
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A command writes its register on the ``clk_qtr`` edge that ends its
+execution, and the ``clk_core`` units use a copy one or two ``clk_core``
+cycles later.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests
+     - Outcome
+   * - A write and a read of one register in one packet
+     - Executed in packet order, one command at a time.
+   * - A read of a counter, or of ``STATUS``, in the cycle in which it changes
+     - The order is free. The read returns the value before or after the
+       change. A counter shows an event one ``clk_core`` cycle after it.
+   * - Several events for one counter in one ``clk_core`` cycle
+     - Every event is counted. ``DIP4_ERRORS`` and ``BAD_ADDRESS`` take up to
+       4 a cycle. Packets closed at once are counted two a cycle, so after
+       a close of every channel ``ERRORED_PACKETS`` takes about N / 2
+       cycles more to reach its value.
+   * - A write to ``CONTROL.FCS_EN`` or ``UPI`` while frames are sent
+     - Every frame uses one value for its type field, tHEC and FCS. Frames
+       of packets that end on the SPI-4.2 link after the write's reply has
+       been taken use the new value. For frames stored before that, the
+       order is free.
+
+Resets
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests
+     - Outcome
+   * - ``rst_core_n`` during a frame on the mapper port
+     - ``map_valid`` falls right after a ``clk_core`` edge about 9 cycles
+       after ``rst_core_n`` falls, and the frame is cut there. After release
+       the stream starts with a new frame and a cleared scrambler.
+   * - ``rst_core_n`` during a reply
+     - Every reply not yet taken whole is lost, including one whose first
+       word was taken. ``rpl_clk`` stops first, so the receiver sees no
+       further edge.
+   * - ``rst_core_n`` during a packet on address 255
+     - The packet and every command not yet executed are lost, and every
+       register returns to its reset value.
+   * - ``rst_spi_n`` during packets
+     - Every open packet is closed as errored and the words in the input FIFO
+       are lost. Complete packets are sent.
+   * - ``rst_core_n`` held low for fewer than 16 ``clk_core`` cycles
+     - Outside these rules. A pulse that the synchronizer sees for fewer than
+       6 cycles resets nothing, but ``stat_clk`` and ``rpl_clk`` can miss one
+       or two edges while the logic behind them moves on, which can lose a
+       status word or a reply word.
+   * - Both resets at once
+     - The order of their edges is free. Either reset clears the ``clk_spi``
+       write side, and the core reset clears the rest.

@@ -152,6 +152,116 @@ Descriptor
    * - 4:0
      - channel
 
+Synthesized size
+~~~~~~~~~~~~~~~~
+
+The table gives the size of each unit in the synthesis of run ``full`` 10,
+which rebuilt the frozen RTL (commit 57bc7c7) at N = 16 from a clean build
+folder (runs/full-10.rst). Synthesis keeps the hierarchy, so every unit is
+counted with its own clock gates and synchronizers. Logic cells leave out
+buffers and tie cells, as the sign-off size check does. Flip-flops are the
+sg13g2_dfrbpq_1 cells that scan replacement later swaps for sg13g2_sdfrbpq_1.
+Area is the Liberty area of every standard cell of the unit, buffers
+included, and the macros are listed apart.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Logic cells
+     - Flip-flops
+     - Area (um2)
+     - What sets the size
+   * - Write scheduler
+     - 28,231
+     - 11,946
+     - 743,012
+     - The write queue (60 entries of 139 bits) and the pending-descriptor
+       FIFO (60 of 38 bits), 10,620 flip-flops read through 30-entry AND-OR
+       multiplexers, at the depth that the credit rule sets (table above)
+   * - Packer
+     - 24,987
+     - 2,662
+     - 394,465
+     - The state of every channel, read and written back by up to three
+       bursts of one word, with the cut-rule flags, and the lane rotation
+       that builds two 128-bit segments a cycle
+   * - Encapsulator
+     - 17,527
+     - 3,047
+     - 315,120
+     - The 128-bit payload path: FCS over 16 bytes a cycle with every
+       shorter last segment, a queue of 6 segments, the 16-to-8-byte packer,
+       the 64-bit scrambler and header insertion at any byte offset
+   * - Read scheduler
+     - 4,661
+     - 1,773
+     - 114,579
+     - The prefetch FIFO, 8 segments of 153 bits
+   * - Configuration
+     - 4,328
+     - 1,318
+     - 97,411
+     - The 64-entry calendar, 8 commands, 4 replies and 8 counters
+   * - Credit
+     - 3,795
+     - 444
+     - 53,642
+     - The count ``held`` of 17 addresses, the shared-limit sum and the
+       status choice of each address
+   * - Input FIFO
+     - 3,777
+     - 1,234
+     - 83,034
+     - 16 entries of 68 bits and their read multiplexer
+   * - Control decoder
+     - 954
+     - 305
+     - 20,735
+     -
+   * - Packet buffer
+     - 292
+     - 258
+     - 14,972
+     - Read-data registers of both banks, beside 8 macros of 2,113,338 um2
+   * - Status source
+     - 314
+     - 37
+     - 4,030
+     -
+   * - Descriptor queue
+     - 246
+     - 130
+     - 7,666
+     - Pointers and read-data register, beside one macro of 150,650 um2
+   * - Clocks and resets
+     - 54
+     - 19
+     - 1,297
+     -
+   * - Whole block
+     - 89,166
+     - 23,173
+     - 1,850,027
+     - With 2,263,988 um2 of macros, 4,114,015 um2
+
+Synthesis also gives 12,900 buffers (7,723 of them in the packer) and 35 tie
+cells, 102,101 standard cells in all. Of the logic, 79% lies in the write
+scheduler, the packer and the encapsulator, and of those only the packer's
+channel state grows with N. A flat synthesis of an earlier RTL gave 75,107
+cells at N = 16 and 68,122 at N = 8, 9% fewer (run ``ci`` 2), so no channel
+count from 8 to 20 changes the size much.
+
+The plan counted about 31,000 cells, on the premise that the channel count
+moves the size most. The size is set instead by the two 60-entry queues that
+the credit rule requires, the packer's update of three bursts a word and the
+encapsulator's 128-bit path. At RTL freeze the planned size is corrected to
+the frozen RTL's 89,166 logic cells, and the cell ceiling in the
+specification's limits is twice that, rounded to 180,000 cells. Run ``full``
+10's synthesis stands at half the ceiling. Scan replacement, the clock tree,
+scan-enable buffers and repair then bring the placed design to 143,848 cells,
+filler cells aside, in run ``full`` 10 (full sign-off run).
+
 Clocking
 --------
 
@@ -484,13 +594,40 @@ Floorplan
 ---------
 
 The die is a 3:2 rectangle sized for 52% utilization, counted as standard-cell
-area plus macro area over core area. The macros take 2.26 mm2, so with about
-0.8 mm2 of cells after scan, clock tree and repair the core is about 2,970 x
-1,980 um. The flow derives the outline from the synthesized area, with 35%
-added for scan enable buffers, the clock tree and repair. At 16 channels the
-netlist has about 2.0 mm2 of cells with scan before the tree, so the core is
-about 3,780 x 2,520 um (run ``full`` 4). The frozen RTL gives the outline in
-the section RTL freeze.
+area plus macro area over core area. The plan put about 0.8 mm2 of cells
+beside the 2.26 mm2 of macros, for a core of about 2,970 x 1,980 um. That
+figure followed the first estimate of 31,000 cells and was replaced at RTL
+freeze, when the outline was fixed from the frozen RTL's synthesis
+(section Synthesized size).
+
+``flow/outline.py`` derives the outline from the synthesis report. It takes
+the cell area without buffers, which the flow removes, adds the area that scan
+replacement adds to every flip-flop, allows 35% for scan-enable buffers, the
+clock tree and repair, and sizes a 3:2 core on the row and site grid for 52%.
+With the synthesis of run ``full`` 10 it gives the frozen outline:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+   * - Cells without buffers
+     - 1.737 mm2
+   * - Scan replacement (23,173 flip-flops, 14.5 um2 each)
+     - 0.336 mm2
+   * - Cells with the 35% allowance
+     - 2.798 mm2
+   * - Macros
+     - 2.264 mm2
+   * - Core at 52%
+     - 3,821.28 x 2,547.72 um (9.736 mm2)
+   * - Die, with a margin of 14.88 um east and west and 15.12 um north and south
+     - 3,851.04 x 2,577.96 um (9,927,827 um2)
+
+The core starts at (14.88, 15.12) um. The specification's limits hold the
+outline as a goal of at most 9,927,828 um2 of die area, which the frozen
+outline meets. Run ``full`` 10 placed 2.930 mm2 of cells, 4.7% more than the
+allowance, and read 53.35% utilization (full sign-off run).
 
 The eight buffer macros form a block of two columns and four rows in the
 middle of the die, with a vertical corridor of about 60 um between the columns
@@ -555,25 +692,11 @@ The bench, coverage and mutant checks pass on it. From the freeze on, a change
 to the RTL is a functional change: it needs a failing test or a review row as
 its reason, a new full pass, and a note here.
 
-The outline is frozen with it. ``flow/outline.py`` derives it from the
-synthesized area of the frozen RTL at 52% utilization with 35% allowed for
-scan, the clock tree and repair, in the ratio 3:2 (runs ``full`` 7 and 8, the
-same synthesis):
-
-.. list-table::
-   :header-rows: 1
-
-   * - Outline
-     - Width (um)
-     - Height (um)
-   * - Die
-     - 3,851.04
-     - 2,577.96
-   * - Core
-     - 3,821.28
-     - 2,547.72
-
-The core starts at (14.88, 15.12) um. Timing, the clock tree and the
-electrical limits are still open after the freeze (``signoff/pending``); they
-are to be closed in the physical flow, without RTL changes.
+The outline and the size are frozen with it. Runs ``full`` 7, 8 and 10 built
+the frozen RTL, and each derived the outline of the section Floorplan from its
+synthesis. The die area and the corrected cell ceiling of 180,000 cells joined
+the specification's limits at the freeze (section Synthesized size). Timing,
+the clock tree and the electrical limits are still open after the freeze
+(``signoff/pending``). They are to be closed in the physical flow, without RTL
+changes.
 
