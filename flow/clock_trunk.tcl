@@ -5,7 +5,7 @@ set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set ::trunk_master [$db findMaster sg13g2_buf_16]
-set ::trunk_step 500.0
+set ::trunk_step $::env(CLOCK_TRUNK_STEP)
 set min_tap_sinks 4
 
 # Outline of the buffer block and its two pin channels

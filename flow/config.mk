@@ -53,6 +53,19 @@ export TAPCELL_TCL = $(FLOW_SCRIPTS)/rows.tcl
 export PDN_TCL = $(FLOW_SCRIPTS)/pdn.tcl
 export POST_PDN_TCL = $(FLOW_SCRIPTS)/clock_cells.tcl
 
+# Wire parasitics for every estimate, fitted to run full 10's extracted
+# wires (flow/setrc.tcl, written by scripts/calibrate_rc.py). The kit's
+# values read Metal5 at 0.086 fF/um where the extracted wires read 0.186, so
+# global-route estimates read long nets 25 to 35% light. On the same nets,
+# before any repair, the kit's values read setup at -4.77 ns, the fitted ones
+# -8.98 ns and the extracted wires -8.85 ns (variant cal of run full 10).
+# The file also holds the one wire value that placement and the tree stage
+# use, fitted over the nets of 100 um or more.
+export CALIBRATED_RC ?= 1
+ifeq ($(CALIBRATED_RC),1)
+export LAYER_PARASITICS_FILE = $(FLOW_SCRIPTS)/setrc.tcl
+endif
+
 # Placement
 export PLACE_DENSITY = 0.62
 # The placer's own timing repair adds its buffers to no region, and they are
@@ -90,6 +103,18 @@ export ECO_CLOCK_DELAY_CELLS ?= 0
 export CLOCK_GATE_COPIES ?= 0
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
+# Distance between trunk buffers (flow/clock_trunk.tcl). At 500 um the
+# trunk's buffers drive little wire, so each stage is mostly the buffer's own
+# delay: 9 stages to the far taps of clk_core. At 1,000 um on the fitted wire
+# values the last trunk input arrives at 1.85 against 2.03 ns, with a slew of
+# 0.25 ns, and clk_core after the tree reads -0.459 against -1.051 ns
+# (variants c1 and c3 of runs/closure.rst).
+export CLOCK_TRUNK_STEP ?= 1000
+# Useful skew on gated subtrees and leaf nets after the tree
+export USEFUL_SKEW ?= 1
+# Port registers moved to leaves near their group's median clock arrival
+# (flow/port_leaves.tcl)
+export PORT_LEAVES ?= 1
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/clock_trunk.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
@@ -106,26 +131,19 @@ export SHIFT_SDC = $(PROJECT_ROOT)/constraints/shift.sdc
 # Routing
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
-# Design and timing repair run on the global-route parasitics. Run full 4
-# skipped them and repaired only on the routed database, where setup repair
-# reached -3.84 ns from -6.14 ns and 517 pins were left over the slew limit.
-export SKIP_INCREMENTAL_REPAIR ?= 0
+# Repair on the global route runs in the rounds of the tree stage
+# (flow/grt_repair.tcl, from POST_GLOBAL_ROUTE_TCL) in place of the stock
+# repair, which took 1 h 40 min in run full 8. GRT_REPAIR = 0 with
+# SKIP_INCREMENTAL_REPAIR = 1 leaves the global route unrepaired, as in run
+# full 10.
+export SKIP_INCREMENTAL_REPAIR ?= 1
+export GRT_REPAIR ?= 1
+export GRT_REPAIR_ITERATIONS ?= 300
 # Leave a fifth of the slew and capacitance limits for the difference between
 # global-route estimates and extracted wires
 export SLEW_MARGIN = 20
 export CAP_MARGIN = 20
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
-# Global-route estimates from per-layer wire parasitics fitted to run full
-# 10's extracted wires (flow/setrc.tcl, written by scripts/calibrate_rc.py):
-# the kit's values read Metal5 at 0.086 fF/um where the extracted wires read
-# 0.186, so long nets, which run on Metal4 and Metal5, were read 25 to 35%
-# light. On the same nets, before any repair, the kit's estimates read setup
-# at -4.77 ns (TNS -2,022 ns), the fitted ones -8.98 ns (TNS -3,342 ns) and
-# the extracted wires -8.85 ns (TNS -3,426 ns) (variant cal of run full 10).
-export CALIBRATED_RC ?= 1
-ifeq ($(CALIBRATED_RC),1)
-export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/setrc.tcl
-endif
 # Write the placement and global-route estimates as SPEF for the comparison
 # with the extracted wires (scripts/compare_parasitics.py)
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/post_grt.tcl

@@ -10,7 +10,11 @@ read_db $::env(RESULTS_DIR)/5_eco_func.odb
 # Gray count into its clk_core synchronizer missed by 0.44 ns in run full 4.
 set ::clock_tree_built 1
 read_sdc $::env(SHIFT_SDC)
-source $::env(PLATFORM_DIR)/setRC.tcl
+if {[env_var_exists_and_non_empty LAYER_PARASITICS_FILE]} {
+  source $::env(LAYER_PARASITICS_FILE)
+} else {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+}
 if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
   set_dont_use $::env(DONT_USE_CELLS)
 }

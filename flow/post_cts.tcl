@@ -66,10 +66,18 @@ read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# Balance the clock arrivals of the port registers
+if {$::env(PORT_LEAVES)} {
+  source [file join [file dirname [info script]] port_leaves.tcl]
+  estimate_parasitics -placement
+}
+
 # Delay gated subtrees that capture failing paths
-set ::skew_leaves 0
-source [file join [file dirname [info script]] useful_skew.tcl]
-estimate_parasitics -placement
+if {$::env(USEFUL_SKEW)} {
+  set ::skew_leaves 0
+  source [file join [file dirname [info script]] useful_skew.tcl]
+  estimate_parasitics -placement
+}
 
 # Repair setup in rounds, with the tool's stalls cleared between them
 source [file join [file dirname [info script]] repair_paths.tcl]
@@ -79,9 +87,11 @@ remove_rebuffer_chains
 repair_timing -setup -setup_margin 0 -repair_tns 100 -max_iterations 500 -match_cell_footprint -verbose
 
 # Delay gated subtrees and leaf nets for what repair left
-set ::skew_leaves 1
-source [file join [file dirname [info script]] useful_skew.tcl]
-estimate_parasitics -placement
+if {$::env(USEFUL_SKEW)} {
+  set ::skew_leaves 1
+  source [file join [file dirname [info script]] useful_skew.tcl]
+  estimate_parasitics -placement
+}
 repair_timing -setup -setup_margin 0 -repair_tns 100 -max_iterations 300 -match_cell_footprint -verbose
 
 # Repair hold, then legalize

@@ -5,7 +5,7 @@
 # on failing paths and stalls on them (run full 10: 0.4 to 0.7 ns each on
 # the worst clk_core paths). Every sg13g2_buf_1 and sg13g2_buf_2 of the
 # data network on a path with negative setup slack becomes sg13g2_buf_4.
-proc upsize_failing_buffers { rounds } {
+proc upsize_failing_buffers { rounds {estimate -placement} } {
   for {set round 1} {$round <= $rounds} {incr round} {
     set cells [dict create]
     foreach path [find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 1 -slack_max 0] {
@@ -35,7 +35,7 @@ proc upsize_failing_buffers { rounds } {
         incr count
       }
     }
-    estimate_parasitics -placement
+    estimate_parasitics $estimate
     utl::info FLW 68 "Upsized $count buffers on failing paths, round $round, worst setup slack [format %.3f [sta::worst_slack -max]] ns"
     if {$count == 0} {
       break
@@ -50,7 +50,7 @@ proc upsize_failing_buffers { rounds } {
 # another rebuffer cell of the same master is removed before the next
 # repair. remove_buffers with no argument would strip every buffer, the
 # clock tree too, so it runs only on a non-empty list.
-proc remove_rebuffer_chains { } {
+proc remove_rebuffer_chains { {estimate -placement} } {
   set names {}
   foreach inst [[ord::get_db_block] getInsts] {
     if {![string match *rebuffer* [$inst getName]]} {
@@ -83,7 +83,7 @@ proc remove_rebuffer_chains { } {
 
   if {[llength $names] > 0} {
     remove_buffers {*}$names
-    estimate_parasitics -placement
+    estimate_parasitics $estimate
   }
   utl::info FLW 69 "Removed [llength $names] chained repair buffers, worst setup slack [format %.3f [sta::worst_slack -max]] ns"
 }

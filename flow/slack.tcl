@@ -16,7 +16,11 @@ read_sdc $::env(SLACK_SDC)
 if {[info exists ::env(SLACK_SPEF)] && $::env(SLACK_SPEF) ne ""} {
   read_spef $::env(SLACK_SPEF)
 } else {
-  source $::env(PLATFORM_DIR)/setRC.tcl
+  if {[env_var_exists_and_non_empty LAYER_PARASITICS_FILE]} {
+    source $::env(LAYER_PARASITICS_FILE)
+  } else {
+    source $::env(PLATFORM_DIR)/setRC.tcl
+  }
   estimate_parasitics -placement
 }
 
@@ -35,6 +39,16 @@ dict for {clock slack} $worst {
 }
 report_tns
 report_wns
+
+# Report the worst recovery check, which the asynchronous group holds
+set recovery [find_timing_paths -path_delay max -path_group asynchronous -group_path_count 1]
+if {[llength $recovery] == 0} {
+  puts "slack: no recovery path"
+} else {
+  set path [lindex $recovery 0]
+  puts [format "slack: worst recovery %.3f ns at %s" [get_property $path slack] \
+    [get_full_name [get_property $path endpoint]]]
+}
 
 # List the ten worst clk_core paths
 puts "slack: ten worst clk_core paths"

@@ -8,7 +8,10 @@
 # chain of clock buffers at its driver: by the capture shortfall at most,
 # and never into the launch slack less a margin. The tree tool ignores
 # clock latency set on pins, so the delay is built here. Hold repair runs
-# afterwards.
+# afterwards. A branch is never delayed past the latest register arrival of
+# its clock, so that the intended skew stays inside the spread the tree
+# already has (run repair g widened clk_core from 1.98 to 2.16 ns without
+# this bound).
 set skew_margin 0.2
 set skew_stage 0.12
 set skew_buffer sg13g2_buf_8
@@ -73,6 +76,29 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Find the latest register clock arrival of each clock
+set latest_arrival [dict create]
+foreach clock [all_clocks] {
+  set latest 0.0
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival ne "" && $arrival > $latest} {
+      set latest $arrival
+    }
+  }
+  dict set latest_arrival [get_name $clock] $latest
+}
+
+# Leave the port registers where flow/port_leaves.tcl balanced them
+set held_registers [dict create]
+if {[info exists ::port_registers]} {
+  dict for {clock names} $::port_registers {
+    foreach name $names {
+      dict set held_registers $name 1
+    }
+  }
+}
+
 set delayed 0
 foreach branch $branches {
   lassign $branch driver net
@@ -82,6 +108,16 @@ foreach branch $branches {
   set ::skew_other_sink 0
   set sinks [subtree_sinks $net]
   if {$::skew_other_sink || [llength $sinks] == 0} {
+    continue
+  }
+  set holds_port 0
+  foreach inst $sinks {
+    if {[dict exists $held_registers [$inst getName]]} {
+      set holds_port 1
+      break
+    }
+  }
+  if {$holds_port} {
     continue
   }
 
@@ -102,7 +138,24 @@ foreach branch $branches {
   if {$capture_slack >= 0 || $launch_slack - $skew_margin <= 0} {
     continue
   }
-  set delay [expr {min(-$capture_slack, $launch_slack - $skew_margin)}]
+
+  # Room below the latest arrival of the branch's clock
+  set room 1e9
+  foreach inst $sinks {
+    set clock_pin [get_pins -quiet [$inst getName]/CLK]
+    if {$clock_pin eq ""} {
+      set room 0.0
+      break
+    }
+    set arrival [get_property $clock_pin arrival_max_rise]
+    foreach clock [get_property $clock_pin clocks] {
+      set latest [dict get $latest_arrival [get_name $clock]]
+      if {$arrival ne "" && $latest - $arrival < $room} {
+        set room [expr {$latest - $arrival}]
+      }
+    }
+  }
+  set delay [expr {min(-$capture_slack, $launch_slack - $skew_margin, $room)}]
   set stages [expr {min($skew_max_stages, int(round($delay / $skew_stage)))}]
   if {$stages < 1} {
     continue

@@ -14,9 +14,17 @@ The script judges nothing. It exits 1 when a file is missing, the SPEF
 cannot be parsed, fewer than 90% of the routed nets are in the SPEF, or a
 fit is underdetermined.
 
+With --placement, it also reads the placement estimates of the same
+netlist (flow/post_grt.tcl writes them) and fits the one wire value per
+unit length that placement and the tree stage use (set_wire_rc), for
+signal and clock nets apart, over the nets of 100 um or more. A net's
+estimated length is its estimated capacitance over the kit's wire value.
+
 Run it under OpenROAD's Python, which has odb:
-    openroad -python -exit -no_splash scripts/calibrate_rc.py ODB SPEF [--tcl FILE --label TEXT]
-With --tcl it writes the fit over all nets as set_layer_rc commands, with
+    openroad -python -exit -no_splash scripts/calibrate_rc.py ODB SPEF
+        [--placement SPEF] [--tcl FILE --label TEXT]
+With --tcl it writes the fit over all nets as set_layer_rc commands, and
+the placement fit as set_wire_rc commands, after the kit's own file, with
 TEXT naming the run in the file's header.
 """
 
@@ -37,6 +45,57 @@ def fail(text):
     print(f"calibrate_rc: {text}")
     print("FAIL")
     sys.exit(1)
+
+
+def kit_wire_values(path):
+    """set_wire_rc values of the kit's setRC.tcl: {kind: (res, cap)} per um"""
+    text = open(path, encoding="utf-8").read()
+    values = {}
+    pattern = re.compile(r"^set_wire_rc\s+-(signal|clock)\s+-resistance\s+(\S+)\s+-capacitance\s+(\S+)", re.M)
+    for kind, res, cap in pattern.findall(text):
+        values[kind] = (float(res) * 1000.0, float(cap) * 1000.0)
+    for kind in ("signal", "clock"):
+        if kind not in values:
+            fail(f"{path}: no set_wire_rc -{kind} line")
+    return values
+
+
+def placement_fit(estimate_path, spef, kinds, platform_file):
+    """Fit set_wire_rc per kind: {kind: (res, cap, nets, length_mm)}"""
+    kit = kit_wire_values(platform_file)
+    try:
+        estimate = compare_parasitics.read_spef(estimate_path)
+    except compare_parasitics.SpefError as err:
+        fail(str(err))
+    common = [n for n in estimate if n in spef and n in kinds]
+    if len(common) < MIN_MATCHED * len(estimate):
+        fail("the placement estimates are not of this database")
+    result = {}
+    print()
+    print(f"Placement wire values over nets of {LONG_UM:g} um or more")
+    print(f"{'kind':>8} {'nets':>7} {'length mm':>10} {'kit fF/um':>10} {'fit fF/um':>10} {'ratio':>6} "
+          f"{'kit ohm/um':>11} {'fit ohm/um':>11} {'ratio':>6}")
+    for kind in ("signal", "clock"):
+        kit_res, kit_cap = kit[kind]
+        length = cap = res = 0.0
+        count = 0
+        for name in common:
+            if kinds[name] != kind:
+                continue
+            net_length = estimate[name][0] / kit_cap
+            if net_length < LONG_UM:
+                continue
+            length += net_length
+            cap += spef[name][0]
+            res += spef[name][1]
+            count += 1
+        if count < 100:
+            fail(f"only {count} {kind} nets of {LONG_UM:g} um or more")
+        fit_cap, fit_res = cap / length, res / length
+        result[kind] = (fit_res, fit_cap, count, length / 1000.0)
+        print(f"{kind:>8} {count:7d} {length / 1000.0:10.1f} {kit_cap:10.4f} {fit_cap:10.4f} "
+              f"{fit_cap / kit_cap:6.2f} {kit_res:11.4f} {fit_res:11.4f} {fit_res / kit_res:6.2f}")
+    return result
 
 
 def kit_values(path):
@@ -72,6 +131,7 @@ def layer_lengths(odb_path):
     block = db.getChip().getBlock()
     dbu = block.getDbUnitsPerMicron()
     nets = {}
+    kinds = {}
     layers = set()
     cuts = set()
     for net in block.getNets():
@@ -102,7 +162,8 @@ def layer_lengths(odb_path):
                 layers.add(name)
         name = net.getName().replace("\\", "")
         nets[name] = (lengths, vias)
-    return nets, sorted(layers), sorted(cuts)
+        kinds[name] = "clock" if net.getSigType() == "CLOCK" else "signal"
+    return nets, kinds, sorted(layers), sorted(cuts)
 
 
 def fit(rows, targets, names):
@@ -122,11 +183,15 @@ def main():
     args = sys.argv[1:]
     tcl_path = None
     label = None
+    placement_path = None
+    if len(args) >= 4 and args[2] == "--placement":
+        placement_path = args[3]
+        args = args[:2] + args[4:]
     if len(args) == 6 and args[2] == "--tcl" and args[4] == "--label":
         tcl_path, label = args[3], args[5]
         args = args[:2]
     if len(args) != 2:
-        fail("usage: calibrate_rc.py ODB SPEF [--tcl FILE --label TEXT]")
+        fail("usage: calibrate_rc.py ODB SPEF [--placement SPEF] [--tcl FILE --label TEXT]")
     odb_path, spef_path = args
     platform = os.environ.get("PLATFORM_DIR") or os.path.join(
         os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "ihp-sg13g2")
@@ -135,7 +200,7 @@ def main():
         spef = compare_parasitics.read_spef(spef_path)
     except compare_parasitics.SpefError as err:
         fail(str(err))
-    nets, layers, cuts = layer_lengths(odb_path)
+    nets, kinds, layers, cuts = layer_lengths(odb_path)
     common = [n for n in nets if n in spef]
     share = len(common) / len(nets) if nets else 0.0
     print(f"calibrate_rc: {len(nets)} routed nets, {len(common)} in the SPEF ({100 * share:.1f}%)")
@@ -170,12 +235,15 @@ def main():
         for cut in cuts:
             count = sum(nets[n][1].get(cut, 0) for n in chosen)
             print(f"{cut:>10} {count:10d} vias, fit {res_fit["via " + cut]:.3f} ohm each")
+    wire_fit = None
+    if placement_path:
+        wire_fit = placement_fit(placement_path, spef, kinds, os.path.join(platform, "setRC.tcl"))
     if tcl_path:
-        write_tcl(tcl_path, first_fit, fit_layers, cuts, label)
+        write_tcl(tcl_path, first_fit, fit_layers, cuts, label, wire_fit)
     return 0
 
 
-def write_tcl(path, first_fit, layers, cuts, label):
+def write_tcl(path, first_fit, layers, cuts, label, wire_fit):
     cap_fit, res_fit, cap_error, count = first_fit
     lines = [
         "# Wire parasitics for the flow's estimates, fitted to extracted wires",
@@ -184,6 +252,11 @@ def write_tcl(path, first_fit, layers, cuts, label):
         f"# the {count} routed nets of {label};",
         f"# the capacitance fit leaves a mean absolute error of {100 * cap_error:.1f}% per net.",
         "# Units are the kit's: kohm and pF per um, kohm per via.",
+        "",
+        "# Start from the kit's values, for the layers and cuts not fitted",
+        "source $::env(PLATFORM_DIR)/setRC.tcl",
+        "",
+        "# Global-route estimates, per layer",
     ]
     for layer in layers:
         res = max(res_fit[layer], 1e-6) / 1000.0
@@ -192,6 +265,13 @@ def write_tcl(path, first_fit, layers, cuts, label):
     for cut in cuts:
         res = max(res_fit["via " + cut], 1e-6) / 1000.0
         lines.append(f"set_layer_rc -via {cut} -resistance {res:.5E}")
+    if wire_fit:
+        lines.append("")
+        lines.append("# Placement and tree estimates, one value per unit length")
+        for kind in ("signal", "clock"):
+            res, cap, count, length = wire_fit[kind]
+            lines.append(f"# {kind}: fitted over {count} nets, {length:.1f} mm of estimated wire")
+            lines.append(f"set_wire_rc -{kind} -resistance {res / 1000.0:.5E} -capacitance {cap / 1000.0:.5E}")
     with open(path, "w", encoding="utf-8") as handle:
         handle.write("\n".join(lines) + "\n")
     print(f"calibrate_rc: wrote {path}")

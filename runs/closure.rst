@@ -1,0 +1,144 @@
+Closure runs on the frozen RTL
+==============================
+
+These runs start from run ``full`` 10's global placement (``3_3_place_gp.odb``)
+on the frozen RTL and outline, and rebuild placement repair, the tree and the
+repair after it with the flow of this record, 4 threads each. Slack is from
+``make slack`` on the database that the tree stage writes: slow corner alone,
+functional constraints with scan enable held, propagated clocks, 5% OCV,
+placement parasitics.
+
+Wire estimates
+--------------
+
+Until now ``flow/setrc.tcl`` changed only the per-layer values that global
+routing reads. Placement and the tree stage estimate every net with one wire
+value per unit length (``set_wire_rc``), and those stayed the kit's. The
+placement estimates of run ``full`` 10, set against its extracted wires net by
+net (``scripts/calibrate_rc.py --placement``, nets of 100 um or more):
+
+.. code-block:: text
+
+       kind    nets  length mm  kit fF/um  fit fF/um  ratio  kit ohm/um  fit ohm/um  ratio
+     signal   21592     6174.1     0.1731     0.2044   1.18      2.0726      1.8410   0.89
+      clock    7111     1627.5     0.1448     0.1598   1.10      2.4860      1.6719   0.67
+
+The kit's signal value reads long nets 18% light in capacitance and 11% heavy
+in resistance. The fitted values are now written into ``flow/setrc.tcl`` with
+the per-layer fit, and the flow reads that file at every stage in place of the
+kit's (``LAYER_PARASITICS_FILE``), as does ``make slack``. The per-layer fit
+is unchanged: the script gives the same values from the same run.
+
+The tree of run ``repair`` h, read again on the fitted values:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Wire values
+     - clk_core setup
+     - TNS
+     - Recovery
+   * - Kit (run ``repair`` h as recorded)
+     - -0.167 ns
+     - -2.19 ns
+     - not reported
+   * - Fitted
+     - -0.770 ns
+     - -137 ns
+     - -0.497 ns
+
+So the figure after the tree was 0.6 ns optimistic, not about 3 ns. The
+larger error of the kit's values (Metal5 at 0.086 fF/um against 0.186) is in
+the per-layer values that only global routing uses, and those were already
+fitted. ``make slack`` now also prints the worst recovery check.
+
+The fit rests on run ``full`` 10 alone. It is to be checked on the next routed
+run's extraction, per layer and on the worst paths, and refitted if it is off.
+
+Tree and port registers
+-----------------------
+
+Three changes were judged after the tree, each variant on the fitted values
+and from the same global placement:
+
+- the trunk's buffer step (``CLOCK_TRUNK_STEP``), from 500 to 1,000 um;
+- useful skew bounded so that no branch is delayed past the latest register
+  arrival of its clock (``flow/useful_skew.tcl``). Run ``repair`` g's
+  unbounded skew had widened the clk_core spread from 1.98 to 2.16 ns;
+- port registers moved to leaves near the median arrival of their group, or
+  behind a short chain of sg13g2_buf_8 when they are early
+  (``flow/port_leaves.tcl``, ``PORT_LEAVES``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Variant
+     - Trunk step
+     - Useful skew
+     - Port leaves
+     - clk_core
+     - TNS
+     - clk_spi
+     - Recovery
+   * - c3
+     - 500 um
+     - bounded
+     - no
+     - -1.051 ns
+     - -106 ns
+     - +0.142 ns
+     - -0.130 ns
+   * - c1
+     - 1,000 um
+     - bounded
+     - no
+     - -0.459 ns
+     - -20.4 ns
+     - +0.142 ns
+     - -0.310 ns
+   * - c2
+     - 1,000 um
+     - none
+     - no
+     - -0.533 ns
+     - -38.2 ns
+     - +0.142 ns
+     - -0.310 ns
+   * - c4
+     - 1,000 um
+     - bounded
+     - yes
+     - -0.459 ns
+     - -20.7 ns
+     - +0.249 ns
+     - -0.311 ns
+
+The trunk step is the largest lever. With the clock wire value fitted above
+(1.67 ohm/um, 0.160 fF/um), a 1,000 um stage of sg13g2_buf_16 adds about
+0.13 ns of wire delay to the buffer's own 0.13 ns, where a 500 um stage adds
+0.03 ns, so four long stages reach the far taps sooner than nine short ones:
+the last trunk input of clk_core arrives at 1.85 against 2.03 ns, at a slew
+of 0.25 ns (estimates from the trunk alone, before the tree). The routed trunk
+runs on Metal4 and Metal5 at double width, so these estimates are
+pessimistic for it.
+
+Useful skew, once bounded, gains 0.07 ns on clk_core and halves the TNS (c1
+against c2). It is kept, because the bound holds it inside the spread that
+the tree already has.
+
+Port registers. The port leaves step found 130 registers on the ``map_*``
+paths and 1,114 on the ``spi_*`` paths (the input FIFO's entries capture
+``spi_data`` directly). On c4's tree the clk_core group spreads from 1.961 to
+2.461 ns about a median of 2.447 ns before any move, and no register was
+moved. The clk_spi group spread from 1.461 to 2.322 ns; seven leaves of early
+registers went behind chains, and clk_spi setup rose from +0.142 to
++0.249 ns. On run ``repair`` h's tree the same step took the clk_core group
+from 2.290 to 2.948 ns down to 2.290 to 2.773 ns, and the clk_spi group from
+1.461 to 2.322 ns to 2.060 to 2.322 ns, with no register more than 0.5 ns from
+the mean (placement estimates, read by an analysis script that is not in
+the repository).
+
+The recovery checks are now within 0.32 ns after the tree, on the
+descriptor queue's head pointer. Run ``full`` 10 read -2.48 ns at sign-off,
+on a chain of sg13g2_buf_1 fanout buffers that no repair had touched, since
+that run had no repair after global routing.
