@@ -578,6 +578,55 @@ registers. The event counters run on ``clk_core`` and are read from
 ``clk_qtr`` as synchronous paths. The command buffer is written from
 ``clk_core`` and read on ``clk_qtr``.
 
+Throughput
+----------
+
+The input rate is measured at the SPI-4.2 port as the share of ``clk_spi``
+cycles in which the testbench's source sends a word without waiting for
+credit, times 64 bits at 155.52 MHz, over a steady-state window of packets of
+256 to 1,518 bytes. The source applies a status 8 ``clk_spi`` cycles after it
+leaves ``stat_data``, and MaxBurst1 and MaxBurst2 keep their reset values of 3
+and 2. The ``rate_one`` and ``rate_four`` runs fail below their least rate,
+and the sign-off command judges the workload's rate as a goal.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Channels with traffic
+     - Calendar
+     - Input rate
+     - Least rate
+   * - ``workload``
+     - 0 to 15
+     - the 17 entries of reset, ``CAL_M`` 4
+     - 9,949 Mb/s
+     - 9,950 Mb/s (goal in the limits)
+   * - ``rate_one``
+     - 5
+     - ``CAL_LEN`` 1, ``CAL_M`` 15
+     - 2,157 Mb/s
+     - 2,120 Mb/s
+   * - ``rate_four``
+     - 3, 6, 9 and 12
+     - ``CAL_LEN`` 4, ``CAL_M`` 15
+     - 7,322 Mb/s
+     - 7,200 Mb/s
+
+A channel is granted only while its ``held`` count is 0, so it receives at
+most MaxBurst1 blocks (48 bytes) per round trip of a grant. In the
+``rate_one`` run the round trip is 177 ns: 48 ns from the status to the
+burst in the source, 38 ns for the burst of 25 lanes, and 91 ns from its last
+lane to the next grant on ``stat_data``, in which 2.8 statuses of the channel
+read Satisfied. That gives 48 bytes every 177 ns, or 2.17 Gb/s. With four
+channels the round trip is 210 ns for 192 bytes, and the bursts of the other
+three channels fill most of it. One channel would need grants of about 14
+blocks to hold 9.95 Gb/s, and four channels about 4, but the shared limit holds
+MaxBurst1 to 3 at 16 channels. You therefore reach the full input rate only
+with traffic spread over most of the channels, and the requirement that
+input holds 9.95 Gb/s for frames of 256 bytes and up is not met for one or
+four channels.
+
 Memories
 --------
 

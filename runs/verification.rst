@@ -482,6 +482,241 @@ well below the 256-byte frames that the rate argument of the specification
 covers, could therefore show idle fill while descriptors wait. No run covers
 that case.
 
+Rate, reset and short backlog checks in ``tb-rates``
+----------------------------------------------------
+
+Run ``tb-rates`` adds two runs, ``rate_one`` and ``rate_four``, and new checks
+in the ``core_reset``, ``link_reset`` and ``stalls`` runs. The design already
+lists twelve runs, the most that the sign-off command takes, so the two rate
+runs are not among the sign-off runs. They were built and run by hand with the
+sign-off command's Verilator options in the build folder, like every broken
+copy below.
+
+Input rate on one and four channels
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each rate run programs the calendar for its own channels alone (``CAL_LEN`` 1
+or 4, ``CAL_M`` 15) with a packet sent without credit, spends the credit of the
+channels that left the calendar, and then offers packets of 256 to 1,518
+bytes on its channels. The rate is measured over 20 us as in the workload
+run. The source also times each grant at the ports: from the status on
+``stat_data`` to the burst's payload control word, the burst itself, and from
+its last data lane to the next Starving or Hungry for that channel.
+
+.. code-block:: text
+
+   rate one: input window 3110 cycles, 2436 waiting for credit
+   rate one: grant round trip 177.0 ns: status to burst 47.9 ns, burst 37.7 ns, last lane to next grant 91.4 ns (2.8 Satisfied slots)
+   FIGURE input_mbps_1_channels 2157
+   rate four: input window 3110 cycles, 822 waiting for credit
+   rate four: grant round trip 210.0 ns: status to burst 58.8 ns, burst 37.5 ns, last lane to next grant 113.7 ns (0.7 Satisfied slots)
+   FIGURE input_mbps_4_channels 7322
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Channels
+     - Input rate
+     - Goal
+   * - ``workload``
+     - 16
+     - 9,949 Mb/s
+     - 9,950 Mb/s
+   * - ``rate_four``
+     - 4
+     - 7,322 Mb/s
+     - 9,950 Mb/s
+   * - ``rate_one``
+     - 1
+     - 2,157 Mb/s
+     - 9,950 Mb/s
+
+Both are a weakness against the requirement that input holds 9.95 Gb/s for
+frames of 256 bytes and up. Every wait is a wait for credit. A grant is
+renewed only when ``held`` is 0 ("Espinho-SPI4 interface", section "Credit, as
+the block counts it"), and MaxBurst1 is at most 3 at 16 channels, so a channel
+gets 48 bytes per round trip. Of the 177 ns round trip on one channel, 48 ns
+are the source model's status latency, 38 ns the burst and 91 ns pass between
+the last lane and the next grant, while the channel's slots read Satisfied
+until its blocks are counted. Four channels cover more of the round trip with
+each other's bursts, but not all of it. The block stays safe, and the cause is
+the credit rule itself, so the RTL was not changed. The figures and the least
+rates that the runs accept (2,120 and 7,200 Mb/s) stand in "Espinho-SPI4
+specification", section "Throughput".
+
+Reset tests
+~~~~~~~~~~~
+
+The block has two reset ports, ``rst_core_n`` and ``rst_spi_n``. The ports
+that accept transfers are the SPI-4.2 input (every word with ``spi_valid``
+high), the mapper port (``map_ready``) and the reply port (``rpl_ready``). The
+status port has no handshake.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Test
+     - Reset
+     - Checks
+   * - ``core_reset``, mid-traffic
+     - ``rst_core_n`` alone
+     - Asserted while packets are open on the link and a frame is open on
+       the mapper port (14 packets, a 240-byte frame at byte 9). Idle words
+       with a wrong DIP-4 and a burst to address 200 are sent until one
+       ``clk_spi`` cycle before release, and ``DIP4_ERRORS`` and
+       ``BAD_ADDRESS`` must read 0 afterwards. ``map_valid``, ``rpl_valid``
+       and ``stat_clk`` must stay low from 10 cycles into the reset with
+       ``map_ready`` high. ``map_ready`` and ``rpl_ready`` are high in the
+       first cycle after release, ``map_valid`` must rise within 12 cycles
+       and no reply may come before a command. Configuration and counters
+       must read their reset values, and traffic must pass afterwards.
+       Existing run, with the dropped words and the first-cycle checks added.
+   * - ``link_reset``, source stopped
+     - ``rst_spi_n`` alone
+     - The source is stopped first, with 16 packets open. The status port
+       must send framing, words with a wrong DIP-4 sent during the reset must
+       not be counted, and two replies held behind ``rpl_ready`` must go in
+       the first ``rpl_clk`` cycle after release. Existing run, with the
+       dropped words and the first-cycle reply added.
+   * - ``link_reset``, mid-burst
+     - ``rst_spi_n`` alone
+     - New. Asserted with traffic on every channel (16 packets open). The
+       mapper port runs on through the reset and must make a transfer in the
+       first ``clk_core`` cycle after release, and a held reply must go in the
+       first ``rpl_clk`` cycle. Packets that ended more than 96 lanes before
+       the reset must be sent, open ones must not, and every channel must be
+       granted again. Fails, see below.
+   * - every run, start
+     - both together
+     - Both resets pulsed twice as each run starts; not a test of one reset
+       alone.
+
+Link reset in mid-burst fails:
+
+.. code-block:: text
+
+   link reset in mid-burst: asserted, 16 packets open, 0 more may close
+   link reset in mid-burst: released, map_ready and rpl_ready high
+   link reset in mid-burst: 100 bytes on every channel
+   BENCH FAIL 64509000 ns: channels not granted 20 us after the link reset, queue:credit last status: 6:0 satisfied 9:0 satisfied 10:0 satisfied
+
+The reset drops the words in the input FIFO, and with them blocks that
+channels 6, 9 and 10 had sent under their grants. ``held`` still counts those
+blocks, so the three channels read Satisfied for good while the source holds
+no credit for them, and only a core reset frees them. The source model takes
+back the credit of a burst that had not left when the reset asserted, so only
+blocks that reached the port are lost. "Espinho-SPI4 interface", section
+"Resets", says what a link reset does to open packets but not to ``held``,
+and a compliant source cannot recover. The fix belongs in the RTL and the
+interface document (for example, clearing ``held`` for every address on a
+link reset, with a source that drops its credit on framing). The RTL was not
+changed, and the check stays in as a miss.
+
+What is still not checked: the word in the first ``clk_spi`` cycle after either
+reset is always an idle word of the training sequence, since the interface
+document lets that word be lost, and the checks for outputs in core reset
+start 10 cycles after ``rst_core_n`` falls, which leaves room for the reset
+synchronizer. The outcome of packets whose end was within 96 lanes of the link
+reset, and the range of ``ERRORED_PACKETS`` after it, were not reached, because
+the run stops at the miss.
+
+Very short frames among errored packets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ``stalls`` run now ends with 96 frames of 1 to 16 bytes on the even
+channels, each behind an abort or an odd burst on the next odd channel,
+stored behind ``map_ready`` and then released. Every descriptor takes one
+``clk_half`` cycle, so each frame after the first may take its own bytes or
+two core cycles per descriptor since the frame before, whichever is longer,
+plus one idle frame. The run fails when the backlog takes longer. It passes
+with no idle frame at all:
+
+.. code-block:: text
+
+   96 stored frames in 246 cycles with 0 idle frames between them
+   stalls: 96 frames after 154 descriptors allow 392 cycles
+
+So the idle fill named as not checked under ``bench7`` does not appear, at
+least for a backlog of this length.
+
+Broken inputs
+~~~~~~~~~~~~~
+
+Every new check was run once on a broken copy of the stimulus in the build
+folder, which is not part of the repository:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Broken input
+     - Result
+   * - Dropped words in core reset
+     - Bad words go on for 12 ``clk_spi`` cycles after release
+     - FAIL, ``DIP4_ERRORS`` reads 9
+   * - Mapper transfer after link reset
+     - ``map_ready`` stays low at release
+     - FAIL, no transfer in the first cycle
+   * - Reply after reset
+     - ``rpl_ready`` rises one ``rpl_clk`` cycle late
+     - FAIL, no reply in the first cycle
+   * - Short backlog
+     - ``map_ready`` low for 200 cycles while the backlog leaves
+     - FAIL, 74 of 96 frames in 392 cycles
+   * - ``rate_one`` and ``rate_four``
+     - Source applies statuses 4 ``clk_spi`` cycles later
+     - FAIL, 1,875 and 5,968 Mb/s
+   * - Link reset liveness
+     - none needed
+     - FAIL on the RTL as it is
+
+Sign-off runs
+~~~~~~~~~~~~~
+
+``signoff run signoff/espinho.toml --only lock,design,bench,coverage`` on the
+working tree:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  design       14 of 14 items passed, 4 s
+   FAIL  bench        15 of 16 items passed, 144 s
+           fail run/test=link_reset: BENCH FAIL 64509000 ns: channels not granted 20 us after the link reset, ...
+   ERROR coverage     1 of 2 items passed, 146 s
+
+``signoff run signoff/espinho.toml --only bench,coverage,mutants`` then gave
+the same bench failure, and coverage and mutants end in ERROR because a run
+fails with no mutant on. To see whether the other changes keep both checks, the
+same command was run on a copy of the tree in the build folder whose
+mid-burst link reset phase ends, without failing, where the miss is found.
+The copy is not part of the repository, and its figures do not stand for the
+working tree, whose bench fails.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``bench7``
+     - ``tb-rates``, copy
+   * - Bench
+     - 16 of 16
+     - 16 of 16, 305 s
+   * - Lines
+     - 98.23%
+     - 98.23% (2,386 of 2,429)
+   * - Branches
+     - 96.72%
+     - 96.84% (797 of 823)
+   * - Mutants, all modules
+     - 28 of 30
+     - 28 of 30, 958 s
+   * - Mutants, control logic
+     - 20 of 20
+     - 20 of 20
+
+The two survivors are those of ``bench6`` that the ports cannot show.
+
 Coverage
 --------
 

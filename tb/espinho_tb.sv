@@ -26,6 +26,10 @@ module espinho_tb;
     localparam int REG_CFG_DROPPED = 'h218;
     localparam int REG_FRAMES_SENT = 'h21C;
 
+    // Least input rates with one and four channels in the calendar
+    localparam int RATE_ONE_MBPS = 2120;
+    localparam int RATE_FOUR_MBPS = 7200;
+
     real         period_ns = 6.0;
     real         spi_period_ns = 6.43;
     logic        clk_core = 1'b0;
@@ -200,6 +204,7 @@ module espinho_tb;
     int expected_sync_losses = 0;
     int expected_bad_address = 0;
     int expected_errored = 0;
+    int errored_slack = 0;
     int expected_dropped = 0;
     int overrun_low = 0;
     int overrun_high = 0;
@@ -225,6 +230,7 @@ module espinho_tb;
         expected_sync_losses = 0;
         expected_bad_address = 0;
         expected_errored = 0;
+        errored_slack = 0;
         expected_dropped = 0;
         overrun_low = 0;
         overrun_high = 0;
@@ -324,11 +330,14 @@ module espinho_tb;
         int overrun_tag;
         int frames_tag;
         int frames_low;
+        int errored_tag;
         queue_expect(REG_DIP4_ERRORS, expected_dip4 & 'hFFFF);
         queue_expect(REG_SYNC_LOSSES, expected_sync_losses & 'hFFFF);
         queue_expect(REG_BAD_ADDRESS, expected_bad_address & 'hFFFF);
         queue_expect(REG_CUT_PACKETS, frames_cut & 'hFFFF);
-        queue_expect(REG_ERRORED_PACKETS, expected_errored & 'hFFFF);
+        errored_tag = next_tag;
+        if (errored_slack == 0) queue_expect(REG_ERRORED_PACKETS, expected_errored & 'hFFFF);
+        else queue_read(REG_ERRORED_PACKETS);
         overrun_tag = next_tag;
         queue_read(REG_CREDIT_OVERRUN);
         queue_expect(REG_CFG_DROPPED, expected_dropped & 'hFFFF);
@@ -339,6 +348,16 @@ module espinho_tb;
         configure();
         if (reply_values[overrun_tag] < overrun_low || reply_values[overrun_tag] > overrun_high) begin
             fail($sformatf("CREDIT_OVERRUN %0d, expected %0d to %0d", reply_values[overrun_tag], overrun_low, overrun_high));
+        end
+
+        // Settle a count that a reset left open to a range
+        if (errored_slack > 0) begin
+            if (reply_values[errored_tag] < expected_errored || reply_values[errored_tag] > expected_errored + errored_slack) begin
+                fail($sformatf("ERRORED_PACKETS %0d, expected %0d to %0d", reply_values[errored_tag], expected_errored,
+                    expected_errored + errored_slack));
+            end
+            expected_errored = reply_values[errored_tag];
+            errored_slack = 0;
         end
 
         // Allow for a frame started but not yet delivered when the read executed
@@ -588,6 +607,122 @@ module espinho_tb;
         $display("FIGURE input_mbps %0d", $rtoi(64.0 * 155.52 * share));
     endtask
 
+    // Program calendar entries, CAL_M and CAL_LEN in one packet sent without credit, because
+    // address 255 may have no slot once CAL_LEN is written
+    task automatic program_calendar_length(int entries[17], int written, int length, int repeats);
+        int beyond;
+        wait_credit_held();
+        calendar_changing = 1;
+        status_loss_allowed = 1;
+        cal_length_before = cal_length;
+        cal_repeat_before = cal_repeat;
+        calendar_before = calendar;
+        for (int entry = 0; entry < written; entry++) begin
+            queue_write(REG_CALENDAR + 4 * entry, entries[entry]);
+            calendar[entry] = entries[entry];
+        end
+        queue_write(REG_CAL_M, repeats);
+        queue_write(REG_CAL_LEN, length);
+        cal_length = length;
+        cal_repeat = repeats;
+
+        // Send only while address 255 holds its block, if it has a slot, so that no grant is in flight
+        for (int entry = 0; entry < cal_length_before; entry++) begin
+            if (calendar_before[entry] == 255) wait_credit(CONFIG_INDEX, 1);
+        end
+        beyond = blocks_beyond_credit;
+        send_batch(0, 1);
+        wait_replies();
+
+        // A grant to address 255 in a status frame lost to the change is counted by the block alone
+        overrun_low += blocks_beyond_credit - beyond - 1;
+        overrun_high += blocks_beyond_credit - beyond;
+        wait_ns(4.0 * 24.0 * ((cal_length_before * cal_repeat_before > length * repeats ?
+            cal_length_before * cal_repeat_before : length * repeats) + 2));
+        wait_link();
+        cal_length_before = cal_length;
+        cal_repeat_before = cal_repeat;
+        calendar_changing = 0;
+        status_loss_allowed = 0;
+    endtask
+
+    // Read the error counters while address 255 has no calendar slot, so that its blocks are beyond credit
+    task automatic check_counters_unslotted();
+        int overrun_tag;
+        int beyond;
+        queue_expect(REG_DIP4_ERRORS, expected_dip4 & 'hFFFF);
+        queue_expect(REG_CUT_PACKETS, frames_cut & 'hFFFF);
+        queue_expect(REG_ERRORED_PACKETS, expected_errored & 'hFFFF);
+        overrun_tag = next_tag;
+        queue_read(REG_CREDIT_OVERRUN);
+        beyond = blocks_beyond_credit;
+        send_batch(0, 1);
+        wait_replies();
+        beyond = blocks_beyond_credit - beyond;
+        if (reply_values[overrun_tag] < overrun_low + beyond - 1 || reply_values[overrun_tag] > overrun_high + beyond) begin
+            fail($sformatf("CREDIT_OVERRUN %0d, expected %0d to %0d", reply_values[overrun_tag], overrun_low + beyond - 1,
+                overrun_high + beyond));
+        end
+        note($sformatf("counters checked, %0d frames", frames_seen));
+    endtask
+
+    // Measure the input rate with traffic on the given channels alone, each in the calendar once
+    task automatic run_rate(string label, int count, int channels[4], int least_mbps);
+        int entries[17];
+        bit chosen[CHANNELS];
+        real share;
+        int rate;
+        realtime start;
+        bit done;
+        start_link();
+        program_framing(1, 8'h2B);
+        note($sformatf("%s: CAL_LEN %0d, CAL_M 15", label, count));
+        foreach (chosen[channel]) chosen[channel] = 0;
+        foreach (entries[entry]) entries[entry] = (entry < count) ? channels[entry] : 0;
+        for (int entry = 0; entry < count; entry++) chosen[channels[entry]] = 1;
+        program_calendar_length(entries, count, count, 15);
+
+        // Spend the grants of the channels that left the calendar
+        for (int channel = 0; channel < CHANNELS; channel++) begin
+            if (!chosen[channel] && credit[channel] > 0) void'(add_packet(channel, 16 * credit[channel]));
+            auto_excluded[channel] = !chosen[channel];
+        end
+        drain();
+
+        // Open the window once every channel has completed two packets
+        note($sformatf("%s: packets of 256 to 1518 bytes", label));
+        wait_notes = 0;
+        auto_min_length = 256;
+        auto_max_length = 1518;
+        auto_channels = CHANNELS;
+        auto_traffic = 1;
+        start = $realtime;
+        done = 0;
+        while (!done) begin
+            @(posedge clk_spi);
+            done = 1;
+            for (int entry = 0; entry < count; entry++) if (source.completed[channels[entry]] < 2) done = 0;
+            if ($realtime - start > 60000) fail($sformatf("%s: channels did not complete two packets in 60 us", label));
+        end
+        window_open = 1;
+        wait_ns(20000);
+        window_open = 0;
+        auto_traffic = 0;
+        drain(40000);
+        share = 1.0 - real'(wait_cycles) / real'(window_cycles);
+        rate = $rtoi(64.0 * 155.52 * share);
+        note($sformatf("%s: input window %0d cycles, %0d waiting for credit", label, window_cycles, wait_cycles));
+        note($sformatf("%s: grant round trip %0.1f ns: status to burst %0.1f ns, burst %0.1f ns, last lane to next grant %0.1f ns (%0.1f Satisfied slots)",
+            label, trip_source_ns / trip_source_count + trip_burst_ns / trip_burst_count + trip_block_ns / trip_block_count,
+            trip_source_ns / trip_source_count, trip_burst_ns / trip_burst_count, trip_block_ns / trip_block_count,
+            real'(trip_satisfied) / trip_block_count));
+
+        for (int channel = 0; channel < CHANNELS; channel++) auto_excluded[channel] = 0;
+        check_counters_unslotted();
+        $display("FIGURE input_mbps_%0d_channels %0d", count, rate);
+        if (rate < least_mbps) fail($sformatf("%s: input rate %0d Mb/s, below %0d", label, rate, least_mbps));
+    endtask
+
     task automatic run_stalls();
         int hold_offset;
         longint backlog_cycle;
@@ -637,9 +772,55 @@ module espinho_tb;
         check_backlog(32, 8000, backlog_cycle);
         drain();
         check_counters();
+        run_short_backlog();
+    endtask
+
+    // Very short frames among errored packets, held behind map_ready. Every descriptor, errored
+    // or not, takes one clk_half cycle, so a frame can wait for the descriptors ahead of it but
+    // for nothing else.
+    task automatic run_short_backlog();
+        frame_t stored[$];
+        int allowed_bytes;
+        int descriptors;
+        longint backlog_cycle;
+        note("stalls: 96 frames of 1 to 16 bytes, each after an errored packet, held behind map_ready");
+        map_ready_mode = 2;
+        wait_ns(200);
+
+        // Good packets on even channels and errored ones on odd channels alternate in the source's round robin
+        for (int round = 0; round < 12; round++) begin
+            for (int channel = 0; channel < CHANNELS; channel += 2) begin
+                if ((round + channel / 2) % 2 == 0) void'(add_packet(channel + 1, 40, KIND_ABORT));
+                else void'(add_packet(channel + 1, 300, KIND_ODD_BURST, 6));
+                void'(add_packet(channel, 1 + (3 * round + channel) % 16));
+            end
+        end
+        expected_errored += 96;
+        while (queued_packets() > 0 || open_packets > 0) @(posedge clk_core);
+        wait_ns(1500);
+
+        // Allow each frame after the first its own bytes or two core cycles per descriptor, whichever
+        // is longer, and one idle frame for the cycle in which its descriptor arrives
+        stored = expected_frames;
+        allowed_bytes = stored[0].length + 12;
+        descriptors = 0;
+        for (int position = 1; position < stored.size(); position++) begin
+            int line_bytes;
+            line_bytes = stored[position].length + 12;
+            allowed_bytes += (line_bytes > 16 * stored[position].descriptors ? line_bytes : 16 * stored[position].descriptors) + 4;
+            descriptors += stored[position].descriptors;
+        end
+        check_backlog(stored.size(), (allowed_bytes + 7) / 8 + 8, backlog_cycle, 1);
+        note($sformatf("stalls: %0d frames after %0d descriptors allow %0d cycles", stored.size(), descriptors,
+            (allowed_bytes + 7) / 8 + 8));
+        drain();
+        check_counters();
     endtask
 
     task automatic run_core_reset();
+        realtime start;
+        longint words_before;
+        int replies_before;
         start_link();
         program_framing(1, 8'h33);
         map_ready_mode = 1;
@@ -649,21 +830,39 @@ module espinho_tb;
         map_ready_mode = 0;
         auto_traffic = 1;
         wait_ns(300);
-        note("core reset: asserted in mid-traffic");
+
+        // Assert the reset with packets open on the link and a frame open on the mapper port
+        start = $realtime;
+        while (open_packets == 0 || frame_length_open == 0) begin
+            @(posedge clk_core);
+            if ($realtime - start > 5000) fail("no packet open on the link and frame open on the mapper port together");
+        end
+        note($sformatf("core reset: asserted in mid-traffic, %0d packets open, a frame of %0d bytes at byte %0d",
+            open_packets, frame_length_open, frame_offset_open));
         status_loss_allowed = 1;
         core_reset_active = 1;
+        reset_garbage = 1;
         rst_core_n = 1'b0;
         auto_traffic = 0;
         repeat (30) @(posedge clk_core);
         waiting_packets.delete();
         reset_model();
+
+        // Stop the words that must be dropped one clk_spi cycle ahead of the release, so that the
+        // first word sampled after it is an idle word of the training sequence
+        @(negedge clk_spi);
+        reset_garbage = 0;
         @(negedge clk_core);
         rst_core_n = 1'b1;
         core_reset_active = 0;
-        note("core reset: released");
+        words_before = words_taken;
+        replies_before = reply_words;
+        note("core reset: released, map_ready and rpl_ready high");
         wait_link();
         wait_full_credit();
         status_loss_allowed = 0;
+        if (reply_words != replies_before) fail("reply offered after core reset before any command");
+        if (words_taken == words_before) fail("no transfer on the mapper port after core reset");
 
         // Check that configuration and counters are back at their reset values
         queue_read(REG_ID);
@@ -700,18 +899,20 @@ module espinho_tb;
         wait_ns(1500);
         status_loss_allowed = 1;
         link_reset_active = 1;
+        reset_garbage = 1;
         rst_spi_n = 1'b0;
         repeat (8) @(negedge stat_clk);
         repeat (12) begin
             @(negedge stat_clk);
             if (stat_data != 2'b11) fail("status port does not send framing in link reset");
         end
-        rpl_ready_mode = 0;
-        repeat (4) @(posedge clk_core);
         @(negedge clk_spi);
+        reset_garbage = 0;
+        repeat (2) @(negedge clk_spi);
         rst_spi_n = 1'b1;
         link_reset_active = 0;
-        note("link reset: released");
+        note("link reset: released, rpl_ready high");
+        take_first_reply();
         wait_replies();
         expected_errored += open_count;
         expected_sync_losses += 1;
@@ -721,6 +922,126 @@ module espinho_tb;
         run_traffic(1500, 256, 1518);
         drain();
         map_ready_mode = 0;
+        check_counters();
+    endtask
+
+    // Raise rpl_ready after a reset and check that a waiting reply goes in the first rpl_clk cycle
+    task automatic take_first_reply();
+        int replies_before;
+        rpl_ready_mode = 0;
+        replies_before = reply_words;
+        @(negedge rpl_clk);
+        @(posedge rpl_clk);
+        #0.1;
+        if (reply_words == replies_before) fail("no reply taken in the first rpl_clk cycle after the reset");
+    endtask
+
+    // Reset the link alone in mid-burst, with packet ends still in the input FIFO
+    task automatic run_link_reset_burst();
+        localparam int WINDOW_LANES = 96;
+        longint driven;
+        int must_close;
+        int may_close;
+        int position;
+        longint words_before;
+        realtime start;
+        start_link();
+        program_framing(1, 8'h46);
+        map_ready_mode = 1;
+        map_ready_percent = 50;
+        note("link reset in mid-burst: traffic on every channel");
+        run_traffic(2000, 256, 1518);
+        auto_traffic = 1;
+
+        // Hold replies until the link reset ends
+        rpl_ready_mode = 2;
+        queue_read(REG_ID);
+        queue_read(REG_UPI);
+        send_batch();
+        wait_ns(1500);
+        start = $realtime;
+        while (open_packets < 4 || config_bytes.size() > 0) begin
+            @(posedge clk_spi);
+            if ($realtime - start > 5000) fail("fewer than 4 packets open on the link");
+        end
+
+        // Assert between clk_spi edges, then sort the packets by where their SOP and EOP lanes
+        // lie. The FIFO and the reset synchronizers hold far fewer than WINDOW_LANES, so a packet
+        // with both lanes ahead of the window is complete and one with its EOP not sent is open.
+        @(negedge clk_spi);
+        auto_traffic = 0;
+        status_loss_allowed = 1;
+        link_reset_active = 1;
+        reset_garbage = 1;
+        rst_spi_n = 1'b0;
+        driven = lanes_driven;
+        must_close = 0;
+        may_close = 0;
+        for (int channel = 0; channel < CHANNELS; channel++) begin
+            if (!source.is_open[channel]) continue;
+            if (source.last_sop[channel] < driven - WINDOW_LANES) must_close++;
+            else if (source.last_sop[channel] < driven) may_close++;
+        end
+        position = 0;
+        while (position < expected_frames.size()) begin
+            if (expected_frames[position].lane >= driven) begin
+                if (expected_frames[position].sop_lane < driven - WINDOW_LANES) must_close++;
+                else if (expected_frames[position].sop_lane < driven) may_close++;
+                expected_frames.delete(position);
+                continue;
+            end
+            if (expected_frames[position].lane >= driven - WINDOW_LANES) begin
+                expected_frames[position].may_lose = 1;
+                may_close++;
+            end
+            position++;
+        end
+        note($sformatf("link reset in mid-burst: asserted, %0d packets open, %0d more may close", must_close, may_close));
+
+        // The mapper and reply ports keep running, so hold map_ready low only at the end
+        repeat (8) @(negedge stat_clk);
+        repeat (12) begin
+            @(negedge stat_clk);
+            if (stat_data != 2'b11) fail("status port does not send framing in link reset");
+        end
+        map_ready_mode = 2;
+        repeat (20) @(posedge clk_core);
+        @(negedge clk_spi);
+        reset_garbage = 0;
+
+        // Release between two clk_core edges, with map_ready high from the first of them
+        @(negedge clk_core);
+        map_ready_mode = 0;
+        @(posedge clk_core);
+        #2.0;
+        words_before = words_taken;
+        rst_spi_n = 1'b1;
+        link_reset_active = 0;
+        note("link reset in mid-burst: released, map_ready and rpl_ready high");
+        @(posedge clk_core);
+        #0.1;
+        if (words_taken == words_before) fail("no transfer on the mapper port in the first cycle after the link reset");
+        take_first_reply();
+        wait_replies();
+        expected_errored += must_close;
+        errored_slack = may_close;
+        expected_sync_losses += 1;
+        wait_link();
+        status_loss_allowed = 0;
+
+        // Every channel must be granted again. Lengths below 256 bytes keep these frames apart
+        // from packets that the reset may have closed.
+        note("link reset in mid-burst: 100 bytes on every channel");
+        for (int channel = 0; channel < CHANNELS; channel++) void'(add_packet(channel, 100 + channel));
+        start = $realtime;
+        while (queued_packets() > 0 || open_packets > 0) begin
+            @(posedge clk_core);
+            if ($realtime - start > 20000) begin
+                fail($sformatf("channels not granted 20 us after the link reset, queue:credit last status:%s", source.waiting_queues()));
+            end
+        end
+        drain();
+        note($sformatf("link reset in mid-burst: %0d packets closed by the reset were not sent", frames_lost));
         check_counters();
     endtask
 
@@ -916,7 +1237,7 @@ module espinho_tb;
     endtask
 
     // Release the mapper and check that the stored frames leave without idle frames between them
-    task automatic check_backlog(int count, int limit, output longint cycles);
+    task automatic check_backlog(int count, int limit, output longint cycles, input bit idle_allowed = 0);
         int first;
         int idles;
         int idles_first;
@@ -937,7 +1258,7 @@ module espinho_tb;
         end
         cycles = core_cycle - start;
         note($sformatf("%0d stored frames in %0d cycles with %0d idle frames between them", count, cycles, idles));
-        if (idles != 0) fail($sformatf("%0d idle frames between stored frames", idles));
+        if (idles != 0 && !idle_allowed) fail($sformatf("%0d idle frames between stored frames", idles));
     endtask
 
     function automatic bit long_packets_advanced(int bytes);
@@ -1426,7 +1747,10 @@ module espinho_tb;
             "workload": run_workload();
             "stalls": run_stalls();
             "core_reset": run_core_reset();
-            "link_reset": run_link_reset();
+            "link_reset": begin
+                run_link_reset();
+                run_link_reset_burst();
+            end
             "errors": run_errors();
             "config": run_config();
             "late_credit": run_late_credit();
@@ -1435,6 +1759,8 @@ module espinho_tb;
             "region_fill": run_region_fill();
             "grant_limit": run_grant_limit();
             "vectors": run_vectors();
+            "rate_one": run_rate("rate one", 1, '{5, 0, 0, 0}, RATE_ONE_MBPS);
+            "rate_four": run_rate("rate four", 4, '{3, 6, 9, 12}, RATE_FOUR_MBPS);
             default: fail($sformatf("unknown test %s", test_name));
         endcase
         if (!failed) $display("BENCH PASS");

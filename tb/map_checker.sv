@@ -111,13 +111,14 @@ module map_checker (
             skip_refused(candidates[0]);
         end
 
-        // Skip oversize packets that were cut instead of sent
-        while (expected_frames.size() > 0 && expected_frames[0].may_cut &&
+        // Skip oversize packets that were cut instead of sent, and packets that a link reset may have closed
+        while (expected_frames.size() > 0 && (expected_frames[0].may_cut || expected_frames[0].may_lose) &&
                (expected_frames[0].channel != cid || expected_frames[0].length != payload_length)) begin
             note($sformatf("packet %0d on channel %0d of %0d bytes was not sent", expected_frames[0].id,
                 expected_frames[0].channel, expected_frames[0].length));
+            if (expected_frames[0].may_lose) frames_lost++;
+            else frames_cut++;
             expected_frames.delete(0);
-            frames_cut++;
         end
 
         if (expected_frames.size() == 0) begin
@@ -290,6 +291,7 @@ module map_checker (
             held_word = valid_sampled && !map_ready;
             last_data = data_sampled;
             if (transfer && !core_reset_active) begin
+                words_taken++;
                 for (int position = 0; position < 8; position++) take_byte(data_sampled[63 - 8 * position -: 8]);
             end
         end

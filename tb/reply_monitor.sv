@@ -62,6 +62,7 @@ module reply_monitor (
 
     always @(posedge rpl_clk) begin
         if (pending) begin
+            reply_words++;
             if (have_first) check_reply(first_word, pending_data);
             else first_word = pending_data;
             have_first = !have_first;

@@ -41,6 +41,18 @@ module spi_source (
 
     grant_t      grants[$];
 
+    // Lanes and times of each queue's last burst and status, for the round trip of a grant
+    longint      burst_first_lane[QUEUES];
+    longint      burst_last_lane[QUEUES];
+    int          burst_blocks[QUEUES];
+    bit          first_pending[QUEUES];
+    bit          last_pending[QUEUES];
+    bit          status_seen[QUEUES];
+    bit          burst_seen[QUEUES];
+    realtime     status_time[QUEUES];
+    realtime     first_time[QUEUES];
+    realtime     last_time[QUEUES];
+
     // Status frame being received
     logic [1:0]  frame_words[$];
     int          framing_run = 0;
@@ -61,6 +73,10 @@ module spi_source (
             completed[index] = 0;
             blocks_sent[index] = 0;
             aligned[index] = 0;
+            first_pending[index] = 0;
+            last_pending[index] = 0;
+            status_seen[index] = 0;
+            burst_seen[index] = 0;
         end
     end
 
@@ -169,7 +185,7 @@ module spi_source (
     function automatic void refill();
         if (!auto_traffic) return;
         for (int channel = 0; channel < auto_channels; channel++) begin
-            if (first_waiting(channel) < 0 && !is_open[channel]) begin
+            if (first_waiting(channel) < 0 && !is_open[channel] && !auto_excluded[channel]) begin
                 void'(add_packet(channel, $urandom_range(auto_max_length, auto_min_length)));
             end
         end
@@ -220,6 +236,8 @@ module spi_source (
         if (aligned[index]) begin
             while (lanes.size() % 4 != aligned_lane) push_idle(0);
         end
+        burst_first_lane[index] = lane_count;
+        first_pending[index] = 1;
         push_control({1'b1, pending_eops, start, packet.address[7:0], 4'h0}, 0, 0);
         pending_eops = 2'b00;
         for (int position = 0; position < burst_bytes; position += 2) begin
@@ -232,6 +250,9 @@ module spi_source (
             end
             push_data({first, second});
         end
+        burst_last_lane[index] = lane_count - 1;
+        burst_blocks[index] = (burst_bytes + 15) / 16;
+        last_pending[index] = 1;
         sent_bytes[index] += burst_bytes;
         if (sent_bytes[index] < packet.stop_bytes) return;
 
@@ -240,6 +261,7 @@ module spi_source (
         open_packets--;
         packets_sent++;
         completed[index]++;
+        if (index < CHANNELS) closes_since_frame++;
         if (packet.kind == KIND_ABORT) begin
             pending_eops = 2'b01;
         end else if (packet.kind == KIND_RESTART || packet.kind == KIND_ODD_BURST) begin
@@ -255,7 +277,11 @@ module spi_source (
             frame.channel = index;
             frame.length = packet.length;
             frame.lane = lane_count;
+            frame.sop_lane = last_sop[index];
             frame.may_cut = (packet.kind == KIND_OVERSIZE || packet.kind == KIND_FLOOD);
+            frame.may_lose = 0;
+            frame.descriptors = closes_since_frame;
+            closes_since_frame = 0;
             frame.flood = (packet.kind == KIND_FLOOD);
             expected_frames.push_back(frame);
         end
@@ -370,8 +396,14 @@ module spi_source (
         logic [63:0] data;
         logic [3:0]  control;
         bit          waiting;
+        longint      first_lane;
         spi_cycle++;
         if (core_reset_active || link_reset_active) begin
+
+            // Take back the credit of a burst that never left
+            for (int index = 0; index < QUEUES; index++) begin
+                if (first_pending[index] && index != UNSERVED_INDEX && !current[index].ignore_credit) credit[index] += burst_blocks[index];
+            end
             lanes.delete();
             grants.delete();
             for (int index = 0; index < QUEUES; index++) begin
@@ -379,6 +411,10 @@ module spi_source (
                 is_open[index] = 0;
                 restart_open[index] = 0;
                 keep_block[index] = 0;
+                first_pending[index] = 0;
+                last_pending[index] = 0;
+                status_seen[index] = 0;
+                burst_seen[index] = 0;
                 if (core_reset_active) credit[index] = 0;
             end
             dip_code = 16'h0000;
@@ -407,6 +443,7 @@ module spi_source (
         dut_open_packets = 0;
         for (int index = 0; index < CHANNELS; index++) dut_open_packets += (is_open[index] || restart_open[index]) ? 1 : 0;
         waiting = 0;
+        first_lane = lane_count - lanes.size();
         for (int lane = 0; lane < 4; lane++) begin
             logic [17:0] entry;
             entry = lanes[0];
@@ -415,6 +452,7 @@ module spi_source (
             control[3 - lane] = entry[16];
             if (entry[17]) waiting = 1;
         end
+        lanes_driven = first_lane + 4;
         if (control == 4'hF && !data[63] && !data[47] && !data[31] && !data[15]) quiet_cycles++;
         else quiet_cycles = 0;
         source_lanes_queued = lanes.size();
@@ -422,13 +460,61 @@ module spi_source (
             window_cycles++;
             if (waiting) begin
                 wait_cycles++;
-                note($sformatf("waiting for credit, queue:credit last status:%s", waiting_queues()));
+                if (wait_notes) note($sformatf("waiting for credit, queue:credit last status:%s", waiting_queues()));
             end
+        end
+        time_bursts(first_lane);
+
+        // Words that the block must drop while a reset holds it: idle control words with a
+        // wrong DIP-4 around a burst to an unserved address
+        if (reset_garbage && (core_reset_active || link_reset_active)) begin
+            data = {16'h0000, 16'h9C80, 16'hABCD, 16'h0000};
+            control = 4'b1101;
         end
         spi_data <= #(INPUT_DELAY_NS) data;
         spi_ctl <= #(INPUT_DELAY_NS) control;
         spi_valid <= #(INPUT_DELAY_NS) 1'b1;
     end
+
+    // Time the first and last lane of each burst as it leaves
+    function automatic void time_bursts(longint first_lane);
+        for (int index = 0; index < QUEUES; index++) begin
+            if (first_pending[index] && burst_first_lane[index] < first_lane + 4) begin
+                first_pending[index] = 0;
+                first_time[index] = $realtime;
+                if (window_open && status_seen[index]) begin
+                    trip_source_ns += $realtime - status_time[index];
+                    trip_source_count++;
+                end
+                status_seen[index] = 0;
+            end
+            if (last_pending[index] && burst_last_lane[index] < first_lane + 4) begin
+                last_pending[index] = 0;
+                last_time[index] = $realtime;
+                burst_seen[index] = 1;
+                if (window_open && index < CHANNELS) begin
+                    trip_burst_ns += $realtime - first_time[index];
+                    trip_burst_count++;
+                end
+            end
+        end
+    endfunction
+
+    // Time a grant from the last lane of the burst before it
+    function automatic void time_status(int index, logic [1:0] status);
+        if (index >= CHANNELS) return;
+        if (status == 2'b10) begin
+            if (window_open && burst_seen[index] && !last_pending[index]) trip_satisfied++;
+            return;
+        end
+        if (window_open && burst_seen[index] && !last_pending[index]) begin
+            trip_block_ns += $realtime - last_time[index];
+            trip_block_count++;
+        end
+        burst_seen[index] = 0;
+        status_seen[index] = 1;
+        status_time[index] = $realtime;
+    endfunction
 
     function automatic int frame_statuses();
         return cal_length * cal_repeat;
@@ -457,6 +543,7 @@ module spi_source (
             return;
         end
         if (vectors_mode) return;
+        time_status(index_of_address(address), status);
         grant.apply_cycle = spi_cycle + source_latency;
         grant.index = index_of_address(address);
         grant.status = status;
