@@ -62,19 +62,30 @@ flow: finish
 # Hand-off views: GDS, abstract LEF, Liberty at each corner, netlist, SPEF
 # and SDC. Each Liberty view is written in a session with one corner loaded,
 # because with several loaded the fast view takes the slow corner's delays.
-VIEWS := build/views
-views: finish
+# The SPEF views scale the extracted capacitance by 1.12 at the slow corner
+# and 0.88 at the fast one, as the sign-off timing does. VIEWS_VARIANT names
+# the flow variant whose final database is read; only base is built first.
+VIEWS ?= build/views
+VIEWS_VARIANT ?= base
+VIEWS_RESULTS = $(WORK_HOME)/results/ihp-sg13g2/espinho/$(VIEWS_VARIANT)
+VIEWS_SESSION = VIEWS_ODB=$(VIEWS_RESULTS)/6_final.odb VIEWS_DIR=$(VIEWS) \
+	openroad -exit -no_splash -threads 4 scripts/write_views.tcl
+VIEWS_CHECK_WORK ?= build/checks/views
+
+.PHONY: views-check
+views: $(if $(filter base,$(VIEWS_VARIANT)),finish)
 	mkdir -p $(VIEWS)
-	$(ORFS) do-generate_abstract CORNERS=slow
-	cp $(RESULTS)/espinho_slow.lib $(VIEWS)/
-	$(ORFS) do-generate_abstract CORNERS=fast
-	cp $(RESULTS)/espinho_fast.lib $(VIEWS)/
-	cp $(RESULTS)/espinho.lef $(VIEWS)/
-	cp $(RESULTS)/6_final.gds $(VIEWS)/espinho.gds
-	cp $(RESULTS)/6_final.v $(VIEWS)/espinho.v
-	cp $(RESULTS)/6_final.spef $(VIEWS)/espinho.spef
-	cp $(RESULTS)/6_final.sdc $(VIEWS)/espinho_func.sdc
-	cp constraints/shift.sdc $(VIEWS)/espinho_shift.sdc
+	cp $(VIEWS_RESULTS)/6_final.gds $(VIEWS)/espinho.gds
+	sed '0,/^\*C_UNIT 1 PF$$/s//*C_UNIT 1.12 PF/' $(VIEWS_RESULTS)/6_final.spef > $(VIEWS)/espinho_slow.spef
+	sed '0,/^\*C_UNIT 1 PF$$/s//*C_UNIT 0.88 PF/' $(VIEWS_RESULTS)/6_final.spef > $(VIEWS)/espinho_fast.spef
+	head -20 $(VIEWS)/espinho_slow.spef | grep -q '^\*C_UNIT 1.12 PF$$'
+	head -20 $(VIEWS)/espinho_fast.spef | grep -q '^\*C_UNIT 0.88 PF$$'
+	VIEWS_CORNER=slow VIEWS_MODE=func VIEWS_WRITE="sdc netlist lef liberty" $(VIEWS_SESSION)
+	VIEWS_CORNER=fast VIEWS_MODE=func VIEWS_WRITE=liberty $(VIEWS_SESSION)
+	VIEWS_CORNER=slow VIEWS_MODE=shift VIEWS_WRITE=sdc $(VIEWS_SESSION)
+
+views-check:
+	$(PYTHON_EXE) scripts/views_check.py --views $(VIEWS) --odb $(VIEWS_RESULTS)/6_final.odb --work $(VIEWS_CHECK_WORK)
 
 # Placed picture for the documents
 PICTURE_ODB ?= $(RESULTS)/3_place.odb
@@ -114,8 +125,10 @@ SCAN_ODB ?= $(RESULTS)/6_final.odb
 
 .PHONY: fourstate latency slack clocks utilization scan-shift model ci
 
+# FOURSTATE_NETLIST simulates that netlist, such as a final 6_final.v
+FOURSTATE_NETLIST ?=
 fourstate:
-	$(PYTHON_EXE) scripts/fourstate.py
+	$(PYTHON_EXE) scripts/fourstate.py $(if $(FOURSTATE_NETLIST),--netlist $(FOURSTATE_NETLIST))
 
 latency:
 	$(PYTHON_EXE) scripts/latency.py
@@ -127,13 +140,24 @@ slack:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/slack.tcl RUN_LOG_NAME_STEM=slack \
 		SLACK_ODB=$(SLACK_ODB) SLACK_SDC=$(CURDIR)/constraints/func.sdc SLACK_PROPAGATED=1
 
+# Each corner may take its own parasitics (CLOCK_SPEF_SLOW, CLOCK_SPEF_FAST),
+# and both corners' crossing tables are joined in CROSSING_REPORT.
 CLOCK_SPEF ?=
+CLOCK_SPEF_SLOW ?= $(CLOCK_SPEF)
+CLOCK_SPEF_FAST ?= $(CLOCK_SPEF)
+CLOCK_REPORT_DIR ?= build/checks/clocks
+CROSSING_REPORT ?= $(CLOCK_REPORT_DIR)/crossings.txt
 clocks:
 	@status=0; \
 	for corner in slow fast; do \
-		CLOCK_ODB=$(CLOCK_ODB) CLOCK_SPEF=$(CLOCK_SPEF) CLOCK_CORNER=$$corner \
+		spef=$(CLOCK_SPEF_SLOW); \
+		if [ $$corner = fast ]; then spef=$(CLOCK_SPEF_FAST); fi; \
+		CLOCK_ODB=$(CLOCK_ODB) CLOCK_SPEF=$$spef CLOCK_CORNER=$$corner CLOCK_REPORT_DIR=$(CLOCK_REPORT_DIR) \
+			LAYER_PARASITICS_FILE=$(CURDIR)/flow/setrc.tcl PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 \
 			openroad -exit -no_splash -threads 4 scripts/clock_report.tcl || status=1; \
 	done; \
+	$(PYTHON_EXE) scripts/crossing_report.py --slow $(CLOCK_REPORT_DIR)/crossings_slow.txt \
+		--fast $(CLOCK_REPORT_DIR)/crossings_fast.txt --output $(CROSSING_REPORT) || status=1; \
 	if [ $$status -ne 0 ]; then echo FAIL; exit 1; fi
 
 utilization:
@@ -169,7 +193,7 @@ signoff:
 	step "utilization" $(MAKE) utilization PLACED_ODB=$(FINAL_ODB); \
 	step "clock trees and crossings" $(MAKE) clocks CLOCK_ODB=$(FINAL_ODB) CLOCK_SPEF=$(RESULTS)/6_final.spef; \
 	step "latency bounds" $(MAKE) latency; \
-	step "four-state reset" $(MAKE) fourstate; \
+	step "four-state reset" $(MAKE) fourstate FOURSTATE_NETLIST=$(RESULTS)/6_final.v; \
 	step "scan shift" $(MAKE) scan-shift SCAN_ODB=$(FINAL_ODB); \
 	echo "signoff: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0

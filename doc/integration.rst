@@ -2,7 +2,7 @@ Integration notes
 =================
 
 Espinho-SPI4 is delivered as one hard block, ``espinho``, with its GDS, LEF,
-Liberty views at the slow, typical and fast corners, the final netlist, SPEF and
+Liberty views at the slow and fast corners, the final netlist, SPEF and
 the SDC of both modes. This page describes what is built at the block's edge
 and what you must provide around it.
 

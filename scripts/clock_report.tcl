@@ -110,7 +110,12 @@ foreach lib $libs {
 read_db $odb_file
 set ::clock_tree_built 1
 read_sdc $sdc_file
-source $platform_lib/../setRC.tcl
+# Take the fitted wire values for estimates, as the flow does
+if {[info exists ::env(LAYER_PARASITICS_FILE)] && $::env(LAYER_PARASITICS_FILE) ne ""} {
+  source $::env(LAYER_PARASITICS_FILE)
+} else {
+  source $platform_lib/../setRC.tcl
+}
 if {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) != ""} {
   if {![file exists $::env(CLOCK_SPEF)]} {
     finish 0 "no parasitics file $::env(CLOCK_SPEF)"
@@ -192,53 +197,70 @@ foreach clock {clk_core clk_half clk_qtr} {
 }
 
 # Report both ends of every crossing
-# Each crossing endpoint is listed with the launching register of its worst
-# path. Paths from ports and clock gates' test enables are left out, and so
-# are scan chain links into scan data inputs, which scan_en holds off in
-# operation and the shift mode times on one test clock. The pins
-# of every path are copied out before any property is read, because reading
-# one can free the paths that find_timing_paths returned.
+# Each crossing endpoint is listed with every register of the launching
+# clock in its timed fan-in, so a pair is listed once whatever the number of
+# paths between them. Paths from ports and clock gates' test enables are left
+# out, and so are scan chain links into scan data inputs, which scan_en holds
+# off in operation and the shift mode times on one test clock. The endpoint
+# and slack of every path are copied out before any property is read,
+# because reading one can free the paths that find_timing_paths returned.
 set crossings {}
+set pairs {}
 foreach {from to} {clk_core clk_half clk_half clk_core clk_core clk_qtr clk_qtr clk_core clk_half clk_qtr clk_qtr clk_half} {
   set ends [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] -group_path_count $path_limit \
     -endpoint_path_count 1 -sort_by_slack]
   if {[llength $ends] >= $path_limit} {
-    say "$from to $to: more than $path_limit endpoints, only the worst $path_limit by slack are listed"
+    finish 0 "$from to $to: more than $path_limit endpoints"
   }
   set found {}
   foreach end $ends {
-    lappend found [list [$end pin] [[$end path] pins] [expr {[$end slack] * 1e9}]]
+    lappend found [list [$end pin] [expr {[$end slack] * 1e9}]]
   }
   set counted 0
+  set endpoints 0
   foreach item $found {
-    lassign $item end_pin path_pins slack
+    lassign $item end_pin slack
     if {[get_property $end_pin lib_pin_name] eq "SCD"} {
       continue
     }
-    set launch_pin ""
-    foreach pin $path_pins {
-      if {[get_property $pin is_register_clock]} {
-        set launch_pin $pin
-        break
-      }
-    }
     set capture_pin [capture_clock_pin $end_pin $to]
-    if {$launch_pin == "" || $capture_pin == ""} {
+    if {$capture_pin == ""} {
       continue
     }
-    lappend crossings [list $from $to $launch_pin $capture_pin $slack]
-    incr counted
+    incr endpoints
+    foreach start [get_fanin -to $end_pin -startpoints_only -flat -trace_arcs enabled] {
+      if {[get_property $start is_register_clock]} {
+        set launch_pin $start
+      } else {
+        set launch_pin [capture_clock_pin $start $from]
+      }
+      if {$launch_pin == "" || ![clocked_by $launch_pin $from]} {
+        continue
+      }
+      set key "[get_full_name $launch_pin] [get_full_name $capture_pin]"
+      if {[dict exists $pairs $key]} {
+        continue
+      }
+      dict set pairs $key 1
+      lappend crossings [list $from $to $launch_pin $capture_pin $slack]
+      incr counted
+    }
   }
-  say "$from to $to: $counted register pairs"
+  say "$from to $to: $endpoints endpoints, $counted register pairs"
 }
 if {[llength $crossings] == 0} {
   finish 0 "no crossing register pair was found"
 }
 
 # Compare the arrivals at both ends
+# The slack is that of the worst path into the first endpoint of the pair.
 file mkdir $report_dir
 set report_file $report_dir/crossings_$corner.txt
 set report [open $report_file w]
+puts $report "# Crossing clock arrivals, written by scripts/clock_report.tcl"
+puts $report "# database $odb_file"
+puts $report "# corner $corner, constraints $sdc_file, parasitics [expr {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) != "" ? $::env(CLOCK_SPEF) : "estimated from placement"}]"
+puts $report "# arrivals are late rising clock arrivals from the clk_core port, in ns"
 puts $report [format "%-8s %-8s %9s %9s %9s %9s  %s -> %s" from to launch_ns capture_ns diff_ns slack_ns launch_pin capture_pin]
 set worst_difference 0.0
 foreach crossing $crossings {

@@ -58,18 +58,31 @@ module fourstate_tb;
         .scan_out  (scan_out)
     );
 
-    wire core_rst_n = dut.u_clk_rst.core_rst_n;
-    wire clk_half = dut.u_clk_rst.clk_half;
-    wire clk_qtr = dut.u_clk_rst.clk_qtr;
+    // Probe the clock and reset unit
+    // A final netlist is flat, with the unit's names kept as escaped
+    // identifiers, and the inverted reset exists only as core_reset.
+`ifdef FLAT_NETLIST
+    wire       core_rst_n = ~dut.\u_clk_rst/core_reset ;
+    wire       clk_half = dut.clk_half;
+    wire       clk_qtr = dut.clk_qtr;
+    wire [1:0] divider_count = {dut.\divider_count[1] , dut.\divider_count[0] };
+`else
+    wire       core_rst_n = dut.u_clk_rst.core_rst_n;
+    wire       clk_half = dut.u_clk_rst.clk_half;
+    wire       clk_qtr = dut.u_clk_rst.clk_qtr;
+    wire [1:0] divider_count = dut.u_clk_rst.divider_count;
+`endif
 
-    task automatic fail(input string text);
+    function void fail(input string text);
         failures++;
         if (failures <= 20) $display("fourstate: ERROR at %0.1f ns: %s", $realtime, text);
-    endtask
+    endfunction
 
     always @(posedge clk_core) core_cycle++;
 
     // Check the control outputs in the middle of every core cycle
+    // In a stitched netlist scan_out is the last flip-flop of a chain, which
+    // holds data without a reset in operation, so it is not judged there.
     always @(negedge clk_core) begin
         if (outputs_judged) begin
             if ($isunknown(map_valid)) fail("map_valid unknown");
@@ -77,7 +90,9 @@ module fourstate_tb;
             if ($isunknown(stat_data)) fail($sformatf("stat_data unknown (%b)", stat_data));
             if ($isunknown(rpl_clk)) fail("rpl_clk unknown");
             if ($isunknown(rpl_valid)) fail("rpl_valid unknown");
+`ifndef FLAT_NETLIST
             if ($isunknown(scan_out)) fail($sformatf("scan_out unknown (%b)", scan_out));
+`endif
         end
     end
 
@@ -130,8 +145,10 @@ module fourstate_tb;
 
         @(posedge core_rst_n);
         for (int cycle = 0; cycle < PHASE_WINDOW; cycle++) begin
+            logic [1:0] sample;
             @(negedge clk_core);
-            if ($isunknown({clk_half, clk_qtr})) begin
+            sample = {clk_half, clk_qtr};
+            if ($isunknown(sample)) begin
                 half_wave[cycle] = 1'bx;
                 qtr_wave[cycle] = 1'bx;
                 if (cycle >= PHASE_LIMIT) fail($sformatf("%s: divided clock unknown %0d cycles after release", label, cycle + 1));
@@ -164,24 +181,87 @@ module fourstate_tb;
     endtask
 
     // Check the edges against clk_core and the divider count
+    // Flip-flop outputs carry a small delay in this simulation, so a divided
+    // clock rises within EDGE_WINDOW after its clk_core edge, and the other
+    // clock and the count are read once both have settled.
+    localparam real EDGE_WINDOW = 0.5;
+
     realtime core_edge = 0.0;
 
     always @(posedge clk_core) core_edge = $realtime;
 
     always @(posedge clk_half) begin
-        if (pulses_judged && $realtime != core_edge) fail("clk_half rises away from a clk_core edge");
-        if (pulses_judged && dut.u_clk_rst.divider_count[0] !== 1'b0) begin
-            fail($sformatf("clk_half rises on the step to count %0d", dut.u_clk_rst.divider_count));
+        if (pulses_judged && $realtime - core_edge > EDGE_WINDOW) fail("clk_half rises away from a clk_core edge");
+        #(EDGE_WINDOW / 4.0);
+        if (pulses_judged && divider_count[0] !== 1'b0) begin
+            fail($sformatf("clk_half rises on the step to count %0d", divider_count));
         end
     end
 
     always @(posedge clk_qtr) begin
-        if (pulses_judged && $realtime != core_edge) fail("clk_qtr rises away from a clk_core edge");
+        if (pulses_judged && $realtime - core_edge > EDGE_WINDOW) fail("clk_qtr rises away from a clk_core edge");
+        #(EDGE_WINDOW / 4.0);
         if (pulses_judged && clk_half !== 1'b1) fail("clk_qtr rises without clk_half");
-        if (pulses_judged && dut.u_clk_rst.divider_count !== 2'd2) begin
-            fail($sformatf("clk_qtr rises on the step to count %0d", dut.u_clk_rst.divider_count));
+        if (pulses_judged && divider_count !== 2'd2) begin
+            fail($sformatf("clk_qtr rises on the step to count %0d", divider_count));
         end
     end
+
+    // Follow the divider phase between core resets
+    // Once locked, the pair (clk_half, clk_qtr) in the middle of each core
+    // cycle must step through 11, 01, 10, 00 without a break until the core
+    // reset is asserted again. A reset of clk_spi alone must not disturb it.
+    bit      phase_watched = 0;
+    int      phase_step = 0;
+    int      phase_breaks = 0;
+
+    always @(negedge clk_core) begin
+        if (!rst_core_n) begin
+            phase_watched = 0;
+        end else if (phase_watched) begin
+            phase_step = (phase_step + 1) % 4;
+            if (clk_half !== (phase_step == 0 || phase_step == 2) || clk_qtr !== (phase_step < 2)) begin
+                phase_breaks++;
+                fail($sformatf("divided clocks read %b%b in step %0d of their phase", clk_half, clk_qtr, phase_step));
+                phase_watched = 0;
+            end
+        end else if (core_rst_n === 1'b1 && clk_half === 1'b1 && clk_qtr === 1'b1 && divider_count === 2'd2) begin
+            phase_watched = 1;
+            phase_step = 0;
+        end
+    end
+
+    // Assert and release the clk_spi reset alone
+    // The divider keeps counting, so each count is tried at assertion and at
+    // release. The release is also moved within the core cycle.
+    bit [3:0] spi_release_counts = 0;
+
+    task automatic wait_for_count(input int count);
+        int cycles;
+        cycles = 0;
+        do begin
+            @(negedge clk_core);
+            cycles++;
+        end while (divider_count !== count[1:0] && cycles < 8);
+        if (divider_count !== count[1:0]) fail($sformatf("divider never reads count %0d", count));
+    endtask
+
+    task automatic spi_reset_alone(input int count);
+        wait_for_count(count);
+        #(0.3 * count + 0.2);
+        $display("fourstate: clk_spi reset asserted at %0.1f ns, divider count %0d", $realtime, divider_count);
+        rst_spi_n = 1'b0;
+        repeat (20 + count) @(posedge clk_core);
+        wait_for_count(count);
+        #(0.4 * count + 0.3);
+        $display("fourstate: clk_spi reset released at %0.1f ns, divider count %0d", $realtime, divider_count);
+        if (!$isunknown(divider_count)) spi_release_counts[divider_count] = 1'b1;
+        rst_spi_n = 1'b1;
+        repeat (40) @(posedge clk_core);
+        if (!phase_watched) fail($sformatf("divider phase lost around the clk_spi reset at count %0d", count));
+    endtask
+
+    bit [3:0] core_assert_counts = 0;
 
     initial begin
         bit no_reset;
@@ -225,7 +305,8 @@ module fourstate_tb;
             repeat (phase + 17) @(posedge clk_core);
             #(0.7 * phase + 0.4);
             $display("fourstate: core reset asserted at %0.1f ns, divider count %0d, stat_clk %b",
-                     $realtime, dut.u_clk_rst.divider_count, stat_clk);
+                     $realtime, divider_count, stat_clk);
+            if (!$isunknown(divider_count)) core_assert_counts[divider_count] = 1'b1;
             rst_core_n = 1'b0;
             repeat (24) @(posedge clk_core);
             #(0.5 * phase + 1.1);
@@ -236,6 +317,16 @@ module fourstate_tb;
             repeat (60) @(posedge clk_core);
         end
 
+        // Reset clk_spi alone at every divider count
+        for (int count = 0; count < 4; count++) begin
+            spi_reset_alone(count);
+        end
+
+        // Judge coverage and totals
+        if (core_assert_counts != 4'b1111) fail($sformatf("core reset asserted only at counts %b", core_assert_counts));
+        if (spi_release_counts != 4'b1111) fail($sformatf("clk_spi reset released only at counts %b", spi_release_counts));
+        $display("fourstate: core reset asserted at counts %b, clk_spi reset released at counts %b",
+                 core_assert_counts, spi_release_counts);
         $display("fourstate: %0d forwarded clock phases, shortest %0.2f ns", phases_seen, shortest_phase);
         if (phases_seen < 100) fail("too few forwarded clock phases seen");
         $display("fourstate: %0d core cycles, %0d failures", core_cycle, failures);
