@@ -362,8 +362,11 @@ its tap, except that a trunk to a pin channel climbs the corridor between the
 macro columns. The first buffer of
 each trunk stands at the root, and the others are spread evenly along the
 path. Every trunk of one clock has the same number of stages, one for each
-500 um of its longest trunk, so that the taps of a clock are reached through
-equal buffer counts. A root with more than 8 trunks drives them through fan
+1,000 um of its longest trunk, so that the taps of a clock are reached through
+equal buffer counts. At 500 um a stage is mostly the buffer's own delay of
+about 0.13 ns, so the far taps of ``clk_core`` sat nine stages out; at
+1,000 um the fitted wire values add about 0.13 ns of wire a stage, and four
+stages reach the last trunk input 0.18 ns sooner at a slew of 0.25 ns. A root with more than 8 trunks drives them through fan
 buffers at the root, 8 trunks at most each. Trunk nets carry a rule of double
 width and spacing on Metal4 and Metal5.
 
@@ -384,8 +387,14 @@ buffers are removed (``flow/repair_paths.tcl``). Clock branches whose
 registers capture failing paths, while the paths they launch have slack,
 are delayed by a chain of clock buffers at the branch's driver
 (``flow/useful_skew.tcl``): first whole gated subtrees, then single leaf
-nets once repair has run. This skew is deliberate and adds to the skew
-that the clock report measures within a domain. Hold is repaired after
+nets once repair has run. A branch is never delayed past the latest
+register arrival of its clock, so this skew stays inside the spread that
+the tree already has. Before that, the registers on the ``map_*`` and
+``spi_*`` port paths are balanced about the median arrival of their group
+(``flow/port_leaves.tcl``): a register more than 0.2 ns from it moves to a
+leaf within 200 um behind the same gate or trunk, and early registers that
+no leaf can take go behind a short chain of sg13g2_buf_8 fed from their own
+leaf. Useful skew leaves these registers alone. Hold is repaired after
 legalization. A last round then repairs the design to a slew of 1 ns,
 tighter than Liberty's limit, because small cells on long nets otherwise
 keep slews above 1.3 ns that setup repair does not buffer, and repairs
@@ -395,6 +404,53 @@ which needs the slow delay cells.
 The targets are an insertion delay of 2.7 ns on ``clk_core`` and 3.2 ns
 through the divider, 0.6 ns of skew within a domain, and 0.5 ns between
 ``clk_core`` and a divided clock at the flip-flops of a crossing.
+
+The budget below splits the ``clk_core`` insertion delay by stage, beside
+the tree as built in variant c4 (runs/closure.rst: slow corner, fitted
+placement estimates, median over the registers of each kind). The divided
+clocks add the divider's clock-to-output and the multiplexer, about 0.5 ns,
+which their 3.2 ns target allows for.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Budget
+     - Built, ungated registers
+     - Built, gated registers
+   * - Pin, root and fan buffers
+     - 0.5 ns
+     - 0.51 ns (run ``full`` 10)
+     - 0.51 ns (run ``full`` 10)
+   * - Trunk to the tap
+     - 0.9 ns
+     - 0.95 ns (tap output at 1.45 ns)
+     - 1.15 ns (1.65 ns)
+   * - Tap to the clock gate
+     - 0.4 ns
+     -
+     - 0.38 ns
+   * - Clock gate
+     - 0.25 ns
+     -
+     - 0.23 ns
+   * - Gate or tap to the register
+     - 0.65 ns
+     - 0.77 ns
+     - 1.16 ns
+   * - Insertion delay
+     - 2.7 ns
+     - 2.24 ns (latest 3.67 ns)
+     - 3.40 ns (latest 5.03 ns)
+
+The ungated registers meet the budget at the median. The gated registers,
+16,000 of the 23,000 on ``clk_core``, miss it by 0.7 ns, and the whole miss
+lies below the gate: a write-queue entry's gate drives 139 registers spread
+over the bit-sliced queue, so its subtree takes 1.16 ns where the budget
+leaves 0.65 ns. The 1.16 ns between the two medians is also most of the
+skew within the domain. Meeting the budget needs the registers of one gate
+placed together, which the bit-sliced queue and its read multiplexers work
+against (runs/closure.rst).
 
 Resets
 ~~~~~~

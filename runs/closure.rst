@@ -142,3 +142,58 @@ The recovery checks are now within 0.32 ns after the tree, on the
 descriptor queue's head pointer. Run ``full`` 10 read -2.48 ns at sign-off,
 on a chain of sg13g2_buf_1 fanout buffers that no repair had touched, since
 that run had no repair after global routing.
+
+Clock report after the tree
+---------------------------
+
+``make clocks`` on variant c4's tree (placement estimates with the fitted
+values, functional constraints):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Target
+     - c4, slow
+     - c4, fast
+     - Run ``repair`` h, slow (kit values)
+   * - clk_core insertion
+     - 2.7 ns
+     - 3.762 ns
+     - 1.943 ns
+     - 4.043 ns
+   * - clk_core skew
+     - 0.6 ns
+     - 2.248 ns
+     - 1.244 ns
+     - 2.157 ns
+   * - clk_half insertion
+     - 3.2 ns
+     - 5.029 ns
+     - 2.493 ns
+     - 5.224 ns
+   * - clk_qtr insertion
+     - 3.2 ns
+     - 3.298 ns
+     - 1.557 ns
+     -
+   * - Crossing arrivals
+     - 0.5 ns
+     - 2.116 ns
+     - 0.993 ns
+     - 2.000 ns
+
+The crossing figure now counts every launching register of each crossing
+endpoint, the buffer macros' clock pins included, where the earlier report
+took the launch of the worst path alone, so the two columns differ in
+what they count as well as in the tree.
+
+A script outside the flow split each register's clock arrival at the tap
+and at its clock gate (c4, medians). Ungated clk_core registers reach the
+tap at 1.45 ns and their register at 2.24 ns. Gated registers, 16,000 of
+23,000, reach their gate at 2.02 ns, leave it at 2.25 ns and reach the
+register at 3.40 ns, 1.16 ns below the gate. The insertion budget in the
+specification (Clock tree) leaves 0.65 ns below a gate, so the deep gated
+subtrees of the write queue set both the insertion delay and most of the
+skew. The queue is bit-sliced: the 139 registers of one entry's gate lie
+across the whole west region.
