@@ -132,13 +132,16 @@ export SHIFT_SDC = $(PROJECT_ROOT)/constraints/shift.sdc
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 # Repair on the global route runs in the rounds of the tree stage
-# (flow/grt_repair.tcl, from POST_GLOBAL_ROUTE_TCL) in place of the stock
-# repair, which took 1 h 40 min in run full 8. GRT_REPAIR = 0 with
+# (flow/grt_repair.tcl, which replaces the stage's repair procedures) in
+# place of the stock repair, which took 1 h 40 min in run full 8.
 # SKIP_INCREMENTAL_REPAIR = 1 leaves the global route unrepaired, as in run
 # full 10.
-export SKIP_INCREMENTAL_REPAIR ?= 1
+export SKIP_INCREMENTAL_REPAIR ?= 0
 export GRT_REPAIR ?= 1
 export GRT_REPAIR_ITERATIONS ?= 300
+ifeq ($(GRT_REPAIR),1)
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/grt_repair.tcl
+endif
 # Leave a fifth of the slew and capacitance limits for the difference between
 # global-route estimates and extracted wires
 export SLEW_MARGIN = 20

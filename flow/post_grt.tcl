@@ -1,8 +1,3 @@
-# Repair on the global route (flow/grt_repair.tcl)
-if {$::env(GRT_REPAIR)} {
-  source [file join [file dirname [info script]] grt_repair.tcl]
-}
-
 # After global routing: write the parasitics that the flow estimates, from
 # placement and from the global route, as SPEF. scripts/compare_parasitics.py
 # sets them against the wires extracted after detailed routing, net by net.

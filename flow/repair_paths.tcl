@@ -18,6 +18,9 @@ proc upsize_failing_buffers { rounds {estimate -placement} } {
     }
 
     set count 0
+    if {$estimate eq "-global_routing"} {
+      global_route -start_incremental
+    }
     dict for {name cell} $cells {
       set master [get_property [get_property $cell liberty_cell] name]
       if {![regexp {^sg13g2_buf_[12]$} $master]} {
@@ -34,6 +37,9 @@ proc upsize_failing_buffers { rounds {estimate -placement} } {
         replace_cell $cell sg13g2_buf_4
         incr count
       }
+    }
+    if {$estimate eq "-global_routing"} {
+      global_route -end_incremental
     }
     estimate_parasitics $estimate
     utl::info FLW 68 "Upsized $count buffers on failing paths, round $round, worst setup slack [format %.3f [sta::worst_slack -max]] ns"
@@ -82,7 +88,13 @@ proc remove_rebuffer_chains { {estimate -placement} } {
   }
 
   if {[llength $names] > 0} {
+    if {$estimate eq "-global_routing"} {
+      global_route -start_incremental
+    }
     remove_buffers {*}$names
+    if {$estimate eq "-global_routing"} {
+      global_route -end_incremental
+    }
     estimate_parasitics $estimate
   }
   utl::info FLW 69 "Removed [llength $names] chained repair buffers, worst setup slack [format %.3f [sta::worst_slack -max]] ns"

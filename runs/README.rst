@@ -247,6 +247,15 @@ stage was not reached.
      - -
      - as g
 
+   * - ``closure`` c1 to c4, variants of ``full`` 10 from its global placement, fitted wire values at every stage (``NUM_CORES=4``): trunk step 1,000 um with bounded useful skew (c1), without useful skew (c2), trunk step 500 um (c3), and c1 with the port leaves (c4)
+     - tree
+     - clk_core -0.459 (c1), -0.533 (c2), -1.051 (c3), -0.459 (c4); clk_spi +0.249 (c4); recovery -0.311 (c4); ``make slack``
+     - -20.4 (c1), -38.2 (c2), -106 (c3), -20.7 (c4)
+     - -
+     - -
+     - -
+     - -
+
 Records: ``floorplan-grid.rst`` (stand-in netlist), ``base-place.rst`` (first
 full-size placement), ``place-regions.rst`` (timing-driven placement against
 the region guides), ``place-scan.rst`` (placement with the chains stitched),
@@ -265,4 +274,9 @@ runs of run ``full`` 6b), ``full-8.rst`` (run ``full`` 8: the frozen RTL), ``ful
 ``full`` 10: the full sign-off run, estimated against extracted wires, the
 calibrated wire values, the ECO stage and the balanced tree),
 ``tree-repair.rst`` (variants ``repair``: the stalls of repair after the
-tree, upsizing, chain removal and useful skew).
+tree, upsizing, chain removal and useful skew), ``closure.rst`` (variants
+``closure``: wire values at every stage, the trunk step, bounded useful skew,
+port leaves, the clock budget and the routed run), ``views.rst`` (hand-off
+views, crossing arrivals and the four-state simulation of the final
+netlist), ``credit-rule.rst`` and ``credit-review.rst`` (the proposed credit
+reset and its review).
