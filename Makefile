@@ -46,9 +46,9 @@ $(RESULTS)/5_eco.done: | route
 	touch $@
 
 # ECO=1 runs the ECO stage between routing and finishing. It is off by
-# default, since the stage has not yet written a routed database on any run
-# (run full 10 stopped in its rerouting with DRT-0206), and the flow must
-# reach GDS from a clean checkout.
+# default until it has run on a database of the present flow: on run full 10
+# (variant e10) it repaired, rerouted to no violation and wrote a routed
+# database for the first time, in 2 h 24 min on 4 threads.
 ECO ?= 0
 ifeq ($(ECO),1)
 finish: eco

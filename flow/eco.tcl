@@ -30,11 +30,20 @@ report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_tns -digits 1
 
-# Note every cell's master and place
+# Note every cell's master and place, and every net's pins
 set block [ord::get_db_block]
 set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+proc net_pins {net} {
+  return [lsort [lmap iterm [$net getITerms] {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]]
+}
+set pins_before [dict create]
+foreach net [$block getNets] {
+  if {[$net getSigType] in {SIGNAL CLOCK}} {
+    dict set pins_before [$net getName] [net_pins $net]
+  }
 }
 
 # Delay the forwarded clocks at their output buffers
@@ -75,6 +84,13 @@ if {$::env(ECO_CLOCK_DELAY_CELLS) > 0} {
     delay_forwarded_clock $block $port $::env(ECO_CLOCK_DELAY_CELLS)
   }
   global_connect
+
+  # Leave the hold of the forwarded clocks' data outputs out of this session
+  # With both corners loaded the generated clocks take slow-corner delays in
+  # the fast-corner hold check, so repair would chase a miss that sign-off,
+  # with one corner loaded, does not see. The exception is the flow's alone:
+  # sign-off times these outputs from constraints/func.sdc.
+  set_false_path -hold -to [get_ports {stat_data[*] rpl_data[*] rpl_valid}]
 }
 
 # Repair with the extracted wires, then legalize
@@ -99,10 +115,14 @@ foreach inst [$block getInsts] {
 close $changed
 utl::info FLW 81 "ECO repair in the functional view changed $changed_cells cells"
 
-# Unroute the nets of the changed cells
+# Unroute the nets of the changed cells, and every net whose pins changed
 # Their stored wires still end on the old cells' pins, and extraction of such
 # a wire writes a net without connections, which timing cannot read
-# (STA-1670 on 386 nets of run full 6b). flow/eco_route.tcl routes them.
+# (STA-1670 on 386 nets of run full 6b). A net that a removed buffer merged
+# keeps its old wire and guides although its loads changed, and the router
+# then leaves a pin unreached (DRT-0206 on 26 packer nets of run full 10),
+# so nets are compared by their pins as well. flow/eco_route.tcl routes
+# every net in the list.
 set changed_nets [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -111,14 +131,28 @@ foreach inst [$block getInsts] {
   }
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net != "NULL" && [$net getSigType] in {SIGNAL CLOCK} && [$net getWire] != "NULL"} {
+    if {$net != "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
       dict set changed_nets [$net getName] $net
     }
   }
 }
-dict for {name net} $changed_nets {
-  odb::dbWire_destroy [$net getWire]
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$net getSigType] ni {SIGNAL CLOCK} || [dict exists $changed_nets $name]} {
+    continue
+  }
+  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
+    dict set changed_nets $name $net
+  }
 }
-utl::info FLW 82 "ECO unrouted [dict size $changed_nets] nets of the changed cells"
+set net_list [open $::env(RESULTS_DIR)/5_eco_nets.txt w]
+dict for {name net} $changed_nets {
+  puts $net_list $name
+  if {[$net getWire] != "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+close $net_list
+utl::info FLW 82 "ECO unrouted [dict size $changed_nets] nets of the changed cells and changed pins"
 
 orfs_write_db $::env(RESULTS_DIR)/5_eco_func.odb

@@ -40,6 +40,10 @@ detailed_placement
 check_placement -verbose
 
 # Unroute every net on a cell that either ECO step changed
+# The functional step has already unrouted its nets (5_eco_nets.txt), before
+# this session's incremental routing began, so the global router would keep
+# their old guides. Each of them is disconnected from one pin and connected
+# again, which marks it for the incremental route.
 set changed_names {}
 set listed [open $::env(RESULTS_DIR)/5_eco_changed.txt]
 foreach name [split [read $listed] "\n"] {
@@ -69,10 +73,23 @@ foreach name [lsort -unique $changed_names] {
     }
   }
 }
+set listed [open $::env(RESULTS_DIR)/5_eco_nets.txt]
+foreach name [split [read $listed] "\n"] {
+  set net [$block findNet $name]
+  if {$name ne "" && $net != "NULL"} {
+    dict set changed_nets $name $net
+  }
+}
+close $listed
 dict for {name net} $changed_nets {
   set wire [$net getWire]
   if {$wire != "NULL"} {
     odb::dbWire_destroy $wire
+  }
+  set iterm [lindex [$net getITerms] 0]
+  if {$iterm ne ""} {
+    $iterm disconnect
+    $iterm connect $net
   }
 }
 utl::info FLW 80 "ECO changed $changed_cells cells and unrouted [dict size $changed_nets] nets"
