@@ -18,12 +18,13 @@ proc ::repair_design_helper { } {
   set_max_transition 10.0 [current_design]
 }
 
+# Rebuffer chains stay: remove_buffers inside an incremental route stopped
+# the stage with EST-0104, as the resizer's own moves do not.
 proc ::repair_timing_helper { args } {
   upsize_failing_buffers 2 -global_routing
-  remove_rebuffer_chains -global_routing
   repair_timing -setup -setup_margin 0 -repair_tns 100 -max_iterations $::env(GRT_REPAIR_ITERATIONS) \
     -match_cell_footprint -verbose
-  remove_rebuffer_chains -global_routing
+  upsize_failing_buffers 1 -global_routing
   repair_timing -setup -setup_margin 0 -repair_tns 100 -max_iterations $::env(GRT_REPAIR_ITERATIONS) \
     -match_cell_footprint -verbose
   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -repair_tns 100 -match_cell_footprint -verbose

@@ -197,3 +197,35 @@ specification (Clock tree) leaves 0.65 ns below a gate, so the deep gated
 subtrees of the write queue set both the insertion delay and most of the
 skew. The queue is bit-sliced: the 139 registers of one entry's gate lie
 across the whole west region.
+
+Global routing of c4
+--------------------
+
+c4's tree was routed globally with repair on the global-route estimates
+(8 threads). The route ends with no overflow after 27 extra iterations,
+14.99 m of wire, Metal2 to Metal5 at 45.0, 43.6, 29.5 and 17.0% of their
+tracks. Before repair the fitted global-route estimates read -5.45 ns:
+
+.. code-block:: text
+
+   u_spi_pack/channel[222]/Q (sg13g2_sdfrbpq_2)  8 loads  0.673 pF  slew 1.717  delay 1.146
+   u_spi_pack/_30650_/Y      (sg13g2_nor4_2)     1 load   0.174 pF  slew 2.274  delay 1.803
+   u_spi_pack/_31064_/X      (sg13g2_xor2_1)     1 load   0.177 pF  slew 2.254  delay 1.819
+   u_spi_pack/defer_start[5]/D                                       slack -5.450
+
+The packer's worst path after the tree crosses three nets that the placement
+estimate read light. They are long on the global route, which needed 27
+extra iterations to clear the west region's overflow, so small drivers see
+0.17 to 0.67 pF. The recovery paths of the configuration registers carry
+hold buffers from the tree stage's hold repair and read -0.21 ns.
+
+The repair rounds of the tree stage were first run from the stage's last
+hook, after the antenna repair. There ``repair_design`` stopped twice with
+EST-0104 (inconsistent parasitics state). The rounds now replace the stage's
+own repair procedures (``flow/grt_repair.tcl``). The design repair to a slew
+of 1 ns then inserted 1,318 buffers in 966 nets and resized 897 cells, and
+upsizing took the worst path to -3.357 ns. The incremental route of that
+repair took 16 minutes. Chain removal inside an incremental route stopped
+the stage with EST-0104 a third time, so the rounds at global routing keep
+the chains and upsize again instead. The stage was started once more with
+that change; its result is not in this record.

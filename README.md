@@ -20,42 +20,51 @@ strip (brown), and tree and repair buffers (purple). It is drawn by
 **Status: not signed off.** The RTL is frozen at commit 57bc7c7, with the
 outline that its synthesis gives: die 3,851.04 x 2,577.96 um, 3:2
 (doc/specification.rst, RTL freeze). Run `full` 10 rebuilt the frozen RTL
-from a clean build folder to GDS, with the grid placed about the macro
-corridor and the rows kept clear of the macros, and ran the sign-off
-command once, whole, in both modes at every corner (runs/full-10.rst). It
-ended `SIGNOFF FAIL`: 24 checks pass, DRC and LVS among them (no violation
-of the main deck, no open, short or port fault); the drc check fails only
-on a pending row that the clean DRC made stale, and that row is now
-removed. Slack, electrical limits, clock port skew and the input-rate goal
-are open:
+from a clean build folder to GDS and ran the sign-off command once, whole,
+in both modes at every corner (runs/full-10.rst). It ended `SIGNOFF FAIL`
+with 24 checks passing, DRC and LVS among them. Slack, electrical limits,
+clock port skew and the input-rate goal were open, on a database with no
+repair after the tree.
 
-- the run had no design or timing repair after the tree, so setup at the
-  slow corner reads -10.42 ns and 1,131 pins exceed the slew limit. Run
-  `full` 8, with repair at global routing, read -5.40 ns: that repair works
-  on estimates that read long nets 25 to 35% light. Per-layer values fitted
-  to run `full` 10's extracted wires (flow/setrc.tcl) are now on by default:
-  on the same nets, global-route estimates with them read setup at -8.98 ns
-  against -8.85 ns extracted, where the kit's values read -4.77 ns. No run
-  has yet repaired on them;
-- the ECO stage, which repairs the extracted wires, stopped again in its
-  rerouting, this time on the router's connectivity check (DRT-0206);
-- the forwarded clock `stat_clk` misses its shift-mode output hold by
-  1.21 ns, and the clk_core port registers arrive up to 1.12 ns from their
-  mean against 0.5 ns;
-- the SPI-4.2 input rate is 9,949 against 9,950 Mb/s.
+The flow has since changed, and no database of the present flow has been
+routed (runs/closure.rst):
+
+- every stage estimates wires with values fitted to run `full` 10's
+  extracted wires, placement and the tree included; on them the tree of
+  run `repair` h reads -0.770 ns, not the -0.167 ns that the kit's values
+  gave;
+- the clock trunk has a buffer every 1,000 um rather than 500 um, useful
+  skew is bounded by the latest register arrival of its clock, and the port
+  registers are balanced on their leaves. After the tree, clk_core reads
+  -0.459 ns (TNS -20.7 ns) and clk_spi +0.249 ns on the fitted values
+  (variant `closure` c4);
+- repair at global routing runs in the same rounds as after the tree.
+  The global route of c4 has no overflow; before repair it reads
+  -5.45 ns on long packer nets with small drivers, and the design repair
+  to a 1 ns slew and upsizing bring it to -3.36 ns. The timing repair that
+  follows has no result yet;
+- the ECO stage now reroutes what it changes without a router error, and
+  on run `full` 10 it wrote a routed database for the first time
+  (variant `e10`).
+
+The clock tree misses its insertion and skew targets at its root cause:
+the gated registers of the write queue lie across the whole west region, so
+the tree below each gate takes 1.16 ns where the budget leaves 0.65 ns
+(doc/specification.rst, Clock tree).
+
+The testbench now covers each reset alone in mid-traffic. A link reset in
+mid-burst leaves some channels without credit until a core reset, since the
+block never charges the blocks that the reset drops. That run fails and
+stays in as a listed miss, with coverage and mutants pending on it. A credit
+reset that would close the leak was modelled and then broken six ways in
+review (runs/credit-rule.rst, runs/credit-review.rst), so the RTL is
+unchanged. The input rate with traffic on one channel or four is well below
+9.95 Gb/s (doc/specification.rst, Throughput).
 
 Every miss stands in `signoff/pending` with its figure. The block is not
 filled with metal: the chip fills after assembly and checks the density
 rules over the whole die, so the block's sign-off leaves the density deck
 out (doc/integration.rst, Fill and density).
-
-Repair after the tree now runs in rounds: upsizing of the buffers that the
-stock repair stalls on, removal of its chained buffers, useful skew on
-clock branches and a design repair to a 1 ns slew (doc/specification.rst,
-clock tree). From run `full` 10's placement, the tree stage reads
--0.167 ns on clk_core at the slow corner with placement parasitics
-(variant `repair` g, runs/tree-repair.rst), where run `full` 10's own tree
-read -1.273 ns. No run has yet routed a database from this repair.
 
 ## Targets and results
 
@@ -63,17 +72,19 @@ read -1.273 ns. No run has yet routed a database from this repair.
 |---|---|---|---|
 | 1,518-byte frame on the mapper port | at most 192 cycles | 192 | run `full` 10, full sign-off run (`signoff-full`), FIGURE frame_cycles |
 | SPI-4.2 input rate, frames of 256 bytes and up | at least 9,950 Mb/s | 9,949 | run `full` 10, full sign-off run, FIGURE input_mbps |
+| Input rate, traffic on one channel and on four | at least 9,950 Mb/s | 2,157 and 7,322 Mb/s: a channel gets MaxBurst1 blocks per round trip of a grant | runs `rate_one` and `rate_four` (`tb-rates`, runs/verification.rst), by hand |
 | Buffer read, core address to core data register | at most 6 core cycles | 4 | scripts/latency.py on `workload`, in `make signoff` of run `full` 10 |
 | Buffer fill to encoded status | at most 3 clk_qtr cycles | 2 | scripts/latency.py on `workload`, in `make signoff` of run `full` 10 |
-| Divided clocks in fixed phase after reset | within 8 cycles | cycle 4 | scripts/fourstate.py on the netlist of run `full` 10 |
-| Forwarded clocks in core reset | no short pulse | shortest phase 12.0 ns over 8 resets | scripts/fourstate.py on the netlist of run `full` 10 |
-| clk_core setup at the slow corner | about -0.3 ns or better after placement | -0.167 ns (TNS -2.19 ns) after the tree and repair, placement parasitics, 5% OCV; run `full` 10's own tree read -1.273 ns | variants `repair` g and h of run `full` 10, frozen RTL, `make slack` (runs/tree-repair.rst) |
-| Other clocks, after the tree | within 5% of their periods | clk_half +0.749 ns, clk_qtr +0.568 ns, clk_spi +0.313 ns | variant `repair` g of run `full` 10, `make slack` |
+| Divided clocks in fixed phase after reset | within 8 cycles | cycle 4 after each of 9 core resets, released at every divider count | scripts/fourstate.py on the final netlist of run `full` 10 (runs/views.rst) |
+| Forwarded clocks in reset | no short pulse | shortest phase 12.00 ns over 856 phases | scripts/fourstate.py on the final netlist of run `full` 10 |
+| clk_core setup at the slow corner | about -0.3 ns or better after placement | -0.459 ns (TNS -20.7 ns) after the tree and repair, placement estimates with the fitted wire values, 5% OCV; run `repair` h's tree reads -0.770 ns on them (-0.167 ns on the kit's values) | variant `closure` c4, `make slack` (runs/closure.rst) |
+| Other clocks, after the tree | within 5% of their periods | clk_half +0.687 ns, clk_qtr +0.291 ns, clk_spi +0.249 ns; recovery -0.311 ns | variant `closure` c4, `make slack` |
+| Setup at global routing | within about 0.3 ns before detailed routing | -5.45 ns before repair, -3.36 ns after the slew repair and upsizing; timing repair not finished | variant `closure` c4 (runs/closure.rst) |
 | Setup and hold at sign-off, frozen RTL, no repair after the tree | no negative slack | setup -10.42 ns slow (3,647 endpoints, TNS -4,753 ns), -3.03 ns typical, +0.79 ns fast; recovery -2.48 ns; hold -0.04 ns slow, -0.13 ns fast; output hold -0.05 ns fast on map_data; shift hold -0.35 ns, and -1.21 ns on the `stat_clk` output | run `full` 10, full sign-off run |
 | Setup and hold at sign-off, frozen RTL, repair at global routing | no negative slack | setup -5.40 ns slow (4,601 endpoints, TNS -3,363 ns), -0.69 ns typical; recovery -2.43 ns; hold -0.06 ns slow, -0.09 ns fast; shift hold -0.34 ns, and -1.04 ns on the forwarded clock output | run `full` 8 without the ECO stage, sign-off slack check (`so8-timing`) |
 | Slew, capacitance | Liberty and SDC limits | 1,131 pins over the slew limit (worst 11.36 ns against 2.51), 326 over capacitance (790 fF against 300), slow corner; `scan_in[7]` without a port buffer; run `full` 8: 310 and 154 | run `full` 10, full sign-off run |
-| Insertion delay | 2.7 ns clk_core, 3.2 ns divided | 4.05, 4.55 and 3.22 ns | run `full` 10 after routing, scripts/clock_report.tcl with extracted wires |
-| Skew within a domain, crossing arrivals | 0.6 ns, 0.5 ns | 2.17 ns clk_core; 1.53 ns at crossings (0.66 ns fast corner) | run `full` 10 after routing, scripts/clock_report.tcl |
+| Insertion delay | 2.7 ns clk_core, 3.2 ns divided | 4.05, 4.55 and 3.22 ns after routing (run `full` 10); 3.76, 5.03 and 3.30 ns after the tree (c4, fitted estimates) | scripts/clock_report.tcl |
+| Skew within a domain, crossing arrivals | 0.6 ns, 0.5 ns | 2.17 ns clk_core after routing (run `full` 10), 2.25 ns after the tree (c4); crossings 1.597 ns slow and 0.628 ns fast over 4,467 register pairs, worst `u_pkt_buffer` read data into `u_buf_read` (run `full` 10, runs/crossings-r10.txt) | scripts/clock_report.tcl and scripts/crossing_report.py |
 | Port register skew | 0.5 ns, 1.2 ns in shift | 1.12 ns clk_core, 0.72 ns clk_spi, 2.79 ns clk_test | run `full` 10, full sign-off run |
 | Utilization, cells and macros over core | 52% +/- 3 | 53.3% after fill | run `full` 10, scripts/utilization.py and the sign-off placement figures |
 | Outline | 3:2, 52% utilization | frozen: die 3,851.04 x 2,577.96 um, core 3,821.28 x 2,547.72 um | runs `full` 7, 8 and 10, flow/outline.py |
@@ -81,14 +92,15 @@ read -1.273 ns. No run has yet routed a database from this repair.
 | Scan | 8 balanced chains | 8 of 2,889 or 2,890 flip-flops | run `full` 10, scripts/scan_shift.py |
 | Scan shift | every chain intact | 8 of 8 after routing | run `full` 10, scripts/scan_shift.py on `6_final.odb` |
 | Port budgets and constraints | as specified | sdc, constrained and exceptions checks pass; early sign-off run passes | run `full` 10, full sign-off run; CI |
-| Testbench | every run passes | 16 of 16 items, 12 runs | run `full` 10, full sign-off run |
-| Coverage | 90% of lines and branches | 98.2% and 96.7% | run `full` 10, full sign-off run |
-| Mutants | 85% of 30, 70% of 20 | 28 of 30, 20 of 20 | run `full` 10, full sign-off run |
+| Testbench | every run passes | 15 of 16 items: `link_reset` fails in its new mid-burst phase (channels left without credit), a listed miss | CI sign-off run (`ci-check`), runs/verification.rst |
+| Coverage | 90% of lines and branches | no result while `link_reset` fails; 98.23% and 96.84% with that run stopped short of its miss | `tb-rates` copy, runs/verification.rst |
+| Mutants | 85% of 30, 70% of 20 | no result while `link_reset` fails; 28 of 30 and 20 of 20 with that run stopped short of its miss | `tb-rates` copy |
 | Gate-level runs | every run on both netlists | every run passes on the synthesized and the final netlist | run `full` 10, full sign-off run |
 | Global routing | no overflow | none after 22 extra iterations, without repair | run `full` 10 |
 | Detailed routing, antennas | clean | no violation after the fifth pass, no antenna violation after two rounds; the routing and antenna checks pass (0 opens, 0 shorts of 141,512 nets) | run `full` 10 |
 | Power | from the workload run | 199.2 mW over the workload run (internal 150.6 mW, switching 48.6 mW, leakage 0.05 mW) | run `full` 10, full sign-off run |
 | Static IR drop | 3% per rail | 0.136% (1.63 mV) on VDD, 0.137% (1.64 mV) on VSS | run `full` 10, full sign-off run |
+| Hand-off views | load and agree with the block's timing | LEF and Liberty load; 447 Liberty values a corner within 20 ps plus 1% of the block's STA (worst -13.5 ps slow, -16.4 ps fast); both SDC views read clean | `make views-check` on run `full` 10 (runs/views.rst) |
 | DRC, LVS | clean | DRC: no violation of the main deck (extra rules and density rules left out); LVS clean: no open, short or port fault, 1,384,186 instances compared | run `full` 10, full sign-off run |
 
 ## Using the repository
@@ -109,14 +121,14 @@ sign-off run. The last line counts the steps passed and failed. It took
 |---|---|
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make eco`, `make finish` | Flow stages, in `build/flow`; `make flow` runs them all, without the ECO stage unless `ECO=1`. `make eco` repairs the routed database once, on wires extracted in a session of their own (flow/eco_rcx.tcl), in the functional view (flow/eco.tcl) and then for hold in the shift view, and routes the changes (flow/eco_route.tcl) |
 | `make finish ECO=1`, `make signoff ECO=1` | Run the ECO stage before finishing; the default (`ECO=0`) finishes the routed database as it is, since the stage has not yet completed on any run |
-| Settings on the command line | `SKIP_INCREMENTAL_REPAIR=1` leaves out repair at global routing; `CALIBRATED_RC=0` has global routing estimate wires with the kit's values instead of the per-layer values of flow/setrc.tcl; `BALANCE_TREE=1` balances the clock subtrees after the tree (flow/balance_tree.tcl); `FINAL_SLEW_REPAIR=0` leaves out the design repair to a 1 ns slew in the last round of repair after the tree |
+| Settings on the command line | `SKIP_INCREMENTAL_REPAIR=1` leaves out repair at global routing; `CALIBRATED_RC=0` has every stage estimate wires with the kit's values instead of those of flow/setrc.tcl; `CLOCK_TRUNK_STEP`, `USEFUL_SKEW=0`, `PORT_LEAVES=0` set the trunk's buffer step and leave out useful skew or the port leaves; `BALANCE_TREE=1` balances the clock subtrees after the tree (flow/balance_tree.tcl); `FINAL_SLEW_REPAIR=0` leaves out the design repair to a 1 ns slew in the last round of repair after the tree |
 | `scripts/compare_parasitics.py A.spef B.spef` | Two SPEF files of one netlist side by side, net by net (global routing writes its estimates as `5_1_grt_estimate_*.spef`) |
-| `openroad -python scripts/calibrate_rc.py ODB SPEF --tcl FILE --label TEXT` | Per-layer wire values fitted to extracted wires; wrote flow/setrc.tcl |
-| `make views` | Hand-off views in `build/views`: GDS, abstract LEF, Liberty at both corners, netlist, SPEF and SDC |
+| `openroad -python scripts/calibrate_rc.py ODB SPEF --placement SPEF --tcl FILE --label TEXT` | Per-layer wire values, and the one value of placement and the tree, fitted to extracted wires; wrote flow/setrc.tcl |
+| `make views`, `make views-check` | Hand-off views in `build/views` (GDS, abstract LEF, Liberty at both corners, netlist, SPEF at both corners, SDC of both modes), and a check of each as the chip uses it; `VIEWS_VARIANT` names another flow variant |
 | `make signoff` | The flow to GDS, the sign-off run, and every check of the project's own |
 | `make ci-flow` | The CI part of the flow, in its own variant `ci` |
 | `make model` | Murphi models of the credit loop and of the schedulers (outside CI; needs the Debian package `rumur`) |
-| `make fourstate`, `make latency` | Four-state reset simulation on the synthesized netlist (after `make synth`); latency bounds in RTL simulation |
+| `make fourstate`, `make latency` | Four-state reset simulation on the synthesized netlist, or on `FOURSTATE_NETLIST`; latency bounds in RTL simulation |
 | `make slack` | Setup slack by clock at the slow corner after the tree, with placement parasitics (`SLACK_ODB`, by default the tree stage's database) |
 | `make clocks`, `make utilization` | Clock report and utilization of a database (`CLOCK_ODB`, `PLACED_ODB`) |
 | `make scan-shift` | Shift simulation through every scan chain of a stitched database (`SCAN_ODB`) |
