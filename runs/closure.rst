@@ -229,3 +229,74 @@ repair took 16 minutes. Chain removal inside an incremental route stopped
 the stage with EST-0104 a third time, so the rounds at global routing keep
 the chains and upsize again instead. The stage was started once more with
 that change; its result is not in this record.
+
+ECO stage on run ``full`` 10 (variant e10)
+------------------------------------------
+
+On run ``full`` 10 the ECO stage had stopped in its rerouting with DRT-0206:
+one pin of each of 26 packer nets was not reached. Two faults caused it.
+The functional step destroyed the wires of the nets on changed cells, but a
+net that a removed buffer merged kept its old wire and guides although its
+loads had changed. And the routing step opened its incremental route only
+after the functional step had unrouted its nets, so the global router never
+saw those nets change and kept their old guides. The functional step now
+also compares every net's pins before and after repair and lists each
+changed net (``5_eco_nets.txt``); the routing step destroys those wires
+and disconnects and reconnects one pin of each net once its incremental
+route is open, which marks the net for rerouting.
+
+Variant e10 ran the stage on run ``full`` 10's routed database (4 threads,
+2 h 24 min), then finished it to GDS:
+
+.. code-block:: text
+
+   [INFO FLW-0081] ECO repair in the functional view changed 6759 cells
+   [INFO FLW-0082] ECO unrouted 11960 nets of the changed cells and changed pins
+   [INFO FLW-0080] ECO changed 8185 cells and unrouted 14081 nets
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO ANT-0002] Found 1 net violations.
+
+Sign-off checks on the finished database (``--only``, configuration pointed
+at e10), against run ``full`` 10 before the stage:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check, slow corner unless named
+     - Run ``full`` 10
+     - e10, after the ECO stage
+   * - Setup, func
+     - -10.42 ns, 3,647 endpoints, TNS -4,753 ns
+     - -7.42 ns, 7,365 endpoints, TNS -6,730 ns
+   * - Setup, func, typical
+     - -3.03 ns
+     - -1.58 ns
+   * - Recovery
+     - -2.48 ns
+     - -2.44 ns, 312 endpoints
+   * - Hold, func, every corner
+     - -0.04 ns slow, -0.13 ns fast
+     - passes
+   * - Output hold, shift, ``stat_clk``
+     - -1.21 ns
+     - -1.21 ns (no delay cells, ``ECO_CLOCK_DELAY_CELLS=0``)
+   * - Pins over the slew limit
+     - 1,131
+     - 462 (worst 9.00 ns against 2.51)
+   * - Pins over the capacitance limit
+     - 326
+     - 200 (worst 771 fF against 300)
+   * - Port register skew, clk_core and clk_spi
+     - 1.12 and 0.72 ns
+     - 1.11 and 0.72 ns (run ``full`` 10's tree, without port leaves)
+   * - Antenna
+     - passes
+     - 1 net, ``dq_push_data[27]`` at a ratio of 207.7 against 200
+
+The stage now completes and its database reaches GDS. It takes the worst
+setup path up by 3 ns, but TNS grows: the repair treats the worst 5% of
+endpoints (``TNS_END_PERCENT``), and 14,081 rerouted nets move others. The
+buffering moves still fail on the extracted wires (RSZ-0075), as in run
+``full`` 10, so the long packer nets keep their small drivers, and one
+antenna round leaves one net. The recovery paths are untouched, because the
+reset release tree is repaired only as design repair sees it.
