@@ -46,9 +46,9 @@ $(RESULTS)/5_eco.done: | route
 	touch $@
 
 # ECO=1 runs the ECO stage between routing and finishing. It is off by
-# default until it has run on a database of the present flow: on run full 10
-# (variant e10) it repaired, rerouted to no violation and wrote a routed
-# database for the first time, in 2 h 24 min on 4 threads.
+# default: on run full 10 (variant e10) it rerouted to no router violation
+# in 2 h 24 min on 4 threads, but sign-off's routing check found 740 open
+# nets in the database it wrote.
 ECO ?= 0
 ifeq ($(ECO),1)
 finish: eco

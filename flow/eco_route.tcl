@@ -115,13 +115,17 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
 
+# Write the routed database before extraction
+# Extraction drops the detailed router's patches, and a database written
+# after it failed sign-off's routing check with 21,748 Metal2 minimum-area
+# markers (variant e10). The 740 open nets of that check, between buffers
+# that the stage added, are not explained by this.
+orfs_write_db $::env(RESULTS_DIR)/5_route_eco.odb
+
 # Report the shift mode with the new wires
-# Extraction here comes after the last detailed routing of the stage
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(RESULTS_DIR)/5_eco.spef
 read_spef $::env(RESULTS_DIR)/5_eco.spef
 puts "eco: shift mode after repair"
 report_worst_slack -min -digits 3
-
-orfs_write_db $::env(RESULTS_DIR)/5_route_eco.odb

@@ -292,8 +292,19 @@ at e10), against run ``full`` 10 before the stage:
    * - Antenna
      - passes
      - 1 net, ``dq_push_data[27]`` at a ratio of 207.7 against 200
+   * - Routing (opens, shorts, router rules)
+     - passes
+     - fails: 740 open nets, 21,748 Metal2 and 4,173 Metal3 minimum-area
+       markers, 8 Metal2 spacing markers
 
-The stage now completes and its database reaches GDS. It takes the worst
+The stage now completes and its database reaches GDS, but that database is
+not sound. The routing step extracted the wires before it wrote the
+database, and extraction drops the detailed router's patches, which
+explains the minimum-area markers; ``flow/eco_route.tcl`` now writes the
+database first. The open nets lie between buffers that the stage added
+(``u_buf_write/fanout30107/A`` does not reach ``fanout30108/A``), and their
+cause is not found. The stage was not run again. The LVS check of e10 had
+no result when this record was written. It takes the worst
 setup path up by 3 ns, but TNS grows: the repair treats the worst 5% of
 endpoints (``TNS_END_PERCENT``), and 14,081 rerouted nets move others. The
 buffering moves still fail on the extracted wires (RSZ-0075), as in run

@@ -43,9 +43,10 @@ routed (runs/closure.rst):
   -5.45 ns on long packer nets with small drivers, and the design repair
   to a 1 ns slew and upsizing bring it to -3.36 ns. The timing repair that
   follows has no result yet;
-- the ECO stage now reroutes what it changes without a router error, and
-  on run `full` 10 it wrote a routed database for the first time
-  (variant `e10`).
+- the ECO stage now reroutes what it changes without a router error. On
+  run `full` 10 (variant `e10`) it took setup from -10.42 to -7.42 ns, but
+  sign-off's routing check found 740 open nets and minimum-area markers in
+  its database, so the stage is still off.
 
 The clock tree misses its insertion and skew targets at its root cause:
 the gated registers of the write queue lie across the whole west region, so
