@@ -256,6 +256,24 @@ stage was not reached.
      - -
      - -
 
+   * - ``closure`` c4, global routing with repair in the tree stage's rounds (``NUM_CORES=8``)
+     - global routing, timing repair running at the end of the record
+     - -5.450 before repair; -3.357 after the design repair to a 1 ns slew and upsizing (fitted global-route estimates)
+     - -
+     - -
+     - none after 27 extra iterations; 14.99 m of wire
+     - -
+     - -
+
+   * - ``e10``, run ``full`` 10 through the ECO stage (``NUM_CORES=4``) and to GDS
+     - GDS; sign-off's slack, electrical, clocks, routing, antenna and LVS checks
+     - -7.42 slow, -1.58 typical (sign-off)
+     - -6,730 (sign-off, slow)
+     - passes in func at every corner; shift output hold -1.21 on ``stat_clk``
+     - -
+     - routing check: 740 open nets, 21,748 Metal2 minimum-area markers; LVS: the same 740 opens; 1 antenna net
+     - 462 slew pins, 200 capacitance pins
+
 Records: ``floorplan-grid.rst`` (stand-in netlist), ``base-place.rst`` (first
 full-size placement), ``place-regions.rst`` (timing-driven placement against
 the region guides), ``place-scan.rst`` (placement with the chains stitched),

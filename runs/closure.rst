@@ -303,8 +303,10 @@ database, and extraction drops the detailed router's patches, which
 explains the minimum-area markers; ``flow/eco_route.tcl`` now writes the
 database first. The open nets lie between buffers that the stage added
 (``u_buf_write/fanout30107/A`` does not reach ``fanout30108/A``), and their
-cause is not found. The stage was not run again. The LVS check of e10 had
-no result when this record was written. It takes the worst
+cause is not found. The stage was not run again. Sign-off's LVS check of e10 finds the same
+740 open nets (``net39562`` in three pieces, the smallest at
+``u_buf_read/_3207_/A``) and passes its other ten items, so the GDS matches
+the database apart from those opens. It takes the worst
 setup path up by 3 ns, but TNS grows: the repair treats the worst 5% of
 endpoints (``TNS_END_PERCENT``), and 14,081 rerouted nets move others. The
 buffering moves still fail on the extracted wires (RSZ-0075), as in run
