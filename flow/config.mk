@@ -131,9 +131,9 @@ export SHIFT_SDC = $(PROJECT_ROOT)/constraints/shift.sdc
 # Routing
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
-# Repair on the global route runs in the rounds of the tree stage
-# (flow/grt_repair.tcl, which replaces the stage's repair procedures) in
-# place of the stock repair, which took 1 h 40 min in run full 8.
+# Repair on the global route repairs slew to 1 ns and bounds the timing
+# repair's iterations (flow/grt_repair.tcl, which replaces the stage's
+# repair procedures); the stock repair took 1 h 40 min in run full 8.
 # SKIP_INCREMENTAL_REPAIR = 1 leaves the global route unrepaired, as in run
 # full 10.
 export SKIP_INCREMENTAL_REPAIR ?= 0

@@ -1,13 +1,11 @@
 # Timing repair on the global route
 
 # Replace the stock repair steps of the global route stage
-# The stock repair after global routing took 1 h 40 min in run full 8 and
-# stalled on the same small buffers and rebuffer chains as the stock repair
-# after the tree. The stage calls these two procedures in its own repair
-# slot, ahead of its antenna repair; the same rounds run from the stage's
-# last hook stopped with EST-0104, so they take the slot instead.
-source [file join [file dirname [info script]] repair_paths.tcl]
-
+# The stock repair after global routing took 1 h 40 min in run full 8. The
+# stage calls these two procedures in its own repair slot, ahead of its
+# antenna repair: a design repair to a 1 ns slew, as in the last round after
+# the tree, and timing repair with bounded iterations. The same repair run
+# from the stage's last hook stopped with EST-0104.
 proc ::repair_design_helper { } {
   utl::info FLW 90 [format "Global route before repair: worst setup slack %.3f ns" [sta::worst_slack -max]]
   report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -fields {slew cap fanout} -digits 3
@@ -18,13 +16,12 @@ proc ::repair_design_helper { } {
   set_max_transition 10.0 [current_design]
 }
 
-# Rebuffer chains stay: remove_buffers inside an incremental route stopped
-# the stage with EST-0104, as the resizer's own moves do not.
+# Repair setup and hold with the resizer's own moves alone
+# Upsizing by replace_cell inside an incremental route, and chain removal,
+# each left the estimates inconsistent, and the next repair stopped the stage
+# with EST-0104 (variant c4, three runs). The stock repair that run full 8
+# completed uses the same sequence as this one, with bounded iterations.
 proc ::repair_timing_helper { args } {
-  upsize_failing_buffers 2 -global_routing
-  repair_timing -setup -setup_margin 0 -repair_tns 100 -max_iterations $::env(GRT_REPAIR_ITERATIONS) \
-    -match_cell_footprint -verbose
-  upsize_failing_buffers 1 -global_routing
   repair_timing -setup -setup_margin 0 -repair_tns 100 -max_iterations $::env(GRT_REPAIR_ITERATIONS) \
     -match_cell_footprint -verbose
   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -repair_tns 100 -match_cell_footprint -verbose

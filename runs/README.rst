@@ -257,7 +257,7 @@ stage was not reached.
      - -
 
    * - ``closure`` c4, global routing with repair in the tree stage's rounds (``NUM_CORES=8``)
-     - global routing, timing repair running at the end of the record
+     - global routing; timing repair stopped with EST-0104 in four tries
      - -5.450 before repair; -3.357 after the design repair to a 1 ns slew and upsizing (fitted global-route estimates)
      - -
      - -

@@ -226,9 +226,26 @@ own repair procedures (``flow/grt_repair.tcl``). The design repair to a slew
 of 1 ns then inserted 1,318 buffers in 966 nets and resized 897 cells, and
 upsizing took the worst path to -3.357 ns. The incremental route of that
 repair took 16 minutes. Chain removal inside an incremental route stopped
-the stage with EST-0104 a third time, so the rounds at global routing keep
-the chains and upsize again instead. The stage was started once more with
-that change; its result is not in this record.
+the stage with EST-0104 a third time. Run once more without chain removal,
+the stage stopped a fourth time in the first timing repair after upsizing,
+again with EST-0104, 1 h 17 min in. Upsizing by ``replace_cell`` with the
+incremental route around it leaves the estimates in a state that the
+resizer rejects. ``flow/grt_repair.tcl`` now keeps only the design repair
+to 1 ns and bounded timing repair, the sequence of the stock repair that run
+``full`` 8 completed; that version has not run. So c4 has no global route
+after timing repair, and no detailed route.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Global route of c4
+     - Worst setup slack
+   * - Before repair
+     - -5.45 ns (-5.48 ns in the later runs, without the antenna repair
+       ahead of it)
+   * - After the design repair to 1 ns (1,318 buffers, 897 cells resized)
+       and upsizing (227 and 30 buffers)
+     - -3.357 ns, 389 endpoints failing
 
 ECO stage on run ``full`` 10 (variant e10)
 ------------------------------------------

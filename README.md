@@ -42,7 +42,9 @@ routed (runs/closure.rst):
   The global route of c4 has no overflow; before repair it reads
   -5.45 ns on long packer nets with small drivers, and the design repair
   to a 1 ns slew and upsizing bring it to -3.36 ns. The timing repair that
-  follows has no result yet;
+  follows stopped with an estimator error (EST-0104) in four tries, each
+  after a different step of the project's own, so no database of the
+  present flow is routed;
 - the ECO stage now reroutes what it changes without a router error. On
   run `full` 10 (variant `e10`) it took setup from -10.42 to -7.42 ns, but
   sign-off's routing check found 740 open nets and minimum-area markers in
@@ -80,7 +82,7 @@ out (doc/integration.rst, Fill and density).
 | Forwarded clocks in reset | no short pulse | shortest phase 12.00 ns over 856 phases | scripts/fourstate.py on the final netlist of run `full` 10 |
 | clk_core setup at the slow corner | about -0.3 ns or better after placement | -0.459 ns (TNS -20.7 ns) after the tree and repair, placement estimates with the fitted wire values, 5% OCV; run `repair` h's tree reads -0.770 ns on them (-0.167 ns on the kit's values) | variant `closure` c4, `make slack` (runs/closure.rst) |
 | Other clocks, after the tree | within 5% of their periods | clk_half +0.687 ns, clk_qtr +0.291 ns, clk_spi +0.249 ns; recovery -0.311 ns | variant `closure` c4, `make slack` |
-| Setup at global routing | within about 0.3 ns before detailed routing | -5.45 ns before repair, -3.36 ns after the slew repair and upsizing; timing repair not finished | variant `closure` c4 (runs/closure.rst) |
+| Setup at global routing | within about 0.3 ns before detailed routing | -5.45 ns before repair, -3.36 ns (389 endpoints) after the slew repair and upsizing; timing repair stopped with EST-0104 | variant `closure` c4 (runs/closure.rst) |
 | Setup and hold at sign-off, frozen RTL, no repair after the tree | no negative slack | setup -10.42 ns slow (3,647 endpoints, TNS -4,753 ns), -3.03 ns typical, +0.79 ns fast; recovery -2.48 ns; hold -0.04 ns slow, -0.13 ns fast; output hold -0.05 ns fast on map_data; shift hold -0.35 ns, and -1.21 ns on the `stat_clk` output | run `full` 10, full sign-off run |
 | Setup and hold at sign-off, frozen RTL, repair at global routing | no negative slack | setup -5.40 ns slow (4,601 endpoints, TNS -3,363 ns), -0.69 ns typical; recovery -2.43 ns; hold -0.06 ns slow, -0.09 ns fast; shift hold -0.34 ns, and -1.04 ns on the forwarded clock output | run `full` 8 without the ECO stage, sign-off slack check (`so8-timing`) |
 | Slew, capacitance | Liberty and SDC limits | 1,131 pins over the slew limit (worst 11.36 ns against 2.51), 326 over capacitance (790 fF against 300), slow corner; `scan_in[7]` without a port buffer; run `full` 8: 310 and 154 | run `full` 10, full sign-off run |
