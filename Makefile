@@ -123,7 +123,7 @@ CLOCK_ODB ?= $(RESULTS)/4_cts.odb
 PLACED_ODB ?= $(RESULTS)/3_place.odb
 SCAN_ODB ?= $(RESULTS)/6_final.odb
 
-.PHONY: fourstate latency slack clocks utilization scan-shift model ci
+.PHONY: fourstate latency slack clocks fit-check utilization scan-shift model ci
 
 # FOURSTATE_NETLIST simulates that netlist, such as a final 6_final.v
 FOURSTATE_NETLIST ?=
@@ -159,6 +159,16 @@ clocks:
 	$(PYTHON_EXE) scripts/crossing_report.py --slow $(CLOCK_REPORT_DIR)/crossings_slow.txt \
 		--fast $(CLOCK_REPORT_DIR)/crossings_fast.txt --output $(CROSSING_REPORT) || status=1; \
 	if [ $$status -ne 0 ]; then echo FAIL; exit 1; fi
+
+# Wire fit: the worst setup endpoints on the global route's estimates, timed
+# again on the extracted wires of the same database
+FIT_ODB ?= $(RESULTS)/6_final.odb
+FIT_ESTIMATE ?= $(RESULTS)/5_1_grt_estimate_global_routing_slow.spef
+FIT_EXTRACTED ?= $(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef
+fit-check:
+	FIT_ODB=$(FIT_ODB) FIT_ESTIMATE=$(FIT_ESTIMATE) FIT_EXTRACTED=$(FIT_EXTRACTED) \
+		FIT_SDC=$(CURDIR)/constraints/func.sdc \
+		openroad -exit -no_splash -threads 4 scripts/fit_check.tcl
 
 utilization:
 	$(PYTHON_EXE) scripts/utilization.py $(PLACED_ODB)
