@@ -1,6 +1,7 @@
 # Scan-shift hold ECO and routing of the changes
 
 source $::env(SCRIPTS_DIR)/load.tcl
+source [file join [file dirname [file normalize [info script]]] unrouted.tcl]
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/5_eco_func.odb
 
@@ -111,6 +112,29 @@ if {[repair_antennas]} {
   detailed_route {*}$route_args
 }
 check_antennas -report_file $::env(REPORTS_DIR)/5_eco_antennas.log
+
+# Route again any net that the incremental route left without wires
+# In variant e10, 739 nets that the functional step had created or changed
+# ended with neither wire nor route guide, although they were marked like the
+# 14,081 that were routed. They are marked once more in a second incremental
+# route, and the stage stops if any is still open.
+set open_nets [unrouted_nets $block]
+utl::info FLW 84 "ECO found [llength $open_nets] nets without wires after detailed routing"
+if {[llength $open_nets] > 0} {
+  global_route -start_incremental
+  foreach name $open_nets {
+    set net [$block findNet $name]
+    set iterm [lindex [$net getITerms] 0]
+    $iterm disconnect
+    $iterm connect $net
+  }
+  global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_2.rpt
+  detailed_route {*}$route_args
+  set open_nets [unrouted_nets $block]
+  if {[llength $open_nets] > 0} {
+    utl::error FLW 85 "ECO left [llength $open_nets] nets without wires: [lrange $open_nets 0 4]"
+  }
+}
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
@@ -118,8 +142,7 @@ check_placement
 # Write the routed database before extraction
 # Extraction drops the detailed router's patches, and a database written
 # after it failed sign-off's routing check with 21,748 Metal2 minimum-area
-# markers (variant e10). The 740 open nets of that check, between buffers
-# that the stage added, are not explained by this.
+# markers (variant e10).
 orfs_write_db $::env(RESULTS_DIR)/5_route_eco.odb
 
 # Report the shift mode with the new wires

@@ -320,7 +320,20 @@ database, and extraction drops the detailed router's patches, which
 explains the minimum-area markers; ``flow/eco_route.tcl`` now writes the
 database first. The open nets lie between buffers that the stage added
 (``u_buf_write/fanout30107/A`` does not reach ``fanout30108/A``), and their
-cause is not found. The stage was not run again. Sign-off's LVS check of e10 finds the same
+cause is not found.
+
+Read again in e10's final database, five of the open nets (``net39575``,
+``net39576``, ``u_buf_write/net39555``, ``net39966``, ``net39558``) have
+neither a wire nor a route guide. Each is driven by a buffer that the stage
+added (``fanout39584``, ``fanout39585``, ``fanout39564``, ``fanout39567``,
+``hold39975``), and each is in ``5_eco_nets.txt``, so the routing step marked
+it like the 14,081 nets that were routed, and the incremental global route
+still gave it no guide. The database holds 739 signal nets of two or more
+pins without any wire, and run ``full`` 10's final database holds none
+(``flow/unrouted.tcl``, read on both). The routing step now counts such nets
+after detailed routing, marks them in a second incremental route, and stops
+with FLW-0085 if any is still open, so that the stage can no longer write a
+database with open nets. This has not run inside the stage. The stage was not run again. Sign-off's LVS check of e10 finds the same
 740 open nets (``net39562`` in three pieces, the smallest at
 ``u_buf_read/_3207_/A``) and passes its other ten items, so the GDS matches
 the database apart from those opens. It takes the worst
