@@ -27,4 +27,12 @@ proc ::repair_timing_helper { args } {
   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -repair_tns 100 -match_cell_footprint -verbose
   utl::info FLW 91 [format "Global route after repair: worst setup slack %.3f ns, hold %.3f ns" \
     [sta::worst_slack -max] [sta::worst_slack -min]]
+
+  # Let the stage's later incremental routes keep a small overflow
+  # The release run stopped with GRT-0232 on the incremental route after this
+  # repair, at five gcells in the write scheduler and packer with an overflow
+  # of one track each, after 2 h 12 min. Detailed routing clears overflow of
+  # that size. The stage passes this list to each incremental route.
+  upvar 1 res_aware route_args
+  lappend route_args -allow_congestion
 }
