@@ -2,18 +2,24 @@
 
 const
   NumChannels: 2;
-  RegionSize: 4;
+  RegionSize: 3;
   MaxBurst1: 2;
   MaxBurst2: 1;
   GrantLimit: 6;
-  DescriptorSlots: 3;
+  DescriptorSlots: 2;
   LinkDepth: 2;
   StatusDepth: 2;
   WriteQueueSize: 2;
   MaxFaults: 1;
+  MaxLosses: 1;
+  StatusSlots: StatusDepth + 1;
+
+  -- rule and its amendments
   CreditReset: true;
   SourceStopsInTime: true;
-  StatusSlots: StatusDepth + MaxFaults;
+  CancelLateGrant: true;
+  SatisfiedBeforeRun: true;
+  RequestAfterLoss: true;
 
 type
   Channel: scalarset(NumChannels);
@@ -67,9 +73,13 @@ var
 
   -- credit unit
   held: array [Channel] of Credit;
+  applying: array [Channel] of Credit;
 
-  -- link faults and the credit reset
+  -- link faults, status losses and the credit reset
   faults: 0..MaxFaults;
+  losses: 0..MaxLosses;
+  requestDue: boolean;
+  runDue: boolean;
   framingRun: boolean;
   interrupted: array [Channel] of boolean;
   owed: array [Channel] of boolean;
@@ -102,9 +112,14 @@ var total: 0..NumChannels*MaxBurst1;
 begin
   total := 0;
   for c: Channel do
-    total := total + held[c];
+    total := total + held[c] + applying[c];
   endfor;
   return total;
+end;
+
+function resetting(): boolean;
+begin
+  return CreditReset & (runDue | framingRun);
 end;
 
 function owedCount(): 0..NumChannels;
@@ -121,7 +136,7 @@ end;
 
 function canGrant(c: Channel; grant: Credit): boolean;
 begin
-  return held[c] = 0
+  return held[c] = 0 & applying[c] = 0
          & RegionSize - fill[c] >= grant;
 end;
 
@@ -159,6 +174,17 @@ begin
     endif;
   endfor;
   return total;
+end;
+
+function headReady(): boolean;
+begin
+  if statusCount = 0 then
+    return false;
+  endif;
+  if statusQueue[0].status = Framing then
+    return true;
+  endif;
+  return applying[statusQueue[0].channel] = 0;
 end;
 
 function framingInFlight(): boolean;
@@ -286,8 +312,26 @@ procedure resetCredit();
 begin
   for c: Channel do
     held[c] := 0;
+    if CancelLateGrant then
+      applying[c] := 0;
+    endif;
   endfor;
-  startFraming();
+  if !framingRun then
+    runDue := true;
+  endif;
+end;
+
+procedure loseLanes();
+begin
+  while linkCount > 0 do
+    popLink();
+  endwhile;
+  closeOpenPackets();
+  if CreditReset then
+    resetCredit();
+  else
+    startFraming();
+  endif;
 end;
 
 
@@ -297,6 +341,7 @@ begin
     sourceCredit[c] := 0;
     sourceOpen[c] := false;
     held[c] := 0;
+    applying[c] := 0;
     interrupted[c] := false;
     owed[c] := false;
     packetOpen[c] := false;
@@ -312,6 +357,9 @@ begin
   undefine statusQueue;
   statusCount := 0;
   faults := 0;
+  losses := 0;
+  requestDue := false;
+  runDue := false;
   framingRun := false;
   undefine link;
   linkCount := 0;
@@ -331,6 +379,7 @@ end;
 ruleset c: Channel do
   rule "send Starving or Hungry"
     !framingRun
+    & !(SatisfiedBeforeRun & runDue)
     & statusCount < StatusDepth
     & ((canGrant(c, MaxBurst1) & sharedRoom(MaxBurst1))
        | (canGrant(c, MaxBurst2) & sharedRoom(MaxBurst2)))
@@ -346,13 +395,26 @@ ruleset c: Channel do
     endif;
     statusQueue[statusCount].channel := c;
     statusCount := statusCount + 1;
-    held[c] := grant;
+    applying[c] := grant;
+  end;
+endruleset;
+
+-- Sink: apply a grant after its status has left
+-- The source cannot act on the status before this, but a credit reset can
+-- fall in between.
+ruleset c: Channel do
+  rule "credit unit applies a grant"
+    applying[c] > 0
+  ==>
+  begin
+    held[c] := applying[c];
+    applying[c] := 0;
   end;
 endruleset;
 
 -- Source: act on the oldest status in flight
 rule "source takes a status"
-  statusCount > 0
+  headReady()
 ==>
 var c: Channel;
 begin
@@ -391,8 +453,8 @@ ruleset c: Channel; eop: boolean do
     block.channel := c;
     block.sop := !sourceOpen[c];
     block.eop := eop;
-    -- a lane that reaches the port during a run is dropped at once
-    if !(CreditReset & framingRun) then
+    -- drop a lane that reaches the port during a credit reset
+    if !resetting() then
       pushLink(block);
     endif;
     sourceCredit[c] := sourceCredit[c] - 1;
@@ -461,22 +523,46 @@ rule "link fault"
 ==>
 begin
   faults := faults + 1;
-  while linkCount > 0 do
-    popLink();
-  endwhile;
-  closeOpenPackets();
-  if CreditReset then
-    resetCredit();
-  else
-    startFraming();
-  endif;
+  loseLanes();
+end;
+
+-- Source: a DIP-2 error loses the statuses of one pass
+rule "source loses a status to a DIP-2 error"
+  losses < MaxLosses & headReady() & statusQueue[0].status != Framing
+==>
+begin
+  losses := losses + 1;
+  for i: 0..StatusSlots-2 do
+    statusQueue[i] := statusQueue[i+1];
+  endfor;
+  undefine statusQueue[StatusSlots-1];
+  statusCount := statusCount - 1;
+  requestDue := RequestAfterLoss;
+end;
+
+-- Source: request a credit reset by a control word with a wrong DIP-4
+rule "source requests a credit reset"
+  requestDue
+==>
+begin
+  requestDue := false;
+  loseLanes();
+end;
+
+-- Status port: start the framing run a few cycles after the credit reset
+rule "status port starts the framing run"
+  runDue & statusCount < StatusSlots
+==>
+begin
+  runDue := false;
+  startFraming();
 end;
 
 -- Status port: end the framing run
 -- The run outlasts the source's last lane after its third framing word, so
 -- it ends only once the source has taken the run.
 rule "status port ends the framing run"
-  framingRun
+  framingRun & !runDue
   & (!CreditReset | !SourceStopsInTime | !framingInFlight())
 ==>
 begin
@@ -600,18 +686,19 @@ invariant "fill counts the used segments"
   forall c: Channel do fill[c] = segmentsUsed(c) endforall;
 
 invariant "source never holds more than the sink counts"
-  CreditReset & framingRun
+  resetting()
   | forall c: Channel do
-      sourceCredit[c] + blocksInFlight(c) + grantsInFlight(c) <= held[c]
+      sourceCredit[c] + blocksInFlight(c) + grantsInFlight(c)
+        <= held[c] + applying[c]
     endforall;
 
 invariant "nothing is counted through the framing run"
-  CreditReset & framingRun
+  resetting()
   -> linkCount = 0 & forall c: Channel do held[c] = 0 endforall;
 
 invariant "counted credit fits the free segments"
   forall c: Channel do
-    held[c] <= RegionSize - fill[c]
+    held[c] + applying[c] <= RegionSize - fill[c]
   endforall;
 
 invariant "descriptors stay within the queue"
@@ -627,23 +714,28 @@ invariant "a queued descriptor has every segment written"
       endforall
   endforall;
 
+-- Waive the two checks of a stuck address while the source owes its request.
 invariant "credit that nobody holds is not counted"
-  forall c: Channel do
-    sourceCredit[c] + blocksInFlight(c) + grantsInFlight(c) = 0 -> held[c] = 0
-  endforall;
+  requestDue
+  | forall c: Channel do
+      sourceCredit[c] + blocksInFlight(c) + grantsInFlight(c) = 0
+      -> held[c] + applying[c] = 0
+    endforall;
 
 invariant "a channel with an open packet can be granted again"
-  forall c: Channel do
-    !(sourceOpen[c] & sourceCredit[c] = 0 & blocksInFlight(c) = 0
-      & grantsInFlight(c) = 0
-      & packetOpen[c] & !discarding[c] & fill[c] = packetStored[c]
-      & !canGrant(c, MaxBurst1) & !canGrant(c, MaxBurst2))
-  endforall;
+  requestDue
+  | forall c: Channel do
+      !(sourceOpen[c] & sourceCredit[c] = 0 & blocksInFlight(c) = 0
+        & grantsInFlight(c) = 0
+        & packetOpen[c] & !discarding[c] & fill[c] = packetStored[c]
+        & !canGrant(c, MaxBurst1) & !canGrant(c, MaxBurst2))
+    endforall;
 
 invariant "an address that nobody holds credit for is granted when there is room"
-  forall c: Channel do
-    !framingRun
-    & sourceCredit[c] + blocksInFlight(c) + grantsInFlight(c) = 0
-    & RegionSize - fill[c] >= MaxBurst2 & sharedRoom(MaxBurst2)
-    -> canGrant(c, MaxBurst2)
-  endforall;
+  requestDue
+  | forall c: Channel do
+      !framingRun & !runDue
+      & sourceCredit[c] + blocksInFlight(c) + grantsInFlight(c) = 0
+      & RegionSize - fill[c] >= MaxBurst2 & sharedRoom(MaxBurst2)
+      -> canGrant(c, MaxBurst2)
+    endforall;
