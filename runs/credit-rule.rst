@@ -23,62 +23,186 @@ Rule
 ----
 
 The rule below is a proposal. Neither the RTL nor the interface document
-holds it yet, and its review found six cases that break it
-(runs/credit-review.rst), so it needs the amendments listed there before the
-RTL is written.
+holds it yet. It contains the amendments for cases 1 to 7 of "Review of the
+credit reset".
 
-Every event that can lose lanes becomes a credit reset. The block sets ``held`` to 0 for every
-address, closes every open packet, and sends framing for at least 32
-``stat_clk`` cycles (the DISABLE state of the status channel). It drops every
-lane that reaches ``spi_data`` until the run ends. The source, on the third
-framing word in a row, discards its credit for every address, drops its open
-packets and sends its last data lane within 24 ``stat_clk`` cycles. Three
-framing words in a row never occur in a running status sequence. The rows of
-"Requests that meet" for ``STAT_EN``, loss of sync, link reset and dropped
-lanes would follow the rule, and the restriction on asserting ``rst_spi_n``
-only after 24 idle cycles would be removed.
+Every event that can lose lanes, or lose a grant on its way to the source,
+becomes a credit reset. Both sides then discard every credit, and a run of
+framing on the status channel tells the source when to do so.
+
+Events
+~~~~~~
+
+A credit reset starts in the ``clk_core`` cycle in which the block sees one of
+these events:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Framing run
+   * - Control word with a DIP-4 error
+     - 32 ``stat_clk`` cycles
+   * - Loss of sync, or ``rst_spi_n``
+     - While the decoder is out of sync, and at least 32 ``stat_clk`` cycles
+   * - ``CONTROL.STAT_EN`` cleared
+     - 32 ``stat_clk`` cycles, then passes with every channel Satisfied
+       while ``STAT_EN`` is 0
+
+Setting ``STAT_EN`` again is not a credit reset. Normal statuses resume from
+the next pass, and ``held`` of every channel is still 0 at that point.
+
+What the block does
+~~~~~~~~~~~~~~~~~~~
+
+From the ``clk_core`` cycle of the credit reset:
+
+#. ``held`` is set to 0 for every address and kept at 0 until the last framing
+   word of the run has left ``stat_data``. A grant whose status has already
+   left but that the credit unit has not yet applied is cancelled (case 1).
+#. Every status word that leaves ``stat_data`` before the first framing word
+   of the run is Satisfied ("10") (case 2). The first framing word must leave
+   within 3 ``stat_clk`` cycles of the credit reset, the bound of a status
+   change in "FIFO status output".
+#. Every open packet is closed as errored.
+#. Every lane that has not yet reached the packer is dropped, including the
+   lanes in ``spi_fifo`` and ``spi_decode`` (case 7). The drop goes on for
+   every lane that reaches ``spi_data`` until 9 ``clk_core`` cycles after
+   the last framing word of the run, which covers the input latency from
+   ``spi_data`` to the packer.
+#. The active copies of ``CALENDAR``, ``CAL_LEN``, ``CAL_M``, ``MAXBURST1``
+   and ``MAXBURST2`` are loaded from the registers (case 5). A write to one
+   of them is replied and read back at once, but the status port and the
+   credit unit use it only from the next credit reset. ``GRANT_LIMIT`` still
+   takes effect at once.
+#. If the event was ``STAT_EN`` cleared, the passes after the 32-cycle run
+   report every channel as Satisfied and address 255 as usual, so the command
+   that sets ``STAT_EN`` again can be granted and taken (case 4).
+
+A second credit reset during a run clears ``held`` again and restarts the
+count of 32 cycles.
+
+What the source must do
+~~~~~~~~~~~~~~~~~~~~~~~
+
+On the third framing word in a row, the source discards its credit for every
+address, drops its open packets, loads its own calendar and MaxBurst values,
+and sends its last data lane within 24 ``stat_clk`` cycles. Three framing
+words in a row never occur in a running status sequence. A dropped packet is
+sent again from its SOP, except on address 255, where only the commands whose
+replies have not arrived are sent again (case 6). Every command that reached
+the block ahead of the credit reset is executed and replied, and the source
+tells them apart by their tags.
+
+After a pass with a DIP-2 error, the source sends one control word with a wrong
+DIP-4 (an idle control word will do), which is a credit reset (case 3). It is
+counted in ``DIP4_ERRORS``, and one wrong word leaves the decoder in sync.
+
+To change the calendar or the MaxBurst values, write the new values and then
+clear ``STAT_EN``, so both sides take them at the same credit reset.
+
+Timing
+~~~~~~
+
+Count ``stat_clk`` cycles from the first framing word of the run. The source
+takes the third word at cycle 2, and its last lane reaches ``spi_data`` by
+cycle 26. The last framing word leaves at cycle 31 or later, 5 ``stat_clk``
+cycles (20 ``clk_core`` cycles) later. The next pass cannot grant before its
+first status, 4 ``clk_core`` cycles after the last framing word, so the end of
+the drop window has room for the 2 cycles by which the synchronizer can move
+it. For a lane that reaches ``spi_data`` within one ``stat_clk`` cycle after
+the last framing word, the outcome is free, because no compliant source sends
+one.
+
+Checks
+~~~~~~
+
+A testbench can check the rule as follows. The rows of "Requests that meet"
+for ``STAT_EN``, loss of sync, link reset and dropped lanes would follow these
+outcomes, and the restriction on asserting ``rst_spi_n`` only after 24 idle
+cycles would be removed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Cases
+   * - ``held`` of every address is 0 from the credit reset to the last
+       framing word of the run
+     - 1, 2
+   * - Every status between the credit reset and the first framing word is
+       Satisfied, and that word leaves within 3 ``stat_clk`` cycles
+     - 2
+   * - No lane reaches the packer from the credit reset until 9 ``clk_core``
+       cycles after the last framing word
+     - 7
+   * - After one control word with a wrong DIP-4, every address that the
+       source holds no credit for is granted again within one pass of the run
+       end, and ``STATUS`` still reads in sync
+     - 3
+   * - After ``STAT_EN`` is cleared, 32 framing words, then passes with every
+       channel Satisfied, and a command on address 255 that sets ``STAT_EN``
+       is executed
+     - 4
+   * - A ``CALENDAR`` or MaxBurst write changes no status and no grant size
+       until the next credit reset
+     - 5
+   * - Commands on address 255 are executed and replied once each across a
+       credit reset
+     - 6
+   * - No ``CREDIT_OVERRUN`` and no channel left at Satisfied with room in its
+       region, after any of the events above, with a compliant source
+     - all
+
+Cases 1 to 3 are checked by the credit model below, with the rest of the rule
+in it. Cases 4 to 7 rest on argument and on reading the RTL in "Review of the
+credit reset", and the model assumes the amendment for case 7, since its
+fault empties the link.
 
 Model runs
 ----------
 
-``model/credit_reset.m`` is ``model/credit.m`` with a link fault (link reset, loss of sync, DIP-4 error
-or ``STAT_EN`` cleared), at most one per trace, which loses the blocks in
-flight and closes the open packets. The status channel carries the framing
-run in order with the grants, and the source acts on it. Two constants select
-the rule (``CreditReset``) and the source's stop within the run
-(``SourceStopsInTime``). Every run built
-the model as ``make -C model model`` does, with 4 threads. ``make model``
-checks ``model/credit.m`` alone, the rule that the RTL implements.
+``model/credit_reset.m`` is ``model/credit.m`` with a credit reset. It now
+holds three lags and losses of the block that the first form left out:
 
-Without the rule the checker finds the leak at once:
+* A grant is applied in a separate step after its status has left
+  (``credit unit applies a grant``). The source cannot take the status before
+  that step, but a link fault can fall in between.
+* The framing run starts in a separate step after the credit reset
+  (``status port starts the framing run``). A status can leave in between.
+* The source can lose one status to a DIP-2 error, and must then request a
+  credit reset (``source requests a credit reset``) at any later point. The
+  request is a second credit reset in the same trace, independent of the one
+  link fault.
 
-.. code-block:: text
+Three constants select the amendments (``CancelLateGrant``,
+``SatisfiedBeforeRun`` and ``RequestAfterLoss``), beside the two of the first
+form (``CreditReset`` and ``SourceStopsInTime``). The invariant "nothing is
+counted through the framing run" covers the whole span from the credit reset
+to the end of the run. The two invariants that describe a stuck address are
+waived only while a request is owed.
 
-   invariant "credit that nobody holds is not counted" failed
-   Rule "send Starving or Hungry", c: Channel_1 fired.
-   held[Channel_1]:2
-   Rule "send Starving or Hungry", c: Channel_0 fired.
-   held[Channel_0]:1
-   Rule "source takes a status" fired.
-   sourceCredit[Channel_1]:2
-   Rule "source sends a block", c: Channel_1, eop: false fired.
-   Rule "source sends a block", c: Channel_1, eop: false fired.
-   linkCount:2
-   Rule "link fault" fired.
-   linkCount:0
+On one thread the first form of the model, with a region of 4 segments and 3
+descriptor slots, did not end within 10 minutes (17.2 million states explored
+at 600 s). With the lags added, a region of 3 and 3 descriptor slots still had
+0.4 million states queued at 5.8 million explored when it was stopped at
+200 s. The model therefore has a region of 3 segments and 2 descriptor
+slots. The shared limit
+then allows one Starving grant or two Hungry grants at a time, so a full grant
+on both channels at once is no longer covered.
 
-Channel 1 is left with ``held`` at 2 while the source holds nothing and the
-link is empty.
+Every run used one thread, with a limit of 10 minutes and ``BUILD`` set to a
+folder outside the checkout:
 
-With the rule but a run that may end before the source has seen it, the source
-keeps credit that the block no longer counts:
+.. code-block:: sh
 
-.. code-block:: text
+   make -C model credit-reset BUILD=$BUILD THREADS=1 TIME_LIMIT=600
 
-   invariant "source never holds more than the sink counts" failed
-   Rule "send Starving or Hungry", c: Channel_1 fired.
-   Rule "link fault" fired.
-   Rule "status port ends the framing run" fired.
+The target checks the model and then builds a copy without each amendment, in
+which the amendment's own invariant must fail. The runs with
+``CreditReset`` or ``SourceStopsInTime`` false, and the two leak runs, used
+the same sed on a copy, the leak runs also replacing the invariant "nothing is
+counted through the framing run" by ``true``.
 
 .. list-table::
    :header-rows: 1
@@ -87,39 +211,73 @@ keeps credit that the block no longer counts:
      - States
      - Time
      - Result
-   * - Before the change, no fault
-     - 4,019,622
-     - 36 s
+   * - All amendments
+     - 3,166,086
+     - 100 s
      - pass
-   * - Fault, no credit reset
-     - 65
+   * - ``CancelLateGrant`` false (case 1)
+     - 9
      - 0 s
-     - fail, leak above
-   * - Fault, credit reset, run may end early
-     - 13
+     - fail, "nothing is counted through the framing run"
+   * - As above, without that invariant
+     - 54
+     - 1 s
+     - fail, "credit that nobody holds is not counted"
+   * - ``SatisfiedBeforeRun`` false (case 2)
+     - 14
      - 0 s
-     - fail, source above the count
-   * - Fault, credit reset
-     - 23,441,986
-     - 246 s
-     - pass
+     - fail, "nothing is counted through the framing run"
+   * - As above, without that invariant
+     - 105
+     - 0 s
+     - fail, "credit that nobody holds is not counted"
+   * - ``RequestAfterLoss`` false (case 3)
+     - 7
+     - 0 s
+     - fail, "credit that nobody holds is not counted"
+   * - ``CreditReset`` false
+     - 18
+     - 0 s
+     - fail, "credit that nobody holds is not counted"
+   * - ``SourceStopsInTime`` false
+     - 21
+     - 0 s
+     - fail, "source never holds more than the sink counts"
 
-The passing model checks, besides the earlier invariants, that ``held`` and the
-link are empty through a run, and that an address for which nobody holds
-credit is granted as soon as its region and the shared pool have room.
+Without the cancelled grant, a grant whose status left before the link fault
+is applied after it, inside the run:
+
+.. code-block:: text
+
+   invariant "nothing is counted through the framing run" failed
+   Rule "send Starving or Hungry", c: Channel_1 fired.
+   applying[Channel_1]:2
+   Rule "link fault" fired.
+   runDue:true
+   Rule "credit unit applies a grant", c: Channel_1 fired.
+   held[Channel_1]:2
+
+With that invariant replaced, the same trace goes on to the leak. The source
+takes the grant and spends it, its two blocks are dropped in the run, and
+channel 1 keeps ``held`` at 2 with no credit anywhere. Without
+``SatisfiedBeforeRun`` a grant is sent after the fault and before the run, and
+the trace ends the same way on channel 0. Without ``RequestAfterLoss`` the
+source loses the status of a Starving grant that has been applied, and the
+check fails at once.
+
+``make model`` still checks ``model/credit.m`` alone, the rule that the RTL
+implements.
 
 Not checked
 -----------
 
-The time bound is modelled only as an order: the run ends after the source has
-taken it, and a lane that the source sends during the run never reaches the
-packer. The figures of 24 and 32 cycles rest on the source's stated stop and
-on the block's input latency, which the RTL still has to meet. The model
-allows one fault per trace, so two faults close together are not covered.
-Rumur's own liveness check was tried on an earlier, larger form of this model
-and was stopped, because its second pass would have taken far longer than five
-minutes. Recovery is therefore checked as the invariant above. Lost or errored
-status frames at the source (a DIP-2 error) can still leave a grant counted
-that the source never received. That leak is outside this rule. The RTL and
-the testbench source are not changed, so the ``link_reset`` run still
-fails.
+The time bounds of 3, 24, 32 and 9 cycles are modelled only as an order and
+rest on the review's count of the RTL latency, which has not been simulated.
+The model has one link fault and one lost status per trace, so two faults
+close together and a loss of a whole pass with several grants are not
+covered. It has no ``STAT_EN``, calendar or MaxBurst registers and no address
+255 command buffer, so cases 4, 5 and 6 rest on argument, and so does case 7,
+since the model drops every lane in flight at a fault. Queue overflow at a
+credit reset is not checked, because the model still waives "descriptors
+stay within the queue" when nothing is counted. The RTL and the testbench
+source are not changed, so the ``link_reset`` run still fails.
