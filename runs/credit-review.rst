@@ -341,4 +341,8 @@ Cases 4 to 7 and 9 to 11 rest on argument and on reading ``credit``,
 latency in case 10 is counted from the RTL and has not been simulated. No
 model has two faults in one trace, the refusal of new packets, or address
 255 with its command buffer. The amendments are proposals and are not yet in
-the interface or the model.
+the interface.
+
+The rule of "Credit reset after lost lanes" now contains the amendments of
+cases 1 to 7, and its model checks those of cases 1 to 3 on one thread at a
+smaller region (3 segments, 2 descriptor slots).
