@@ -274,6 +274,15 @@ stage was not reached.
      - routing check: 740 open nets, 21,748 Metal2 minimum-area markers; LVS: the same 740 opens; 1 antenna net
      - 462 slew pins, 200 capacitance pins
 
+   * - release 1.0, ``make signoff`` from a clean checkout of a03636b (``NUM_CORES=14``)
+     - global route, stopped with GRT-0232 on the incremental route after repair
+     - -5.480 before repair, -2.266 after timing and hold repair (fitted global-route estimates)
+     - -
+     - -0.183 after repair
+     - none after the full route; five gcells of one track each on the incremental route
+     - -
+     - -
+
 Records: ``floorplan-grid.rst`` (stand-in netlist), ``base-place.rst`` (first
 full-size placement), ``place-regions.rst`` (timing-driven placement against
 the region guides), ``place-scan.rst`` (placement with the chains stitched),
@@ -297,4 +306,4 @@ tree, upsizing, chain removal and useful skew), ``closure.rst`` (variants
 port leaves, the clock budget and the routed run), ``views.rst`` (hand-off
 views, crossing arrivals and the four-state simulation of the final
 netlist), ``credit-rule.rst`` and ``credit-review.rst`` (the proposed credit
-reset and its review).
+reset and its review), ``release-1.0.rst`` (the release run).

@@ -10,59 +10,55 @@ is one flat level, `espinho`, in IHP SG13G2 at 166.67 MHz.
 
 ![Placed layout](doc/layout.png)
 
-The picture shows run `full` 10 after routing: the front end and write
+The picture shows run `full` 10 after routing, the best routed database, since the release run made none: the front end and write
 scheduler west (blue), the buffer macros in two columns of four with their
 pin channels, the read scheduler and encapsulator east (green) with the
 descriptor macro below the keep-out (red), the control units in the south
 strip (brown), and tree and repair buffers (purple). It is drawn by
 `make picture` from `6_final.odb`.
 
-**Status: not signed off.** The RTL is frozen at commit 57bc7c7, with the
-outline that its synthesis gives: die 3,851.04 x 2,577.96 um, 3:2
-(doc/specification.rst, RTL freeze). Run `full` 10 rebuilt the frozen RTL
-from a clean build folder to GDS and ran the sign-off command once, whole,
-in both modes at every corner (runs/full-10.rst). It ended `SIGNOFF FAIL`
-with 24 checks passing, DRC and LVS among them. Slack, electrical limits,
-clock port skew and the input-rate goal were open, on a database with no
-repair after the tree.
+**Status: not signed off.** Release 1.0 (tag `v1.0`) is not signed off.
+Its release run, `make signoff` from a clean checkout of commit a03636b,
+stopped in the global route stage with GRT-0232: the incremental route after
+timing and hold repair found five gcells with an overflow of one track each,
+so no routed database, GDS or view was made, and the sign-off run ended
+`SIGNOFF FAIL` for want of a final database (runs/release-1.0.rst). Up to
+that point the release run read -5.48 ns of setup at global routing before
+repair and -2.27 ns after it, the best global-route figure of any run. The
+flow now lets those incremental routes keep small overflow for detailed
+routing (commit dd3f940), which has not yet run.
 
-The flow has since changed, and no database of the present flow has been
-routed (runs/closure.rst):
+The RTL is frozen at commit 57bc7c7, with the outline that its synthesis
+gives: die 3,851.04 x 2,577.96 um, 3:2 (doc/specification.rst, RTL freeze).
+The best routed database is still that of run `full` 10, which rebuilt the
+frozen RTL to GDS with the flow of its own commit and ran the sign-off
+command once, whole, in both modes at every corner (runs/full-10.rst). It
+ended `SIGNOFF FAIL` with 24 checks passing, DRC and LVS among them. Slack,
+electrical limits, clock port skew and the input-rate goal were open, on a
+database with no repair after the tree. The figures in the table below are
+those of run `full` 10 unless a row names another run.
 
-- every stage estimates wires with values fitted to run `full` 10's
-  extracted wires, placement and the tree included; on them the tree of
-  run `repair` h reads -0.770 ns, not the -0.167 ns that the kit's values
-  gave;
-- the clock trunk has a buffer every 1,000 um rather than 500 um, useful
-  skew is bounded by the latest register arrival of its clock, and the port
-  registers are balanced on their leaves. After the tree, clk_core reads
-  -0.459 ns (TNS -20.7 ns) and clk_spi +0.249 ns on the fitted values
-  (variant `closure` c4);
-- repair at global routing runs in the same rounds as after the tree.
-  The global route of c4 has no overflow; before repair it reads
-  -5.45 ns on long packer nets with small drivers, and the design repair
-  to a 1 ns slew and upsizing bring it to -3.36 ns. The timing repair that
-  follows stopped with an estimator error (EST-0104) in four tries, each
-  after a different step of the project's own, so no database of the
-  present flow is routed;
-- the ECO stage now reroutes what it changes without a router error. On
-  run `full` 10 (variant `e10`) it took setup from -10.42 to -7.42 ns, but
-  sign-off's routing check found 740 open nets and minimum-area markers in
-  its database, so the stage is still off.
+Open items of the release:
 
-The clock tree misses its insertion and skew targets at its root cause:
-the gated registers of the write queue lie across the whole west region, so
-the tree below each gate takes 1.16 ns where the budget leaves 0.65 ns
-(doc/specification.rst, Clock tree).
-
-The testbench now covers each reset alone in mid-traffic. A link reset in
-mid-burst leaves some channels without credit until a core reset, since the
-block never charges the blocks that the reset drops. That run fails and
-stays in as a listed miss, with coverage and mutants pending on it. A credit
-reset that would close the leak was modelled and then broken six ways in
-review (runs/credit-rule.rst, runs/credit-review.rst), so the RTL is
-unchanged. The input rate with traffic on one channel or four is well below
-9.95 Gb/s (doc/specification.rst, Throughput).
+- timing closure: setup, recovery, hold and the `stat_clk` output hold in
+  shift, slew and capacitance, on run `full` 10 (`signoff/pending`);
+- the clock tree misses its insertion and skew targets at its root cause:
+  the gated registers of the write queue lie across the whole west region,
+  so the tree below each gate takes 1.16 ns where the budget leaves 0.65 ns
+  (doc/specification.rst, Clock tree), and the port registers spread more
+  than the sign-off port-register skew allows;
+- the ECO stage is off: on run `full` 10 it took setup from -10.42 to
+  -7.42 ns but left 740 open nets (runs/closure.rst);
+- a link reset in mid-burst leaves some channels without credit until a
+  core reset, since the block never charges the blocks that the reset drops.
+  That run fails and stays in as a listed miss, with coverage and mutants
+  pending on it. A credit reset that closes the leak is written and amended
+  for the seven breaks of its review, and its Murphi model passes with the
+  amendments (runs/credit-rule.rst), but the RTL and the interface do not
+  hold it yet;
+- the input rate with traffic on one channel or four is well below
+  9.95 Gb/s (doc/specification.rst, Throughput), and the full-load rate
+  reads 9,949 Mb/s against 9,950.
 
 Every miss stands in `signoff/pending` with its figure. The block is not
 filled with metal: the chip fills after assembly and checks the density
@@ -73,6 +69,8 @@ out (doc/integration.rst, Fill and density).
 
 | Target | Requirement | Measured | Source |
 |---|---|---|---|
+| Release run, `make signoff` from a clean checkout | `SIGNOFF PASS` | `SIGNOFF FAIL`: the flow stopped in global routing (GRT-0232), so no final database; design, size and latency pass, bench 15 of 16 | release 1.0 at commit a03636b (runs/release-1.0.rst) |
+| Setup at global routing, after repair | within about 0.3 ns before detailed routing | -2.266 ns, hold -0.183 ns (-5.480 ns before repair) | release 1.0 at commit a03636b |
 | 1,518-byte frame on the mapper port | at most 192 cycles | 192 | run `full` 10, full sign-off run (`signoff-full`), FIGURE frame_cycles |
 | SPI-4.2 input rate, frames of 256 bytes and up | at least 9,950 Mb/s | 9,949 | run `full` 10, full sign-off run, FIGURE input_mbps |
 | Input rate, traffic on one channel and on four | at least 9,950 Mb/s | 2,157 and 7,322 Mb/s: a channel gets MaxBurst1 blocks per round trip of a grant | runs `rate_one` and `rate_four` (`tb-rates`, runs/verification.rst), by hand |
