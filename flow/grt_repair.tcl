@@ -1,5 +1,7 @@
 # Timing repair on the global route
 
+set ::grt_repair_dir [file dirname [file normalize [info script]]]
+
 # Replace the stock repair steps of the global route stage
 # The stock repair after global routing took 1 h 40 min in run full 8. The
 # stage calls these two procedures in its own repair slot, ahead of its
@@ -24,6 +26,7 @@ proc ::repair_design_helper { } {
 proc ::repair_timing_helper { args } {
   repair_timing -setup -setup_margin 0 -repair_tns 100 -max_iterations $::env(GRT_REPAIR_ITERATIONS) \
     -match_cell_footprint -verbose
+  source [file join $::grt_repair_dir divided_removal.tcl]
   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -repair_tns 100 -match_cell_footprint -verbose
   utl::info FLW 91 [format "Global route after repair: worst setup slack %.3f ns, hold %.3f ns" \
     [sta::worst_slack -max] [sta::worst_slack -min]]

@@ -95,6 +95,7 @@ if {$::env(USEFUL_SKEW)} {
 repair_timing -setup -setup_margin 0 -repair_tns 100 -max_iterations 300 -match_cell_footprint -verbose
 
 # Repair hold, then legalize
+source [file join [file dirname [info script]] divided_removal.tcl]
 repair_timing_helper -hold
 detailed_placement
 

@@ -343,3 +343,75 @@ buffering moves still fail on the extracted wires (RSZ-0075), as in run
 ``full`` 10, so the long packer nets keep their small drivers, and one
 antenna round leaves one net. The recovery paths are untouched, because the
 reset release tree is repaired only as design repair sees it.
+
+Recovery into the divided clocks (variant rec)
+----------------------------------------------
+
+The worst path of the release tree before repair at global routing is a
+recovery path from ``u_clk_rst/control_reset`` (clk_core) to the reset pin of
+``u_cfg_regs/g_calendar[39].stored[5]`` (clk_qtr). It carries four
+``sg13g2_dlygate4sd3_1`` cells from the tree stage's hold repair, 3.1 ns at
+the slow corner. The tree's database holds 26 such cells on reset paths.
+
+The cause is the flow's session, which loads both corners. Its fast-corner
+removal check on that pin takes the slow corner's delay through the divider
+and its mux into the clk_qtr latency. The same check, with the fast corner
+alone loaded:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Capture clock path at the fast corner
+     - Both corners loaded
+     - Fast corner alone
+   * - ``clock_trunk_clk_core_port``
+     - 0.169 ns
+     - 0.069 ns
+   * - ``divider_count[1]`` clock to output
+     - 0.649 ns
+     - 0.264 ns
+   * - ``u_qtr_mux``
+     - 0.375 ns
+     - 0.151 ns
+   * - Removal slack on the pin
+     - 0.658 ns
+     - 1.395 ns
+
+So hold repair pays 0.73 ns for a latency that no corner has. With those 26
+cells taken out of the release tree's database, recovery at the slow corner
+went from -0.311 to +0.416 ns, and the worst removal check at the fast corner
+alone from +0.119 to -0.012 ns.
+
+The tree stage and the global route stage now leave removal from clk_core to
+the 1,210 reset pins of clk_half and clk_qtr out of their hold repair
+(``flow/divided_removal.tcl``, FLW-0093). The exception is the flow's alone.
+Sign-off times removal one corner at a time from ``constraints/func.sdc``.
+Variant rec reran the tree stage from the release run's placement, 4 threads,
+and was judged in one-corner sessions on the fitted wire values:
+
+.. list-table::
+   :header-rows: 1
+
+   * - After the tree
+     - Release tree
+     - Variant rec
+   * - Delay cells
+     - 5,969
+     - 5,943
+   * - Recovery, slow corner
+     - -0.311 ns
+     - +0.419 ns
+   * - Removal, fast corner
+     - +0.119 ns
+     - +0.085 ns
+   * - Setup, slow corner (TNS)
+     - -0.459 ns (-20.69 ns)
+     - -0.459 ns (-18.07 ns)
+   * - Hold, fast corner (TNS)
+     - -0.023 ns (-0.05 ns)
+     - -0.023 ns (-0.05 ns)
+
+Hold checks from clk_core into clk_half and clk_qtr data pins carry the same
+0.73 ns in the flow's session, where the fast corner's hold TNS reads
+-1.36 ns against -0.05 ns with that corner alone. They are still repaired as
+the flow sees them, so the delay cells that this adds on those paths remain.
