@@ -146,7 +146,11 @@ endif
 # global-route estimates and extracted wires
 export SLEW_MARGIN = 20
 export CAP_MARGIN = 20
-export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+# Antennas are repaired after detailed routing alone. The global route
+# stage's antenna repair inserted 446 diodes in the second release run, and
+# its incremental route, which the stock stage runs without -allow_congestion,
+# stopped the stage with GRT-0232 an hour later.
+export MAX_REPAIR_ANTENNAS_ITER_GRT =
 # Write the placement and global-route estimates as SPEF for the comparison
 # with the extracted wires (scripts/compare_parasitics.py)
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/post_grt.tcl
