@@ -14,6 +14,7 @@ module cfg_regs #(
     output logic        rpl_valid,
     input  logic        rpl_ready,
     input  logic        in_sync,
+    input  logic        restart,
     output logic        stat_en,
     output logic        fcs_en,
     output logic [7:0]  upi,
@@ -331,7 +332,8 @@ module cfg_regs #(
     end
 
     // MaxBurst1
-    logic burst1_clock;
+    logic       burst1_clock;
+    logic [6:0] burst1_value;
 
     clock_gate u_burst1_gate (
         .clk        (clk_qtr),
@@ -342,14 +344,15 @@ module cfg_regs #(
 
     always_ff @(posedge burst1_clock or negedge rst_n) begin
         if (!rst_n) begin
-            max_burst1 <= 7'd3;
+            burst1_value <= 7'd3;
         end else begin
-            max_burst1 <= current_data[6:0];
+            burst1_value <= current_data[6:0];
         end
     end
 
     // MaxBurst2
-    logic burst2_clock;
+    logic       burst2_clock;
+    logic [6:0] burst2_value;
 
     clock_gate u_burst2_gate (
         .clk        (clk_qtr),
@@ -360,9 +363,9 @@ module cfg_regs #(
 
     always_ff @(posedge burst2_clock or negedge rst_n) begin
         if (!rst_n) begin
-            max_burst2 <= 7'd2;
+            burst2_value <= 7'd2;
         end else begin
-            max_burst2 <= current_data[6:0];
+            burst2_value <= current_data[6:0];
         end
     end
 
@@ -385,7 +388,8 @@ module cfg_regs #(
     end
 
     // Calendar length
-    logic cal_len_clock;
+    logic       cal_len_clock;
+    logic [6:0] cal_len_value;
 
     clock_gate u_cal_len_gate (
         .clk        (clk_qtr),
@@ -396,14 +400,15 @@ module cfg_regs #(
 
     always_ff @(posedge cal_len_clock or negedge rst_n) begin
         if (!rst_n) begin
-            cal_len <= 7'(NUM_CHANNELS + 1);
+            cal_len_value <= 7'(NUM_CHANNELS + 1);
         end else begin
-            cal_len <= current_data[6:0];
+            cal_len_value <= current_data[6:0];
         end
     end
 
     // Calendar repetitions
-    logic cal_m_clock;
+    logic       cal_m_clock;
+    logic [3:0] cal_m_value;
 
     clock_gate u_cal_m_gate (
         .clk        (clk_qtr),
@@ -414,20 +419,47 @@ module cfg_regs #(
 
     always_ff @(posedge cal_m_clock or negedge rst_n) begin
         if (!rst_n) begin
-            cal_m <= 4'd1;
+            cal_m_value <= 4'd1;
         end else begin
-            cal_m <= current_data[3:0];
+            cal_m_value <= current_data[3:0];
         end
     end
 
     // Calendar entries
     logic [CALENDAR_ENTRIES-1:0][7:0] calendar;
+    logic [CALENDAR_ENTRIES-1:0][7:0] calendar_active;
+    logic                             active_clock;
+
+    // Load the active copies at a credit reset
+    // The status source and the credit unit use only these, so a write to
+    // the calendar or to MaxBurst reaches both sides of the link together.
+    clock_gate u_active_gate (
+        .clk        (clk_qtr),
+        .enable     (restart),
+        .test_enable(scan_en),
+        .gated_clk  (active_clock)
+    );
+
+    always_ff @(posedge active_clock or negedge rst_n) begin
+        if (!rst_n) begin
+            max_burst1 <= 7'd3;
+            max_burst2 <= 7'd2;
+            cal_len <= 7'(NUM_CHANNELS + 1);
+            cal_m <= 4'd1;
+        end else begin
+            max_burst1 <= burst1_value;
+            max_burst2 <= burst2_value;
+            cal_len <= cal_len_value;
+            cal_m <= cal_m_value;
+        end
+    end
 
     for (genvar k = 0; k < CALENDAR_ENTRIES; k++) begin : g_calendar
         localparam logic [7:0] RESET_ENTRY = (k < NUM_CHANNELS) ? 8'(k) : (k == NUM_CHANNELS) ? 8'd255 : 8'd0;
 
         logic       entry_clock;
         logic [7:0] stored;
+        logic [7:0] active;
 
         clock_gate u_gate (
             .clk        (clk_qtr),
@@ -444,10 +476,19 @@ module cfg_regs #(
             end
         end
 
+        always_ff @(posedge active_clock or negedge rst_n) begin
+            if (!rst_n) begin
+                active <= RESET_ENTRY;
+            end else begin
+                active <= stored;
+            end
+        end
+
         assign calendar[k] = stored;
+        assign calendar_active[k] = active;
     end
 
-    assign cal_entry = calendar[cal_index];
+    assign cal_entry = calendar_active[cal_index];
 
     // Read the selected register
     // Counters and STATUS come straight from clk_core registers. Each is
@@ -460,11 +501,11 @@ module cfg_regs #(
         read_value = read_value | ({32{register_select[STATUS]}} & {31'd0, in_sync});
         read_value = read_value | ({32{register_select[CONTROL]}} & {30'd0, fcs_en, stat_en});
         read_value = read_value | ({32{register_select[UPI]}} & {24'd0, upi});
-        read_value = read_value | ({32{register_select[MAXBURST1]}} & {25'd0, max_burst1});
-        read_value = read_value | ({32{register_select[MAXBURST2]}} & {25'd0, max_burst2});
+        read_value = read_value | ({32{register_select[MAXBURST1]}} & {25'd0, burst1_value});
+        read_value = read_value | ({32{register_select[MAXBURST2]}} & {25'd0, burst2_value});
         read_value = read_value | ({32{register_select[GRANT_LIMIT]}} & {25'd0, grant_limit});
-        read_value = read_value | ({32{register_select[CAL_LEN]}} & {25'd0, cal_len});
-        read_value = read_value | ({32{register_select[CAL_M]}} & {28'd0, cal_m});
+        read_value = read_value | ({32{register_select[CAL_LEN]}} & {25'd0, cal_len_value});
+        read_value = read_value | ({32{register_select[CAL_M]}} & {28'd0, cal_m_value});
         read_value = read_value | ({32{calendar_select}} & {24'd0, calendar[word]});
         for (int c = 0; c < COUNTERS; c++) begin
             read_value = read_value | ({32{counter_select[c]}} & {16'd0, event_count[c]});

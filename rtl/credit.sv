@@ -15,6 +15,12 @@ module credit #(
     input  logic [6:0]                    dq_free,
     input  logic [6:0]                    wq_free,
     input  logic                          cmd_room,
+    input  logic                          lane_loss,
+    input  logic                          stat_en,
+    input  logic                          framing_run,
+    input  logic                          run_start,
+    output logic                          restart,
+    output logic                          drop_hold,
     output logic [(NUM_CHANNELS+1)*2-1:0] address_status,
     input  logic                          grant_toggle,
     input  logic [4:0]                    grant_index,
@@ -29,6 +35,63 @@ module credit #(
     localparam int QUEUE_ENTRIES = 512;
     localparam int PENDING_ENTRIES = 60;
     localparam int PACKER_RESERVE = 8;
+    localparam logic [2:0] DROP_TAIL = 3'd5;
+
+    // Start a credit reset
+    // The request stays up until the status source reports a run started,
+    // and the source sends the first framing word of the run on the edge
+    // that takes it, so no status leaves between a credit reset and its run.
+    // The handshake does not rely on the clk_qtr phase, because a zero-delay
+    // simulation samples clk_core registers after a shared edge and the
+    // silicon before it.
+    logic stat_en_seen;
+    logic stat_en_cleared;
+    logic credit_reset;
+    logic restart_pending;
+    logic run_start_seen;
+    logic hold;
+
+    assign stat_en_cleared = stat_en_seen && !stat_en;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            stat_en_seen <= 1'b1;
+            credit_reset <= 1'b0;
+            restart_pending <= 1'b1;
+            run_start_seen <= 1'b0;
+        end else begin
+            stat_en_seen <= stat_en;
+            credit_reset <= lane_loss || stat_en_cleared;
+            run_start_seen <= run_start;
+            if (credit_reset) begin
+                restart_pending <= 1'b1;
+            end else if (run_start != run_start_seen) begin
+                restart_pending <= 1'b0;
+            end
+        end
+    end
+
+    assign restart = credit_reset || restart_pending;
+    assign hold = restart || framing_run;
+
+    // Keep dropping lanes past the run
+    // Lanes take about 9 clk_core cycles from spi_data to the packer, so the
+    // drop ends that long after the last framing word has started.
+    logic [2:0] drop_tail;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            drop_tail <= DROP_TAIL;
+            drop_hold <= 1'b1;
+        end else begin
+            if (hold) begin
+                drop_tail <= DROP_TAIL;
+            end else if (drop_tail != 3'd0) begin
+                drop_tail <= drop_tail - 3'd1;
+            end
+            drop_hold <= lane_loss || stat_en_cleared || hold || drop_tail > 3'd1;
+        end
+    end
 
     // Copy configuration from clk_qtr
     logic [6:0]  burst1_copy;
@@ -87,7 +150,8 @@ module credit #(
     logic                 pick_burst1;
     logic [6:0]           grant_amount;
 
-    assign grant_new = (grant_toggle != toggle_sample) && !grant_status[1];
+    // Cancel a grant that meets a credit reset
+    assign grant_new = (grant_toggle != toggle_sample) && !grant_status[1] && !hold;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -155,8 +219,11 @@ module credit #(
         // so the grant replaces the count.
         assign granted = grant_select[a];
 
+        // Clear the count from a credit reset to the end of its run
         always_ff @(posedge clk or negedge rst_n) begin
             if (!rst_n) begin
+                held[a] <= 7'd0;
+            end else if (hold) begin
                 held[a] <= 7'd0;
             end else if (granted) begin
                 held[a] <= grant_amount;
@@ -191,8 +258,12 @@ module credit #(
     end
 
     // Report blocks without credit
+    // Blocks that reach the count through a credit reset came from lanes that
+    // the packer took before it, so they are not counted.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
+            overrun_event <= 2'b00;
+        end else if (hold) begin
             overrun_event <= 2'b00;
         end else begin
             overrun_event <= {|second_lost, |first_lost};

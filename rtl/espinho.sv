@@ -90,6 +90,8 @@ module espinho #(
     logic [3:0]  lane_sop;
     logic [7:0]  lane_eops;
     logic        in_sync;
+    logic        lane_loss;
+    logic        drop_hold;
     logic [2:0]  dip4_error_event;
     logic        sync_loss_event;
     logic [2:0]  bad_address_event;
@@ -100,6 +102,7 @@ module espinho #(
         .clk              (clk_core),
         .rst_n            (front_rst_n),
         .link_rst         (link_rst),
+        .drop_hold        (drop_hold),
         .word_valid       (word_valid),
         .word_data        (word_data),
         .word_ctl         (word_ctl),
@@ -109,6 +112,7 @@ module espinho #(
         .lane_sop         (lane_sop),
         .lane_eops        (lane_eops),
         .in_sync          (in_sync),
+        .lane_loss        (lane_loss),
         .dip4_error_event (dip4_error_event),
         .sync_loss_event  (sync_loss_event),
         .bad_address_event(bad_address_event)
@@ -301,6 +305,9 @@ module espinho #(
     logic [1:0]             grant_status;
     logic                   cmd_room;
     logic [1:0]             overrun_event;
+    logic                   framing_run;
+    logic                   restart;
+    logic                   run_start;
 
     credit #(
         .NUM_CHANNELS(NUM_CHANNELS)
@@ -317,6 +324,12 @@ module espinho #(
         .dq_free       (dq_free),
         .wq_free       (wq_free),
         .cmd_room      (cmd_room),
+        .lane_loss     (lane_loss),
+        .stat_en       (stat_en),
+        .framing_run   (framing_run),
+        .run_start     (run_start),
+        .restart       (restart),
+        .drop_hold     (drop_hold),
         .address_status(address_status),
         .grant_toggle  (grant_toggle),
         .grant_index   (grant_index),
@@ -334,13 +347,15 @@ module espinho #(
         .clk           (clk_qtr),
         .rst_n         (control_rst_n),
         .address_status(address_status),
-        .in_sync       (in_sync),
+        .restart       (restart),
         .stat_en       (stat_en),
         .cal_len       (cal_len),
         .cal_m         (cal_m),
         .cal_index     (cal_index),
         .cal_entry     (cal_entry),
         .stat_data     (stat_data),
+        .framing_run   (framing_run),
+        .run_start     (run_start),
         .grant_toggle  (grant_toggle),
         .grant_index   (grant_index),
         .grant_status  (grant_status)
@@ -361,6 +376,7 @@ module espinho #(
         .rpl_valid        (rpl_valid),
         .rpl_ready        (rpl_ready),
         .in_sync          (in_sync),
+        .restart          (restart),
         .stat_en          (stat_en),
         .fcs_en           (fcs_en),
         .upi              (upi),

@@ -6,6 +6,7 @@ module spi_decode #(
     input  logic        clk,
     input  logic        rst_n,
     input  logic        link_rst,
+    input  logic        drop_hold,
     input  logic        word_valid,
     input  logic [63:0] word_data,
     input  logic [3:0]  word_ctl,
@@ -15,6 +16,7 @@ module spi_decode #(
     output logic [3:0]  lane_sop,
     output logic [7:0]  lane_eops,
     output logic        in_sync,
+    output logic        lane_loss,
     output logic [2:0]  dip4_error_event,
     output logic        sync_loss_event,
     output logic [2:0]  bad_address_event
@@ -214,13 +216,16 @@ module spi_decode #(
     logic [3:0] sop_next;
     logic [7:0] eops_next;
     logic [2:0] bad_addresses_next;
+    logic       sync_fault;
 
     always_comb begin
         logic        open;
         logic [7:0]  address;
         logic        pending;
         logic [15:4] word;
+        logic        fault;
 
+        fault = 1'b0;
         open = burst_open;
         address = burst_addr;
         pending = sop_pending;
@@ -237,7 +242,7 @@ module spi_decode #(
                 sop_next[k] = pending;
                 pending = 1'b0;
             end else if (sync_class[k] == CLASS_CONTROL && sync_active[k] && !sync_good[k]) begin
-                kind_next[2*k+:2] = KIND_CLOSE;
+                fault = 1'b1;
                 open = 1'b0;
             end else if (sync_class[k] == CLASS_CONTROL && sync_active[k]) begin
                 if (open) begin
@@ -259,13 +264,36 @@ module spi_decode #(
                 open = 1'b0;
             end
         end
-        if (link_close) begin
-            kind_next = {KIND_CLOSE, 6'd0};
-            open = 1'b0;
-        end
+        sync_fault = fault;
         burst_open_next = open;
         burst_addr_next = address;
         sop_pending_next = pending;
+    end
+
+    // Drop lanes through a credit reset
+    // A DIP-4 error in sync, a link reset or an out-of-sync decoder drops the
+    // whole word in this stage and every word after it. The credit unit takes
+    // the drop over two cycles later and holds it until the framing run has
+    // ended and the last lanes sent before it have passed. The first dropped
+    // word becomes one close record, which closes every open packet behind
+    // the lanes that are already in the packer.
+    logic loss_now;
+    logic drop_now;
+    logic dropping;
+
+    assign loss_now = sync_fault || link_rst || !sync_state;
+    assign drop_now = loss_now || lane_loss || drop_hold;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            lane_loss <= 1'b1;
+            dropping <= 1'b1;
+            sync_loss_event <= 1'b0;
+        end else begin
+            lane_loss <= loss_now;
+            dropping <= drop_now;
+            sync_loss_event <= sync_lost | link_close;
+        end
     end
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -277,7 +305,14 @@ module spi_decode #(
             lane_addr <= '0;
             lane_sop <= '0;
             lane_eops <= '0;
-            sync_loss_event <= 1'b0;
+        end else if (drop_now) begin
+            burst_open <= 1'b0;
+            burst_addr <= burst_addr_next;
+            sop_pending <= 1'b0;
+            lane_kind <= dropping ? 8'd0 : {KIND_CLOSE, 6'd0};
+            lane_addr <= '0;
+            lane_sop <= '0;
+            lane_eops <= '0;
         end else begin
             burst_open <= burst_open_next;
             burst_addr <= burst_addr_next;
@@ -286,7 +321,6 @@ module spi_decode #(
             lane_addr <= addr_next;
             lane_sop <= sop_next;
             lane_eops <= eops_next;
-            sync_loss_event <= sync_lost | link_close;
         end
     end
 
@@ -301,7 +335,7 @@ module spi_decode #(
             bad_address_event <= 3'd0;
         end else begin
             dip4_error_event <= sync_dip_errors;
-            bad_address_event <= bad_addresses_next;
+            bad_address_event <= drop_now ? 3'd0 : bad_addresses_next;
         end
     end
 

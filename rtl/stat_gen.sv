@@ -6,19 +6,22 @@ module stat_gen #(
     input  logic                          clk,
     input  logic                          rst_n,
     input  logic [(NUM_CHANNELS+1)*2-1:0] address_status,
-    input  logic                          in_sync,
+    input  logic                          restart,
     input  logic                          stat_en,
     input  logic [6:0]                    cal_len,
     input  logic [3:0]                    cal_m,
     output logic [5:0]                    cal_index,
     input  logic [7:0]                    cal_entry,
     output logic [1:0]                    stat_data,
+    output logic                          framing_run,
+    output logic                          run_start,
     output logic                          grant_toggle,
     output logic [4:0]                    grant_index,
     output logic [1:0]                    grant_status
 );
 
     localparam int ADDRESSES = NUM_CHANNELS + 1;
+    localparam int RUN_WORDS = 32;
 
     typedef enum logic [1:0] {
         FRAMING  = 2'd0,
@@ -26,19 +29,36 @@ module stat_gen #(
         PARITY   = 2'd2
     } phase_t;
 
-    // Sample the decoder sync state
-    logic sync_sample;
-    logic enabled;
+    // Count the framing run
+    // Every edge that finds a credit reset starts the run again, so the run
+    // lasts as long as the credit unit keeps requesting it and 32 words more.
+    logic [4:0] run_count;
+    logic       run_word;
+    logic       sequencer_held;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            sync_sample <= 1'b0;
-        end else begin
-            sync_sample <= in_sync;
+            framing_run <= 1'b1;
+            run_count <= 5'd0;
+            run_start <= 1'b0;
+        end else if (restart) begin
+            framing_run <= 1'b1;
+            run_count <= 5'd0;
+            run_start <= !run_start;
+        end else if (framing_run) begin
+            if (run_count == 5'(RUN_WORDS - 1)) begin
+                framing_run <= 1'b0;
+            end else begin
+                run_count <= run_count + 5'd1;
+            end
         end
     end
 
-    assign enabled = sync_sample && stat_en;
+    // Release the sequencer two edges before the run ends
+    // The sequencer leads stat_data by two edges, so the first status of the
+    // next pass follows the last framing word directly.
+    assign run_word = restart || (framing_run && run_count != 5'(RUN_WORDS - 1));
+    assign sequencer_held = restart || (framing_run && run_count < 5'(RUN_WORDS - 3));
 
     // Bring the calendar size into range
     logic [5:0] last_entry;
@@ -48,9 +68,12 @@ module stat_gen #(
     assign last_round = (cal_m == 4'd0) ? 4'd0 : cal_m - 4'd1;
 
     // Step through framing, calendar and DIP-2
+    // STAT_EN is taken at the start of each pass. While it is 0 every channel
+    // is sent as Satisfied, and address 255 is still served.
     phase_t     phase;
     logic [3:0] round;
     logic       primed;
+    logic       channels_on;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -58,7 +81,8 @@ module stat_gen #(
             cal_index <= 6'd0;
             round <= 4'd0;
             primed <= 1'b0;
-        end else if (!enabled) begin
+            channels_on <= 1'b1;
+        end else if (sequencer_held) begin
             phase <= FRAMING;
             cal_index <= 6'd0;
             round <= 4'd0;
@@ -68,6 +92,7 @@ module stat_gen #(
                     phase <= CALENDAR;
                     cal_index <= 6'd0;
                     round <= 4'd0;
+                    channels_on <= stat_en;
                 end
                 CALENDAR: begin
                     if (cal_index >= last_entry) begin
@@ -103,8 +128,8 @@ module stat_gen #(
             send_parity <= 1'b0;
         end else begin
             entry <= cal_entry;
-            send_status <= enabled && primed && phase == CALENDAR;
-            send_parity <= enabled && primed && phase == PARITY;
+            send_status <= primed && phase == CALENDAR;
+            send_parity <= primed && phase == PARITY;
         end
     end
 
@@ -113,7 +138,7 @@ module stat_gen #(
     logic [4:0]           address;
     logic [ADDRESSES-1:0] select;
 
-    assign served = entry < 8'(NUM_CHANNELS) || entry == 8'd255;
+    assign served = (entry < 8'(NUM_CHANNELS) && channels_on) || entry == 8'd255;
     assign address = (entry == 8'd255) ? 5'(NUM_CHANNELS) : entry[4:0];
 
     for (genvar a = 0; a < ADDRESSES; a++) begin : g_select
@@ -134,7 +159,7 @@ module stat_gen #(
     end
 
     assign status_word = served ? sampled : 2'b10;
-    assign grant_now = send_status && enabled && served && !sampled[1];
+    assign grant_now = send_status && !run_word && served && !sampled[1];
 
     // Send the status word and keep DIP-2
     logic [1:0] parity;
@@ -143,10 +168,13 @@ module stat_gen #(
         if (!rst_n) begin
             stat_data <= 2'b11;
             parity <= 2'b00;
-        end else if (send_status && enabled) begin
+        end else if (run_word) begin
+            stat_data <= 2'b11;
+            parity <= 2'b00;
+        end else if (send_status) begin
             stat_data <= status_word;
             parity <= {parity[0], parity[1]} ^ status_word;
-        end else if (send_parity && enabled) begin
+        end else if (send_parity) begin
             stat_data <= ~parity;
             parity <= 2'b00;
         end else begin
