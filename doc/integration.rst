@@ -264,7 +264,10 @@ simulation).
 through the clear of a two-stage synchronizer on ``clk_spi``, which releases
 two ``clk_spi`` cycles after the pin rises. It also reaches ``clk_core``
 through a two-stage synchronizer, where it holds the read side of the FIFO
-empty and the decoder out of sync. The mapper and reply ports keep running.
+empty and the decoder out of sync. That starts a credit reset (interface
+document, section Credit reset), so the network processor must discard its
+credit on the framing run that follows. The mapper and reply ports keep
+running.
 
 Tie ``test_mode`` and ``scan_en`` low in functional operation. With
 ``test_mode`` high every clock multiplexer selects ``clk_core``, so one test

@@ -190,13 +190,11 @@ Synchronization
 
 The decoder starts out of sync after either reset. It goes in sync after 8
 consecutive control words with a correct DIP-4, and out of sync after 4
-consecutive control words with a DIP-4 error. While out of sync every data lane
-is dropped, every open packet is closed as errored, and the status port sends
-framing ("11") continuously.
-
-A single control word with a DIP-4 error closes every open packet as errored,
-and the data lanes after it are dropped up to the next control word. Its other
-fields are not used.
+consecutive control words with a DIP-4 error. Loss of sync, and a single
+control word with a DIP-4 error while the decoder is in sync, start a credit
+reset (section Credit reset), which drops the lanes and closes every open
+packet as errored. The other fields of a control word with a DIP-4 error are
+not used. A DIP-4 error while the decoder is out of sync is only counted.
 
 Packets
 ~~~~~~~
@@ -213,7 +211,7 @@ These cases close the packet of channel c as errored, which is not sent:
 * EOPS 01 (abort);
 * a payload control word with SOP on channel c while a packet of c is open;
 * a burst without EOP whose data lanes are not a multiple of 8;
-* a DIP-4 error or loss of sync;
+* a credit reset;
 * the cut rule below.
 
 Data lanes for a channel with no open packet (no SOP seen) are dropped. A
@@ -260,7 +258,8 @@ Address 255 is used with MaxBurst1 and MaxBurst2 of 1 block.
 For every address the block keeps one count, ``held``: the credit it has
 granted less the blocks that have arrived. With a compliant source ``held`` is
 never less than the source's credit plus its blocks in flight, and is exactly
-that when it reaches zero.
+that when it reaches zero. A credit reset sets every count to 0, together with
+the source's credit.
 
 * Starving is sent when ``held`` is 0, the region's free segments are at least
   MaxBurst1, and the shared limit below allows MaxBurst1 more.
@@ -291,6 +290,92 @@ full grant at once, and an idle channel never keeps an active one waiting. At
 N = 16 MaxBurst1 can be at most 3. With larger values the block stays safe,
 but a channel can wait until idle channels spend their credit.
 
+Credit reset
+~~~~~~~~~~~~
+
+Lanes that the block drops can carry blocks that the source has already
+charged to its credit, and a status word can be lost on its way to the source.
+Either would leave ``held`` above what the source holds, and that address at
+Satisfied. The block therefore turns every such event into a credit reset, in
+which both sides discard every credit. A run of framing words on the status
+port tells the source when to do so.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Start of the credit reset
+     - Framing run
+   * - Control word with a DIP-4 error while the decoder is in sync
+     - 7 or 8 ``clk_core`` cycles after the word is sampled on ``spi_data``
+     - 32 words
+   * - Loss of sync (the fourth DIP-4 error in a row)
+     - As for a DIP-4 error
+     - While the decoder is out of sync, then 32 words
+   * - ``rst_spi_n`` asserted
+     - 3 or 4 ``clk_core`` cycles after ``rst_spi_n`` falls
+     - While the decoder is out of sync, then 32 words
+   * - ``CONTROL.STAT_EN`` cleared
+     - 1 ``clk_core`` cycle after the ``clk_qtr`` edge that writes it
+     - 32 words, then passes with every channel Satisfied
+
+The starts are those of a zero-delay simulation. A synchronizer can add one
+``clk_core`` cycle in the silicon. From the start of a credit reset the block
+does the following:
+
+* ``held`` of every address is set to 0 and kept at 0 up to the first status
+  word after the run. A grant whose status left before the credit reset is
+  cancelled, even if the credit unit has not applied it yet. A block that
+  reaches the credit count in this time came from a lane that the packer took
+  before the credit reset. It is not charged and not counted in
+  ``CREDIT_OVERRUN``.
+* The first framing word of the run leaves ``stat_data`` at most one
+  ``stat_clk`` cycle after the start, and no status word leaves in between.
+  The run has 32 framing words. A second credit reset during the run starts
+  the count of 32 again. In a zero-delay simulation, a credit reset that
+  starts on a rising edge of ``stat_clk`` also sends framing on that edge, so
+  the run has 33 words. It still ends on the same edge.
+* Every lane that has not reached the packer is dropped: the whole
+  ``spi_data`` word that holds a control word with a DIP-4 error, every word
+  in the input FIFO and the decoder, and every lane sampled on ``spi_data``
+  during the run. Every open packet is closed as errored. Bursts to addresses
+  that are not served are not counted in ``BAD_ADDRESS`` while lanes are
+  dropped.
+* The drop ends 9 ``clk_core`` cycles after the last framing word of the run
+  leaves. Lanes sampled on ``spi_data`` before that word leaves are dropped,
+  and lanes sampled one ``stat_clk`` cycle (24 ns) or more after it are taken.
+  For a lane sampled in between the outcome is free, because no compliant
+  source sends one.
+* ``CALENDAR``, ``CAL_LEN``, ``CAL_M``, ``MAXBURST1`` and ``MAXBURST2`` are
+  copied into the active values that the status port, the credit unit and the
+  cut rule use, on the ``clk_qtr`` edge that sends the first framing word of
+  the run. While the decoder is out of sync they are copied on every edge.
+* The next pass follows the run directly. The status of the first calendar
+  entry leaves on the ``stat_clk`` edge after the last framing word.
+
+``STAT_EN`` is read at the start of every pass. While it is 0, every channel
+is sent as Satisfied, and address 255 is sent as usual, so the command that
+sets ``STAT_EN`` again can be granted and taken. Setting ``STAT_EN`` is not a
+credit reset, and normal statuses resume from the next pass.
+
+A compliant source must do the following:
+
+* On the third framing word in a row, it discards its credit for every
+  address, drops its open packets, loads its own calendar and MaxBurst values,
+  and sends its last data lane within 24 ``stat_clk`` cycles. Three framing
+  words in a row never occur in a running sequence.
+* It sends a dropped packet again from its SOP. On address 255 it sends again
+  only the commands whose replies have not arrived. Every command that
+  reached the packer ahead of the credit reset is executed and replied, and
+  the tags tell them apart.
+* After a pass with a DIP-2 error, it sends one control word with a wrong
+  DIP-4 (an idle control word will do). That word starts a credit reset, is
+  counted in ``DIP4_ERRORS`` and leaves the decoder in sync.
+
+To change the calendar or the MaxBurst values, write the new values and then
+clear ``STAT_EN``, so that both sides take them at the same credit reset. Set
+``STAT_EN`` again when the source has taken its new values.
+
 FIFO status output
 ------------------
 
@@ -304,11 +389,10 @@ DIP-2 covers the statuses since the framing word. A 2-bit code starts at zero;
 for each status in turn it is rotated left by one bit and the status is XORed
 into it. The DIP-2 word sent is the code inverted.
 
-The port sends "11" continuously while the decoder is out of sync, while
-``CONTROL.STAT_EN`` is 0, and for the first whole pass after core reset, so
-that nothing is granted before the source has seen a whole calendar. After a
-link reset, a loss of sync or ``STAT_EN`` set again, the port sends one framing
-word and then statuses from the first pass.
+The port sends "11" for the run of every credit reset (section Credit reset)
+and for the first whole pass after core reset, so that nothing is granted
+before the source has seen a whole calendar. The decoder is out of sync after
+core reset, so that pass follows a run.
 
 A status reflects a change of the channel's buffer fill within 3 ``stat_clk``
 cycles of the change, at the channel's next calendar slot after that.
@@ -575,15 +659,18 @@ pulse. While the core is in reset, ``map_valid`` and ``rpl_valid`` are low,
 ``map_ready`` and ``rpl_ready`` are ignored, every SPI-4.2 word is dropped, and
 ``stat_clk`` and ``rpl_clk`` are stopped low. After release, both divided
 clocks run in fixed phase to ``clk_core`` within 8 cycles, the forwarded clocks
-start again, and the status port sends framing until the decoder is in sync.
-Every stored packet and every credit count is lost.
+start again, and the status port sends framing until the decoder is in sync,
+through the 32 words of the framing run after that, and through one whole
+pass. Every stored packet and every credit count is lost.
 
 ``rst_spi_n`` resets the write side of the input FIFO. Both its edges are
 synchronized into ``clk_core``, where it empties the read side of the FIFO and
-puts the decoder out of sync, so every open packet is closed as errored and the
-status port sends framing. Packets already complete are sent as usual, the
-mapper and reply ports keep running, and configuration is kept. After release
-the decoder needs 8 good control words to go in sync.
+puts the decoder out of sync. That is a credit reset (section Credit reset),
+so every open packet is closed as errored and the status port sends framing.
+Packets whose end has reached the packer are sent as usual, the mapper and
+reply ports keep running, and configuration is kept. After release the
+decoder needs 8 good control words to go in sync, and the framing run lasts
+32 words more.
 
 The words on ``spi_data`` in the first two ``clk_spi`` cycles after
 ``rst_spi_n`` rises are lost. After core reset the words are lost until two
@@ -651,54 +738,54 @@ Credit and status
    * - A change of fill in the cycle in which the status is sampled
      - The order is free. The status follows the fill before or after the
        change, within the bound of 3 ``stat_clk`` cycles.
-   * - A write to ``CALENDAR[k]`` while the sequence is at entry k
-     - The write takes effect on the ``clk_qtr`` edge that ends the command's
-       execution. A status whose entry is read on that edge is sent for the
-       old address, and the new address applies from the next pass.
-   * - A write to ``CAL_LEN`` or ``CAL_M`` during a pass
-     - The new value applies from the next status word. The pass ends at the
-       new length, or at once if it is already past it, and its DIP-2 covers
-       the statuses actually sent. The source sees a pass of a length that it
-       does not expect and can lose status framing once.
-   * - A write to ``MAXBURST1`` or ``MAXBURST2`` during traffic
-     - The credit unit uses the new value two ``clk_core`` cycles after the
-       write, both for the status choice and for the size of each grant
-       applied. If the source applies another size, ``held`` no longer
-       matches its credit. A count above it keeps the address at Satisfied
-       until core reset, and a count below it puts the excess blocks in
-       ``CREDIT_OVERRUN``.
+   * - A write to ``CALENDAR``, ``CAL_LEN``, ``CAL_M``, ``MAXBURST1`` or
+       ``MAXBURST2`` during traffic
+     - The write is replied and reads back at once. No status, grant size or
+       cut limit changes until the next credit reset. For a write whose
+       execution ends less than one ``stat_clk`` cycle after a credit reset
+       starts, the order is free: the new value is used from that credit
+       reset or from the next one.
    * - A write to ``GRANT_LIMIT`` below the credit now held
      - Held credit is kept. No grant is sent until the sum of ``held`` leaves
        room for one under the new limit.
    * - ``CONTROL.STAT_EN`` cleared during a pass
-     - Framing from the next ``stat_clk`` cycle, so the pass ends without its
-       DIP-2 word, and no grant is sent. ``held`` is kept.
+     - A credit reset. The pass ends without its DIP-2 word, and the run
+       starts on the ``stat_clk`` edge after the write at the latest. After
+       the run, passes are sent with every channel Satisfied while
+       ``STAT_EN`` is 0.
    * - Loss of sync, or ``rst_spi_n``, while the source holds credit
-     - ``held`` is kept and the status port sends framing, so the source
-       must keep its credit too.
+     - A credit reset. ``held`` is 0 until the run ends, and the source
+       discards its credit on the third framing word of the run.
    * - Blocks in data lanes that the decoder drops
-     - Lanes after a control word with a DIP-4 error up to the next control
-       word, lanes while out of sync, and words still in the input FIFO at a
-       link reset are not charged. Credit that the source spent on them stays
-       in ``held``, so that address is sent Satisfied until core reset.
+     - Lanes from a control word with a DIP-4 error, lanes while out of sync
+       and words still in the input FIFO at a link reset are dropped by a
+       credit reset and are not charged. ``held`` and the source's credit are
+       both cleared, so every address with room is granted again after the
+       run.
+   * - A credit reset while a grant's status has left and the grant is not
+       yet applied, or in the ``clk_core`` cycle in which it is applied
+     - The grant is cancelled and ``held`` stays 0. The source discards the
+       grant on the third framing word.
+   * - A second credit reset during a run
+     - ``held`` is cleared again, the count of 32 framing words starts again
+       and lanes are still dropped.
+   * - A block that reaches the credit count between the start of a credit
+       reset and the end of its run
+     - It is not charged and not counted in ``CREDIT_OVERRUN``. It comes from
+       a lane that the packer took before the credit reset.
 
-Change ``CALENDAR``, ``CAL_LEN``, ``CAL_M``, ``MAXBURST1`` and ``MAXBURST2``
-only while every channel named in the calendar holds credit that it has not
-spent, and change the source's calendar and MaxBurst values at the same time.
-Every status of such a channel is Satisfied and grants nothing, whichever
-calendar the source reads it by. Statuses of address 255 can still grant
-during the change. A source that reads one of them by the other calendar gives
-credit to an address that the block does not count, and the blocks beyond the
-block's count are then counted in ``CREDIT_OVERRUN``. Assert
-``rst_spi_n`` only after the source has sent nothing but idle or training
-words for at least 24 ``clk_spi`` cycles.
+A new calendar or new MaxBurst values take effect on both sides at a credit
+reset, so you change them by writing the values and then clearing
+``STAT_EN`` (section Credit reset). ``rst_spi_n`` can be asserted at any
+time, in mid-burst too.
 
 Configuration registers
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 A command writes its register on the ``clk_qtr`` edge that ends its
 execution, and the ``clk_core`` units use a copy one or two ``clk_core``
-cycles later.
+cycles later. ``CALENDAR``, ``CAL_LEN``, ``CAL_M``, ``MAXBURST1`` and
+``MAXBURST2`` are used only from the next credit reset.
 
 .. list-table::
    :header-rows: 1
@@ -741,8 +828,9 @@ Resets
      - The packet and every command not yet executed are lost, and every
        register returns to its reset value.
    * - ``rst_spi_n`` during packets
-     - Every open packet is closed as errored and the words in the input FIFO
-       are lost. Complete packets are sent.
+     - A credit reset. Every open packet is closed as errored and the words
+       in the input FIFO and the decoder are lost. Packets whose end reached
+       the packer are sent.
    * - ``rst_core_n`` held low for fewer than 16 ``clk_core`` cycles
      - Outside these rules. A pulse that the synchronizer sees for fewer than
        6 cycles resets nothing, but ``stat_clk`` and ``rpl_clk`` can miss one

@@ -532,8 +532,10 @@ in the port's lane order, a record to the packer:
 
 A record of kind 10 is given for every control word that ends a burst,
 including EOPS 00. Bursts to an address that is not served give no records.
-The decoder gives kind 11 for a DIP-4 error and when it leaves sync, and gives
-nothing else while out of sync.
+A DIP-4 error in sync, a link reset and an out-of-sync decoder each drop the
+whole word in the last decoder stage, together with every word after it while
+the credit unit holds the drop. The first dropped word becomes one record of
+kind 11.
 
 Packer
 ~~~~~~
@@ -625,12 +627,31 @@ Fill reaches the encoded status within 3 ``clk_qtr`` cycles: fill changes in
 core cycle t, the status register follows in t + 1, ``clk_qtr`` samples it at
 most 4 cycles later and the status word leaves on the next ``clk_qtr`` edge.
 
+The credit unit also runs the credit reset of the interface document. It
+registers the credit reset one cycle after the decoder reports a DIP-4 error
+in sync, a link reset or an out-of-sync state, or after it sees ``STAT_EN``
+fall. From then until the status source ends its framing run, every count is
+held at 0, grants are not applied and blocks are not reported as overruns.
+The decoder drops lanes on its own report for the first two cycles, and the
+credit unit keeps the drop for 5 cycles after the run, to cover the input
+latency. The request to the status source stays up until the source answers
+with a toggle that a run has started. A phase count cannot stand in for that
+answer, because a zero-delay simulation samples a ``clk_core`` register after
+a shared ``clk_qtr`` edge, and the silicon samples it before.
+
 Status source and configuration
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The status source runs on ``clk_qtr``. The configuration unit's registers are
-on ``clk_qtr``; every ``clk_core`` unit copies the fields it uses into its own
-registers. The event counters run on ``clk_core`` and are read from
+The status source runs on ``clk_qtr``. It starts its run of 32 framing words
+again on every edge that finds a credit reset request, with framing on
+``stat_data`` from that edge, and releases its sequencer two edges before the
+run ends, so the next pass follows without a gap. It reads ``STAT_EN`` at the
+start of each pass. The configuration unit's registers are on ``clk_qtr``;
+every ``clk_core`` unit copies the fields it uses into its own registers.
+``CALENDAR``, ``CAL_LEN``, ``CAL_M``, ``MAXBURST1`` and ``MAXBURST2`` also
+have active copies behind one clock gate, loaded on the edge that takes a
+credit reset request, and the status source, the credit unit and the packer
+read only those. The event counters run on ``clk_core`` and are read from
 ``clk_qtr`` as synchronous paths. The command buffer is written from
 ``clk_core`` and read on ``clk_qtr``.
 
@@ -804,4 +825,47 @@ the specification's limits at the freeze (section Synthesized size). Timing,
 the clock tree and the electrical limits are still open after the freeze
 (``signoff/pending``). They are to be closed in the physical flow, without RTL
 changes.
+
+Credit reset after the freeze
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The RTL was changed after the freeze for the credit rule. Its reason is the
+failing ``link_reset`` run of the testbench. A link reset in mid-burst left
+channels 6, 9 and 10 at Satisfied 20 us later, with no credit at the source:
+
+.. code-block:: text
+
+   BENCH FAIL 64509000 ns: channels not granted 20 us after the link reset, queue:credit last status: 6:0 satisfied 9:0 satisfied 10:0 satisfied
+
+The link reset emptied the input FIFO, and with it blocks that the source had
+already charged to its credit. ``held`` still counted them, and a grant is
+sent only while ``held`` is 0, so those channels could be granted again only
+after a core reset. Lanes dropped after a DIP-4 error or while out of sync,
+and a status lost to a DIP-2 error, leave ``held`` too high in the same way.
+
+The block now follows the credit reset of the interface document (section
+Credit reset). Each of those events clears every ``held`` count, cancels grants
+not yet applied, closes every open packet and drops every lane short of the
+packer, and the status port sends a run of 32 framing words on which the
+source discards its own credit. The drop lasts until 9 ``clk_core`` cycles
+after the last framing word. Clearing ``STAT_EN`` is a credit reset too, and
+is followed by passes with every channel Satisfied, so that address 255 can
+still take the command that sets it again. Writes to the calendar and MaxBurst
+registers take effect at the next credit reset, so that both sides of the link
+change at the same point. The rule was model-checked before this change
+(``make -C model credit-reset``: 3,166,086 states, pass), and the model needs
+no change for the RTL. The control decoder, credit unit, status source,
+configuration unit and top level changed.
+
+Synthesis of the changed RTL gives 89,980 logic cells and 23,727 flip-flops,
+814 cells and 554 flip-flops more than the frozen RTL. The configuration unit
+grows by 501 cells and 537 flip-flops for the active copies of the calendar
+and the other four registers, the credit unit by 215 cells, the status source
+by 34 and the decoder by 4. The units that did not change differ from run
+``full`` 10 by up to 103 cells. The outline of the freeze is kept, and its
+utilization has not been measured again.
+
+The testbench, written for the rule before this change, does not yet follow
+the source's part of the credit reset, and 8 of its 12 runs fail on this
+RTL. The change still owes the new full pass that the freeze requires.
 
