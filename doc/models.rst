@@ -3,9 +3,9 @@ Models
 
 The data path, the credit loop and the buffer schedulers have models that
 were written from the interface and design specifications before the RTL.
-The Python reference model gives the expected bytes for the testbench, and two
-Murphi models check the credit loop and the buffer schedulers for ownership,
-data, order and deadlock.
+The Python reference model gives the expected bytes for the testbench, and
+three Murphi models check the credit loop, its credit reset and the buffer
+schedulers for ownership, data, order and deadlock.
 
 Reference model
 ---------------
@@ -141,12 +141,38 @@ source takes it.
 A message that a state does not expect (an SOP while a packet is open, a
 block with no open packet) is an error.
 
-The model leaves out address 255, DIP-4 errors and loss of sync (and with them
-the rule that refuses a packet while too few pending entries are
-free), the calendar order (a status can be sent for either channel at any
+The model leaves out address 255, DIP-4 errors and loss of sync (the credit
+reset model below has them), the rule that refuses a packet while too few
+pending entries are free, the calendar order (a status can be sent for either channel at any
 time), Satisfied statuses (they change nothing at the source), and the block
 contents. Rumur's ``liveness`` check did not finish within five minutes, so
 deadlock is checked by the state predicate in the table instead.
+
+Credit reset model
+------------------
+
+``model/credit_reset.m`` is the message model with the credit reset of
+"Espinho-SPI4 interface", section "Credit reset", at a region of 3 segments
+and 2 descriptor slots. A link fault empties the block queue and closes the
+open packets at once, and the credit unit clears ``held`` in a later step, as
+the decoder drops lanes two ``clk_core`` cycles before the credit unit acts. A
+grant is applied in a step of its own after its status has left, the framing
+run starts in a step after the credit reset, and the source can lose one
+status to a DIP-2 error and then request a credit reset by a wrong DIP-4. The
+run ends only after the source has taken it, which stands for the timing of
+the run against the source's last lane.
+
+Beside the checks of the message model, nothing is counted from the credit
+reset to the end of the run. The three checks of a stuck address are waived
+while a request is owed and between the lane drop and the credit reset. ``make
+-C model credit-reset`` also builds the model with each amendment (the
+cancelled late grant, no status before the run, the request after a lost
+status) taken out, and each of them must fail on its own invariant.
+
+The model has one link fault and one lost status per trace, no ``STAT_EN``,
+calendar, MaxBurst registers or address 255, and it does not check the
+descriptor bound while the counts are cleared. The time bounds of the run
+and of the lane drop are modelled only as an order.
 
 Cycle model
 -----------

@@ -7,14 +7,14 @@ RUMUR ?= rumur
 CC ?= cc
 CFLAGS = -O2 -mcx16 -std=c11
 
-MODELS = credit schedule
+MODELS = credit credit_reset schedule
 
 .PHONY: model credit-reset clean
 .SECONDARY:
 
 model: $(addprefix $(BUILD)/,$(addsuffix .log,$(MODELS)))
 
-# Credit reset proposal, outside make model until the RTL holds it
+# Credit reset with each of its amendments taken out in turn
 AMENDMENTS = CancelLateGrant SatisfiedBeforeRun RequestAfterLoss
 expect_CancelLateGrant = nothing is counted through the framing run
 expect_SatisfiedBeforeRun = nothing is counted through the framing run

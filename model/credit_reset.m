@@ -79,6 +79,7 @@ var
   faults: 0..MaxFaults;
   losses: 0..MaxLosses;
   requestDue: boolean;
+  resetDue: boolean;
   runDue: boolean;
   framingRun: boolean;
   interrupted: array [Channel] of boolean;
@@ -118,6 +119,11 @@ begin
 end;
 
 function resetting(): boolean;
+begin
+  return CreditReset & (resetDue | runDue | framingRun);
+end;
+
+function running(): boolean;
 begin
   return CreditReset & (runDue | framingRun);
 end;
@@ -321,6 +327,8 @@ begin
   endif;
 end;
 
+-- The decoder drops the lanes and closes the open packets first, and the
+-- credit unit clears the counts two clk_core cycles later.
 procedure loseLanes();
 begin
   while linkCount > 0 do
@@ -328,7 +336,7 @@ begin
   endwhile;
   closeOpenPackets();
   if CreditReset then
-    resetCredit();
+    resetDue := true;
   else
     startFraming();
   endif;
@@ -359,6 +367,7 @@ begin
   faults := 0;
   losses := 0;
   requestDue := false;
+  resetDue := false;
   runDue := false;
   framingRun := false;
   undefine link;
@@ -549,6 +558,15 @@ begin
   loseLanes();
 end;
 
+-- Credit unit: start the credit reset after the decoder has dropped the lanes
+rule "credit unit starts the credit reset"
+  resetDue
+==>
+begin
+  resetDue := false;
+  resetCredit();
+end;
+
 -- Status port: start the framing run a few cycles after the credit reset
 rule "status port starts the framing run"
   runDue & statusCount < StatusSlots
@@ -693,7 +711,7 @@ invariant "source never holds more than the sink counts"
     endforall;
 
 invariant "nothing is counted through the framing run"
-  resetting()
+  running()
   -> linkCount = 0 & forall c: Channel do held[c] = 0 endforall;
 
 invariant "counted credit fits the free segments"
@@ -702,7 +720,7 @@ invariant "counted credit fits the free segments"
   endforall;
 
 invariant "descriptors stay within the queue"
-  outstanding() = 0
+  outstanding() = 0 | resetDue
   | outstanding() + pendingCount + descriptorCount + owedCount() <= DescriptorSlots;
 
 invariant "a queued descriptor has every segment written"
@@ -714,16 +732,17 @@ invariant "a queued descriptor has every segment written"
       endforall
   endforall;
 
--- Waive the two checks of a stuck address while the source owes its request.
+-- Waive the checks of a stuck address while the source owes its request or
+-- the credit unit has not yet cleared the counts.
 invariant "credit that nobody holds is not counted"
-  requestDue
+  requestDue | resetDue
   | forall c: Channel do
       sourceCredit[c] + blocksInFlight(c) + grantsInFlight(c) = 0
       -> held[c] + applying[c] = 0
     endforall;
 
 invariant "a channel with an open packet can be granted again"
-  requestDue
+  requestDue | resetDue
   | forall c: Channel do
       !(sourceOpen[c] & sourceCredit[c] = 0 & blocksInFlight(c) = 0
         & grantsInFlight(c) = 0
@@ -732,7 +751,7 @@ invariant "a channel with an open packet can be granted again"
     endforall;
 
 invariant "an address that nobody holds credit for is granted when there is room"
-  requestDue
+  requestDue | resetDue
   | forall c: Channel do
       !framingRun & !runDue
       & sourceCredit[c] + blocksInFlight(c) + grantsInFlight(c) = 0
