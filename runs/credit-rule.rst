@@ -22,9 +22,10 @@ so no rule that charges them to one address can close the leak.
 Rule
 ----
 
-The rule below is a proposal. Neither the RTL nor the interface document
-holds it yet. It contains the amendments for cases 1 to 7 of "Review of the
-credit reset".
+The rule below contains the amendments for cases 1 to 7 of "Review of the
+credit reset". The RTL and the interface document (section Credit reset) now
+hold it, with the refinements of section "In the RTL" below, which this text
+already follows.
 
 Every event that can lose lanes, or lose a grant on its way to the source,
 becomes a credit reset. Both sides then discard every credit, and a run of
@@ -41,10 +42,10 @@ these events:
 
    * - Event
      - Framing run
-   * - Control word with a DIP-4 error
+   * - Control word with a DIP-4 error while the decoder is in sync
      - 32 ``stat_clk`` cycles
    * - Loss of sync, or ``rst_spi_n``
-     - While the decoder is out of sync, and at least 32 ``stat_clk`` cycles
+     - While the decoder is out of sync, then 32 ``stat_clk`` cycles
    * - ``CONTROL.STAT_EN`` cleared
      - 32 ``stat_clk`` cycles, then passes with every channel Satisfied
        while ``STAT_EN`` is 0
@@ -60,24 +61,30 @@ From the ``clk_core`` cycle of the credit reset:
 #. ``held`` is set to 0 for every address and kept at 0 until the last framing
    word of the run has left ``stat_data``. A grant whose status has already
    left but that the credit unit has not yet applied is cancelled (case 1).
-#. Every status word that leaves ``stat_data`` before the first framing word
-   of the run is Satisfied ("10") (case 2). The first framing word must leave
-   within 3 ``stat_clk`` cycles of the credit reset, the bound of a status
-   change in "FIFO status output".
+   A block that the credit unit sees in this time came from a lane that the
+   packer took before the credit reset, and is neither charged nor counted
+   in ``CREDIT_OVERRUN``.
+#. No status word leaves ``stat_data`` between the credit reset and the first
+   framing word of the run (case 2). The first framing word leaves at most one
+   ``stat_clk`` cycle after the credit reset, well within the bound of 3 for a
+   status change in "FIFO status output".
 #. Every open packet is closed as errored.
 #. Every lane that has not yet reached the packer is dropped, including the
-   lanes in ``spi_fifo`` and ``spi_decode`` (case 7). The drop goes on for
-   every lane that reaches ``spi_data`` until 9 ``clk_core`` cycles after
-   the last framing word of the run, which covers the input latency from
-   ``spi_data`` to the packer.
+   lanes in ``spi_fifo`` and ``spi_decode`` (case 7), and the whole
+   ``spi_data`` word that holds a control word with a DIP-4 error. The drop
+   goes on until 9 ``clk_core`` cycles after the last framing word of the
+   run has started, which covers the input latency from ``spi_data`` to the
+   packer.
 #. The active copies of ``CALENDAR``, ``CAL_LEN``, ``CAL_M``, ``MAXBURST1``
-   and ``MAXBURST2`` are loaded from the registers (case 5). A write to one
-   of them is replied and read back at once, but the status port and the
-   credit unit use it only from the next credit reset. ``GRANT_LIMIT`` still
-   takes effect at once.
+   and ``MAXBURST2`` are loaded from the registers (case 5), on the
+   ``clk_qtr`` edge that sends the first framing word of the run. A write to
+   one of them is replied and read back at once, but the status port, the
+   credit unit and the cut rule use it only from the next credit reset.
+   ``GRANT_LIMIT`` still takes effect at once.
 #. If the event was ``STAT_EN`` cleared, the passes after the 32-cycle run
    report every channel as Satisfied and address 255 as usual, so the command
-   that sets ``STAT_EN`` again can be granted and taken (case 4).
+   that sets ``STAT_EN`` again can be granted and taken (case 4). ``STAT_EN``
+   is read at the start of every pass.
 
 A second credit reset during a run clears ``held`` again and restarts the
 count of 32 cycles.
@@ -114,13 +121,43 @@ it. For a lane that reaches ``spi_data`` within one ``stat_clk`` cycle after
 the last framing word, the outcome is free, because no compliant source sends
 one.
 
+A directed simulation of the RTL (Verilator, zero delay, kept outside the
+repository) gave these figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Simulated
+   * - Start of the credit reset after the control word with a DIP-4 error
+       is sampled on ``spi_data``
+     - 42.1 to 48.0 ns, over 26 credit resets
+   * - Start after ``rst_spi_n`` falls
+     - 22.1 ns
+   * - Start after the ``clk_qtr`` edge that clears ``STAT_EN``
+     - 6.0 ns
+   * - First framing word after the start
+     - 0 to 18 ns
+   * - Framing words in a run after one DIP-4 error
+     - 32. A start on a ``clk_qtr`` edge gave a second start 24 ns later,
+       so one word more
+   * - Lanes sampled on ``spi_data`` after the last framing word started
+     - dropped up to 16.5 ns, taken from 18.9 ns
+   * - ``held`` of any address above 0 during a run, after the credit reset
+       cycle
+     - never, over 30 credit resets
+
+The synchronizer from ``spi_data`` into ``clk_core`` can take one cycle more
+in the silicon, which moves the first lane taken to as early as 12 ns after
+the last framing word starts, still after that word.
+
 Checks
 ~~~~~~
 
 A testbench can check the rule as follows. The rows of "Requests that meet"
-for ``STAT_EN``, loss of sync, link reset and dropped lanes would follow these
-outcomes, and the restriction on asserting ``rst_spi_n`` only after 24 idle
-cycles would be removed.
+for ``STAT_EN``, loss of sync, link reset and dropped lanes in the interface
+document follow these outcomes, and the restriction on asserting ``rst_spi_n``
+only after 24 idle cycles is removed.
 
 .. list-table::
    :header-rows: 1
@@ -130,8 +167,8 @@ cycles would be removed.
    * - ``held`` of every address is 0 from the credit reset to the last
        framing word of the run
      - 1, 2
-   * - Every status between the credit reset and the first framing word is
-       Satisfied, and that word leaves within 3 ``stat_clk`` cycles
+   * - No status leaves between the credit reset and the first framing word,
+       and that word leaves within one ``stat_clk`` cycle
      - 2
    * - No lane reaches the packer from the credit reset until 9 ``clk_core``
        cycles after the last framing word
@@ -265,19 +302,160 @@ the trace ends the same way on channel 0. Without ``RequestAfterLoss`` the
 source loses the status of a Starving grant that has been applied, and the
 check fails at once.
 
-``make model`` still checks ``model/credit.m`` alone, the rule that the RTL
-implements.
+In the RTL
+----------
+
+The decoder, the credit unit, the status source and the configuration unit
+carry the rule. These points are finer than the rule above, or differ from
+what its first form assumed:
+
+* The decoder drops lanes in its last stage from the word that holds a
+  control word with a DIP-4 error, and from a link reset or an out-of-sync
+  state, and turns the first dropped word into one close record for the
+  packer. The credit unit registers the credit reset two ``clk_core`` cycles
+  later and from then holds the drop itself. In those two cycles a status can
+  still leave and a grant can still be applied, and ``held`` still counts
+  the dropped lanes. The model had the drop, the close and the clearing of
+  ``held`` as one step, so it now has them as two (below).
+* An out-of-sync decoder requests a credit reset in every cycle, so the run
+  lasts as long as the decoder is out of sync and 32 words more.
+* The credit unit keeps its request up until the status source answers with
+  a toggle that it has started a run, and the source sends framing on the
+  edge that takes the request. No status can leave in between, so the
+  amendment for case 2 holds without a Satisfied override. A first form that
+  cleared the request by a count of the ``clk_qtr`` phase lost requests in
+  simulation, because a zero-delay simulation samples a ``clk_core`` register
+  after a shared ``clk_qtr`` edge and the silicon samples it before. With the
+  answer, a credit reset that starts on a ``clk_qtr`` edge gives one framing
+  word more in simulation than in the silicon, and the run ends on the same
+  edge in both.
+* Bursts to unserved addresses are not counted in ``BAD_ADDRESS`` while lanes
+  are dropped.
+
+Model runs on the RTL
+---------------------
+
+The model was first run unchanged on the implemented RTL, then with the lane
+drop and the credit reset as two steps (``credit unit starts the credit
+reset``). In between, the source's lanes are already dropped, and the checks
+of a stuck address and of the descriptor bound are waived, as they are while
+the counts are cleared. Every run used one thread and a limit of 10 minutes,
+with ``make -C model credit-reset`` for the model and its three amendment
+copies and the same sed by hand for the other two.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Model
+     - States
+     - Time
+     - Result
+   * - Unchanged, all amendments
+     - 3,166,086
+     - 97 s
+     - pass
+   * - Unchanged, without each of the three amendments
+     - 9, 14 and 7
+     - 0 s
+     - fail as listed above
+   * - Drop before the credit reset, all amendments
+     - 4,572,627
+     - 129 s
+     - pass
+   * - As above, ``CancelLateGrant`` false
+     - 17
+     - 0 s
+     - fail, "nothing is counted through the framing run"
+   * - As above, ``SatisfiedBeforeRun`` false
+     - 22
+     - 0 s
+     - fail, "nothing is counted through the framing run"
+   * - As above, ``RequestAfterLoss`` false
+     - 8
+     - 0 s
+     - fail, "credit that nobody holds is not counted"
+   * - As above, ``CreditReset`` false
+     - 18
+     - 0 s
+     - fail, "credit that nobody holds is not counted"
+   * - As above, ``SourceStopsInTime`` false
+     - 36
+     - 0 s
+     - fail, "source never holds more than the sink counts"
+
+``make model`` now checks ``model/credit_reset.m`` beside ``model/credit.m``
+and ``model/schedule.m``.
+
+Testbench on the RTL
+--------------------
+
+The testbench was written for the interface before the credit reset, and its
+source model does not yet take its part of the rule. ``signoff run
+signoff/espinho.toml --only bench`` on the RTL with the credit reset:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Result
+     - Cause
+   * - ``workload``
+     - fail, "status frame of 18 words, expected 68 statuses and DIP-2"
+     - ``CAL_M`` of 4 is written and waits for a credit reset
+   * - ``stalls``
+     - pass
+     -
+   * - ``core_reset``
+     - pass
+     -
+   * - ``link_reset``
+     - fail, "Starving for queue 1 while the source still holds 3 blocks"
+     - The source keeps its credit through the run
+   * - ``errors``
+     - fail, "status frame of 13 words, expected 17 statuses and DIP-2"
+     - The run after a DIP-4 error cuts a pass short
+   * - ``config``
+     - fail, "status frame of 18 words, expected 9 statuses and DIP-2"
+     - ``CAL_LEN`` of 9 is written and waits for a credit reset
+   * - ``late_credit``
+     - fail, "Starving for queue 1 while the source still holds 2 blocks"
+     - The calendar is written and waits for a credit reset
+   * - ``short_packets``
+     - fail, "CREDIT_OVERRUN 320, expected 289 to 289"
+     - Clearing ``STAT_EN`` clears ``held``, and the source keeps its credit
+   * - ``long_packets``
+     - fail, "status 00 for unserved address 18"
+     - The calendar is written and waits for a credit reset
+   * - ``region_fill``
+     - pass
+     -
+   * - ``grant_limit``
+     - fail, "Starving for queue 2 while the source still holds 3 blocks"
+     - The calendar and MaxBurst values are written and wait for a credit
+       reset
+   * - ``vectors``
+     - pass
+     -
+
+Each failure is at the first point where the run writes a calendar or MaxBurst
+register, clears ``STAT_EN``, sends a wrong DIP-4 or resets the link, and the
+cause column is read from the run's log and the rule, not proven. No run
+reaches the ``link_reset`` phase that failed before, so the leak itself has
+not been shown closed in the testbench.
 
 Not checked
 -----------
 
-The time bounds of 3, 24, 32 and 9 cycles are modelled only as an order and
-rest on the review's count of the RTL latency, which has not been simulated.
-The model has one link fault and one lost status per trace, so two faults
-close together and a loss of a whole pass with several grants are not
-covered. It has no ``STAT_EN``, calendar or MaxBurst registers and no address
-255 command buffer, so cases 4, 5 and 6 rest on argument, and so does case 7,
-since the model drops every lane in flight at a fault. Queue overflow at a
-credit reset is not checked, because the model still waives "descriptors
-stay within the queue" when nothing is counted. The RTL and the testbench
-source are not changed, so the ``link_reset`` run still fails.
+The time bounds of 24, 32 and 9 cycles are modelled only as an order. The
+directed simulation above measured the RTL side of them in zero delay, one
+source pattern and one ``clk_spi`` phase drift, and it is not part of the
+repository or of any sign-off run. The model has one link fault and one lost
+status per trace, so two faults close together and a loss of a whole pass
+with several grants are not covered. It has no ``STAT_EN``, calendar or
+MaxBurst registers and no address 255 command buffer, so cases 4, 5 and 6
+rest on argument and on the directed simulation, and so does case 7, since
+the model drops every lane in flight at a fault. Queue overflow at a credit
+reset is not checked, because the model waives "descriptors stay within the
+queue" while the counts are cleared. The testbench's source does not follow
+the rule, so 8 of its 12 runs fail, coverage and mutants have no result, and
+no netlist has been simulated.
