@@ -49,13 +49,13 @@ Open items of the release:
   than the sign-off port-register skew allows;
 - the ECO stage is off: on run `full` 10 it took setup from -10.42 to
   -7.42 ns but left 740 open nets (runs/closure.rst);
-- a link reset in mid-burst leaves some channels without credit until a
-  core reset, since the block never charges the blocks that the reset drops.
-  That run fails and stays in as a listed miss, with coverage and mutants
-  pending on it. A credit reset that closes the leak is written and amended
-  for the seven breaks of its review, and its Murphi model passes with the
-  amendments (runs/credit-rule.rst), but the RTL and the interface do not
-  hold it yet;
+- a link reset in mid-burst left some channels without credit until a
+  core reset, since the block never charged the blocks that the reset
+  dropped. The RTL and the interface now hold a credit reset that closes the
+  leak, and its Murphi model passes on the RTL's order of steps
+  (runs/credit-rule.rst). The testbench's source does not yet take its part
+  of the rule, so 8 of its 12 runs fail, and coverage, mutants, gate-level
+  simulation and a full run on the changed RTL are still to come;
 - the input rate with traffic on one channel or four is well below
   9.95 Gb/s (doc/specification.rst, Throughput), and the full-load rate
   reads 9,949 Mb/s against 9,950.
@@ -93,9 +93,9 @@ out (doc/integration.rst, Fill and density).
 | Scan | 8 balanced chains | 8 of 2,889 or 2,890 flip-flops | run `full` 10, scripts/scan_shift.py |
 | Scan shift | every chain intact | 8 of 8 after routing | run `full` 10, scripts/scan_shift.py on `6_final.odb` |
 | Port budgets and constraints | as specified | sdc, constrained and exceptions checks pass; early sign-off run passes | run `full` 10, full sign-off run; CI |
-| Testbench | every run passes | 15 of 16 items: `link_reset` fails in its new mid-burst phase (channels left without credit), a listed miss | CI sign-off run (`ci-check`), runs/verification.rst |
-| Coverage | 90% of lines and branches | no result while `link_reset` fails; 98.23% and 96.84% with that run stopped short of its miss | `tb-rates` copy, runs/verification.rst |
-| Mutants | 85% of 30, 70% of 20 | no result while `link_reset` fails; 28 of 30 and 20 of 20 with that run stopped short of its miss | `tb-rates` copy |
+| Testbench | every run passes | 8 of 16 items on the RTL with the credit reset: 8 runs fail where the testbench's source does not follow the credit reset, listed misses | `signoff run --only bench`, runs/credit-rule.rst |
+| Coverage | 90% of lines and branches | no result while bench runs fail; 98.23% and 96.84% on the RTL before the credit reset, with `link_reset` stopped short of its miss | `tb-rates` copy, runs/verification.rst |
+| Mutants | 85% of 30, 70% of 20 | no result while bench runs fail; 28 of 30 and 20 of 20 on the RTL before the credit reset, with `link_reset` stopped short of its miss | `tb-rates` copy |
 | Gate-level runs | every run on both netlists | every run passes on the synthesized and the final netlist | run `full` 10, full sign-off run |
 | Global routing | no overflow | none after 22 extra iterations, without repair | run `full` 10 |
 | Detailed routing, antennas | clean | no violation after the fifth pass, no antenna violation after two rounds; the routing and antenna checks pass (0 opens, 0 shorts of 141,512 nets) | run `full` 10 |
