@@ -35,7 +35,7 @@ module credit #(
     localparam int QUEUE_ENTRIES = 512;
     localparam int PENDING_ENTRIES = 60;
     localparam int PACKER_RESERVE = 8;
-    localparam logic [2:0] DROP_TAIL = 3'd5;
+    localparam logic [2:0] DROP_TAIL = 3'd4;
 
     // Start a credit reset
     // The request stays up until the status source reports a run started,
@@ -75,8 +75,9 @@ module credit #(
     assign hold = restart || framing_run;
 
     // Keep dropping lanes past the run
-    // Lanes take about 9 clk_core cycles from spi_data to the packer, so the
-    // drop ends that long after the last framing word has started.
+    // Lanes take about 9 clk_core cycles from spi_data to the packer. The run
+    // ends 4 cycles after its last framing word starts, and the drop 5 cycles
+    // later still, so that lanes sent before that word are dropped.
     logic [2:0] drop_tail;
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -89,7 +90,7 @@ module credit #(
             end else if (drop_tail != 3'd0) begin
                 drop_tail <= drop_tail - 3'd1;
             end
-            drop_hold <= lane_loss || stat_en_cleared || hold || drop_tail > 3'd1;
+            drop_hold <= lane_loss || stat_en_cleared || hold || drop_tail != 3'd0;
         end
     end
 

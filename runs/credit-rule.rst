@@ -141,8 +141,12 @@ repository) gave these figures:
    * - Framing words in a run after one DIP-4 error
      - 32. A start on a ``clk_qtr`` edge gave a second start 24 ns later,
        so one word more
-   * - Lanes sampled on ``spi_data`` after the last framing word started
-     - dropped up to 16.5 ns, taken from 18.9 ns
+   * - Lanes sampled on ``spi_data`` from 10 ns before to 38 ns after the
+       last framing word started, in two sweeps of 25
+     - dropped up to 17.5 ns, taken from 18.9 ns
+   * - Statuses of the first pass after a link reset, with every channel
+       holding an unspent grant before it
+     - Starving for all 16 channels and address 255
    * - ``held`` of any address above 0 during a run, after the credit reset
        cycle
      - never, over 30 credit resets
