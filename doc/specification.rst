@@ -857,10 +857,10 @@ change at the same point. The rule was model-checked before this change
 no change for the RTL. The control decoder, credit unit, status source,
 configuration unit and top level changed.
 
-Synthesis of the changed RTL gives 89,980 logic cells and 23,727 flip-flops,
-814 cells and 554 flip-flops more than the frozen RTL. The configuration unit
+Synthesis of the changed RTL gives 89,863 logic cells and 23,727 flip-flops,
+697 cells and 554 flip-flops more than the frozen RTL. The configuration unit
 grows by 501 cells and 537 flip-flops for the active copies of the calendar
-and the other four registers, the credit unit by 215 cells, the status source
+and the other four registers, the credit unit by 98 cells, the status source
 by 34 and the decoder by 4. The units that did not change differ from run
 ``full`` 10 by up to 103 cells. The outline of the freeze is kept, and its
 utilization has not been measured again.

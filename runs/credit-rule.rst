@@ -442,10 +442,28 @@ signoff/espinho.toml --only bench`` on the RTL with the credit reset:
      -
 
 Each failure is at the first point where the run writes a calendar or MaxBurst
-register, clears ``STAT_EN``, sends a wrong DIP-4 or resets the link, and the
-cause column is read from the run's log and the rule, not proven. No run
-reaches the ``link_reset`` phase that failed before, so the leak itself has
-not been shown closed in the testbench.
+register, clears ``STAT_EN``, sends a wrong DIP-4 or resets the link.
+
+To test the cause column, a copy of the testbench outside the repository had
+its source set every credit to 0 and drop its pending statuses on the third
+framing word in a row, and nothing else. In that copy ``link_reset`` passes
+whole, including the mid-burst phase that failed before, so every channel is
+granted again after the link reset:
+
+.. code-block:: text
+
+   link reset in mid-burst: 100 bytes on every channel
+   link reset in mid-burst: 0 packets closed by the reset were not sent
+   counters checked, 16 frames
+   BENCH PASS
+
+``short_packets`` passes in that copy too. ``workload``, ``config``,
+``late_credit``, ``long_packets`` and ``grant_limit`` fail as in the table,
+because their source still takes a new calendar or MaxBurst value at once,
+and ``errors`` fails on its check of whole status frames at the run. The
+copy does not resend dropped packets, load new values on the run or request a
+credit reset after a DIP-2 error, so it is a check of the cause and not of the
+rule.
 
 Not checked
 -----------
@@ -462,4 +480,5 @@ the model drops every lane in flight at a fault. Queue overflow at a credit
 reset is not checked, because the model waives "descriptors stay within the
 queue" while the counts are cleared. The testbench's source does not follow
 the rule, so 8 of its 12 runs fail, coverage and mutants have no result, and
-no netlist has been simulated.
+no netlist has been simulated with the testbench. The four-state reset
+simulation passes on the synthesized netlist of the changed RTL.
