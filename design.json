@@ -52,6 +52,7 @@
       "tb/spi_source.sv",
       "tb/map_checker.sv",
       "tb/reply_monitor.sv",
+      "tb/credit_monitor.sv",
       "tb/espinho_tb.sv"
     ],
     "inc": [],
@@ -67,7 +68,7 @@
       "+test=link_reset",
       "+test=errors",
       "+test=config",
-      "+test=late_credit",
+      "+test=credit_reset",
       "+test=short_packets",
       "+test=long_packets",
       "+test=region_fill",

@@ -31,7 +31,7 @@ First review
      - Every grant is counted until its blocks arrive, and a new grant is
        sent only once the count is zero. The packer never writes a segment
        that is not free, and cuts the packet instead.
-     - Murphi message model; ``late_credit`` (channel in every second slot,
+     - Murphi message model; ``credit_reset``, first phase (channel in every second slot,
        late spending source)
    * - R2
      - A guard of N x MaxBurst1 free descriptor entries needs 544 of 512
@@ -137,7 +137,7 @@ Second review
      - Credit is counted per address as ``held``, the credit granted less the
        blocks arrived. Satisfied changes nothing and nothing expires, so
        credit that the source keeps stays counted until it is spent.
-     - Murphi message model (late-spending source); ``late_credit``
+     - Murphi message model (late-spending source); ``credit_reset``, first phase
    * - S2
      - The plan's cut rule also fired when the shared limit or the pool was
        briefly exhausted, so a 1,518-byte packet could be discarded in an empty

@@ -31,7 +31,6 @@ module espinho_tb;
     localparam int RATE_FOUR_MBPS = 7200;
 
     real         period_ns = 6.0;
-    real         spi_period_ns = 6.43;
     logic        clk_core = 1'b0;
     logic        clk_spi = 1'b0;
     logic        rst_core_n = 1'b0;
@@ -60,6 +59,7 @@ module espinho_tb;
     // Clocks
     initial begin
         void'($value$plusargs("period_ns=%f", period_ns));
+        core_period_ns = period_ns;
         forever begin
             #(period_ns / 2.0) clk_core = ~clk_core;
         end
@@ -121,6 +121,11 @@ module espinho_tb;
         .rpl_data (rpl_data),
         .rpl_valid(rpl_valid),
         .rpl_ready(rpl_ready)
+    );
+
+    credit_monitor credit_watch (
+        .stat_clk (stat_clk),
+        .stat_data(stat_data)
     );
 
     // Core-side checks of the reset and forwarded clocks
@@ -331,6 +336,12 @@ module espinho_tb;
         int frames_tag;
         int frames_low;
         int errored_tag;
+
+        // Add the packets that credit resets closed, as the source counted them
+        expected_errored += reset_must_close;
+        errored_slack += reset_may_close;
+        reset_must_close = 0;
+        reset_may_close = 0;
         queue_expect(REG_DIP4_ERRORS, expected_dip4 & 'hFFFF);
         queue_expect(REG_SYNC_LOSSES, expected_sync_losses & 'hFFFF);
         queue_expect(REG_BAD_ADDRESS, expected_bad_address & 'hFFFF);
@@ -464,78 +475,110 @@ module espinho_tb;
         note("link in sync, grants received");
     endtask
 
-    // Program a calendar while every data channel holds its whole grant
-    task automatic program_calendar(int entries[17], int repeats);
-        wait_full_credit();
-        calendar_changing = 1;
-        cal_repeat_before = cal_repeat;
-        cal_length_before = cal_length;
-        calendar_before = calendar;
+    // Send the queued commands, without credit when address 255 has no slot in the calendar
+    task automatic send_commands();
+        int beyond;
+        if (in_calendar(255)) begin
+            configure();
+            return;
+        end
+        beyond = blocks_beyond_credit;
+        send_batch(0, 1);
+        wait_replies();
+        overrun_low += blocks_beyond_credit - beyond;
+        overrun_high += blocks_beyond_credit - beyond;
+    endtask
+
+    // Clear STAT_EN after the queued commands, then wait for the run of framing and two passes
+    // in which every channel must read Satisfied
+    task automatic clear_stat_en();
+        int runs_before;
+        realtime start;
+        runs_before = runs_seen;
+        queue_write(REG_CONTROL, {fcs_enabled, 1'b0});
+        note_event(EVENT_STAT_EN, lanes_driven - DROP_WINDOW_LANES, 64'h7FFF_FFFF_FFFF_FFFF, $realtime, $realtime + 1.0e6);
+        stat_en_off = 1;
+        idle_passes = 0;
+        send_commands();
+
+        // The write executed before its reply arrived
+        if (events_pending > 0 && event_latest > $realtime) event_latest = $realtime;
+        start = $realtime;
+        while (runs_seen == runs_before || idle_passes < 2) begin
+            @(posedge clk_core);
+            if ($realtime - start > 10000) begin
+                fail($sformatf("%0d status passes 10 us after STAT_EN cleared, %0d framing words in the last run",
+                    idle_passes, runs_seen == runs_before ? credit_watch.framing_words : last_run_words));
+            end
+        end
+        note($sformatf("STAT_EN cleared: run of %0d framing words, then %0d passes with every channel Satisfied",
+            last_run_words, idle_passes));
+    endtask
+
+    // Set STAT_EN with a command on address 255, granted in the passes while it was 0
+    task automatic set_stat_en();
+        realtime start;
+        int checked_before;
+        checked_before = credit_watch.checked_passes;
+        stat_en_off = 0;
+        queue_write(REG_CONTROL, {fcs_enabled, 1'b1});
+        send_commands();
+        grant_check_request = limit_allows_all() && map_ready_mode == 0;
+        wait_link();
+        start = $realtime;
+        while (grant_check_request || credit_watch.grant_check) begin
+            @(posedge clk_core);
+            if ($realtime - start > 5000) fail("no whole status pass 5 us after STAT_EN set");
+        end
+        note($sformatf("STAT_EN set: %0d whole passes checked for grants since clearing it", credit_watch.checked_passes - checked_before));
+    endtask
+
+    // Load new calendar and MaxBurst values on both sides at one credit reset: the queued
+    // writes, then STAT_EN cleared and set again
+    task automatic apply_settings();
+        clear_stat_en();
+        set_stat_en();
+    endtask
+
+    function automatic void queue_calendar(int entries[17], int repeats);
         for (int entry = 0; entry < CHANNELS; entry++) begin
             queue_write(REG_CALENDAR + 4 * entry, entries[entry]);
-            calendar[entry] = entries[entry];
+            calendar_next[entry] = entries[entry];
         end
         queue_write(REG_CAL_M, repeats);
-        cal_repeat = repeats;
-        configure();
-        wait_ns(2.0 * 24.0 * (cal_length * (repeats > cal_repeat_before ? repeats : cal_repeat_before) + 2));
-        cal_repeat_before = cal_repeat;
-        calendar_changing = 0;
-    endtask
+        cal_repeat_next = repeats;
+    endfunction
 
-    // Program MaxBurst1 and MaxBurst2, optionally as values out of range that must act as burst1 and burst2
-    task automatic program_bursts(int burst1, int burst2, int written1 = -1, int written2 = -1);
-        burst_size_changing = 1;
-        max_burst1_before = max_burst1;
-        max_burst2_before = max_burst2;
-        max_burst1 = burst1;
-        max_burst2 = burst2;
+    // Queue MaxBurst1 and MaxBurst2, optionally as values out of range that must act as burst1 and burst2
+    function automatic void queue_bursts(int burst1, int burst2, int written1 = -1, int written2 = -1);
         queue_write(REG_MAXBURST1, written1 < 0 ? burst1 : written1);
         queue_write(REG_MAXBURST2, written2 < 0 ? burst2 : written2);
-        configure();
-        wait_ns(2.0 * 24.0 * (cal_length * cal_repeat + 2));
-        burst_size_changing = 0;
+        max_burst1_next = burst1;
+        max_burst2_next = burst2;
+    endfunction
+
+    task automatic program_calendar(int entries[17], int repeats);
+        note($sformatf("calendar of 16 entries, CAL_M %0d", repeats));
+        queue_calendar(entries, repeats);
+        apply_settings();
     endtask
 
-    // Program CAL_LEN, and one calendar entry with it, while every channel of the calendar holds credit
-    // A frame in progress when the length changes may end at neither length, so one loss of
-    // status framing is allowed until the new length is seen.
-    task automatic program_length(int written, int length, int entry = -1, int address = 0, bit without_credit = 0);
-        wait_full_credit();
-        calendar_changing = 1;
-        status_loss_allowed = 1;
-        cal_length_before = cal_length;
-        cal_repeat_before = cal_repeat;
-        calendar_before = calendar;
+    task automatic program_bursts(int burst1, int burst2, int written1 = -1, int written2 = -1);
+        note($sformatf("MaxBurst1 %0d, MaxBurst2 %0d", burst1, burst2));
+        queue_bursts(burst1, burst2, written1, written2);
+        apply_settings();
+    endtask
+
+    // Program CAL_LEN, and one calendar entry with it
+    task automatic program_length(int written, int length, int entry = -1, int address = 0);
+        note($sformatf("CAL_LEN %0d", length));
         if (entry >= 0) begin
             queue_write(REG_CALENDAR + 4 * entry, address);
-            calendar[entry] = address;
+            calendar_next[entry] = address;
         end
         queue_write(REG_CAL_LEN, written);
-        cal_length = length;
-        send_batch(0, without_credit);
-        wait_replies();
-        wait_ns(4.0 * 24.0 * ((length > cal_length_before ? length : cal_length_before) * cal_repeat + 2));
-        wait_link();
-        cal_length_before = cal_length;
-        calendar_changing = 0;
-        status_loss_allowed = 0;
-    endtask
-
-    // Wait until no channel of the calendar has a grant in flight
-    task automatic wait_credit_held(int limit_ns = 20000);
-        realtime start;
-        bit held;
-        start = $realtime;
-        held = 0;
-        while (!held) begin
-            @(posedge clk_core);
-            held = status_up;
-            for (int entry = 0; entry < cal_length; entry++) begin
-                if (calendar[entry] < CHANNELS && credit[calendar[entry]] == 0) held = 0;
-            end
-            if ($realtime - start > limit_ns) fail("a channel of the calendar holds no credit");
-        end
+        cal_length_next = length;
+        apply_settings();
     endtask
 
     task automatic program_framing(bit fcs, int upi);
@@ -607,43 +650,17 @@ module espinho_tb;
         $display("FIGURE input_mbps %0d", $rtoi(64.0 * 155.52 * share));
     endtask
 
-    // Program calendar entries, CAL_M and CAL_LEN in one packet sent without credit, because
-    // address 255 may have no slot once CAL_LEN is written
+    // Program calendar entries, CAL_M and CAL_LEN together
     task automatic program_calendar_length(int entries[17], int written, int length, int repeats);
-        int beyond;
-        wait_credit_held();
-        calendar_changing = 1;
-        status_loss_allowed = 1;
-        cal_length_before = cal_length;
-        cal_repeat_before = cal_repeat;
-        calendar_before = calendar;
         for (int entry = 0; entry < written; entry++) begin
             queue_write(REG_CALENDAR + 4 * entry, entries[entry]);
-            calendar[entry] = entries[entry];
+            calendar_next[entry] = entries[entry];
         end
         queue_write(REG_CAL_M, repeats);
         queue_write(REG_CAL_LEN, length);
-        cal_length = length;
-        cal_repeat = repeats;
-
-        // Send only while address 255 holds its block, if it has a slot, so that no grant is in flight
-        for (int entry = 0; entry < cal_length_before; entry++) begin
-            if (calendar_before[entry] == 255) wait_credit(CONFIG_INDEX, 1);
-        end
-        beyond = blocks_beyond_credit;
-        send_batch(0, 1);
-        wait_replies();
-
-        // A grant to address 255 in a status frame lost to the change is counted by the block alone
-        overrun_low += blocks_beyond_credit - beyond - 1;
-        overrun_high += blocks_beyond_credit - beyond;
-        wait_ns(4.0 * 24.0 * ((cal_length_before * cal_repeat_before > length * repeats ?
-            cal_length_before * cal_repeat_before : length * repeats) + 2));
-        wait_link();
-        cal_length_before = cal_length;
-        cal_repeat_before = cal_repeat;
-        calendar_changing = 0;
-        status_loss_allowed = 0;
+        cal_length_next = length;
+        cal_repeat_next = repeats;
+        apply_settings();
     endtask
 
     // Read the error counters while address 255 has no calendar slot, so that its blocks are beyond credit
@@ -681,13 +698,7 @@ module espinho_tb;
         foreach (entries[entry]) entries[entry] = (entry < count) ? channels[entry] : 0;
         for (int entry = 0; entry < count; entry++) chosen[channels[entry]] = 1;
         program_calendar_length(entries, count, count, 15);
-
-        // Spend the grants of the channels that left the calendar
-        for (int channel = 0; channel < CHANNELS; channel++) begin
-            if (!chosen[channel] && credit[channel] > 0) void'(add_packet(channel, 16 * credit[channel]));
-            auto_excluded[channel] = !chosen[channel];
-        end
-        drain();
+        for (int channel = 0; channel < CHANNELS; channel++) auto_excluded[channel] = !chosen[channel];
 
         // Open the window once every channel has completed two packets
         note($sformatf("%s: packets of 256 to 1518 bytes", label));
@@ -879,8 +890,44 @@ module espinho_tb;
         check_counters();
     endtask
 
+    // Assert rst_spi_n as a credit reset event. Lanes from the one on the wire now are lost, and
+    // the FIFO and decoder may still hold the lanes ahead of it.
+    task automatic assert_link_reset();
+        note_event(EVENT_LINK, lanes_driven - DROP_WINDOW_LANES, lanes_driven, $realtime, $realtime + 8.0 * period_ns);
+        link_reset_active = 1;
+        reset_garbage = 1;
+        rst_spi_n = 1'b0;
+    endtask
+
+    // Check framing on the status port while the link is held in reset
+    task automatic check_reset_framing();
+        repeat (8) @(negedge stat_clk);
+        repeat (12) begin
+            @(negedge stat_clk);
+            if (stat_data != 2'b11) fail("status port does not send framing in link reset");
+        end
+    endtask
+
+    // Check the rule's outcome after a link reset: every channel granted again, nothing
+    // counted in CREDIT_OVERRUN, and no channel left at Satisfied
+    task automatic check_regrant(string label);
+        realtime start;
+        note($sformatf("%s: 100 bytes on every channel", label));
+        for (int channel = 0; channel < CHANNELS; channel++) void'(add_packet(channel, 100 + channel));
+        start = $realtime;
+        while (queued_packets() > 0 || open_packets > 0) begin
+            @(posedge clk_core);
+            if ($realtime - start > 20000) begin
+                fail($sformatf("channels not granted 20 us after the link reset, queue:credit last status:%s", source.waiting_queues()));
+            end
+        end
+        drain();
+        note($sformatf("%s: %0d packets sent again, %0d lost to the reset", label, resent_packets, frames_lost));
+        check_counters();
+    endtask
+
+    // Link reset with traffic on every channel and replies held behind rpl_ready
     task automatic run_link_reset();
-        int open_count;
         start_link();
         program_framing(1, 8'h44);
         map_ready_mode = 1;
@@ -888,24 +935,19 @@ module espinho_tb;
         note("link reset: traffic");
         run_traffic(2500, 256, 1518);
         auto_traffic = 1;
-        quiesce();
-        auto_traffic = 0;
-        open_count = dut_open_packets;
-        note($sformatf("link reset: asserted with %0d packets open", open_count));
+
+        // Hold the replies of two reads until the reset ends
         rpl_ready_mode = 2;
         queue_read(REG_ID);
         queue_read(REG_UPI);
         send_batch();
+        while (config_bytes.size() > 0 || source.is_open[CONFIG_INDEX]) @(posedge clk_spi);
+        map_ready_mode = 0;
         wait_ns(1500);
-        status_loss_allowed = 1;
-        link_reset_active = 1;
-        reset_garbage = 1;
-        rst_spi_n = 1'b0;
-        repeat (8) @(negedge stat_clk);
-        repeat (12) begin
-            @(negedge stat_clk);
-            if (stat_data != 2'b11) fail("status port does not send framing in link reset");
-        end
+        auto_traffic = 0;
+        note($sformatf("link reset: asserted in traffic, %0d packets open", dut_open_packets));
+        assert_link_reset();
+        check_reset_framing();
         @(negedge clk_spi);
         reset_garbage = 0;
         repeat (2) @(negedge clk_spi);
@@ -914,14 +956,11 @@ module espinho_tb;
         note("link reset: released, rpl_ready high");
         take_first_reply();
         wait_replies();
-        expected_errored += open_count;
         expected_sync_losses += 1;
         wait_link();
-        status_loss_allowed = 0;
-        source_hold = 0;
+        check_regrant("link reset");
         run_traffic(1500, 256, 1518);
         drain();
-        map_ready_mode = 0;
         check_counters();
     endtask
 
@@ -938,11 +977,6 @@ module espinho_tb;
 
     // Reset the link alone in mid-burst, with packet ends still in the input FIFO
     task automatic run_link_reset_burst();
-        localparam int WINDOW_LANES = 96;
-        longint driven;
-        int must_close;
-        int may_close;
-        int position;
         longint words_before;
         realtime start;
         start_link();
@@ -960,50 +994,20 @@ module espinho_tb;
         send_batch();
         wait_ns(1500);
         start = $realtime;
-        while (open_packets < 4 || config_bytes.size() > 0) begin
+        while (open_packets < 4 || config_bytes.size() > 0 || source.is_open[CONFIG_INDEX]) begin
             @(posedge clk_spi);
             if ($realtime - start > 5000) fail("fewer than 4 packets open on the link");
         end
 
-        // Assert between clk_spi edges, then sort the packets by where their SOP and EOP lanes
-        // lie. The FIFO and the reset synchronizers hold far fewer than WINDOW_LANES, so a packet
-        // with both lanes ahead of the window is complete and one with its EOP not sent is open.
+        // Assert between clk_spi edges. The source sorts the packets by where their SOP and EOP
+        // lanes lie against the reset and sends the open ones again after the run of framing.
         @(negedge clk_spi);
         auto_traffic = 0;
-        status_loss_allowed = 1;
-        link_reset_active = 1;
-        reset_garbage = 1;
-        rst_spi_n = 1'b0;
-        driven = lanes_driven;
-        must_close = 0;
-        may_close = 0;
-        for (int channel = 0; channel < CHANNELS; channel++) begin
-            if (!source.is_open[channel]) continue;
-            if (source.last_sop[channel] < driven - WINDOW_LANES) must_close++;
-            else if (source.last_sop[channel] < driven) may_close++;
-        end
-        position = 0;
-        while (position < expected_frames.size()) begin
-            if (expected_frames[position].lane >= driven) begin
-                if (expected_frames[position].sop_lane < driven - WINDOW_LANES) must_close++;
-                else if (expected_frames[position].sop_lane < driven) may_close++;
-                expected_frames.delete(position);
-                continue;
-            end
-            if (expected_frames[position].lane >= driven - WINDOW_LANES) begin
-                expected_frames[position].may_lose = 1;
-                may_close++;
-            end
-            position++;
-        end
-        note($sformatf("link reset in mid-burst: asserted, %0d packets open, %0d more may close", must_close, may_close));
+        assert_link_reset();
+        note($sformatf("link reset in mid-burst: asserted, %0d packets open", open_packets));
 
         // The mapper and reply ports keep running, so hold map_ready low only at the end
-        repeat (8) @(negedge stat_clk);
-        repeat (12) begin
-            @(negedge stat_clk);
-            if (stat_data != 2'b11) fail("status port does not send framing in link reset");
-        end
+        check_reset_framing();
         map_ready_mode = 2;
         repeat (20) @(posedge clk_core);
         @(negedge clk_spi);
@@ -1023,26 +1027,9 @@ module espinho_tb;
         if (words_taken == words_before) fail("no transfer on the mapper port in the first cycle after the link reset");
         take_first_reply();
         wait_replies();
-        expected_errored += must_close;
-        errored_slack = may_close;
         expected_sync_losses += 1;
         wait_link();
-        status_loss_allowed = 0;
-
-        // Every channel must be granted again. Lengths below 256 bytes keep these frames apart
-        // from packets that the reset may have closed.
-        note("link reset in mid-burst: 100 bytes on every channel");
-        for (int channel = 0; channel < CHANNELS; channel++) void'(add_packet(channel, 100 + channel));
-        start = $realtime;
-        while (queued_packets() > 0 || open_packets > 0) begin
-            @(posedge clk_core);
-            if ($realtime - start > 20000) begin
-                fail($sformatf("channels not granted 20 us after the link reset, queue:credit last status:%s", source.waiting_queues()));
-            end
-        end
-        drain();
-        note($sformatf("link reset in mid-burst: %0d packets closed by the reset were not sent", frames_lost));
-        check_counters();
+        check_regrant("link reset in mid-burst");
     endtask
 
     task automatic run_errors();
@@ -1077,8 +1064,8 @@ module espinho_tb;
         wait_ns(500);
         check_counters();
 
-        // Three errors in a row must keep sync, with no framing on the status port, and the
-        // fourth must lose it. The runs of four start in the first and second lane of a word,
+        // Three errors in a row must keep sync, each starting a credit reset, and the fourth
+        // must lose it. The runs of four start in the first and second lane of a word,
         // so every lane position takes the first or third error of one of them.
         note("errors: three DIP-4 errors in a row");
         source_hold = 1;
@@ -1297,8 +1284,8 @@ module espinho_tb;
         queue_read(REG_CALENDAR + 4 * 40);
         queue_write(REG_CALENDAR + 4 * 41, 7);
         queue_read(REG_CALENDAR + 4 * 41);
-        calendar[40] = 'hAB;
-        calendar[41] = 7;
+        calendar_next[40] = 'hAB;
+        calendar_next[41] = 7;
         queue_write('h300, 1);
         queue_read('h028);
         add_command(7, REG_ID, 0, 1, 0, 0);
@@ -1337,8 +1324,7 @@ module espinho_tb;
         expected_replies.delete();
 
         // Shorten the calendar to 9 entries with address 255 moved into it, then write CAL_LEN
-        // out of range both ways. 0 must act as 1 and 127 as 64. Every packet is a multiple of
-        // 3 blocks, so each channel ends with a whole grant.
+        // out of range both ways. 0 must act as 1 and 127 as 64.
         note("config: CAL_LEN of 9, address 255 in entry 4");
         program_length(9, 9, 4, 255);
         void'(add_packet(1, 480));
@@ -1348,13 +1334,11 @@ module espinho_tb;
 
         // Address 255 has no slot in a calendar of one entry, so its commands are sent without credit
         note("config: CAL_LEN of 0, one entry");
-        program_length(0, 1, -1, 0, 1);
-        overrun_high += 1;
+        program_length(0, 1);
         void'(add_packet(0, 480));
         drain();
         note("config: CAL_LEN of 127, 64 entries");
-        program_length(127, 64, -1, 0, 1);
-        overrun_high += 1;
+        program_length(127, 64);
         void'(add_packet(0, 960));
         void'(add_packet(7, 480));
         void'(add_packet(12, 144));
@@ -1379,7 +1363,6 @@ module espinho_tb;
 
         // MaxBurst1 of 0 must act as 1, with MaxBurst2 above it acting as 1 too
         note("config: MAXBURST1 and MAXBURST2 of 0");
-        wait_credit_held();
         program_bursts(1, 1, 0, 0);
         void'(add_packet(5, 300));
         void'(add_packet(15, 40));
@@ -1388,24 +1371,19 @@ module espinho_tb;
         // MaxBurst1 of 66 acts as 64, which the shared limit never allows, so every grant is a
         // Hungry of MaxBurst2
         note("config: MAXBURST1 of 66, MAXBURST2 of 3");
-        wait_credit_held();
         program_bursts(64, 3, 66, 3);
         void'(add_packet(15, 480));
         void'(add_packet(5, 100));
         drain();
-        wait_credit_held();
         program_bursts(3, 2);
         check_counters();
 
-        note("config: STAT_EN cleared");
-        status_loss_allowed = 1;
-        queue_write(REG_CONTROL, 0);
-        configure();
-        wait_ns(200);
-        repeat (2 * (2 * CHANNELS + 4)) begin
-            @(negedge stat_clk);
-            if (stat_data != 2'b11) fail("status port sends statuses with STAT_EN cleared");
-        end
+        note("config: STAT_EN cleared and set again");
+        clear_stat_en();
+        set_stat_en();
+        void'(add_packet(2, 700));
+        drain();
+        check_counters();
     endtask
 
     task automatic run_late_credit();
@@ -1425,6 +1403,220 @@ module espinho_tb;
         drain();
         map_ready_mode = 0;
         check_counters();
+    endtask
+
+    // Wait until the run of framing that answers the pending events has ended
+    task automatic wait_run(string label, int limit_ns = 10000);
+        realtime start;
+        start = $realtime;
+        while (events_pending > 0) begin
+            @(posedge clk_core);
+            if ($realtime - start > limit_ns) fail($sformatf("%s: no run of framing ended %0d ns after the event", label, limit_ns));
+        end
+    endtask
+
+    // Wait for the first whole pass after a run, which the monitor checks for grants
+    task automatic wait_pass();
+        realtime start;
+        start = $realtime;
+        while (credit_watch.grant_check) begin
+            @(posedge clk_core);
+            if ($realtime - start > 5000) fail("no whole status pass 5 us after a credit reset");
+        end
+    endtask
+
+    // DIP-4 errors in mid-traffic, with the source's lanes queued up to 72 words ahead, so that
+    // its last lanes reach spi_data about 20 stat_clk cycles after the third framing word
+    task automatic credit_reset_dip4();
+        note("credit reset: DIP-4 errors in mid-traffic, source lanes queued 72 words ahead");
+        auto_min_length = 64;
+        auto_max_length = 1518;
+        auto_channels = CHANNELS;
+        source_hold = 0;
+        auto_traffic = 1;
+        lookahead_words = 72;
+        for (int round = 0; round < 6; round++) begin
+            wait_ns(1500 + $urandom_range(400));
+            corrupt_controls = 1;
+            while (corrupt_controls > 0 || events_pending == 0) @(posedge clk_spi);
+            expected_dip4 += 1;
+            wait_run("DIP-4 error");
+            wait_pass();
+            note($sformatf("credit reset: DIP-4 error %0d of 6 done, %0d packets sent again so far", round + 1, resent_packets));
+        end
+        lookahead_words = 0;
+        auto_traffic = 0;
+        drain();
+        check_counters();
+    endtask
+
+    // A packet sent with no credit into the run of framing must be dropped: it must not leave
+    // on the mapper port or count in CREDIT_OVERRUN
+    task automatic credit_reset_probe();
+        int offsets[3] = '{4, 16, 28};
+        foreach (offsets[round]) begin
+            note($sformatf("credit reset: probe packet %0d stat_clk cycles into the run", offsets[round]));
+            corrupt_requests = 1;
+            while (corrupt_requests > 0 || events_pending == 0) @(posedge clk_spi);
+            expected_dip4 += 1;
+            while (!run_open) @(negedge stat_clk);
+            repeat (offsets[round] - 3) @(negedge stat_clk);
+            if (credit_watch.framing_words < offsets[round] - 1) fail("run of framing shorter than the probe offset");
+            void'(add_packet(7, 40 + round, KIND_PROBE));
+            while (queued_packets() > 0 || open_packets > 0) @(posedge clk_spi);
+            note($sformatf("credit reset: probe left by framing word %0d", credit_watch.framing_words));
+            wait_run("probe");
+            wait_pass();
+        end
+        drain();
+        check_counters();
+    endtask
+
+    // Four DIP-4 errors in a row lose sync in mid-traffic
+    task automatic credit_reset_sync();
+        note("credit reset: loss of sync in mid-traffic");
+        run_traffic(1500, 64, 1518);
+        auto_traffic = 1;
+        corrupt_controls = 4;
+        while (corrupt_controls > 0) @(posedge clk_spi);
+        auto_traffic = 0;
+        expected_dip4 += 4;
+        expected_sync_losses += 1;
+        wait_run("loss of sync");
+        wait_pass();
+        drain();
+        check_counters();
+    endtask
+
+    // The source misreads one Starving status, so its pass fails DIP-2, and it answers with one
+    // control word with a wrong DIP-4
+    task automatic credit_reset_dip2();
+        int events_before;
+        note("credit reset: DIP-2 error at the source");
+        run_traffic(1500, 64, 1518);
+        auto_traffic = 1;
+        events_before = events_total;
+        status_flip_request = 1;
+        while (events_total == events_before) begin
+            @(posedge clk_spi);
+            if (status_flips > 1) fail("second DIP-2 error before the source answered the first");
+        end
+        auto_traffic = 0;
+        expected_dip4 += 1;
+        wait_run("DIP-2 error");
+        wait_pass();
+        drain();
+        check_counters();
+    endtask
+
+    // STAT_EN cleared in mid-traffic, then set again with a command granted on address 255
+    task automatic credit_reset_stat_en();
+        note("credit reset: STAT_EN cleared in mid-traffic");
+        run_traffic(1500, 64, 1518);
+        auto_traffic = 1;
+        clear_stat_en();
+        auto_traffic = 0;
+        set_stat_en();
+        run_traffic(1500, 64, 1518);
+        drain();
+        check_counters();
+    endtask
+
+    // CALENDAR and MaxBurst writes act only from the next credit reset. Entry 5 moves to an
+    // unserved address, so channel 5 loses its slot, and grants become 2 and 1 blocks.
+    task automatic credit_reset_settings();
+        int entries[17];
+        int completed_before;
+        note("credit reset: CALENDAR[5] of 200, MAXBURST1 2 and MAXBURST2 1 written");
+        queue_write(REG_CALENDAR + 4 * 5, 200);
+        calendar_next[5] = 200;
+        queue_bursts(2, 1);
+        queue_read(REG_CALENDAR + 4 * 5);
+        queue_read(REG_MAXBURST1);
+        configure();
+        note("credit reset: traffic on every channel by the old calendar and MaxBurst values");
+        completed_before = source.completed[5];
+        run_traffic(5000, 64, 1518);
+        drain();
+        if (source.completed[5] == completed_before) fail("channel 5 sent nothing after its entry was written");
+        check_counters();
+
+        note("credit reset: STAT_EN cleared to load the new values");
+        clear_stat_en();
+        set_stat_en();
+        auto_excluded[5] = 1;
+        run_traffic(5000, 64, 1518);
+        drain();
+        check_counters();
+        auto_excluded[5] = 0;
+
+        note("credit reset: calendar and MaxBurst values restored");
+        foreach (entries[entry]) entries[entry] = entry;
+        queue_calendar(entries, 1);
+        queue_bursts(3, 2);
+        apply_settings();
+        run_traffic(1500, 64, 1518);
+        drain();
+        check_counters();
+    endtask
+
+    // A DIP-4 error inside a packet of 12 commands on address 255. The source sends again only
+    // the commands whose replies have not arrived, and every command must be replied once.
+    task automatic credit_reset_commands();
+        int replies_before;
+        int resent_before;
+        realtime start;
+        note("credit reset: DIP-4 error inside a packet of 12 commands on address 255");
+        for (int command = 0; command < 12; command++) begin
+            if (command % 2 == 0) begin
+                queue_write(REG_CALENDAR + 4 * (40 + command), command + 1);
+                calendar_next[40 + command] = command + 1;
+            end else begin
+                queue_read(REG_CALENDAR + 4 * (40 + command - 1));
+            end
+        end
+        replies_before = replies_seen;
+        resent_before = resent_commands;
+        send_batch();
+        start = $realtime;
+        while (!source.is_open[CONFIG_INDEX] || source.sent_bytes[CONFIG_INDEX] < 32) begin
+            @(posedge clk_spi);
+            if ($realtime - start > 10000) fail("packet of 12 commands did not reach its third block");
+        end
+        corrupt_controls = 1;
+        while (corrupt_controls > 0 || events_pending == 0) @(posedge clk_spi);
+        expected_dip4 += 1;
+        wait_run("DIP-4 error in a command packet");
+        wait_replies(20000);
+        note($sformatf("credit reset: %0d replies, %0d commands sent again", replies_seen - replies_before,
+            resent_commands - resent_before));
+        if (replies_seen - replies_before != 12) fail($sformatf("%0d replies to 12 commands", replies_seen - replies_before));
+        if (resent_commands == resent_before) fail("no command was sent again after the credit reset");
+        wait_ns(2000);
+        check_counters();
+    endtask
+
+    // Credit reset run: the late-credit source first, then each event of the credit reset rule
+    task automatic run_credit_reset();
+        string phase;
+        if (!$value$plusargs("phase=%s", phase)) phase = "all";
+        note($sformatf("credit reset: phase %s", phase));
+        if (phase == "all" || phase == "late_credit") begin
+            run_late_credit();
+            source_latency = 8;
+            source_late = 0;
+        end
+        start_link();
+        program_framing(1, 8'h5C);
+        if (phase == "all" || phase == "dip4") credit_reset_dip4();
+        if (phase == "all" || phase == "probe") credit_reset_probe();
+        if (phase == "all" || phase == "sync") credit_reset_sync();
+        if (phase == "all" || phase == "dip2") credit_reset_dip2();
+        if (phase == "all" || phase == "stat_en") credit_reset_stat_en();
+        if (phase == "all" || phase == "settings") credit_reset_settings();
+        if (phase == "all" || phase == "commands") credit_reset_commands();
+        note($sformatf("credit reset: %0d events, %0d runs checked, %0d packets and %0d commands sent again, %0d resets with a grant just ahead",
+            events_total, credit_watch.resets_checked, resent_packets, resent_commands, credit_watch.grants_ahead));
     endtask
 
     task automatic run_short_packets();
@@ -1476,13 +1668,11 @@ module espinho_tb;
         check_counters();
 
         // Offer short packets on every channel with no regard to credit, faster than one
-        // descriptor per clk_half cycle. Statuses are stopped so that the credit counts stay
-        // exact, and each packet must then be sent whole or refused and counted as cut.
+        // descriptor per clk_half cycle. With STAT_EN cleared neither side holds credit for a
+        // channel, so the credit counts stay exact, and each packet must then be sent whole or
+        // refused and counted as cut.
         note("short packets: 320 packets of 1 to 8 bytes beyond credit, STAT_EN cleared");
-        status_loss_allowed = 1;
-        queue_write(REG_CONTROL, 0);
-        configure();
-        wait_ns(1000);
+        clear_stat_en();
         blocks_beyond_credit = 0;
         flood_refused = 0;
         flood_cycles = core_cycle;
@@ -1493,12 +1683,9 @@ module espinho_tb;
         flood_cycles = core_cycle - flood_cycles;
         note($sformatf("short packets: 320 packets offered in %0d cycles", flood_cycles));
 
-        // Restart the statuses with a command sent without credit
-        queue_write(REG_CONTROL, 1);
-        send_batch(0, 1);
-        wait_replies();
-        wait_link();
-        status_loss_allowed = 0;
+        // Let the stored packets leave before the statuses restart, so that every channel has room
+        wait_ns(3000);
+        set_stat_en();
         for (int channel = 0; channel < CHANNELS; channel++) void'(add_packet(channel, 100));
         drain();
         overrun_low += blocks_beyond_credit;
@@ -1519,22 +1706,14 @@ module espinho_tb;
         int lengths[8] = '{1936, 2000, 1936, 2000, 1000, 2000, 64, 1936};
         start_link();
         program_framing(1, 8'h77);
-        note("long packets: channel 0 with MaxBurst2 of 8");
-        foreach (entries[entry]) entries[entry] = (entry % 2 == 0) ? 0 : 17 + entry;
-        program_calendar(entries, 1);
-
-        // Spend the grants of the channels that left the calendar. Their unspent credit stays
-        // counted against the queues' room and would keep channel 0 waiting with MaxBurst 8.
-        note("long packets: channels 1 to 15 spend their credit");
-        for (int channel = 1; channel < CHANNELS; channel++) begin
-            if (credit[channel] > 0) void'(add_packet(channel, 16 * credit[channel]));
-        end
-        drain();
-
         // MaxBurst2 above MaxBurst1 must act as MaxBurst1, so the 1,936-byte packets below are kept
-        // and the 1,952-byte packet is cut as for MaxBurst2 of 8
-        note("long packets: MAXBURST1 8, MAXBURST2 100");
-        program_bursts(8, 8, 8, 100);
+        // and the 1,952-byte packet is cut as for MaxBurst2 of 8. Channels that leave the
+        // calendar lose their credit at the same credit reset.
+        note("long packets: channel 0 alone in the calendar, MAXBURST1 8, MAXBURST2 100");
+        foreach (entries[entry]) entries[entry] = (entry % 2 == 0) ? 0 : 17 + entry;
+        queue_calendar(entries, 1);
+        queue_bursts(8, 8, 8, 100);
+        apply_settings();
 
         // Keep one block of a grant until a status arrives, then spend every grant in full
         note("long packets: 1936 bytes with one block of credit left over");
@@ -1647,26 +1826,22 @@ module espinho_tb;
         realtime start;
         start_link();
         program_framing(1, 8'h66);
+        // The first pass after the credit reset grants 8 blocks to each channel and one to
+        // address 255, 41 in all, and GRANT_LIMIT then drops below that
         note("grant limit: channels 0, 1, 2, 8 and 9 in the calendar, MaxBurst 8, GRANT_LIMIT 36");
         foreach (entries[entry]) entries[entry] = pattern[entry % 5];
-        program_calendar(entries, 1);
-        program_bursts(8, 8);
+        queue_calendar(entries, 1);
+        queue_bursts(8, 8);
+        apply_settings();
+        start = $realtime;
+        while (credit[0] != 8 || credit[1] != 8 || credit[2] != 8 || credit[8] != 8 || credit[9] != 8) begin
+            @(posedge clk_spi);
+            if ($realtime - start > 20000) fail("channels 0, 1, 2, 8 and 9 did not receive grants of 8 blocks");
+        end
         queue_write(REG_GRANT_LIMIT, 36);
         configure();
+        grant_limit = 36;
         limit_watch = 36;
-
-        // Release the credit of every channel but channel 2. Channels 0, 1, 8 and 9 then take
-        // 32 blocks and address 255 one, while channel 2 keeps its 3.
-        note("grant limit: every channel but channel 2 spends its credit");
-        for (int channel = 0; channel < CHANNELS; channel++) begin
-            if (channel != 2 && credit[channel] > 0) void'(add_packet(channel, 16 * credit[channel]));
-        end
-        drain();
-        start = $realtime;
-        while (credit[0] != 8 || credit[1] != 8 || credit[8] != 8 || credit[9] != 8) begin
-            @(posedge clk_spi);
-            if ($realtime - start > 20000) fail("channels 0, 1, 8 and 9 did not receive grants of 8 blocks");
-        end
 
         // A grant to channel 2 now would take the sum to 41
         note("grant limit: channel 2 spends its credit while four channels hold theirs");
@@ -1689,6 +1864,7 @@ module espinho_tb;
         note("grant limit: GRANT_LIMIT 100, traffic on channel 2");
         queue_write(REG_GRANT_LIMIT, 100);
         configure();
+        grant_limit = 100;
         limit_watch = 64;
         void'(add_packet(2, 1518));
         void'(add_packet(2, 1200));
@@ -1754,6 +1930,7 @@ module espinho_tb;
             "errors": run_errors();
             "config": run_config();
             "late_credit": run_late_credit();
+            "credit_reset": run_credit_reset();
             "short_packets": run_short_packets();
             "long_packets": run_long_packets();
             "region_fill": run_region_fill();

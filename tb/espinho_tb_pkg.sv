@@ -25,6 +25,15 @@ package espinho_tb_pkg;
     localparam int KIND_CUT = 7;
     localparam int KIND_EXCESS = 8;
     localparam int KIND_FLOOD = 9;
+    localparam int KIND_PROBE = 10;
+
+    // Credit reset events
+    localparam int EVENT_DIP4 = 0;
+    localparam int EVENT_LINK = 1;
+    localparam int EVENT_STAT_EN = 2;
+
+    // Lanes ahead of an event that the block may still drop, beyond the input FIFO and decoder
+    localparam int DROP_WINDOW_LANES = 96;
 
     typedef struct packed {
         int id;
@@ -34,6 +43,7 @@ package espinho_tb_pkg;
         int kind;
         int stop_bytes;
         bit ignore_credit;
+        bit resend;
     } packet_t;
 
     typedef struct packed {
@@ -60,6 +70,8 @@ package espinho_tb_pkg;
     string test_name = "";
     bit    failed = 0;
     longint core_cycle = 0;
+    real   core_period_ns = 6.0;
+    real   spi_period_ns = 6.43;
 
     // Packets waiting to be sent, in order for each queue. Verilator 5.046 loses entries when
     // push_back or delete(0) is called on one queue of an array of queues, so all queues share
@@ -124,18 +136,46 @@ package espinho_tb_pkg;
     bit      status_loss_allowed = 1;
     bit      outputs_judged = 0;
     bit      reset_garbage = 0;
-    bit      calendar_changing = 0;
-    bit      burst_size_changing = 0;
     int      calendar[64];
-    int      calendar_before[64];
     int      cal_length = 17;
-    int      cal_length_before = 17;
     int      cal_repeat = 1;
-    int      cal_repeat_before = 1;
     int      max_burst1 = 3;
     int      max_burst2 = 2;
-    int      max_burst1_before = 3;
-    int      max_burst2_before = 2;
+    int      grant_limit = 64;
+
+    // The source's own settings, which it loads at its next credit reset
+    int      calendar_next[64];
+    int      cal_length_next = 17;
+    int      cal_repeat_next = 1;
+    int      max_burst1_next = 3;
+    int      max_burst2_next = 2;
+
+    // Credit reset events caused by the testbench, and what the source did with them
+    int      events_pending = 0;
+    int      event_kind = EVENT_DIP4;
+    realtime event_earliest = 0.0;
+    realtime event_latest = 0.0;
+    realtime event_last_earliest = 0.0;
+    longint  event_lane = -1;
+    longint  event_lane_low = -1;
+    int      events_total = 0;
+    int      source_resets = 0;
+    int      reset_must_close = 0;
+    int      reset_may_close = 0;
+    int      resent_packets = 0;
+    int      resent_commands = 0;
+    int      lookahead_words = 0;
+    int      corrupt_controls = 0;
+    bit      status_flip_request = 0;
+    int      status_flips = 0;
+    bit      dip2_hold = 0;
+    bit      stat_en_off = 0;
+    int      idle_passes = 0;
+    bit      grant_check_request = 0;
+    int      runs_seen = 0;
+    int      last_run_words = 0;
+    realtime run_start_time = 0.0;
+    bit      run_open = 0;
 
     // Source observations
     int      credit[QUEUES];
@@ -223,13 +263,11 @@ package espinho_tb_pkg;
 
     function automatic int max_burst1_for(int index);
         if (index == CONFIG_INDEX) return 1;
-        if (burst_size_changing && max_burst1_before < max_burst1) return max_burst1_before;
         return max_burst1;
     endfunction
 
     function automatic int max_burst2_for(int index);
         if (index == CONFIG_INDEX) return 1;
-        if (burst_size_changing && max_burst2_before < max_burst2) return max_burst2_before;
         return max_burst2;
     endfunction
 
@@ -242,16 +280,59 @@ package espinho_tb_pkg;
     function automatic void default_calendar();
         for (int entry = 0; entry < 64; entry++) begin
             calendar[entry] = (entry < CHANNELS) ? entry : ((entry == CHANNELS) ? 255 : 0);
-            calendar_before[entry] = calendar[entry];
+            calendar_next[entry] = calendar[entry];
         end
         cal_length = CHANNELS + 1;
-        cal_length_before = CHANNELS + 1;
+        cal_length_next = CHANNELS + 1;
         cal_repeat = 1;
-        cal_repeat_before = 1;
+        cal_repeat_next = 1;
         max_burst1 = 3;
         max_burst2 = 2;
-        max_burst1_before = 3;
-        max_burst2_before = 2;
+        max_burst1_next = 3;
+        max_burst2_next = 2;
+        grant_limit = 64;
+    endfunction
+
+    // Load the source's own settings, as it does at a credit reset
+    function automatic void load_settings();
+        calendar = calendar_next;
+        cal_length = cal_length_next;
+        cal_repeat = cal_repeat_next;
+        max_burst1 = max_burst1_next;
+        max_burst2 = max_burst2_next;
+    endfunction
+
+    // Report an event that starts a credit reset in the block between earliest and latest. Lanes
+    // from lane_edge on are dropped, and lanes from lane_low on may be.
+    function automatic void note_event(int kind, longint lane_low, longint lane_edge, realtime earliest, realtime latest);
+        if (events_pending == 0 || lane_edge < event_lane) event_lane = lane_edge;
+        if (events_pending == 0 || lane_low < event_lane_low) event_lane_low = lane_low;
+        if (events_pending == 0) begin
+            event_kind = kind;
+            event_earliest = earliest;
+        end
+        event_last_earliest = earliest;
+        event_latest = latest;
+        events_pending++;
+        events_total++;
+    endfunction
+
+    function automatic bit in_calendar(int address);
+        for (int entry = 0; entry < cal_length; entry++) begin
+            if (calendar[entry] == address) return 1;
+        end
+        return 0;
+    endfunction
+
+    // A grant to every address in one pass needs the shared limit to hold a full grant of each
+    function automatic bit limit_allows_all();
+        int channels;
+        int room;
+        channels = 0;
+        for (int channel = 0; channel < CHANNELS; channel++) channels += in_calendar(channel);
+        room = (grant_limit > 64) ? 64 : grant_limit;
+        if (room > 52) room = 52;
+        return channels * (max_burst1 > 64 ? 64 : (max_burst1 < 1 ? 1 : max_burst1)) + 1 <= room;
     endfunction
 
     function automatic int add_packet(int address, int length, int kind = KIND_NORMAL, int stop_bytes = 0);
@@ -262,7 +343,8 @@ package espinho_tb_pkg;
         packet.length = length;
         packet.kind = kind;
         packet.stop_bytes = (stop_bytes > 0) ? stop_bytes : length;
-        packet.ignore_credit = (kind == KIND_UNSERVED || kind == KIND_EXCESS || kind == KIND_FLOOD);
+        packet.ignore_credit = (kind == KIND_UNSERVED || kind == KIND_EXCESS || kind == KIND_FLOOD || kind == KIND_PROBE);
+        packet.resend = 0;
         next_packet_id++;
         waiting_packets.push_back(packet);
         return packet.id;

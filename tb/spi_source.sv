@@ -19,8 +19,17 @@ module spi_source (
         int     status;
     } grant_t;
 
-    // Lanes waiting to go out: bit 17 marks a wait for credit, bit 16 a control word
-    logic [17:0] lanes[$];
+    typedef struct packed {
+        packet_t packet;
+        longint  sop_lane;
+        longint  eop_lane;
+        int      history_start;
+    } ended_t;
+
+    // Lanes waiting to go out: bit 18 marks a control word with a wrong DIP-4 on purpose,
+    // bit 17 a wait for credit, bit 16 a control word
+    logic [18:0] lanes[$];
+    bit          dip_wrong_next = 0;
     logic [15:0] dip_code = 16'h0000;
     logic [1:0]  pending_eops = 2'b00;
     bit          last_was_control = 1;
@@ -40,6 +49,17 @@ module spi_source (
     int          blocks_sent[QUEUES];
 
     grant_t      grants[$];
+
+    // Packets whose EOP was planned, kept until no credit reset can lose them
+    ended_t      ended[$];
+
+    // Bytes of every address 255 packet sent, and commands to send again after a credit reset
+    byte unsigned config_history[$];
+    byte unsigned config_resend[$];
+    int          config_open_start = 0;
+
+    // Time since each channel with work and no credit last had a grant
+    realtime     stuck_since_time[CHANNELS];
 
     // Lanes and times of each queue's last burst and status, for the round trip of a grant
     longint      burst_first_lane[QUEUES];
@@ -78,22 +98,30 @@ module spi_source (
             status_seen[index] = 0;
             burst_seen[index] = 0;
         end
+        for (int channel = 0; channel < CHANNELS; channel++) stuck_since_time[channel] = -1.0;
     end
 
     // Queue one control word with its DIP-4
     function automatic void push_control(logic [15:0] word, bit corrupt, bit waiting);
         logic [15:0] code;
+        bit wrong;
+        if (corrupt_controls > 0) begin
+            corrupt = 1;
+            corrupt_controls--;
+        end
         code = dip4_step(dip_code, {word[15:4], 4'hF});
         word[3:0] = dip4_fold(code);
         if (corrupt) word[3:0] = ~word[3:0];
-        lanes.push_back({waiting, 1'b1, word});
+        wrong = corrupt || dip_wrong_next;
+        dip_wrong_next = 0;
+        lanes.push_back({wrong, waiting, 1'b1, word});
         dip_code = 16'h0000;
         last_was_control = 1;
         lane_count++;
     endfunction
 
     function automatic void push_data(logic [15:0] word);
-        lanes.push_back({2'b00, word});
+        lanes.push_back({3'b000, word});
         dip_code = dip4_step(dip_code, word);
         last_was_control = 0;
         lane_count++;
@@ -121,9 +149,10 @@ module spi_source (
             if (covered) begin
                 push_data(16'h1234);
             end else begin
-                lanes.push_back({2'b00, 16'h1234});
+                lanes.push_back({3'b000, 16'h1234});
                 lane_count++;
                 last_was_control = 0;
+                dip_wrong_next = 1;
             end
             push_idle(0);
             push_idle(0);
@@ -136,18 +165,36 @@ module spi_source (
         for (int repeat_index = 0; repeat_index < 2; repeat_index++) begin
             for (int lane = 0; lane < 10; lane++) push_control(16'h0FFF, 0, 0);
             for (int lane = 0; lane < 10; lane++) begin
-                lanes.push_back({2'b00, 16'hF000});
+                lanes.push_back({3'b000, 16'hF000});
                 lane_count++;
             end
         end
         last_was_control = 1;
     endfunction
 
-    function automatic logic [7:0] next_config_byte();
-        logic [7:0] value;
-        value = config_bytes[0];
-        config_bytes.delete(0);
-        return value;
+    // Load the bytes of an address 255 packet as it opens. A packet sent again keeps only the
+    // commands whose replies have not arrived.
+    function automatic int open_config(packet_t packet);
+        config_open_start = config_history.size();
+        if (!packet.resend) begin
+            for (int position = 0; position < packet.stop_bytes; position++) begin
+                config_history.push_back(config_bytes[0]);
+                config_bytes.delete(0);
+            end
+            return packet.stop_bytes;
+        end
+        for (int start = 0; start + 8 <= config_resend.size(); start += 8) begin
+            bit waiting;
+            waiting = 0;
+            foreach (expected_replies[position]) begin
+                if (expected_replies[position].tag[7:0] == config_resend[start + 1]) waiting = 1;
+            end
+            if (!waiting) continue;
+            for (int offset = 0; offset < 8; offset++) config_history.push_back(config_resend[start + offset]);
+            resent_commands++;
+        end
+        config_resend.delete();
+        return config_history.size() - config_open_start;
     endfunction
 
     function automatic int blocks_left(int index);
@@ -210,6 +257,13 @@ module spi_source (
                 alone_channel = -1;
             end
             current[index] = take_packet(index);
+
+            // Drop a packet sent again whose commands have all been replied
+            if (index == CONFIG_INDEX) begin
+                current[index].stop_bytes = open_config(current[index]);
+                current[index].length = current[index].stop_bytes;
+                if (current[index].stop_bytes == 0) return;
+            end
             is_open[index] = 1;
             restart_open[index] = 0;
             sent_bytes[index] = 0;
@@ -225,7 +279,7 @@ module spi_source (
         end else if (index != UNSERVED_INDEX) begin
 
             // Spend what credit there is, and count the rest as blocks the block finds no credit for
-            if (blocks > credit[index]) blocks_beyond_credit += blocks - credit[index];
+            if (blocks > credit[index] && packet.kind != KIND_PROBE) blocks_beyond_credit += blocks - credit[index];
             credit[index] = (blocks > credit[index]) ? 0 : credit[index] - blocks;
         end
         burst_bytes = blocks * 16;
@@ -243,10 +297,12 @@ module spi_source (
         for (int position = 0; position < burst_bytes; position += 2) begin
             logic [7:0] first;
             logic [7:0] second;
-            first = (index == CONFIG_INDEX) ? next_config_byte() : payload_byte(packet.id, sent_bytes[index] + position);
+            first = (index == CONFIG_INDEX) ? config_history[config_open_start + sent_bytes[index] + position] :
+                payload_byte(packet.id, sent_bytes[index] + position);
             second = 8'h00;
             if (position + 1 < burst_bytes) begin
-                second = (index == CONFIG_INDEX) ? next_config_byte() : payload_byte(packet.id, sent_bytes[index] + position + 1);
+                second = (index == CONFIG_INDEX) ? config_history[config_open_start + sent_bytes[index] + position + 1] :
+                    payload_byte(packet.id, sent_bytes[index] + position + 1);
             end
             push_data({first, second});
         end
@@ -261,6 +317,14 @@ module spi_source (
         open_packets--;
         packets_sent++;
         completed[index]++;
+        if (index <= CONFIG_INDEX && packet.kind != KIND_PROBE) begin
+            ended_t record;
+            record.packet = packet;
+            record.sop_lane = last_sop[index];
+            record.eop_lane = lane_count;
+            record.history_start = config_open_start;
+            ended.push_back(record);
+        end
         if (index < CHANNELS) closes_since_frame++;
         if (packet.kind == KIND_ABORT) begin
             pending_eops = 2'b01;
@@ -289,7 +353,7 @@ module spi_source (
 
     // Plan lanes until a whole word can leave
     function automatic void plan();
-        while (lanes.size() < 4) begin
+        while (lanes.size() < 4 * (1 + lookahead_words)) begin
             int chosen;
             bit wanting;
             if (train_request) begin
@@ -305,7 +369,7 @@ module spi_source (
             refill();
             chosen = -1;
             wanting = 0;
-            if (!core_reset_active) begin
+            if (!core_reset_active && !link_reset_active && !dip2_hold) begin
                 for (int step = 0; step < QUEUES; step++) begin
                     int index;
                     index = (round_robin + step) % QUEUES;
@@ -398,37 +462,42 @@ module spi_source (
         bit          waiting;
         longint      first_lane;
         spi_cycle++;
-        if (core_reset_active || link_reset_active) begin
 
-            // Take back the credit of a burst that never left
-            for (int index = 0; index < QUEUES; index++) begin
-                if (first_pending[index] && index != UNSERVED_INDEX && !current[index].ignore_credit) credit[index] += burst_blocks[index];
-            end
+        // Lose the lanes on the wire while a reset holds the block
+        if (core_reset_active || link_reset_active) begin
             lanes.delete();
+            for (int index = 0; index < QUEUES; index++) begin
+                first_pending[index] = 0;
+                last_pending[index] = 0;
+                status_seen[index] = 0;
+                burst_seen[index] = 0;
+            end
+            dip_code = 16'h0000;
+            dip_wrong_next = 0;
+            pending_eops = 2'b00;
+            last_was_control = 1;
+            train_request = 1;
+        end
+
+        // Forget every packet and credit in core reset
+        if (core_reset_active) begin
             grants.delete();
+            ended.delete();
             for (int index = 0; index < QUEUES; index++) begin
                 if (is_open[index]) open_packets--;
                 is_open[index] = 0;
                 restart_open[index] = 0;
                 keep_block[index] = 0;
-                first_pending[index] = 0;
-                last_pending[index] = 0;
-                status_seen[index] = 0;
-                burst_seen[index] = 0;
-                if (core_reset_active) credit[index] = 0;
+                credit[index] = 0;
             end
-            dip_code = 16'h0000;
-            pending_eops = 2'b00;
-            last_was_control = 1;
-            if (core_reset_active) drop_packets(CONFIG_INDEX);
-            if (core_reset_active) config_bytes.delete();
-            train_request = 1;
-        end
-        if (core_reset_active) begin
+            drop_packets(CONFIG_INDEX);
+            config_bytes.delete();
+            config_resend.delete();
             status_up = 0;
             checked = 0;
             in_frame = 0;
             framing_run = 0;
+            dip2_hold = 0;
         end
         if (abandon_request) begin
             abandon_request = 0;
@@ -445,12 +514,19 @@ module spi_source (
         waiting = 0;
         first_lane = lane_count - lanes.size();
         for (int lane = 0; lane < 4; lane++) begin
-            logic [17:0] entry;
+            logic [18:0] entry;
             entry = lanes[0];
             lanes.delete(0);
             data[63 - 16 * lane -: 16] = entry[15:0];
             control[3 - lane] = entry[16];
             if (entry[17]) waiting = 1;
+
+            // Report a wrong DIP-4 sent on purpose. The block sees it after the FIFO and decoder,
+            // within the 9 clk_core cycles that cover the input latency.
+            if (entry[18] && !core_reset_active && !link_reset_active) begin
+                note_event(EVENT_DIP4, first_lane + lane - DROP_WINDOW_LANES, first_lane + lane + 1,
+                    $realtime + 1.0 * spi_period_ns, $realtime + 1.0 * spi_period_ns + 10.0 * core_period_ns);
+            end
         end
         lanes_driven = first_lane + 4;
         if (control == 4'hF && !data[63] && !data[47] && !data[31] && !data[15]) quiet_cycles++;
@@ -464,6 +540,7 @@ module spi_source (
             end
         end
         time_bursts(first_lane);
+        prune_ended();
 
         // Words that the block must drop while a reset holds it: idle control words with a
         // wrong DIP-4 around a burst to an unserved address
@@ -475,6 +552,120 @@ module spi_source (
         spi_ctl <= #(INPUT_DELAY_NS) control;
         spi_valid <= #(INPUT_DELAY_NS) 1'b1;
     end
+
+    // Forget ended packets that have left and are older than any drop window
+    function automatic void prune_ended();
+        while (ended.size() > 0 && ended[0].eop_lane < lanes_driven - 4 * DROP_WINDOW_LANES &&
+               (events_pending == 0 || ended[0].eop_lane < event_lane_low)) ended.delete(0);
+    endfunction
+
+    function automatic void remove_frame(int id);
+        foreach (expected_frames[position]) begin
+            if (expected_frames[position].id == id) begin
+                expected_frames.delete(position);
+                return;
+            end
+        end
+    endfunction
+
+    function automatic void mark_frame_lost(int id);
+        foreach (expected_frames[position]) begin
+            if (expected_frames[position].id == id) expected_frames[position].may_lose = 1;
+        end
+    endfunction
+
+    // Count a packet that the block may have opened and the credit reset then closes
+    function automatic void count_close(longint sop_lane, longint low_lane, longint edge_lane);
+        if (sop_lane < low_lane) reset_must_close++;
+        else if (sop_lane < edge_lane) reset_may_close++;
+    endfunction
+
+    // Queue a packet again in front of its queue
+    function automatic void send_again(packet_t packet, int history_start);
+        if (packet.index == CONFIG_INDEX) begin
+            for (int position = 0; position < packet.stop_bytes; position++) begin
+                config_resend.push_back(config_history[history_start + position]);
+            end
+            return;
+        end
+        packet.resend = 1;
+        waiting_packets.push_front(packet);
+        resent_packets++;
+    endfunction
+
+    // Take a credit reset on the third framing word in a row: discard all credit, load the own
+    // settings, and send again every packet that the block can have lost
+    function automatic void take_credit_reset();
+        longint edge_lane;
+        longint low_lane;
+        int     first;
+        grants.delete();
+        for (int index = 0; index < QUEUES; index++) begin
+            credit[index] = 0;
+            keep_block[index] = 0;
+        end
+        load_settings();
+        dip2_hold = 0;
+        source_resets++;
+        edge_lane = (events_pending > 0 && event_lane < lanes_driven) ? event_lane : lanes_driven;
+        low_lane = (events_pending > 0) ? event_lane_low : edge_lane - DROP_WINDOW_LANES;
+
+        // Sort the ended packets by their EOP: ahead of the window they were stored, in the
+        // window they may be lost, after the event they are lost, and still queued they go again
+        for (int position = 0; position < ended.size(); position++) begin
+            ended_t record;
+            record = ended[position];
+            if (record.eop_lane < low_lane) continue;
+            if (record.packet.index == CONFIG_INDEX) begin
+                send_again(record.packet, record.history_start);
+                reset_may_close++;
+                continue;
+            end
+            if (record.eop_lane >= lanes_driven) begin
+                remove_frame(record.packet.id);
+                count_close(record.sop_lane, low_lane, edge_lane);
+                send_again(record.packet, 0);
+                packets_sent--;
+                completed[record.packet.index]--;
+            end else if (record.eop_lane >= edge_lane) begin
+                remove_frame(record.packet.id);
+                count_close(record.sop_lane, low_lane, edge_lane);
+            end else begin
+                mark_frame_lost(record.packet.id);
+                reset_may_close++;
+            end
+        end
+        ended.delete();
+
+        // Send open packets again from their SOP
+        for (int index = QUEUES - 1; index >= 0; index--) begin
+            restart_open[index] = 0;
+            if (!is_open[index]) continue;
+            if (index < CHANNELS) count_close(last_sop[index], low_lane, edge_lane);
+            else reset_may_close++;
+            send_again(current[index], config_open_start);
+            is_open[index] = 0;
+            open_packets--;
+            first_pending[index] = 0;
+            last_pending[index] = 0;
+        end
+        pending_eops = 2'b00;
+
+        // Queue the unreplied commands as one packet ahead of the other address 255 packets
+        first = first_waiting(CONFIG_INDEX);
+        if (config_resend.size() > 0 && (first < 0 || !waiting_packets[first].resend)) begin
+            packet_t packet;
+            packet.id = next_packet_id++;
+            packet.index = CONFIG_INDEX;
+            packet.address = 255;
+            packet.length = 0;
+            packet.stop_bytes = 0;
+            packet.kind = KIND_CONFIG;
+            packet.ignore_credit = 0;
+            packet.resend = 1;
+            waiting_packets.push_front(packet);
+        end
+    endfunction
 
     // Time the first and last lane of each burst as it leaves
     function automatic void time_bursts(longint first_lane);
@@ -524,25 +715,42 @@ module spi_source (
         return calendar[position % cal_length];
     endfunction
 
+    function automatic bit frames_stored(int channel);
+        foreach (expected_frames[position]) begin
+            if (expected_frames[position].channel == channel) return 1;
+        end
+        return 0;
+    endfunction
+
+    // Fail when a channel with work, no credit and no stored frame, so with room in its region,
+    // reads Satisfied for 10 passes
+    function automatic void watch_stuck(int index, logic [1:0] status);
+        real limit_ns;
+        if (index >= CHANNELS) return;
+        if (status != 2'b10 || credit[index] > 0 || !has_work(index) || frames_stored(index) || map_ready_mode != 0 ||
+            stat_en_off || source_hold || source_late || !limit_allows_all()) begin
+            stuck_since_time[index] = -1.0;
+            return;
+        end
+        limit_ns = 10.0 * 4.0 * core_period_ns * (frame_statuses() + 2);
+        if (stuck_since_time[index] < 0.0) stuck_since_time[index] = $realtime;
+        if ($realtime - stuck_since_time[index] > limit_ns) begin
+            fail($sformatf("channel %0d Satisfied for 10 passes with work, no credit and room, queue:credit last status:%s",
+                index, waiting_queues()));
+        end
+    endfunction
+
     // Hand a status to the credit pipeline
-    // While the calendar changes, a frame is read by the calendar whose length it matched.
-    function automatic void take_status(int position, logic [1:0] status, bit earlier = 0);
+    function automatic void take_status(int position, logic [1:0] status);
         grant_t grant;
         int address;
-        if (calendar_changing) begin
-            address = earlier ? calendar_before[position % cal_length_before] : calendar[position % cal_length];
-            if (address != 255 && status != 2'b10) begin
-                fail($sformatf("status %b at position %0d while the calendar changes, for an address that holds credit", status, position));
-            end
-            if (address != 255) return;
-        end else begin
-            address = address_at(position);
-        end
+        address = address_at(position);
         if (address >= CHANNELS && address != 255) begin
             if (status != 2'b10) fail($sformatf("status %b for unserved address %0d", status, address));
             return;
         end
         if (vectors_mode) return;
+        watch_stuck(index_of_address(address), status);
         time_status(index_of_address(address), status);
         grant.apply_cycle = spi_cycle + source_latency;
         grant.index = index_of_address(address);
@@ -559,42 +767,31 @@ module spi_source (
         return ~code;
     endfunction
 
-    // Check a finished frame against one or two candidate lengths
+    // Check a finished frame. After a pass with a DIP-2 error the source sends one control word
+    // with a wrong DIP-4, which makes the block start a credit reset.
     function automatic void finish_frame();
         int size;
-        int candidates[2];
-        bit matched;
-        int matched_statuses;
+        int statuses;
+        statuses = frame_statuses();
         size = frame_words.size();
-        matched_statuses = 0;
-        candidates[0] = cal_length * cal_repeat;
-        candidates[1] = calendar_changing ? cal_length_before * cal_repeat_before : cal_length * cal_repeat;
-        matched = 0;
-        foreach (candidates[choice]) begin
-            int statuses;
-            statuses = candidates[choice];
-            if (!matched && size == statuses + 1 && dip2_of(statuses) == frame_words[statuses]) begin
-                matched = 1;
-                matched_statuses = statuses;
-            end
-            if (!matched && size == statuses && dip2_of(statuses) == 2'b11) begin
-                matched = 1;
-                matched_statuses = statuses;
-            end
-        end
-        if (!matched) begin
-            foreach (candidates[choice]) begin
-                if (size == candidates[choice] + 1) fail($sformatf("status frame of %0d statuses has a wrong DIP-2", candidates[choice]));
-            end
-            if (!status_loss_allowed) fail($sformatf("status frame of %0d words, expected %0d statuses and DIP-2", size, candidates[0]));
+        if (size == statuses + 1 && dip2_of(statuses) != frame_words[statuses]) begin
+            if (status_flips == 0) fail($sformatf("status frame of %0d statuses has a wrong DIP-2", statuses));
+            status_flips--;
+            note("source: status pass with a DIP-2 error, sending a control word with a wrong DIP-4");
+            corrupt_controls = 1;
+            dip2_hold = 1;
             status_up = 0;
             checked = 0;
             return;
         end
-        if (!checked || calendar_changing) begin
-            for (int position = 0; position < matched_statuses; position++) begin
-                take_status(position, frame_words[position], matched_statuses != candidates[0]);
-            end
+        if (!(size == statuses + 1 || (size == statuses && dip2_of(statuses) == 2'b11))) begin
+            if (!status_loss_allowed && events_pending == 0) fail($sformatf("status frame of %0d words, expected %0d statuses and DIP-2", size, statuses));
+            status_up = 0;
+            checked = 0;
+            return;
+        end
+        if (!checked) begin
+            for (int position = 0; position < statuses; position++) take_status(position, frame_words[position]);
         end
         checked = 1;
         status_up = 1;
@@ -607,14 +804,26 @@ module spi_source (
     end
 
     function automatic void receive_status(logic [1:0] word);
+        int position;
+
+        // Misread one Starving status of a channel, so that its pass fails DIP-2
+        position = in_frame ? frame_words.size() : 0;
+        if (status_flip_request && word == 2'b00 && (in_frame || framing_run > 0) && position < frame_statuses() &&
+            address_at(position) < CHANNELS) begin
+            status_flip_request = 0;
+            status_flips++;
+            word = 2'b10;
+            note($sformatf("source: Starving of channel %0d read as Satisfied", address_at(position)));
+        end
         if (word == 2'b11) begin
             if (in_frame) finish_frame();
             in_frame = 0;
             framing_run++;
-            if (framing_run > 2) begin
-                if (status_up && !status_loss_allowed) fail("status port sends framing continuously");
+            if (framing_run == 3) begin
+                if (!status_loss_allowed && events_pending == 0 && !vectors_mode) fail("status port sends framing with no credit reset event");
                 status_up = 0;
                 checked = 0;
+                take_credit_reset();
             end
         end else begin
             if (!in_frame && framing_run == 0) begin
@@ -623,7 +832,7 @@ module spi_source (
                 if (!in_frame) frame_words.delete();
                 in_frame = 1;
                 frame_words.push_back(word);
-                if (checked && !calendar_changing && frame_words.size() <= frame_statuses()) begin
+                if (checked && frame_words.size() <= frame_statuses()) begin
                     take_status(frame_words.size() - 1, word);
                 end
             end
