@@ -19,6 +19,8 @@ module credit_monitor (
     bit      grant_check = 0;
     bit      idle_check = 0;
     bit      granted[QUEUES];
+    bit      granted_before[QUEUES];
+    bit      exempt[QUEUES];
     bit      config_checked = 0;
     int      checked_passes = 0;
 
@@ -129,6 +131,7 @@ module credit_monitor (
             resets_checked, event_name(event_kind), events_pending, framing_start - event_earliest, framing_words));
         events_pending = 0;
         idle_check = stat_en_off;
+        foreach (granted_before[index]) granted_before[index] = 0;
 
         // The first pass must grant every address, unless the shared limit or a full region can refuse
         if (!stat_en_off && map_ready_mode == 0 && limit_allows_all()) grant_check = 1;
@@ -140,7 +143,11 @@ module credit_monitor (
             grant_check_request = 0;
             grant_check = 1;
         end
-        foreach (granted[index]) granted[index] = 0;
+        // An address that the source still holds credit for, or that the pass before granted, need not be granted
+        foreach (granted[index]) begin
+            exempt[index] = granted_before[index] || credit[index] > 0;
+            granted[index] = 0;
+        end
         config_checked = expected_replies.size() == 0;
     endfunction
 
@@ -160,6 +167,7 @@ module credit_monitor (
         string missing;
         int count;
         if (idle_check) idle_passes++;
+        granted_before = granted;
         if (!grant_check) return;
         grant_check = 0;
         missing = "";
@@ -169,7 +177,7 @@ module credit_monitor (
             if (calendar[entry] >= CHANNELS && calendar[entry] != 255) continue;
             index = index_of_address(calendar[entry]);
             if (index == CONFIG_INDEX && !config_checked) continue;
-            if (!granted[index]) begin
+            if (!granted[index] && !exempt[index]) begin
                 missing = {missing, $sformatf(" %0d", calendar[entry])};
                 granted[index] = 1;
             end

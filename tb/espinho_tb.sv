@@ -1355,8 +1355,10 @@ module espinho_tb;
         queue_read(REG_CAL_M);
         queue_read(REG_CALENDAR + 4 * 3);
         configure();
+
+        // Channels 3 and 9 lost their slots and their credit at the credit reset, so they get no traffic
         void'(add_packet(0, 100));
-        void'(add_packet(9, 48));
+        void'(add_packet(8, 48));
         void'(add_packet(15, 1200));
         drain();
         check_counters();

@@ -172,6 +172,26 @@ module spi_source (
         last_was_control = 1;
     endfunction
 
+    function automatic bit reply_waiting(byte unsigned tag);
+        foreach (expected_replies[position]) begin
+            if (expected_replies[position].tag[7:0] == tag) return 1;
+        end
+        return 0;
+    endfunction
+
+    // Drop a queued resend of address 255 once every command in it has been replied, so that it
+    // never waits for credit that a calendar without address 255 cannot give
+    function automatic void drop_answered_resend();
+        int first;
+        first = first_waiting(CONFIG_INDEX);
+        if (first < 0 || is_open[CONFIG_INDEX] || !waiting_packets[first].resend) return;
+        for (int start = 0; start + 8 <= config_resend.size(); start += 8) begin
+            if (reply_waiting(config_resend[start + 1])) return;
+        end
+        waiting_packets.delete(first);
+        config_resend.delete();
+    endfunction
+
     // Load the bytes of an address 255 packet as it opens. A packet sent again keeps only the
     // commands whose replies have not arrived.
     function automatic int open_config(packet_t packet);
@@ -184,12 +204,7 @@ module spi_source (
             return packet.stop_bytes;
         end
         for (int start = 0; start + 8 <= config_resend.size(); start += 8) begin
-            bit waiting;
-            waiting = 0;
-            foreach (expected_replies[position]) begin
-                if (expected_replies[position].tag[7:0] == config_resend[start + 1]) waiting = 1;
-            end
-            if (!waiting) continue;
+            if (!reply_waiting(config_resend[start + 1])) continue;
             for (int offset = 0; offset < 8; offset++) config_history.push_back(config_resend[start + offset]);
             resent_commands++;
         end
@@ -367,6 +382,7 @@ module spi_source (
                 continue;
             end
             refill();
+            drop_answered_resend();
             chosen = -1;
             wanting = 0;
             if (!core_reset_active && !link_reset_active && !dip2_hold) begin
