@@ -79,11 +79,11 @@ module credit_monitor (
             if (position >= 0 && !stat_en_off && position > 0 && events_pending == 0 && !status_loss_allowed) begin
                 fail($sformatf("pass cut at entry %0d with no credit reset event", position));
             end
-            if (framing_words == 0) begin
-                framing_start = $realtime;
-                if (events_pending > 0 && last_grant_time >= event_earliest - 2.0 * stat_period()) grants_ahead++;
-            end
+            if (framing_words == 0) framing_start = $realtime;
             framing_words++;
+
+            // Count runs that follow a grant sent within two stat_clk cycles ahead of the event
+            if (framing_words == 3 && events_pending > 0 && last_grant_time >= event_earliest - 2.0 * stat_period()) grants_ahead++;
             position = -1;
             grant_check = 0;
             run_open = framing_words >= 3;
