@@ -1617,8 +1617,8 @@ module espinho_tb;
         if (phase == "all" || phase == "stat_en") credit_reset_stat_en();
         if (phase == "all" || phase == "settings") credit_reset_settings();
         if (phase == "all" || phase == "commands") credit_reset_commands();
-        note($sformatf("credit reset: %0d events, %0d runs checked, %0d packets and %0d commands sent again, %0d resets with a grant just ahead",
-            events_total, credit_watch.resets_checked, resent_packets, resent_commands, credit_watch.grants_ahead));
+        note($sformatf("credit reset: %0d events, %0d credit resets at the source, %0d runs checked, %0d packets and %0d commands sent again, %0d resets with a grant just ahead",
+            events_total, source_resets, credit_watch.resets_checked, resent_packets, resent_commands, credit_watch.grants_ahead));
     endtask
 
     task automatic run_short_packets();

@@ -174,7 +174,6 @@ package espinho_tb_pkg;
     bit      grant_check_request = 0;
     int      runs_seen = 0;
     int      last_run_words = 0;
-    realtime run_start_time = 0.0;
     bit      run_open = 0;
 
     // Source observations
