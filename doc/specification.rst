@@ -677,7 +677,7 @@ and the sign-off command judges the workload's rate as a goal.
    * - ``workload``
      - 0 to 15
      - the 17 entries of reset, ``CAL_M`` 4
-     - 9,949 Mb/s
+     - 9,953 Mb/s (9,949 Mb/s before the credit reset)
      - 9,950 Mb/s (goal in the limits)
    * - ``rate_one``
      - 5
@@ -689,6 +689,11 @@ and the sign-off command judges the workload's rate as a goal.
      - ``CAL_LEN`` 4, ``CAL_M`` 15
      - 7,322 Mb/s
      - 7,200 Mb/s
+
+The workload's rate reads 9,953 Mb/s since the credit reset, with which the
+run writes ``CAL_M`` and then clears ``STAT_EN``. Which part of the change
+gained the 4 Mb/s has not been analysed. The waits described below still
+occur.
 
 A channel is granted only while its ``held`` count is 0, so it receives at
 most MaxBurst1 blocks (48 bytes) per round trip of a grant. In the
@@ -853,8 +858,9 @@ is followed by passes with every channel Satisfied, so that address 255 can
 still take the command that sets it again. Writes to the calendar and MaxBurst
 registers take effect at the next credit reset, so that both sides of the link
 change at the same point. The rule was model-checked before this change
-(``make -C model credit-reset``: 3,166,086 states, pass), and the model needs
-no change for the RTL. The control decoder, credit unit, status source,
+(``make -C model credit-reset``: 3,166,086 states, pass). The model then
+took the RTL's order of steps, in which the decoder drops lanes one step
+before the credit unit clears ``held``, and passes in 4,572,627 states. The control decoder, credit unit, status source,
 configuration unit and top level changed.
 
 Synthesis of the changed RTL gives 89,863 logic cells and 23,727 flip-flops,
@@ -865,7 +871,12 @@ by 34 and the decoder by 4. The units that did not change differ from run
 ``full`` 10 by up to 103 cells. The outline of the freeze is kept, and its
 utilization has not been measured again.
 
-The testbench, written for the rule before this change, does not yet follow
-the source's part of the credit reset, and 8 of its 12 runs fail on this
-RTL. The change still owes the new full pass that the freeze requires.
+The testbench follows the source's part of the credit reset and checks the
+block's part in a run of its own (``credit_reset``, which replaces
+``late_credit`` and keeps its test as the first phase). Every bench run
+passes on this RTL, with coverage at 98.72% of lines and 97.53% of branches
+and 28 of 30 mutants caught (20 of 20 in control logic). On the synthesized
+netlist the ``credit_reset`` run fails with seeds 2 and 3, a listed miss. No
+flow run has taken the changed RTL, so the new full pass that the freeze
+requires is still owed.
 

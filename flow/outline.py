@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Die and core outline from the synthesized area."""
+"""Die and core outline: the outline fixed at RTL freeze, with the expected
+utilization that the synthesized area gives inside it."""
 
 import argparse
 import math
@@ -18,6 +19,10 @@ SITE_WIDTH = 0.48
 ROW_HEIGHT = 3.78
 MARGIN_X = 31 * SITE_WIDTH
 MARGIN_Y = 4 * ROW_HEIGHT
+# The outline that the frozen RTL's synthesis gave at 52% (doc/specification.rst,
+# RTL freeze): die 3,851.04 x 2,577.96 um. Later RTL keeps it, since the die
+# area is a goal of the specification; the expected utilization is reported.
+FROZEN_CORE = (7961 * SITE_WIDTH, 674 * ROW_HEIGHT)
 SCAN_FLOP = "sg13g2_sdfrbpq_1"
 SRAM_DIR = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2/libs.ref/sg13g2_sram")
 STDCELL_LIB = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
@@ -92,14 +97,15 @@ def main():
     placed_area = (cell_area + scan_area) * (1 + REPAIR_ALLOWANCE)
     print(f"outline: scan adds {scan_area:.0f} um2, expected cell area after repair {placed_area:.0f} um2")
 
-    # Size the core for the target utilization at 3:2, on the row and site grid
+    # The core that the target utilization gives at 3:2, on the row and site
+    # grid, for comparison, and the frozen core that the outline keeps
     core_area = (placed_area + macro_area) / UTILIZATION
-    width = math.sqrt(core_area * ASPECT)
-    height = width / ASPECT
-    width = round(width / SITE_WIDTH) * SITE_WIDTH
-    height = round(height / ROW_HEIGHT) * ROW_HEIGHT
+    sized_width = round(math.sqrt(core_area * ASPECT) / SITE_WIDTH) * SITE_WIDTH
+    sized_height = round(math.sqrt(core_area * ASPECT) / ASPECT / ROW_HEIGHT) * ROW_HEIGHT
+    print(f"outline: {UTILIZATION * 100:.0f}% would give a core of {sized_width:.2f} x {sized_height:.2f} um")
+    width, height = FROZEN_CORE
     utilization = (placed_area + macro_area) / (width * height)
-    print(f"outline: core {width:.2f} x {height:.2f} um, {utilization * 100:.1f}% expected utilization")
+    print(f"outline: frozen core {width:.2f} x {height:.2f} um, {utilization * 100:.1f}% expected utilization")
 
     die = (0, 0, width + 2 * MARGIN_X, height + 2 * MARGIN_Y)
     core = (MARGIN_X, MARGIN_Y, MARGIN_X + width, MARGIN_Y + height)

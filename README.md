@@ -19,17 +19,19 @@ strip (brown), and tree and repair buffers (purple). It is drawn by
 
 **Status: not signed off.** Release 1.0 (tag `v1.0`) is not signed off.
 Its release run, `make signoff` from a clean checkout of commit a03636b,
-stopped in the global route stage with GRT-0232: the incremental route after
-timing and hold repair found five gcells with an overflow of one track each,
-so no routed database, GDS or view was made, and the sign-off run ended
-`SIGNOFF FAIL` for want of a final database (runs/release-1.0.rst). Up to
-that point the release run read -5.48 ns of setup at global routing before
-repair and -2.27 ns after it, the best global-route figure of any run. The
-flow now lets those incremental routes keep small overflow for detailed
-routing (commit dd3f940), which has not yet run.
+stopped in the global route stage with GRT-0232 on the incremental route
+after timing and hold repair, so no routed database, GDS or view was made,
+and the sign-off run ended `SIGNOFF FAIL` for want of a final database
+(runs/release-1.0.rst). A second release run from a clean checkout of commit
+7c1ef6a passed that route and stopped with GRT-0232 in the stage's antenna
+repair (runs/full-11.rst). Run `full` 11 leaves antennas to detailed routing
+and reads -1.862 ns of setup at global routing after repair, the best
+global-route figure of any run; its detailed routing was cut short when
+the machine it ran on was shut down, so it made no routed database.
 
-The RTL is frozen at commit 57bc7c7, with the outline that its synthesis
+The RTL was frozen at commit 57bc7c7, with the outline that its synthesis
 gives: die 3,851.04 x 2,577.96 um, 3:2 (doc/specification.rst, RTL freeze).
+The credit reset has changed it since, by 697 logic cells.
 The best routed database is still that of run `full` 10, which rebuilt the
 frozen RTL to GDS with the flow of its own commit and ran the sign-off
 command once, whole, in both modes at every corner (runs/full-10.rst). It
@@ -51,14 +53,18 @@ Open items of the release:
   -7.42 ns but left 740 open nets (runs/closure.rst);
 - a link reset in mid-burst left some channels without credit until a
   core reset, since the block never charged the blocks that the reset
-  dropped. The RTL and the interface now hold a credit reset that closes the
-  leak, and its Murphi model passes on the RTL's order of steps
-  (runs/credit-rule.rst). The testbench's source does not yet take its part
-  of the rule, so 8 of its 12 runs fail, and coverage, mutants, gate-level
-  simulation and a full run on the changed RTL are still to come;
+  dropped. The RTL, the interface and the testbench now hold a credit reset
+  that closes the leak (doc/interface.rst, Credit reset), and its Murphi
+  model passes on the RTL's order of steps (runs/credit-rule.rst). Every
+  bench run passes, with coverage and mutants, but the credit reset run
+  fails on the synthesized netlist with two of its three seeds, and no flow
+  run has yet taken the changed RTL;
 - the input rate with traffic on one channel or four is well below
-  9.95 Gb/s (doc/specification.rst, Throughput), and the full-load rate
-  reads 9,949 Mb/s against 9,950.
+  9.95 Gb/s (2,157 and 7,322 Mb/s, doc/specification.rst, Throughput). The
+  full-load rate reads 9,953 Mb/s against 9,950 since the testbench's
+  workload run programs its calendar through a credit reset, but the cause
+  of the source's waits in steady state, a grant renewed only while `held`
+  is 0, is unchanged.
 
 Every miss stands in `signoff/pending` with its figure. The block is not
 filled with metal: the chip fills after assembly and checks the density
@@ -72,8 +78,8 @@ out (doc/integration.rst, Fill and density).
 | Release run, `make signoff` from a clean checkout | `SIGNOFF PASS` | `SIGNOFF FAIL`: the flow stopped in global routing (GRT-0232), so no final database; design, size and latency pass, bench 15 of 16 | release 1.0 at commit a03636b (runs/release-1.0.rst) |
 | Setup at global routing, after repair | within about 0.3 ns before detailed routing | -2.266 ns, hold -0.183 ns (-5.480 ns before repair) | release 1.0 at commit a03636b |
 | 1,518-byte frame on the mapper port | at most 192 cycles | 192 | run `full` 10, full sign-off run (`signoff-full`), FIGURE frame_cycles |
-| SPI-4.2 input rate, frames of 256 bytes and up | at least 9,950 Mb/s | 9,949 | run `full` 10, full sign-off run, FIGURE input_mbps |
-| Input rate, traffic on one channel and on four | at least 9,950 Mb/s | 2,157 and 7,322 Mb/s: a channel gets MaxBurst1 blocks per round trip of a grant | runs `rate_one` and `rate_four` (`tb-rates`, runs/verification.rst), by hand |
+| SPI-4.2 input rate, frames of 256 bytes and up | at least 9,950 Mb/s | 9,953 with the credit reset (9,949 before it, run `full` 10) | sign-off run `ci1` (bench, coverage and mutants) at commit 2c52bb3, FIGURE input_mbps |
+| Input rate, traffic on one channel and on four | at least 9,950 Mb/s | 2,157 and 7,322 Mb/s (2,176 and 7,725 with the credit reset): a channel gets MaxBurst1 blocks per round trip of a grant | runs `rate_one` and `rate_four` (`tb-rates`, runs/verification.rst), by hand |
 | Buffer read, core address to core data register | at most 6 core cycles | 4 | scripts/latency.py on `workload`, in `make signoff` of run `full` 10 |
 | Buffer fill to encoded status | at most 3 clk_qtr cycles | 2 | scripts/latency.py on `workload`, in `make signoff` of run `full` 10 |
 | Divided clocks in fixed phase after reset | within 8 cycles | cycle 4 after each of 9 core resets, released at every divider count | scripts/fourstate.py on the final netlist of run `full` 10 (runs/views.rst) |
@@ -93,10 +99,10 @@ out (doc/integration.rst, Fill and density).
 | Scan | 8 balanced chains | 8 of 2,889 or 2,890 flip-flops | run `full` 10, scripts/scan_shift.py |
 | Scan shift | every chain intact | 8 of 8 after routing | run `full` 10, scripts/scan_shift.py on `6_final.odb` |
 | Port budgets and constraints | as specified | sdc, constrained and exceptions checks pass; early sign-off run passes | run `full` 10, full sign-off run; CI |
-| Testbench | every run passes | 8 of 16 items on the RTL with the credit reset: 8 runs fail where the testbench's source does not follow the credit reset, listed misses | `signoff run --only bench`, runs/credit-rule.rst |
-| Coverage | 90% of lines and branches | no result while bench runs fail; 98.23% and 96.84% on the RTL before the credit reset, with `link_reset` stopped short of its miss | `tb-rates` copy, runs/verification.rst |
-| Mutants | 85% of 30, 70% of 20 | no result while bench runs fail; 28 of 30 and 20 of 20 on the RTL before the credit reset, with `link_reset` stopped short of its miss | `tb-rates` copy |
-| Gate-level runs | every run on both netlists | every run passes on the synthesized and the final netlist | run `full` 10, full sign-off run |
+| Testbench | every run passes | 16 of 16 items on the RTL with the credit reset, its own run `credit_reset` among them | sign-off run `ci1` at commit 2c52bb3, runs/verification.rst |
+| Coverage | 90% of lines and branches | 98.72% and 97.53% | sign-off run `ci1` at commit 2c52bb3 |
+| Mutants | 85% of 30, 70% of 20 | 28 of 30 and 20 of 20; the survivors are a synchronizer stage without reset and the clock mux's test input | sign-off run `ci1` at commit 2c52bb3 |
+| Gate-level runs | every run on both netlists | synthesized netlist of the credit reset RTL: 11 of 12 runs pass, `credit_reset` fails with seeds 2 and 3 (a listed miss); final netlist not yet built from it; every run passed on both netlists of run `full` 10 | sign-off run `int` (gatesim) at commit 607c2d7 |
 | Global routing | no overflow | none after 22 extra iterations, without repair | run `full` 10 |
 | Detailed routing, antennas | clean | no violation after the fifth pass, no antenna violation after two rounds; the routing and antenna checks pass (0 opens, 0 shorts of 141,512 nets) | run `full` 10 |
 | Power | from the workload run | 199.2 mW over the workload run (internal 150.6 mW, switching 48.6 mW, leakage 0.05 mW) | run `full` 10, full sign-off run |
