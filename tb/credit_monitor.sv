@@ -15,6 +15,10 @@ module credit_monitor (
     int      framing_words = 0;
     realtime framing_start = 0.0;
 
+    // DIP-2 code of the pass so far, and when its DIP-2 slot last carried 11
+    logic [1:0] code = 2'b00;
+    realtime dip2_framing_left = -1.0;
+
     // Pass that must grant every address, and passes after STAT_EN cleared
     bit      grant_check = 0;
     bit      idle_check = 0;
@@ -60,8 +64,13 @@ module credit_monitor (
     function automatic void watch(logic [1:0] word);
         realtime left;
         bit answered;
+        bit framing;
         left = $realtime - stat_period() / 2.0;
         answered = framing_words > 0;
+
+        // Take 11 in the DIP-2 slot as framing when the pass's DIP-2 differs. A credit reset
+        // that starts there sends its first run word in place of the DIP-2 word.
+        framing = word == 2'b11 && (position != statuses || ~code != 2'b11);
 
         // A status that leaves after the credit reset and ahead of the run must be Satisfied
         if (events_pending > 0 && !answered && word != 2'b11 && word != 2'b10 && position >= 0 && position < statuses &&
@@ -69,13 +78,13 @@ module credit_monitor (
             fail($sformatf("status %b of entry %0d left %0.1f ns after the credit reset (%s) and ahead of the framing run",
                 word, position, left - event_latest, event_name(event_kind)));
         end
-        if (events_pending > 0 && !answered && !(word == 2'b11 && position != statuses) &&
+        if (events_pending > 0 && !answered && !framing &&
             left > event_latest + 3.0 * stat_period() + 0.1) begin
             fail($sformatf("no framing word within 3 stat_clk cycles of the credit reset (%s)", event_name(event_kind)));
         end
 
         // Framing, including a run that cuts a pass short
-        if (word == 2'b11 && position != statuses) begin
+        if (framing) begin
             if (position >= 0 && !stat_en_off && position > 0 && events_pending == 0 && !status_loss_allowed) begin
                 fail($sformatf("pass cut at entry %0d with no credit reset event", position));
             end
@@ -102,6 +111,7 @@ module credit_monitor (
 
         // DIP-2 word closes the pass
         if (position == statuses) begin
+            dip2_framing_left = word == 2'b11 ? left : -1.0;
             end_pass();
             position = -1;
             return;
@@ -116,6 +126,10 @@ module credit_monitor (
         last_run_words = framing_words;
         if (events_pending == 0) return;
         resets_checked++;
+
+        // Count a DIP-2 word of 11 that left after the credit reset could start, because it can be
+        // the first run word
+        if (dip2_framing_left >= event_earliest - 0.1 && framing_words == 31) framing_words++;
         if (framing_words < 32) begin
             fail($sformatf("run of %0d framing words after a credit reset (%s), expected at least 32", framing_words,
                 event_name(event_kind)));
@@ -138,6 +152,8 @@ module credit_monitor (
     endfunction
 
     function automatic void start_pass();
+        code = 2'b00;
+        dip2_framing_left = -1.0;
         if (!stat_en_off) idle_check = 0;
         if (grant_check_request && !stat_en_off) begin
             grant_check_request = 0;
@@ -154,6 +170,7 @@ module credit_monitor (
     function automatic void take_word(logic [1:0] word);
         int address;
         address = calendar[position % cal_length];
+        code = {code[0], code[1]} ^ word;
         if (word != 2'b10) last_grant_time = $realtime;
         if (address < CHANNELS || address == 255) begin
             if (word != 2'b10) granted[index_of_address(address)] = 1;

@@ -788,9 +788,16 @@ module spi_source (
     function automatic void finish_frame();
         int size;
         int statuses;
+        bit whole;
+        logic [1:0] dip2_word;
         statuses = frame_statuses();
         size = frame_words.size();
-        if (size == statuses + 1 && dip2_of(statuses) != frame_words[statuses]) begin
+
+        // Find the DIP-2 word. A DIP-2 word of 11 reads as framing and ends the frame, so a frame
+        // of exactly the statuses is a whole pass, unless a credit reset may have cut it.
+        whole = size == statuses + 1 || (size == statuses && (status_flips > 0 || (!status_loss_allowed && events_pending == 0)));
+        dip2_word = size > statuses ? frame_words[statuses] : 2'b11;
+        if (whole && dip2_of(statuses) != dip2_word) begin
             if (status_flips == 0) fail($sformatf("status frame of %0d statuses has a wrong DIP-2", statuses));
             status_flips--;
             note("source: status pass with a DIP-2 error, sending a control word with a wrong DIP-4");
