@@ -306,4 +306,7 @@ tree, upsizing, chain removal and useful skew), ``closure.rst`` (variants
 port leaves, the clock budget and the routed run), ``views.rst`` (hand-off
 views, crossing arrivals and the four-state simulation of the final
 netlist), ``credit-rule.rst`` and ``credit-review.rst`` (the proposed credit
-reset and its review), ``release-1.0.rst`` (the release run).
+reset and its review), ``release-1.0.rst`` (the release run),
+``gate-credit-reset.rst`` (the credit reset run on the synthesized netlist and
+the DIP-2 slot in the testbench), ``full-11.rst`` (the second release run and
+run ``full`` 11).
