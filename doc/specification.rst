@@ -875,8 +875,12 @@ The testbench follows the source's part of the credit reset and checks the
 block's part in a run of its own (``credit_reset``, which replaces
 ``late_credit`` and keeps its test as the first phase). Every bench run
 passes on this RTL, with coverage at 98.72% of lines and 97.53% of branches
-and 28 of 30 mutants caught (20 of 20 in control logic). On the synthesized
-netlist the ``credit_reset`` run fails with seeds 2 and 3, a listed miss. No
-flow run has taken the changed RTL, so the new full pass that the freeze
-requires is still owed.
+and 28 of 30 mutants caught (20 of 20 in control logic), the same figures
+in CI at commit f5614b1, after the testbench change below. On the synthesized
+netlist the ``credit_reset`` run failed with seeds 2 and 3, and in RTL with
+seeds 2, 3 and 7, where the testbench took an 11 in the status DIP-2 slot for
+a framing word. With that fixed in the testbench, every start passes on the
+synthesized netlist and starts 1 to 12 pass in RTL (runs/gate-credit-reset.rst).
+Run ``full`` 12 takes the changed RTL through the whole flow
+(runs/full-12.rst).
 

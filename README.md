@@ -56,9 +56,10 @@ Open items of the release:
   dropped. The RTL, the interface and the testbench now hold a credit reset
   that closes the leak (doc/interface.rst, Credit reset), and its Murphi
   model passes on the RTL's order of steps (runs/credit-rule.rst). Every
-  bench run passes, with coverage and mutants, but the credit reset run
-  fails on the synthesized netlist with two of its three seeds, and no flow
-  run has yet taken the changed RTL;
+  bench run passes, with coverage and mutants, and every run passes on the
+  synthesized netlist once the testbench tells an 11 in the status DIP-2
+  slot from a framing word (runs/gate-credit-reset.rst). Run `full` 12
+  takes the changed RTL to GDS (runs/full-12.rst);
 - the input rate with traffic on one channel or four is well below
   9.95 Gb/s (2,157 and 7,322 Mb/s, doc/specification.rst, Throughput). The
   full-load rate reads 9,953 Mb/s against 9,950 since the testbench's
@@ -78,7 +79,7 @@ out (doc/integration.rst, Fill and density).
 | Release run, `make signoff` from a clean checkout | `SIGNOFF PASS` | `SIGNOFF FAIL`: the flow stopped in global routing (GRT-0232), so no final database; design, size and latency pass, bench 15 of 16 | release 1.0 at commit a03636b (runs/release-1.0.rst) |
 | Setup at global routing, after repair | within about 0.3 ns before detailed routing | -2.266 ns, hold -0.183 ns (-5.480 ns before repair) | release 1.0 at commit a03636b |
 | 1,518-byte frame on the mapper port | at most 192 cycles | 192 | run `full` 10, full sign-off run (`signoff-full`), FIGURE frame_cycles |
-| SPI-4.2 input rate, frames of 256 bytes and up | at least 9,950 Mb/s | 9,953 with the credit reset (9,949 before it, run `full` 10) | sign-off run `ci1` (bench, coverage and mutants) at commit 2c52bb3, FIGURE input_mbps |
+| SPI-4.2 input rate, frames of 256 bytes and up | at least 9,950 Mb/s | 9,953 with the credit reset (9,949 before it, run `full` 10) | CI at commit f5614b1 (`ci-signoff`: bench, coverage and mutants), FIGURE input_mbps |
 | Input rate, traffic on one channel and on four | at least 9,950 Mb/s | 2,157 and 7,322 Mb/s (2,176 and 7,725 with the credit reset): a channel gets MaxBurst1 blocks per round trip of a grant | runs `rate_one` and `rate_four` (`tb-rates`, runs/verification.rst), by hand |
 | Buffer read, core address to core data register | at most 6 core cycles | 4 | scripts/latency.py on `workload`, in `make signoff` of run `full` 10 |
 | Buffer fill to encoded status | at most 3 clk_qtr cycles | 2 | scripts/latency.py on `workload`, in `make signoff` of run `full` 10 |
@@ -99,10 +100,10 @@ out (doc/integration.rst, Fill and density).
 | Scan | 8 balanced chains | 8 of 2,889 or 2,890 flip-flops | run `full` 10, scripts/scan_shift.py |
 | Scan shift | every chain intact | 8 of 8 after routing | run `full` 10, scripts/scan_shift.py on `6_final.odb` |
 | Port budgets and constraints | as specified | sdc, constrained and exceptions checks pass; early sign-off run passes | run `full` 10, full sign-off run; CI |
-| Testbench | every run passes | 16 of 16 items on the RTL with the credit reset, its own run `credit_reset` among them | sign-off run `ci1` at commit 2c52bb3, runs/verification.rst |
-| Coverage | 90% of lines and branches | 98.72% and 97.53% | sign-off run `ci1` at commit 2c52bb3 |
-| Mutants | 85% of 30, 70% of 20 | 28 of 30 and 20 of 20; the survivors are a synchronizer stage without reset and the clock mux's test input | sign-off run `ci1` at commit 2c52bb3 |
-| Gate-level runs | every run on both netlists | synthesized netlist of the credit reset RTL: 11 of 12 runs pass, `credit_reset` fails with seeds 2 and 3 (a listed miss); final netlist not yet built from it; every run passed on both netlists of run `full` 10 | sign-off run `int` (gatesim) at commit 607c2d7 |
+| Testbench | every run passes | 16 of 16 items on the RTL with the credit reset, its own run `credit_reset` among them | CI at commit f5614b1 (`ci-signoff`), runs/verification.rst |
+| Coverage | 90% of lines and branches | 98.72% and 97.53% | CI at commit f5614b1 (`ci-signoff`) |
+| Mutants | 85% of 30, 70% of 20 | 28 of 30 and 20 of 20; the survivors are a synchronizer stage without reset and the clock mux's test input | CI at commit f5614b1 (`ci-signoff`) |
+| Gate-level runs | every run on both netlists | synthesized netlist of the credit reset RTL: 12 of 12 runs pass from every start, after the testbench's DIP-2 slot fix; final netlist in run `full` 12; every run passed on both netlists of run `full` 10 | `signoff run --only bench,gatesim` at commit b862fc1 (runs/gate-credit-reset.rst) |
 | Global routing | no overflow | none after 22 extra iterations, without repair | run `full` 10 |
 | Detailed routing, antennas | clean | no violation after the fifth pass, no antenna violation after two rounds; the routing and antenna checks pass (0 opens, 0 shorts of 141,512 nets) | run `full` 10 |
 | Power | from the workload run | 199.2 mW over the workload run (internal 150.6 mW, switching 48.6 mW, leakage 0.05 mW) | run `full` 10, full sign-off run |
