@@ -123,7 +123,7 @@ CLOCK_ODB ?= $(RESULTS)/4_cts.odb
 PLACED_ODB ?= $(RESULTS)/3_place.odb
 SCAN_ODB ?= $(RESULTS)/6_final.odb
 
-.PHONY: fourstate latency slack clocks fit-check utilization scan-shift model ci
+.PHONY: detours fourstate latency slack clocks fit-check utilization scan-shift model ci
 
 # FOURSTATE_NETLIST simulates that netlist, such as a final 6_final.v
 FOURSTATE_NETLIST ?=
@@ -159,6 +159,11 @@ clocks:
 	$(PYTHON_EXE) scripts/crossing_report.py --slow $(CLOCK_REPORT_DIR)/crossings_slow.txt \
 		--fast $(CLOCK_REPORT_DIR)/crossings_fast.txt --output $(CROSSING_REPORT) || status=1; \
 	if [ $$status -ne 0 ]; then echo FAIL; exit 1; fi
+
+# Routed wire against each net's half-perimeter: an analysis, not a check
+DETOUR_ODB ?= $(RESULTS)/6_final.odb
+detours:
+	DETOUR_ODB=$(DETOUR_ODB) openroad -python -exit scripts/detours.py
 
 # Wire fit: the worst setup endpoints on the global route's estimates, timed
 # again on the extracted wires of the same database

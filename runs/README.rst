@@ -283,6 +283,33 @@ stage was not reached.
      - -
      - -
 
+   * - ``rec``, variant of release 1.0: the tree stage again on its placement with removal into the divided clocks left to sign-off (``NUM_CORES=4``)
+     - tree
+     - -0.459 (TNS -18.07); recovery +0.419 slow; ``make slack``
+     - -18.07
+     - -0.023 fast
+     - -
+     - -
+     - 5,943 delay cells
+
+   * - second release run, ``make signoff`` from a clean checkout of 7c1ef6a (``NUM_CORES=14``)
+     - global route, stopped with GRT-0232 in the stage's antenna repair (446 diodes)
+     - -5.480 before repair, -2.266 after (fitted global-route estimates)
+     - -
+     - -0.183 after repair
+     - small overflow left by the incremental route after repair (GRT-0115)
+     - -
+     - -
+
+   * - ``full`` 11, release placement, tree of ``rec``, antennas left to detailed routing (``NUM_CORES=12``)
+     - detailed routing, lost with its machine
+     - -7.024 before repair, -1.862 after (fitted global-route estimates)
+     - -194.6 after repair
+     - -0.131 after repair
+     - small overflow left by the incremental route after repair (GRT-0115)
+     - -
+     - -
+
 Records: ``floorplan-grid.rst`` (stand-in netlist), ``base-place.rst`` (first
 full-size placement), ``place-regions.rst`` (timing-driven placement against
 the region guides), ``place-scan.rst`` (placement with the chains stitched),
