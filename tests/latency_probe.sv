@@ -207,7 +207,7 @@ bind espinho latency_probe #(
     .data_clk      ({u_pkt_buffer.gen_bank[1].data_clk, u_pkt_buffer.gen_bank[0].data_clk}),
     .fill          (fill),
     .address_status(address_status),
-    .slot_valid    (u_stat_gen.send_status & u_stat_gen.enabled & u_stat_gen.served),
+    .slot_valid    (u_stat_gen.send_status & ~u_stat_gen.run_word & u_stat_gen.served),
     .slot_address  (u_stat_gen.address),
     .stat_data     (stat_data)
 );
