@@ -204,7 +204,7 @@ signoff:
 		else failed=$$((failed + 1)); echo "signoff: $$name FAILED"; fi; }; \
 	step "flow to GDS" $(MAKE) flow; \
 	step "supply feed points" $(MAKE) power-sources; \
-	step "sign-off run" signoff run signoff/espinho.toml -j $(SIGNOFF_CORES) --record --out $(SIGNOFF_OUT); \
+	step "sign-off run ended (its SIGNOFF line is the verdict: only SIGNOFF PASS signs off)" signoff run signoff/espinho.toml -j $(SIGNOFF_CORES) --record --out $(SIGNOFF_OUT); \
 	step "utilization" $(MAKE) utilization PLACED_ODB=$(FINAL_ODB); \
 	step "clock trees and crossings" $(MAKE) clocks CLOCK_ODB=$(FINAL_ODB) CLOCK_SPEF=$(RESULTS)/6_final.spef; \
 	step "latency bounds" $(MAKE) latency; \

@@ -310,6 +310,15 @@ stage was not reached.
      - -
      - -
 
+   * - ``full`` 12, ``make signoff`` from a clean checkout of f5614b1, RTL with the credit reset (``NUM_CORES=11``, sign-off on 8)
+     - GDS; the sign-off command whole: ``SIGNOFF OPEN``, 26 passed, slack, clocks and electrical open
+     - -4.438 before repair and -1.094 after at global routing; -22.51 slow at sign-off (detoured write-queue nets)
+     - -95.1 after repair at global routing; -7,872 at sign-off (slow)
+     - -0.177 after repair at global routing; -0.60 slow, -0.50 fast at sign-off; shift output hold -1.19 on ``rpl_clk``
+     - small overflow left by the incremental route after repair (GRT-0115); 901 nets routed over twice their half-perimeter
+     - none; routing, antenna, DRC and LVS checks pass
+     - 55.48% utilization; 762 slew and 170 capacitance pins over (slow)
+
 Records: ``floorplan-grid.rst`` (stand-in netlist), ``base-place.rst`` (first
 full-size placement), ``place-regions.rst`` (timing-driven placement against
 the region guides), ``place-scan.rst`` (placement with the chains stitched),
@@ -336,4 +345,5 @@ netlist), ``credit-rule.rst`` and ``credit-review.rst`` (the proposed credit
 reset and its review), ``release-1.0.rst`` (the release run),
 ``gate-credit-reset.rst`` (the credit reset run on the synthesized netlist and
 the DIP-2 slot in the testbench), ``full-11.rst`` (the second release run and
-run ``full`` 11).
+run ``full`` 11), ``full-12.rst`` (run ``full`` 12, the credit reset RTL to GDS
+and its sign-off run).

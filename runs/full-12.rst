@@ -159,3 +159,102 @@ the closure findings (storage and multiplexers spread over about
 500 x 1,600 um), now the largest single cause of setup loss. Its fix, the
 queue's slices placed with their bank ports at a lower density, needs a new
 placement and was not run.
+
+Sign-off run
+------------
+
+The sign-off command ran once, whole, on ``6_final.odb`` with 8 jobs, from
+00:05 to 01:10, and wrote its figures to ``runs/signoff.csv``:
+
+.. code-block:: text
+
+   SIGNOFF OPEN espinho (not signed off): 26 passed; open: slack, clocks, electrical; not applicable: frozen, rebuilt, levels, faults, record
+   figures: bench_frame_cycles=192 bench_input_mbps=9953 bench_short_packets_per_us=83 synth_cells=1.0289e+05 die_area_um2=9.9278e+06 core_area_um2=9.7356e+06 cell_area_um2=3.1406e+06 wire_length_um=1.3489e+07 power_mw=203.12 period_ns=6 setup_slack_ns=-22.514 hold_slack_ns=-1.1895 timed_endpoints=1.247e+05 exceptions=10 excepted_endpoints=180 max_delays_ns=6
+
+The block is not signed off: slack, clocks and electrical fail, and each
+stands open only because ``signoff/pending`` lists it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - lock, design, size, structure, bench, equiv, rtl, coverage, mutants
+     - pass; 89,863 logic cells of the 180,000 planned; bench 16 of 16;
+       coverage 98.72% of lines and 97.53% of branches; mutants 28 of 30
+       and 20 of 20
+   * - gatesim
+     - 24 of 24: every run passes from every start on the synthesized and
+       the final netlist, ``credit_reset`` among them
+   * - placement, macros, grid, crossings, sdc, constrained, exceptions,
+       corners, parasitics
+     - pass
+   * - routing, antenna, drc, lvs
+     - pass: 0 opens and 0 shorts of 151,464 signal nets; 0 antenna nets;
+       590 rules of the main deck with no marker; LVS compared 1,335,120
+       instances, 153,641 nets and 197 ports with no fault
+   * - power, ir
+     - 203.1 mW over the workload run at the typical corner, 100% of
+       476,917 pins annotated from simulation; static drop 0.133% (1.59 mV)
+       on VDD and 0.189% (2.27 mV) on VSS
+   * - goals
+     - frame 192 cycles, input rate 9,953 Mb/s, die 9,927,827 um2: pass
+   * - slack (open)
+     - setup -22.51 ns slow (4,477 endpoints, TNS -7,872 ns), -11.17 ns
+       typical, -5.30 ns fast; recovery -3.91 ns slow, -0.58 ns typical;
+       removal -0.08 ns fast; hold -0.60 ns slow, -0.55 ns typical, -0.50 ns
+       fast; shift output hold -1.19 ns slow on ``rpl_clk``; shift setup
+       passes
+   * - clocks (open)
+     - port registers 1.19 ns from their mean on clk_core (slow), 0.84 ns on
+       clk_qtr, 2.64 ns on clk_test in shift; clock slew 1,060 ps on 39
+       write-queue clock pins at the typical corner
+   * - electrical (open)
+     - 762 slew and 170 capacitance pins over at the slow corner, worst
+       15.54 ns and 1,268 fF; ``scan_in[7]`` with no port buffer
+
+The worst setup, slew and capacitance figures all lie on the nets of the
+section before.
+
+Project checks in ``make signoff``
+----------------------------------
+
+The make target's last line read ``signoff: 5 passed, 3 failed``. Its step
+"sign-off run" counted as passed because the command ends with status 0 on
+``SIGNOFF OPEN``; the step now says that its SIGNOFF line is the verdict.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+   * - Flow to GDS, supply feed points
+     - pass; ``signoff/power_sources.toml`` written again from this grid
+   * - Utilization
+     - FAIL: 55.48% against 52% +/- 3 (152,978 cells of 3.137 mm2 and 9
+       macros of 2.264 mm2 in 9.736 mm2)
+   * - Clock trees and crossings
+     - FAIL: insertion 4.714 ns clk_core, 3.666 ns clk_half, 3.350 ns clk_qtr
+       at the slow corner (2.688, 1.666 and 1.507 ns fast); skew 3.340, 1.395
+       and 1.507 ns slow (2.070, 0.673, 0.698 fast); crossing arrivals apart
+       by up to 1.768 ns slow and 1.063 ns fast over 5,228 register pairs,
+       4,471 and 1,469 of them over 0.5 ns (runs/crossings-r12.txt, written by
+       scripts/crossing_report.py)
+   * - Latency bounds
+     - FAIL: the probe named ``u_stat_gen.enabled``, which the credit reset
+       removed, so Verilator stopped. With the probe fixed (commit 54fbbbf),
+       ``make latency`` passes at the RTL of this run: buffer read 4 core
+       cycles (limit 6), fill to status 2 clk_qtr cycles (limit 3)
+   * - Four-state reset
+     - pass on ``6_final.v``: clk_half and clk_qtr rise together in cycle 4
+       after the power-up reset and after each of 8 core resets, released at
+       every divider count; 856 forwarded clock phases, shortest 12.00 ns;
+       1,240 core cycles, 0 failures
+   * - Scan shift
+     - pass: 8 chains of 2,958 or 2,959 flip-flops, 23,669 in all, and 2
+       lockup latches, traced and shifted intact
+
+The clock tree misses its budget on this database by more than on run
+``full`` 10 (4.05 ns and 2.17 ns of skew there): the write queue's gated
+registers carry the latest clock arrivals (``gen_segment[29].odd_entry[7]``)
+and the slowest clock edges, in the same congested region.
