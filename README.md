@@ -8,64 +8,72 @@ for one OC-192c payload. It reports per-channel buffer status on the SPI-4.2
 FIFO status channel and takes in-band configuration on address 255. The block
 is one flat level, `espinho`, in IHP SG13G2 at 166.67 MHz.
 
-![Placed layout](doc/layout.png)
+![Routed layout](doc/layout.png)
 
-The picture shows run `full` 10 after routing, the best routed database, since the release run made none: the front end and write
-scheduler west (blue), the buffer macros in two columns of four with their
-pin channels, the read scheduler and encapsulator east (green) with the
-descriptor macro below the keep-out (red), the control units in the south
-strip (brown), and tree and repair buffers (purple). It is drawn by
-`make picture` from `6_final.odb`.
+The picture shows the final database of run `full` 12, the release run of
+the present RTL (runs/full-12.rst): the front end and write scheduler west
+(blue), the buffer macros in two columns of four with their pin channels, the
+read scheduler and encapsulator east (green) with the descriptor macro below
+the keep-out (red), the control units in the south strip (brown), and tree
+and repair buffers (purple). It is drawn by `make picture` from
+`6_final.odb`.
 
-**Status: not signed off.** Release 1.0 (tag `v1.0`) is not signed off.
-Its release run, `make signoff` from a clean checkout of commit a03636b,
-stopped in the global route stage with GRT-0232 on the incremental route
-after timing and hold repair, so no routed database, GDS or view was made,
-and the sign-off run ended `SIGNOFF FAIL` for want of a final database
-(runs/release-1.0.rst). A second release run from a clean checkout of commit
-7c1ef6a passed that route and stopped with GRT-0232 in the stage's antenna
-repair (runs/full-11.rst). Run `full` 11 leaves antennas to detailed routing
-and reads -1.862 ns of setup at global routing after repair, the best
-global-route figure of any run; its detailed routing was cut short when
-the machine it ran on was shut down, so it made no routed database.
+**Status: not signed off.** Run `full` 12, `make signoff` from a clean
+checkout of commit f5614b1 with an empty home folder, took the RTL with the
+credit reset to GDS in 2 h 53 min and ran the sign-off command once, whole,
+in both modes at every corner. It ended `SIGNOFF OPEN`: 26 checks pass,
+among them routing, antennas, DRC, LVS, the bench, coverage, mutants, every
+gate-level run on both netlists, power, IR drop and the three goals. Slack,
+clocks and electrical limits fail, and stand open only because
+`signoff/pending` lists them. Of the project's own checks, the four-state
+reset and the scan shift pass, and utilization, the clock report and the
+latency probe failed; the probe has been fixed since and passes
+(runs/full-12.rst).
+
+The run's global route stage read -1.094 ns of setup after its repair, the
+best of any run, but the incremental route that follows the repair was
+allowed to end with congestion, and it took 901 nets around the write
+queue's crowded storage and multiplexers, by up to 7.7 mm. Sign-off then read
+-22.51 ns of setup at the slow corner on those nets, and they carry the
+worst slew and capacitance misses as well. The cause is the write queue's
+placement; its fix, a new placement of the queue's slices beside their bank
+ports at a lower density, has not been run. Release 1.0 (tag `v1.0`, commit
+a03636b) made no routed database, nor did the second release run
+(runs/release-1.0.rst, runs/full-11.rst).
 
 The RTL was frozen at commit 57bc7c7, with the outline that its synthesis
 gives: die 3,851.04 x 2,577.96 um, 3:2 (doc/specification.rst, RTL freeze).
-The credit reset has changed it since, by 697 logic cells.
-The best routed database is still that of run `full` 10, which rebuilt the
-frozen RTL to GDS with the flow of its own commit and ran the sign-off
-command once, whole, in both modes at every corner (runs/full-10.rst). It
-ended `SIGNOFF FAIL` with 24 checks passing, DRC and LVS among them. Slack,
-electrical limits, clock port skew and the input-rate goal were open, on a
-database with no repair after the tree. The figures in the table below are
-those of run `full` 10 unless a row names another run.
+The credit reset has changed it since, by 697 logic cells, and the outline is
+kept (flow/outline.py).
 
-Open items of the release:
+Open items:
 
-- timing closure: setup, recovery, hold and the `stat_clk` output hold in
-  shift, slew and capacitance, on run `full` 10 (`signoff/pending`);
-- the clock tree misses its insertion and skew targets at its root cause:
-  the gated registers of the write queue lie across the whole west region,
-  so the tree below each gate takes 1.16 ns where the budget leaves 0.65 ns
-  (doc/specification.rst, Clock tree), and the port registers spread more
-  than the sign-off port-register skew allows;
+- timing closure: setup, recovery, removal, hold and the `rpl_clk` output
+  hold in shift, slew and capacitance (`signoff/pending`, run `full` 12);
+  the detours above are the first cause to remove;
+- the clock tree misses its insertion and skew targets: 4.71 ns of insertion
+  and 3.34 ns of skew on clk_core at the slow corner, crossing arrivals up to
+  1.77 ns apart; the write queue's gated registers lie across the west
+  region and carry the latest arrivals (doc/specification.rst, Clock tree),
+  and the port registers spread more than the sign-off port-register skew
+  allows;
+- utilization 55.48% against 52% +/- 3 in the frozen outline;
 - the ECO stage is off: on run `full` 10 it took setup from -10.42 to
-  -7.42 ns but left 740 open nets (runs/closure.rst);
-- a link reset in mid-burst left some channels without credit until a
-  core reset, since the block never charged the blocks that the reset
-  dropped. The RTL, the interface and the testbench now hold a credit reset
-  that closes the leak (doc/interface.rst, Credit reset), and its Murphi
-  model passes on the RTL's order of steps (runs/credit-rule.rst). Every
-  bench run passes, with coverage and mutants, and every run passes on the
-  synthesized netlist once the testbench tells an 11 in the status DIP-2
-  slot from a framing word (runs/gate-credit-reset.rst). Run `full` 12
-  takes the changed RTL to GDS (runs/full-12.rst);
+  -7.42 ns but left 740 open nets (runs/closure.rst); it has not run on a
+  database of the present flow;
 - the input rate with traffic on one channel or four is well below
-  9.95 Gb/s (2,157 and 7,322 Mb/s, doc/specification.rst, Throughput). The
-  full-load rate reads 9,953 Mb/s against 9,950 since the testbench's
-  workload run programs its calendar through a credit reset, but the cause
-  of the source's waits in steady state, a grant renewed only while `held`
-  is 0, is unchanged.
+  9.95 Gb/s (2,176 and 7,725 Mb/s with the credit reset,
+  doc/specification.rst, Throughput). The full-load rate reads 9,953 Mb/s
+  against 9,950 since the testbench's workload run programs its calendar
+  through a credit reset, but the cause of the source's waits in steady
+  state, a grant renewed only while `held` is 0, is unchanged.
+
+The credit reset closes the leak of a link reset in mid-burst, which left
+channels without credit until a core reset (doc/interface.rst, Credit reset;
+its Murphi model passes on the RTL's order of steps, runs/credit-rule.rst).
+Every bench run passes with it, and every gate-level run on both netlists of
+run `full` 12, once the testbench told an 11 in the status DIP-2 slot from a
+framing word (runs/gate-credit-reset.rst).
 
 Every miss stands in `signoff/pending` with its figure. The block is not
 filled with metal: the chip fills after assembly and checks the density
@@ -74,42 +82,44 @@ out (doc/integration.rst, Fill and density).
 
 ## Targets and results
 
+Figures are those of run `full` 12 (commit f5614b1, `make signoff` from a
+clean checkout, sign-off output `signoff-full`) unless a row names another
+run.
+
 | Target | Requirement | Measured | Source |
 |---|---|---|---|
-| Release run, `make signoff` from a clean checkout | `SIGNOFF PASS` | `SIGNOFF FAIL`: the flow stopped in global routing (GRT-0232), so no final database; design, size and latency pass, bench 15 of 16 | release 1.0 at commit a03636b (runs/release-1.0.rst) |
-| Setup at global routing, after repair | within about 0.3 ns before detailed routing | -2.266 ns, hold -0.183 ns (-5.480 ns before repair) | release 1.0 at commit a03636b |
-| 1,518-byte frame on the mapper port | at most 192 cycles | 192 | run `full` 10, full sign-off run (`signoff-full`), FIGURE frame_cycles |
-| SPI-4.2 input rate, frames of 256 bytes and up | at least 9,950 Mb/s | 9,953 with the credit reset (9,949 before it, run `full` 10) | CI at commit f5614b1 (`ci-signoff`: bench, coverage and mutants), FIGURE input_mbps |
-| Input rate, traffic on one channel and on four | at least 9,950 Mb/s | 2,157 and 7,322 Mb/s (2,176 and 7,725 with the credit reset): a channel gets MaxBurst1 blocks per round trip of a grant | runs `rate_one` and `rate_four` (`tb-rates`, runs/verification.rst), by hand |
-| Buffer read, core address to core data register | at most 6 core cycles | 4 | scripts/latency.py on `workload`, in `make signoff` of run `full` 10 |
-| Buffer fill to encoded status | at most 3 clk_qtr cycles | 2 | scripts/latency.py on `workload`, in `make signoff` of run `full` 10 |
-| Divided clocks in fixed phase after reset | within 8 cycles | cycle 4 after each of 9 core resets, released at every divider count | scripts/fourstate.py on the final netlist of run `full` 10 (runs/views.rst) |
-| Forwarded clocks in reset | no short pulse | shortest phase 12.00 ns over 856 phases | scripts/fourstate.py on the final netlist of run `full` 10 |
-| clk_core setup at the slow corner | about -0.3 ns or better after placement | -0.459 ns (TNS -20.7 ns) after the tree and repair, placement estimates with the fitted wire values, 5% OCV; run `repair` h's tree reads -0.770 ns on them (-0.167 ns on the kit's values) | variant `closure` c4, `make slack` (runs/closure.rst) |
-| Other clocks, after the tree | within 5% of their periods | clk_half +0.687 ns, clk_qtr +0.291 ns, clk_spi +0.249 ns; recovery -0.311 ns | variant `closure` c4, `make slack` |
-| Setup at global routing | within about 0.3 ns before detailed routing | -5.45 ns before repair, -3.36 ns (389 endpoints) after the slew repair and upsizing; timing repair stopped with EST-0104 | variant `closure` c4 (runs/closure.rst) |
-| Setup and hold at sign-off, frozen RTL, no repair after the tree | no negative slack | setup -10.42 ns slow (3,647 endpoints, TNS -4,753 ns), -3.03 ns typical, +0.79 ns fast; recovery -2.48 ns; hold -0.04 ns slow, -0.13 ns fast; output hold -0.05 ns fast on map_data; shift hold -0.35 ns, and -1.21 ns on the `stat_clk` output | run `full` 10, full sign-off run |
-| Setup and hold at sign-off, frozen RTL, repair at global routing | no negative slack | setup -5.40 ns slow (4,601 endpoints, TNS -3,363 ns), -0.69 ns typical; recovery -2.43 ns; hold -0.06 ns slow, -0.09 ns fast; shift hold -0.34 ns, and -1.04 ns on the forwarded clock output | run `full` 8 without the ECO stage, sign-off slack check (`so8-timing`) |
-| Slew, capacitance | Liberty and SDC limits | 1,131 pins over the slew limit (worst 11.36 ns against 2.51), 326 over capacitance (790 fF against 300), slow corner; `scan_in[7]` without a port buffer; run `full` 8: 310 and 154 | run `full` 10, full sign-off run |
-| Insertion delay | 2.7 ns clk_core, 3.2 ns divided | 4.05, 4.55 and 3.22 ns after routing (run `full` 10); 3.76, 5.03 and 3.30 ns after the tree (c4, fitted estimates) | scripts/clock_report.tcl |
-| Skew within a domain, crossing arrivals | 0.6 ns, 0.5 ns | 2.17 ns clk_core after routing (run `full` 10), 2.25 ns after the tree (c4); crossings 1.597 ns slow and 0.628 ns fast over 4,467 register pairs, worst `u_pkt_buffer` read data into `u_buf_read` (run `full` 10, runs/crossings-r10.txt) | scripts/clock_report.tcl and scripts/crossing_report.py |
-| Port register skew | 0.5 ns, 1.2 ns in shift | 1.12 ns clk_core, 0.72 ns clk_spi, 2.79 ns clk_test | run `full` 10, full sign-off run |
-| Utilization, cells and macros over core | 52% +/- 3 | 53.3% after fill | run `full` 10, scripts/utilization.py and the sign-off placement figures |
-| Outline | 3:2, 52% utilization | frozen: die 3,851.04 x 2,577.96 um, core 3,821.28 x 2,547.72 um | runs `full` 7, 8 and 10, flow/outline.py |
-| Size | at most 180,000 cells, twice the frozen RTL's 89,166 logic cells (doc/specification.rst, Synthesized size) | 143,848 placed cells after fill, 89,166 logic cells; the size check passes | run `full` 10, full sign-off run |
-| Scan | 8 balanced chains | 8 of 2,889 or 2,890 flip-flops | run `full` 10, scripts/scan_shift.py |
-| Scan shift | every chain intact | 8 of 8 after routing | run `full` 10, scripts/scan_shift.py on `6_final.odb` |
-| Port budgets and constraints | as specified | sdc, constrained and exceptions checks pass; early sign-off run passes | run `full` 10, full sign-off run; CI |
-| Testbench | every run passes | 16 of 16 items on the RTL with the credit reset, its own run `credit_reset` among them | CI at commit f5614b1 (`ci-signoff`), runs/verification.rst |
-| Coverage | 90% of lines and branches | 98.72% and 97.53% | CI at commit f5614b1 (`ci-signoff`) |
-| Mutants | 85% of 30, 70% of 20 | 28 of 30 and 20 of 20; the survivors are a synchronizer stage without reset and the clock mux's test input | CI at commit f5614b1 (`ci-signoff`) |
-| Gate-level runs | every run on both netlists | synthesized netlist of the credit reset RTL: 12 of 12 runs pass from every start, after the testbench's DIP-2 slot fix; final netlist in run `full` 12; every run passed on both netlists of run `full` 10 | `signoff run --only bench,gatesim` at commit b862fc1 (runs/gate-credit-reset.rst) |
-| Global routing | no overflow | none after 22 extra iterations, without repair | run `full` 10 |
-| Detailed routing, antennas | clean | no violation after the fifth pass, no antenna violation after two rounds; the routing and antenna checks pass (0 opens, 0 shorts of 141,512 nets) | run `full` 10 |
-| Power | from the workload run | 199.2 mW over the workload run (internal 150.6 mW, switching 48.6 mW, leakage 0.05 mW) | run `full` 10, full sign-off run |
-| Static IR drop | 3% per rail | 0.136% (1.63 mV) on VDD, 0.137% (1.64 mV) on VSS | run `full` 10, full sign-off run |
-| Hand-off views | load and agree with the block's timing | LEF and Liberty load; 447 Liberty values a corner within 20 ps plus 1% of the block's STA (worst -13.5 ps slow, -16.4 ps fast); both SDC views read clean | `make views-check` on run `full` 10 (runs/views.rst) |
-| DRC, LVS | clean | DRC: no violation of the main deck (extra rules and density rules left out); LVS clean: no open, short or port fault, 1,384,186 instances compared | run `full` 10, full sign-off run |
+| Release run, `make signoff` from a clean checkout | `SIGNOFF PASS` | `SIGNOFF OPEN`: 26 checks pass; slack, clocks and electrical open; make's last line 5 passed, 3 failed | run `full` 12 (runs/full-12.rst) |
+| Setup at global routing, after repair | within about 0.3 ns before detailed routing | -1.094 ns (TNS -95.1 ns), hold -0.177 ns (-4.438 ns before repair); the incremental route after it detoured 901 nets | run `full` 12, global route stage log |
+| 1,518-byte frame on the mapper port | at most 192 cycles | 192 | run `full` 12, FIGURE frame_cycles |
+| SPI-4.2 input rate, frames of 256 bytes and up | at least 9,950 Mb/s | 9,953 with the credit reset (9,949 before it, run `full` 10) | run `full` 12, FIGURE input_mbps |
+| Input rate, traffic on one channel and on four | at least 9,950 Mb/s | 2,176 and 7,725 Mb/s with the credit reset (2,157 and 7,322 before it): a channel gets MaxBurst1 blocks per round trip of a grant | runs `rate_one` and `rate_four` (runs/verification.rst), by hand |
+| Buffer read, core address to core data register | at most 6 core cycles | 4 | `make latency` on `workload` at commit 54fbbbf (the RTL of run `full` 12) |
+| Buffer fill to encoded status | at most 3 clk_qtr cycles | 2 | `make latency` at commit 54fbbbf |
+| Divided clocks in fixed phase after reset | within 8 cycles | cycle 4 after the power-up reset and after each of 8 core resets, released at every divider count | scripts/fourstate.py on the final netlist of run `full` 12 |
+| Forwarded clocks in reset | no short pulse | shortest phase 12.00 ns over 856 phases | scripts/fourstate.py on the final netlist of run `full` 12 |
+| Setup and hold at sign-off | no negative slack | setup -22.51 ns slow (4,477 endpoints, TNS -7,872 ns), -11.17 ns typical, -5.30 ns fast; recovery -3.91 ns slow; removal -0.08 ns fast; hold -0.60 ns slow, -0.50 ns fast; shift output hold -1.19 ns on `rpl_clk`; shift setup passes | run `full` 12, sign-off slack check |
+| Setup and hold at sign-off, frozen RTL, no repair after the tree | no negative slack | setup -10.42 ns slow, -3.03 ns typical, +0.79 ns fast; recovery -2.48 ns; hold -0.04 ns slow, -0.13 ns fast; shift output hold -1.21 ns on `stat_clk` | run `full` 10, full sign-off run |
+| clk_core setup at the slow corner after the tree | about -0.3 ns or better after placement | -0.312 ns (TNS -13.4 ns), placement estimates with the fitted wire values | run `full` 12, tree stage log |
+| Slew, capacitance | Liberty and SDC limits | 762 pins over the slew limit (worst 15.54 ns against 2.51), 170 over capacitance (1,268 fF against 300), slow corner; `scan_in[7]` without a port buffer | run `full` 12, sign-off electrical check |
+| Insertion delay | 2.7 ns clk_core, 3.2 ns divided | 4.714, 3.666 and 3.350 ns slow; 2.688, 1.666 and 1.507 ns fast | run `full` 12, scripts/clock_report.tcl |
+| Skew within a domain, crossing arrivals | 0.6 ns, 0.5 ns | 3.340 ns clk_core, 1.395 clk_half, 1.507 clk_qtr (slow); crossings 1.768 ns slow and 1.063 ns fast over 5,228 register pairs, worst the write queue's bank registers into the buffer macros | run `full` 12, scripts/clock_report.tcl and scripts/crossing_report.py (runs/crossings-r12.txt) |
+| Port register skew | 0.5 ns, 1.2 ns in shift | 1.19 ns clk_core, 0.15 ns clk_spi, 0.84 ns clk_qtr (against 0.72), 2.64 ns clk_test | run `full` 12, sign-off clocks check |
+| Utilization, cells and macros over core | 52% +/- 3 | 55.48% after fill | run `full` 12, scripts/utilization.py |
+| Outline | 3:2, 52% utilization | frozen: die 3,851.04 x 2,577.96 um, core 3,821.28 x 2,547.72 um; the die-area goal passes | flow/outline.py; run `full` 12 |
+| Size | at most 180,000 cells, twice the frozen RTL's 89,166 logic cells (doc/specification.rst, Synthesized size) | 89,863 logic cells, 152,978 placed cells after fill; the size check passes | run `full` 12 |
+| Scan | 8 balanced chains | 8 of 2,958 or 2,959 flip-flops, 23,669 in all | run `full` 12, scripts/scan_shift.py |
+| Scan shift | every chain intact | 8 of 8 after routing | run `full` 12, scripts/scan_shift.py on `6_final.odb` |
+| Port budgets and constraints | as specified | sdc, constrained and exceptions checks pass; early sign-off run passes | run `full` 12; CI |
+| Testbench | every run passes | 16 of 16 items, `credit_reset` among them | run `full` 12; CI at f5614b1 |
+| Coverage | 90% of lines and branches | 98.72% and 97.53% | run `full` 12; CI at f5614b1 |
+| Mutants | 85% of 30, 70% of 20 | 28 of 30 and 20 of 20; the survivors are a synchronizer stage without reset and the clock mux's test input | run `full` 12; CI at f5614b1 |
+| Gate-level runs | every run on both netlists | 24 of 24: every run passes from every start on the synthesized and the final netlist | run `full` 12, sign-off gatesim check |
+| Global routing | no overflow | none on the first route; small overflow left by the incremental route after repair (GRT-0115), with 901 nets detoured | run `full` 12 |
+| Detailed routing, antennas | clean | no violation after the eighth pass; two antenna rounds (627 and 17 diodes) to none; the routing and antenna checks pass (0 opens, 0 shorts of 151,464 nets) | run `full` 12 |
+| Power | from the workload run | 203.1 mW over the workload run at the typical corner, 100% of 476,917 pins annotated from simulation | run `full` 12, sign-off power check |
+| Static IR drop | 3% per rail | 0.133% (1.59 mV) on VDD, 0.189% (2.27 mV) on VSS | run `full` 12, sign-off ir check |
+| Hand-off views | load and agree with the block's timing | LEF and Liberty load; 443 Liberty values a corner within 20 ps plus 1% of the block's STA (worst -12.2 ps slow, -14.0 ps fast); both SDC views read clean | `make views-check` on run `full` 12 |
+| DRC, LVS | clean | DRC: no marker from 590 rules of the main deck (extra rules and density rules left out); LVS clean: no open, short or port fault, 1,335,120 instances compared | run `full` 12 |
 
 ## Using the repository
 
@@ -122,8 +132,8 @@ checks, the reference model's self-test and vector check, and the flow from
 synthesis through global placement with the scan chains stitched, followed by
 checks of the placed database, the floorplan and scan check and an early
 sign-off run. The last line counts the steps passed and failed. It took
-15 minutes on 15 cores from a clean clone with an empty home folder (commit
-7f563bd), beside a tree-stage run of 8 threads.
+9 minutes from a clean clone with an empty home folder (commit f5614b1),
+beside the tree stage of run `full` 12 on 11 threads.
 
 | Target | What it does |
 |---|---|
@@ -141,6 +151,8 @@ sign-off run. The last line counts the steps passed and failed. It took
 | `make clocks`, `make utilization` | Clock report and utilization of a database (`CLOCK_ODB`, `PLACED_ODB`) |
 | `make scan-shift` | Shift simulation through every scan chain of a stitched database (`SCAN_ODB`) |
 | `make picture` | The layout picture, from `PICTURE_ODB` |
+| `make fit-check` | The worst 100 setup endpoints on the global route's estimates, timed again on the sign-off extraction (`FIT_ODB`, `FIT_ESTIMATE`, `FIT_EXTRACTED`) |
+| `make detours` | Each net's routed length against its pins' half-perimeter, with the worst nets and where they lie (`DETOUR_ODB`); an analysis that passes nothing |
 | `make lockstep` | Lock-step comparison of the reworked packer, write scheduler and FIFO with an earlier revision (tests/lockstep) |
 
 `build/` holds every generated file. Point it at a cache folder before the
