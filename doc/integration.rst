@@ -6,9 +6,12 @@ Liberty views at the slow and fast corners, the final netlist, SPEF and
 the SDC of both modes. This page describes what is built at the block's edge
 and what you must provide around it.
 
-Figures on this page name the run that measured them. Run ``full`` 10 built
-the frozen RTL to GDS and ran the full sign-off once (runs/full-10.rst). It is
-not the delivered database, because timing is still open.
+Figures on this page name the run that measured them. Run ``full`` 12 built
+the present RTL, with the credit reset, to GDS from a clean checkout and ran
+the full sign-off once (runs/full-12.rst); the views of ``make views`` come
+from its final database. Run ``full`` 10 built the frozen RTL, before the
+credit reset, in the same way (runs/full-10.rst). Neither database is signed
+off, because timing is still open.
 
 Clocks
 ------
@@ -49,7 +52,7 @@ on the west edge and passes one clock multiplexer first.
 
 The port budgets count from the mean clock arrival at the block's port
 registers, so that mean is the insertion delay that matters at each clock
-port. Run ``full`` 10's full sign-off run read, with extracted wires:
+port. Run ``full`` 12's sign-off run read, with extracted wires:
 
 .. list-table::
    :header-rows: 1
@@ -60,30 +63,34 @@ port. Run ``full`` 10's full sign-off run read, with extracted wires:
      - Fast (ns)
      - Widest spread from the mean, slow (ns)
    * - ``clk_core``, from the ``clk_core`` pin
-     - 3.06
-     - 1.96
-     - 1.35
-     - 1.12
-   * - ``clk_spi``, from the ``clk_spi`` pin
+     - 2.90
      - 1.90
-     - 1.20
-     - 0.80
-     - 0.72
-   * - ``clk_qtr``, from the ``clk_core`` pin (status and reply registers)
-     - 2.86
-     - 1.79
+     - 1.33
      - 1.19
-     - 0.47
+   * - ``clk_spi``, from the ``clk_spi`` pin
+     - 1.94
+     - 1.22
+     - 0.81
+     - 0.15
+   * - ``clk_qtr``, from the ``clk_core`` pin (status and reply registers)
+     - 2.71
+     - 1.72
+     - 1.17
+     - 0.84
    * - ``clk_test`` in shift, from the ``clk_core`` pin
-     - 2.98
-     - 1.91
-     - 1.31
-     - 2.79
+     - 2.82
+     - 1.84
+     - 1.29
+     - 2.64
+
+Run ``full`` 10 read 3.06, 1.90, 2.86 and 2.98 ns at the slow corner, with
+spreads of 1.12, 0.72, 0.47 and 2.79 ns.
 
 The specification's target is the latest arrival at any sink, 2.7 ns on
-``clk_core`` and 3.2 ns through the divider. Run ``full`` 10 read 4.05 ns on
-``clk_core``, 4.55 ns on ``clk_half`` and 3.22 ns on ``clk_qtr`` at the slow
-corner after routing (``scripts/clock_report.tcl``). These misses are open in
+``clk_core`` and 3.2 ns through the divider. Run ``full`` 12 read 4.71 ns on
+``clk_core``, 3.67 ns on ``clk_half`` and 3.35 ns on ``clk_qtr`` at the slow
+corner after routing (``scripts/clock_report.tcl``); run ``full`` 10 read
+4.05, 4.55 and 3.22 ns. These misses are open in
 ``signoff/pending``.
 
 .. note::
@@ -309,8 +316,10 @@ The chains start on a ``clk_core`` flip-flop, since ``scan_in`` is budgeted
 against ``clk_core``, and none ends on the first stage of a synchronizer. The
 ``clk_spi`` flip-flops are ordered first, so only one chain changes between the
 ``clk_spi`` and ``clk_core`` trees, and a lockup latch (sg13g2_dllrq_1) stands
-at each change. Run ``full`` 10 stitched 23,115 flip-flops into 8 chains of
-2,889 or 2,890 with 2 lockup latches, and buffered ``scan_en`` with 3,304
+at each change. Run ``full`` 12 stitched 23,669 flip-flops into 8 chains of
+2,958 or 2,959 with 2 lockup latches, and ``scripts/scan_shift.py`` shifted
+through all 8 of its routed chains intact. Run ``full`` 10 stitched 23,115
+flip-flops into 8 chains of 2,889 or 2,890 with 2 lockup latches, and buffered ``scan_en`` with 3,304
 buffers in 4 levels. A load therefore takes 2,890 shift cycles, 115.6 us at
 25 MHz. The shift simulation (``scripts/scan_shift.py``) moved a pattern
 through all 8 chains of run ``full`` 10's routed database intact.
@@ -404,15 +413,15 @@ The block's static drop is measured from feed points, where the chip's
 TopMetal2 straps cross the block's TopMetal1 stripes of the same net, with
 ideal supplies at those points. ``make power-sources`` writes them to
 ``signoff/power_sources.toml`` from the routed database
-(``scripts/power_sources.tcl``). Run ``full`` 10 gave 647 VDD and 648 VSS
-feed points.
+(``scripts/power_sources.tcl``). Runs ``full`` 10 and 12 each gave 647 VDD
+and 648 VSS feed points.
 
 The specification's limit of 3% static drop on each rail is the block's own
 share, since the block is one flat level. The chip's drop from its bumps down
 to the TopMetal2 straps at these points comes on top of it, so budget your
-grid for the total that a cell in the block sees. Run ``full`` 10's full
-sign-off run read 0.136% (1.63 mV) on VDD and 0.137% (1.64 mV) on VSS, so
-the block used less than a twentieth of its share.
+grid for the total that a cell in the block sees. Run ``full`` 12's sign-off
+run read 0.133% (1.59 mV) on VDD and 0.189% (2.27 mV) on VSS (run ``full`` 10:
+0.136% and 0.137%), so the block used less than a fifteenth of its share.
 
 .. note::
 

@@ -868,8 +868,10 @@ Synthesis of the changed RTL gives 89,863 logic cells and 23,727 flip-flops,
 grows by 501 cells and 537 flip-flops for the active copies of the calendar
 and the other four registers, the credit unit by 98 cells, the status source
 by 34 and the decoder by 4. The units that did not change differ from run
-``full`` 10 by up to 103 cells. The outline of the freeze is kept, and its
-utilization has not been measured again.
+``full`` 10 by up to 103 cells. The outline of the freeze is kept
+(``flow/outline.py``): run ``full`` 12 placed the credit reset RTL in it at
+55.48% utilization after fill, above the 52% +/- 3 of the target, a listed
+miss.
 
 The testbench follows the source's part of the credit reset and checks the
 block's part in a run of its own (``credit_reset``, which replaces
