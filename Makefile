@@ -162,8 +162,10 @@ clocks:
 
 # Routed wire against each net's half-perimeter: an analysis, not a check
 DETOUR_ODB ?= $(RESULTS)/6_final.odb
+# DETOUR_GUIDES takes each net's length from a global route's guides instead
+DETOUR_GUIDES ?=
 detours:
-	DETOUR_ODB=$(DETOUR_ODB) openroad -python -exit scripts/detours.py
+	DETOUR_ODB=$(DETOUR_ODB) DETOUR_GUIDES=$(DETOUR_GUIDES) openroad -python -exit scripts/detours.py
 
 # Wire fit: the worst setup endpoints on the global route's estimates, timed
 # again on the extracted wires of the same database

@@ -231,6 +231,7 @@ proc free_port {block port_name} {
 set scan_enable [[$block findBTerm scan_en] getNet]
 set latch_master [$db findMaster sg13g2_dllrq_1]
 set tie_master [$db findMaster sg13g2_tiehi]
+set port_buffer_master [$db findMaster sg13g2_buf_1]
 set lockups 0
 set chain_file [open $::env(RESULTS_DIR)/scan_chains.txt w]
 
@@ -243,6 +244,20 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     set previous_net [odb::dbNet_create $block "scan_in\[$chain\]"]
     $in_bterm connect $previous_net
   }
+
+  # Buffer the scan input at its port, as the placer's port buffering does
+  # for the other inputs: the chains are stitched after that step, and in
+  # run full 12 scan_in[7] reached its first flop with no buffer between
+  set port_buffer [odb::dbInst_create $block $port_buffer_master "scan_in_buffer_$chain"]
+  [$port_buffer findITerm A] connect $previous_net
+  set previous_net [odb::dbNet_create $block "scan_in_buffered_$chain"]
+  [$port_buffer findITerm X] connect $previous_net
+  set port_box [$in_bterm getBBox]
+  set core_box [$block getCoreArea]
+  set port_x [expr {min(max([$port_box xCenter], [$core_box xMin]), [$core_box xMax] - [[$port_buffer getMaster] getWidth])}]
+  set port_y [expr {min(max([$port_box yCenter], [$core_box yMin]), [$core_box yMax] - [[$port_buffer getMaster] getHeight])}]
+  $port_buffer setLocation $port_x $port_y
+  $port_buffer setPlacementStatus PLACED
   set previous_spi 0
   set previous ""
   set position 0
