@@ -139,9 +139,16 @@ export MAX_ROUTING_LAYER = Metal5
 export SKIP_INCREMENTAL_REPAIR ?= 0
 export GRT_REPAIR ?= 1
 export GRT_REPAIR_ITERATIONS ?= 300
-ifeq ($(GRT_REPAIR),1)
-export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/grt_repair.tcl
-endif
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/pre_grt.tcl
+# Layer adjustments of the global route stage (flow/grt_layers.tcl), in place
+# of the floorplan's 0.65, 0.5, 0.15 and 0.15 (flow/fastroute.tcl). With the
+# floorplan's, the west region's gcells were 20 tracks a direction: run full
+# 12's first global route needed 23 extra iterations, read setup at -4.438 ns
+# before repair, and its incremental route after repair detoured 972 nets by
+# over 500 um. On the same tree database these values routed with no
+# overflow in 95 s, 94 nets detoured by over 500 um and one by over 1,000,
+# and read -1.844 ns before repair (variant g1, runs/full-13.rst).
+export GRT_LAYER_ADJUSTMENTS ?= Metal2 0.55 Metal3 0.35 Metal4 0.05 Metal5 0.05
 # Leave a fifth of the slew and capacitance limits for the difference between
 # global-route estimates and extracted wires
 export SLEW_MARGIN = 20
