@@ -387,3 +387,9 @@ utl::info FLW 65 "Trunk of [llength $trunk_nets] nets, trees on [llength $tree_n
 # and a Tcl list would brace the names that hold brackets (CTS-0056).
 set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
   -distance_between_buffers $::env(CTS_BUF_DISTANCE) -apply_ndr none -clk_nets [join $tree_nets " "]]
+# CTS_TREE_BUFFERS, when set, names the buffers that the tree may use below
+# the trunk's taps; left to itself, the tree tool takes sg13g2_buf_16 alone.
+if {[env_var_exists_and_non_empty CTS_TREE_BUFFERS]} {
+  set ::env(CTS_ARGS) [concat $::env(CTS_ARGS) [list -buf_list $::env(CTS_TREE_BUFFERS)]]
+  utl::info FLW 120 "Tree buffers below the taps: $::env(CTS_TREE_BUFFERS)"
+}

@@ -102,6 +102,15 @@ export ECO_CLOCK_DELAY_CELLS ?= 0
 # full 6a and 6b), with 4,022 hold buffers against 3,762.
 export CLOCK_GATE_COPIES ?= 0
 export CTS_CLUSTER_SIZE = 8
+# Buffers of the trees below the trunk's taps (flow/clock_trunk.tcl). Left
+# to itself the tree tool took sg13g2_buf_16 for all of them: 6,300 of about
+# 45 um2 in the west region alone, where the tree stage raised cell density
+# from 53% to 67% (200 um tiles up to 96%). With sg13g2_buf_4 and
+# sg13g2_buf_8 on run full 12's placement, the stage ends with 0.209 mm2
+# less cell area (the west region at 62%, tiles up to 84%), the same clock
+# insertion and skew within 0.1 ns on placement estimates, and setup TNS
+# -14.8 against -26.3 ns after the tree (variant g2, runs/full-13.rst).
+export CTS_TREE_BUFFERS ?= sg13g2_buf_4 sg13g2_buf_8
 export CTS_BUF_DISTANCE = 100
 # Distance between trunk buffers (flow/clock_trunk.tcl). At 500 um the
 # trunk's buffers drive little wire, so each stage is mostly the buffer's own
