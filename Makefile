@@ -123,7 +123,7 @@ CLOCK_ODB ?= $(RESULTS)/4_cts.odb
 PLACED_ODB ?= $(RESULTS)/3_place.odb
 SCAN_ODB ?= $(RESULTS)/6_final.odb
 
-.PHONY: detours fourstate latency slack clocks fit-check utilization scan-shift model ci
+.PHONY: density detours fourstate latency slack clocks fit-check utilization scan-shift model ci
 
 # FOURSTATE_NETLIST simulates that netlist, such as a final 6_final.v
 FOURSTATE_NETLIST ?=
@@ -167,6 +167,11 @@ DETOUR_GUIDES ?=
 detours:
 	DETOUR_ODB=$(DETOUR_ODB) DETOUR_GUIDES=$(DETOUR_GUIDES) openroad -python -exit scripts/detours.py
 
+# Cell density of a logic region, whole and by 200 um tile: an analysis
+DENSITY_ODB ?= $(RESULTS)/4_cts.odb
+DENSITY_REGION ?= west
+density:
+	DENSITY_ODB=$(DENSITY_ODB) DENSITY_REGION=$(DENSITY_REGION) openroad -python -exit scripts/region_density.py
 # Wire fit: the worst setup endpoints on the global route's estimates, timed
 # again on the extracted wires of the same database
 FIT_ODB ?= $(RESULTS)/6_final.odb
