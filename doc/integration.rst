@@ -6,12 +6,12 @@ Liberty views at the slow and fast corners, the final netlist, SPEF and
 the SDC of both modes. This page describes what is built at the block's edge
 and what you must provide around it.
 
-Figures on this page name the run that measured them. Run ``full`` 12 built
-the present RTL, with the credit reset, to GDS from a clean checkout and ran
-the full sign-off once (runs/full-12.rst); the views of ``make views`` come
-from its final database. Run ``full`` 10 built the frozen RTL, before the
-credit reset, in the same way (runs/full-10.rst). Neither database is signed
-off, because timing is still open.
+Figures on this page name the run that measured them. Run ``full`` 13 built
+the present RTL to GDS from a clean checkout and ran the full sign-off once
+(runs/full-13.rst); the views of ``make views`` come from its final
+database. Runs ``full`` 12 and 10 were built in the same way
+(runs/full-12.rst, runs/full-10.rst). No database is signed off, because
+timing is still open.
 
 Clocks
 ------
@@ -46,13 +46,15 @@ beside the pin, so the three clocks start from one point. From there trunks of
 sg13g2_buf_16 on Metal4 and Metal5, at double width and spacing, run to a tap
 in each macro pin channel and in each tile of at most 600 um of the west and
 east regions and the south strip. Every trunk of one clock has the same number
-of stages, one for each 500 um of its longest trunk. The tree tool builds the
+of stages, one for each 1,000 um of its longest trunk (``CLOCK_TRUNK_STEP``). The tree tool builds the
 trees below the taps, behind every clock gate and on ``clk_spi``, which enters
-on the west edge and passes one clock multiplexer first.
+on the west edge and passes one clock multiplexer first. Since run ``full`` 13 the trees below
+the taps use sg13g2_buf_4 and sg13g2_buf_8; the tree tool, left to itself,
+had used sg13g2_buf_16 for every one of them.
 
 The port budgets count from the mean clock arrival at the block's port
 registers, so that mean is the insertion delay that matters at each clock
-port. Run ``full`` 12's sign-off run read, with extracted wires:
+port. Run ``full`` 13's sign-off run read, with extracted wires:
 
 .. list-table::
    :header-rows: 1
@@ -63,35 +65,35 @@ port. Run ``full`` 12's sign-off run read, with extracted wires:
      - Fast (ns)
      - Widest spread from the mean, slow (ns)
    * - ``clk_core``, from the ``clk_core`` pin
-     - 2.90
-     - 1.90
-     - 1.33
-     - 1.19
+     - 2.83
+     - 1.81
+     - 1.24
+     - 1.09
    * - ``clk_spi``, from the ``clk_spi`` pin
-     - 1.94
-     - 1.22
-     - 0.81
+     - 1.84
+     - 1.14
+     - 0.74
      - 0.15
    * - ``clk_qtr``, from the ``clk_core`` pin (status and reply registers)
-     - 2.71
-     - 1.72
-     - 1.17
-     - 0.84
+     - 2.78
+     - 1.74
+     - 1.16
+     - 0.90
    * - ``clk_test`` in shift, from the ``clk_core`` pin
-     - 2.82
-     - 1.84
-     - 1.29
-     - 2.64
+     - 2.76
+     - 1.77
+     - 1.21
+     - 2.58
 
-Run ``full`` 10 read 3.06, 1.90, 2.86 and 2.98 ns at the slow corner, with
-spreads of 1.12, 0.72, 0.47 and 2.79 ns.
+Run ``full`` 12 read 2.90, 1.94, 2.71 and 2.82 ns at the slow corner, with
+spreads of 1.19, 0.15, 0.84 and 2.64 ns; run ``full`` 10 read 3.06, 1.90,
+2.86 and 2.98 ns.
 
 The specification's target is the latest arrival at any sink, 2.7 ns on
-``clk_core`` and 3.2 ns through the divider. Run ``full`` 12 read 4.71 ns on
-``clk_core``, 3.67 ns on ``clk_half`` and 3.35 ns on ``clk_qtr`` at the slow
-corner after routing (``scripts/clock_report.tcl``); run ``full`` 10 read
-4.05, 4.55 and 3.22 ns. These misses are open in
-``signoff/pending``.
+``clk_core`` and 3.2 ns through the divider. Run ``full`` 13 read 4.01 ns on
+``clk_core``, 3.86 ns on ``clk_half`` and 3.50 ns on ``clk_qtr`` at the slow
+corner after routing (``scripts/clock_report.tcl``); run ``full`` 12 read
+4.71, 3.67 and 3.35 ns. These misses are open in ``signoff/pending``.
 
 .. note::
 
@@ -316,9 +318,10 @@ The chains start on a ``clk_core`` flip-flop, since ``scan_in`` is budgeted
 against ``clk_core``, and none ends on the first stage of a synchronizer. The
 ``clk_spi`` flip-flops are ordered first, so only one chain changes between the
 ``clk_spi`` and ``clk_core`` trees, and a lockup latch (sg13g2_dllrq_1) stands
-at each change. Run ``full`` 12 stitched 23,669 flip-flops into 8 chains of
-2,958 or 2,959 with 2 lockup latches, and ``scripts/scan_shift.py`` shifted
-through all 8 of its routed chains intact. Run ``full`` 10 stitched 23,115
+at each change. Runs ``full`` 12 and 13 stitched 23,669 flip-flops into 8
+chains of 2,958 or 2,959 with 2 lockup latches, and ``scripts/scan_shift.py``
+shifted through all 8 of each one's routed chains intact. Since run ``full``
+13 each ``scan_in`` port drives a port buffer (sg13g2_buf_1) before its chain. Run ``full`` 10 stitched 23,115
 flip-flops into 8 chains of 2,889 or 2,890 with 2 lockup latches, and buffered ``scan_en`` with 3,304
 buffers in 4 levels. A load therefore takes 2,890 shift cycles, 115.6 us at
 25 MHz. The shift simulation (``scripts/scan_shift.py``) moved a pattern
@@ -419,9 +422,10 @@ and 648 VSS feed points.
 The specification's limit of 3% static drop on each rail is the block's own
 share, since the block is one flat level. The chip's drop from its bumps down
 to the TopMetal2 straps at these points comes on top of it, so budget your
-grid for the total that a cell in the block sees. Run ``full`` 12's sign-off
-run read 0.133% (1.59 mV) on VDD and 0.189% (2.27 mV) on VSS (run ``full`` 10:
-0.136% and 0.137%), so the block used less than a fifteenth of its share.
+grid for the total that a cell in the block sees. Run ``full`` 13's sign-off
+run read 0.135% (1.61 mV) on VDD and 0.142% (1.71 mV) on VSS (run ``full`` 12:
+0.133% and 0.189%; run ``full`` 10: 0.136% and 0.137%), so the block used
+less than a fifteenth of its share.
 
 .. note::
 

@@ -452,6 +452,15 @@ skew within the domain. Meeting the budget needs the registers of one gate
 placed together, which the bit-sliced queue and its read multiplexers work
 against (runs/closure.rst).
 
+The trees below the taps were built of sg13g2_buf_16 alone until run ``full``
+12, the tree tool's own choice: about 6,300 of them in the west region, which
+took its cell density from 53% to 67% at the tree stage and left the global
+route 20 tracks a gcell there. Since run ``full`` 13 they use sg13g2_buf_4 and
+sg13g2_buf_8 (``CTS_TREE_BUFFERS``), for 0.21 mm2 less cell area and the same
+insertion and skew within 0.1 ns on placement estimates (runs/full-13.rst).
+Run ``full`` 13 read 4.01 ns of insertion and 2.60 ns of skew on ``clk_core``
+at the slow corner after routing, against 4.71 and 3.34 ns in run ``full`` 12.
+
 Resets
 ~~~~~~
 
@@ -870,8 +879,8 @@ and the other four registers, the credit unit by 98 cells, the status source
 by 34 and the decoder by 4. The units that did not change differ from run
 ``full`` 10 by up to 103 cells. The outline of the freeze is kept
 (``flow/outline.py``): run ``full`` 12 placed the credit reset RTL in it at
-55.48% utilization after fill, above the 52% +/- 3 of the target, a listed
-miss.
+55.48% utilization after fill, above the 52% +/- 3 of the target; with the
+smaller tree buffers, run ``full`` 13 placed it at 52.59%.
 
 The testbench follows the source's part of the credit reset and checks the
 block's part in a run of its own (``credit_reset``, which replaces
@@ -883,6 +892,6 @@ netlist the ``credit_reset`` run failed with seeds 2 and 3, and in RTL with
 seeds 2, 3 and 7, where the testbench took an 11 in the status DIP-2 slot for
 a framing word. With that fixed in the testbench, every start passes on the
 synthesized netlist and starts 1 to 12 pass in RTL (runs/gate-credit-reset.rst).
-Run ``full`` 12 takes the changed RTL through the whole flow
-(runs/full-12.rst).
+Runs ``full`` 12 and 13 take the changed RTL through the whole flow
+(runs/full-12.rst, runs/full-13.rst).
 

@@ -318,6 +318,22 @@ stage was not reached.
      - small overflow left by the incremental route after repair (GRT-0115); 901 nets routed over twice their half-perimeter
      - none; routing, antenna, DRC and LVS checks pass
      - 55.48% utilization; 762 slew and 170 capacitance pins over (slow)
+   * - ``g0``, ``g1``, ``g2``: global route stage without repair on run ``full`` 12's databases (``NUM_CORES=4``)
+     - global routing
+     - -4.438 (g0, floorplan layer adjustments), -1.844 (g1, stage's own adjustments), -2.477 (g2, g1 with smaller tree buffers), before repair
+     - -749.5, -109.3, -111.6
+     - -
+     - none left; 23, 7 and 7 overflow iterations; 818, 94 and 98 nets detoured by over 500 um
+     - -
+     - g2: 0.209 mm2 less cell area after the tree; west region 62.0% against 67.4%
+   * - ``full`` 13, ``make signoff`` from a clean checkout of a6e7c34, stage layer adjustments and smaller tree buffers (``NUM_CORES=11``, sign-off on 8)
+     - GDS; the sign-off command whole: ``SIGNOFF FAIL``, 25 passed, antenna failed (one net), slack, clocks and electrical open
+     - -2.415 before repair and -0.054 after at global routing; -0.896 slow at sign-off, typical and fast pass
+     - -0.3 after repair at global routing; -43.8 at sign-off (slow, 201 endpoints)
+     - +0.050 after repair at global routing; -0.06 slow, -0.10 fast at sign-off; shift output hold -1.18 on ``rpl_clk``
+     - none; 58 nets routed over twice their half-perimeter and 500 um longer
+     - none; routing, DRC and LVS checks pass; one antenna net left after two repair rounds
+     - 52.59% utilization; 29 slew and 4 capacitance pins over (slow)
 
 Records: ``floorplan-grid.rst`` (stand-in netlist), ``base-place.rst`` (first
 full-size placement), ``place-regions.rst`` (timing-driven placement against
@@ -346,4 +362,5 @@ reset and its review), ``release-1.0.rst`` (the release run),
 ``gate-credit-reset.rst`` (the credit reset run on the synthesized netlist and
 the DIP-2 slot in the testbench), ``full-11.rst`` (the second release run and
 run ``full`` 11), ``full-12.rst`` (run ``full`` 12, the credit reset RTL to GDS
-and its sign-off run).
+and its sign-off run), ``full-13.rst`` (the west region's density and wiring,
+variants ``g0`` to ``g2``, and run ``full`` 13 to GDS with its sign-off run).
