@@ -171,8 +171,10 @@ export MAX_REPAIR_ANTENNAS_ITER_GRT =
 # with the extracted wires (scripts/compare_parasitics.py)
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/post_grt.tcl
 # Each repair round after detailed routing reruns the router over the
-# changed nets, so two rounds bound the run time
-export MAX_REPAIR_ANTENNAS_ITER_DRT = 2
+# changed nets, and the rounds stop once the check finds no violation. Two
+# rounds left one net of run full 13 (scan_enable_2_2_out, ratio 418.5
+# against 200, after 616 and 14 diodes), so a third is allowed.
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
 
 # Finishing
 # Decap cells are left out of the fill, because placed after detailed routing
