@@ -149,11 +149,12 @@ and only ``PATH``, ``HOME``, ``PDK_ROOT``, ``FLOW_HOME`` and ``PYTHON_EXE``
 set, started at 03:12. Its flow is that of run ``full`` 12 with the two
 changes above and the scan input port buffers.
 
-Synthesis to the end of the tree stage took 23 minutes. The tree stage is
-that of variant g2 on the same figures (the placement differs from run
-``full`` 12's only by the eight scan input buffers): 3,518 and 320 hold
+Synthesis to the end of the tree stage took 23 minutes. The tree stage's
+logged figures equal those of variant g2, which started from run ``full``
+12's placement without the eight scan input buffers: 3,518 and 320 hold
 buffers, useful skew on 42 and then 111 clock branches, clk_core port
-registers within 2.053 to 2.482 ns of arrival.
+registers within 2.053 to 2.482 ns of arrival. The two placements were not
+compared cell by cell.
 
 .. list-table::
    :header-rows: 1
