@@ -152,7 +152,7 @@ clocks:
 	for corner in slow fast; do \
 		spef=$(CLOCK_SPEF_SLOW); \
 		if [ $$corner = fast ]; then spef=$(CLOCK_SPEF_FAST); fi; \
-		CLOCK_ODB=$(CLOCK_ODB) CLOCK_SPEF=$$spef CLOCK_CORNER=$$corner CLOCK_REPORT_DIR=$(CLOCK_REPORT_DIR) \
+		CLOCK_ODB=$(CLOCK_ODB) CLOCK_SPEF=$$spef CLOCK_CORNER=$$corner RC_CORNER=$$corner CLOCK_REPORT_DIR=$(CLOCK_REPORT_DIR) \
 			LAYER_PARASITICS_FILE=$(CURDIR)/flow/setrc.tcl PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 \
 			openroad -exit -no_splash -threads 4 scripts/clock_report.tcl || status=1; \
 	done; \

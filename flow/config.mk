@@ -53,8 +53,12 @@ export TAPCELL_TCL = $(FLOW_SCRIPTS)/rows.tcl
 export PDN_TCL = $(FLOW_SCRIPTS)/pdn.tcl
 export POST_PDN_TCL = $(FLOW_SCRIPTS)/clock_cells.tcl
 
-# Wire parasitics for every estimate, fitted to run full 10's extracted
-# wires (flow/setrc.tcl, written by scripts/calibrate_rc.py). The kit's
+# Wire parasitics for every estimate, fitted to extracted wires
+# (flow/setrc.tcl, written by scripts/calibrate_rc.py; now from run full 13's
+# typical-corner extraction, with the capacitance scaled per corner as
+# sign-off extracts it: 1.12 slow, 0.88 fast). On run full 13, whose
+# estimates were nominal at both corners, the global route stage read setup
+# at -0.341 ns where the slow-corner extraction read -0.896 ns. The kit's
 # values read Metal5 at 0.086 fF/um where the extracted wires read 0.186, so
 # global-route estimates read long nets 25 to 35% light. On the same nets,
 # before any repair, the kit's values read setup at -4.77 ns, the fitted ones

@@ -20,13 +20,25 @@ unit length that placement and the tree stage use (set_wire_rc), for
 signal and clock nets apart, over the nets of 100 um or more. A net's
 estimated length is its estimated capacitance over the kit's wire value.
 
+The estimated length needs the wire value that made the estimates: the
+kit's setRC.tcl by default, or the set_wire_rc lines of the file that
+--estimated-with names (the flow's own flow/setrc.tcl once it is in use).
+The SPEF should hold nominal capacitance (the typical corner's extraction).
+
 Run it under OpenROAD's Python, which has odb:
     openroad -python -exit -no_splash scripts/calibrate_rc.py ODB SPEF
-        [--placement SPEF] [--tcl FILE --label TEXT]
+        [--placement SPEF [--estimated-with TCL]] [--tcl FILE --label TEXT]
 With --tcl it writes the fit over all nets as set_layer_rc commands, and
 the placement fit as set_wire_rc commands, after the kit's own file, with
-TEXT naming the run in the file's header.
+TEXT naming the run in the file's header. The commands are written once
+for each corner that a session has loaded: sign-off extracts the slow
+corner at 1.12 times the nominal capacitance and the fast corner at 0.88
+times (the C_UNIT of its SPEF files), and the written file scales the
+fitted capacitance the same way. A session with one unnamed corner gives
+it in the environment variable RC_CORNER (slow, typ or fast).
 """
+
+CORNER_SCALES = (("slow", 1.12), ("fast", 0.88))
 
 import os
 import re
@@ -48,10 +60,13 @@ def fail(text):
 
 
 def kit_wire_values(path):
-    """set_wire_rc values of the kit's setRC.tcl: {kind: (res, cap)} per um"""
+    """set_wire_rc values of a Tcl file: {kind: (res, cap)} per um, nominal"""
+    if not os.path.exists(path):
+        fail(f"{path}: no such file")
     text = open(path, encoding="utf-8").read()
     values = {}
-    pattern = re.compile(r"^set_wire_rc\s+-(signal|clock)\s+-resistance\s+(\S+)\s+-capacitance\s+(\S+)", re.M)
+    pattern = re.compile(r"^\s*set_wire_rc\s+(?:\{\*\}\$corner_args\s+)?-(signal|clock)\s+-resistance\s+(\S+)"
+                         r"\s+-capacitance\s+(?:\[expr \{)?([-+0-9.eE]+)", re.M)
     for kind, res, cap in pattern.findall(text):
         values[kind] = (float(res) * 1000.0, float(cap) * 1000.0)
     for kind in ("signal", "clock"):
@@ -73,8 +88,8 @@ def placement_fit(estimate_path, spef, kinds, platform_file):
     result = {}
     print()
     print(f"Placement wire values over nets of {LONG_UM:g} um or more")
-    print(f"{'kind':>8} {'nets':>7} {'length mm':>10} {'kit fF/um':>10} {'fit fF/um':>10} {'ratio':>6} "
-          f"{'kit ohm/um':>11} {'fit ohm/um':>11} {'ratio':>6}")
+    print(f"{'kind':>8} {'nets':>7} {'length mm':>10} {'est fF/um':>10} {'fit fF/um':>10} {'ratio':>6} "
+          f"{'est ohm/um':>11} {'fit ohm/um':>11} {'ratio':>6}")
     for kind in ("signal", "clock"):
         kit_res, kit_cap = kit[kind]
         length = cap = res = 0.0
@@ -184,14 +199,18 @@ def main():
     tcl_path = None
     label = None
     placement_path = None
+    estimated_with = None
     if len(args) >= 4 and args[2] == "--placement":
         placement_path = args[3]
         args = args[:2] + args[4:]
+        if len(args) >= 4 and args[2] == "--estimated-with":
+            estimated_with = args[3]
+            args = args[:2] + args[4:]
     if len(args) == 6 and args[2] == "--tcl" and args[4] == "--label":
         tcl_path, label = args[3], args[5]
         args = args[:2]
     if len(args) != 2:
-        fail("usage: calibrate_rc.py ODB SPEF [--placement SPEF] [--tcl FILE --label TEXT]")
+        fail("usage: calibrate_rc.py ODB SPEF [--placement SPEF [--estimated-with TCL]] [--tcl FILE --label TEXT]")
     odb_path, spef_path = args
     platform = os.environ.get("PLATFORM_DIR") or os.path.join(
         os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "ihp-sg13g2")
@@ -234,10 +253,11 @@ def main():
                   f"{res / kit_res if kit_res else float('nan'):6.2f}")
         for cut in cuts:
             count = sum(nets[n][1].get(cut, 0) for n in chosen)
-            print(f"{cut:>10} {count:10d} vias, fit {res_fit["via " + cut]:.3f} ohm each")
+            print(f"{cut:>10} {count:10d} vias, fit {res_fit['via ' + cut]:.3f} ohm each")
     wire_fit = None
     if placement_path:
-        wire_fit = placement_fit(placement_path, spef, kinds, os.path.join(platform, "setRC.tcl"))
+        wire_fit = placement_fit(placement_path, spef, kinds,
+                                 estimated_with or os.path.join(platform, "setRC.tcl"))
     if tcl_path:
         write_tcl(tcl_path, first_fit, fit_layers, cuts, label, wire_fit)
     return 0
@@ -245,33 +265,63 @@ def main():
 
 def write_tcl(path, first_fit, layers, cuts, label, wire_fit):
     cap_fit, res_fit, cap_error, count = first_fit
+    scales = " ".join(f"{corner} {scale}" for corner, scale in CORNER_SCALES)
     lines = [
         "# Wire parasitics for the flow's estimates, fitted to extracted wires",
         "#",
         "# Written by scripts/calibrate_rc.py; do not edit by hand. Fitted over",
         f"# the {count} routed nets of {label};",
         f"# the capacitance fit leaves a mean absolute error of {100 * cap_error:.1f}% per net.",
-        "# Units are the kit's: kohm and pF per um, kohm per via.",
+        "# Units are the kit's: kohm and pF per um, kohm per via. The values",
+        "# below are nominal; each corner scales the capacitance as sign-off's",
+        "# extraction does (slow 1.12, fast 0.88). The kit's values for the",
+        "# layers and cuts not fitted are left unscaled.",
         "",
         "# Start from the kit's values, for the layers and cuts not fitted",
         "source $::env(PLATFORM_DIR)/setRC.tcl",
         "",
-        "# Global-route estimates, per layer",
+        "proc espinho_setrc {corner_args scale} {",
+        "  # Global-route estimates, per layer",
     ]
     for layer in layers:
         res = max(res_fit[layer], 1e-6) / 1000.0
         cap = max(cap_fit[layer], 1e-6) / 1000.0
-        lines.append(f"set_layer_rc -layer {layer} -resistance {res:.5E} -capacitance {cap:.5E}")
+        lines.append(f"  set_layer_rc {{*}}$corner_args -layer {layer} -resistance {res:.5E} "
+                     f"-capacitance [expr {{{cap:.5E} * $scale}}]")
     for cut in cuts:
         res = max(res_fit["via " + cut], 1e-6) / 1000.0
-        lines.append(f"set_layer_rc -via {cut} -resistance {res:.5E}")
+        lines.append(f"  set_layer_rc {{*}}$corner_args -via {cut} -resistance {res:.5E}")
     if wire_fit:
-        lines.append("")
-        lines.append("# Placement and tree estimates, one value per unit length")
+        lines.append("  # Placement and tree estimates, one value per unit length")
         for kind in ("signal", "clock"):
             res, cap, count, length = wire_fit[kind]
-            lines.append(f"# {kind}: fitted over {count} nets, {length:.1f} mm of estimated wire")
-            lines.append(f"set_wire_rc -{kind} -resistance {res / 1000.0:.5E} -capacitance {cap / 1000.0:.5E}")
+            lines.append(f"  # {kind}: fitted over {count} nets, {length:.1f} mm of estimated wire")
+            lines.append(f"  set_wire_rc {{*}}$corner_args -{kind} -resistance {res / 1000.0:.5E} "
+                         f"-capacitance [expr {{{cap / 1000.0:.5E} * $scale}}]")
+    lines += [
+        "}",
+        "",
+        "# Each loaded corner takes its own scale; a session with one unnamed",
+        "# corner names it in RC_CORNER, and is nominal without it",
+        "set espinho_scaled 0",
+        f"foreach {{corner scale}} {{{scales}}} {{",
+        "  if {[sta::find_scene $corner] ne \"NULL\"} {",
+        "    espinho_setrc [list -corner $corner] $scale",
+        "    incr espinho_scaled",
+        "  }",
+        "}",
+        "if {!$espinho_scaled} {",
+        "  set scale 1.0",
+        "  if {[info exists ::env(RC_CORNER)] && $::env(RC_CORNER) ne \"\"} {",
+        f"    set scales {{{scales} typ 1.0}}",
+        "    if {![dict exists $scales $::env(RC_CORNER)]} {",
+        "      error \"setrc: unknown RC_CORNER $::env(RC_CORNER)\"",
+        "    }",
+        "    set scale [dict get $scales $::env(RC_CORNER)]",
+        "  }",
+        "  espinho_setrc {} $scale",
+        "}",
+    ]
     with open(path, "w", encoding="utf-8") as handle:
         handle.write("\n".join(lines) + "\n")
     print(f"calibrate_rc: wrote {path}")
