@@ -31,25 +31,26 @@ route: cts
 	$(ORFS) route
 
 # Timing ECO on the routed database, once: the result replaces the routed
-# database, and the routed database before it is kept beside it
+# database, and the routed database before it is kept beside it. The wires
+# are extracted in a session of their own (flow/eco_rcx.tcl), and their
+# capacitance is scaled per corner as sign-off scales it (C_UNIT 1.12 slow,
+# 0.88 fast); flow/eco.tcl repairs and routes the changes in one session.
 eco: $(RESULTS)/5_eco.done
 
 $(RESULTS)/5_eco.done: | route
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_rcx.tcl RUN_LOG_NAME_STEM=5_3_eco_rcx \
-		ECO_RCX_DB=5_route.odb ECO_RCX_SPEF=5_eco_route.spef
+		ECO_RCX_DB=5_route.odb ECO_RCX_SPEF=5_eco_nominal.spef
+	grep -q '^\*C_UNIT 1 PF$$' $(RESULTS)/5_eco_nominal.spef
+	sed '1,50s/^\*C_UNIT 1 PF$$/*C_UNIT 1.12 PF/' $(RESULTS)/5_eco_nominal.spef > $(RESULTS)/5_eco_slow.spef
+	sed '1,50s/^\*C_UNIT 1 PF$$/*C_UNIT 0.88 PF/' $(RESULTS)/5_eco_nominal.spef > $(RESULTS)/5_eco_fast.spef
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_rcx.tcl RUN_LOG_NAME_STEM=5_4_eco_rcx \
-		ECO_RCX_DB=5_eco_func.odb ECO_RCX_SPEF=5_eco_shift.spef
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_5_eco_route
 	cp $(RESULTS)/5_route.odb $(RESULTS)/5_route_before_eco.odb
 	mv $(RESULTS)/5_route_eco.odb $(RESULTS)/5_route.odb
+	rm -f $(RESULTS)/5_eco_nominal.spef $(RESULTS)/5_eco_slow.spef $(RESULTS)/5_eco_fast.spef
 	touch $@
 
-# ECO=1 runs the ECO stage between routing and finishing. It is off by
-# default: on run full 10 (variant e10) it rerouted to no router violation
-# in 2 h 24 min on 4 threads, but sign-off's routing check found 740 open
-# nets in the database it wrote.
-ECO ?= 0
+# ECO=0 leaves the ECO stage out and finishes the routed database as it is
+ECO ?= 1
 ifeq ($(ECO),1)
 finish: eco
 else

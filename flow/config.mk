@@ -91,15 +91,17 @@ export HOLD_SLACK_MARGIN = 0.05
 # every endpoint, which took hours at this size
 export TNS_END_PERCENT = 5
 export SKIP_LAST_GASP = 1
-# Delay cells before each forwarded clock output in the ECO stage
-# (flow/eco.tcl). Off: on a copy of run full 6b three cells met shift-mode
-# hold at both forwarded clocks, but the ECO session, with both corners
-# loaded, timed the generated clock rpl_clk with slow-corner delays in its
-# fast-corner hold check (0.58 ns for each delay cell, whose fast Liberty
-# delay is 0.29 ns). rpl_data then read -1.47 ns of hold at the fast corner,
-# and the hold repair could not close it. A one-corner check of this case
-# has not been run.
-export ECO_CLOCK_DELAY_CELLS ?= 0
+# ECO stage (flow/eco.tcl): delay cells before each forwarded clock output,
+# for shift-mode hold (three: see the script), the setup margin of its
+# repair, and the slow-corner removal and recovery slacks that select the
+# reset pins for a removal delay cell. The session leaves the forwarded clocks' data
+# outputs out of its hold repair, since with both corners loaded it times
+# the generated clocks with slow-corner delays in the fast-corner check.
+export ECO_DELAYED_CLOCKS ?= stat_clk rpl_clk
+export ECO_CLOCK_DELAY_CELLS ?= 3
+export ECO_SETUP_MARGIN ?= 0.05
+export ECO_REMOVAL_SLOW_MARGIN ?= 0.3
+export ECO_REMOVAL_RECOVERY_MIN ?= 0.8
 # Leave each clock gate whole. Copies of the gates in the tap areas of their
 # registers cut the clk_core skew only from 2.0 to 1.9 ns, while setup after
 # the tree and repair read -2.11 ns with them and -1.07 ns without (runs

@@ -1,43 +1,66 @@
-# Timing ECO on the routed database
+# Timing ECO on the routed database, in one session
+#
+# Reads the routed and filled database (5_route.odb) with the wires that
+# flow/eco_rcx.tcl extracted from it, scaled per corner as sign-off scales
+# them, repairs on them, and routes the changes incrementally:
+#   1. delay cells before the forwarded clock outputs (shift-mode hold);
+#   2. delay cells on the reset pins that miss removal;
+#   3. design repair, setup repair and hold repair;
+#   4. legalization, and the wires of every changed net destroyed;
+#   5. incremental global route, detailed route, antenna rounds, fill.
+# Every change is made and its wires destroyed in one session, before the
+# global and detailed routes. In run full 10 the stage spread this over two
+# sessions, and 740 nets were left without wires.
+# Writes 5_route_eco.odb; the Makefile puts it in place of 5_route.odb.
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_route.odb 5_route.sdc
+source [file join [file dirname [file normalize [info script]]] unrouted.tcl]
+# Time recovery and removal as sign-off does; the timer leaves them out
+# unless asked before its graph is built
+sta::set_recovery_removal_checks_enabled 1
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/5_route.odb
+set block [ord::get_db_block]
 
 # Read the constraints as sign-off reads them after the tree
 # The functional view holds scan_en at 0, and so times the chain ends from
 # scan_in, which the flow's view leaves out with every scan data input.
 set ::env(SCAN_EN_HELD) 1
 set ::clock_tree_built 1
+# The stage's own constraints (5_route.sdc) are not read: they carry the
+# flow's exceptions, such as the removal checks into the divided clocks that
+# flow/divided_removal.tcl leaves to sign-off.
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
+source $::env(LAYER_PARASITICS_FILE)
 if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
   set_dont_use $::env(DONT_USE_CELLS)
 }
 
-# Read the sign-off run's parasitics, or those that flow/eco_rcx.tcl
-# extracted from the routed wires in a session of its own
-proc read_parasitics {} {
-  if {[info exists ::env(ECO_SPEF_DIR)]} {
-    read_spef -corner slow $::env(ECO_SPEF_DIR)/slow_1p08V_125C.spef
-    read_spef -corner fast $::env(ECO_SPEF_DIR)/fast_1p32V_m40C.spef
-  } else {
-    read_spef $::env(RESULTS_DIR)/5_eco_route.spef
-  }
+# Extracted wires for the nets that stay; the nets that the repair changes
+# are estimated from the incremental global route (set below)
+read_spef -corner slow $::env(RESULTS_DIR)/5_eco_slow.spef
+read_spef -corner fast $::env(RESULTS_DIR)/5_eco_fast.spef
+proc eco_report {label} {
+  puts "eco: $label"
+  report_worst_slack -max -digits 3
+  report_worst_slack -min -digits 3
+  report_tns -digits 1
+  report_check_types -max_slew -max_capacitance -violators
 }
-read_parasitics
-puts "eco: before repair"
-report_worst_slack -max -digits 3
-report_worst_slack -min -digits 3
-report_tns -digits 1
+eco_report "before repair, extracted wires"
 
 # Note every cell's master and place, and every net's pins
-set block [ord::get_db_block]
 set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 proc net_pins {net} {
-  return [lsort [lmap iterm [$net getITerms] {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]]
+  set pins [lmap iterm [$net getITerms] {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]
+  foreach bterm [$net getBTerms] {
+    lappend pins [list PIN [$bterm getName]]
+  }
+  return [lsort $pins]
 }
 set pins_before [dict create]
 foreach net [$block getNets] {
@@ -46,89 +69,127 @@ foreach net [$block getNets] {
   }
 }
 
-# Delay the forwarded clocks at their output buffers
-# In the shift mode stat_clk and rpl_clk are outputs timed against the mean
-# clk_core arrival, and their short path from the clk_qtr trunk misses hold
-# by 1.08 ns at the slow corner and 0.53 ns at the fast corner (run full 6b,
-# sign-off slack check). The repair below does not buffer clock nets, so
-# ECO_CLOCK_DELAY_CELLS sg13g2_dlygate4sd3_1 cells go before each output
-# buffer: the cell's Liberty delay at light load is 0.66 ns slow and 0.29 ns
-# fast, so two leave 0.05 ns at the fast corner and three are needed. In the
-# functional mode the later forwarded clock costs its data outputs hold, and
-# this session, with both corners loaded, times the generated clock with
-# slow-corner delays in its fast-corner hold check, so the hold repair below
-# chased a miss of -1.47 ns on rpl_data. The setting is therefore 0 in
-# flow/config.mk.
-proc delay_forwarded_clock {block port count} {
+# Estimate the changed nets from their placement, with the per-corner wire
+# values of flow/setrc.tcl; the others keep their extracted wires. No
+# global route is open during repair: on run full 13's database an
+# incremental route stopped repair (GRT-0703, a pin that no segment
+# reached), and its estimates stopped design repair on a packer net whose
+# stored wire it read as reaching one of two pins (RSZ-0074).
+remove_fillers
+est::set_parasitics_src placement
+
+# Chain delay cells into a net ahead of some of its loads
+proc insert_delay_chain {block source_net load_iterms count prefix type} {
   set master [[ord::get_db] findMaster sg13g2_dlygate4sd3_1]
-  set port_net [[$block findBTerm $port] getNet]
-  set output_buffer [[$port_net getFirstOutput] getInst]
-  set input_iterm [$output_buffer findITerm A]
-  set net [$input_iterm getNet]
-  lassign [$output_buffer getLocation] x y
+  lassign [[lindex $load_iterms 0] getAvgXY] found x y
+  set net $source_net
   for {set i 0} {$i < $count} {incr i} {
-    set cell [odb::dbInst_create $block $master "${port}_delay_$i"]
-    $cell setLocation $x $y
+    set cell [odb::dbInst_create $block $master "${prefix}_$i"]
+    $cell setLocation [expr {int($x)}] [expr {int($y)}]
     $cell setPlacementStatus PLACED
     [$cell findITerm A] connect $net
-    set net [odb::dbNet_create $block "${port}_delay_$i"]
-    $net setSigType CLOCK
+    set net [odb::dbNet_create $block "${prefix}_$i"]
+    $net setSigType $type
     [$cell findITerm X] connect $net
   }
-  $input_iterm disconnect
-  $input_iterm connect $net
-  utl::info FLW 83 "ECO put $count delay cells before the output buffer of $port"
-}
-if {$::env(ECO_CLOCK_DELAY_CELLS) > 0} {
-  foreach port {stat_clk rpl_clk} {
-    delay_forwarded_clock $block $port $::env(ECO_CLOCK_DELAY_CELLS)
+  foreach iterm $load_iterms {
+    $iterm disconnect
+    $iterm connect $net
   }
-  global_connect
+}
 
-  # Leave the hold of the forwarded clocks' data outputs out of this session
-  # With both corners loaded the generated clocks take slow-corner delays in
-  # the fast-corner hold check, so repair would chase a miss that sign-off,
-  # with one corner loaded, does not see. The exception is the flow's alone:
-  # sign-off times these outputs from constraints/func.sdc.
+# Delay the forwarded clocks at their output buffers
+# In the shift mode stat_clk and rpl_clk are outputs timed against a
+# register clock pin of the clk_core tree, and their short path from the
+# clk_qtr trunk missed hold by 1.18 ns at the slow corner and 0.55 ns at the
+# fast one (run full 13, sign-off slack check). The repair below does not
+# buffer clock nets, so ECO_CLOCK_DELAY_CELLS sg13g2_dlygate4sd3_1 cells go
+# before each output buffer: the cell's Liberty delay at light load is
+# 0.66 ns slow and 0.29 ns fast, so three leave about 0.8 and 0.3 ns. In
+# the functional mode the later forwarded clock costs hold on its data
+# outputs, which had 1.20 ns (fast) and 3.11 ns (slow) in run full 13.
+# This session, with both corners loaded, times the generated clocks with
+# slow-corner delays up to their divider in its fast-corner hold check, so
+# the hold of the forwarded clocks' data outputs is left out of this
+# session's repair. The exception is the flow's alone: sign-off times these
+# outputs from constraints/func.sdc, one corner at a time.
+if {$::env(ECO_CLOCK_DELAY_CELLS) > 0} {
+  foreach port $::env(ECO_DELAYED_CLOCKS) {
+    set port_net [[$block findBTerm $port] getNet]
+    set output_buffer [[$port_net getFirstOutput] getInst]
+    set input_iterm [$output_buffer findITerm A]
+    insert_delay_chain $block [$input_iterm getNet] [list $input_iterm] \
+      $::env(ECO_CLOCK_DELAY_CELLS) "${port}_delay" CLOCK
+    utl::info FLW 83 "ECO put $::env(ECO_CLOCK_DELAY_CELLS) delay cells before the output buffer of $port"
+  }
   set_false_path -hold -to [get_ports {stat_data[*] rpl_data[*] rpl_valid}]
 }
 
-# Repair with the extracted wires, then legalize
-remove_fillers
-repair_design
-repair_timing -setup -setup_margin 0 -repair_tns $::env(TNS_END_PERCENT) -skip_last_gasp -verbose
+# Delay the reset pins that miss removal
+# The functional reset release into u_cfg_regs/cal_len missed removal by
+# 0.13 ns at every corner in run full 13, with recovery at +0.97 ns slow.
+# The hold repair below leaves removal into the divided clocks out, because
+# this session, with both corners loaded, gives a divided clock the slow
+# corner's latency up to its divider in the fast-corner check (cal_len read
+# -0.71 ns here against sign-off's -0.13 ns). The slow corner is timed as
+# sign-off times it, and the misses of run full 13 were alike at every
+# corner, so each reset pin whose slow-corner removal slack is below
+# ECO_REMOVAL_SLOW_MARGIN gets one delay cell of its own (0.29 ns fast,
+# 0.66 ns slow), if its slow-corner recovery slack is at least
+# ECO_REMOVAL_RECOVERY_MIN.
+# The pins are listed first, since a change to the netlist leaves the
+# timer's paths behind.
+set removal_pins {}
+foreach path [find_timing_paths -path_delay min -corner slow -slack_max $::env(ECO_REMOVAL_SLOW_MARGIN) \
+                -group_path_count 10000 -endpoint_path_count 1] {
+  set pin [get_property $path endpoint]
+  if {[get_property $pin lib_pin_name] in {RESET_B SET_B}} {
+    lappend removal_pins [get_full_name $pin] [get_property $path slack]
+  }
+}
+set removal_fixed 0
+set removal_fix {}
+foreach {name removal} $removal_pins {
+  set recovery_paths [find_timing_paths -to [get_pins $name] -path_delay max -corner slow]
+  if {[llength $recovery_paths] == 0} {
+    utl::warn FLW 89 "ECO leaves removal at $name: no recovery path"
+    continue
+  }
+  set recovery [get_property [lindex $recovery_paths 0] slack]
+  if {$recovery < $::env(ECO_REMOVAL_RECOVERY_MIN)} {
+    utl::warn FLW 86 "ECO leaves removal at $name: removal $removal ns, recovery $recovery ns (slow)"
+    continue
+  }
+  puts [format "eco: removal %.3f ns, recovery %.3f ns (slow) at %s" $removal $recovery $name]
+  lappend removal_fix $name
+}
+foreach name $removal_fix {
+  set iterm [sta::sta_to_db_pin [get_pins $name]]
+  insert_delay_chain $block [$iterm getNet] [list $iterm] 1 "removal_delay_$removal_fixed" SIGNAL
+  incr removal_fixed
+}
+utl::info FLW 87 "ECO put a delay cell on $removal_fixed reset pins that missed removal"
+# The rest of the removal into the divided clocks is left out of the hold
+# repair below, as in the flow's other stages (flow/divided_removal.tcl)
+source [file join [file dirname [file normalize [info script]]] divided_removal.tcl]
+
+# Repair on the extracted wires, then legalize
+repair_design -verbose
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -skip_last_gasp -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 detailed_placement
 check_placement -verbose
+eco_report "after repair, changed nets estimated"
 
-# List every new, resized or moved cell for the routing step
-set changed [open $::env(RESULTS_DIR)/5_eco_changed.txt w]
+# List every new, resized or moved cell, and every net whose pins changed
+set changed_nets [dict create]
 set changed_cells 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
     continue
   }
-  puts $changed $name
   incr changed_cells
-}
-close $changed
-utl::info FLW 81 "ECO repair in the functional view changed $changed_cells cells"
-
-# Unroute the nets of the changed cells, and every net whose pins changed
-# Their stored wires still end on the old cells' pins, and extraction of such
-# a wire writes a net without connections, which timing cannot read
-# (STA-1670 on 386 nets of run full 6b). A net that a removed buffer merged
-# keeps its old wire and guides although its loads changed, and the router
-# then leaves a pin unreached (DRT-0206 on 26 packer nets of run full 10),
-# so nets are compared by their pins as well. flow/eco_route.tcl routes
-# every net in the list.
-set changed_nets [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
-    continue
-  }
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net != "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
@@ -145,14 +206,47 @@ foreach net [$block getNets] {
     dict set changed_nets $name $net
   }
 }
-set net_list [open $::env(RESULTS_DIR)/5_eco_nets.txt w]
 dict for {name net} $changed_nets {
-  puts $net_list $name
   if {[$net getWire] != "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
 }
-close $net_list
-utl::info FLW 82 "ECO unrouted [dict size $changed_nets] nets of the changed cells and changed pins"
+utl::info FLW 82 "ECO changed $changed_cells cells and unrouted [dict size $changed_nets] nets"
 
-orfs_write_db $::env(RESULTS_DIR)/5_eco_func.odb
+# Route the changed nets: the global router keeps the stored wires of the
+# nets that have them and routes the others, and the detailed router then
+# routes the nets without wires
+source $::env(FASTROUTE_TCL)
+source [file join [file dirname [file normalize [info script]]] grt_layers.tcl]
+global_route -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1]
+append_env_var route_args dbProcessNode -db_process_node 1
+append_env_var route_args OR_SEED -or_seed 1
+append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
+detailed_route {*}$route_args
+
+# Antenna rounds, as the routing stage runs them
+set rounds 0
+while {[check_antennas] && $rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
+  repair_antennas
+  detailed_route {*}$route_args
+  incr rounds
+}
+check_antennas -report_file $::env(REPORTS_DIR)/5_eco_antennas.log
+
+# Stop if any net is left without wires
+set open_nets [unrouted_nets $block]
+if {[llength $open_nets] > 0} {
+  utl::error FLW 85 "ECO left [llength $open_nets] nets without wires: [lrange $open_nets 0 4]"
+}
+if {![design_is_routed]} {
+  utl::error FLW 88 "ECO left the design with unrouted nets"
+}
+
+# Fill again and write the routed database
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+orfs_write_db $::env(RESULTS_DIR)/5_route_eco.odb
