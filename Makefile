@@ -49,8 +49,12 @@ $(RESULTS)/5_eco.done: | route
 	rm -f $(RESULTS)/5_eco_nominal.spef $(RESULTS)/5_eco_slow.spef $(RESULTS)/5_eco_fast.spef
 	touch $@
 
-# ECO=0 leaves the ECO stage out and finishes the routed database as it is
-ECO ?= 1
+# ECO=1 runs the ECO stage between routing and finishing. It is off by
+# default: on run full 13's routed database it repaired, routed and
+# repaired antennas to a clean database, but on run full 14's the detailed
+# route after its first antenna round stopped with DRT-0352 (input route
+# guides congested), and the stage wrote no database.
+ECO ?= 0
 ifeq ($(ECO),1)
 finish: eco
 else
