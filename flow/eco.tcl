@@ -79,6 +79,9 @@ remove_fillers
 est::set_parasitics_src placement
 
 # Chain delay cells into a net ahead of some of its loads
+# Each new net takes a name of its own: a net named like its driving cell
+# is one name for two objects in the netlist, and the final report's SPEF
+# reading lost their pins (STA-1652 on run full 13's database).
 proc insert_delay_chain {block source_net load_iterms count prefix type} {
   set master [[ord::get_db] findMaster sg13g2_dlygate4sd3_1]
   lassign [[lindex $load_iterms 0] getAvgXY] found x y
@@ -88,7 +91,7 @@ proc insert_delay_chain {block source_net load_iterms count prefix type} {
     $cell setLocation [expr {int($x)}] [expr {int($y)}]
     $cell setPlacementStatus PLACED
     [$cell findITerm A] connect $net
-    set net [odb::dbNet_create $block "${prefix}_$i"]
+    set net [odb::dbNet_create $block "${prefix}_out_$i"]
     $net setSigType $type
     [$cell findITerm X] connect $net
   }
