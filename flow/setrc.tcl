@@ -29,22 +29,27 @@ proc espinho_setrc {corner_args scale} {
 }
 
 # Each loaded corner takes its own scale; a session with one unnamed
-# corner names it in RC_CORNER, and is nominal without it
-set espinho_scaled 0
-foreach {corner scale} {slow 1.12 fast 0.88} {
-  if {[sta::find_scene $corner] ne "NULL"} {
-    espinho_setrc [list -corner $corner] $scale
-    incr espinho_scaled
-  }
-}
-if {!$espinho_scaled} {
-  set scale 1.0
-  if {[info exists ::env(RC_CORNER)] && $::env(RC_CORNER) ne ""} {
-    set scales {slow 1.12 fast 0.88 typ 1.0}
-    if {![dict exists $scales $::env(RC_CORNER)]} {
-      error "setrc: unknown RC_CORNER $::env(RC_CORNER)"
+# corner names it in RC_CORNER, and is nominal without it. The choice
+# is made inside a procedure, so that no variable of the script that
+# sources this file is overwritten.
+proc espinho_setrc_corners {} {
+  set scaled 0
+  foreach {corner scale} {slow 1.12 fast 0.88} {
+    if {[sta::find_scene $corner] ne "NULL"} {
+      espinho_setrc [list -corner $corner] $scale
+      incr scaled
     }
-    set scale [dict get $scales $::env(RC_CORNER)]
   }
-  espinho_setrc {} $scale
+  if {!$scaled} {
+    set scale 1.0
+    if {[info exists ::env(RC_CORNER)] && $::env(RC_CORNER) ne ""} {
+      set scales {slow 1.12 fast 0.88 typ 1.0}
+      if {![dict exists $scales $::env(RC_CORNER)]} {
+        error "setrc: unknown RC_CORNER $::env(RC_CORNER)"
+      }
+      set scale [dict get $scales $::env(RC_CORNER)]
+    }
+    espinho_setrc {} $scale
+  }
 }
+espinho_setrc_corners
