@@ -334,6 +334,14 @@ stage was not reached.
      - none; 58 nets routed over twice their half-perimeter and 500 um longer
      - none; routing, DRC and LVS checks pass; one antenna net left after two repair rounds
      - 52.59% utilization; 29 slew and 4 capacitance pins over (slow)
+   * - ``full`` 14, ``make route`` from a clean checkout of b4a1666, wire capacitance per corner (``NUM_CORES=10``), finished at 2618290 without the ECO stage (sign-off on 8)
+     - GDS; the sign-off command whole: ``SIGNOFF FAIL``, 25 passed, antenna and electrical failed only on stale pending rows, slack and clocks open
+     - -2.080 before repair and -0.250 after at global routing; -0.568 slow at sign-off, typical and fast pass
+     - -11.2 at sign-off (slow, 90 endpoints)
+     - +0.050 after repair at global routing; -0.0001 slow, -0.05 fast at sign-off; shift output hold -1.17 on ``rpl_clk``
+     - none
+     - none; routing, DRC, LVS and antenna checks pass
+     - 52.70% utilization; no slew or capacitance pin over
 
 Records: ``floorplan-grid.rst`` (stand-in netlist), ``base-place.rst`` (first
 full-size placement), ``place-regions.rst`` (timing-driven placement against
@@ -363,4 +371,6 @@ reset and its review), ``release-1.0.rst`` (the release run),
 the DIP-2 slot in the testbench), ``full-11.rst`` (the second release run and
 run ``full`` 11), ``full-12.rst`` (run ``full`` 12, the credit reset RTL to GDS
 and its sign-off run), ``full-13.rst`` (the west region's density and wiring,
-variants ``g0`` to ``g2``, and run ``full`` 13 to GDS with its sign-off run).
+variants ``g0`` to ``g2``, and run ``full`` 13 to GDS with its sign-off run),
+``full-14.rst`` (wire values per corner, run ``full`` 14 and its sign-off
+run, the ECO stage on runs ``full`` 13 and 14).

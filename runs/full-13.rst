@@ -320,7 +320,7 @@ at 07:09, 3 h 57 min after it started.
        2.600, 1.580 and 1.618 ns slow (1.225, 0.741 and 0.700 ns fast);
        crossing arrivals apart by up to 1.895 ns slow and 0.805 ns fast over
        5,228 register pairs, 4,465 and 770 of them over 0.5 ns
-       (``runs/crossings-r13.txt``, written by ``scripts/crossing_report.py``)
+       (written by ``scripts/crossing_report.py`` as ``runs/crossings-r13.txt``, replaced by run ``full`` 14's table in ``runs/crossings-r14.txt``)
    * - Latency bounds
      - pass: buffer read 4 core cycles (limit 6), fill to status 2 clk_qtr
        cycles (limit 3)

@@ -199,4 +199,88 @@ own, and that change has not run.
 Sign-off of run full 14
 -----------------------
 
-SIGN-OFF-PLACEHOLDER
+The routed database of run ``full`` 14 was finished in the same build after
+fast-forwarding to commit 2618290, whose flow files differ from b4a1666's
+only in the ECO stage, left off there: ``make signoff NUM_CORES=8
+SIGNOFF_CORES=8`` (finishing 8 min). Its first sign-off attempt was
+stopped by the machine running out of memory (47 GB) while the ``--only``
+run above shared it; ``signoff run signoff/espinho.toml -j 8 --record --out
+build/signoff-full`` then ran whole, alone, in 50 min.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Run ``full`` 13
+     - Run ``full`` 14
+   * - Verdict
+     - ``SIGNOFF FAIL``, 25 passed
+     - ``SIGNOFF FAIL``, 25 passed; antenna and electrical fail only because
+       their pending rows found nothing to cover (rows removed since)
+   * - Setup, slow corner
+     - -0.896 ns, 201 endpoints, TNS -43.8 ns
+     - -0.568 ns, 90 endpoints, TNS -11.2 ns (``select_replay[34]`` into
+       ``defer_start[3]``); typical and fast pass
+   * - Recovery, removal
+     - passes; -0.13 ns at every corner
+     - passes; -0.12 ns slow, -0.13 ns typical and fast (``cal_len``)
+   * - Hold, functional
+     - -0.06, -0.07, -0.10 ns (packer into the write queue)
+     - -0.0001, -0.04, -0.05 ns (``scan_in[5]`` into a write-queue scan
+       input)
+   * - Output hold, functional
+     - -0.06 to -0.08 ns on ``map_data``
+     - passes
+   * - Shift
+     - output hold -1.18 ns on ``rpl_clk``, hold -0.11 ns slow
+     - output hold -1.17 ns on ``rpl_clk``, hold -0.35 ns slow (FIFO Gray
+       count into its synchronizer)
+   * - Slew, capacitance
+     - 29 and 4 pins over
+     - none
+   * - Antenna
+     - one net
+     - none
+   * - Port-register skew, slow
+     - 1.09 ns clk_core, 0.90 ns clk_qtr, 2.58 ns clk_test
+     - 1.09 ns clk_core, 0.93 ns clk_qtr, 2.55 ns clk_test
+   * - Clock slew
+     - 87.7 ps
+     - 88.5 ps
+   * - Power, IR drop
+     - 166.4 mW; 0.135% VDD, 0.142% VSS
+     - 167.0 mW; 0.133% VDD, 0.143% VSS
+   * - DRC, LVS, routing
+     - clean
+     - clean (1,408,117 instances compared; 0 opens of 147,562 nets)
+
+Project checks of the same database (``make signoff``'s steps): utilization
+52.70% passes, latency (4 and 2 cycles), four-state (cycle 4, shortest
+forwarded phase 12.00 ns) and scan shift (8 chains, 23,669 flip-flops) pass.
+The clock report step of ``make signoff`` ran its slow session as the fast
+one: ``flow/setrc.tcl``, sourced at the report's top level, overwrote its
+corner variable, so no slow crossing table was written. The file now picks
+its scale inside a procedure (commit b9cf144, values unchanged), and ``make
+clocks`` at that commit on run ``full`` 14's database reads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock report
+     - Slow
+     - Fast
+   * - Insertion clk_core, clk_half, clk_qtr
+     - 3.976, 3.820, 3.491 ns
+     - 1.821, 1.694, 1.515 ns
+   * - Skew
+     - 2.560, 1.486, 1.620 ns
+     - 1.186, 0.686, 0.697 ns
+   * - Crossing arrivals, 5,228 pairs
+     - up to 1.880 ns apart, 4,130 over 0.5 ns
+     - up to 0.800 ns apart, 757 over 0.5 ns
+
+The crossing table is ``runs/crossings-r14.txt``, written by
+``scripts/crossing_report.py``. The hand-off views were not written from
+run ``full`` 14 (``make views`` and ``make views-check`` stand on run
+``full`` 13). The layout picture ``doc/layout.png`` is run ``full`` 14's
+final database.

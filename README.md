@@ -10,38 +10,40 @@ is one flat level, `espinho`, in IHP SG13G2 at 166.67 MHz.
 
 ![Routed layout](doc/layout.png)
 
-The picture shows the final database of run `full` 13, the release record
-(runs/full-13.rst): the front end and write scheduler west (blue), the buffer
-macros in two columns of four with their pin channels, the read scheduler and
-encapsulator east (green) with the descriptor macro below the keep-out (red),
-the control units in the south strip (brown), and tree and repair buffers
-(purple). It is drawn by `make picture` from `6_final.odb`.
+The picture shows the final database of run `full` 14, the record of this
+revision (runs/full-14.rst): the front end and write scheduler west (blue),
+the buffer macros in two columns of four with their pin channels, the read
+scheduler and encapsulator east (green) with the descriptor macro below the
+keep-out (red), the control units in the south strip (brown), and tree and
+repair buffers (purple). It is drawn by `make picture` from `6_final.odb`.
 
-**Status: not signed off.** Run `full` 13, `make signoff` from a clean
-checkout of commit a6e7c34 with an empty home folder, took the RTL to GDS in
-2 h 26 min and ran the sign-off command once, whole, in both modes at every
-corner. It ended `SIGNOFF FAIL`: 25 checks pass, among them routing, DRC,
-LVS, the bench, coverage, mutants, every gate-level run on both netlists,
-power, IR drop and the three goals. The antenna check fails on one net,
-`scan_enable_2_2_out`, which the flow's two antenna repair rounds after
-detailed routing left; slack, clocks and electrical limits fail and stand
-open only because `signoff/pending` lists them. Of the project's own checks,
-utilization (52.59%), latency, the four-state reset and the scan shift pass,
-and the clock report fails.
+**Status: not signed off.** Run `full` 14 took a clean checkout of commit
+b4a1666 with an empty home folder to the routed database in 1 h 40 min
+(10 threads); the same build was finished without the ECO stage at 2618290,
+whose flow files differ only in that stage, and the sign-off command ran
+once, whole, in both modes at every corner. It ended `SIGNOFF FAIL`: 25
+checks pass, among them routing, DRC, LVS, the bench, coverage, mutants,
+every gate-level run on both netlists, power, IR drop and the three goals.
+The antenna and electrical checks now find nothing (no antenna net, no slew
+or capacitance pin over the limits) and failed only because their pending
+rows had nothing left to cover; those rows are removed. Slack and clocks
+stand open on `signoff/pending`. Of the project's own checks, utilization
+(52.70%), latency, the four-state reset and the scan shift pass, and the
+clock report fails.
 
-Run `full` 12 had lost its setup slack to 901 nets that the global route
-took around the west region, where the tree stage had raised cell density
-from 53% to 67% with 6,300 `sg13g2_buf_16` tree buffers, and where the
-floorplan's layer adjustments left 20 tracks a gcell. Run `full` 13 gives the
-global route stage its own layer adjustments (Metal2 0.55, Metal3 0.35,
-Metal4 and Metal5 0.05) and builds the trees below the trunk's taps from
-`sg13g2_buf_4` and `sg13g2_buf_8`, both judged at global route first
-(variants g0 to g2). Its global route left 59 detoured nets, its repair
-reached -0.054 ns, and sign-off reads setup at -0.896 ns at the slow corner
-on 201 endpoints (from -22.51 ns), with recovery passing, typical and fast
-setup passing, 29 slew pins (from 762) and 166.4 mW (from 203.1). Release
-1.0 (tag `v1.0`, commit a03636b) made no routed database; tag `v1.1` marks
-the records of run `full` 13, whose flow files are those of a6e7c34.
+Run `full` 14 differs from run `full` 13 in the flow's wire estimates: sign-off
+extracts the slow corner at 1.12 times the nominal capacitance and the fast
+corner at 0.88 times, and the flow now estimates each corner so, with values
+fitted again on run `full` 13's extraction. Setup at sign-off went from
+-0.896 ns on 201 endpoints to -0.568 ns on 90 (TNS -43.8 to -11.2 ns),
+slew pins from 29 to none, capacitance pins from 4 to none, and the third
+antenna round left no net. The ECO stage now runs in one session; on run
+`full` 13's database it closed functional hold, removal, the forwarded
+clocks' shift hold and the antennas, but its detailed route routed every net
+again and lost 2.8 ns of setup on the packer, and on run `full` 14's
+database it stopped after an antenna round (DRT-0352), so it stays off.
+Release 1.0 (tag `v1.0`, commit a03636b) made no routed database; tag `v1.1`
+marks the records of run `full` 13.
 
 The RTL was frozen at commit 57bc7c7, with the outline that its synthesis
 gives: die 3,851.04 x 2,577.96 um, 3:2 (doc/specification.rst, RTL freeze).
@@ -50,22 +52,19 @@ kept (flow/outline.py).
 
 Open items:
 
-- timing closure: setup -0.896 ns slow on the packer's start registers, fed
-  from one detoured net; removal -0.13 ns into `u_cfg_regs/cal_len`; hold
-  -0.06 to -0.10 ns and `map_data` output hold; the `rpl_clk` output hold
-  in shift (-1.18 ns slow); slew and capacitance on 29 and 4 pins
-  (`signoff/pending`, run `full` 13). The flow estimates the slow corner
-  with nominal wire capacitance, where sign-off extracts at 1.12 times it:
-  its estimate read the worst path 0.55 ns better than sign-off;
-- one antenna net left after two repair rounds;
-- the clock tree misses its insertion and skew targets: 4.01 ns of insertion
-  and 2.60 ns of skew on clk_core at the slow corner, crossing arrivals up to
-  1.90 ns apart; the port registers spread more than the sign-off
+- timing closure: setup -0.568 ns slow on the packer's start registers, fed
+  from `select_replay[34]`; removal -0.12 to -0.13 ns into
+  `u_cfg_regs/cal_len`; hold -0.05 ns fast from `scan_in[5]`; the `rpl_clk`
+  output hold in shift (-1.17 ns slow); shift hold -0.35 ns slow on the
+  FIFO Gray count into its synchronizer (`signoff/pending`, run `full` 14);
+- the ECO stage, which fixes the hold, removal and forwarded-clock classes,
+  must keep the stored wires of the nets it does not change, and stopped
+  once after an antenna round (runs/full-14.rst);
+- the clock tree misses its insertion and skew targets: 3.98 ns of insertion
+  and 2.56 ns of skew on clk_core at the slow corner, crossing arrivals up to
+  1.88 ns apart; the port registers spread more than the sign-off
   port-register skew allows on clk_core and clk_qtr at the slow corner and
   on clk_test in shift;
-- the ECO stage is off: on run `full` 10 it took setup from -10.42 to
-  -7.42 ns but left 740 open nets (runs/closure.rst); it has not run on a
-  database of the present flow;
 - the input rate with traffic on one channel or four is well below
   9.95 Gb/s (2,176 and 7,725 Mb/s with the credit reset,
   doc/specification.rst, Throughput). The full-load rate reads 9,953 Mb/s
@@ -80,54 +79,53 @@ Every bench run passes with it, and every gate-level run on both netlists of
 runs `full` 12 and 13, once the testbench told an 11 in the status DIP-2 slot
 from a framing word (runs/gate-credit-reset.rst).
 
-Every miss stands in `signoff/pending` with its figure, the antenna net
-among them since run `full` 13. The block is not filled with metal: the chip
+Every miss stands in `signoff/pending` with its figure. The block is not filled with metal: the chip
 fills after assembly and checks the density rules over the whole die, so the
 block's sign-off leaves the density deck out (doc/integration.rst, Fill and
 density).
 
 ## Targets and results
 
-Figures are those of run `full` 13 (commit a6e7c34, `make signoff` from a
-clean checkout, sign-off output `signoff-full`) unless a row names another
-run.
+Figures are those of run `full` 14 (commit b4a1666 to the routed database
+from a clean checkout, finished at 2618290 without the ECO stage, sign-off
+output `signoff-full`) unless a row names another run.
 
 | Target | Requirement | Measured | Source |
 |---|---|---|---|
-| Release run, `make signoff` from a clean checkout | `SIGNOFF PASS` | `SIGNOFF FAIL`: 25 checks pass; antenna fails (one net); slack, clocks and electrical open; make's last line 6 passed, 2 failed | run `full` 13 (runs/full-13.rst) |
-| Setup at global routing, after repair | within about 0.3 ns before detailed routing | -0.054 ns (TNS -0.3 ns), hold +0.050 ns, both corners in one session (-2.415 ns before repair); -0.341 ns on the written estimate at the slow corner alone; 59 nets detoured by over 500 um | run `full` 13, global route stage log and `make slack` |
-| 1,518-byte frame on the mapper port | at most 192 cycles | 192 | run `full` 13, FIGURE frame_cycles |
-| SPI-4.2 input rate, frames of 256 bytes and up | at least 9,950 Mb/s | 9,953 with the credit reset (9,949 before it, run `full` 10) | run `full` 13, FIGURE input_mbps |
+| Release run, `make signoff` from a clean checkout | `SIGNOFF PASS` | `SIGNOFF FAIL`: 25 checks pass; slack and clocks open; antenna and electrical fail only on pending rows with nothing left to cover (removed since); make's last line 6 passed, 2 failed (a first sign-off attempt had run out of memory) | run `full` 14 (runs/full-14.rst) |
+| Setup at global routing, after repair | within about 0.3 ns before detailed routing | -0.250 ns, hold +0.050 ns, both corners in one session, slow corner at 1.12 times the nominal wire capacitance (-2.080 ns before repair) | run `full` 14, global route stage log |
+| 1,518-byte frame on the mapper port | at most 192 cycles | 192 | run `full` 14, FIGURE frame_cycles |
+| SPI-4.2 input rate, frames of 256 bytes and up | at least 9,950 Mb/s | 9,953 with the credit reset (9,949 before it, run `full` 10) | run `full` 14, FIGURE input_mbps |
 | Input rate, traffic on one channel and on four | at least 9,950 Mb/s | 2,176 and 7,725 Mb/s with the credit reset (2,157 and 7,322 before it): a channel gets MaxBurst1 blocks per round trip of a grant | runs `rate_one` and `rate_four` (runs/verification.rst), by hand |
-| Buffer read, core address to core data register | at most 6 core cycles | 4 | `make latency` in run `full` 13 |
-| Buffer fill to encoded status | at most 3 clk_qtr cycles | 2 | `make latency` in run `full` 13 |
-| Divided clocks in fixed phase after reset | within 8 cycles | cycle 4 after the power-up reset and after each of 8 core resets, released at every divider count | scripts/fourstate.py on the final netlist of run `full` 13 |
-| Forwarded clocks in reset | no short pulse | shortest phase 12.00 ns over 856 phases | scripts/fourstate.py on the final netlist of run `full` 13 |
-| Setup and hold at sign-off | no negative slack | setup -0.896 ns slow (201 endpoints, TNS -43.8 ns), typical and fast pass; recovery passes; removal -0.13 ns; hold -0.06 ns slow, -0.10 ns fast; output hold -0.08 ns on `map_data`; shift output hold -1.18 ns on `rpl_clk`, shift hold -0.11 ns; shift setup passes | run `full` 13, sign-off slack check |
-| Setup at sign-off, earlier runs | no negative slack | run `full` 12: -22.51 ns slow on detoured nets; run `full` 10 (no repair at global routing): -10.42 ns | runs/full-12.rst, runs/full-10.rst |
+| Buffer read, core address to core data register | at most 6 core cycles | 4 | `make latency` in run `full` 14 |
+| Buffer fill to encoded status | at most 3 clk_qtr cycles | 2 | `make latency` in run `full` 14 |
+| Divided clocks in fixed phase after reset | within 8 cycles | cycle 4 after the power-up reset and after each of 8 core resets, released at every divider count | scripts/fourstate.py on the final netlist of run `full` 14 |
+| Forwarded clocks in reset | no short pulse | shortest phase 12.00 ns over 856 phases | scripts/fourstate.py on the final netlist of run `full` 14 |
+| Setup and hold at sign-off | no negative slack | setup -0.568 ns slow (90 endpoints, TNS -11.2 ns), typical and fast pass; recovery passes; removal -0.12 to -0.13 ns; hold -0.0001 ns slow, -0.05 ns fast (`scan_in[5]`); functional output hold passes; shift output hold -1.17 ns on `rpl_clk`, shift hold -0.35 ns; shift setup passes | run `full` 14, sign-off slack check |
+| Setup at sign-off, earlier runs | no negative slack | run `full` 13: -0.896 ns slow on 201 endpoints; run `full` 12: -22.51 ns on detoured nets; run `full` 10 (no repair at global routing): -10.42 ns | runs/full-13.rst, runs/full-12.rst, runs/full-10.rst |
 | clk_core setup at the slow corner after the tree | about -0.3 ns or better after placement | -0.445 ns (TNS -14.8 ns), placement estimates with the fitted wire values | `make slack` on the tree stage of variant g2, the same tree as run `full` 13 |
-| Slew, capacitance | Liberty and SDC limits | 29 pins over the slew limit (worst 3.34 ns against 2.51), 4 over capacitance (384.9 fF against 300), slow corner; every scan input buffered | run `full` 13, sign-off electrical check |
-| Antenna | no violation | one net, `scan_enable_2_2_out`, ratio 418.5 against 200 after two repair rounds | run `full` 13, sign-off antenna check |
-| Insertion delay | 2.7 ns clk_core, 3.2 ns divided | 4.009, 3.863 and 3.499 ns slow; 1.857, 1.728 and 1.519 ns fast | run `full` 13, scripts/clock_report.tcl |
-| Skew within a domain, crossing arrivals | 0.6 ns, 0.5 ns | 2.600 ns clk_core, 1.580 clk_half, 1.618 clk_qtr (slow); crossings 1.895 ns slow and 0.805 ns fast over 5,228 register pairs | run `full` 13, scripts/clock_report.tcl and scripts/crossing_report.py (runs/crossings-r13.txt) |
-| Port register skew | 0.5 ns, 1.2 ns in shift | 1.09 ns clk_core, 0.15 ns clk_spi, 0.90 ns clk_qtr (against 0.72), 2.58 ns clk_test, slow corner | run `full` 13, sign-off clocks check |
-| Clock slew | 150 ps | 87.7 ps at the typical corner | run `full` 13, sign-off clocks check |
-| Utilization, cells and macros over core | 52% +/- 3 | 52.59% after fill | run `full` 13, scripts/utilization.py |
+| Slew, capacitance | Liberty and SDC limits | no pin over either limit at any corner (run `full` 13: 29 and 4) | run `full` 14, sign-off electrical check |
+| Antenna | no violation | none, after three repair rounds (631, 8 and 1 diodes) | run `full` 14, sign-off antenna check |
+| Insertion delay | 2.7 ns clk_core, 3.2 ns divided | 3.976, 3.820 and 3.491 ns slow; 1.821, 1.694 and 1.515 ns fast | run `full` 14, `make clocks` at b9cf144 |
+| Skew within a domain, crossing arrivals | 0.6 ns, 0.5 ns | 2.560 ns clk_core, 1.486 clk_half, 1.620 clk_qtr (slow); crossings 1.880 ns slow and 0.800 ns fast over 5,228 register pairs, 4,130 and 757 over 0.5 ns | run `full` 14, `make clocks` at b9cf144 (runs/crossings-r14.txt) |
+| Port register skew | 0.5 ns, 1.2 ns in shift | 1.09 ns clk_core, 0.93 ns clk_qtr (against 0.72), 2.55 ns clk_test, slow corner | run `full` 14, sign-off clocks check |
+| Clock slew | 150 ps | 88.5 ps at the typical corner | run `full` 14, sign-off clocks check |
+| Utilization, cells and macros over core | 52% +/- 3 | 52.70% after fill | run `full` 14, scripts/utilization.py |
 | Outline | 3:2, 52% utilization | frozen: die 3,851.04 x 2,577.96 um, core 3,821.28 x 2,547.72 um; the die-area goal passes | flow/outline.py; run `full` 13 |
 | Size | at most 180,000 cells, twice the frozen RTL's 89,166 logic cells (doc/specification.rst, Synthesized size) | 89,863 logic cells, 148,562 placed cells after fill; the size check passes | run `full` 13 |
-| Scan | 8 balanced chains | 8 of 2,958 or 2,959 flip-flops, 23,669 in all | run `full` 13, scripts/scan_shift.py |
-| Scan shift | every chain intact | 8 of 8 after routing | run `full` 13, scripts/scan_shift.py on `6_final.odb` |
-| Port budgets and constraints | as specified | sdc, constrained and exceptions checks pass; early sign-off run passes | run `full` 13; CI |
-| Testbench | every run passes | 16 of 16 items, `credit_reset` among them | run `full` 13; CI |
+| Scan | 8 balanced chains | 8 of 2,958 or 2,959 flip-flops, 23,669 in all | run `full` 14, scripts/scan_shift.py |
+| Scan shift | every chain intact | 8 of 8 after routing | run `full` 14, scripts/scan_shift.py on `6_final.odb` |
+| Port budgets and constraints | as specified | sdc, constrained and exceptions checks pass; early sign-off run passes | run `full` 14; CI |
+| Testbench | every run passes | 16 of 16 items, `credit_reset` among them | run `full` 14; CI |
 | Coverage | 90% of lines and branches | 98.72% and 97.53% | run `full` 13; CI |
 | Mutants | 85% of 30, 70% of 20 | 28 of 30 and 20 of 20; the survivors are a synchronizer stage without reset and the clock mux's test input | run `full` 13; CI |
-| Gate-level runs | every run on both netlists | 24 of 24: every run passes from every start on the synthesized and the final netlist | run `full` 13, sign-off gatesim check |
+| Gate-level runs | every run on both netlists | 24 of 24: every run passes from every start on the synthesized and the final netlist | run `full` 14, sign-off gatesim check |
 | Global routing | no overflow | none on the first route (7 overflow iterations), none after the incremental route after repair | run `full` 13 |
-| Detailed routing | clean | no violation after the eighth pass; antenna rounds of 616 and 14 diodes; the routing check passes (0 opens, 0 shorts of 147,048 nets) | run `full` 13 |
-| Power | from the workload run | 166.4 mW over the workload run at the typical corner, 100% of 468,071 pins annotated from simulation | run `full` 13, sign-off power check |
-| Static IR drop | 3% per rail | 0.135% (1.61 mV) on VDD, 0.142% (1.71 mV) on VSS | run `full` 13, sign-off ir check |
+| Detailed routing | clean | no violation; antenna rounds of 631, 8 and 1 diodes; the routing check passes (0 opens, 0 shorts of 147,562 nets) | run `full` 14 |
+| Power | from the workload run | 167.0 mW over the workload run at the typical corner, 100% of 469,113 pins annotated from simulation | run `full` 14, sign-off power check |
+| Static IR drop | 3% per rail | 0.133% (1.60 mV) on VDD, 0.143% (1.72 mV) on VSS | run `full` 14, sign-off ir check |
 | Hand-off views | load and agree with the block's timing | LEF and Liberty load; 443 Liberty values a corner within 20 ps plus 1% of the block's STA (worst -10.3 ps slow, -12.4 ps fast); both SDC views read clean | `make views-check` on run `full` 13 |
-| DRC, LVS | clean | DRC: no marker from 590 rules of the main deck (extra rules and density rules left out); LVS clean: no open, short or port fault, 1,410,394 instances compared | run `full` 13 |
+| DRC, LVS | clean | DRC: no marker from 590 rules of the main deck (extra rules and density rules left out); LVS clean: no open, short or port fault, 1,408,117 instances compared | run `full` 14 |
 
 ## Using the repository
 
