@@ -138,7 +138,7 @@ checks, the reference model's self-test and vector check, and the flow from
 synthesis through global placement with the scan chains stitched, followed by
 checks of the placed database, the floorplan and scan check and an early
 sign-off run. The last line counts the steps passed and failed. It took
-9 min 30 s from a clean clone with an empty home folder (commit e2407ef,
+about 9 min from a clean clone with an empty home folder (commit 1723b4e,
 4 passed, 0 failed), with the machine otherwise idle.
 
 | Target | What it does |
