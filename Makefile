@@ -34,7 +34,8 @@ route: cts
 # database, and the routed database before it is kept beside it. The wires
 # are extracted in a session of their own (flow/eco_rcx.tcl), and their
 # capacitance is scaled per corner as sign-off scales it (C_UNIT 1.12 slow,
-# 0.88 fast); flow/eco.tcl repairs and routes the changes in one session.
+# 0.88 fast); flow/eco_shift.tcl lists the shift-mode hold misses, and
+# flow/eco.tcl repairs and routes the changes in one session.
 eco: $(RESULTS)/5_eco.done
 
 $(RESULTS)/5_eco.done: | route
@@ -43,10 +44,12 @@ $(RESULTS)/5_eco.done: | route
 	grep -q '^\*C_UNIT 1 PF$$' $(RESULTS)/5_eco_nominal.spef
 	sed '1,50s/^\*C_UNIT 1 PF$$/*C_UNIT 1.12 PF/' $(RESULTS)/5_eco_nominal.spef > $(RESULTS)/5_eco_slow.spef
 	sed '1,50s/^\*C_UNIT 1 PF$$/*C_UNIT 0.88 PF/' $(RESULTS)/5_eco_nominal.spef > $(RESULTS)/5_eco_fast.spef
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_shift.tcl RUN_LOG_NAME_STEM=5_4_eco_shift
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_5_eco
 	cp $(RESULTS)/5_route.odb $(RESULTS)/5_route_before_eco.odb
 	mv $(RESULTS)/5_route_eco.odb $(RESULTS)/5_route.odb
 	rm -f $(RESULTS)/5_eco_nominal.spef $(RESULTS)/5_eco_slow.spef $(RESULTS)/5_eco_fast.spef
+	mv $(RESULTS)/5_eco_shift_hold.txt $(REPORTS)/5_eco_shift_hold.txt
 	touch $@
 
 # ECO=1 runs the ECO stage between routing and finishing. It is off by
@@ -65,8 +68,10 @@ endif
 flow: finish
 
 # Hand-off views: GDS, abstract LEF, Liberty at each corner, netlist, SPEF
-# and SDC. Each Liberty view is written in a session with one corner loaded,
-# because with several loaded the fast view takes the slow corner's delays.
+# and SDC. Each Liberty view is written in a session of its own with one
+# corner loaded, because with several loaded the fast view takes the slow
+# corner's delays, and from the constraints without their input driving
+# cells, which the model builder would count into every arc.
 # The SPEF views scale the extracted capacitance by 1.12 at the slow corner
 # and 0.88 at the fast one, as the sign-off timing does. VIEWS_VARIANT names
 # the flow variant whose final database is read; only base is built first.
@@ -85,7 +90,8 @@ views: $(if $(filter base,$(VIEWS_VARIANT)),finish)
 	sed '0,/^\*C_UNIT 1 PF$$/s//*C_UNIT 0.88 PF/' $(VIEWS_RESULTS)/6_final.spef > $(VIEWS)/espinho_fast.spef
 	head -20 $(VIEWS)/espinho_slow.spef | grep -q '^\*C_UNIT 1.12 PF$$'
 	head -20 $(VIEWS)/espinho_fast.spef | grep -q '^\*C_UNIT 0.88 PF$$'
-	VIEWS_CORNER=slow VIEWS_MODE=func VIEWS_WRITE="sdc netlist lef liberty" $(VIEWS_SESSION)
+	VIEWS_CORNER=slow VIEWS_MODE=func VIEWS_WRITE="sdc netlist lef" $(VIEWS_SESSION)
+	VIEWS_CORNER=slow VIEWS_MODE=func VIEWS_WRITE=liberty $(VIEWS_SESSION)
 	VIEWS_CORNER=fast VIEWS_MODE=func VIEWS_WRITE=liberty $(VIEWS_SESSION)
 	VIEWS_CORNER=slow VIEWS_MODE=shift VIEWS_WRITE=sdc $(VIEWS_SESSION)
 

@@ -102,6 +102,15 @@ export ECO_CLOCK_DELAY_CELLS ?= 3
 export ECO_SETUP_MARGIN ?= 0.05
 export ECO_REMOVAL_SLOW_MARGIN ?= 0.3
 export ECO_REMOVAL_RECOVERY_MIN ?= 0.8
+# Shift-mode hold: flow/eco_shift.tcl lists the register data pins below
+# ECO_SHIFT_HOLD_MARGIN (ns) at either corner in ECO_SHIFT_HOLD_LIST, and
+# flow/eco.tcl delays each to at least ECO_SHIFT_HOLD_TARGET. On run full
+# 14's database a listing margin of 0.05 ns took in 228 pins, most of them
+# at +0.049 ns fast from the flow's own hold margin; 28 were below 0.
+export ECO_SHIFT_HOLD_MARGIN ?= 0.0
+export ECO_SHIFT_HOLD_TARGET ?= 0.05
+export ECO_SHIFT_HOLD_LIST ?= 5_eco_shift_hold.txt
+export ECO_SHIFT_SDC = $(PROJECT_ROOT)/constraints/shift.sdc
 # Leave each clock gate whole. Copies of the gates in the tap areas of their
 # registers cut the clk_core skew only from 2.0 to 1.9 ns, while setup after
 # the tree and repair read -2.11 ns with them and -1.07 ns without (runs

@@ -4,13 +4,20 @@
 # flow/eco_rcx.tcl extracted from it, scaled per corner as sign-off scales
 # them, repairs on them, and routes the changes incrementally:
 #   1. delay cells before the forwarded clock outputs (shift-mode hold);
-#   2. delay cells on the reset pins that miss removal;
+#   2. delay cells on the reset pins that miss removal, and on the
+#      register data pins that miss hold in the shift mode
+#      (flow/eco_shift.tcl lists them);
 #   3. design repair, setup repair and hold repair;
-#   4. legalization, and the wires of every changed net destroyed;
-#   5. incremental global route, detailed route, antenna rounds, fill.
-# Every change is made and its wires destroyed in one session, before the
-# global and detailed routes. In run full 10 the stage spread this over two
-# sessions, and 740 nets were left without wires.
+#   4. legalization of the new and resized cells only, and the wires of
+#      every changed net destroyed;
+#   5. incremental global route of the changed nets, detailed route,
+#      antenna rounds, fill.
+# Every change is made and its wires destroyed in one session, between the
+# start and the end of one incremental global route. In run full 10 the
+# stage spread this over two sessions, and 740 nets were left without
+# wires. On run full 13's database a full global route in place of the
+# incremental one gave every net new guides, the detailed router then
+# routed every net again, and setup fell from -0.90 to -3.67 ns.
 # Writes 5_route_eco.odb; the Makefile puts it in place of 5_route.odb.
 
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -70,13 +77,18 @@ foreach net [$block getNets] {
 }
 
 # Estimate the changed nets from their placement, with the per-corner wire
-# values of flow/setrc.tcl; the others keep their extracted wires. No
-# global route is open during repair: on run full 13's database an
-# incremental route stopped repair (GRT-0703, a pin that no segment
-# reached), and its estimates stopped design repair on a packer net whose
-# stored wire it read as reaching one of two pins (RSZ-0074).
+# values of flow/setrc.tcl; the others keep their extracted wires. The
+# global router's estimates are not used during repair: on run full 13's
+# database they stopped repair (GRT-0703, a pin that no segment reached),
+# and design repair on a packer net whose stored wire they read as
+# reaching one of two pins (RSZ-0074). The incremental global route opened
+# here only notes the nets that the edits below change, and routes them
+# when it is closed; the guides of the other nets stay as stored.
 remove_fillers
 est::set_parasitics_src placement
+source $::env(FASTROUTE_TCL)
+source [file join [file dirname [file normalize [info script]]] grt_layers.tcl]
+global_route -start_incremental
 
 # Chain delay cells into a net ahead of some of its loads
 # Each new net takes a name of its own: a net named like its driving cell
@@ -172,6 +184,53 @@ foreach name $removal_fix {
   incr removal_fixed
 }
 utl::info FLW 87 "ECO put a delay cell on $removal_fixed reset pins that missed removal"
+# Delay the register data pins that miss shift-mode hold
+# flow/eco_shift.tcl lists them with their shift-mode slacks at the slow and
+# fast corners, timed as sign-off times the shift mode. This session times
+# the functional mode only, so each listed pin gets the
+# sg13g2_dlygate4sd3_1 cells that its worse corner needs to reach
+# ECO_SHIFT_HOLD_TARGET, counted at 0.6 ns
+# a cell slow and 0.25 ns fast (Liberty at light load: 0.66 and 0.29), if
+# its functional setup slack at the slow corner keeps ECO_SETUP_MARGIN
+# after 0.75 ns a cell.
+set shift_fixed 0
+if {[env_var_exists_and_non_empty ECO_SHIFT_HOLD_LIST]} {
+  set list_file $::env(RESULTS_DIR)/$::env(ECO_SHIFT_HOLD_LIST)
+  set stream [open $list_file r]
+  set shift_fix {}
+  while {[gets $stream line] >= 0} {
+    if {[string match "#*" $line] || $line eq ""} {
+      continue
+    }
+    if {[llength $line] != 3} {
+      utl::error FLW 101 "Cannot read '$line' in $list_file"
+    }
+    lassign $line name slow fast
+    set need $::env(ECO_SHIFT_HOLD_TARGET)
+    set cells [expr {max(1, int(ceil(($need - $slow) / 0.6)), int(ceil(($need - $fast) / 0.25)))}]
+    set setup_paths [find_timing_paths -to [get_pins $name] -path_delay max -corner slow]
+    if {[llength $setup_paths] == 0} {
+      set setup inf
+    } else {
+      set setup [get_property [lindex $setup_paths 0] slack]
+    }
+    if {$setup ne "inf" && $setup < 0.75 * $cells + $::env(ECO_SETUP_MARGIN)} {
+      utl::warn FLW 102 "ECO leaves shift-mode hold at $name: $cells delay cells, functional setup slack $setup ns (slow)"
+      continue
+    }
+    puts [format "eco: shift-mode hold %s ns slow, %s ns fast, functional setup %s ns (slow): %d delay cells at %s" \
+            $slow $fast $setup $cells $name]
+    lappend shift_fix $name $cells
+  }
+  close $stream
+  foreach {name cells} $shift_fix {
+    set iterm [sta::sta_to_db_pin [get_pins $name]]
+    insert_delay_chain $block [$iterm getNet] [list $iterm] $cells "shift_delay_$shift_fixed" SIGNAL
+    incr shift_fixed
+  }
+}
+utl::info FLW 103 "ECO put delay cells on $shift_fixed register data pins that missed shift-mode hold"
+
 # The rest of the removal into the divided clocks is left out of the hold
 # repair below, as in the flow's other stages (flow/divided_removal.tcl)
 source [file join [file dirname [file normalize [info script]]] divided_removal.tcl]
@@ -180,7 +239,31 @@ source [file join [file dirname [file normalize [info script]]] divided_removal.
 repair_design -verbose
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -skip_last_gasp -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
-detailed_placement
+
+# Legalize with every unchanged cell locked, so that only the new and
+# resized cells move and their neighbours keep their wires; if that leaves
+# no legal place, legalize with every cell free
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
+      && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+utl::info FLW 97 "ECO locked [llength $locked] unchanged cells for legalization"
+if {[catch {detailed_placement} message]} {
+  utl::warn FLW 98 "ECO legalization with unchanged cells locked failed ($message); legalizing with every cell free"
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  set locked {}
+  detailed_placement
+}
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 eco_report "after repair, changed nets estimated"
 
@@ -216,12 +299,10 @@ dict for {name net} $changed_nets {
 }
 utl::info FLW 82 "ECO changed $changed_cells cells and unrouted [dict size $changed_nets] nets"
 
-# Route the changed nets: the global router keeps the stored wires of the
-# nets that have them and routes the others, and the detailed router then
-# routes the nets without wires
-source $::env(FASTROUTE_TCL)
-source [file join [file dirname [file normalize [info script]]] grt_layers.tcl]
-global_route -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+# Route the changed nets: closing the incremental global route gives new
+# guides to the nets that the edits touched, and the detailed router then
+# routes the nets without wires and keeps the others'
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1]
 append_env_var route_args dbProcessNode -db_process_node 1
 append_env_var route_args OR_SEED -or_seed 1

@@ -44,3 +44,37 @@ proc read_kit_lef {} {
     read_lef $sram_lef/$name.lef
   }
 }
+
+# Read a mode's constraints without their input driving cells
+# The timing model builder counts an input's driving cell into every arc
+# from that input, the clock ports' too, so a chip that times its own
+# driver ahead of the block would count the driver twice. The timing views
+# and the port timing that they are compared with are therefore written
+# from the constraints without set_driving_cell; the SDC views keep it.
+# Stops if the constraints have no driving cell to leave out.
+proc read_sdc_without_driving_cells {file} {
+  set stream [open $file r]
+  set text [string map [list "\\\n" " "] [read $stream]]
+  close $stream
+  set kept {}
+  set dropped 0
+  foreach line [split $text "\n"] {
+    if {[regexp {^\s*set_driving_cell\s} $line]} {
+      incr dropped
+    } else {
+      lappend kept $line
+    }
+  }
+  if {$dropped == 0} {
+    error "no set_driving_cell in $file"
+  }
+  set stream [file tempfile copy espinho_views.sdc]
+  puts $stream [join $kept "\n"]
+  close $stream
+  try {
+    read_sdc $copy
+  } finally {
+    file delete $copy
+  }
+  return $dropped
+}

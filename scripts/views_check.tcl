@@ -107,7 +107,9 @@ if {$step == "reference"} {
   read_corner_liberty $corner
   read_db $::env(CHECK_ODB)
   read_spef $::env(CHECK_SPEF)
-  read_sdc $::env(CHECK_SDC)
+  # As the timing views are written: without the driving cells
+  set dropped [read_sdc_without_driving_cells $::env(CHECK_SDC)]
+  say "constraints read without their $dropped set_driving_cell commands"
   read_spef $::env(CHECK_SPEF)
   unset_timing_derate
   set requests {}

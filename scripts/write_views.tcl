@@ -52,7 +52,18 @@ read_spef $spef_file
 # operation.
 set ::env(SCAN_EN_HELD) 1
 set ::clock_tree_built 1
-read_sdc $project/constraints/$mode.sdc
+# A timing view is written in a session of its own, from the constraints
+# without their driving cells (scripts/corner_liberty.tcl).
+if {"liberty" in $::env(VIEWS_WRITE)} {
+  if {[llength $::env(VIEWS_WRITE)] != 1} {
+    say "the Liberty view is written in a session of its own, not with $::env(VIEWS_WRITE)"
+    exit 1
+  }
+  set dropped [read_sdc_without_driving_cells $project/constraints/$mode.sdc]
+  say "constraints read without their $dropped set_driving_cell commands"
+} else {
+  read_sdc $project/constraints/$mode.sdc
+}
 read_spef $spef_file
 
 # Drop the model's arcs that start at an output port
