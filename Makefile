@@ -52,12 +52,9 @@ $(RESULTS)/5_eco.done: | route
 	mv $(RESULTS)/5_eco_shift_hold.txt $(REPORTS)/5_eco_shift_hold.txt
 	touch $@
 
-# ECO=1 runs the ECO stage between routing and finishing. It is off by
-# default: on run full 13's routed database it repaired, routed and
-# repaired antennas to a clean database, but on run full 14's the detailed
-# route after its first antenna round stopped with DRT-0352 (input route
-# guides congested), and the stage wrote no database.
-ECO ?= 0
+# ECO=1, the default, runs the ECO stage between routing and finishing;
+# ECO=0 finishes the routed database as it is.
+ECO ?= 1
 ifeq ($(ECO),1)
 finish: eco
 else

@@ -143,8 +143,8 @@ about 9 min from a clean clone with an empty home folder (commit 1723b4e,
 
 | Target | What it does |
 |---|---|
-| `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make eco`, `make finish` | Flow stages, in `build/flow`; `make flow` runs them all, without the ECO stage unless `ECO=1`. `make eco` repairs the routed database once, in one session (flow/eco.tcl), on wires extracted in a session of their own (flow/eco_rcx.tcl) and scaled per corner as sign-off scales them: delay cells before the forwarded clock outputs and on the reset pins that miss removal at the slow corner, design, setup and hold repair, then global and detailed routing, antenna rounds and fill |
-| `make finish ECO=1`, `make signoff ECO=1` | Run the ECO stage before finishing; the default (`ECO=0`) finishes the routed database as it is (the stage stopped on run `full` 14, runs/full-14.rst) |
+| `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make eco`, `make finish` | Flow stages, in `build/flow`; `make flow` runs them all, the ECO stage included. `make eco` repairs the routed database once, in one session (flow/eco.tcl), on wires extracted in a session of their own (flow/eco_rcx.tcl) and scaled per corner as sign-off scales them: delay cells before the forwarded clock outputs, on the reset pins that miss removal at the slow corner and on the register data pins that miss shift-mode hold (listed by flow/eco_shift.tcl), design, setup and hold repair, then an incremental global route of the changed nets, detailed routing, antenna rounds and fill |
+| `make finish ECO=0`, `make signoff ECO=0` | Finish the routed database without the ECO stage |
 | Settings on the command line | `SKIP_INCREMENTAL_REPAIR=1` leaves out repair at global routing; `CALIBRATED_RC=0` has every stage estimate wires with the kit's values instead of those of flow/setrc.tcl; `CLOCK_TRUNK_STEP`, `USEFUL_SKEW=0`, `PORT_LEAVES=0` set the trunk's buffer step and leave out useful skew or the port leaves; `BALANCE_TREE=1` balances the clock subtrees after the tree (flow/balance_tree.tcl); `FINAL_SLEW_REPAIR=0` leaves out the design repair to a 1 ns slew in the last round of repair after the tree; `GRT_LAYER_ADJUSTMENTS` sets the global route stage's layer adjustments (empty keeps the floorplan's); `CTS_TREE_BUFFERS` names the buffers of the trees below the trunk's taps (empty leaves the choice to the tree tool) |
 | `scripts/compare_parasitics.py A.spef B.spef` | Two SPEF files of one netlist side by side, net by net (global routing writes its estimates as `5_1_grt_estimate_*.spef`) |
 | `openroad -python scripts/calibrate_rc.py ODB SPEF --placement SPEF [--estimated-with TCL] --tcl FILE --label TEXT` | Per-layer wire values, and the one value of placement and the tree, fitted to extracted wires, with the capacitance scaled per corner as sign-off extracts it; wrote flow/setrc.tcl |
