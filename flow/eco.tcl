@@ -318,7 +318,13 @@ while {[check_antennas] && $rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
   detailed_route {*}$route_args
   incr rounds
 }
-check_antennas -report_file $::env(REPORTS_DIR)/5_eco_antennas.log
+# The last check's count decides; with its -report_file option the check
+# stopped on run full 14's database (STA-0564) after the rounds had left
+# no net
+set antenna_nets [check_antennas]
+if {$antenna_nets > 0} {
+  utl::error FLW 104 "ECO left $antenna_nets nets over the antenna rule after $rounds rounds"
+}
 
 # Stop if any net is left without wires
 set open_nets [unrouted_nets $block]
