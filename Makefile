@@ -35,7 +35,8 @@ route: cts
 # are extracted in a session of their own (flow/eco_rcx.tcl), and their
 # capacitance is scaled per corner as sign-off scales it (C_UNIT 1.12 slow,
 # 0.88 fast); flow/eco_shift.tcl lists the shift-mode hold misses, and
-# flow/eco.tcl repairs and routes the changes in one session.
+# flow/eco.tcl repairs and routes the changes in one session, and
+# flow/eco_check.tcl stops on a net that the new extraction finds open.
 eco: $(RESULTS)/5_eco.done
 
 $(RESULTS)/5_eco.done: | route
@@ -46,9 +47,13 @@ $(RESULTS)/5_eco.done: | route
 	sed '1,50s/^\*C_UNIT 1 PF$$/*C_UNIT 0.88 PF/' $(RESULTS)/5_eco_nominal.spef > $(RESULTS)/5_eco_fast.spef
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_shift.tcl RUN_LOG_NAME_STEM=5_4_eco_shift
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_5_eco
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_rcx.tcl RUN_LOG_NAME_STEM=5_6_eco_rcx \
+		ECO_RCX_DB=5_route_eco.odb ECO_RCX_SPEF=5_eco_check.spef
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_check.tcl RUN_LOG_NAME_STEM=5_7_eco_check \
+		ECO_CHECK_DB=5_route_eco.odb ECO_CHECK_SPEF=5_eco_check.spef
 	cp $(RESULTS)/5_route.odb $(RESULTS)/5_route_before_eco.odb
 	mv $(RESULTS)/5_route_eco.odb $(RESULTS)/5_route.odb
-	rm -f $(RESULTS)/5_eco_nominal.spef $(RESULTS)/5_eco_slow.spef $(RESULTS)/5_eco_fast.spef
+	rm -f $(RESULTS)/5_eco_nominal.spef $(RESULTS)/5_eco_slow.spef $(RESULTS)/5_eco_fast.spef $(RESULTS)/5_eco_check.spef
 	mv $(RESULTS)/5_eco_shift_hold.txt $(REPORTS)/5_eco_shift_hold.txt
 	touch $@
 

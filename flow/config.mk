@@ -99,6 +99,9 @@ export SKIP_LAST_GASP = 1
 # the generated clocks with slow-corner delays in the fast-corner check.
 export ECO_DELAYED_CLOCKS ?= stat_clk rpl_clk
 export ECO_CLOCK_DELAY_CELLS ?= 3
+# ECO_REPAIR_SETUP=1 adds design and setup repair to the stage (off: in
+# run full 15 its new packer buffers' routed nets lost 1.2 ns of setup)
+export ECO_REPAIR_SETUP ?= 0
 export ECO_SETUP_MARGIN ?= 0.05
 export ECO_REMOVAL_SLOW_MARGIN ?= 0.3
 export ECO_REMOVAL_RECOVERY_MIN ?= 0.8

@@ -7,7 +7,7 @@
 #   2. delay cells on the reset pins that miss removal, and on the
 #      register data pins that miss hold in the shift mode
 #      (flow/eco_shift.tcl lists them);
-#   3. design repair, setup repair and hold repair;
+#   3. hold repair, and design and setup repair if ECO_REPAIR_SETUP is 1;
 #   4. legalization of the new and resized cells only, and the wires of
 #      every changed net destroyed;
 #   5. incremental global route of the changed nets, detailed route,
@@ -236,8 +236,16 @@ utl::info FLW 103 "ECO put delay cells on $shift_fixed register data pins that m
 source [file join [file dirname [file normalize [info script]]] divided_removal.tcl]
 
 # Repair on the extracted wires, then legalize
-repair_design -verbose
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -skip_last_gasp -verbose
+# Design and setup repair are left out unless ECO_REPAIR_SETUP is 1: in
+# run full 15 they took estimated setup from -0.568 to -0.105 ns with 42
+# fanout buffers, 106 buffers and 218 upsized cells in the packer, but on
+# the routed wires sign-off read -1.812 ns, 19 slew and 4 capacitance pins
+# there (the new buffers' nets came out longer than their placement
+# estimates)
+if {$::env(ECO_REPAIR_SETUP)} {
+  repair_design -verbose
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -skip_last_gasp -verbose
+}
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 
 # Legalize with every unchanged cell locked, so that only the new and
