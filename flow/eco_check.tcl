@@ -48,6 +48,6 @@ if {$sections != 2} {
   utl::error FLW 107 "$report_file has $sections of its two sections"
 }
 if {[llength $faults] > 0} {
-  utl::error FLW 105 "[llength $faults] drivers with loads have no or partial parasitics in $::env(ECO_CHECK_DB): [lrange $faults 0 4]"
+  utl::error FLW 105 "[llength $faults] driver or load pins have no or partial parasitics in $::env(ECO_CHECK_DB): [lrange $faults 0 4]"
 }
 utl::info FLW 108 "Every driver with a load in $::env(ECO_CHECK_DB) has whole parasitics"
