@@ -36,7 +36,8 @@ route: cts
 # capacitance is scaled per corner as sign-off scales it (C_UNIT 1.12 slow,
 # 0.88 fast); flow/eco_shift.tcl lists the shift-mode hold misses, and
 # flow/eco.tcl repairs and routes the changes in one session, and
-# flow/eco_check.tcl stops on a net that the new extraction finds open.
+# flow/eco_check.tcl finds the nets that a new extraction reads open;
+# flow/eco_reroute.tcl routes those again once, and the check must then pass.
 eco: $(RESULTS)/5_eco.done
 
 $(RESULTS)/5_eco.done: | route
@@ -50,10 +51,16 @@ $(RESULTS)/5_eco.done: | route
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_rcx.tcl RUN_LOG_NAME_STEM=5_6_eco_rcx \
 		ECO_RCX_DB=5_route_eco.odb ECO_RCX_SPEF=5_eco_check.spef
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_check.tcl RUN_LOG_NAME_STEM=5_7_eco_check \
-		ECO_CHECK_DB=5_route_eco.odb ECO_CHECK_SPEF=5_eco_check.spef
+		ECO_CHECK_DB=5_route_eco.odb ECO_CHECK_SPEF=5_eco_check.spef ECO_OPEN_NETS=5_eco_open_nets.txt || { \
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_reroute.tcl RUN_LOG_NAME_STEM=5_8_eco_reroute \
+		ECO_OPEN_NETS=5_eco_open_nets.txt && \
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_rcx.tcl RUN_LOG_NAME_STEM=5_9_eco_rcx \
+		ECO_RCX_DB=5_route_eco.odb ECO_RCX_SPEF=5_eco_check.spef && \
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_check.tcl RUN_LOG_NAME_STEM=5_10_eco_check \
+		ECO_CHECK_DB=5_route_eco.odb ECO_CHECK_SPEF=5_eco_check.spef; }
 	cp $(RESULTS)/5_route.odb $(RESULTS)/5_route_before_eco.odb
 	mv $(RESULTS)/5_route_eco.odb $(RESULTS)/5_route.odb
-	rm -f $(RESULTS)/5_eco_nominal.spef $(RESULTS)/5_eco_slow.spef $(RESULTS)/5_eco_fast.spef $(RESULTS)/5_eco_check.spef
+	rm -f $(RESULTS)/5_eco_nominal.spef $(RESULTS)/5_eco_slow.spef $(RESULTS)/5_eco_fast.spef $(RESULTS)/5_eco_check.spef $(RESULTS)/5_eco_open_nets.txt
 	mv $(RESULTS)/5_eco_shift_hold.txt $(REPORTS)/5_eco_shift_hold.txt
 	touch $@
 

@@ -19,6 +19,7 @@ set stream [open $report_file r]
 set section ""
 set sections 0
 set faults {}
+set open_nets {}
 while {[gets $stream line] >= 0} {
   if {[regexp {^Found \d+ (partially )?unannotated} $line -> partially]} {
     set section [expr {$partially == "" ? "whole" : "partial"}]
@@ -35,6 +36,7 @@ while {[gets $stream line] >= 0} {
     set net [[sta::sta_to_db_pin $pin] getNet]
     if {$net != "NULL" && [$net getITermCount] + [$net getBTermCount] > 1} {
       lappend faults "$section $name ([$net getName])"
+      lappend open_nets [$net getName]
     }
   } elseif {$section eq "partial" && [regexp {^  (\S+)$} $line -> load]} {
     # A load that the driver's parasitics do not reach
@@ -46,6 +48,12 @@ while {[gets $stream line] >= 0} {
 close $stream
 if {$sections != 2} {
   utl::error FLW 107 "$report_file has $sections of its two sections"
+}
+# The nets go to ECO_OPEN_NETS, if set, for flow/eco_reroute.tcl
+if {[env_var_exists_and_non_empty ECO_OPEN_NETS]} {
+  set stream [open $::env(RESULTS_DIR)/$::env(ECO_OPEN_NETS) w]
+  puts $stream [join [lsort -unique $open_nets] "\n"]
+  close $stream
 }
 if {[llength $faults] > 0} {
   utl::error FLW 105 "[llength $faults] driver or load pins have no or partial parasitics in $::env(ECO_CHECK_DB): [lrange $faults 0 4]"
