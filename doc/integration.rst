@@ -100,7 +100,10 @@ corner after routing (``scripts/clock_report.tcl``); run ``full`` 12 read
    The insertion delays of the delivered database come from the final
    database. They are given in the README's target table.
 
-The Liberty views carry the block's clock delays. The mapper budget counts
+The Liberty views carry the block's clock delays. They are written from the
+mode's constraints without their input driving cell (``sg13g2_buf_4``), so
+every arc, the clock ports' included, starts at the block's pin and the chip
+times its own driver ahead of it once. The mapper budget counts
 from the block's mean arrival, not from its ``clk_core`` pin, so balance the
 chip's mapper registers to arrive that much later than the pin. Any difference
 comes out of the 2.4 ns.
