@@ -342,6 +342,22 @@ stage was not reached.
      - none
      - none; routing, DRC, LVS and antenna checks pass
      - 52.70% utilization; no slew or capacitance pin over
+   * - ``full`` 15, run ``full`` 14's routed database through the ECO stage of 6513849 and f2cad52, with design and setup repair (``NUM_CORES=10``, sign-off on 8)
+     - GDS; the sign-off command whole: ``SIGNOFF FAIL``, 23 passed, routing, LVS, parasitics and electrical failed (one open trunk net, 19 slew and 4 capacitance pins), slack and clocks open
+     - -0.568 before the ECO and -0.105 after its repair (estimates); -1.812 slow at sign-off
+     - -142.5 at sign-off (slow, 253 endpoints)
+     - removal and shift hold pass; -0.033 fast on 10 scan data pins
+     - -
+     - one open net (``clock_trunk_clk_core_west_2_1_3_net``) and two Metal4 minimum-area markers on it
+     - 52.77% utilization
+   * - ``full`` 16, run ``full`` 14's routed database through the ECO stage of f4957b2, hold repair and delay cells only (``NUM_CORES=10``, sign-off on 8)
+     - GDS; the sign-off command whole: ``SIGNOFF OPEN``, 27 passed, slack (setup only) and clocks open
+     - -0.568 before and after the ECO (extracted, then estimates); -0.567 slow at sign-off, typical and fast pass
+     - -11.1 at sign-off (slow, 91 endpoints)
+     - every hold, removal and recovery check passes in both modes at every corner (worst +0.013, shift, fast)
+     - -
+     - none; routing, DRC, LVS and antenna checks pass (the stage's open-net check found and rerouted one trunk net)
+     - 52.75% utilization; no slew or capacitance pin over
 
 Records: ``floorplan-grid.rst`` (stand-in netlist), ``base-place.rst`` (first
 full-size placement), ``place-regions.rst`` (timing-driven placement against
@@ -373,4 +389,6 @@ run ``full`` 11), ``full-12.rst`` (run ``full`` 12, the credit reset RTL to GDS
 and its sign-off run), ``full-13.rst`` (the west region's density and wiring,
 variants ``g0`` to ``g2``, and run ``full`` 13 to GDS with its sign-off run),
 ``full-14.rst`` (wire values per corner, run ``full`` 14 and its sign-off
-run, the ECO stage on runs ``full`` 13 and 14).
+run, the ECO stage on runs ``full`` 13 and 14), ``full-15.rst`` (runs
+``full`` 15 and 16: the ECO stage routed incrementally on run ``full``
+14's database, with and without setup repair, and their sign-off runs).

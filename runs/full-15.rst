@@ -136,6 +136,81 @@ Run full 16
 -----------
 
 Commit 18050ed: the ECO stage without design and setup repair, with the
-open-net check.
+open-net check. ``make signoff`` ran the stage from 17:48; its repair
+session took 24 minutes.
 
-(Figures below.)
+.. list-table::
+   :header-rows: 1
+
+   * - ECO session
+     - Figure
+   * - Before, extracted wires
+     - setup -0.568 ns, TNS -14.2 ns
+   * - Delay cells
+     - as in run ``full`` 15: 3 before each forwarded clock output, 51 on reset pins, 28 on shift-mode hold pins
+   * - Hold repair
+     - 41 hold buffers; hold +0.050 ns after it, setup unchanged (-0.568 ns)
+   * - Legalization
+     - 310 cells changed, 149,717 locked; 588 nets unrouted
+   * - Detailed route
+     - no violation; one antenna round (1 net, 1 diode), no net left over the rule
+   * - Open-net check
+     - failed: ``clock_trunk_clk_core_west_2_1_3_net`` in two pieces again, near its load ``clock_trunk_clk_core_west_2_1_4/A``; no cell within 40 um of the break had changed
+
+The same net broke with half the changes, so the break is the router's
+handling of that stored non-default-rule wire, not a neighbour's new wire.
+``flow/eco_reroute.tcl`` (commit f4957b2) destroys the wires of the nets
+that the check lists and routes them again from their stored guides, once;
+the check then runs again and must pass. Its steps were run by hand in
+the recipe's order on run ``full`` 16's stage database: the check wrote the
+net, the reroute routed it (4 violations in the first pass, none after),
+and the check then passed (``FLW-0108``). The recipe's last steps (the
+routed database kept as ``5_route_before_eco.odb``, the new one in its
+place, ``5_eco.done``) were also run by hand, and ``make signoff`` went on
+from finishing at 18:37.
+
+The sign-off command ran whole once on 8 threads: ``SIGNOFF OPEN``, 27
+passed; open: slack, clocks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sign-off figure
+     - Run ``full`` 14
+     - Run ``full`` 16
+   * - Setup, slow
+     - -0.568 ns, 90 endpoints, TNS -11.2 ns
+     - -0.567 ns, 91 endpoints, TNS -11.1 ns (``u_spi_pack/select_replay[34]`` into ``defer_start[3]``)
+   * - Removal, recovery
+     - removal -0.12 to -0.13 ns (``cal_len``)
+     - pass
+   * - Functional hold
+     - -0.0001 slow, -0.05 ns fast
+     - pass; worst +0.019 ns fast
+   * - Shift hold
+     - -1.17 ns slow (``rpl_clk`` output), -0.35 ns (FIFO synchronizer)
+     - pass; worst +0.013 ns fast
+   * - Slew, capacitance, antenna, routing, LVS, DRC, parasitics
+     - pass
+     - pass
+   * - Port-register skew, slow
+     - 1.09 ns clk_core, 0.93 clk_qtr, 2.55 clk_test
+     - 1.09, 0.93 and 2.54 ns
+   * - Clock slew, power, IR drop
+     - 88.5 ps; 167.0 mW; 0.143%
+     - 88.4 ps; 167.0 mW; 0.142%
+
+Project checks in the same ``make signoff``: utilization 52.75%, latency,
+four-state reset and scan shift pass; the clock report fails (insertion
+3.958, 3.814 and 3.488 ns slow; skew 2.545, 1.485 and 1.621 ns slow;
+crossing arrivals 1.879 ns slow and 0.799 ns fast, runs/crossings-r16.txt).
+``make views`` and ``make views-check`` on its final database pass: 443
+Liberty values a corner within 20 ps plus 1% of the block's own timing
+(worst -10.3 ps slow, -12.4 ps fast), both without the input driving
+cell, and both SDC views read clean.
+
+What is left: setup on the packer's select fan-out, which the stage no
+longer repairs, and the clock tree's budget and port registers, which the
+stage does not change. Both need a run from placement. The cause of the
+router's split of a stored non-default-rule wire is not known; the stage
+finds and routes such nets again.

@@ -10,40 +10,39 @@ is one flat level, `espinho`, in IHP SG13G2 at 166.67 MHz.
 
 ![Routed layout](doc/layout.png)
 
-The picture shows the final database of run `full` 14, the record of this
-revision (runs/full-14.rst): the front end and write scheduler west (blue),
-the buffer macros in two columns of four with their pin channels, the read
+The picture shows the final database of run `full` 16 (runs/full-15.rst),
+whose placement and routing are run `full` 14's but for the ECO stage's
+changes: the front end and write scheduler west (blue), the
+buffer macros in two columns of four with their pin channels, the read
 scheduler and encapsulator east (green) with the descriptor macro below the
 keep-out (red), the control units in the south strip (brown), and tree and
 repair buffers (purple). It is drawn by `make picture` from `6_final.odb`.
 
-**Status: not signed off.** Run `full` 14 took a clean checkout of commit
-b4a1666 with an empty home folder to the routed database in 1 h 40 min
-(10 threads); the same build was finished without the ECO stage at 2618290,
-whose flow files differ only in that stage, and the sign-off command ran
-once, whole, in both modes at every corner. It ended `SIGNOFF FAIL`: 25
-checks pass, among them routing, DRC, LVS, the bench, coverage, mutants,
-every gate-level run on both netlists, power, IR drop and the three goals.
-The antenna and electrical checks now find nothing (no antenna net, no slew
-or capacitance pin over the limits) and failed only because their pending
-rows had nothing left to cover; those rows are removed. Slack and clocks
-stand open on `signoff/pending`. Of the project's own checks, utilization
-(52.70%), latency, the four-state reset and the scan shift pass, and the
-clock report fails.
+**Status: not signed off.** Run `full` 16, the record of this revision,
+took run `full` 14's routed database (a clean checkout of b4a1666, routed
+with 10 threads; runs/full-14.rst) through the ECO stage of commit f4957b2,
+finished it and ran the sign-off command once, whole, in both modes at
+every corner. It ended `SIGNOFF OPEN`: 27 checks pass, among them routing,
+LVS, DRC, antenna, electrical, parasitics, the bench, coverage, mutants,
+every gate-level run on both netlists, power, IR drop and the three goals;
+slack and clocks stand open on `signoff/pending`. Every hold, removal and
+recovery check now passes in both modes at every corner; setup misses by
+0.567 ns at the slow corner on 91 packer endpoints, and the port registers
+spread more than the sign-off port-register skew allows. Of the project's
+own checks, utilization, latency, the four-state reset and the scan shift
+pass, and the clock report fails.
 
-Run `full` 14 differs from run `full` 13 in the flow's wire estimates: sign-off
-extracts the slow corner at 1.12 times the nominal capacitance and the fast
-corner at 0.88 times, and the flow now estimates each corner so, with values
-fitted again on run `full` 13's extraction. Setup at sign-off went from
--0.896 ns on 201 endpoints to -0.568 ns on 90 (TNS -43.8 to -11.2 ns),
-slew pins from 29 to none, capacitance pins from 4 to none, and the third
-antenna round left no net. The ECO stage now runs in one session; on run
-`full` 13's database it closed functional hold, removal, the forwarded
-clocks' shift hold and the antennas, but its detailed route routed every net
-again and lost 2.8 ns of setup on the packer, and on run `full` 14's
-database it stopped after an antenna round (DRT-0352), so it stays off.
-Release 1.0 (tag `v1.0`, commit a03636b) made no routed database; tag `v1.1`
-marks the records of run `full` 13.
+The ECO stage is on by default now. It routes only the nets that it
+changes (an incremental global route gives new guides to those alone), puts
+delay cells before the forwarded clock outputs, on the reset pins that miss
+removal and on the register pins that miss hold in the shift mode, repairs
+hold, and checks the result with a new extraction for open nets, which it
+routes again once. Its design and setup repair is off: in run `full` 15 it
+read -0.105 ns on estimates and -1.812 ns on the routed wires. The stage's
+route also broke an unchanged clock trunk net in both runs without a router
+violation; the open-net check found it, and in run `full` 16 the reroute
+closed it. Release 1.0 (tag `v1.0`, commit a03636b) made no routed
+database; tags `v1.1` and `v1.2` mark the records of runs `full` 13 and 14.
 
 The RTL was frozen at commit 57bc7c7, with the outline that its synthesis
 gives: die 3,851.04 x 2,577.96 um, 3:2 (doc/specification.rst, RTL freeze).
@@ -52,19 +51,18 @@ kept (flow/outline.py).
 
 Open items:
 
-- timing closure: setup -0.568 ns slow on the packer's start registers, fed
-  from `select_replay[34]`; removal -0.12 to -0.13 ns into
-  `u_cfg_regs/cal_len`; hold -0.05 ns fast from `scan_in[5]`; the `rpl_clk`
-  output hold in shift (-1.17 ns slow); shift hold -0.35 ns slow on the
-  FIFO Gray count into its synchronizer (`signoff/pending`, run `full` 14);
-- the ECO stage, which fixes the hold, removal and forwarded-clock classes,
-  must keep the stored wires of the nets it does not change, and stopped
-  once after an antenna round (runs/full-14.rst);
-- the clock tree misses its insertion and skew targets: 3.98 ns of insertion
-  and 2.56 ns of skew on clk_core at the slow corner, crossing arrivals up to
-  1.88 ns apart; the port registers spread more than the sign-off
-  port-register skew allows on clk_core and clk_qtr at the slow corner and
-  on clk_test in shift;
+- setup -0.567 ns slow on the packer's start registers, fed from
+  `select_replay[34]` (run `full` 16); the ECO stage's setup repair on
+  estimates made it worse (run `full` 15), so the fix belongs to placement
+  or the packer's select fan-out before routing;
+- the clock tree misses its insertion and skew targets: 3.96 ns of insertion
+  and 2.55 ns of skew on clk_core at the slow corner, crossing arrivals up to
+  1.88 ns apart (run `full` 16); the port
+  registers spread more than the sign-off port-register skew allows on
+  clk_core and clk_qtr at the slow corner and on clk_test in shift;
+- the ECO stage's detailed route split an unchanged non-default-rule trunk
+  net in runs `full` 15 and 16; the stage finds and reroutes such nets, but
+  the cause in the router is not known;
 - the input rate with traffic on one channel or four is well below
   9.95 Gb/s (2,176 and 7,725 Mb/s with the credit reset,
   doc/specification.rst, Throughput). The full-load rate reads 9,953 Mb/s
@@ -86,13 +84,14 @@ density).
 
 ## Targets and results
 
-Figures are those of run `full` 14 (commit b4a1666 to the routed database
-from a clean checkout, finished at 2618290 without the ECO stage, sign-off
-output `signoff-full`) unless a row names another run.
+Figures are those of run `full` 16 (run `full` 14's routed database from a
+clean checkout of b4a1666, through the ECO stage of commit f4957b2 and
+finished there, sign-off output `signoff-full`) unless a row names another
+run.
 
 | Target | Requirement | Measured | Source |
 |---|---|---|---|
-| Release run, `make signoff` from a clean checkout | `SIGNOFF PASS` | `SIGNOFF FAIL`: 25 checks pass; slack and clocks open; antenna and electrical fail only on pending rows with nothing left to cover (removed since); make's last line 6 passed, 2 failed (a first sign-off attempt had run out of memory) | run `full` 14 (runs/full-14.rst) |
+| Release run, `make signoff` from a clean checkout | `SIGNOFF PASS` | `SIGNOFF OPEN`: 27 checks pass; slack (setup only) and clocks open. The routed database is run `full` 14's, from a clean checkout of b4a1666; the ECO stage, finishing and sign-off ran on it at f4957b2 | run `full` 16 (runs/full-15.rst) |
 | Setup at global routing, after repair | within about 0.3 ns before detailed routing | -0.250 ns, hold +0.050 ns, both corners in one session, slow corner at 1.12 times the nominal wire capacitance (-2.080 ns before repair) | run `full` 14, global route stage log |
 | 1,518-byte frame on the mapper port | at most 192 cycles | 192 | run `full` 14, FIGURE frame_cycles |
 | SPI-4.2 input rate, frames of 256 bytes and up | at least 9,950 Mb/s | 9,953 with the credit reset (9,949 before it, run `full` 10) | run `full` 14, FIGURE input_mbps |
@@ -101,16 +100,16 @@ output `signoff-full`) unless a row names another run.
 | Buffer fill to encoded status | at most 3 clk_qtr cycles | 2 | `make latency` in run `full` 14 |
 | Divided clocks in fixed phase after reset | within 8 cycles | cycle 4 after the power-up reset and after each of 8 core resets, released at every divider count | scripts/fourstate.py on the final netlist of run `full` 14 |
 | Forwarded clocks in reset | no short pulse | shortest phase 12.00 ns over 856 phases | scripts/fourstate.py on the final netlist of run `full` 14 |
-| Setup and hold at sign-off | no negative slack | setup -0.568 ns slow (90 endpoints, TNS -11.2 ns), typical and fast pass; recovery passes; removal -0.12 to -0.13 ns; hold -0.0001 ns slow, -0.05 ns fast (`scan_in[5]`); functional output hold passes; shift output hold -1.17 ns on `rpl_clk`, shift hold -0.35 ns; shift setup passes | run `full` 14, sign-off slack check |
-| Setup at sign-off, earlier runs | no negative slack | run `full` 13: -0.896 ns slow on 201 endpoints; run `full` 12: -22.51 ns on detoured nets; run `full` 10 (no repair at global routing): -10.42 ns | runs/full-13.rst, runs/full-12.rst, runs/full-10.rst |
+| Setup and hold at sign-off | no negative slack | setup -0.567 ns slow (91 endpoints, TNS -11.1 ns), typical and fast pass; every hold, removal and recovery check passes in both modes at every corner (worst hold +0.013 ns, shift, fast); shift setup passes | run `full` 16, sign-off slack check |
+| Setup at sign-off, earlier runs | no negative slack | run `full` 15 (ECO with setup repair): -1.812 ns; run `full` 14 (no ECO): -0.568 ns, with removal -0.13 ns, shift output hold -1.17 ns and shift hold -0.35 ns; run `full` 13: -0.896 ns; run `full` 10: -10.42 ns | runs/full-15.rst, runs/full-14.rst, runs/full-13.rst, runs/full-10.rst |
 | clk_core setup at the slow corner after the tree | about -0.3 ns or better after placement | -0.445 ns (TNS -14.8 ns), placement estimates with the fitted wire values | `make slack` on the tree stage of variant g2, the same tree as run `full` 13 |
-| Slew, capacitance | Liberty and SDC limits | no pin over either limit at any corner (run `full` 13: 29 and 4) | run `full` 14, sign-off electrical check |
-| Antenna | no violation | none, after three repair rounds (631, 8 and 1 diodes) | run `full` 14, sign-off antenna check |
-| Insertion delay | 2.7 ns clk_core, 3.2 ns divided | 3.976, 3.820 and 3.491 ns slow; 1.821, 1.694 and 1.515 ns fast | run `full` 14, `make clocks` at b9cf144 |
-| Skew within a domain, crossing arrivals | 0.6 ns, 0.5 ns | 2.560 ns clk_core, 1.486 clk_half, 1.620 clk_qtr (slow); crossings 1.880 ns slow and 0.800 ns fast over 5,228 register pairs, 4,130 and 757 over 0.5 ns | run `full` 14, `make clocks` at b9cf144 (runs/crossings-r14.txt) |
-| Port register skew | 0.5 ns, 1.2 ns in shift | 1.09 ns clk_core, 0.93 ns clk_qtr (against 0.72), 2.55 ns clk_test, slow corner | run `full` 14, sign-off clocks check |
-| Clock slew | 150 ps | 88.5 ps at the typical corner | run `full` 14, sign-off clocks check |
-| Utilization, cells and macros over core | 52% +/- 3 | 52.70% after fill | run `full` 14, scripts/utilization.py |
+| Slew, capacitance | Liberty and SDC limits | no pin over either limit at any corner (run `full` 15, with setup repair in the ECO stage: 19 and 4) | run `full` 16, sign-off electrical check |
+| Antenna | no violation | none; the routing stage's three rounds (631, 8 and 1 diodes) and the ECO stage's one (1 diode) | run `full` 16, sign-off antenna check |
+| Insertion delay | 2.7 ns clk_core, 3.2 ns divided | 3.958, 3.814 and 3.488 ns slow; 1.809, 1.691 and 1.514 ns fast | run `full` 16, `make clocks` in `make signoff` |
+| Skew within a domain, crossing arrivals | 0.6 ns, 0.5 ns | 2.545 ns clk_core, 1.485 clk_half, 1.621 clk_qtr (slow); crossings 1.879 ns slow and 0.799 ns fast over 5,228 register pairs, 4,136 and 760 over 0.5 ns | run `full` 16, `make clocks` in `make signoff` (runs/crossings-r16.txt) |
+| Port register skew | 0.5 ns, 1.2 ns in shift | 1.09 ns clk_core, 0.93 ns clk_qtr (against 0.72), 2.54 ns clk_test, slow corner | run `full` 16, sign-off clocks check |
+| Clock slew | 150 ps | 88.4 ps at the typical corner | run `full` 16, sign-off clocks check |
+| Utilization, cells and macros over core | 52% +/- 3 | 52.75% after fill | run `full` 16, scripts/utilization.py |
 | Outline | 3:2, 52% utilization | frozen: die 3,851.04 x 2,577.96 um, core 3,821.28 x 2,547.72 um; the die-area goal passes | flow/outline.py; run `full` 13 |
 | Size | at most 180,000 cells, twice the frozen RTL's 89,166 logic cells (doc/specification.rst, Synthesized size) | 89,863 logic cells, 148,562 placed cells after fill; the size check passes | run `full` 13 |
 | Scan | 8 balanced chains | 8 of 2,958 or 2,959 flip-flops, 23,669 in all | run `full` 14, scripts/scan_shift.py |
@@ -121,11 +120,11 @@ output `signoff-full`) unless a row names another run.
 | Mutants | 85% of 30, 70% of 20 | 28 of 30 and 20 of 20; the survivors are a synchronizer stage without reset and the clock mux's test input | run `full` 13; CI |
 | Gate-level runs | every run on both netlists | 24 of 24: every run passes from every start on the synthesized and the final netlist | run `full` 14, sign-off gatesim check |
 | Global routing | no overflow | none on the first route (7 overflow iterations), none after the incremental route after repair | run `full` 13 |
-| Detailed routing | clean | no violation; antenna rounds of 631, 8 and 1 diodes; the routing check passes (0 opens, 0 shorts of 147,562 nets) | run `full` 14 |
-| Power | from the workload run | 167.0 mW over the workload run at the typical corner, 100% of 469,113 pins annotated from simulation | run `full` 14, sign-off power check |
-| Static IR drop | 3% per rail | 0.133% (1.60 mV) on VDD, 0.143% (1.72 mV) on VSS | run `full` 14, sign-off ir check |
-| Hand-off views | load and agree with the block's timing | LEF and Liberty load; 443 Liberty values a corner within 20 ps plus 1% of the block's STA (worst -10.3 ps slow, -12.4 ps fast); both SDC views read clean | `make views-check` on run `full` 13 |
-| DRC, LVS | clean | DRC: no marker from 590 rules of the main deck (extra rules and density rules left out); LVS clean: no open, short or port fault, 1,408,117 instances compared | run `full` 14 |
+| Detailed routing | clean | no violation; the routing check passes (no open, no short); the ECO stage's open-net check found one open trunk net after its route and routed it again | run `full` 16 |
+| Power | from the workload run | 167.0 mW over the workload run at the typical corner | run `full` 16, sign-off power check |
+| Static IR drop | 3% per rail | 0.142% (1.70 mV) | run `full` 16, sign-off ir check |
+| Hand-off views | load and agree with the block's timing | LEF and Liberty load; 443 Liberty values a corner within 20 ps plus 1% of the block's STA (worst -10.3 ps slow, -12.4 ps fast), the Liberty views and their reference both without the input driving cell; both SDC views read clean | `make views` and `make views-check` on run `full` 16's final database |
+| DRC, LVS | clean | DRC: no marker from the main deck (extra rules and density rules left out); LVS clean | run `full` 16 |
 
 ## Using the repository
 
@@ -138,12 +137,12 @@ checks, the reference model's self-test and vector check, and the flow from
 synthesis through global placement with the scan chains stitched, followed by
 checks of the placed database, the floorplan and scan check and an early
 sign-off run. The last line counts the steps passed and failed. It took
-about 9 min from a clean clone with an empty home folder (commit 1723b4e,
-4 passed, 0 failed), with the machine otherwise idle.
+about 11 min from a clean clone with an empty home folder (commit d1f5483,
+4 passed, 0 failed), beside a flow run on the same machine.
 
 | Target | What it does |
 |---|---|
-| `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make eco`, `make finish` | Flow stages, in `build/flow`; `make flow` runs them all, the ECO stage included. `make eco` repairs the routed database once, in one session (flow/eco.tcl), on wires extracted in a session of their own (flow/eco_rcx.tcl) and scaled per corner as sign-off scales them: delay cells before the forwarded clock outputs, on the reset pins that miss removal at the slow corner and on the register data pins that miss shift-mode hold (listed by flow/eco_shift.tcl), design, setup and hold repair, then an incremental global route of the changed nets, detailed routing, antenna rounds and fill |
+| `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make eco`, `make finish` | Flow stages, in `build/flow`; `make flow` runs them all, the ECO stage included. `make eco` repairs the routed database once, in one session (flow/eco.tcl), on wires extracted in a session of their own (flow/eco_rcx.tcl) and scaled per corner as sign-off scales them: delay cells before the forwarded clock outputs, on the reset pins that miss removal at the slow corner and on the register data pins that miss shift-mode hold (listed by flow/eco_shift.tcl), hold repair (design and setup repair with `ECO_REPAIR_SETUP=1`), then an incremental global route of the changed nets, detailed routing, antenna rounds and fill; a new extraction then looks for open nets (flow/eco_check.tcl), which flow/eco_reroute.tcl routes again once before the check must pass |
 | `make finish ECO=0`, `make signoff ECO=0` | Finish the routed database without the ECO stage |
 | Settings on the command line | `SKIP_INCREMENTAL_REPAIR=1` leaves out repair at global routing; `CALIBRATED_RC=0` has every stage estimate wires with the kit's values instead of those of flow/setrc.tcl; `CLOCK_TRUNK_STEP`, `USEFUL_SKEW=0`, `PORT_LEAVES=0` set the trunk's buffer step and leave out useful skew or the port leaves; `BALANCE_TREE=1` balances the clock subtrees after the tree (flow/balance_tree.tcl); `FINAL_SLEW_REPAIR=0` leaves out the design repair to a 1 ns slew in the last round of repair after the tree; `GRT_LAYER_ADJUSTMENTS` sets the global route stage's layer adjustments (empty keeps the floorplan's); `CTS_TREE_BUFFERS` names the buffers of the trees below the trunk's taps (empty leaves the choice to the tree tool) |
 | `scripts/compare_parasitics.py A.spef B.spef` | Two SPEF files of one netlist side by side, net by net (global routing writes its estimates as `5_1_grt_estimate_*.spef`) |
