@@ -91,15 +91,15 @@ run.
 
 | Target | Requirement | Measured | Source |
 |---|---|---|---|
-| Release run, `make signoff` from a clean checkout | `SIGNOFF PASS` | `SIGNOFF OPEN`: 27 checks pass; slack (setup only) and clocks open. The routed database is run `full` 14's, from a clean checkout of b4a1666; the ECO stage, finishing and sign-off ran on it at f4957b2 | run `full` 16 (runs/full-15.rst) |
+| Release run, `make signoff` from a clean checkout | `SIGNOFF PASS` | `SIGNOFF OPEN`: 27 checks pass; slack (setup only) and clocks open; make's last line 7 passed, 1 failed (the clock report). The routed database is run `full` 14's, from a clean checkout of b4a1666; the ECO stage, finishing and sign-off ran on it at f4957b2 | run `full` 16 (runs/full-15.rst) |
 | Setup at global routing, after repair | within about 0.3 ns before detailed routing | -0.250 ns, hold +0.050 ns, both corners in one session, slow corner at 1.12 times the nominal wire capacitance (-2.080 ns before repair) | run `full` 14, global route stage log |
-| 1,518-byte frame on the mapper port | at most 192 cycles | 192 | run `full` 14, FIGURE frame_cycles |
-| SPI-4.2 input rate, frames of 256 bytes and up | at least 9,950 Mb/s | 9,953 with the credit reset (9,949 before it, run `full` 10) | run `full` 14, FIGURE input_mbps |
+| 1,518-byte frame on the mapper port | at most 192 cycles | 192 | run `full` 16, FIGURE frame_cycles |
+| SPI-4.2 input rate, frames of 256 bytes and up | at least 9,950 Mb/s | 9,953 with the credit reset (9,949 before it, run `full` 10) | run `full` 16, FIGURE input_mbps |
 | Input rate, traffic on one channel and on four | at least 9,950 Mb/s | 2,176 and 7,725 Mb/s with the credit reset (2,157 and 7,322 before it): a channel gets MaxBurst1 blocks per round trip of a grant | runs `rate_one` and `rate_four` (runs/verification.rst), by hand |
-| Buffer read, core address to core data register | at most 6 core cycles | 4 | `make latency` in run `full` 14 |
-| Buffer fill to encoded status | at most 3 clk_qtr cycles | 2 | `make latency` in run `full` 14 |
-| Divided clocks in fixed phase after reset | within 8 cycles | cycle 4 after the power-up reset and after each of 8 core resets, released at every divider count | scripts/fourstate.py on the final netlist of run `full` 14 |
-| Forwarded clocks in reset | no short pulse | shortest phase 12.00 ns over 856 phases | scripts/fourstate.py on the final netlist of run `full` 14 |
+| Buffer read, core address to core data register | at most 6 core cycles | 4 | `make latency` in run `full` 16 |
+| Buffer fill to encoded status | at most 3 clk_qtr cycles | 2 | `make latency` in run `full` 16 |
+| Divided clocks in fixed phase after reset | within 8 cycles | cycle 4 after the power-up reset and after each of 8 core resets, released at every divider count | scripts/fourstate.py on the final netlist of run `full` 16 |
+| Forwarded clocks in reset | no short pulse | shortest phase 12.00 ns over 856 phases | scripts/fourstate.py on the final netlist of run `full` 16 |
 | Setup and hold at sign-off | no negative slack | setup -0.567 ns slow (91 endpoints, TNS -11.1 ns), typical and fast pass; every hold, removal and recovery check passes in both modes at every corner (worst hold +0.013 ns, shift, fast); shift setup passes | run `full` 16, sign-off slack check |
 | Setup at sign-off, earlier runs | no negative slack | run `full` 15 (ECO with setup repair): -1.812 ns; run `full` 14 (no ECO): -0.568 ns, with removal -0.13 ns, shift output hold -1.17 ns and shift hold -0.35 ns; run `full` 13: -0.896 ns; run `full` 10: -10.42 ns | runs/full-15.rst, runs/full-14.rst, runs/full-13.rst, runs/full-10.rst |
 | clk_core setup at the slow corner after the tree | about -0.3 ns or better after placement | -0.445 ns (TNS -14.8 ns), placement estimates with the fitted wire values | `make slack` on the tree stage of variant g2, the same tree as run `full` 13 |
@@ -112,13 +112,13 @@ run.
 | Utilization, cells and macros over core | 52% +/- 3 | 52.75% after fill | run `full` 16, scripts/utilization.py |
 | Outline | 3:2, 52% utilization | frozen: die 3,851.04 x 2,577.96 um, core 3,821.28 x 2,547.72 um; the die-area goal passes | flow/outline.py; run `full` 13 |
 | Size | at most 180,000 cells, twice the frozen RTL's 89,166 logic cells (doc/specification.rst, Synthesized size) | 89,863 logic cells, 148,562 placed cells after fill; the size check passes | run `full` 13 |
-| Scan | 8 balanced chains | 8 of 2,958 or 2,959 flip-flops, 23,669 in all | run `full` 14, scripts/scan_shift.py |
-| Scan shift | every chain intact | 8 of 8 after routing | run `full` 14, scripts/scan_shift.py on `6_final.odb` |
-| Port budgets and constraints | as specified | sdc, constrained and exceptions checks pass; early sign-off run passes | run `full` 14; CI |
-| Testbench | every run passes | 16 of 16 items, `credit_reset` among them | run `full` 14; CI |
+| Scan | 8 balanced chains | 8 of 2,958 or 2,959 flip-flops, 23,669 in all | run `full` 16, scripts/scan_shift.py |
+| Scan shift | every chain intact | 8 of 8 after routing | run `full` 16, scripts/scan_shift.py on `6_final.odb` |
+| Port budgets and constraints | as specified | sdc, constrained and exceptions checks pass; early sign-off run passes | run `full` 16; CI |
+| Testbench | every run passes | 16 of 16 items, `credit_reset` among them | run `full` 16; CI |
 | Coverage | 90% of lines and branches | 98.72% and 97.53% | run `full` 13; CI |
 | Mutants | 85% of 30, 70% of 20 | 28 of 30 and 20 of 20; the survivors are a synchronizer stage without reset and the clock mux's test input | run `full` 13; CI |
-| Gate-level runs | every run on both netlists | 24 of 24: every run passes from every start on the synthesized and the final netlist | run `full` 14, sign-off gatesim check |
+| Gate-level runs | every run on both netlists | 24 of 24: every run passes from every start on the synthesized and the final netlist | run `full` 16, sign-off gatesim check |
 | Global routing | no overflow | none on the first route (7 overflow iterations), none after the incremental route after repair | run `full` 13 |
 | Detailed routing | clean | no violation; the routing check passes (no open, no short); the ECO stage's open-net check found one open trunk net after its route and routed it again | run `full` 16 |
 | Power | from the workload run | 167.0 mW over the workload run at the typical corner | run `full` 16, sign-off power check |
