@@ -42,7 +42,8 @@ read -0.105 ns on estimates and -1.812 ns on the routed wires. The stage's
 route also broke an unchanged clock trunk net in both runs without a router
 violation; the open-net check found it, and in run `full` 16 the reroute
 closed it. Release 1.0 (tag `v1.0`, commit a03636b) made no routed
-database; tags `v1.1` and `v1.2` mark the records of runs `full` 13 and 14.
+database; tags `v1.1`, `v1.2` and `v1.3` mark the records of runs `full` 13,
+14 and 16.
 
 The RTL was frozen at commit 57bc7c7, with the outline that its synthesis
 gives: die 3,851.04 x 2,577.96 um, 3:2 (doc/specification.rst, RTL freeze).
