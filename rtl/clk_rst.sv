@@ -33,7 +33,8 @@ module clk_rst (
 
     // Stop the forwarded clocks, then reset the family
     // The latch gate closes only while clk_qtr is low, and the reset follows five
-    // cycles later, after the gate has seen at least one low phase.
+    // cycles later, after the gate has seen at least one low phase. The release
+    // needs no such delay and follows the synchronized request directly.
     // Keep the reset register active high so that a power-up value of zero
     // still gives core_rst_n a falling edge, which registers behind stopped
     // clocks need in simulation.
@@ -46,7 +47,7 @@ module clk_rst (
     end
 
     always_ff @(posedge clk_core) begin
-        core_reset <= core_request_n ? (core_reset & ~(&reset_delay)) : ~(|reset_delay);
+        core_reset <= ~core_request_n & ~(|reset_delay);
     end
 
     assign core_rst_n = ~core_reset;

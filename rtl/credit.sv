@@ -35,6 +35,7 @@ module credit #(
     localparam int QUEUE_ENTRIES = 512;
     localparam int PENDING_ENTRIES = 60;
     localparam int PACKER_RESERVE = 8;
+    localparam int POOL_RESERVE = 2 * PACKER_RESERVE + NUM_CHANNELS;
     localparam logic [2:0] DROP_TAIL = 3'd4;
 
     // Start a credit reset
@@ -74,10 +75,12 @@ module credit #(
     assign restart = credit_reset || restart_pending;
     assign hold = restart || framing_run;
 
-    // Keep dropping lanes past the run
+    // Mark the end of the lanes sent on old credit
     // Lanes take about 9 clk_core cycles from spi_data to the packer. The run
-    // ends 4 cycles after its last framing word starts, and the drop 5 cycles
-    // later still, so that lanes sent before that word are dropped.
+    // ends 4 cycles after its last framing word starts, and drop_hold 5 cycles
+    // later still, so that it covers the lanes sent before that word. The
+    // decoder takes those lanes and closes every open packet on the word
+    // after drop_hold falls.
     logic [2:0] drop_tail;
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -179,6 +182,28 @@ module credit #(
                         | ({7{pick_burst2}} & burst2)
                         | ({7{pick_burst1}} & burst1);
 
+    // Leave blocks of lanes sent on old credit uncharged
+    // A block reaches the count 3 cycles after its word passes the decoder's
+    // last stage, which reads drop_hold in the same cycle. The decoder's
+    // close on the word after drop_hold falls can add one block more, so the
+    // window is one cycle longer. The first lane sent on new credit is sampled
+    // one stat_clk cycle or more after the last framing word, 4 cycles after
+    // the window ends or later.
+    logic [3:0] free_delay;
+    logic       free;
+    logic [1:0] block_charged;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            free_delay <= 4'b1111;
+        end else begin
+            free_delay <= {free_delay[2:0], drop_hold};
+        end
+    end
+
+    assign free = hold || free_delay[2] || free_delay[3];
+    assign block_charged = block_valid & {2{!free}};
+
     // Per-address counts
     logic [6:0]           held [ADDRESSES];
     logic [ADDRESSES-1:0] first_lost;
@@ -200,8 +225,8 @@ module credit #(
         logic       hungry;
 
         // Charge arriving blocks
-        assign first_hit = block_valid[0] && block_index[4:0] == 5'(a);
-        assign second_hit = block_valid[1] && block_index[9:5] == 5'(a);
+        assign first_hit = block_charged[0] && block_index[4:0] == 5'(a);
+        assign second_hit = block_charged[1] && block_index[9:5] == 5'(a);
         assign held_zero = held[a] == 7'd0;
         assign held_one = held[a] == 7'd1;
         assign arrivals = {1'b0, first_hit} + {1'b0, second_hit};
@@ -259,12 +284,9 @@ module credit #(
     end
 
     // Report blocks without credit
-    // Blocks that reach the count through a credit reset came from lanes that
-    // the packer took before it, so they are not counted.
+    // Uncharged blocks are not counted.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            overrun_event <= 2'b00;
-        end else if (hold) begin
             overrun_event <= 2'b00;
         end else begin
             overrun_event <= {|second_lost, |first_lost};
@@ -323,8 +345,16 @@ module credit #(
     // Pool and headroom are 13-bit two's complement, because outstanding credit
     // can exceed a limit that was lowered while it was held. Credit held by the
     // source can arrive as one short packet a block, so the sum of held must
-    // also fit the free entries of both queues, less what the packer's
-    // pipeline may still hand over.
+    // also fit the free entries of both queues. Both terms lag held by the
+    // same number of registers, but a block leaves held 2 cycles before its
+    // descriptor reaches the pending queue, or up to 4 when the end comes in
+    // the next word, and up to 2 descriptors end in a cycle. The queue room
+    // keeps PACKER_RESERVE back for that. The pool keeps twice as much,
+    // because a pushed descriptor also leaves the pending count 2 cycles
+    // before the descriptor queue counts it, and one errored descriptor for
+    // each channel, which is owed outside every count until a sweep finds
+    // room in the pending queue; the sweep does not look at the descriptor
+    // queue. GRANT_LIMIT counts held alone and keeps nothing back.
     logic [12:0] pool;
     logic [12:0] queue_room;
     logic [12:0] pool_limit;
@@ -352,11 +382,11 @@ module credit #(
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            pool <= 13'(QUEUE_ENTRIES - PENDING_ENTRIES);
+            pool <= 13'(QUEUE_ENTRIES - PENDING_ENTRIES - POOL_RESERVE);
             queue_room <= 13'(PENDING_ENTRIES - PACKER_RESERVE);
             pool_limit <= 13'd64;
         end else begin
-            pool <= 13'(QUEUE_ENTRIES - PENDING_ENTRIES) - {3'd0, dq_count} + {6'd0, dq_free};
+            pool <= 13'(QUEUE_ENTRIES - PENDING_ENTRIES - POOL_RESERVE) - {3'd0, dq_count} + {6'd0, dq_free};
             queue_room <= ((dq_free < wq_free) ? {6'd0, dq_free} : {6'd0, wq_free}) - 13'(PACKER_RESERVE);
             pool_limit <= smallest;
         end

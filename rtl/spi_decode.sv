@@ -205,23 +205,48 @@ module spi_decode #(
     assign in_sync = sync_state;
 
     // Follow bursts and form lane records
+    // A control word with a DIP-4 error closes, as an abort, the burst that
+    // it ends, and the data lanes that its code covers in the same word are
+    // dropped; earlier words of that burst are in the packer already. Its
+    // other fields are not used. If data lanes follow it, they belong to a
+    // burst whose address is not known: the first of them becomes one close
+    // record, which closes every open packet, and they are dropped. If a
+    // control word follows, nothing else is in doubt.
     logic       burst_open;
     logic [7:0] burst_addr;
     logic       sop_pending;
+    logic       after_fault;
     logic       burst_open_next;
     logic [7:0] burst_addr_next;
     logic       sop_pending_next;
+    logic       after_fault_next;
     logic [7:0] kind_next;
     logic [31:0] addr_next;
     logic [3:0] sop_next;
     logic [7:0] eops_next;
     logic [2:0] bad_addresses_next;
+    logic [3:0] covered;
     logic       sync_fault;
+
+    always_comb begin
+        logic in_code;
+
+        in_code = 1'b0;
+        covered = '0;
+        for (int k = 0; k < 4; k++) begin
+            if (sync_class[k] == CLASS_CONTROL && sync_active[k]) begin
+                in_code = !sync_good[k];
+            end else if (sync_class[k] == CLASS_DATA) begin
+                covered[k] = in_code;
+            end
+        end
+    end
 
     always_comb begin
         logic        open;
         logic [7:0]  address;
         logic        pending;
+        logic        after;
         logic [15:4] word;
         logic        fault;
 
@@ -229,6 +254,7 @@ module spi_decode #(
         open = burst_open;
         address = burst_addr;
         pending = sop_pending;
+        after = after_fault;
         kind_next = '0;
         addr_next = '0;
         sop_next = '0;
@@ -236,15 +262,26 @@ module spi_decode #(
         bad_addresses_next = '0;
         for (int k = 3; k >= 0; k--) begin
             word = sync_data[16*k+4+:12];
-            if (sync_class[k] == CLASS_DATA && sync_active[k] && open) begin
+            if (sync_class[k] == CLASS_DATA && sync_active[k] && after) begin
+                kind_next[2*k+:2] = KIND_CLOSE;
+                after = 1'b0;
+            end else if (sync_class[k] == CLASS_DATA && sync_active[k] && open && !covered[k]) begin
                 kind_next[2*k+:2] = KIND_DATA;
                 addr_next[8*k+:8] = address;
                 sop_next[k] = pending;
                 pending = 1'b0;
             end else if (sync_class[k] == CLASS_CONTROL && sync_active[k] && !sync_good[k]) begin
                 fault = 1'b1;
+                if (open) begin
+                    kind_next[2*k+:2] = KIND_END;
+                    addr_next[8*k+:8] = address;
+                    eops_next[2*k+:2] = 2'b01;
+                end
                 open = 1'b0;
+                pending = 1'b0;
+                after = 1'b1;
             end else if (sync_class[k] == CLASS_CONTROL && sync_active[k]) begin
+                after = 1'b0;
                 if (open) begin
                     kind_next[2*k+:2] = KIND_END;
                     addr_next[8*k+:8] = address;
@@ -268,30 +305,38 @@ module spi_decode #(
         burst_open_next = open;
         burst_addr_next = address;
         sop_pending_next = pending;
+        after_fault_next = after;
     end
 
-    // Drop lanes through a credit reset
-    // A DIP-4 error in sync, a link reset or an out-of-sync decoder drops the
-    // whole word in this stage and every word after it. The credit unit takes
-    // the drop over two cycles later and holds it until the framing run has
-    // ended and the last lanes sent before it have passed. The first dropped
-    // word becomes one close record, which closes every open packet behind
-    // the lanes that are already in the packer.
-    logic loss_now;
+    // Drop lanes of a link reset or an out-of-sync decoder
+    // Such a decoder drops the whole word in this stage and every word after
+    // it, and a control word with a DIP-4 error starts a credit reset through
+    // lane_loss. The credit unit holds drop_hold from the start of a credit
+    // reset until the lanes sent before the end of its run have passed this
+    // stage; those lanes are taken, and the word after drop_hold falls is
+    // dropped. The first dropped word becomes one close record, which closes
+    // every open packet behind the lanes that are already in the packer: at
+    // the end of drop_hold, the packets that the source has dropped.
+    logic link_down;
+    logic drop_end;
     logic drop_now;
     logic dropping;
+    logic drop_hold_seen;
 
-    assign loss_now = sync_fault || link_rst || !sync_state;
-    assign drop_now = loss_now || lane_loss || drop_hold;
+    assign link_down = link_rst || !sync_state;
+    assign drop_end = drop_hold_seen && !drop_hold;
+    assign drop_now = link_down || drop_end;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             lane_loss <= 1'b1;
             dropping <= 1'b1;
+            drop_hold_seen <= 1'b1;
             sync_loss_event <= 1'b0;
         end else begin
-            lane_loss <= loss_now;
+            lane_loss <= sync_fault || link_down;
             dropping <= drop_now;
+            drop_hold_seen <= drop_hold;
             sync_loss_event <= sync_lost | link_close;
         end
     end
@@ -301,6 +346,7 @@ module spi_decode #(
             burst_open <= 1'b0;
             burst_addr <= '0;
             sop_pending <= 1'b0;
+            after_fault <= 1'b0;
             lane_kind <= '0;
             lane_addr <= '0;
             lane_sop <= '0;
@@ -309,6 +355,7 @@ module spi_decode #(
             burst_open <= 1'b0;
             burst_addr <= burst_addr_next;
             sop_pending <= 1'b0;
+            after_fault <= 1'b0;
             lane_kind <= dropping ? 8'd0 : {KIND_CLOSE, 6'd0};
             lane_addr <= '0;
             lane_sop <= '0;
@@ -317,6 +364,7 @@ module spi_decode #(
             burst_open <= burst_open_next;
             burst_addr <= burst_addr_next;
             sop_pending <= sop_pending_next;
+            after_fault <= after_fault_next;
             lane_kind <= kind_next;
             lane_addr <= addr_next;
             lane_sop <= sop_next;
