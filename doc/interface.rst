@@ -150,8 +150,9 @@ A control word (``spi_ctl`` bit set) has these fields:
      - 1: payload control, data follows. 0: idle or training control
    * - 14:13
      - EOPS
-     - End of the burst before this word: 00 no EOP, 01 EOP abort, 10 EOP with
-       2 valid bytes in the last data lane, 11 EOP with 1 valid byte
+     - End of the burst before this word: 00 no EOP, 01 EOP abort, the last
+       data lane counted as 2 bytes, 10 EOP with 2 valid bytes in the last data
+       lane, 11 EOP with 1 valid byte
    * - 12
      - SOP
      - The data after this word starts a packet
@@ -166,7 +167,8 @@ DIP-4
 ~~~~~
 
 The block checks DIP-4 on every control word that follows a data lane or
-another control word. The code covers every data lane since the previous
+another control word, and on the first control word after either reset, whose
+code covers no data lane. The code covers every data lane since the previous
 control word, then the control word itself with its DIP-4 field set to 1111.
 A 16-bit code starts at zero. For each word in turn, the code is rotated left
 by one bit and the word is XORed into it. The four check bits are then
@@ -182,19 +184,29 @@ Training
 A training control word is 0FFF and a training data word is F000, both with
 the lane's control flag as the pattern gives (control word flagged, data word
 not). Training words are dropped. A training data word does not enter the
-DIP-4 code. A training sequence ends an open burst like an idle control word
-without EOP.
+DIP-4 code. A training sequence follows an idle control word. A training
+control word right after data lanes is checked for DIP-4 like any control
+word.
 
 Synchronization
 ~~~~~~~~~~~~~~~
 
 The decoder starts out of sync after either reset. It goes in sync after 8
 consecutive control words with a correct DIP-4, and out of sync after 4
-consecutive control words with a DIP-4 error. Loss of sync, and a single
+consecutive control words with a DIP-4 error. It is in sync 5 or 6
+``clk_core`` cycles after the eighth good control word is sampled on
+``spi_data``, in a zero-delay simulation; a synchronizer can add one cycle in
+the silicon. Loss of sync, and a single
 control word with a DIP-4 error while the decoder is in sync, start a credit
-reset (section Credit reset), which drops the lanes and closes every open
-packet as errored. The other fields of a control word with a DIP-4 error are
-not used. A DIP-4 error while the decoder is out of sync is only counted.
+reset (section Credit reset). A DIP-4 error while the decoder is out of sync
+is only counted.
+
+The other fields of a control word with a DIP-4 error are not used. The word
+closes the packet of the burst that it ends as errored, and the data lanes
+that its code covers in the same ``spi_data`` word are dropped. If data lanes
+follow it, they belong to a burst whose address is not known: they are
+dropped up to the next control word, and every open packet is closed as
+errored. If a control word follows it, nothing else is closed.
 
 Packets
 ~~~~~~~
@@ -216,7 +228,8 @@ These cases close the packet of channel c as errored, which is not sent:
 
 Data lanes for a channel with no open packet (no SOP seen) are dropped. A
 payload control word whose address is N or more and not 255 starts a burst
-that is dropped, and the event is counted in ``BAD_ADDRESS``.
+that is dropped, and the event is counted in ``BAD_ADDRESS``. Their blocks are
+not counted in ``CREDIT_OVERRUN``.
 
 Buffering and the cut rule
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -282,13 +295,22 @@ therefore receives at most MaxBurst1 blocks per calendar slot of its own.
 
 The shared limit: the sum of ``held`` over every address stays within
 ``GRANT_LIMIT`` blocks (at most 64), within the free entries of the descriptor
-queue less the pending descriptors, and within the free entries of the write
-queue and of the pending-descriptor queue (60 each) less 8. Program
+queue less the pending descriptors and less 2 x 8 + N entries (32 at N = 16),
+and within the free entries of the write queue and of the pending-descriptor
+queue (60 each) less 8. The 8 entries cover descriptors and segments whose
+blocks have left ``held`` and that the packer has not yet handed over. The
+descriptor queue keeps twice that, for the descriptor that moves from the
+pending queue to the descriptor queue, and one errored descriptor for each
+channel, which waits in the packer until the pending queue has room. Program
 ``GRANT_LIMIT`` and MaxBurst1 so that N x MaxBurst1 + 1 is at most
 ``GRANT_LIMIT`` and at most 52; every channel and address 255 can then hold a
 full grant at once, and an idle channel never keeps an active one waiting. At
 N = 16 MaxBurst1 can be at most 3. With larger values the block stays safe,
-but a channel can wait until idle channels spend their credit.
+but a channel can wait until idle channels spend their credit. That wait lasts
+as long as the source keeps the credit, which can be for good, and it can hold
+off address 255 too, so that the register that caused it cannot be written
+back. A MaxBurst1 or MaxBurst2 above 52 never fits the limit and is never
+granted.
 
 Credit reset
 ~~~~~~~~~~~~
@@ -325,27 +347,31 @@ does the following:
 
 * ``held`` of every address is set to 0 and kept at 0 up to the first status
   word after the run. A grant whose status left before the credit reset is
-  cancelled, even if the credit unit has not applied it yet. A block that
-  reaches the credit count in this time came from a lane that the packer took
-  before the credit reset. It is not charged and not counted in
-  ``CREDIT_OVERRUN``.
+  cancelled, even if the credit unit has not applied it yet.
 * The first framing word of the run leaves ``stat_data`` at most one
   ``stat_clk`` cycle after the start, and no status word leaves in between.
   The run has 32 framing words. A second credit reset during the run starts
   the count of 32 again. In a zero-delay simulation, a credit reset that
   starts on a rising edge of ``stat_clk`` also sends framing on that edge, so
   the run has 33 words. It still ends on the same edge.
-* Every lane that has not reached the packer is dropped: the whole
-  ``spi_data`` word that holds a control word with a DIP-4 error, every word
-  in the input FIFO and the decoder, and every lane sampled on ``spi_data``
-  during the run. Every open packet is closed as errored. Bursts to addresses
-  that are not served are not counted in ``BAD_ADDRESS`` while lanes are
-  dropped.
-* The drop ends 9 ``clk_core`` cycles after the last framing word of the run
-  leaves. Lanes sampled on ``spi_data`` before that word leaves are dropped,
-  and lanes sampled one ``stat_clk`` cycle (24 ns) or more after it are taken.
-  For a lane sampled in between the outcome is free, because no compliant
-  source sends one.
+* Lanes that carry no error are taken, so a packet that the source ends
+  before it takes the third framing word is sent. Lanes are dropped only
+  while the decoder is out of sync, at a link reset (every word in the input
+  FIFO and the decoder), and after a control word with a DIP-4 error as
+  section Synchronization gives. Lanes sampled before that word are taken.
+  The first word that an out-of-sync decoder drops closes every open packet
+  as errored. Bursts to addresses that are not served are not counted in
+  ``BAD_ADDRESS`` while lanes are dropped.
+* Every packet that is still open 9 ``clk_core`` cycles after the last
+  framing word of the run leaves is closed as errored, because the source has
+  dropped it. The one ``spi_data`` word that the decoder takes at that point,
+  sampled less than one ``stat_clk`` cycle before the last framing word
+  leaves, is dropped, and a compliant source sends no data lane in it. Lanes
+  sampled one ``stat_clk`` cycle (24 ns) or more after that word are taken
+  and charged to the grants after the run. For a lane sampled in between the
+  outcome is free, because no compliant source sends one.
+* Blocks of lanes sampled before the last framing word leaves are not charged
+  and not counted in ``CREDIT_OVERRUN``.
 * ``CALENDAR``, ``CAL_LEN``, ``CAL_M``, ``MAXBURST1`` and ``MAXBURST2`` are
   copied into the active values that the status port, the credit unit and the
   cut rule use, on the ``clk_qtr`` edge that sends the first framing word of
@@ -362,19 +388,23 @@ A compliant source must do the following:
 
 * On the third framing word in a row, it discards its credit for every
   address, drops its open packets, loads its own calendar and MaxBurst values,
-  and sends its last data lane within 24 ``stat_clk`` cycles. Three framing
-  words in a row never occur in a running sequence.
+  and sends its last data lane within 24 ``stat_clk`` cycles. It ends no
+  dropped packet with EOPS 10 or 11: a burst in progress ends with EOPS 01 or
+  an idle control word. Three framing words in a row never occur in a running
+  sequence.
 * It sends a dropped packet again from its SOP. On address 255 it sends again
   only the commands whose replies have not arrived. Every command that
   reached the packer ahead of the credit reset is executed and replied, and
   the tags tell them apart.
-* After a pass with a DIP-2 error, it sends one control word with a wrong
-  DIP-4 (an idle control word will do). That word starts a credit reset, is
-  counted in ``DIP4_ERRORS`` and leaves the decoder in sync.
+* After a pass with a DIP-2 error, it sends one idle control word with a
+  wrong DIP-4, directly after another control word, so that the word closes
+  no packet. That word starts a credit reset, is counted in ``DIP4_ERRORS``
+  and leaves the decoder in sync.
 
 To change the calendar or the MaxBurst values, write the new values and then
 clear ``STAT_EN``, so that both sides take them at the same credit reset. Set
-``STAT_EN`` again when the source has taken its new values.
+``STAT_EN`` again when the source has taken its new values. Keep address 255
+in the calendar. Without it no command is granted until a core reset.
 
 FIFO status output
 ------------------
@@ -533,7 +563,8 @@ Every executed command gives one reply of two words on ``rpl_data``:
      - Read data. For a write, the register's value after the write, and 0
        for results 01 and 02
 
-The reply buffer holds 4 replies. A command waits in the command buffer until
+The reply buffer holds 4 replies. A reply keeps its place in the reply buffer
+until its second word is taken. A command waits in the command buffer until
 the reply buffer has room for its reply. Replies leave in command order.
 
 Registers
@@ -584,7 +615,8 @@ ignore writes. A write to a read-only register is executed and changes nothing.
      - ``GRANT_LIMIT``
      - RW
      - 64
-     - 6:0: shared limit in blocks, at most 64
+     - 6:0: shared limit in blocks, at most 64. With 0 nothing is granted,
+       address 255 neither, until a core reset
    * - 0x020
      - ``CAL_LEN``
      - RW
@@ -599,7 +631,8 @@ ignore writes. A write to a read-only register is executed and changes nothing.
      - ``CALENDAR[k]``
      - RW
      - k for k < N, 255 for k = N, else 0
-     - 7:0: port address of entry k, k from 0 to 63
+     - 7:0: port address of entry k, k from 0 to 63. Keep address 255 in the
+       calendar
    * - 0x200
      - ``DIP4_ERRORS``
      - RO
@@ -624,7 +657,8 @@ ignore writes. A write to a read-only register is executed and changes nothing.
      - ``ERRORED_PACKETS``
      - RO
      - 0
-     - 15:0: packets closed as errored for any other reason
+     - 15:0: packets closed as errored for any other reason, address 255
+       packets included
    * - 0x214
      - ``CREDIT_OVERRUN``
      - RO
@@ -641,8 +675,8 @@ ignore writes. A write to a read-only register is executed and changes nothing.
      - 0
      - 15:0: client frames started on the mapper port
 
-Counters wrap. Writes to registers other than these are answered with result
-02. A value outside a field's range is stored as written; the block then
+Counters wrap. A read or write of any other address, unaligned ones included,
+is answered with result 02 and data 0. A value outside a field's range is stored as written; the block then
 behaves as for the nearest value in range.
 
 Resets
@@ -757,22 +791,22 @@ Credit and status
      - A credit reset. ``held`` is 0 until the run ends, and the source
        discards its credit on the third framing word of the run.
    * - Blocks in data lanes that the decoder drops
-     - Lanes from a control word with a DIP-4 error, lanes while out of sync
-       and words still in the input FIFO at a link reset are dropped by a
-       credit reset and are not charged. ``held`` and the source's credit are
-       both cleared, so every address with room is granted again after the
-       run.
+     - Lanes covered by or following a control word with a DIP-4 error,
+       lanes while out of sync and words still in the input FIFO at a link
+       reset are dropped and are not charged. The credit reset clears
+       ``held`` and the source's credit, so every address with room is
+       granted again after the run.
    * - A credit reset while a grant's status has left and the grant is not
        yet applied, or in the ``clk_core`` cycle in which it is applied
      - The grant is cancelled and ``held`` stays 0. The source discards the
        grant on the third framing word.
    * - A second credit reset during a run
-     - ``held`` is cleared again, the count of 32 framing words starts again
-       and lanes are still dropped.
+     - ``held`` is cleared again and the count of 32 framing words starts
+       again. Open packets are closed at the end of the later run.
    * - A block that reaches the credit count between the start of a credit
        reset and the end of its run
      - It is not charged and not counted in ``CREDIT_OVERRUN``. It comes from
-       a lane that the packer took before the credit reset.
+       a lane sampled before the last framing word of the run.
 
 A new calendar or new MaxBurst values take effect on both sides at a credit
 reset, so you change them by writing the values and then clearing

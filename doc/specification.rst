@@ -541,10 +541,15 @@ in the port's lane order, a record to the packer:
 
 A record of kind 10 is given for every control word that ends a burst,
 including EOPS 00. Bursts to an address that is not served give no records.
-A DIP-4 error in sync, a link reset and an out-of-sync decoder each drop the
-whole word in the last decoder stage, together with every word after it while
-the credit unit holds the drop. The first dropped word becomes one record of
-kind 11.
+A link reset and an out-of-sync decoder drop the whole word in the last
+decoder stage, and every word after it while they last. So does the word in
+that stage on the cycle after the credit unit's ``drop_hold`` falls at the end
+of a credit reset. The first dropped word becomes one record of kind 11.
+
+A control word with a DIP-4 error in sync gives a record of kind 10 with EOPS
+01 if a burst is open, and the data lanes that its code covers in the same
+word give none. Data lanes after it, up to the next control word, give none
+either, and the first of them gives a record of kind 11 in its place.
 
 Packer
 ~~~~~~
@@ -640,10 +645,11 @@ The credit unit also runs the credit reset of the interface document. It
 registers the credit reset one cycle after the decoder reports a DIP-4 error
 in sync, a link reset or an out-of-sync state, or after it sees ``STAT_EN``
 fall. From then until the status source ends its framing run, every count is
-held at 0, grants are not applied and blocks are not reported as overruns.
-The decoder drops lanes on its own report for the first two cycles, and the
-credit unit keeps the drop for 5 cycles after the run, to cover the input
-latency. The request to the status source stays up until the source answers
+held at 0 and grants are not applied. The credit unit holds ``drop_hold``
+until 5 cycles after the run, to cover the input latency, and the decoder
+closes every open packet on the word after it falls. A block reaches the count
+3 cycles after its word leaves the decoder, so blocks are left uncharged, and
+are not reported as overruns, until 4 cycles after ``drop_hold`` falls. The request to the status source stays up until the source answers
 with a toggle that a run has started. A phase count cannot stand in for that
 answer, because a zero-delay simulation samples a ``clk_core`` register after
 a shared ``clk_qtr`` edge, and the silicon samples it before.
@@ -858,11 +864,11 @@ after a core reset. Lanes dropped after a DIP-4 error or while out of sync,
 and a status lost to a DIP-2 error, leave ``held`` too high in the same way.
 
 The block now follows the credit reset of the interface document (section
-Credit reset). Each of those events clears every ``held`` count, cancels grants
-not yet applied, closes every open packet and drops every lane short of the
-packer, and the status port sends a run of 32 framing words on which the
-source discards its own credit. The drop lasts until 9 ``clk_core`` cycles
-after the last framing word. Clearing ``STAT_EN`` is a credit reset too, and
+Credit reset). Each of those events clears every ``held`` count and cancels
+grants not yet applied, and the status port sends a run of 32 framing words
+on which the source discards its own credit and drops its open packets. Lanes
+without an error are taken through the run, and 9 ``clk_core`` cycles after
+its last framing word every packet still open is closed as errored. Clearing ``STAT_EN`` is a credit reset too, and
 is followed by passes with every channel Satisfied, so that address 255 can
 still take the command that sets it again. Writes to the calendar and MaxBurst
 registers take effect at the next credit reset, so that both sides of the link
