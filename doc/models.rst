@@ -174,6 +174,12 @@ calendar, MaxBurst registers or address 255, and it does not check the
 descriptor bound while the counts are cleared. The time bounds of the run
 and of the lane drop are modelled only as an order.
 
+The model drops every lane in flight at the credit reset. The block now takes
+the lanes without an error through the run and leaves their blocks uncharged
+until the end of the run, and closes the packets still open then. The model
+has not been changed to that rule and has not been run on it, because rumur is
+not installed on the machine of the later runs.
+
 Cycle model
 -----------
 
