@@ -26,7 +26,7 @@ module fourstate_tb;
     int          core_cycle = 0;
     bit          outputs_judged = 0;
     bit          pulses_judged = 0;
-    int          first_phase = -1;
+    int          first_lock = -1;
 
     always #(CORE_PERIOD / 2.0) clk_core = ~clk_core;
 
@@ -133,36 +133,46 @@ module fourstate_tb;
         rpl_edge = $realtime;
     end
 
-    // Follow the divided clocks after an internal reset release
+    // Follow the divided clocks after each release of rst_core_n
     // Both clocks change only on clk_core edges, so one sample in the middle
-    // of each core cycle gives their waveform. clk_qtr must read 1100 and
-    // clk_half 1010 from the cycle in which both rise, which is the phase.
-    task automatic check_divider(input string label);
-        bit [PHASE_WINDOW-1:0] half_wave;
-        bit [PHASE_WINDOW-1:0] qtr_wave;
-        int locked;
-        int start;
+    // of each core cycle gives their waveform. Edges are counted from the pin,
+    // and the lock edge is the first on which both rise from low together and
+    // after which clk_qtr reads 1100 and clk_half 1010 to the end of the window.
+    int          releases_measured = 0;
+    int          latest_lock = 0;
+    realtime     last_core_rise = 0.0;
 
-        @(posedge core_rst_n);
-        for (int cycle = 0; cycle < PHASE_WINDOW; cycle++) begin
-            logic [1:0] sample;
+    always @(posedge clk_core) last_core_rise = $realtime;
+
+    task automatic check_divider(input string label);
+        logic [PHASE_WINDOW:0] half_wave;
+        logic [PHASE_WINDOW:0] qtr_wave;
+        int locked;
+
+        // Keep the pin edge clear of clk_core edges
+        if ($realtime - last_core_rise < 0.5 || $realtime - last_core_rise > CORE_PERIOD - 0.5) begin
+            fail($sformatf("%s: rst_core_n rises within 0.5 ns of a clk_core edge", label));
+        end
+
+        half_wave[0] = clk_half;
+        qtr_wave[0] = clk_qtr;
+        for (int edge_number = 1; edge_number <= PHASE_WINDOW; edge_number++) begin
+            @(posedge clk_core);
             @(negedge clk_core);
-            sample = {clk_half, clk_qtr};
-            if ($isunknown(sample)) begin
-                half_wave[cycle] = 1'bx;
-                qtr_wave[cycle] = 1'bx;
-                if (cycle >= PHASE_LIMIT) fail($sformatf("%s: divided clock unknown %0d cycles after release", label, cycle + 1));
-            end else begin
-                half_wave[cycle] = clk_half;
-                qtr_wave[cycle] = clk_qtr;
+            half_wave[edge_number] = clk_half;
+            qtr_wave[edge_number] = clk_qtr;
+            if (edge_number > PHASE_LIMIT && $isunknown({clk_half, clk_qtr})) begin
+                fail($sformatf("%s: divided clock unknown after edge %0d from rst_core_n", label, edge_number));
             end
         end
 
+        // Find the lock edge
+        // At least two clk_qtr periods must follow it inside the window.
         locked = -1;
-        for (start = 0; start < PHASE_LIMIT && locked < 0; start++) begin
+        for (int start = 1; start <= PHASE_WINDOW - 8 && locked < 0; start++) begin
             bit steady;
-            steady = 1;
-            for (int cycle = start; cycle < PHASE_WINDOW; cycle++) begin
+            steady = half_wave[start - 1] === 1'b0 && qtr_wave[start - 1] === 1'b0;
+            for (int cycle = start; cycle <= PHASE_WINDOW; cycle++) begin
                 int step;
                 step = (cycle - start) % 4;
                 if (half_wave[cycle] !== (step == 0 || step == 2)) steady = 0;
@@ -171,12 +181,19 @@ module fourstate_tb;
             if (steady) locked = start;
         end
 
+        // Judge it against the limit
+        releases_measured++;
         if (locked < 0) begin
-            fail($sformatf("%s: divided clocks not in phase within %0d cycles", label, PHASE_LIMIT));
+            fail($sformatf("%s: divided clocks never in phase within %0d edges of rst_core_n", label, PHASE_WINDOW - 8));
         end else begin
-            $display("fourstate: %s: clk_half and clk_qtr rise together in cycle %0d after release", label, locked + 1);
-            if (first_phase < 0) first_phase = locked;
-            else if (locked != first_phase) fail($sformatf("%s: phase %0d differs from %0d", label, locked + 1, first_phase + 1));
+            $display("fourstate: %s: clk_half and clk_qtr rise together on clk_core edge %0d after rst_core_n rises",
+                     label, locked);
+            if (locked > latest_lock) latest_lock = locked;
+            if (locked > PHASE_LIMIT) begin
+                fail($sformatf("%s: divided clocks in phase on edge %0d, later than edge %0d", label, locked, PHASE_LIMIT));
+            end
+            if (first_lock < 0) first_lock = locked;
+            else if (locked != first_lock) fail($sformatf("%s: lock edge %0d differs from %0d", label, locked, first_lock));
         end
     endtask
 
@@ -280,7 +297,10 @@ module fourstate_tb;
         @(negedge clk_core);
         rst_core_n = 1'b1;
         rst_spi_n = 1'b1;
-        repeat (20) @(posedge clk_core);
+        fork
+            check_divider("power-up release 1");
+        join_none
+        repeat (56) @(posedge clk_core);
         @(negedge clk_core);
         if (!no_reset) begin
             rst_core_n = 1'b0;
@@ -295,7 +315,7 @@ module fourstate_tb;
         rst_spi_n = 1'b1;
         outputs_judged = 1;
         fork
-            check_divider("power-up reset");
+            check_divider("power-up release 2");
         join_none
         repeat (80) @(posedge clk_core);
         pulses_judged = 1;
@@ -323,6 +343,9 @@ module fourstate_tb;
         end
 
         // Judge coverage and totals
+        if (releases_measured != 10) fail($sformatf("divided clocks measured after %0d releases, wanted 10", releases_measured));
+        $display("fourstate: divided clocks in phase by clk_core edge %0d after rst_core_n rises, over %0d releases (limit %0d)",
+                 latest_lock, releases_measured, PHASE_LIMIT);
         if (core_assert_counts != 4'b1111) fail($sformatf("core reset asserted only at counts %b", core_assert_counts));
         if (spi_release_counts != 4'b1111) fail($sformatf("clk_spi reset released only at counts %b", spi_release_counts));
         $display("fourstate: core reset asserted at counts %b, clk_spi reset released at counts %b",
