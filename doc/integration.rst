@@ -238,8 +238,9 @@ Both resets are asynchronous at the pins and active low. Hold each for at least
 may be asserted alone, and each is released on its own.
 
 ``rst_core_n`` passes a two-stage synchronizer on ``clk_core``. The reset then
-proceeds in this order, counted in ``clk_core`` cycles from the cycle in which
-the synchronized request changes:
+proceeds in this order, counted in ``clk_core`` cycles from the edge on which
+the synchronized request changes. That is the second edge after the pin
+changes, or the third when the first stage resolves late.
 
 .. list-table::
    :header-rows: 1
@@ -251,26 +252,36 @@ the synchronized request changes:
      - The forwarded-clock enables fall. The latch gates close in the next low
        phase of ``clk_qtr``, so ``stat_clk`` and ``rpl_clk`` finish their high
        phase and stay low.
+     - The core reset register clears, and the ``clk_spi`` write side of the
+       input FIFO starts its own release.
+   * - 2
      -
+     - All four copies release in the same cycle, the divider starts from
+       count 0, and the forwarded-clock enables rise.
+   * - 4
+     -
+     - The divider steps to count 2, so ``clk_half`` and ``clk_qtr`` rise
+       together, and ``stat_clk`` and ``rpl_clk`` restart with a full high
+       phase.
    * - 6
-     - The core reset register sets.
-     - The core reset register clears.
+     - The core reset register sets and clears the ``clk_spi`` write side of
+       the input FIFO.
+     -
    * - 7
      - Four copies of it, for the front end, the back end, the control units
        and the divider, reset their logic. The divider resets synchronously
        to count 0 (``clk_half`` high, ``clk_qtr`` low), every other register
-       asynchronously. The ``clk_spi`` write side of the input FIFO is cleared
-       too.
-     - All four copies release in the same cycle, the divider starts, and the
-       forwarded-clock enables rise.
+       asynchronously.
+     -
 
 Outputs on the core clocks therefore change about 9 ``clk_core`` cycles after
-``rst_core_n`` falls, right after a ``clk_core`` edge, and release about 9
-cycles after it rises. A frame in progress on the mapper port is cut off
-there. After release both divided clocks run in
-fixed phase to ``clk_core`` within 8 cycles. Run ``full`` 10's synthesized
-netlist reached that phase in cycle 4 after every release (four-state reset
-simulation).
+``rst_core_n`` falls, right after a ``clk_core`` edge, and the logic is
+released on the fourth edge after it rises. A frame in progress on the mapper
+port is cut off there. The interface document (section Resets) gives the
+edge from which the divided clocks run in fixed phase to ``clk_core``. The
+synthesized netlist of the present RTL reached that phase on edge 6 after
+both power-up releases and after each of 8 core resets, asserted at every
+divider count, in the four-state reset simulation (``scripts/fourstate.py``).
 
 ``rst_spi_n`` clears the ``clk_spi`` write side of the input FIFO at once,
 through the clear of a two-stage synchronizer on ``clk_spi``, which releases

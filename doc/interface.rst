@@ -657,11 +657,17 @@ divider. The block first stops ``stat_clk`` and ``rpl_clk`` low at the end of a
 high phase, then resets the divider, so neither forwarded clock has a short
 pulse. While the core is in reset, ``map_valid`` and ``rpl_valid`` are low,
 ``map_ready`` and ``rpl_ready`` are ignored, every SPI-4.2 word is dropped, and
-``stat_clk`` and ``rpl_clk`` are stopped low. After release, both divided
-clocks run in fixed phase to ``clk_core`` within 8 cycles, the forwarded clocks
-start again, and the status port sends framing until the decoder is in sync,
-through the 32 words of the framing run after that, and through one whole
+``stat_clk`` and ``rpl_clk`` are stopped low. After release the forwarded
+clocks start again, and the status port sends framing until the decoder is in
+sync, through the 32 words of the framing run after that, and through one whole
 pass. Every stored packet and every credit count is lost.
+
+Counted in rising edges of ``clk_core`` after ``rst_core_n`` rises,
+``clk_half`` and ``clk_qtr`` first rise together on edge 6, or on edge 7 when
+the first synchronizer stage resolves late. From that edge on, ``clk_half``
+rises on every second ``clk_core`` edge and ``clk_qtr`` on every fourth, both
+high for half their period, until the next core reset. They must reach that
+phase by edge 8.
 
 ``rst_spi_n`` resets the write side of the input FIFO. Both its edges are
 synchronized into ``clk_core``, where it empties the read side of the FIFO and
@@ -674,7 +680,7 @@ decoder needs 8 good control words to go in sync, and the framing run lasts
 
 The words on ``spi_data`` in the first two ``clk_spi`` cycles after
 ``rst_spi_n`` rises are lost. After core reset the words are lost until two
-``clk_spi`` cycles after the internal reset ends, which is about 9 ``clk_core``
+``clk_spi`` cycles after the internal reset ends, which is about 5 ``clk_core``
 cycles after ``rst_core_n`` rises. Send idle or training words first. A
 transfer on the mapper port in the first cycle after core reset ends is a
 normal transfer.

@@ -476,8 +476,15 @@ core reset one cycle later, so the divider is reset synchronously and every
 other register of the ``clk_core``, ``clk_half`` and ``clk_qtr`` family
 asynchronously, and all are released in the same cycle. The three clocks are
 one synchronous family, so these resets, timed for recovery and removal against
-each clock, release the whole family in one known cycle. Release also follows
-five cycles after the request ends.
+each clock, release the whole family in one known cycle.
+
+Release needs no such delay. The divider restarts from count 0 with
+``clk_qtr`` low, so the gates open in a low phase and the forwarded clocks
+restart with a full high phase. The core reset clears on the first
+``clk_core`` edge after the synchronized request rises, the copies on the
+next, and the divider reaches count 2 two edges later, where both divided
+clocks rise together. The interface document gives the resulting count from
+``rst_core_n`` (section Resets).
 
 ``rst_spi_n`` and ``core_rst_n`` together clear the write side of the input
 FIFO through a synchronizer on ``clk_spi`` (asserted at once, released
