@@ -130,15 +130,16 @@ if {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) != ""} {
 # Check that a tree is built
 # Before clock tree synthesis the register clock pins hang on a few nets of
 # thousands of pins. A built tree leaves a few tens at most on each.
+set domains {clk_core clk_half clk_qtr clk_spi}
 set sinks {}
-foreach clock {clk_core clk_half clk_qtr} {
+foreach clock $domains {
   dict set sinks $clock [clock_sinks $clock]
   if {[llength [dict get $sinks $clock]] == 0} {
     finish 0 "no register is clocked by $clock"
   }
 }
 set net_pins {}
-foreach clock {clk_core clk_half clk_qtr} {
+foreach clock $domains {
   foreach pin [dict get $sinks $clock] {
     dict incr net_pins [get_full_name [get_nets -of_objects $pin]]
   }
@@ -157,10 +158,11 @@ if {$widest_count > $tree_fanout_limit} {
 }
 
 # Measure insertion delay and skew by domain
-# Arrivals are the late rising ones at this corner, from the clk_core port.
+# Arrivals are the late rising ones at this corner, from the clk_core port,
+# and for clk_spi from its own port. clk_spi has no insertion target.
 # The divider flip-flops are clocked at the root, outside the clk_core group.
 set misses {}
-foreach clock {clk_core clk_half clk_qtr} {
+foreach clock $domains {
   set latest -1e9
   set earliest 1e9
   set latest_pin ""
@@ -183,12 +185,18 @@ foreach clock {clk_core clk_half clk_qtr} {
     }
   }
   set skew [expr {$latest - $earliest}]
-  set limit [dict get $insertion_limit $clock]
-  say [format "%-8s %6d sinks, insertion %.3f ns (limit %.1f) at %s, skew %.3f ns (limit %.1f), earliest %s" \
-    $clock $count $latest $limit $latest_pin $skew $skew_limit $earliest_pin]
+  if {[dict exists $insertion_limit $clock]} {
+    set limit [dict get $insertion_limit $clock]
+    set limit_text [format "limit %.1f" $limit]
+  } else {
+    set limit ""
+    set limit_text "no limit"
+  }
+  say [format "%-8s %6d sinks, insertion %.3f ns (%s) at %s, skew %.3f ns (limit %.1f), earliest %s" \
+    $clock $count $latest $limit_text $latest_pin $skew $skew_limit $earliest_pin]
   puts "FIGURE insertion_${clock}_${corner}_ns [format %.3f $latest]"
   puts "FIGURE skew_${clock}_${corner}_ns [format %.3f $skew]"
-  if {$latest > $limit} {
+  if {$limit ne "" && $latest > $limit} {
     lappend misses "$clock insertion delay [format %.3f $latest] ns"
   }
   if {$skew > $skew_limit} {
