@@ -95,6 +95,17 @@ The specification's target is the latest arrival at any sink, 2.7 ns on
 corner after routing (``scripts/clock_report.tcl``); run ``full`` 12 read
 4.71, 3.67 and 3.35 ns. These misses are open in ``signoff/pending``.
 
+The clock report (``make clocks``) takes the late rising arrival at every
+sink, at the slow and the fast corner. ``clk_core``, ``clk_half`` and
+``clk_qtr`` count from the ``clk_core`` pin and ``clk_spi`` from its own pin.
+Each domain's latest arrival is judged against the specification's insertion
+target, and the spread from its earliest to its latest sink against the skew
+target within a domain. ``clk_spi`` has no insertion target, so its latest
+arrival is printed only.
+On the tree stage's database of commit 28ca6f6, with placement estimates,
+``clk_spi`` reached its 1,127 sinks by 2.24 ns at the slow corner and 0.97 ns
+at the fast one, with a skew of 0.83 ns slow, a miss, and 0.36 ns fast.
+
 .. note::
 
    The insertion delays of the delivered database come from the final
