@@ -420,9 +420,11 @@ for each status in turn it is rotated left by one bit and the status is XORed
 into it. The DIP-2 word sent is the code inverted.
 
 The port sends "11" for the run of every credit reset (section Credit reset)
-and for the first whole pass after core reset, so that nothing is granted
-before the source has seen a whole calendar. The decoder is out of sync after
-core reset, so that pass follows a run.
+and for the first pass after core reset, so that nothing is granted before the
+source has seen a whole calendar. The decoder is out of sync after core
+reset, so that pass follows a run: ``CAL_LEN`` x ``CAL_M`` + 1 framing words
+follow the 32 of the run. A credit reset before the first status starts the
+32 again, and the pass of framing after it.
 
 A status reflects a change of the channel's buffer fill within 3 ``stat_clk``
 cycles of the change, at the channel's next calendar slot after that.
@@ -693,8 +695,9 @@ pulse. While the core is in reset, ``map_valid`` and ``rpl_valid`` are low,
 ``map_ready`` and ``rpl_ready`` are ignored, every SPI-4.2 word is dropped, and
 ``stat_clk`` and ``rpl_clk`` are stopped low. After release the forwarded
 clocks start again, and the status port sends framing until the decoder is in
-sync, through the 32 words of the framing run after that, and through one whole
-pass. Every stored packet and every credit count is lost.
+sync, through the 32 words of the framing run after that, and through
+``CAL_LEN`` x ``CAL_M`` + 1 words more (section FIFO status output). Every
+stored packet and every credit count is lost.
 
 Counted in rising edges of ``clk_core`` after ``rst_core_n`` rises,
 ``clk_half`` and ``clk_qtr`` first rise together on edge 6, or on edge 7 when
@@ -713,9 +716,10 @@ decoder needs 8 good control words to go in sync, and the framing run lasts
 32 words more.
 
 The words on ``spi_data`` in the first two ``clk_spi`` cycles after
-``rst_spi_n`` rises are lost. After core reset the words are lost until two
-``clk_spi`` cycles after the internal reset ends, which is about 5 ``clk_core``
-cycles after ``rst_core_n`` rises. Send idle or training words first. A
+``rst_spi_n`` rises are lost. After core reset a word is taken when it is
+sampled on the third ``clk_spi`` edge after the third ``clk_core`` edge that
+follows the rise of ``rst_core_n``, or later. A synchronizer can add one cycle
+of either clock in the silicon. Send idle or training words first. A
 transfer on the mapper port in the first cycle after core reset ends is a
 normal transfer.
 
