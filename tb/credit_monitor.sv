@@ -42,6 +42,7 @@ module credit_monitor (
         case (kind)
             EVENT_DIP4: return "DIP-4 error";
             EVENT_LINK: return "link reset";
+            EVENT_DIP2: return "DIP-2 error";
             default: return "STAT_EN cleared";
         endcase
     endfunction

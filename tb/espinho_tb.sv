@@ -424,9 +424,11 @@ module espinho_tb;
                frames_started != frames_seen) begin
             @(posedge clk_core);
             if ($realtime - start > limit_ns) begin
-                fail($sformatf("%0d packets not sent, %0d frames missing, next expected on channel %0d",
+                fail($sformatf("%0d packets not sent, %0d frames missing, next expected on channel %0d%s",
                     queued_packets() + open_packets, expected_frames.size(),
-                    expected_frames.size() > 0 ? expected_frames[0].channel : -1));
+                    expected_frames.size() > 0 ? expected_frames[0].channel : -1,
+                    (expected_frames.size() > 0 && expected_frames[0].at_risk) ?
+                        $sformatf(" (packet %0d, which ended after a credit reset started and before the source's cut)", expected_frames[0].id) : ""));
             end
         end
         wait_ns(1000);
@@ -496,7 +498,7 @@ module espinho_tb;
         realtime start;
         runs_before = runs_seen;
         queue_write(REG_CONTROL, {fcs_enabled, 1'b0});
-        note_event(EVENT_STAT_EN, lanes_driven - DROP_WINDOW_LANES, 64'h7FFF_FFFF_FFFF_FFFF, $realtime, $realtime + 1.0e6);
+        note_event(EVENT_STAT_EN, $realtime, $realtime + 1.0e6);
         stat_en_off = 1;
         idle_passes = 0;
         send_commands();
@@ -893,7 +895,7 @@ module espinho_tb;
     // Assert rst_spi_n as a credit reset event. Lanes from the one on the wire now are lost, and
     // the FIFO and decoder may still hold the lanes ahead of it.
     task automatic assert_link_reset();
-        note_event(EVENT_LINK, lanes_driven - DROP_WINDOW_LANES, lanes_driven, $realtime, $realtime + 8.0 * period_ns);
+        note_event(EVENT_LINK, $realtime, $realtime + 8.0 * period_ns);
         link_reset_active = 1;
         reset_garbage = 1;
         rst_spi_n = 1'b0;
@@ -1046,8 +1048,7 @@ module espinho_tb;
         corrupt_requests = 1;
         while (corrupt_requests > 0) @(posedge clk_spi);
         expected_dip4 += 1;
-        expected_errored += open_count;
-        note($sformatf("errors: %0d packets closed", open_count));
+        note($sformatf("errors: %0d packets left open", open_count));
         source_hold = 0;
         drain();
         check_counters();
@@ -1099,11 +1100,10 @@ module espinho_tb;
         corrupt_requests = 1;
         while (corrupt_requests > 0) @(posedge clk_spi);
         expected_dip4 += 1;
-        expected_errored += open_count;
         source_hold = 0;
 
         // Every segment of the closed packets must come free, or the regions cannot take 1936 bytes
-        note($sformatf("errors: %0d packets closed, 1936 bytes on every channel", open_count));
+        note($sformatf("errors: %0d packets left open, 1936 bytes on every channel", open_count));
         for (int channel = 0; channel < CHANNELS; channel++) void'(add_packet(channel, 1936));
         drain(60000);
         check_counters();
@@ -1213,8 +1213,7 @@ module espinho_tb;
         train_request = 1;
         expected_dip4 += corrupted_words;
         expected_sync_losses += 1;
-        expected_errored += open_count;
-        note($sformatf("errors: %0d control words with DIP-4 errors, training", corrupted_words));
+        note($sformatf("errors: %0d control words with DIP-4 errors, training, %0d packets left open", corrupted_words, open_count));
         wait_link();
         status_loss_allowed = 0;
         source_hold = 0;
@@ -1428,7 +1427,7 @@ module espinho_tb;
     endtask
 
     // DIP-4 errors in mid-traffic, with the source's lanes queued up to 72 words ahead, so that
-    // its last lanes reach spi_data about 20 stat_clk cycles after the third framing word
+    // bursts planned after the error still leave ahead of the source's cut
     task automatic credit_reset_dip4();
         note("credit reset: DIP-4 errors in mid-traffic, source lanes queued 72 words ahead");
         auto_min_length = 64;
@@ -1452,8 +1451,8 @@ module espinho_tb;
         check_counters();
     endtask
 
-    // A packet sent with no credit into the run of framing must be dropped: it must not leave
-    // on the mapper port or count in CREDIT_OVERRUN
+    // A packet sent with no credit into the run of framing is taken and sent, but its blocks are
+    // not charged, so it adds nothing to CREDIT_OVERRUN and its channel is granted after the run
     task automatic credit_reset_probe();
         int offsets[3] = '{4, 16, 28};
         foreach (offsets[round]) begin

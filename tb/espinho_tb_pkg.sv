@@ -31,8 +31,9 @@ package espinho_tb_pkg;
     localparam int EVENT_DIP4 = 0;
     localparam int EVENT_LINK = 1;
     localparam int EVENT_STAT_EN = 2;
+    localparam int EVENT_DIP2 = 3;
 
-    // Lanes ahead of an event that the block may still drop, beyond the input FIFO and decoder
+    // Lanes ahead of a link reset that the block may still drop, in the input FIFO and decoder
     localparam int DROP_WINDOW_LANES = 96;
 
     typedef struct packed {
@@ -56,6 +57,7 @@ package espinho_tb_pkg;
         bit     may_cut;
         bit     may_lose;
         bit     flood;
+        bit     at_risk;
     } frame_t;
 
     typedef struct packed {
@@ -156,12 +158,12 @@ package espinho_tb_pkg;
     realtime event_earliest = 0.0;
     realtime event_latest = 0.0;
     realtime event_last_earliest = 0.0;
-    longint  event_lane = -1;
-    longint  event_lane_low = -1;
     int      events_total = 0;
     int      source_resets = 0;
     int      reset_must_close = 0;
     int      reset_may_close = 0;
+    int      packets_lost = 0;
+    int      ended_before_cut = 0;
     int      resent_packets = 0;
     int      resent_commands = 0;
     int      lookahead_words = 0;
@@ -186,6 +188,9 @@ package espinho_tb_pkg;
     longint  wait_cycles = 0;
     longint  window_cycles = 0;
     bit      window_open = 0;
+    longint  full_window_cycles = 0;
+    longint  full_cycles = 0;
+    bit      full_window_open = 0;
     bit      wait_notes = 1;
     longint  lanes_driven = 0;
 
@@ -301,11 +306,8 @@ package espinho_tb_pkg;
         max_burst2 = max_burst2_next;
     endfunction
 
-    // Report an event that starts a credit reset in the block between earliest and latest. Lanes
-    // from lane_edge on are dropped, and lanes from lane_low on may be.
-    function automatic void note_event(int kind, longint lane_low, longint lane_edge, realtime earliest, realtime latest);
-        if (events_pending == 0 || lane_edge < event_lane) event_lane = lane_edge;
-        if (events_pending == 0 || lane_low < event_lane_low) event_lane_low = lane_low;
+    // Report an event that starts a credit reset in the block between earliest and latest
+    function automatic void note_event(int kind, realtime earliest, realtime latest);
         if (events_pending == 0) begin
             event_kind = kind;
             event_earliest = earliest;

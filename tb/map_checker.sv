@@ -137,6 +137,7 @@ module map_checker (
             if (later < 0) found = "no such packet is expected";
             else found = $sformatf("it matches packet %0d, %0d places later, whose EOP was %0d lanes after the expected one",
                 expected_frames[later].id, later + 1, expected_frames[later].lane - frame.lane);
+            if (frame.at_risk) found = {found, "; the expected packet ended after a credit reset started and before the source's cut"};
             fail($sformatf("frame on channel %0d of %0d bytes, expected packet %0d on channel %0d of %0d bytes; %s",
                 cid, payload_length, frame.id, frame.channel, frame.length, found));
         end

@@ -26,9 +26,31 @@ module spi_source (
         int      history_start;
     } ended_t;
 
-    // Lanes waiting to go out: bit 18 marks a control word with a wrong DIP-4 on purpose,
-    // bit 17 a wait for credit, bit 16 a control word
-    logic [18:0] lanes[$];
+    // Why a control word carries a wrong DIP-4, or that it ends a burst at a credit reset
+    localparam int ORIGIN_NONE = 0;
+    localparam int ORIGIN_CORRUPT = 1;
+    localparam int ORIGIN_REQUEST = 2;
+    localparam int ORIGIN_STRAY = 3;
+    localparam int ORIGIN_RECOVERY = 4;
+    localparam int ORIGIN_CUT = 5;
+
+    // One lane waiting to go out, with the packet it belongs to and the DIP-4 code after it
+    typedef struct packed {
+        int          packet;
+        logic [15:0] code;
+        logic [2:0]  origin;
+        bit          wrong;
+        bit          waiting;
+        bit          control;
+        logic [15:0] word;
+    } lane_t;
+
+    typedef struct {
+        int      id;
+        realtime time_ns;
+    } delivered_t;
+
+    lane_t       lanes[$];
     bit          dip_wrong_next = 0;
     logic [15:0] dip_code = 16'h0000;
     logic [1:0]  pending_eops = 2'b00;
@@ -50,8 +72,40 @@ module spi_source (
 
     grant_t      grants[$];
 
-    // Packets whose EOP was planned, kept until no credit reset can lose them
+    // Packets whose EOP is planned and not yet driven
     ended_t      ended[$];
+
+    // The burst on the wire as the source sent it
+    bit          wire_burst = 0;
+    int          wire_packet = 0;
+    int          wire_lanes = 0;
+    bit          wire_control = 1;
+    logic [15:0] wire_code = 16'h0000;
+    bit          dip2_recovery = 0;
+
+    // The block's view of the driven lanes: sync, the burst in the decoder and the packet open
+    // on each address
+    packet_t     packet_info[int];
+    longint      sop_lanes[int];
+    bit          model_sync = 0;
+    int          good_run = 0;
+    int          bad_run = 0;
+    bit          model_idle = 1;
+    bit          after_fault = 0;
+    bit          model_down = 0;
+    bit          burst_open = 0;
+    int          burst_index = 0;
+    int          burst_packet = 0;
+    bit          burst_sop = 0;
+    int          burst_lanes = 0;
+    int          dut_open[QUEUES];
+    int          dut_lanes[QUEUES];
+    realtime     dut_open_time[QUEUES];
+    delivered_t  delivered[$];
+    realtime     packet_lane_time = -1.0e9;
+    longint      fault_lane = -1;
+    string       fault_name = "";
+    realtime     run_first_time = 0.0;
 
     // Bytes of every address 255 packet sent, and commands to send again after a credit reset
     byte unsigned config_history[$];
@@ -97,48 +151,68 @@ module spi_source (
             last_pending[index] = 0;
             status_seen[index] = 0;
             burst_seen[index] = 0;
+            dut_open[index] = 0;
+            dut_lanes[index] = 0;
         end
         for (int channel = 0; channel < CHANNELS; channel++) stuck_since_time[channel] = -1.0;
     end
 
+    function automatic void push_lane(logic [15:0] word, bit control, int packet, int origin = ORIGIN_NONE,
+                                      bit wrong = 0, bit waiting = 0);
+        lane_t entry;
+        entry.packet = packet;
+        entry.code = dip_code;
+        entry.origin = origin[2:0];
+        entry.wrong = wrong;
+        entry.waiting = waiting;
+        entry.control = control;
+        entry.word = word;
+        lanes.push_back(entry);
+        lane_count++;
+    endfunction
+
     // Queue one control word with its DIP-4
-    function automatic void push_control(logic [15:0] word, bit corrupt, bit waiting);
+    function automatic void push_control(logic [15:0] word, int origin, bit waiting, int packet = 0);
         logic [15:0] code;
-        bit wrong;
-        if (corrupt_controls > 0) begin
+        bit corrupt;
+        corrupt = origin == ORIGIN_REQUEST || origin == ORIGIN_RECOVERY;
+        if (corrupt_controls > 0 && !corrupt) begin
             corrupt = 1;
+            origin = ORIGIN_CORRUPT;
             corrupt_controls--;
         end
         code = dip4_step(dip_code, {word[15:4], 4'hF});
         word[3:0] = dip4_fold(code);
         if (corrupt) word[3:0] = ~word[3:0];
-        wrong = corrupt || dip_wrong_next;
-        dip_wrong_next = 0;
-        lanes.push_back({wrong, waiting, 1'b1, word});
+        if (dip_wrong_next && !corrupt) origin = ORIGIN_STRAY;
         dip_code = 16'h0000;
+        push_lane(word, 1, packet, origin, corrupt || dip_wrong_next, waiting);
+        dip_wrong_next = 0;
         last_was_control = 1;
-        lane_count++;
     endfunction
 
-    function automatic void push_data(logic [15:0] word);
-        lanes.push_back({3'b000, word});
+    function automatic void push_data(logic [15:0] word, int packet = 0);
         dip_code = dip4_step(dip_code, word);
+        push_lane(word, 0, packet);
         last_was_control = 0;
-        lane_count++;
     endfunction
 
-    function automatic void push_idle(bit waiting);
-        bit corrupt;
-        corrupt = 0;
+    function automatic void push_idle(bit waiting, int origin = ORIGIN_NONE);
         if (corrupt_requests > 0 && last_was_control && pending_eops == 2'b00 &&
             (corrupt_lane < 0 || lanes.size() % 4 == corrupt_lane)) begin
             corrupt_lane = -1;
-            corrupt = 1;
+            origin = ORIGIN_REQUEST;
             corrupt_requests--;
-            corrupted_words++;
         end
-        push_control({1'b0, pending_eops, 13'h0000}, corrupt, waiting);
+        push_control({1'b0, pending_eops, 13'h0000}, origin, waiting);
         pending_eops = 2'b00;
+    endfunction
+
+    // Answer a pass with a DIP-2 error: one idle control word with a wrong DIP-4, directly after
+    // another control word, so that it ends no burst and no data lane follows it
+    function automatic void push_recovery();
+        if (!last_was_control) push_idle(0);
+        push_control(16'h0000, ORIGIN_RECOVERY, 0);
     endfunction
 
     // Queue data lanes between idle control words, outside any burst
@@ -149,8 +223,7 @@ module spi_source (
             if (covered) begin
                 push_data(16'h1234);
             end else begin
-                lanes.push_back({3'b000, 16'h1234});
-                lane_count++;
+                push_lane(16'h1234, 0, 0);
                 last_was_control = 0;
                 dip_wrong_next = 1;
             end
@@ -163,11 +236,8 @@ module spi_source (
     function automatic void push_training();
         push_idle(0);
         for (int repeat_index = 0; repeat_index < 2; repeat_index++) begin
-            for (int lane = 0; lane < 10; lane++) push_control(16'h0FFF, 0, 0);
-            for (int lane = 0; lane < 10; lane++) begin
-                lanes.push_back({3'b000, 16'hF000});
-                lane_count++;
-            end
+            for (int lane = 0; lane < 10; lane++) push_control(16'h0FFF, ORIGIN_NONE, 0);
+            for (int lane = 0; lane < 10; lane++) push_lane(16'hF000, 0, 0);
         end
         last_was_control = 1;
     endfunction
@@ -284,6 +354,8 @@ module spi_source (
             sent_bytes[index] = 0;
             last_sop[index] = lane_count;
             open_packets++;
+            packet_info[current[index].id] = current[index];
+            sop_lanes[current[index].id] = lane_count;
         end
         packet = current[index];
         blocks = blocks_left(index);
@@ -307,7 +379,7 @@ module spi_source (
         end
         burst_first_lane[index] = lane_count;
         first_pending[index] = 1;
-        push_control({1'b1, pending_eops, start, packet.address[7:0], 4'h0}, 0, 0);
+        push_control({1'b1, pending_eops, start, packet.address[7:0], 4'h0}, ORIGIN_NONE, 0, packet.id);
         pending_eops = 2'b00;
         for (int position = 0; position < burst_bytes; position += 2) begin
             logic [7:0] first;
@@ -319,7 +391,7 @@ module spi_source (
                 second = (index == CONFIG_INDEX) ? config_history[config_open_start + sent_bytes[index] + position + 1] :
                     payload_byte(packet.id, sent_bytes[index] + position + 1);
             end
-            push_data({first, second});
+            push_data({first, second}, packet.id);
         end
         burst_last_lane[index] = lane_count - 1;
         burst_blocks[index] = (burst_bytes + 15) / 16;
@@ -332,7 +404,7 @@ module spi_source (
         open_packets--;
         packets_sent++;
         completed[index]++;
-        if (index <= CONFIG_INDEX && packet.kind != KIND_PROBE) begin
+        if (index <= CONFIG_INDEX) begin
             ended_t record;
             record.packet = packet;
             record.sop_lane = last_sop[index];
@@ -350,7 +422,7 @@ module spi_source (
             pending_eops = (burst_bytes % 2 == 1) ? 2'b11 : 2'b10;
         end
         if ((packet.kind == KIND_NORMAL || packet.kind == KIND_OVERSIZE || packet.kind == KIND_EXCESS ||
-             packet.kind == KIND_FLOOD) && index < CHANNELS) begin
+             packet.kind == KIND_FLOOD || packet.kind == KIND_PROBE) && index < CHANNELS) begin
             frame_t frame;
             frame.id = packet.id;
             frame.channel = index;
@@ -362,6 +434,7 @@ module spi_source (
             frame.descriptors = closes_since_frame;
             closes_since_frame = 0;
             frame.flood = (packet.kind == KIND_FLOOD);
+            frame.at_risk = 0;
             expected_frames.push_back(frame);
         end
     endfunction
@@ -374,6 +447,11 @@ module spi_source (
             if (train_request) begin
                 train_request = 0;
                 push_training();
+                continue;
+            end
+            if (dip2_recovery) begin
+                dip2_recovery = 0;
+                push_recovery();
                 continue;
             end
             if (stray_request != 0) begin
@@ -477,11 +555,13 @@ module spi_source (
         logic [3:0]  control;
         bit          waiting;
         longint      first_lane;
+        lane_t       word_lanes[4];
         spi_cycle++;
 
         // Lose the lanes on the wire while a reset holds the block
         if (core_reset_active || link_reset_active) begin
-            lanes.delete();
+            if (core_reset_active) ended.delete();
+            truncate_lanes();
             for (int index = 0; index < QUEUES; index++) begin
                 first_pending[index] = 0;
                 last_pending[index] = 0;
@@ -489,16 +569,21 @@ module spi_source (
                 burst_seen[index] = 0;
             end
             dip_code = 16'h0000;
-            dip_wrong_next = 0;
             pending_eops = 2'b00;
             last_was_control = 1;
+            wire_burst = 0;
+            wire_control = 1;
+            wire_code = 16'h0000;
             train_request = 1;
+            if (core_reset_active) clear_model();
+            else if (!model_down) take_link_reset();
+        end else begin
+            model_down = 0;
         end
 
         // Forget every packet and credit in core reset
         if (core_reset_active) begin
             grants.delete();
-            ended.delete();
             for (int index = 0; index < QUEUES; index++) begin
                 if (is_open[index]) open_packets--;
                 is_open[index] = 0;
@@ -514,6 +599,7 @@ module spi_source (
             in_frame = 0;
             framing_run = 0;
             dip2_hold = 0;
+            dip2_recovery = 0;
         end
         if (abandon_request) begin
             abandon_request = 0;
@@ -525,26 +611,26 @@ module spi_source (
         end
         apply_grants();
         plan();
-        dut_open_packets = 0;
-        for (int index = 0; index < CHANNELS; index++) dut_open_packets += (is_open[index] || restart_open[index]) ? 1 : 0;
         waiting = 0;
         first_lane = lane_count - lanes.size();
         for (int lane = 0; lane < 4; lane++) begin
-            logic [18:0] entry;
-            entry = lanes[0];
-            lanes.delete(0);
-            data[63 - 16 * lane -: 16] = entry[15:0];
-            control[3 - lane] = entry[16];
-            if (entry[17]) waiting = 1;
+            word_lanes[lane] = lanes.pop_front();
+            data[63 - 16 * lane -: 16] = word_lanes[lane].word;
+            control[3 - lane] = word_lanes[lane].control;
+            if (word_lanes[lane].waiting) waiting = 1;
 
             // Report a wrong DIP-4 sent on purpose. The block sees it after the FIFO and decoder,
             // within the 9 clk_core cycles that cover the input latency.
-            if (entry[18] && !core_reset_active && !link_reset_active) begin
-                note_event(EVENT_DIP4, first_lane + lane - DROP_WINDOW_LANES, first_lane + lane + 1,
+            if (word_lanes[lane].wrong && !core_reset_active && !link_reset_active) begin
+                note_event(word_lanes[lane].origin == ORIGIN_RECOVERY ? EVENT_DIP2 : EVENT_DIP4,
                     $realtime + 1.0 * spi_period_ns, $realtime + 1.0 * spi_period_ns + 10.0 * core_period_ns);
+                if (word_lanes[lane].origin == ORIGIN_REQUEST) corrupted_words++;
             end
         end
         lanes_driven = first_lane + 4;
+        if (!core_reset_active && !link_reset_active) follow_word(word_lanes, first_lane);
+        dut_open_packets = 0;
+        for (int index = 0; index < CHANNELS; index++) dut_open_packets += (dut_open[index] != 0) ? 1 : 0;
         if (control == 4'hF && !data[63] && !data[47] && !data[31] && !data[15]) quiet_cycles++;
         else quiet_cycles = 0;
         source_lanes_queued = lanes.size();
@@ -555,8 +641,12 @@ module spi_source (
                 if (wait_notes) note($sformatf("waiting for credit, queue:credit last status:%s", waiting_queues()));
             end
         end
+        if (full_window_open) begin
+            full_window_cycles++;
+            if (word_full(word_lanes)) full_cycles++;
+        end
         time_bursts(first_lane);
-        prune_ended();
+        while (ended.size() > 0 && ended[0].eop_lane < lanes_driven) ended.delete(0);
 
         // Words that the block must drop while a reset holds it: idle control words with a
         // wrong DIP-4 around a burst to an unserved address
@@ -569,10 +659,13 @@ module spi_source (
         spi_valid <= #(INPUT_DELAY_NS) 1'b1;
     end
 
-    // Forget ended packets that have left and are older than any drop window
-    function automatic void prune_ended();
-        while (ended.size() > 0 && ended[0].eop_lane < lanes_driven - 4 * DROP_WINDOW_LANES &&
-               (events_pending == 0 || ended[0].eop_lane < event_lane_low)) ended.delete(0);
+    // A word whose four lanes are payload control words or data lanes carries no idle time
+    function automatic bit word_full(lane_t word_lanes[4]);
+        foreach (word_lanes[lane]) begin
+            if (word_lanes[lane].control && !word_lanes[lane].word[15]) return 0;
+            if (!word_lanes[lane].control && word_lanes[lane].packet == 0) return 0;
+        end
+        return 1;
     endfunction
 
     function automatic void remove_frame(int id);
@@ -590,12 +683,6 @@ module spi_source (
         end
     endfunction
 
-    // Count a packet that the block may have opened and the credit reset then closes
-    function automatic void count_close(longint sop_lane, longint low_lane, longint edge_lane);
-        if (sop_lane < low_lane) reset_must_close++;
-        else if (sop_lane < edge_lane) reset_may_close++;
-    endfunction
-
     // Queue a packet again in front of its queue
     function automatic void send_again(packet_t packet, int history_start);
         if (packet.index == CONFIG_INDEX) begin
@@ -609,12 +696,53 @@ module spi_source (
         resent_packets++;
     endfunction
 
+    // Drop the lanes not yet driven. Packets whose EOP was among them are sent again, and the
+    // DIP-4 code and wrong words that they held are taken back.
+    function automatic void truncate_lanes();
+        foreach (lanes[position]) begin
+            if (lanes[position].origin == ORIGIN_CORRUPT) corrupt_controls++;
+            if (lanes[position].origin == ORIGIN_REQUEST) corrupt_requests++;
+        end
+        lane_count -= lanes.size();
+        lanes.delete();
+        dip_code = wire_code;
+        last_was_control = wire_control;
+        dip_wrong_next = 0;
+        pending_eops = 2'b00;
+        for (int position = ended.size() - 1; position >= 0; position--) begin
+            if (ended[position].eop_lane < lane_count) continue;
+            if (ended[position].packet.index != CONFIG_INDEX) begin
+                remove_frame(ended[position].packet.id);
+                packets_sent--;
+                completed[ended[position].packet.index]--;
+            end
+            send_again(ended[position].packet, ended[position].history_start);
+            ended.delete(position);
+        end
+    endfunction
+
+    // Count the packets that left the source from the start of the credit reset up to its cut.
+    // The reset starts at most a stat_clk cycle ahead of its first framing word, and lanes take up
+    // to 10 clk_core cycles to reach the decoder.
+    function automatic void count_risk_ends();
+        realtime since;
+        int count;
+        since = run_first_time - 8.0 * core_period_ns - 10.0 * core_period_ns;
+        count = 0;
+        foreach (delivered[position]) begin
+            if (delivered[position].time_ns < since) continue;
+            count++;
+            foreach (expected_frames[later]) begin
+                if (expected_frames[later].id == delivered[position].id) expected_frames[later].at_risk = 1;
+            end
+        end
+        ended_before_cut += count;
+    endfunction
+
     // Take a credit reset on the third framing word in a row: discard all credit, load the own
-    // settings, and send again every packet that the block can have lost
+    // settings, stop driving at once and drop every open packet, to be sent again from its SOP
     function automatic void take_credit_reset();
-        longint edge_lane;
-        longint low_lane;
-        int     first;
+        int first;
         grants.delete();
         for (int index = 0; index < QUEUES; index++) begin
             credit[index] = 0;
@@ -622,50 +750,26 @@ module spi_source (
         end
         load_settings();
         dip2_hold = 0;
+        dip2_recovery = 0;
         source_resets++;
-        edge_lane = (events_pending > 0 && event_lane < lanes_driven) ? event_lane : lanes_driven;
-        low_lane = (events_pending > 0) ? event_lane_low : edge_lane - DROP_WINDOW_LANES;
+        truncate_lanes();
 
-        // Sort the ended packets by their EOP: ahead of the window they were stored, in the
-        // window they may be lost, after the event they are lost, and still queued they go again
-        for (int position = 0; position < ended.size(); position++) begin
-            ended_t record;
-            record = ended[position];
-            if (record.eop_lane < low_lane) continue;
-            if (record.packet.index == CONFIG_INDEX) begin
-                send_again(record.packet, record.history_start);
-                reset_may_close++;
-                continue;
-            end
-            if (record.eop_lane >= lanes_driven) begin
-                remove_frame(record.packet.id);
-                count_close(record.sop_lane, low_lane, edge_lane);
-                send_again(record.packet, 0);
-                packets_sent--;
-                completed[record.packet.index]--;
-            end else if (record.eop_lane >= edge_lane) begin
-                remove_frame(record.packet.id);
-                count_close(record.sop_lane, low_lane, edge_lane);
-            end else begin
-                mark_frame_lost(record.packet.id);
-                reset_may_close++;
-            end
+        // End the burst on the wire without an EOP of the dropped packet
+        if (wire_burst) begin
+            pending_eops = wire_lanes > 0 ? 2'b01 : 2'b00;
+            push_control({1'b0, pending_eops, 13'h0000}, ORIGIN_CUT, 0);
+            pending_eops = 2'b00;
         end
-        ended.delete();
 
-        // Send open packets again from their SOP
         for (int index = QUEUES - 1; index >= 0; index--) begin
             restart_open[index] = 0;
             if (!is_open[index]) continue;
-            if (index < CHANNELS) count_close(last_sop[index], low_lane, edge_lane);
-            else reset_may_close++;
             send_again(current[index], config_open_start);
             is_open[index] = 0;
             open_packets--;
             first_pending[index] = 0;
             last_pending[index] = 0;
         end
-        pending_eops = 2'b00;
 
         // Queue the unreplied commands as one packet ahead of the other address 255 packets
         first = first_waiting(CONFIG_INDEX);
@@ -681,6 +785,227 @@ module spi_source (
             packet.resend = 1;
             waiting_packets.push_front(packet);
         end
+    endfunction
+
+    // Block model
+    // The functions below follow every driven lane as the decoder and packer treat it, to know
+    // which packets leave, which are closed as errored and which are lost.
+
+    function automatic void clear_model();
+        model_sync = 0;
+        good_run = 0;
+        bad_run = 0;
+        model_idle = 1;
+        after_fault = 0;
+        burst_open = 0;
+        delivered.delete();
+        packet_info.delete();
+        sop_lanes.delete();
+        for (int index = 0; index < QUEUES; index++) dut_open[index] = 0;
+    endfunction
+
+    // Count a packet that the block closes as errored. The test counts the ends of its own
+    // errored kinds, and closes that depend on timing or on the cut rule give a range.
+    function automatic void close_packet(int index, bit own_end, bit uncertain);
+        int kind;
+        int id;
+        id = dut_open[index];
+        if (id == 0) return;
+        dut_open[index] = 0;
+        kind = packet_info.exists(id) ? packet_info[id].kind : KIND_NORMAL;
+        if (own_end && (kind == KIND_ABORT || kind == KIND_RESTART || kind == KIND_ODD_BURST)) return;
+        if (index < CHANNELS && !uncertain && (kind == KIND_NORMAL || kind == KIND_EXCESS || kind == KIND_PROBE)) begin
+            reset_must_close++;
+        end else begin
+            reset_may_close++;
+        end
+    endfunction
+
+    // Close every open packet, with a range for those whose first lane was driven within the window
+    function automatic void close_all(realtime window_ns);
+        for (int index = 0; index < QUEUES; index++) close_packet(index, 0, dut_open_time[index] > $realtime - window_ns);
+        burst_open = 0;
+        after_fault = 0;
+    endfunction
+
+    // Packets that left within the window may have been closed instead
+    function automatic void doubt_delivered(realtime window_ns);
+        foreach (delivered[position]) begin
+            if (delivered[position].time_ns > $realtime - window_ns) begin
+                mark_frame_lost(delivered[position].id);
+                reset_may_close++;
+            end
+        end
+    endfunction
+
+    // The input FIFO and the decoder hold the last lanes driven ahead of a link reset
+    function automatic void take_link_reset();
+        realtime window_ns;
+        window_ns = (DROP_WINDOW_LANES / 4) * spi_period_ns;
+        doubt_delivered(window_ns);
+        close_all(window_ns);
+        model_sync = 0;
+        model_down = 1;
+        good_run = 0;
+        bad_run = 0;
+        model_idle = 1;
+        fault_lane = lanes_driven;
+        fault_name = "link reset";
+    endfunction
+
+    // The drop that follows a run ends 9 clk_core cycles after its last framing word, and the
+    // one word dropped there closes every open packet. Lanes driven within about three stat_clk
+    // cycles of the first status after the run can fall on either side of it.
+    function automatic void take_drop_end();
+        realtime window_ns;
+        window_ns = 12.0 * core_period_ns + spi_period_ns;
+        if (packet_lane_time > $realtime - window_ns) doubt_delivered(window_ns);
+        if (model_sync) close_all(window_ns);
+    endfunction
+
+    // Judge the EOP that the source sent for a packet
+    function automatic void judge_end(int id, int delivered_id);
+        packet_t packet;
+        if (id == 0 || id == delivered_id || !packet_info.exists(id)) return;
+        packet = packet_info[id];
+        if (packet.index >= CHANNELS) return;
+        if (fault_lane < sop_lanes[id]) begin
+            fail($sformatf("packet %0d on channel %0d ended before the source's cut and is lost, with no DIP-4 error, loss of sync or link reset before it",
+                id, packet.index));
+        end
+        remove_frame(id);
+        packets_lost++;
+        note($sformatf("packet %0d on channel %0d, ended after the %s closed it, is lost", id, packet.index, fault_name));
+    endfunction
+
+    // Follow one driven word lane by lane. Data lanes ahead of a control word with a wrong
+    // DIP-4 in the same word are covered by its check and dropped.
+    function automatic void follow_word(lane_t word_lanes[4], longint first_lane);
+        bit covered[4];
+        bit wrong_after;
+        wrong_after = 0;
+        for (int lane = 3; lane >= 0; lane--) begin
+            if (word_lanes[lane].control) wrong_after = model_sync && word_lanes[lane].wrong;
+            else covered[lane] = wrong_after;
+        end
+        for (int lane = 0; lane < 4; lane++) follow_lane(word_lanes[lane], covered[lane], first_lane + lane);
+    endfunction
+
+    function automatic void follow_lane(lane_t entry, bit covered, longint lane_index);
+        int delivered_id;
+        delivered_id = 0;
+        if (entry.packet != 0 || (entry.control && entry.word[14:13] != 2'b00)) packet_lane_time = $realtime;
+        if (!model_sync) fault_lane = lane_index;
+        if (entry.control) begin
+            model_control(entry, lane_index, delivered_id);
+
+            // Compare with what the source sent
+            if (wire_burst && entry.word[14]) judge_end(wire_packet, delivered_id);
+            wire_burst = entry.word[15];
+            wire_packet = entry.packet;
+            wire_lanes = 0;
+        end else begin
+            model_data(entry, covered);
+            if (wire_burst) wire_lanes++;
+        end
+        wire_control = entry.control;
+        wire_code = entry.code;
+    endfunction
+
+    function automatic void model_control(lane_t entry, longint lane_index, output int delivered_id);
+        int index;
+        delivered_t record;
+        delivered_id = 0;
+        model_idle = !entry.word[15];
+
+        // Count towards sync. The eighth good word already acts in sync.
+        if (!model_sync) begin
+            if (entry.wrong) begin
+                good_run = 0;
+                return;
+            end
+            good_run++;
+            if (good_run < 8) return;
+            model_sync = 1;
+            good_run = 0;
+            bad_run = 0;
+            burst_open = 0;
+            after_fault = 0;
+        end
+
+        // A wrong DIP-4 in sync ends the burst as an abort; the fourth in a row loses sync. The
+        // word that answers a DIP-2 error must close nothing, so it explains no loss.
+        if (entry.wrong) begin
+            bad_run++;
+            if (entry.origin != ORIGIN_RECOVERY) fault_lane = lane_index;
+            if (bad_run == 4) begin
+                fault_name = "loss of sync";
+                close_all(0.0);
+                model_sync = 0;
+                bad_run = 0;
+                return;
+            end
+            fault_name = "DIP-4 error";
+            if (burst_open) close_packet(burst_index, 0, 0);
+            burst_open = 0;
+            after_fault = 1;
+            return;
+        end
+        bad_run = 0;
+        after_fault = 0;
+
+        // End the burst
+        if (burst_open) begin
+            index = burst_index;
+            case (entry.word[14:13])
+                2'b01: close_packet(index, entry.origin != ORIGIN_CUT, 0);
+                2'b00: if (dut_lanes[index] % 8 != 0) close_packet(index, entry.origin != ORIGIN_CUT, 0);
+                default: begin
+                    if (burst_lanes == 0) begin
+                        close_packet(index, 1, 0);
+                    end else if (dut_open[index] != 0) begin
+                        delivered_id = dut_open[index];
+                        dut_open[index] = 0;
+                        record.id = delivered_id;
+                        record.time_ns = $realtime;
+                        delivered.push_back(record);
+                        if (delivered.size() > 64) void'(delivered.pop_front());
+                    end
+                end
+            endcase
+        end
+        burst_open = 0;
+
+        // Open a burst to a served address
+        if (entry.word[15]) begin
+            index = index_of_address(entry.word[11:4]);
+            if (index != UNSERVED_INDEX) begin
+                burst_open = 1;
+                burst_index = index;
+                burst_packet = entry.packet;
+                burst_sop = entry.word[12];
+                burst_lanes = 0;
+            end
+        end
+    endfunction
+
+    function automatic void model_data(lane_t entry, bit covered);
+        if (model_idle && entry.word == 16'hF000) return;
+        if (!model_sync) return;
+        if (after_fault) begin
+            close_all(0.0);
+            return;
+        end
+        if (covered || !burst_open) return;
+        if (burst_sop) begin
+            close_packet(burst_index, 1, 0);
+            dut_open[burst_index] = burst_packet;
+            dut_open_time[burst_index] = $realtime;
+            dut_lanes[burst_index] = 0;
+            burst_sop = 0;
+        end
+        burst_lanes++;
+        if (dut_open[burst_index] != 0) dut_lanes[burst_index]++;
     endfunction
 
     // Time the first and last lane of each burst as it leaves
@@ -801,7 +1126,7 @@ module spi_source (
             if (status_flips == 0) fail($sformatf("status frame of %0d statuses has a wrong DIP-2", statuses));
             status_flips--;
             note("source: status pass with a DIP-2 error, sending a control word with a wrong DIP-4");
-            corrupt_controls = 1;
+            dip2_recovery = 1;
             dip2_hold = 1;
             status_up = 0;
             checked = 0;
@@ -841,14 +1166,17 @@ module spi_source (
         if (word == 2'b11) begin
             if (in_frame) finish_frame();
             in_frame = 0;
+            if (framing_run == 0) run_first_time = $realtime;
             framing_run++;
             if (framing_run == 3) begin
                 if (!status_loss_allowed && events_pending == 0 && !vectors_mode) fail("status port sends framing with no credit reset event");
                 status_up = 0;
                 checked = 0;
+                count_risk_ends();
                 take_credit_reset();
             end
         end else begin
+            if (framing_run >= 3) take_drop_end();
             if (!in_frame && framing_run == 0) begin
                 if (!status_loss_allowed) fail("status word outside a frame");
             end else begin
