@@ -1523,6 +1523,49 @@ module espinho_tb;
         check_counters();
     endtask
 
+    // Clear STAT_EN under packets of 16 to 79 bytes on every channel at the full rate, so that
+    // packets end between the start of each credit reset and the source's cut. Each of them must
+    // leave once.
+    task automatic credit_reset_short_stat_en();
+        int ended_before;
+        ended_before = ended_before_cut;
+        for (int round = 0; round < 3; round++) begin
+            note($sformatf("credit reset: STAT_EN cleared under packets of 16 to 79 bytes, round %0d of 3", round + 1));
+            run_traffic(1200 + $urandom_range(600), 16, 79);
+            auto_traffic = 1;
+            clear_stat_en();
+            auto_traffic = 0;
+            set_stat_en();
+        end
+        drain();
+        check_counters();
+        note($sformatf("credit reset: %0d packets ended from 18 clk_core cycles ahead of a framing run up to the source's cut, each left once",
+            ended_before_cut - ended_before));
+    endtask
+
+    // Answer DIP-2 errors under the same traffic
+    task automatic credit_reset_short_dip2();
+        int ended_before;
+        int events_before;
+        ended_before = ended_before_cut;
+        for (int round = 0; round < 3; round++) begin
+            note($sformatf("credit reset: DIP-2 error under packets of 16 to 79 bytes, round %0d of 3", round + 1));
+            run_traffic(1200 + $urandom_range(600), 16, 79);
+            auto_traffic = 1;
+            events_before = events_total;
+            status_flip_request = 1;
+            while (events_total == events_before) @(posedge clk_spi);
+            auto_traffic = 0;
+            expected_dip4 += 1;
+            wait_run("DIP-2 error");
+            wait_pass();
+        end
+        drain();
+        check_counters();
+        note($sformatf("credit reset: %0d packets ended from 18 clk_core cycles ahead of a framing run up to the source's cut, each left once",
+            ended_before_cut - ended_before));
+    endtask
+
     // CALENDAR and MaxBurst writes act only from the next credit reset. Entry 5 moves to an
     // unserved address, so channel 5 loses its slot, and grants become 2 and 1 blocks.
     task automatic credit_reset_settings();
@@ -1614,6 +1657,8 @@ module espinho_tb;
         if (phase == "all" || phase == "sync") credit_reset_sync();
         if (phase == "all" || phase == "dip2") credit_reset_dip2();
         if (phase == "all" || phase == "stat_en") credit_reset_stat_en();
+        if (phase == "all" || phase == "short_stat_en") credit_reset_short_stat_en();
+        if (phase == "all" || phase == "short_dip2") credit_reset_short_dip2();
         if (phase == "all" || phase == "settings") credit_reset_settings();
         if (phase == "all" || phase == "commands") credit_reset_commands();
         note($sformatf("credit reset: %0d events, %0d credit resets at the source, %0d runs checked, %0d packets and %0d commands sent again, %0d resets with a grant just ahead",
