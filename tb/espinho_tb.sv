@@ -1745,6 +1745,32 @@ module espinho_tb;
         end
         check_counters();
         $display("FIGURE short_packets_per_us %0d", $rtoi(rate));
+        short_packets_stalled();
+    endtask
+
+    // With map_ready low from reset, a frame held in the encapsulator and 900 short packets from
+    // a source that keeps the credit rules, the shared limit must stop granting before the
+    // descriptor queue is full. Every frame must then leave once, in the order its packet ended.
+    task automatic short_packets_stalled();
+        int frames_before;
+        int sent_before;
+        map_ready_mode = 2;
+        start_link();
+        note("short packets: map_ready low from reset, 300 bytes on one channel");
+        void'(add_packet($urandom_range(CHANNELS - 1), 300));
+        wait_ns(2000);
+        note("short packets: 900 packets of 1 to 15 bytes on random channels");
+        frames_before = frames_seen;
+        sent_before = packets_sent;
+        for (int packet = 0; packet < 900; packet++) void'(add_packet($urandom_range(CHANNELS - 1), $urandom_range(15, 1)));
+        wait_ns(10000);
+        note($sformatf("short packets: %0d of 900 packets sent in 10 us, %0d stored frames wait", packets_sent - sent_before,
+            expected_frames.size()));
+        map_ready_mode = 0;
+        drain(60000);
+        if (frames_seen - frames_before != 901) fail($sformatf("%0d frames after map_ready rose, expected 901", frames_seen - frames_before));
+        note($sformatf("short packets: %0d frames left in the order their packets ended", frames_seen - frames_before));
+        check_counters();
     endtask
 
     task automatic run_long_packets();
