@@ -30,6 +30,9 @@ module espinho_tb;
     localparam int RATE_ONE_MBPS = 2120;
     localparam int RATE_FOUR_MBPS = 7200;
 
+    // Least input rate of the workload's traffic with every channel in the calendar
+    localparam int RATE_FULL_MBPS = 9950;
+
     real         period_ns = 6.0;
     logic        clk_core = 1'b0;
     logic        clk_spi = 1'b0;
@@ -734,6 +737,49 @@ module espinho_tb;
         check_counters_unslotted();
         $display("FIGURE input_mbps_%0d_channels %0d", count, rate);
         if (rate < least_mbps) fail($sformatf("%s: input rate %0d Mb/s, below %0d", label, rate, least_mbps));
+    endtask
+
+    // Measure the workload's input rate from several starts. Each start follows a core reset, has
+    // its own packet mix and waits a random part of a calendar pass before its traffic. A word
+    // counts as full when its four lanes are payload control words or data lanes.
+    task automatic run_input_rate();
+        int entries[17];
+        int starts;
+        int lowest;
+        if (!$value$plusargs("starts=%d", starts)) starts = 8;
+        foreach (entries[entry]) entries[entry] = entry;
+        lowest = 1 << 30;
+        wait_notes = 0;
+        for (int start = 0; start < starts; start++) begin
+            real share;
+            int rate;
+            start_link();
+            program_framing(1, 8'h2A);
+            program_calendar(entries, 4);
+            wait_ns($urandom_range(70 * 4) * period_ns);
+            note($sformatf("input rate: start %0d of %0d, packets of 256 to 1518 bytes, 10 us of warm-up", start + 1, starts));
+            auto_min_length = 256;
+            auto_max_length = 1518;
+            auto_channels = CHANNELS;
+            auto_traffic = 1;
+            wait_ns(10000);
+            full_cycles = 0;
+            full_wait_cycles = 0;
+            full_window_cycles = 0;
+            full_window_open = 1;
+            wait_ns(40000);
+            full_window_open = 0;
+            auto_traffic = 0;
+            share = real'(full_cycles) / real'(full_window_cycles);
+            rate = $rtoi(64.0 * 155.52 * share);
+            note($sformatf("input rate: start %0d: %0d of %0d clk_spi cycles full, %0d waiting for credit, %0d Mb/s", start + 1,
+                full_cycles, full_window_cycles, full_wait_cycles, rate));
+            $display("FIGURE input_mbps_start_%0d %0d", start + 1, rate);
+            if (rate < lowest) lowest = rate;
+            drain(40000);
+        end
+        $display("FIGURE input_mbps_lowest %0d", lowest);
+        if (lowest < RATE_FULL_MBPS) fail($sformatf("input rate: lowest of %0d starts %0d Mb/s, below %0d", starts, lowest, RATE_FULL_MBPS));
     endtask
 
     task automatic run_stalls();
@@ -1972,7 +2018,13 @@ module espinho_tb;
     // Watchdog
     real watchdog_us = 250.0;
 
+    // Give the input rate run 80 us for each start
     initial begin
+        int starts;
+        if ($test$plusargs("test=input_rate")) begin
+            if (!$value$plusargs("starts=%d", starts)) starts = 8;
+            watchdog_us = 50.0 + 80.0 * starts;
+        end
         #(watchdog_us * 1000.0);
         fail($sformatf("watchdog after %0.0f us", watchdog_us));
     end
@@ -2010,6 +2062,7 @@ module espinho_tb;
             "vectors": run_vectors();
             "rate_one": run_rate("rate one", 1, '{5, 0, 0, 0}, RATE_ONE_MBPS);
             "rate_four": run_rate("rate four", 4, '{3, 6, 9, 12}, RATE_FOUR_MBPS);
+            "input_rate": run_input_rate();
             default: fail($sformatf("unknown test %s", test_name));
         endcase
         if (!failed) $display("BENCH PASS");

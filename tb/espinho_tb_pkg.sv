@@ -190,6 +190,7 @@ package espinho_tb_pkg;
     bit      window_open = 0;
     longint  full_window_cycles = 0;
     longint  full_cycles = 0;
+    longint  full_wait_cycles = 0;
     bit      full_window_open = 0;
     bit      wait_notes = 1;
     longint  lanes_driven = 0;

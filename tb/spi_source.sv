@@ -644,6 +644,7 @@ module spi_source (
         if (full_window_open) begin
             full_window_cycles++;
             if (word_full(word_lanes)) full_cycles++;
+            if (waiting) full_wait_cycles++;
         end
         time_bursts(first_lane);
         while (ended.size() > 0 && ended[0].eop_lane < lanes_driven) ended.delete(0);
