@@ -936,6 +936,51 @@ module espinho_tb;
         run_traffic(1500, 64, 1518);
         drain();
         check_counters();
+        core_reset_phases();
+    endtask
+
+    // Count the clk_core edges from rst_core_n falling to map_valid low
+    task automatic wait_map_stop(output int cycles);
+        cycles = 0;
+        while (map_valid && cycles < 30) begin
+            @(posedge clk_core);
+            #1.0;
+            cycles++;
+        end
+    endtask
+
+    // Assert the core reset in each clk_core cycle of a stat_clk period. The forwarded clocks must
+    // stop without a short phase, and the units must stay out of reset until they have stopped,
+    // so map_valid falls about 9 cycles after rst_core_n.
+    task automatic core_reset_phases();
+        int stop_cycles;
+        for (int phase = 0; phase < 4; phase++) begin
+            status_loss_allowed = 1;
+            @(posedge stat_clk);
+            repeat (phase) @(posedge clk_core);
+            @(negedge clk_core);
+            core_reset_active = 1;
+            rst_core_n = 1'b0;
+            wait_map_stop(stop_cycles);
+            note($sformatf("core reset: asserted %0d clk_core cycles after a rising edge of stat_clk, map_valid low after %0d cycles",
+                phase, stop_cycles));
+
+            // Allow one cycle either way of the synchronizer
+            if (stop_cycles < 8 || stop_cycles > 10) fail($sformatf("map_valid low %0d clk_core cycles after rst_core_n fell, expected about 9",
+                stop_cycles));
+            repeat (20) @(posedge clk_core);
+            waiting_packets.delete();
+            reset_model();
+            @(negedge clk_core);
+            rst_core_n = 1'b1;
+            core_reset_active = 0;
+            wait_link();
+            wait_full_credit();
+            status_loss_allowed = 0;
+        end
+        void'(add_packet(9, 700));
+        drain();
+        check_counters();
     endtask
 
     // Assert rst_spi_n as a credit reset event. Lanes from the one on the wire now are lost, and
