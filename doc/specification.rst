@@ -704,6 +704,16 @@ run writes ``CAL_M`` and then clears ``STAT_EN``. Which part of the change
 gained the 4 Mb/s has not been analysed. The waits described below still
 occur.
 
+The ``input_rate`` run, also run by hand, measures the workload's traffic
+from eight starts. Each start follows a core reset, has its own packet mix
+and waits a random part of a calendar pass before its traffic. It counts the
+``clk_spi`` cycles whose four lanes are all payload control words or data
+lanes, over 40 us after 10 us of warm-up, and fails when the lowest start is
+below 9,950 Mb/s. On the RTL of commit 28ca6f6 the starts read
+9,938 to 9,953 Mb/s, and 9,918 to 9,953 Mb/s with ``+seed`` 2 to 4. Every
+cycle short of full is a wait for credit, so the requirement is not met in
+every start, and no RTL change answers it yet.
+
 A channel is granted only while its ``held`` count is 0, so it receives at
 most MaxBurst1 blocks (48 bytes) per round trip of a grant. In the
 ``rate_one`` run the round trip is 177 ns: 48 ns from the status to the

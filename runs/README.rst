@@ -391,4 +391,7 @@ variants ``g0`` to ``g2``, and run ``full`` 13 to GDS with its sign-off run),
 ``full-14.rst`` (wire values per corner, run ``full`` 14 and its sign-off
 run, the ECO stage on runs ``full`` 13 and 14), ``full-15.rst`` (runs
 ``full`` 15 and 16: the ECO stage routed incrementally on run ``full``
-14's database, with and without setup repair, and their sign-off runs).
+14's database, with and without setup repair, and their sign-off runs),
+``bench-good-lanes.rst`` (the testbench for the credit reset that takes good
+lanes, the stalled-mapper and short-packet credit reset tests, and the
+``input_rate`` run).
