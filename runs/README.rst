@@ -393,4 +393,7 @@ run, the ECO stage on runs ``full`` 13 and 14), ``full-15.rst`` (runs
 ``full`` 15 and 16: the ECO stage routed incrementally on run ``full``
 14's database, with and without setup repair, and their sign-off runs),
 ``reset-clock-checks.rst`` (the divided clocks counted from ``rst_core_n``
-and the skew of ``clk_spi`` in the clock report).
+and the skew of ``clk_spi`` in the clock report),
+``bench-good-lanes.rst`` (the testbench for the credit reset that takes good
+lanes, the stalled-mapper and short-packet credit reset tests, and the
+``input_rate`` run).

@@ -30,6 +30,9 @@ module espinho_tb;
     localparam int RATE_ONE_MBPS = 2120;
     localparam int RATE_FOUR_MBPS = 7200;
 
+    // Least input rate of the workload's traffic with every channel in the calendar
+    localparam int RATE_FULL_MBPS = 9950;
+
     real         period_ns = 6.0;
     logic        clk_core = 1'b0;
     logic        clk_spi = 1'b0;
@@ -424,9 +427,11 @@ module espinho_tb;
                frames_started != frames_seen) begin
             @(posedge clk_core);
             if ($realtime - start > limit_ns) begin
-                fail($sformatf("%0d packets not sent, %0d frames missing, next expected on channel %0d",
+                fail($sformatf("%0d packets not sent, %0d frames missing, next expected on channel %0d%s",
                     queued_packets() + open_packets, expected_frames.size(),
-                    expected_frames.size() > 0 ? expected_frames[0].channel : -1));
+                    expected_frames.size() > 0 ? expected_frames[0].channel : -1,
+                    (expected_frames.size() > 0 && expected_frames[0].at_risk) ?
+                        $sformatf(" (packet %0d, which ended after a credit reset started and before the source's cut)", expected_frames[0].id) : ""));
             end
         end
         wait_ns(1000);
@@ -496,7 +501,7 @@ module espinho_tb;
         realtime start;
         runs_before = runs_seen;
         queue_write(REG_CONTROL, {fcs_enabled, 1'b0});
-        note_event(EVENT_STAT_EN, lanes_driven - DROP_WINDOW_LANES, 64'h7FFF_FFFF_FFFF_FFFF, $realtime, $realtime + 1.0e6);
+        note_event(EVENT_STAT_EN, $realtime, $realtime + 1.0e6);
         stat_en_off = 1;
         idle_passes = 0;
         send_commands();
@@ -734,6 +739,49 @@ module espinho_tb;
         if (rate < least_mbps) fail($sformatf("%s: input rate %0d Mb/s, below %0d", label, rate, least_mbps));
     endtask
 
+    // Measure the workload's input rate from several starts. Each start follows a core reset, has
+    // its own packet mix and waits a random part of a calendar pass before its traffic. A word
+    // counts as full when its four lanes are payload control words or data lanes.
+    task automatic run_input_rate();
+        int entries[17];
+        int starts;
+        int lowest;
+        if (!$value$plusargs("starts=%d", starts)) starts = 8;
+        foreach (entries[entry]) entries[entry] = entry;
+        lowest = 1 << 30;
+        wait_notes = 0;
+        for (int start = 0; start < starts; start++) begin
+            real share;
+            int rate;
+            start_link();
+            program_framing(1, 8'h2A);
+            program_calendar(entries, 4);
+            wait_ns($urandom_range(70 * 4) * period_ns);
+            note($sformatf("input rate: start %0d of %0d, packets of 256 to 1518 bytes, 10 us of warm-up", start + 1, starts));
+            auto_min_length = 256;
+            auto_max_length = 1518;
+            auto_channels = CHANNELS;
+            auto_traffic = 1;
+            wait_ns(10000);
+            full_cycles = 0;
+            full_wait_cycles = 0;
+            full_window_cycles = 0;
+            full_window_open = 1;
+            wait_ns(40000);
+            full_window_open = 0;
+            auto_traffic = 0;
+            share = real'(full_cycles) / real'(full_window_cycles);
+            rate = $rtoi(64.0 * 155.52 * share);
+            note($sformatf("input rate: start %0d: %0d of %0d clk_spi cycles full, %0d waiting for credit, %0d Mb/s", start + 1,
+                full_cycles, full_window_cycles, full_wait_cycles, rate));
+            $display("FIGURE input_mbps_start_%0d %0d", start + 1, rate);
+            if (rate < lowest) lowest = rate;
+            drain(40000);
+        end
+        $display("FIGURE input_mbps_lowest %0d", lowest);
+        if (lowest < RATE_FULL_MBPS) fail($sformatf("input rate: lowest of %0d starts %0d Mb/s, below %0d", starts, lowest, RATE_FULL_MBPS));
+    endtask
+
     task automatic run_stalls();
         int hold_offset;
         longint backlog_cycle;
@@ -888,12 +936,57 @@ module espinho_tb;
         run_traffic(1500, 64, 1518);
         drain();
         check_counters();
+        core_reset_phases();
+    endtask
+
+    // Count the clk_core edges from rst_core_n falling to map_valid low
+    task automatic wait_map_stop(output int cycles);
+        cycles = 0;
+        while (map_valid && cycles < 30) begin
+            @(posedge clk_core);
+            #1.0;
+            cycles++;
+        end
+    endtask
+
+    // Assert the core reset in each clk_core cycle of a stat_clk period. The forwarded clocks must
+    // stop without a short phase, and the units must stay out of reset until they have stopped,
+    // so map_valid falls about 9 cycles after rst_core_n.
+    task automatic core_reset_phases();
+        int stop_cycles;
+        for (int phase = 0; phase < 4; phase++) begin
+            status_loss_allowed = 1;
+            @(posedge stat_clk);
+            repeat (phase) @(posedge clk_core);
+            @(negedge clk_core);
+            core_reset_active = 1;
+            rst_core_n = 1'b0;
+            wait_map_stop(stop_cycles);
+            note($sformatf("core reset: asserted %0d clk_core cycles after a rising edge of stat_clk, map_valid low after %0d cycles",
+                phase, stop_cycles));
+
+            // Allow one cycle either way of the synchronizer
+            if (stop_cycles < 8 || stop_cycles > 10) fail($sformatf("map_valid low %0d clk_core cycles after rst_core_n fell, expected about 9",
+                stop_cycles));
+            repeat (20) @(posedge clk_core);
+            waiting_packets.delete();
+            reset_model();
+            @(negedge clk_core);
+            rst_core_n = 1'b1;
+            core_reset_active = 0;
+            wait_link();
+            wait_full_credit();
+            status_loss_allowed = 0;
+        end
+        void'(add_packet(9, 700));
+        drain();
+        check_counters();
     endtask
 
     // Assert rst_spi_n as a credit reset event. Lanes from the one on the wire now are lost, and
     // the FIFO and decoder may still hold the lanes ahead of it.
     task automatic assert_link_reset();
-        note_event(EVENT_LINK, lanes_driven - DROP_WINDOW_LANES, lanes_driven, $realtime, $realtime + 8.0 * period_ns);
+        note_event(EVENT_LINK, $realtime, $realtime + 8.0 * period_ns);
         link_reset_active = 1;
         reset_garbage = 1;
         rst_spi_n = 1'b0;
@@ -1046,8 +1139,7 @@ module espinho_tb;
         corrupt_requests = 1;
         while (corrupt_requests > 0) @(posedge clk_spi);
         expected_dip4 += 1;
-        expected_errored += open_count;
-        note($sformatf("errors: %0d packets closed", open_count));
+        note($sformatf("errors: %0d packets left open", open_count));
         source_hold = 0;
         drain();
         check_counters();
@@ -1099,11 +1191,10 @@ module espinho_tb;
         corrupt_requests = 1;
         while (corrupt_requests > 0) @(posedge clk_spi);
         expected_dip4 += 1;
-        expected_errored += open_count;
         source_hold = 0;
 
         // Every segment of the closed packets must come free, or the regions cannot take 1936 bytes
-        note($sformatf("errors: %0d packets closed, 1936 bytes on every channel", open_count));
+        note($sformatf("errors: %0d packets left open, 1936 bytes on every channel", open_count));
         for (int channel = 0; channel < CHANNELS; channel++) void'(add_packet(channel, 1936));
         drain(60000);
         check_counters();
@@ -1213,8 +1304,7 @@ module espinho_tb;
         train_request = 1;
         expected_dip4 += corrupted_words;
         expected_sync_losses += 1;
-        expected_errored += open_count;
-        note($sformatf("errors: %0d control words with DIP-4 errors, training", corrupted_words));
+        note($sformatf("errors: %0d control words with DIP-4 errors, training, %0d packets left open", corrupted_words, open_count));
         wait_link();
         status_loss_allowed = 0;
         source_hold = 0;
@@ -1428,7 +1518,7 @@ module espinho_tb;
     endtask
 
     // DIP-4 errors in mid-traffic, with the source's lanes queued up to 72 words ahead, so that
-    // its last lanes reach spi_data about 20 stat_clk cycles after the third framing word
+    // bursts planned after the error still leave ahead of the source's cut
     task automatic credit_reset_dip4();
         note("credit reset: DIP-4 errors in mid-traffic, source lanes queued 72 words ahead");
         auto_min_length = 64;
@@ -1452,8 +1542,8 @@ module espinho_tb;
         check_counters();
     endtask
 
-    // A packet sent with no credit into the run of framing must be dropped: it must not leave
-    // on the mapper port or count in CREDIT_OVERRUN
+    // A packet sent with no credit into the run of framing is taken and sent, but its blocks are
+    // not charged, so it adds nothing to CREDIT_OVERRUN and its channel is granted after the run
     task automatic credit_reset_probe();
         int offsets[3] = '{4, 16, 28};
         foreach (offsets[round]) begin
@@ -1522,6 +1612,49 @@ module espinho_tb;
         run_traffic(1500, 64, 512);
         drain();
         check_counters();
+    endtask
+
+    // Clear STAT_EN under packets of 16 to 79 bytes on every channel at the full rate, so that
+    // packets end between the start of each credit reset and the source's cut. Each of them must
+    // leave once.
+    task automatic credit_reset_short_stat_en();
+        int ended_before;
+        ended_before = ended_before_cut;
+        for (int round = 0; round < 3; round++) begin
+            note($sformatf("credit reset: STAT_EN cleared under packets of 16 to 79 bytes, round %0d of 3", round + 1));
+            run_traffic(1200 + $urandom_range(600), 16, 79);
+            auto_traffic = 1;
+            clear_stat_en();
+            auto_traffic = 0;
+            set_stat_en();
+        end
+        drain();
+        check_counters();
+        note($sformatf("credit reset: %0d packets ended from 18 clk_core cycles ahead of a framing run up to the source's cut, each left once",
+            ended_before_cut - ended_before));
+    endtask
+
+    // Answer DIP-2 errors under the same traffic
+    task automatic credit_reset_short_dip2();
+        int ended_before;
+        int events_before;
+        ended_before = ended_before_cut;
+        for (int round = 0; round < 3; round++) begin
+            note($sformatf("credit reset: DIP-2 error under packets of 16 to 79 bytes, round %0d of 3", round + 1));
+            run_traffic(1200 + $urandom_range(600), 16, 79);
+            auto_traffic = 1;
+            events_before = events_total;
+            status_flip_request = 1;
+            while (events_total == events_before) @(posedge clk_spi);
+            auto_traffic = 0;
+            expected_dip4 += 1;
+            wait_run("DIP-2 error");
+            wait_pass();
+        end
+        drain();
+        check_counters();
+        note($sformatf("credit reset: %0d packets ended from 18 clk_core cycles ahead of a framing run up to the source's cut, each left once",
+            ended_before_cut - ended_before));
     endtask
 
     // CALENDAR and MaxBurst writes act only from the next credit reset. Entry 5 moves to an
@@ -1615,6 +1748,8 @@ module espinho_tb;
         if (phase == "all" || phase == "sync") credit_reset_sync();
         if (phase == "all" || phase == "dip2") credit_reset_dip2();
         if (phase == "all" || phase == "stat_en") credit_reset_stat_en();
+        if (phase == "all" || phase == "short_stat_en") credit_reset_short_stat_en();
+        if (phase == "all" || phase == "short_dip2") credit_reset_short_dip2();
         if (phase == "all" || phase == "settings") credit_reset_settings();
         if (phase == "all" || phase == "commands") credit_reset_commands();
         note($sformatf("credit reset: %0d events, %0d credit resets at the source, %0d runs checked, %0d packets and %0d commands sent again, %0d resets with a grant just ahead",
@@ -1701,6 +1836,32 @@ module espinho_tb;
         end
         check_counters();
         $display("FIGURE short_packets_per_us %0d", $rtoi(rate));
+        short_packets_stalled();
+    endtask
+
+    // With map_ready low from reset, a frame held in the encapsulator and 900 short packets from
+    // a source that keeps the credit rules, the shared limit must stop granting before the
+    // descriptor queue is full. Every frame must then leave once, in the order its packet ended.
+    task automatic short_packets_stalled();
+        int frames_before;
+        int sent_before;
+        map_ready_mode = 2;
+        start_link();
+        note("short packets: map_ready low from reset, 300 bytes on one channel");
+        void'(add_packet($urandom_range(CHANNELS - 1), 300));
+        wait_ns(2000);
+        note("short packets: 900 packets of 1 to 15 bytes on random channels");
+        frames_before = frames_seen;
+        sent_before = packets_sent;
+        for (int packet = 0; packet < 900; packet++) void'(add_packet($urandom_range(CHANNELS - 1), $urandom_range(15, 1)));
+        wait_ns(10000);
+        note($sformatf("short packets: %0d of 900 packets sent in 10 us, %0d stored frames wait", packets_sent - sent_before,
+            expected_frames.size()));
+        map_ready_mode = 0;
+        drain(60000);
+        if (frames_seen - frames_before != 901) fail($sformatf("%0d frames after map_ready rose, expected 901", frames_seen - frames_before));
+        note($sformatf("short packets: %0d frames left in the order their packets ended", frames_seen - frames_before));
+        check_counters();
     endtask
 
     task automatic run_long_packets();
@@ -1902,7 +2063,13 @@ module espinho_tb;
     // Watchdog
     real watchdog_us = 250.0;
 
+    // Give the input rate run 80 us for each start
     initial begin
+        int starts;
+        if ($test$plusargs("test=input_rate")) begin
+            if (!$value$plusargs("starts=%d", starts)) starts = 8;
+            watchdog_us = 50.0 + 80.0 * starts;
+        end
         #(watchdog_us * 1000.0);
         fail($sformatf("watchdog after %0.0f us", watchdog_us));
     end
@@ -1940,6 +2107,7 @@ module espinho_tb;
             "vectors": run_vectors();
             "rate_one": run_rate("rate one", 1, '{5, 0, 0, 0}, RATE_ONE_MBPS);
             "rate_four": run_rate("rate four", 4, '{3, 6, 9, 12}, RATE_FOUR_MBPS);
+            "input_rate": run_input_rate();
             default: fail($sformatf("unknown test %s", test_name));
         endcase
         if (!failed) $display("BENCH PASS");
