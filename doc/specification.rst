@@ -680,13 +680,16 @@ read only those. The event counters run on ``clk_core`` and are read from
 Throughput
 ----------
 
-The input rate is measured at the SPI-4.2 port as the share of ``clk_spi``
-cycles in which the testbench's source sends a word without waiting for
-credit, times 64 bits at 155.52 MHz, over a steady-state window of packets of
-256 to 1,518 bytes. The source applies a status 8 ``clk_spi`` cycles after it
-leaves ``stat_data``, and MaxBurst1 and MaxBurst2 keep their reset values of 3
-and 2. The ``rate_one`` and ``rate_four`` runs fail below their least rate,
-and the sign-off command judges the workload's rate as a goal.
+The input rate is measured at the SPI-4.2 port over a steady-state window of
+packets of 256 to 1,518 bytes. A ``clk_spi`` cycle counts only when all four
+lanes of its word carry a payload control word or a data lane, and the rate
+is the share of such cycles times 64 bits at 155.52 MHz. The source sends one
+burst at a time, round robin among the channels that hold credit, and applies
+a status 8 ``clk_spi`` cycles after it leaves ``stat_data``. MaxBurst1 and
+MaxBurst2 keep their reset values of 3 and 2. The sign-off command judges the
+``workload`` run's rate as a goal. ``input_rate``, ``rate_one`` and
+``rate_four`` are run by hand, because the sign-off command takes twelve runs
+at most, and each fails below its least rate.
 
 .. list-table::
    :header-rows: 1
@@ -694,52 +697,58 @@ and the sign-off command judges the workload's rate as a goal.
    * - Run
      - Channels with traffic
      - Calendar
-     - Input rate
+     - Input rate on the RTL of 28ca6f6
      - Least rate
    * - ``workload``
      - 0 to 15
      - the 17 entries of reset, ``CAL_M`` 4
-     - 9,953 Mb/s (9,949 Mb/s before the credit reset)
+     - 9,953 Mb/s, one window
      - 9,950 Mb/s (goal in the limits)
+   * - ``input_rate``
+     - 0 to 15
+     - as ``workload``
+     - 9,918 Mb/s, the lowest of 32 starts (the default seed and ``+seed`` 2
+       to 4, eight starts
+       each), which range up to 9,953 Mb/s
+     - 9,950 Mb/s
    * - ``rate_one``
      - 5
      - ``CAL_LEN`` 1, ``CAL_M`` 15
-     - 2,157 Mb/s
+     - 2,163 Mb/s
      - 2,120 Mb/s
    * - ``rate_four``
      - 3, 6, 9 and 12
      - ``CAL_LEN`` 4, ``CAL_M`` 15
-     - 7,322 Mb/s
+     - 7,712 Mb/s
      - 7,200 Mb/s
 
-The workload's rate reads 9,953 Mb/s since the credit reset, with which the
-run writes ``CAL_M`` and then clears ``STAT_EN``. Which part of the change
-gained the 4 Mb/s has not been analysed. The waits described below still
-occur.
+Each ``input_rate`` start follows a core reset, has its own packet mix and
+waits a random part of a calendar pass before its traffic, and is measured
+over 40 us after 10 us of warm-up. Every cycle short of full is a wait for
+credit, so the requirement that input holds 9.95 Gb/s for frames of 256 bytes
+and up is not met at every phase of the full load.
 
-The ``input_rate`` run, also run by hand, measures the workload's traffic
-from eight starts. Each start follows a core reset, has its own packet mix
-and waits a random part of a calendar pass before its traffic. It counts the
-``clk_spi`` cycles whose four lanes are all payload control words or data
-lanes, over 40 us after 10 us of warm-up, and fails when the lowest start is
-below 9,950 Mb/s. On the RTL of commit 28ca6f6 the starts read
-9,938 to 9,953 Mb/s, and 9,918 to 9,953 Mb/s with ``+seed`` 2 to 4. Every
-cycle short of full is a wait for credit, so the requirement is not met in
-every start, and no RTL change answers it yet.
+A channel is granted only at its own calendar slots and only while its
+``held`` count is 0, so it receives at most MaxBurst1 blocks (48 bytes) per
+round trip of a grant. In the ``rate_one`` run the round trip is 177 ns:
+48 ns from the status to the burst in the source, 38 ns for the burst of 25
+lanes, and 91 ns from its last lane to the next grant on ``stat_data``, in
+which 2.8 statuses of the channel read Satisfied. That gives 48 bytes every
+177 ns, or 2.17 Gb/s. With four channels the round trip is 210 ns for 192
+bytes, and the bursts of the other three channels fill most of it. One
+channel would need grants of about 14 blocks to hold 9.95 Gb/s, and four
+channels about 4, but the shared limit holds MaxBurst1 to 3 at 16 channels.
 
-A channel is granted only while its ``held`` count is 0, so it receives at
-most MaxBurst1 blocks (48 bytes) per round trip of a grant. In the
-``rate_one`` run the round trip is 177 ns: 48 ns from the status to the
-burst in the source, 38 ns for the burst of 25 lanes, and 91 ns from its last
-lane to the next grant on ``stat_data``, in which 2.8 statuses of the channel
-read Satisfied. That gives 48 bytes every 177 ns, or 2.17 Gb/s. With four
-channels the round trip is 210 ns for 192 bytes, and the bursts of the other
-three channels fill most of it. One channel would need grants of about 14
-blocks to hold 9.95 Gb/s, and four channels about 4, but the shared limit holds
-MaxBurst1 to 3 at 16 channels. You therefore reach the full input rate only
-with traffic spread over most of the channels, and the requirement that
-input holds 9.95 Gb/s for frames of 256 bytes and up is not met for one or
-four channels.
+At full load the status port serves 17 addresses, one status word each in
+turn, so a channel's slots are about 16.75 words (400 ns) apart at ``CAL_M``
+4, whatever the order or length of the calendar. From the source's last lane
+of a channel, its grant takes about 90 ns to reach a status sample, up to
+400 ns more to the channel's next slot, and 48 ns to the source. The source
+serves the other 15 channels in about 600 ns with full bursts, so it keeps
+about 60 ns in hand, and a few short bursts at packet ends use that up. The
+input rate then drops by up to 35 Mb/s. Neither a larger grant nor more
+frequent slots for a channel fit the credit rule and the status rate as
+specified, so the full-load rate is an open miss.
 
 Memories
 --------
