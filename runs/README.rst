@@ -358,6 +358,14 @@ stage was not reached.
      - -
      - none; routing, DRC, LVS and antenna checks pass (the stage's open-net check found and rerouted one trunk net)
      - 52.75% utilization; no slew or capacitance pin over
+   * - ``full`` 17, the RTL of 28ca6f6 from a clean checkout through the ECO stage by default (``NUM_CORES=12``, sign-off on 8 with the testbench of e99ba9c)
+     - GDS; the sign-off command whole: ``SIGNOFF FAIL``, 26 passed, slack (setup only) and clocks open, electrical failed
+     - -0.845 after repair at global routing; -0.717 in the ECO stage's extraction; -0.719 slow at sign-off, typical and fast pass
+     - -34.5 at sign-off (slow, 162 endpoints)
+     - every hold, removal and recovery check passes in both modes at every corner (worst +0.002, fast)
+     - -
+     - none; routing, DRC, LVS and antenna checks pass (the stage's open-net check found the trunk net split again and the stage rerouted it)
+     - 52.91% utilization; two SRAM output pins over the capacitance limit
 
 Records: ``floorplan-grid.rst`` (stand-in netlist), ``base-place.rst`` (first
 full-size placement), ``place-regions.rst`` (timing-driven placement against
@@ -392,6 +400,8 @@ variants ``g0`` to ``g2``, and run ``full`` 13 to GDS with its sign-off run),
 run, the ECO stage on runs ``full`` 13 and 14), ``full-15.rst`` (runs
 ``full`` 15 and 16: the ECO stage routed incrementally on run ``full``
 14's database, with and without setup repair, and their sign-off runs),
+``full-17.rst`` (run ``full`` 17: the RTL of the credit reset that takes
+good lanes through the whole flow and sign-off),
 ``reset-clock-checks.rst`` (the divided clocks counted from ``rst_core_n``
 and the skew of ``clk_spi`` in the clock report),
 ``bench-good-lanes.rst`` (the testbench for the credit reset that takes good

@@ -85,3 +85,59 @@ The ECO stage's open-net check and reroute:
 Global routing after repair read -0.845 ns against -0.250 ns in run ``full``
 14. The worst paths are again the packer's (``u_spi_pack``) and the
 encapsulator's spare word. No closure change was made for this run.
+
+Sign-off
+--------
+
+The sign-off command ran whole once, 08:30 to 09:38, with 8 threads:
+
+.. code-block:: text
+
+   SIGNOFF FAIL espinho (not signed off): 26 passed; failed: electrical; open: slack, clocks; not applicable: frozen, rebuilt, levels, faults, record
+   fail capacitance/func/slow_1p08V_125C: 2 pins over; worst u_pkt_buffer/gen_bank[0].gen_word[2].u_sram/u_macro/B_DOUT[12] 67.62 fF (at most 64), u_pkt_buffer/gen_bank[1].gen_word[0].u_sram/u_macro/B_DOUT[8] 65.57 fF (at most 64)
+   fail setup/func/slow_1p08V_125C: -0.71861 ns (at least 0), u_spi_pack/piece_select[38]$_DFF_PN0_/Q to u_spi_pack/write_replay[2]$_DFF_PN0_/D; 162 of 47923 endpoints miss, by 34.48 ns in all
+   fail slew/func/typ_1p20V_25C: 206.09 ps (at most 150), u_pkt_buffer/gen_bank[1].read_data[69]$_DFF_P_/CLK; 1 of 23677 pins over
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run ``full`` 16
+     - Run ``full`` 17
+   * - Setup, slow corner
+     - -0.567 ns, 91 endpoints
+     - -0.719 ns, 162 endpoints
+   * - Worst hold
+     - +0.013 ns
+     - +0.002 ns
+   * - Capacitance
+     - no pin over
+     - 2 SRAM output pins over 64 fF
+   * - Clock slew
+     - 88.4 ps
+     - 206 ps on one clk_half pin
+   * - Port register skew, clk_core, slow
+     - 1.09 ns
+     - 0.82 ns
+   * - clk_core insertion and skew, slow
+     - 3.96 and 2.55 ns
+     - 4.13 and 2.71 ns
+   * - clk_spi skew, slow and fast
+     - not measured
+     - 0.83 and 0.37 ns
+   * - Power, IR drop
+     - 167.0 mW, 0.142%
+     - 168.5 mW, 0.134%
+   * - Utilization
+     - 52.75%
+     - 52.91%
+
+Of the project's checks in ``make signoff``, utilization, latency (4 core
+cycles, 2 ``stat_clk`` cycles), the four-state reset (divided clocks in phase
+by edge 6 from ``rst_core_n`` over 10 releases, shortest forwarded phase 12.00
+ns) and the scan shift (8 of 8 chains) pass, and the clock report fails. The
+make line reads 6 passed, 2 failed.
+
+The two capacitance misses and the slew miss are new in this layout and their
+cause was not analysed; no ECO was run for them, and the hand-off views were
+not written again from this database.

@@ -10,73 +10,80 @@ is one flat level, `espinho`, in IHP SG13G2 at 166.67 MHz.
 
 ![Routed layout](doc/layout.png)
 
-The picture shows the final database of run `full` 16 (runs/full-15.rst),
-whose placement and routing are run `full` 14's but for the ECO stage's
-changes: the front end and write scheduler west (blue), the
-buffer macros in two columns of four with their pin channels, the read
-scheduler and encapsulator east (green) with the descriptor macro below the
-keep-out (red), the control units in the south strip (brown), and tree and
-repair buffers (purple). It is drawn by `make picture` from `6_final.odb`.
+The picture shows the final database of run `full` 17 (runs/full-17.rst):
+the front end and write scheduler west (blue), the buffer macros in two
+columns of four with their pin channels, the read scheduler and encapsulator
+east (green) with the descriptor macro below the keep-out (red), the control
+units in the south strip (brown), and tree and repair buffers (purple). It is
+drawn by `make picture` from `6_final.odb`.
 
-**Status: not signed off.** Run `full` 16, the record of this revision,
-took run `full` 14's routed database (a clean checkout of b4a1666, routed
-with 10 threads; runs/full-14.rst) through the ECO stage of commit f4957b2,
-finished it and ran the sign-off command once, whole, in both modes at
-every corner. It ended `SIGNOFF OPEN`: 27 checks pass, among them routing,
-LVS, DRC, antenna, electrical, parasitics, the bench, coverage, mutants,
-every gate-level run on both netlists, power, IR drop and the three goals;
-slack and clocks stand open on `signoff/pending`. Every hold, removal and
-recovery check now passes in both modes at every corner; setup misses by
-0.567 ns at the slow corner on 91 packer endpoints, and the port registers
-spread more than the sign-off port-register skew allows. Of the project's
-own checks, utilization, latency, the four-state reset and the scan shift
-pass, and the clock report fails.
+**Status: not signed off.** Run `full` 17, the record of this revision, ran
+`make signoff` from a clean checkout of commit 28ca6f6 (the RTL, the flow and
+the ECO stage, with 12 threads), and its sign-off run, the bench and the
+project's checks ran on the checkout of e99ba9c, which changes the testbench,
+the four-state testbench, the clock report and documents only. The sign-off
+command ended `SIGNOFF FAIL`: 26 checks pass, among them routing, LVS, DRC,
+antenna, parasitics, the bench, coverage, mutants, every gate-level run on
+both netlists, power, IR drop and the three goals. Slack (setup only, -0.719
+ns slow) and clocks are open, and the electrical check fails on two SRAM
+read-data pins over the capacitance limit, a miss that this layout brought and
+that stands in `signoff/pending` since. Every hold, removal and recovery check
+passes in both modes at every corner. Of the project's own checks,
+utilization, latency, the four-state reset, counted from `rst_core_n`, and the
+scan shift pass, and the clock report fails.
 
-The ECO stage is on by default now. It routes only the nets that it
-changes (an incremental global route gives new guides to those alone), puts
-delay cells before the forwarded clock outputs, on the reset pins that miss
-removal and on the register pins that miss hold in the shift mode, repairs
-hold, and checks the result with a new extraction for open nets, which it
-routes again once. Its design and setup repair is off: in run `full` 15 it
-read -0.105 ns on estimates and -1.812 ns on the routed wires. The stage's
-route also broke an unchanged clock trunk net in both runs without a router
-violation; the open-net check found it, and in run `full` 16 the reroute
-closed it. Release 1.0 (tag `v1.0`, commit a03636b) made no routed
-database; tags `v1.1`, `v1.2` and `v1.3` mark the records of runs `full` 13,
-14 and 16.
+This RTL mends two faults of the block laid out in run `full` 16. The shared
+limit's descriptor-queue term keeps 2 x 8 + N entries back, so a stalled
+mapper behind 900 short packets no longer overflows the descriptor queue. A
+credit reset takes every lane without an error, so a packet that the source
+ends before its third framing word is no longer lost (doc/interface.rst,
+Credit reset). The core reset is released on the edge after its synchronizer,
+so both divided clocks run in phase by `clk_core` edge 6 after `rst_core_n`
+rises. The full-load input rate still falls below 9,950 Mb/s in some starts
+(doc/specification.rst, Throughput), and no RTL change answers it.
+
+The ECO stage is on by default. It routes only the nets that it changes,
+puts delay cells before the forwarded clock outputs, on the reset pins that
+miss removal and on the register pins that miss hold in the shift mode,
+repairs hold, and checks the result with a new extraction for open nets,
+which it routes again once. Its design and setup repair is off: in run
+`full` 15 it read -0.105 ns on estimates and -1.812 ns on the routed wires.
+The stage's route broke an unchanged clock trunk net in runs `full` 15, 16
+and 17 without a router violation; the open-net check found it each time,
+and in run `full` 17 the stage routed it again by itself. Release 1.0 (tag
+`v1.0`, commit a03636b) made no routed database; tags `v1.1`, `v1.2` and
+`v1.3` mark the records of runs `full` 13, 14 and 16.
 
 The RTL was frozen at commit 57bc7c7, with the outline that its synthesis
 gives: die 3,851.04 x 2,577.96 um, 3:2 (doc/specification.rst, RTL freeze).
-The credit reset has changed it since, by 697 logic cells, and the outline is
-kept (flow/outline.py).
+The credit reset has changed it since, and the outline is kept
+(flow/outline.py).
 
 Open items:
 
-- setup -0.567 ns slow on the packer's start registers, fed from
-  `select_replay[34]` (run `full` 16); the ECO stage's setup repair on
-  estimates made it worse (run `full` 15), so the fix belongs to placement
-  or the packer's select fan-out before routing;
-- the clock tree misses its insertion and skew targets: 3.96 ns of insertion
-  and 2.55 ns of skew on clk_core at the slow corner, crossing arrivals up to
-  1.88 ns apart (run `full` 16); the port
-  registers spread more than the sign-off port-register skew allows on
-  clk_core and clk_qtr at the slow corner and on clk_test in shift;
-- the ECO stage's detailed route split an unchanged non-default-rule trunk
-  net in runs `full` 15 and 16; the stage finds and reroutes such nets, but
-  the cause in the router is not known;
-- the input rate with traffic on one channel or four is well below
-  9.95 Gb/s (2,176 and 7,725 Mb/s with the credit reset,
-  doc/specification.rst, Throughput). The full-load rate reads 9,953 Mb/s
-  against 9,950 since the testbench's workload run programs its calendar
-  through a credit reset, but the cause of the source's waits in steady
-  state, a grant renewed only while `held` is 0, is unchanged.
-
-The credit reset closes the leak of a link reset in mid-burst, which left
-channels without credit until a core reset (doc/interface.rst, Credit reset;
-its Murphi model passes on the RTL's order of steps, runs/credit-rule.rst).
-Every bench run passes with it, and every gate-level run on both netlists of
-runs `full` 12 and 13, once the testbench told an 11 in the status DIP-2 slot
-from a framing word (runs/gate-credit-reset.rst).
+- setup -0.719 ns slow on the packer, from `piece_select[38]` into
+  `write_replay[2]` (run `full` 17; -0.845 ns after repair at global routing);
+  the ECO stage's setup repair on estimates made it worse (run `full` 15), so
+  the fix belongs to placement or the packer's select fan-out before routing;
+- the clock tree misses its insertion and skew targets: 4.13 ns of insertion
+  and 2.71 ns of skew on clk_core at the slow corner, 0.83 ns of skew on
+  clk_spi, crossing arrivals up to 1.72 ns apart, port registers spread more
+  than the sign-off port-register skew allows, and one clk_half pin at 206 ps
+  of slew (run `full` 17);
+- two SRAM read-data output pins over the 64 fF capacitance limit at the slow
+  corner (67.6 and 65.6 fF, run `full` 17), whose cause has not been analysed;
+- the ECO stage's detailed route splits an unchanged non-default-rule trunk
+  net; the stage finds and reroutes it, but the cause in the router is not
+  known;
+- the input rate: 9,918 Mb/s in the lowest of 32 starts of the full load,
+  and 2,163 and 7,712 Mb/s with traffic on one channel or four, against
+  9,950 Mb/s; a channel is granted only at its own calendar slot, about
+  400 ns apart, and only while `held` is 0, with MaxBurst1 of 3
+  (doc/specification.rst, Throughput);
+- a control word with a DIP-4 error that data lanes follow closes every open
+  packet, and a packet among them that the source ends before its third
+  framing word is lost without notice, because the address of the burst in
+  doubt is not known (doc/interface.rst, Synchronization).
 
 Every miss stands in `signoff/pending` with its figure. The block is not filled with metal: the chip
 fills after assembly and checks the density rules over the whole die, so the
@@ -85,47 +92,45 @@ density).
 
 ## Targets and results
 
-Figures are those of run `full` 16 (run `full` 14's routed database from a
-clean checkout of b4a1666, through the ECO stage of commit f4957b2 and
-finished there, sign-off output `signoff-full`) unless a row names another
-run.
+Figures are those of run `full` 17 (a clean checkout of 28ca6f6 through the
+flow, sign-off output `signoff-full`) unless a row names another run.
 
 | Target | Requirement | Measured | Source |
 |---|---|---|---|
-| Release run, `make signoff` from a clean checkout | `SIGNOFF PASS` | `SIGNOFF OPEN`: 27 checks pass; slack (setup only) and clocks open; make's last line 7 passed, 1 failed (the clock report). The routed database is run `full` 14's, from a clean checkout of b4a1666; the ECO stage, finishing and sign-off ran on it at f4957b2 | run `full` 16 (runs/full-15.rst) |
-| Setup at global routing, after repair | within about 0.3 ns before detailed routing | -0.250 ns, hold +0.050 ns, both corners in one session, slow corner at 1.12 times the nominal wire capacitance (-2.080 ns before repair) | run `full` 14, global route stage log |
-| 1,518-byte frame on the mapper port | at most 192 cycles | 192 | run `full` 16, FIGURE frame_cycles |
-| SPI-4.2 input rate, frames of 256 bytes and up | at least 9,950 Mb/s | 9,953 with the credit reset (9,949 before it, run `full` 10) | run `full` 16, FIGURE input_mbps |
-| Input rate, traffic on one channel and on four | at least 9,950 Mb/s | 2,176 and 7,725 Mb/s with the credit reset (2,157 and 7,322 before it): a channel gets MaxBurst1 blocks per round trip of a grant | runs `rate_one` and `rate_four` (runs/verification.rst), by hand |
-| Buffer read, core address to core data register | at most 6 core cycles | 4 | `make latency` in run `full` 16 |
-| Buffer fill to encoded status | at most 3 clk_qtr cycles | 2 | `make latency` in run `full` 16 |
-| Divided clocks in fixed phase after reset | within 8 cycles | cycle 4 after the power-up reset and after each of 8 core resets, released at every divider count | scripts/fourstate.py on the final netlist of run `full` 16 |
-| Forwarded clocks in reset | no short pulse | shortest phase 12.00 ns over 856 phases | scripts/fourstate.py on the final netlist of run `full` 16 |
-| Setup and hold at sign-off | no negative slack | setup -0.567 ns slow (91 endpoints, TNS -11.1 ns), typical and fast pass; every hold, removal and recovery check passes in both modes at every corner (worst hold +0.013 ns, shift, fast); shift setup passes | run `full` 16, sign-off slack check |
-| Setup at sign-off, earlier runs | no negative slack | run `full` 15 (ECO with setup repair): -1.812 ns; run `full` 14 (no ECO): -0.568 ns, with removal -0.13 ns, shift output hold -1.17 ns and shift hold -0.35 ns; run `full` 13: -0.896 ns; run `full` 10: -10.42 ns | runs/full-15.rst, runs/full-14.rst, runs/full-13.rst, runs/full-10.rst |
+| Release run, `make signoff` from a clean checkout | `SIGNOFF PASS` | `SIGNOFF FAIL`: 26 checks pass; slack (setup only) and clocks open, electrical failed (two SRAM output pins over the capacitance limit); make's last line 6 passed, 2 failed (the sign-off run and the clock report) | run `full` 17, a clean checkout of 28ca6f6 through routing, the ECO stage and finishing at 12 threads, the sign-off run at 8 on the checkout of e99ba9c (runs/full-17.rst) |
+| Setup at global routing, after repair | within about 0.3 ns before detailed routing | -0.845 ns, hold +0.050 ns (-2.392 ns before repair); run `full` 14: -0.250 ns | run `full` 17, global route stage log |
+| 1,518-byte frame on the mapper port | at most 192 cycles | 192 | run `full` 17, FIGURE frame_cycles |
+| SPI-4.2 input rate, frames of 256 bytes and up | at least 9,950 Mb/s | 9,918 Mb/s, the lowest of 32 starts of the `input_rate` run (9,918 to 9,953); the sign-off workload run's one window reads 9,953 and passes the goal | `input_rate` run by hand on the RTL of 28ca6f6 (runs/bench-good-lanes.rst); run `full` 17, FIGURE input_mbps |
+| Input rate, traffic on one channel and on four | at least 9,950 Mb/s | 2,163 and 7,712 Mb/s: a channel gets MaxBurst1 blocks per round trip of a grant | runs `rate_one` and `rate_four` by hand on the RTL of 28ca6f6 and the testbench of e99ba9c |
+| Buffer read, core address to core data register | at most 6 core cycles | 4 | `make latency` in run `full` 17 |
+| Buffer fill to encoded status | at most 3 clk_qtr cycles | 2 | `make latency` in run `full` 17 |
+| Divided clocks in fixed phase after reset | within 8 cycles of `rst_core_n` rising | `clk_core` edge 6 after `rst_core_n` rises (7 with a late synchronizer, from the RTL), after both power-up releases and each of 8 core resets asserted at every divider count; the RTL of d77cf7c read edge 11 | scripts/fourstate.py on the final netlist of run `full` 17 |
+| Forwarded clocks in reset | no short pulse | shortest phase 12.00 ns over 896 phases | scripts/fourstate.py on the final netlist of run `full` 17 |
+| Setup and hold at sign-off | no negative slack | setup -0.719 ns slow (162 endpoints, TNS -34.5 ns), typical and fast pass; every hold, removal and recovery check passes in both modes at every corner (worst hold +0.002 ns, fast); shift setup passes | run `full` 17, sign-off slack check |
+| Setup at sign-off, earlier runs | no negative slack | run `full` 16: -0.567 ns; run `full` 15 (ECO with setup repair): -1.812 ns; run `full` 14 (no ECO): -0.568 ns; run `full` 13: -0.896 ns; run `full` 10: -10.42 ns | runs/full-15.rst, runs/full-14.rst, runs/full-13.rst, runs/full-10.rst |
 | clk_core setup at the slow corner after the tree | about -0.3 ns or better after placement | -0.445 ns (TNS -14.8 ns), placement estimates with the fitted wire values | `make slack` on the tree stage of variant g2, the same tree as run `full` 13 |
-| Slew, capacitance | Liberty and SDC limits | no pin over either limit at any corner (run `full` 15, with setup repair in the ECO stage: 19 and 4) | run `full` 16, sign-off electrical check |
-| Antenna | no violation | none; the routing stage's three rounds (631, 8 and 1 diodes) and the ECO stage's one (1 diode) | run `full` 16, sign-off antenna check |
-| Insertion delay | 2.7 ns clk_core, 3.2 ns divided | 3.958, 3.814 and 3.488 ns slow; 1.809, 1.691 and 1.514 ns fast | run `full` 16, `make clocks` in `make signoff` |
-| Skew within a domain, crossing arrivals | 0.6 ns, 0.5 ns | 2.545 ns clk_core, 1.485 clk_half, 1.621 clk_qtr (slow); crossings 1.879 ns slow and 0.799 ns fast over 5,228 register pairs, 4,136 and 760 over 0.5 ns | run `full` 16, `make clocks` in `make signoff` (runs/crossings-r16.txt) |
-| Port register skew | 0.5 ns, 1.2 ns in shift | 1.09 ns clk_core, 0.93 ns clk_qtr (against 0.72), 2.54 ns clk_test, slow corner | run `full` 16, sign-off clocks check |
-| Clock slew | 150 ps | 88.4 ps at the typical corner | run `full` 16, sign-off clocks check |
-| Utilization, cells and macros over core | 52% +/- 3 | 52.75% after fill | run `full` 16, scripts/utilization.py |
+| Slew, capacitance | Liberty and SDC limits | slew passes; 2 pins over the capacitance limit at the slow corner, SRAM outputs B_DOUT[12] of `gen_bank[0].gen_word[2]` at 67.62 fF and B_DOUT[8] of `gen_bank[1].gen_word[0]` at 65.57 fF against 64 fF (run `full` 16: none) | run `full` 17, sign-off electrical check |
+| Antenna | no violation | none; the routing stage's three rounds (555, 17 and 4 diodes) and the ECO stage's (14 diodes) | run `full` 17, sign-off antenna check |
+| Insertion delay | 2.7 ns clk_core, 3.2 ns divided | 4.127, 3.835 and 3.335 ns slow; 1.882, 1.736 and 1.455 ns fast; clk_spi 1.993 and 0.862 ns (no target) | run `full` 17, `make clocks` in `make signoff` |
+| Skew within a domain, crossing arrivals | 0.6 ns, 0.5 ns | 2.711 ns clk_core, 1.650 clk_half, 1.378 clk_qtr, 0.832 clk_spi (slow); 1.246, 0.787, 0.590 and 0.365 ns fast; crossings 1.717 ns slow and 0.728 ns fast over 5,228 register pairs, 3,974 and 1,085 over 0.5 ns | run `full` 17, `make clocks` in `make signoff` (runs/crossings-r17.txt) |
+| Port register skew | 0.5 ns, 1.2 ns in shift | 0.82 ns clk_core, 0.83 ns clk_qtr (against 0.72), 2.59 ns clk_test, slow corner; clk_spi 0.14 ns | run `full` 17, sign-off clocks check |
+| Clock slew | 150 ps | 206 ps at the typical corner on one pin, `u_pkt_buffer/gen_bank[1].read_data[69]` (1 of 23,677) | run `full` 17, sign-off clocks check |
+| Utilization, cells and macros over core | 52% +/- 3 | 52.91% after fill | run `full` 17, scripts/utilization.py |
 | Outline | 3:2, 52% utilization | frozen: die 3,851.04 x 2,577.96 um, core 3,821.28 x 2,547.72 um; the die-area goal passes | flow/outline.py; run `full` 13 |
 | Size | at most 180,000 cells, twice the frozen RTL's 89,166 logic cells (doc/specification.rst, Synthesized size) | 89,863 logic cells, 148,562 placed cells after fill; the size check passes | run `full` 13 |
-| Scan | 8 balanced chains | 8 of 2,958 or 2,959 flip-flops, 23,669 in all | run `full` 16, scripts/scan_shift.py |
-| Scan shift | every chain intact | 8 of 8 after routing | run `full` 16, scripts/scan_shift.py on `6_final.odb` |
-| Port budgets and constraints | as specified | sdc, constrained and exceptions checks pass; early sign-off run passes | run `full` 16; CI |
-| Testbench | every run passes | 16 of 16 items, `credit_reset` among them | run `full` 16; CI |
-| Coverage | 90% of lines and branches | 98.72% and 97.53% | run `full` 13; CI |
-| Mutants | 85% of 30, 70% of 20 | 28 of 30 and 20 of 20; the survivors are a synchronizer stage without reset and the clock mux's test input | run `full` 13; CI |
-| Gate-level runs | every run on both netlists | 24 of 24: every run passes from every start on the synthesized and the final netlist | run `full` 16, sign-off gatesim check |
+| Scan | 8 balanced chains | 8 of 2,959 or 2,960 flip-flops, 23,675 in all | run `full` 17, scripts/scan_shift.py |
+| Scan shift | every chain intact | 8 of 8 after routing | run `full` 17, scripts/scan_shift.py on `6_final.odb` |
+| Port budgets and constraints | as specified | sdc, constrained and exceptions checks pass; early sign-off run passes | run `full` 17; CI |
+| Testbench | every run passes | 16 of 16 items, the stalled-mapper, `STAT_EN` and DIP-2 credit reset tests among them (they fail on the RTL of d77cf7c) | run `full` 17; CI |
+| Coverage | 90% of lines and branches | 98.82% and 97.66% | run `full` 17; CI |
+| Mutants | 85% of 30, 70% of 20 | 28 of 30 and 20 of 20; the survivors are a synchronizer stage without reset and the clock mux's test input | run `full` 17; CI |
+| Gate-level runs | every run on both netlists | 24 of 24: every run passes from every start on the synthesized and the final netlist | run `full` 17, sign-off gatesim check |
 | Global routing | no overflow | none on the first route (7 overflow iterations), none after the incremental route after repair | run `full` 13 |
-| Detailed routing | clean | no violation; the routing check passes (no open, no short); the ECO stage's open-net check found one open trunk net after its route and routed it again | run `full` 16 |
-| Power | from the workload run | 167.0 mW over the workload run at the typical corner | run `full` 16, sign-off power check |
-| Static IR drop | 3% per rail | 0.142% (1.70 mV) | run `full` 16, sign-off ir check |
-| Hand-off views | load and agree with the block's timing | LEF and Liberty load; 443 Liberty values a corner within 20 ps plus 1% of the block's STA (worst -10.3 ps slow, -12.4 ps fast), the Liberty views and their reference both without the input driving cell; both SDC views read clean | `make views` and `make views-check` on run `full` 16's final database |
-| DRC, LVS | clean | DRC: no marker from the main deck (extra rules and density rules left out); LVS clean | run `full` 16 |
+| Detailed routing | clean | no violation; the routing check passes (no open, no short); the ECO stage's open-net check found one open trunk net after its route and the stage routed it again | run `full` 17 |
+| Power | from the workload run | 168.5 mW over the workload run at the typical corner | run `full` 17, sign-off power check |
+| Static IR drop | 3% per rail | 0.134% (1.60 mV) | run `full` 17, sign-off ir check |
+| Hand-off views | load and agree with the block's timing | LEF and Liberty load; 443 Liberty values a corner within 20 ps plus 1% of the block's STA (worst -10.3 ps slow, -12.4 ps fast); both SDC views read clean. Not rerun on run `full` 17 | `make views` and `make views-check` on run `full` 16's final database |
+| DRC, LVS | clean | DRC: no marker from the main deck (extra rules and density rules left out); LVS clean | run `full` 17 |
 
 ## Using the repository
 
@@ -138,7 +143,7 @@ checks, the reference model's self-test and vector check, and the flow from
 synthesis through global placement with the scan chains stitched, followed by
 checks of the placed database, the floorplan and scan check and an early
 sign-off run. The last line counts the steps passed and failed. It took
-about 11 min from a clean clone with an empty home folder (commit d1f5483,
+about 11 min from a clean clone with an empty home folder (commit d706d3e,
 4 passed, 0 failed), beside a flow run on the same machine.
 
 | Target | What it does |
