@@ -196,7 +196,9 @@ consecutive control words with a correct DIP-4, and out of sync after 4
 consecutive control words with a DIP-4 error. It is in sync 5 or 6
 ``clk_core`` cycles after the eighth good control word is sampled on
 ``spi_data``, in a zero-delay simulation; a synchronizer can add one cycle in
-the silicon. Loss of sync, and a single
+the silicon. The framing run then has 32 words more, counted as for a credit
+reset that starts 6 or 7 ``clk_core`` cycles after that word is sampled. Loss
+of sync, and a single
 control word with a DIP-4 error while the decoder is in sync, start a credit
 reset (section Credit reset). A DIP-4 error while the decoder is out of sync
 is only counted.
@@ -211,10 +213,12 @@ errored. If a control word follows it, nothing else is closed.
 Packets
 ~~~~~~~
 
-For channel c (address below N), a payload control word with SOP opens a packet,
-and the data lanes that follow it belong to that packet until the next control
-word. Every burst but the last of a packet must hold a multiple of 8 data lanes
-(16 bytes). A control word with EOPS 10 or 11 ends the packet with 2 or 1 valid
+For channel c (address below N), a payload control word with SOP starts a
+packet, and the data lanes that follow it belong to that packet until the next
+control word. The packet opens with its first data lane that is taken. A
+packet whose data lanes are all dropped is not opened, closed or counted.
+Every burst but the last of a packet must hold a multiple of 8 data lanes (16
+bytes). A control word with EOPS 10 or 11 ends the packet with 2 or 1 valid
 bytes in its last lane. The packet length is counted in bytes from its data
 lanes.
 
@@ -333,10 +337,12 @@ port tells the source when to do so.
      - 32 words
    * - Loss of sync (the fourth DIP-4 error in a row)
      - As for a DIP-4 error
-     - While the decoder is out of sync, then 32 words
+     - While the decoder is out of sync, then 32 words (section
+       Synchronization)
    * - ``rst_spi_n`` asserted
      - 3 or 4 ``clk_core`` cycles after ``rst_spi_n`` falls
-     - While the decoder is out of sync, then 32 words
+     - While the decoder is out of sync, then 32 words (section
+       Synchronization)
    * - ``CONTROL.STAT_EN`` cleared
      - 1 ``clk_core`` cycle after the ``clk_qtr`` edge that writes it
      - 32 words, then passes with every channel Satisfied
@@ -422,9 +428,10 @@ into it. The DIP-2 word sent is the code inverted.
 The port sends "11" for the run of every credit reset (section Credit reset)
 and for the first pass after core reset, so that nothing is granted before the
 source has seen a whole calendar. The decoder is out of sync after core
-reset, so that pass follows a run: ``CAL_LEN`` x ``CAL_M`` + 1 framing words
-follow the 32 of the run. A credit reset before the first status starts the
-32 again, and the pass of framing after it.
+reset, so that pass follows a run. ``CAL_LEN`` x ``CAL_M`` + 2 framing words
+follow the 32 of the run. They fill the calendar and DIP-2 slots of that pass
+and the framing slot of the next one. A credit reset before the first status
+starts the 32 again, and the pass of framing after it.
 
 A status reflects a change of the channel's buffer fill within 3 ``stat_clk``
 cycles of the change, at the channel's next calendar slot after that.
@@ -696,7 +703,7 @@ pulse. While the core is in reset, ``map_valid`` and ``rpl_valid`` are low,
 ``stat_clk`` and ``rpl_clk`` are stopped low. After release the forwarded
 clocks start again, and the status port sends framing until the decoder is in
 sync, through the 32 words of the framing run after that, and through
-``CAL_LEN`` x ``CAL_M`` + 1 words more (section FIFO status output). Every
+``CAL_LEN`` x ``CAL_M`` + 2 words more (section FIFO status output). Every
 stored packet and every credit count is lost.
 
 Counted in rising edges of ``clk_core`` after ``rst_core_n`` rises,
