@@ -430,8 +430,9 @@ and for the first pass after core reset, so that nothing is granted before the
 source has seen a whole calendar. The decoder is out of sync after core
 reset, so that pass follows a run. ``CAL_LEN`` x ``CAL_M`` + 2 framing words
 follow the 32 of the run. They fill the calendar and DIP-2 slots of that pass
-and the framing slot of the next one. A credit reset before the first status
-starts the 32 again, and the pass of framing after it.
+and the framing slot of the next one. A credit reset whose first framing word
+leaves before the DIP-2 slot of that pass starts the 32 again, and the pass of
+framing after it. A later one starts only the 32.
 
 A status reflects a change of the channel's buffer fill within 3 ``stat_clk``
 cycles of the change, at the channel's next calendar slot after that.
