@@ -606,9 +606,12 @@ module espinho_tb;
 
     // Runs
     task automatic run_workload();
-        real share;
         realtime start;
         int entries[17];
+        int lowest;
+
+        // Judge the input rate on the lowest of eight starts, so that no single clock phase decides it
+        measure_input_rate(8, lowest);
         start_link();
         program_framing(1, 8'h2A);
 
@@ -638,7 +641,6 @@ module espinho_tb;
         window_open = 0;
         auto_traffic = 0;
         drain();
-        share = 1.0 - real'(wait_cycles) / real'(window_cycles);
         note($sformatf("input window %0d cycles, %0d waiting for credit", window_cycles, wait_cycles));
 
         note("workload: back-to-back frames of 1518 bytes");
@@ -652,7 +654,7 @@ module espinho_tb;
         if (frame_cycles_max > 192) fail($sformatf("a frame of 1518 bytes took %0d cycles from first to last byte", frame_cycles_max));
         check_counters();
         $display("FIGURE frame_cycles %0d", frame_cycles_max);
-        $display("FIGURE input_mbps %0d", $rtoi(64.0 * 155.52 * share));
+        $display("FIGURE input_mbps %0d", lowest);
     endtask
 
     // Program calendar entries, CAL_M and CAL_LEN together
@@ -742,11 +744,8 @@ module espinho_tb;
     // Measure the workload's input rate from several starts. Each start follows a core reset, has
     // its own packet mix and waits a random part of a calendar pass before its traffic. A word
     // counts as full when its four lanes are payload control words or data lanes.
-    task automatic run_input_rate();
+    task automatic measure_input_rate(int starts, output int lowest);
         int entries[17];
-        int starts;
-        int lowest;
-        if (!$value$plusargs("starts=%d", starts)) starts = 8;
         foreach (entries[entry]) entries[entry] = entry;
         lowest = 1 << 30;
         wait_notes = 0;
@@ -779,6 +778,13 @@ module espinho_tb;
             drain(40000);
         end
         $display("FIGURE input_mbps_lowest %0d", lowest);
+    endtask
+
+    task automatic run_input_rate();
+        int starts;
+        int lowest;
+        if (!$value$plusargs("starts=%d", starts)) starts = 8;
+        measure_input_rate(starts, lowest);
         if (lowest < RATE_FULL_MBPS) fail($sformatf("input rate: lowest of %0d starts %0d Mb/s, below %0d", starts, lowest, RATE_FULL_MBPS));
     endtask
 
@@ -2063,13 +2069,14 @@ module espinho_tb;
     // Watchdog
     real watchdog_us = 250.0;
 
-    // Give the input rate run 80 us for each start
+    // Give the input rate measurement 80 us for each start
     initial begin
         int starts;
         if ($test$plusargs("test=input_rate")) begin
             if (!$value$plusargs("starts=%d", starts)) starts = 8;
             watchdog_us = 50.0 + 80.0 * starts;
         end
+        if ($test$plusargs("test=workload") || !$test$plusargs("test=")) watchdog_us = 250.0 + 80.0 * 8;
         #(watchdog_us * 1000.0);
         fail($sformatf("watchdog after %0.0f us", watchdog_us));
     end
