@@ -45,11 +45,10 @@ First review
        311 M segments and descriptors per second against 166.7 M segment and
        83.3 M descriptor writes, so about 119 segments and 188 descriptors wait.
      - serious
-     - Total held credit capped by ``GRANT_LIMIT`` (at most 68) and by the
+     - Total held credit capped by ``GRANT_LIMIT`` (at most 64) and by the
        free entries of the write queue and the pending descriptors, so credit
        renewed under a steady stream of short packets cannot overfill them;
-       both queues hold 76 so that every address can hold a full grant of
-       MaxBurst1 4; the
+       both queues hold 60 so that every address can hold a full grant; the
        short-packet rate is stated in the interface document.
      - ``short_packets`` (one-byte packets on every channel, accepted rate
        measured)

@@ -298,22 +298,23 @@ high and could hold the channel at Satisfied for good. One channel alone
 therefore receives at most MaxBurst1 blocks per calendar slot of its own.
 
 The shared limit: the sum of ``held`` over every address stays within
-``GRANT_LIMIT`` blocks (at most 68), within the free entries of the descriptor
+``GRANT_LIMIT`` blocks (at most 64), within the free entries of the descriptor
 queue less the pending descriptors and less 2 x 8 + N entries (32 at N = 16),
 and within the free entries of the write queue and of the pending-descriptor
-queue (76 each) less 8. The 8 entries cover descriptors and segments whose
+queue (60 each) less 8. The 8 entries cover descriptors and segments whose
 blocks have left ``held`` and that the packer has not yet handed over. The
 descriptor queue keeps twice that, for the descriptor that moves from the
 pending queue to the descriptor queue, and one errored descriptor for each
 channel, which waits in the packer until the pending queue has room. Program
 ``GRANT_LIMIT`` and MaxBurst1 so that N x MaxBurst1 + 1 is at most
-``GRANT_LIMIT`` and at most 68; every channel and address 255 can then hold a
+``GRANT_LIMIT`` and at most 52; every channel and address 255 can then hold a
 full grant at once, and an idle channel never keeps an active one waiting. At
-N = 16 MaxBurst1 can be at most 4, its reset value. With larger values the
-block stays safe, but a channel can wait until idle channels spend their
-credit. That wait lasts as long as the source keeps the credit, which can be
-for good, and it can hold off address 255 too, so that the register that
-caused it cannot be written back.
+N = 16 MaxBurst1 can be at most 3. With larger values the block stays safe,
+but a channel can wait until idle channels spend their credit. That wait lasts
+as long as the source keeps the credit, which can be for good, and it can hold
+off address 255 too, so that the register that caused it cannot be written
+back. A MaxBurst1 or MaxBurst2 above 52 never fits the limit and is never
+granted.
 
 Credit reset
 ~~~~~~~~~~~~
@@ -514,9 +515,7 @@ Throughput
 
 With packets of 256 bytes and more spread over the channels, the block takes
 the full SPI-4.2 input rate (64 bits at 155.52 MHz) with ``GRANT_LIMIT`` and
-MaxBurst1 at their reset values. At full load on 16 channels a channel then
-needs a grant of 64 bytes about every 850 ns, and its calendar slots are about
-410 ns apart, so it can miss one slot while its last blocks are on their way. Packets shorter than 16 bytes are held to about 83
+MaxBurst1 set as above. Packets shorter than 16 bytes are held to about 83
 million packets per second by the descriptor queue, which the credit loop
 enforces.
 
@@ -615,7 +614,7 @@ ignore writes. A write to a read-only register is executed and changes nothing.
    * - 0x010
      - ``MAXBURST1``
      - RW
-     - 4
+     - 3
      - 6:0: MaxBurst1 in blocks, 1 to 64
    * - 0x014
      - ``MAXBURST2``
@@ -625,8 +624,8 @@ ignore writes. A write to a read-only register is executed and changes nothing.
    * - 0x018
      - ``GRANT_LIMIT``
      - RW
-     - 68
-     - 6:0: shared limit in blocks, at most 68. With 0 nothing is granted,
+     - 64
+     - 6:0: shared limit in blocks, at most 64. With 0 nothing is granted,
        address 255 neither, until a core reset
    * - 0x020
      - ``CAL_LEN``

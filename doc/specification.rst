@@ -109,11 +109,11 @@ The size parameter is ``NUM_CHANNELS`` (N), 16 planned and 8 to 20 accepted.
      - 13 bits
      - 4,096 bytes at N = 8
    * - Write queue
-     - 76 segments
-     - the credit held by every address at once (N x MaxBurst1 + 1 = 65)
+     - 60 segments
+     - the credit held by every address at once (N x MaxBurst1 + 1 = 49)
        plus 8 for the packer's pipeline, three segments to spare
    * - Pending descriptors
-     - 76
+     - 60
      - as the write queue
    * - Input FIFO
      - 16 words
@@ -130,9 +130,8 @@ one-byte packet faster than the descriptor queue takes them (one per
 stream of short packets the queues would grow without bound unless the credit
 unit counts them. It therefore grants only while the sum of held credit fits
 the free entries of both queues less 8. Every channel and address 255 must be
-able to hold a full grant at once (65 blocks at MaxBurst1 of 4), which sets
-the depth of 76. MaxBurst1 of 4 is the least that holds the full input rate
-(section Throughput).
+able to hold a full grant at once (49 blocks at MaxBurst1 of 3), which sets
+the depth of 60.
 
 Descriptor
 ~~~~~~~~~~
@@ -246,11 +245,6 @@ included, and the macros are listed apart.
      - 1,850,027
      - With 2,263,988 um2 of macros, 4,114,015 um2
 
-The table is of queues of 60 entries. With 76 entries of 139 and 39 bits the
-write scheduler holds 13,528 queue flip-flops, 2,908 more, read through
-38-entry multiplexers. That count is derived from the RTL, and no synthesis
-of it is recorded here.
-
 Synthesis also gives 12,900 buffers (7,723 of them in the packer) and 35 tie
 cells, 102,101 standard cells in all. Of the logic, 79% lies in the write
 scheduler, the packer and the encapsulator, and of those only the packer's
@@ -259,7 +253,7 @@ cells at N = 16 and 68,122 at N = 8, 9% fewer (run ``ci`` 2), so no channel
 count from 8 to 20 changes the size much.
 
 The plan counted about 31,000 cells, on the premise that the channel count
-moves the size most. The size is set instead by the two large queues that
+moves the size most. The size is set instead by the two 60-entry queues that
 the credit rule requires, the packer's update of three bursts a word and the
 encapsulator's 128-bit path. At RTL freeze the planned size is corrected to
 the frozen RTL's 89,166 logic cells, and the cell ceiling in the
@@ -587,7 +581,7 @@ the credit rule keeps the queue clear of that bound. Lanes to address 255 are ga
 Write scheduler
 ~~~~~~~~~~~~~~~
 
-The write queue holds 76 segments in arrival order. On each edge to an odd
+The write queue holds 60 segments in arrival order. On each edge to an odd
 count it issues the oldest segment, and the next one too when it is for the
 other bank, to port A of its bank. Each descriptor waits in the
 pending-descriptor FIFO until every segment queued before it has been issued,

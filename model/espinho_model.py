@@ -178,7 +178,7 @@ class Encapsulator:
 # Credit
 
 class Credit:
-    def __init__(self, num_channels=NUM_CHANNELS, maxburst1=4, maxburst2=2, grant_limit=68):
+    def __init__(self, num_channels=NUM_CHANNELS, maxburst1=3, maxburst2=2, grant_limit=64):
         self.num_channels = num_channels
         self.addresses = num_channels + 1
         self.maxburst1 = [maxburst1] * num_channels + [1]

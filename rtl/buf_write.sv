@@ -19,11 +19,11 @@ module buf_write (
     output logic [31:0]  dq_push_data
 );
 
-    // Both queues hold 76 entries as two halves of 38, even and odd positions
+    // Both queues hold 60 entries as two halves of 30, even and odd positions
     // in arrival order. Two entries that arrive together always land in
     // different halves, so no entry needs an input multiplexer.
-    localparam int HALF = 38;
-    localparam logic [6:0] DEPTH = 7'd76;
+    localparam int HALF = 30;
+    localparam logic [6:0] DEPTH = 7'd60;
 
     // A segment entry is the bank bit over the 138 bits that go to the macros.
     // The read multiplexers take the 138 bits in eight slices of at most 18
@@ -32,8 +32,8 @@ module buf_write (
     localparam int SLICES = 8;
     localparam int SLICE_WIDTH = 18;
 
-    function automatic logic [5:0] advance(input logic [5:0] index);
-        return (index == 6'(HALF - 1)) ? 6'd0 : index + 6'd1;
+    function automatic logic [4:0] advance(input logic [4:0] index);
+        return (index == 5'(HALF - 1)) ? 5'd0 : index + 5'd1;
     endfunction
 
     function automatic logic [HALF-1:0] rotate(input logic [HALF-1:0] select);
@@ -63,11 +63,11 @@ module buf_write (
         return result;
     endfunction
 
-    function automatic logic [38:0] pick_descriptor(input logic [HALF-1:0][38:0] entries, input logic [HALF-1:0] select);
-        logic [38:0] result;
+    function automatic logic [37:0] pick_descriptor(input logic [HALF-1:0][37:0] entries, input logic [HALF-1:0] select);
+        logic [37:0] result;
         result = '0;
         for (int index = 0; index < HALF; index++) begin
-            result = result | (entries[index] & {39{select[index]}});
+            result = result | (entries[index] & {38{select[index]}});
         end
         return result;
     endfunction
@@ -143,8 +143,8 @@ module buf_write (
     logic         tail_odd;
     logic         steer_odd;
     logic         bank_odd_inverted;
-    logic [5:0]   even_tail;
-    logic [5:0]   odd_tail;
+    logic [4:0]   even_tail;
+    logic [4:0]   odd_tail;
     logic         even_write;
     logic         odd_write;
     logic [138:0] even_input;
@@ -167,8 +167,8 @@ module buf_write (
         if (!rst_n) begin
             tail_odd <= 1'b0;
             bank_odd_inverted <= 1'b1;
-            even_tail <= 6'd0;
-            odd_tail <= 6'd0;
+            even_tail <= 5'd0;
+            odd_tail <= 5'd0;
         end else begin
             tail_odd <= tail_odd ^ (seg_any & ~seg_both);
             bank_odd_inverted <= ~(tail_odd ^ (seg_any & ~seg_both));
@@ -193,14 +193,14 @@ module buf_write (
 
         clock_gate u_even_gate (
             .clk        (clk),
-            .enable     (even_write & (even_tail == 6'(index))),
+            .enable     (even_write & (even_tail == 5'(index))),
             .test_enable(scan_en),
             .gated_clk  (even_clk)
         );
 
         clock_gate u_odd_gate (
             .clk        (clk),
-            .enable     (odd_write & (odd_tail == 6'(index))),
+            .enable     (odd_write & (odd_tail == 5'(index))),
             .test_enable(scan_en),
             .gated_clk  (odd_clk)
         );
@@ -222,8 +222,8 @@ module buf_write (
     // compare and as one-hot selects for the multiplexers. An entry written in
     // the same cycle is taken from the input instead.
     logic                        head_odd;
-    logic [5:0]                  even_head;
-    logic [5:0]                  odd_head;
+    logic [4:0]                  even_head;
+    logic [4:0]                  odd_head;
     logic [SLICES-1:0][HALF-1:0] even_select;
     logic [SLICES-1:0][HALF-1:0] odd_select;
     logic [HALF-1:0]             even_bank_select;
@@ -412,7 +412,7 @@ module buf_write (
 
     always_ff @(posedge even_head_clk or negedge rst_n) begin
         if (!rst_n) begin
-            even_head <= 6'd0;
+            even_head <= 5'd0;
             even_select <= {SLICES{HALF'(1)}};
             even_bank_select <= HALF'(1);
         end else begin
@@ -426,7 +426,7 @@ module buf_write (
 
     always_ff @(posedge odd_head_clk or negedge rst_n) begin
         if (!rst_n) begin
-            odd_head <= 6'd0;
+            odd_head <= 5'd0;
             odd_select <= {SLICES{HALF'(1)}};
             odd_bank_select <= HALF'(1);
         end else begin
@@ -529,31 +529,31 @@ module buf_write (
     end
 
     // Count segments in and out
-    // Marks are 9 bits. A waiting descriptor trails the issue count by at most
-    // 76 segments, and a ready one leads it by at most 152 because one
+    // Marks are 8 bits. A waiting descriptor trails the issue count by at most
+    // 60 segments, and a ready one leads it by at most 120 because one
     // descriptor leaves per clk_half cycle while at most two segments do, so
     // the sign bit of the difference tells them apart.
-    logic [8:0] enqueued;
-    logic [8:0] issued;
-    logic [8:0] mark;
+    logic [7:0] enqueued;
+    logic [7:0] issued;
+    logic [7:0] mark;
 
     // Add both counts ahead of the arrivals, which only select
     always_comb begin
         case (seg_count)
             2'd0: mark = enqueued;
-            2'd1: mark = enqueued + 9'd1;
-            default: mark = enqueued + 9'd2;
+            2'd1: mark = enqueued + 8'd1;
+            default: mark = enqueued + 8'd2;
         endcase
     end
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            enqueued <= 9'd0;
-            issued <= 9'd0;
+            enqueued <= 8'd0;
+            issued <= 8'd0;
         end else begin
             enqueued <= mark;
             if (issue_edge) begin
-                issued <= issued + 9'(issue_count);
+                issued <= issued + 8'(issue_count);
             end
         end
     end
@@ -563,7 +563,7 @@ module buf_write (
     logic        desc_any;
     logic        desc_both;
     logic [1:0]  desc_count;
-    logic [38:0] desc_slot [2];
+    logic [37:0] desc_slot [2];
 
     logic        dq_room_one;
     logic        dq_room_two;
@@ -580,12 +580,12 @@ module buf_write (
     logic        desc_tail_odd;
     logic        desc_steer_odd;
     logic        high_tail_odd_inverted;
-    logic [5:0]  desc_even_tail;
-    logic [5:0]  desc_odd_tail;
+    logic [4:0]  desc_even_tail;
+    logic [4:0]  desc_odd_tail;
     logic        desc_even_write;
     logic        desc_odd_write;
-    logic [38:0] desc_even_input;
-    logic [38:0] desc_odd_input;
+    logic [37:0] desc_even_input;
+    logic [37:0] desc_odd_input;
 
     assign desc_even_write = desc_tail_odd ? desc_both : desc_any;
     assign desc_odd_write = desc_tail_odd ? desc_any : desc_both;
@@ -601,8 +601,8 @@ module buf_write (
         if (!rst_n) begin
             desc_tail_odd <= 1'b0;
             high_tail_odd_inverted <= 1'b1;
-            desc_even_tail <= 6'd0;
-            desc_odd_tail <= 6'd0;
+            desc_even_tail <= 5'd0;
+            desc_odd_tail <= 5'd0;
         end else begin
             desc_tail_odd <= desc_tail_odd ^ (desc_any & ~desc_both);
             high_tail_odd_inverted <= ~(desc_tail_odd ^ (desc_any & ~desc_both));
@@ -616,25 +616,25 @@ module buf_write (
     end
 
     // Store pending descriptors
-    logic [HALF-1:0][38:0] desc_even_table;
-    logic [HALF-1:0][38:0] desc_odd_table;
+    logic [HALF-1:0][37:0] desc_even_table;
+    logic [HALF-1:0][37:0] desc_odd_table;
 
     for (genvar index = 0; index < HALF; index++) begin : gen_descriptor
         logic        even_clk;
         logic        odd_clk;
-        logic [38:0] even_entry;
-        logic [38:0] odd_entry;
+        logic [37:0] even_entry;
+        logic [37:0] odd_entry;
 
         clock_gate u_even_gate (
             .clk        (clk),
-            .enable     (desc_even_write & (desc_even_tail == 6'(index))),
+            .enable     (desc_even_write & (desc_even_tail == 5'(index))),
             .test_enable(scan_en),
             .gated_clk  (even_clk)
         );
 
         clock_gate u_odd_gate (
             .clk        (clk),
-            .enable     (desc_odd_write & (desc_odd_tail == 6'(index))),
+            .enable     (desc_odd_write & (desc_odd_tail == 5'(index))),
             .test_enable(scan_en),
             .gated_clk  (odd_clk)
         );
@@ -655,20 +655,20 @@ module buf_write (
     // Pushes happen only on edges to an even count, so the oldest descriptor is
     // staged on the edge before, with a bypass for one written on that edge.
     logic             desc_head_odd;
-    logic [5:0]       desc_even_head;
-    logic [5:0]       desc_odd_head;
+    logic [4:0]       desc_even_head;
+    logic [4:0]       desc_odd_head;
     logic [HALF-1:0]  desc_even_select;
     logic [HALF-1:0]  desc_odd_select;
-    logic [38:0]      desc_even_oldest;
-    logic [38:0]      desc_odd_oldest;
+    logic [37:0]      desc_even_oldest;
+    logic [37:0]      desc_odd_oldest;
     logic             desc_next_clk;
-    logic [38:0]      desc_next;
+    logic [37:0]      desc_next;
 
     logic             desc_even_meets;
     logic             desc_odd_meets;
     logic [3:0]       low_choice;
     logic [3:0]       high_choice;
-    logic [38:0]      desc_oldest;
+    logic [37:0]      desc_oldest;
 
     // Keep inverted copies of the flags for the upper half
     // The choice drives every bit of the staged descriptor, so each half has
@@ -690,10 +690,10 @@ module buf_write (
                              | (desc_slot[1][18:0] & {19{low_choice[2]}})
                              | (desc_even_oldest[18:0] & {19{low_choice[1]}})
                              | (desc_odd_oldest[18:0] & {19{low_choice[0]}});
-    assign desc_oldest[38:19] = (desc_slot[0][38:19] & {20{high_choice[3]}})
-                              | (desc_slot[1][38:19] & {20{high_choice[2]}})
-                              | (desc_even_oldest[38:19] & {20{high_choice[1]}})
-                              | (desc_odd_oldest[38:19] & {20{high_choice[0]}});
+    assign desc_oldest[37:19] = (desc_slot[0][37:19] & {19{high_choice[3]}})
+                              | (desc_slot[1][37:19] & {19{high_choice[2]}})
+                              | (desc_even_oldest[37:19] & {19{high_choice[1]}})
+                              | (desc_odd_oldest[37:19] & {19{high_choice[0]}});
 
     clock_gate u_desc_next_gate (
         .clk        (clk),
@@ -708,13 +708,13 @@ module buf_write (
 
     // Push the oldest descriptor once its segments have issued
     logic        desc_waiting;
-    logic [8:0]  desc_lead;
+    logic [7:0]  desc_lead;
     logic        desc_ready;
     logic        push_now;
 
     assign desc_waiting = dq_free != DEPTH;
-    assign desc_lead = issued - desc_next[38:30];
-    assign desc_ready = desc_waiting & ~desc_lead[8];
+    assign desc_lead = issued - desc_next[37:30];
+    assign desc_ready = desc_waiting & ~desc_lead[7];
     assign push_now = phase[0] & desc_ready;
 
     logic        desc_even_advance;
@@ -783,7 +783,7 @@ module buf_write (
 
     always_ff @(posedge desc_even_clk or negedge rst_n) begin
         if (!rst_n) begin
-            desc_even_head <= 6'd0;
+            desc_even_head <= 5'd0;
             desc_even_select <= HALF'(1);
         end else begin
             desc_even_head <= advance(desc_even_head);
@@ -793,7 +793,7 @@ module buf_write (
 
     always_ff @(posedge desc_odd_clk or negedge rst_n) begin
         if (!rst_n) begin
-            desc_odd_head <= 6'd0;
+            desc_odd_head <= 5'd0;
             desc_odd_select <= HALF'(1);
         end else begin
             desc_odd_head <= advance(desc_odd_head);
@@ -844,6 +844,6 @@ module buf_write (
     descriptor_accepted: assert property (@(posedge clk) disable iff (!rst_n) desc_accept == desc_valid);
     // The staged descriptor is exact only before an edge to an even count,
     // which is where the mark is checked.
-    mark_in_range: assert property (@(posedge clk) disable iff (!rst_n) (phase[0] & desc_waiting & desc_lead[8]) |-> (desc_lead >= 9'd436));
+    mark_in_range: assert property (@(posedge clk) disable iff (!rst_n) (phase[0] & desc_waiting & desc_lead[7]) |-> (desc_lead >= 8'd208));
 
 endmodule

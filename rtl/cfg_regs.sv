@@ -344,7 +344,7 @@ module cfg_regs #(
 
     always_ff @(posedge burst1_clock or negedge rst_n) begin
         if (!rst_n) begin
-            burst1_value <= 7'd4;
+            burst1_value <= 7'd3;
         end else begin
             burst1_value <= current_data[6:0];
         end
@@ -381,7 +381,7 @@ module cfg_regs #(
 
     always_ff @(posedge limit_clock or negedge rst_n) begin
         if (!rst_n) begin
-            grant_limit <= 7'd68;
+            grant_limit <= 7'd64;
         end else begin
             grant_limit <= current_data[6:0];
         end
@@ -442,7 +442,7 @@ module cfg_regs #(
 
     always_ff @(posedge active_clock or negedge rst_n) begin
         if (!rst_n) begin
-            max_burst1 <= 7'd4;
+            max_burst1 <= 7'd3;
             max_burst2 <= 7'd2;
             cal_len <= 7'(NUM_CHANNELS + 1);
             cal_m <= 4'd1;

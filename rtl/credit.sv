@@ -33,7 +33,7 @@ module credit #(
     localparam int PAIRS = (ADDRESSES + 1) / 2;
     localparam int GROUPS = (PAIRS + 3) / 4;
     localparam int QUEUE_ENTRIES = 512;
-    localparam int PENDING_ENTRIES = 76;
+    localparam int PENDING_ENTRIES = 60;
     localparam int PACKER_RESERVE = 8;
     localparam int POOL_RESERVE = 2 * PACKER_RESERVE + NUM_CHANNELS;
     localparam logic [2:0] DROP_TAIL = 3'd4;
@@ -104,9 +104,9 @@ module credit #(
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            burst1_copy <= 7'd4;
+            burst1_copy <= 7'd3;
             burst2_copy <= 7'd2;
-            limit_copy <= 7'd68;
+            limit_copy <= 7'd64;
         end else begin
             burst1_copy <= max_burst1;
             burst2_copy <= max_burst2;
@@ -128,15 +128,15 @@ module credit #(
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            burst1 <= 7'd4;
+            burst1 <= 7'd3;
             burst2 <= 7'd2;
-            limit <= 7'd68;
-            room_bound1 <= 10'(REGION - 4);
+            limit <= 7'd64;
+            room_bound1 <= 10'(REGION - 3);
             room_bound2 <= 10'(REGION - 2);
         end else begin
             burst1 <= burst1_range;
             burst2 <= burst2_range;
-            limit <= (limit_copy > 7'd68) ? 7'd68 : limit_copy;
+            limit <= (limit_copy > 7'd64) ? 7'd64 : limit_copy;
             room_bound1 <= 10'(REGION) - {3'd0, burst1_range};
             room_bound2 <= 10'(REGION) - {3'd0, burst2_range};
         end
@@ -384,7 +384,7 @@ module credit #(
         if (!rst_n) begin
             pool <= 13'(QUEUE_ENTRIES - PENDING_ENTRIES - POOL_RESERVE);
             queue_room <= 13'(PENDING_ENTRIES - PACKER_RESERVE);
-            pool_limit <= 13'd68;
+            pool_limit <= 13'd64;
         end else begin
             pool <= 13'(QUEUE_ENTRIES - PENDING_ENTRIES - POOL_RESERVE) - {3'd0, dq_count} + {6'd0, dq_free};
             queue_room <= ((dq_free < wq_free) ? {6'd0, dq_free} : {6'd0, wq_free}) - 13'(PACKER_RESERVE);
