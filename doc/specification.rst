@@ -680,16 +680,23 @@ read only those. The event counters run on ``clk_core`` and are read from
 Throughput
 ----------
 
-The input rate is measured at the SPI-4.2 port over a steady-state window of
-packets of 256 to 1,518 bytes. A ``clk_spi`` cycle counts only when all four
-lanes of its word carry a payload control word or a data lane, and the rate
-is the share of such cycles times 64 bits at 155.52 MHz. The source sends one
-burst at a time, round robin among the channels that hold credit, and applies
-a status 8 ``clk_spi`` cycles after it leaves ``stat_data``. MaxBurst1 and
-MaxBurst2 keep their reset values of 3 and 2. The sign-off command judges the
-``workload`` run's rate as a goal. ``input_rate``, ``rate_one`` and
-``rate_four`` are run by hand, because the sign-off command takes twelve runs
-at most, and each fails below its least rate.
+The input rate is measured at the SPI-4.2 port with packets of 256 to 1,518
+bytes. A ``clk_spi`` cycle counts only when all four lanes of its word carry a
+payload control word or a data lane, and the rate is the share of such cycles
+times 64 bits at 155.52 MHz. The source sends one burst at a time, round robin
+among the channels that hold credit, spends all of a channel's credit in the
+burst (or the rest of the packet) and applies a status 8 ``clk_spi`` cycles
+after it leaves ``stat_data``. MaxBurst1, MaxBurst2 and ``GRANT_LIMIT`` keep
+their reset values of 3, 2 and 64.
+
+The full load runs every channel with the 17 calendar entries of reset and
+``CAL_M`` 4. Each start follows a core reset, has its own packet mix, waits a
+random part of a calendar pass before its traffic and is measured over 40 us
+after 10 us of warm-up. The ``workload`` run takes eight starts and prints the
+lowest as the figure that the sign-off command judges as a goal. The
+``input_rate`` run takes eight starts a seed and fails below its least rate.
+``input_rate``, ``rate_one`` and ``rate_four`` are run by hand, because the
+sign-off command takes twelve runs at most.
 
 .. list-table::
    :header-rows: 1
@@ -697,19 +704,18 @@ at most, and each fails below its least rate.
    * - Run
      - Channels with traffic
      - Calendar
-     - Input rate on the RTL of 28ca6f6
+     - Input rate
      - Least rate
    * - ``workload``
      - 0 to 15
      - the 17 entries of reset, ``CAL_M`` 4
-     - 9,953 Mb/s, one window
+     - 9,938 Mb/s, the lowest of eight starts (9,938 to 9,953)
      - 9,950 Mb/s (goal in the limits)
    * - ``input_rate``
      - 0 to 15
      - as ``workload``
      - 9,918 Mb/s, the lowest of 32 starts (the default seed and ``+seed`` 2
-       to 4, eight starts
-       each), which range up to 9,953 Mb/s
+       to 4), which range up to 9,953 Mb/s
      - 9,950 Mb/s
    * - ``rate_one``
      - 5
@@ -722,33 +728,34 @@ at most, and each fails below its least rate.
      - 7,712 Mb/s
      - 7,200 Mb/s
 
-Each ``input_rate`` start follows a core reset, has its own packet mix and
-waits a random part of a calendar pass before its traffic, and is measured
-over 40 us after 10 us of warm-up. Every cycle short of full is a wait for
-credit, so the requirement that input holds 9.95 Gb/s for frames of 256 bytes
-and up is not met at every phase of the full load.
+The figures are those of the testbench of commit c114ae2 on the RTL of
+28ca6f6 (runs/input-rate.rst). Every cycle short of full is a wait for credit,
+so the requirement that input holds 9.95 Gb/s for frames of 256 bytes and up
+is not met at every phase of the full load.
 
 A channel is granted only at its own calendar slots and only while its
 ``held`` count is 0, so it receives at most MaxBurst1 blocks (48 bytes) per
-round trip of a grant. In the ``rate_one`` run the round trip is 177 ns:
-48 ns from the status to the burst in the source, 38 ns for the burst of 25
-lanes, and 91 ns from its last lane to the next grant on ``stat_data``, in
-which 2.8 statuses of the channel read Satisfied. That gives 48 bytes every
-177 ns, or 2.17 Gb/s. With four channels the round trip is 210 ns for 192
-bytes, and the bursts of the other three channels fill most of it. One
-channel would need grants of about 14 blocks to hold 9.95 Gb/s, and four
-channels about 4, but the shared limit holds MaxBurst1 to 3 at 16 channels.
+round trip of a grant. At full load the status port serves 17 addresses, one
+status word each in turn, so a channel's slots are about 16.75 words (410 ns)
+apart at ``CAL_M`` 4, whatever the order or length of the calendar. From the
+source's last lane of a channel, its grant takes about 90 ns to reach a status
+sample and 48 ns more to the source. A channel needs 48 bytes about every
+640 ns, so it can miss no slot. At some phases of the source's round robin a
+slot falls while the channel's last blocks are still on their way to the
+count, and the input rate then drops by up to 35 Mb/s.
 
-At full load the status port serves 17 addresses, one status word each in
-turn, so a channel's slots are about 16.75 words (400 ns) apart at ``CAL_M``
-4, whatever the order or length of the calendar. From the source's last lane
-of a channel, its grant takes about 90 ns to reach a status sample, up to
-400 ns more to the channel's next slot, and 48 ns to the source. The source
-serves the other 15 channels in about 600 ns with full bursts, so it keeps
-about 60 ns in hand, and a few short bursts at packet ends use that up. The
-input rate then drops by up to 35 Mb/s. Neither a larger grant nor more
-frequent slots for a channel fit the credit rule and the status rate as
-specified, so the full-load rate is an open miss.
+In the ``rate_one`` run the round trip is 177 ns: 48 ns from the status to the
+burst in the source, 38 ns for the burst of 25 lanes, and 91 ns from its last
+lane to the next grant on ``stat_data``. That gives 48 bytes every 177 ns, or
+2.17 Gb/s. One channel would need grants of about 14 blocks to hold
+9.95 Gb/s, and four channels about 4.
+
+Grants of MaxBurst1 4 hold the full load in every start, because a channel then
+needs 64 bytes about every 850 ns and can miss one slot. The shared limit
+allows them only with write and pending-descriptor queues of 76 entries, so
+that every address can hold a full grant at once, and those queues take the
+placed design past its utilization target in the fixed outline
+(runs/input-rate.rst).
 
 Memories
 --------

@@ -40,7 +40,15 @@ ends before its third framing word is no longer lost (doc/interface.rst,
 Credit reset). The core reset is released on the edge after its synchronizer,
 so both divided clocks run in phase by `clk_core` edge 6 after `rst_core_n`
 rises. The full-load input rate still falls below 9,950 Mb/s in some starts
-(doc/specification.rst, Throughput), and no RTL change answers it.
+(doc/specification.rst, Throughput). Grants of MaxBurst1 4 with queues of 76
+entries hold it, but take the placed design past its utilization target in
+the fixed outline, so that RTL (commit 969a2a4) was reverted
+(runs/input-rate.rst).
+
+Since run `full` 17 the testbench's workload run measures the input rate over
+eight starts and prints the lowest, 9,938 Mb/s on this RTL, so the sign-off
+input-rate goal, which passed in run `full` 17 on one window, will fail at the
+next sign-off run. No sign-off run has been made on this testbench.
 
 The ECO stage is on by default. It routes only the nets that it changes,
 puts delay cells before the forwarded clock outputs, on the reset pins that
@@ -75,11 +83,13 @@ Open items:
 - the ECO stage's detailed route splits an unchanged non-default-rule trunk
   net; the stage finds and reroutes it, but the cause in the router is not
   known;
-- the input rate: 9,918 Mb/s in the lowest of 32 starts of the full load,
-  and 2,163 and 7,712 Mb/s with traffic on one channel or four, against
+- the input rate: 9,938 Mb/s in the workload run's lowest of eight starts
+  and 9,918 Mb/s in the lowest of 32 starts of the `input_rate` run, against
   9,950 Mb/s; a channel is granted only at its own calendar slot, about
-  400 ns apart, and only while `held` is 0, with MaxBurst1 of 3
-  (doc/specification.rst, Throughput);
+  410 ns apart, and only while `held` is 0, with MaxBurst1 of 3
+  (doc/specification.rst, Throughput); of three changes tried, only grants of
+  MaxBurst1 4 with queues of 76 hold it, at 2,908 more flip-flops than the
+  fixed outline leaves room for (runs/input-rate.rst);
 - a control word with a DIP-4 error that data lanes follow closes every open
   packet, and a packet among them that the source ends before its third
   framing word is lost without notice, because the address of the burst in
@@ -100,8 +110,8 @@ flow, sign-off output `signoff-full`) unless a row names another run.
 | Release run, `make signoff` from a clean checkout | `SIGNOFF PASS` | `SIGNOFF FAIL`: 26 checks pass; slack (setup only) and clocks open, electrical failed (two SRAM output pins over the capacitance limit); make's last line 6 passed, 2 failed (the sign-off run and the clock report) | run `full` 17, a clean checkout of 28ca6f6 through routing, the ECO stage and finishing at 12 threads, the sign-off run at 8 on the checkout of e99ba9c (runs/full-17.rst) |
 | Setup at global routing, after repair | within about 0.3 ns before detailed routing | -0.845 ns, hold +0.050 ns (-2.392 ns before repair); run `full` 14: -0.250 ns | run `full` 17, global route stage log |
 | 1,518-byte frame on the mapper port | at most 192 cycles | 192 | run `full` 17, FIGURE frame_cycles |
-| SPI-4.2 input rate, frames of 256 bytes and up | at least 9,950 Mb/s | 9,918 Mb/s, the lowest of 32 starts of the `input_rate` run (9,918 to 9,953); the sign-off workload run's one window reads 9,953 and passes the goal | `input_rate` run by hand on the RTL of 28ca6f6 (runs/bench-good-lanes.rst); run `full` 17, FIGURE input_mbps |
-| Input rate, traffic on one channel and on four | at least 9,950 Mb/s | 2,163 and 7,712 Mb/s: a channel gets MaxBurst1 blocks per round trip of a grant | runs `rate_one` and `rate_four` by hand on the RTL of 28ca6f6 and the testbench of e99ba9c |
+| SPI-4.2 input rate, frames of 256 bytes and up | at least 9,950 Mb/s | 9,938 Mb/s, the workload run's lowest of eight starts (FIGURE input_mbps, the sign-off goal); 9,918 Mb/s, the lowest of 32 starts of the `input_rate` run; run `full` 17 judged one window at 9,953 and passed the goal | the testbench of c114ae2 by hand on the RTL of 28ca6f6 (runs/input-rate.rst) |
+| Input rate, traffic on one channel and on four | at least 9,950 Mb/s | 2,163 and 7,712 Mb/s: a channel gets MaxBurst1 blocks per round trip of a grant | runs `rate_one` and `rate_four` by hand on the RTL of 28ca6f6 and the testbench of c114ae2 |
 | Buffer read, core address to core data register | at most 6 core cycles | 4 | `make latency` in run `full` 17 |
 | Buffer fill to encoded status | at most 3 clk_qtr cycles | 2 | `make latency` in run `full` 17 |
 | Divided clocks in fixed phase after reset | within 8 cycles of `rst_core_n` rising | `clk_core` edge 6 after `rst_core_n` rises (7 with a late synchronizer, from the RTL), after both power-up releases and each of 8 core resets asserted at every divider count; the RTL of d77cf7c read edge 11 | scripts/fourstate.py on the final netlist of run `full` 17 |
