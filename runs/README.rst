@@ -366,6 +366,14 @@ stage was not reached.
      - -
      - none; routing, DRC, LVS and antenna checks pass (the stage's open-net check found the trunk net split again and the stage rerouted it)
      - 52.91% utilization; two SRAM output pins over the capacitance limit
+   * - ``full`` 18, commit 969a2a4 (MaxBurst1 4, queues of 76) from a clean checkout (``NUM_CORES=12``), stopped in detailed routing
+     - global route
+     - -0.954 after repair at global routing
+     - -
+     - +0.050 at global routing
+     - none
+     - -
+     - 55.91% utilization at global routing, against 52 +/- 3; the RTL was reverted (runs/input-rate.rst)
 
 Records: ``floorplan-grid.rst`` (stand-in netlist), ``base-place.rst`` (first
 full-size placement), ``place-regions.rst`` (timing-driven placement against
@@ -406,4 +414,6 @@ good lanes through the whole flow and sign-off),
 and the skew of ``clk_spi`` in the clock report),
 ``bench-good-lanes.rst`` (the testbench for the credit reset that takes good
 lanes, the stalled-mapper and short-packet credit reset tests, and the
-``input_rate`` run).
+``input_rate`` run),
+``input-rate.rst`` (three changes tried for the full-load input rate, run
+``full`` 18 to global routing, and the workload's lowest-of-eight figure).

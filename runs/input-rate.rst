@@ -117,22 +117,37 @@ framing that directly follows a framing slot (the same monitor fails on the
 RTL of 28ca6f6 with ``+seed`` 19). Both are faults of the testbench, and
 neither was mended on that branch.
 
-The cost decided against it. The queues add 2,908 flip-flops. Run ``full`` 18,
-a clean checkout of 969a2a4 through global routing at 12 threads, placed
-4,779,097 um2 of design against 4,527,815 um2 in run ``full`` 17:
+The cost decided against it. The queues add 2,908 flip-flops. Run ``full`` 18
+took a clean checkout of 969a2a4 through global routing at 12 threads and was
+stopped in detailed routing. The project's utilization check on its global
+route database, and on that of run ``full`` 17 for comparison:
 
 .. code-block:: text
 
-   run full 17  3_2_place_iop: Design area 4527815 um^2 47% utilization.
-   run full 18  3_2_place_iop: Design area 4779097 um^2 49% utilization.
+   run full 17  5_1_grt.odb  utilization: utilization 52.87%, target 52 +/- 3  PASS
+   run full 18  5_1_grt.odb  utilization: utilization 55.91%, target 52 +/- 3  FAIL
 
-The placement check holds the placed cells and macros to 44.5% +/- 3 of the
-core, the share that grows to the required 52% after the tree and repair
-(47.0% in the last CI run). The extra queues bring that to about 49.6%, and
-the die is fixed by the outline goal, so the RTL was reverted in c114ae2. Its
-clock tree stage also started 2.8 ns further from closure on the 38-entry
-read multiplexers (u_buf_write/odd_next at -6.421 ns, against -3.636 ns on the
-packer in run ``full`` 17) and ended at -1.154 ns against -0.75 ns.
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Run ``full`` 17 (RTL of 28ca6f6)
+     - Run ``full`` 18 (commit 969a2a4)
+   * - Placed design area
+     - 4,527,815 um2
+     - 4,779,097 um2
+   * - Setup at the start of the tree stage's repair
+     - -3.636 ns (packer)
+     - -6.421 ns (u_buf_write/odd_next, a 38-entry read multiplexer)
+   * - Setup after global-route repair
+     - -0.845 ns
+     - -0.954 ns, hold +0.050 ns, no overflow
+   * - Utilization at global routing
+     - 52.87%
+     - 55.91%
+
+The die is fixed by the outline goal, so the queues cannot have more room, and
+the RTL was reverted in c114ae2.
 
 Outcome
 -------

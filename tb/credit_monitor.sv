@@ -15,6 +15,10 @@ module credit_monitor (
     int      framing_words = 0;
     realtime framing_start = 0.0;
 
+    // Whether the next word is the framing slot of a pass, and whether the run began there
+    bit      slot_next = 0;
+    bit      slot_first = 0;
+
     // DIP-2 code of the pass so far, and when its DIP-2 slot last carried 11
     logic [1:0] code = 2'b00;
     realtime dip2_framing_left = -1.0;
@@ -55,6 +59,8 @@ module credit_monitor (
     function automatic void restart();
         position = -1;
         framing_words = 0;
+        slot_next = 0;
+        slot_first = 0;
         grant_check = 0;
         idle_check = 0;
         events_pending = 0;
@@ -66,8 +72,11 @@ module credit_monitor (
         realtime left;
         bit answered;
         bit framing;
+        bit in_slot;
         left = $realtime - stat_period() / 2.0;
         answered = framing_words > 0;
+        in_slot = slot_next;
+        slot_next = 0;
 
         // Take 11 in the DIP-2 slot as framing when the pass's DIP-2 differs. A credit reset
         // that starts there sends its first run word in place of the DIP-2 word.
@@ -89,7 +98,10 @@ module credit_monitor (
             if (position >= 0 && !stat_en_off && position > 0 && events_pending == 0 && !status_loss_allowed) begin
                 fail($sformatf("pass cut at entry %0d with no credit reset event", position));
             end
-            if (framing_words == 0) framing_start = $realtime;
+            if (framing_words == 0) begin
+                framing_start = $realtime;
+                slot_first = in_slot;
+            end
             framing_words++;
 
             // Count runs that follow a grant sent within two stat_clk cycles ahead of the event
@@ -115,6 +127,7 @@ module credit_monitor (
             dip2_framing_left = word == 2'b11 ? left : -1.0;
             end_pass();
             position = -1;
+            slot_next = 1;
             return;
         end
         take_word(word);
@@ -131,6 +144,10 @@ module credit_monitor (
         // Count a DIP-2 word of 11 that left after the credit reset could start, because it can be
         // the first run word
         if (dip2_framing_left >= event_earliest - 0.1 && framing_words == 31) framing_words++;
+
+        // Leave out the framing slot word of the pass when 32 more follow it, because the
+        // credit reset can start just after that word has left
+        if (slot_first && framing_words == 33) framing_words--;
         if (framing_words < 32) begin
             fail($sformatf("run of %0d framing words after a credit reset (%s), expected at least 32", framing_words,
                 event_name(event_kind)));
