@@ -75,8 +75,9 @@ First review
        Mb/s at 256 bytes with no fault.
      - serious
      - ``frame_cycles`` is the cycle of the last byte less that of the first;
-       ``input_mbps`` is the bus rate times the share of cycles sent without
-       waiting for credit, in steady state.
+       ``input_mbps`` is the bus rate times the share of ``clk_spi`` cycles
+       whose four lanes all carry a payload control word or a data lane, the
+       lowest of eight starts of the full load.
      - ``workload`` (both FIGURE lines, back-to-back 1,518-byte frames, and
        the sign-off goals)
    * - R7

@@ -114,8 +114,14 @@ Ten of the twelve sign-off runs passed on the first version of that testbench.
 filled the queues, which the shared limit answers with a Hungry grant, and
 ``credit_reset`` with ``+seed`` 2 failed in the credit monitor on a run of
 framing that directly follows a framing slot (the same monitor fails on the
-RTL of 28ca6f6 with ``+seed`` 19). Both are faults of the testbench, and
-neither was mended on that branch.
+RTL of 28ca6f6 with ``+seed`` 19). Both are faults of the testbench. With
+both mended on that branch, all twelve sign-off runs, ``errors`` and
+``credit_reset`` with seeds 2 and 3, and the three rate runs passed. The
+monitor's fix is kept: it takes a run of 33 framing words after ``STAT_EN``
+is cleared as 32 when the first of them is the pass's own framing slot, which
+the interface allows, and a run of 34 there still fails. On the RTL of
+28ca6f6 with that monitor, the twelve sign-off runs and ``credit_reset`` with
+seeds 2 and 19 pass.
 
 The cost decided against it. The queues add 2,908 flip-flops. Run ``full`` 18
 took a clean checkout of 969a2a4 through global routing at 12 threads and was
