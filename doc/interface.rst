@@ -216,7 +216,10 @@ Packets
 For channel c (address below N), a payload control word with SOP starts a
 packet, and the data lanes that follow it belong to that packet until the next
 control word. The packet opens with its first data lane that is taken. A
-packet whose data lanes are all dropped is not opened, closed or counted.
+packet whose data lanes are all dropped is not opened, closed or counted. A
+payload control word with SOP that a control word follows directly starts no
+packet and closes no packet of its channel; its EOPS field ends the burst
+before it as in any control word.
 Every burst but the last of a packet must hold a multiple of 8 data lanes (16
 bytes). A control word with EOPS 10 or 11 ends the packet with 2 or 1 valid
 bytes in its last lane. The packet length is counted in bytes from its data
@@ -225,7 +228,8 @@ lanes.
 These cases close the packet of channel c as errored, which is not sent:
 
 * EOPS 01 (abort);
-* a payload control word with SOP on channel c while a packet of c is open;
+* a payload control word with SOP on channel c, with a data lane after it,
+  while a packet of c is open;
 * a burst without EOP whose data lanes are not a multiple of 8;
 * a credit reset;
 * the cut rule below.

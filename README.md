@@ -94,11 +94,6 @@ Open items:
   packet, and a packet among them that the source ends before its third
   framing word is lost without notice, because the address of the burst in
   doubt is not known (doc/interface.rst, Synchronization);
-- a payload control word with SOP that a control word follows directly, with
-  no data lane between them, does not close a packet open on its channel,
-  although section Packets of the interface lists that case as a close,
-  because the SOP is taken with the first data lane; this was found by
-  reading spi_decode and spi_pack and has not been simulated.
 
 Every miss stands in `signoff/pending` with its figure. The block is not filled with metal: the chip
 fills after assembly and checks the density rules over the whole die, so the
