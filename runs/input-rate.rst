@@ -158,7 +158,8 @@ the RTL was reverted in c114ae2.
 Outcome
 -------
 
-The full-load rate stays a listed miss. The best figure is that of attempt 3,
+The full-load rate stays a listed miss: the goal ``bench_input_mbps`` stands in
+``signoff/pending`` with its figure. The best figure is that of attempt 3,
 which holds 9,953 Mb/s at the cost of the utilization target. A candidate not
 tried is MaxBurst1 4 on the queues of 60 with Starving sent only to a channel
 that has a packet open, so that a channel without traffic holds at most

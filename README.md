@@ -39,16 +39,13 @@ credit reset takes every lane without an error, so a packet that the source
 ends before its third framing word is no longer lost (doc/interface.rst,
 Credit reset). The core reset is released on the edge after its synchronizer,
 so both divided clocks run in phase by `clk_core` edge 6 after `rst_core_n`
-rises. The full-load input rate still falls below 9,950 Mb/s in some starts
-(doc/specification.rst, Throughput). Grants of MaxBurst1 4 with queues of 76
-entries hold it, but take the placed design past its utilization target in
-the fixed outline, so that RTL (commit 969a2a4) was reverted
-(runs/input-rate.rst).
-
-Since run `full` 17 the testbench's workload run measures the input rate over
+rises. The full-load input rate falls below 9,950 Mb/s in some starts
+(doc/specification.rst, Throughput). The testbench's workload run measures
 eight starts and prints the lowest, 9,938 Mb/s on this RTL, so the sign-off
-input-rate goal, which passed in run `full` 17 on one window, will fail at the
-next sign-off run. No sign-off run has been made on this testbench.
+input-rate goal fails, and it stands in `signoff/pending` with that figure.
+Grants of MaxBurst1 4 with queues of 76 entries hold the rate, but take the
+placed design past its utilization target in the fixed outline
+(runs/input-rate.rst).
 
 The ECO stage is on by default. It routes only the nets that it changes,
 puts delay cells before the forwarded clock outputs, on the reset pins that
