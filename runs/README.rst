@@ -410,6 +410,8 @@ run, the ECO stage on runs ``full`` 13 and 14), ``full-15.rst`` (runs
 14's database, with and without setup repair, and their sign-off runs),
 ``full-17.rst`` (run ``full`` 17: the RTL of the credit reset that takes
 good lanes through the whole flow and sign-off),
+``full-19.rst`` (run ``full`` 19: ``make signoff`` from a clean checkout
+with the input-rate goal on the pending list, ``SIGNOFF OPEN``),
 ``reset-clock-checks.rst`` (the divided clocks counted from ``rst_core_n``
 and the skew of ``clk_spi`` in the clock report),
 ``bench-good-lanes.rst`` (the testbench for the credit reset that takes good

@@ -17,20 +17,20 @@ east (green) with the descriptor macro below the keep-out (red), the control
 units in the south strip (brown), and tree and repair buffers (purple). It is
 drawn by `make picture` from `6_final.odb`.
 
-**Status: not signed off.** Run `full` 17, the record of this revision, ran
-`make signoff` from a clean checkout of commit 28ca6f6 (the RTL, the flow and
-the ECO stage, with 12 threads), and its sign-off run, the bench and the
-project's checks ran on the checkout of e99ba9c, which changes the testbench,
-the four-state testbench, the clock report and documents only. The sign-off
-command ended `SIGNOFF FAIL`: 26 checks pass, among them routing, LVS, DRC,
-antenna, parasitics, the bench, coverage, mutants, every gate-level run on
-both netlists, power, IR drop and the three goals. Slack (setup only, -0.719
-ns slow) and clocks are open, and the electrical check fails on two SRAM
-read-data pins over the capacitance limit, a miss that this layout brought and
-that stands in `signoff/pending` since. Every hold, removal and recovery check
-passes in both modes at every corner. Of the project's own checks,
-utilization, latency, the four-state reset, counted from `rst_core_n`, and the
-scan shift pass, and the clock report fails.
+**Status: not signed off.** Run `full` 19, the record of this revision, ran
+`make signoff` from a clean checkout of commit 264a9eb (the RTL, the flow and
+the ECO stage, with 12 threads; the sign-off run with 8). The sign-off command
+ended `SIGNOFF OPEN`: 25 checks pass, among them routing, LVS, DRC, antenna,
+parasitics, the bench, coverage, mutants, every gate-level run on both
+netlists, power and IR drop. Slack (setup only, -0.719 ns slow), clocks, the
+electrical check (two SRAM read-data pins over the capacitance limit) and the
+input-rate goal (9,938 Mb/s against 9,950) are open, each with its row in
+`signoff/pending`. Every hold, removal and recovery check passes in both
+modes at every corner. The setup, electrical and clock figures are those of run `full`
+17, repeated (runs/full-19.rst). Of the project's own checks in run
+`full` 17, utilization, latency, the four-state reset, counted from
+`rst_core_n`, and the scan shift pass, and the clock report fails; in run
+`full` 19 the clock report fails again with the same figures.
 
 This RTL mends two faults of the block laid out in run `full` 16. The shared
 limit's descriptor-queue term keeps 2 x 8 + N entries back, so a stalled
@@ -100,14 +100,15 @@ density).
 ## Targets and results
 
 Figures are those of run `full` 17 (a clean checkout of 28ca6f6 through the
-flow, sign-off output `signoff-full`) unless a row names another run.
+flow, sign-off output `signoff-full`) unless a row names another run; run
+`full` 19 repeats its setup, electrical and clock figures (runs/full-19.rst).
 
 | Target | Requirement | Measured | Source |
 |---|---|---|---|
-| Release run, `make signoff` from a clean checkout | `SIGNOFF PASS` | `SIGNOFF FAIL`: 26 checks pass; slack (setup only) and clocks open, electrical failed (two SRAM output pins over the capacitance limit); make's last line 6 passed, 2 failed (the sign-off run and the clock report) | run `full` 17, a clean checkout of 28ca6f6 through routing, the ECO stage and finishing at 12 threads, the sign-off run at 8 on the checkout of e99ba9c (runs/full-17.rst) |
+| Release run, `make signoff` from a clean checkout | `SIGNOFF PASS` | `SIGNOFF OPEN`: 25 checks pass; slack (setup only), clocks, electrical (two SRAM output pins over the capacitance limit) and goals (input rate) open, each on the pending list; of the project's checks, utilization passes and the clock report fails | run `full` 19, a clean checkout of 264a9eb, flow at 12 threads, the sign-off run at 8 (runs/full-19.rst); run `full` 17 read `SIGNOFF FAIL` with the electrical misses not yet listed (runs/full-17.rst) |
 | Setup at global routing, after repair | within about 0.3 ns before detailed routing | -0.845 ns, hold +0.050 ns (-2.392 ns before repair); run `full` 14: -0.250 ns | run `full` 17, global route stage log |
 | 1,518-byte frame on the mapper port | at most 192 cycles | 192 | run `full` 17, FIGURE frame_cycles |
-| SPI-4.2 input rate, frames of 256 bytes and up | at least 9,950 Mb/s | 9,938 Mb/s, the workload run's lowest of eight starts (FIGURE input_mbps, the sign-off goal); 9,918 Mb/s, the lowest of 32 starts of the `input_rate` run; run `full` 17 judged one window at 9,953 and passed the goal | the testbench of c114ae2 by hand on the RTL of 28ca6f6 (runs/input-rate.rst) |
+| SPI-4.2 input rate, frames of 256 bytes and up | at least 9,950 Mb/s | 9,938 Mb/s, the workload run's lowest of eight starts (FIGURE input_mbps; the sign-off goal is open, a row in `signoff/pending`); 9,918 Mb/s, the lowest of 32 starts of the `input_rate` run | run `full` 19, sign-off goals check (runs/full-19.rst); the `input_rate` run by hand on the RTL of 28ca6f6 with the testbench of c114ae2 (runs/input-rate.rst) |
 | Input rate, traffic on one channel and on four | at least 9,950 Mb/s | 2,163 and 7,712 Mb/s: a channel gets MaxBurst1 blocks per round trip of a grant | runs `rate_one` and `rate_four` by hand on the RTL of 28ca6f6 and the testbench of c114ae2 |
 | Buffer read, core address to core data register | at most 6 core cycles | 4 | `make latency` in run `full` 17 |
 | Buffer fill to encoded status | at most 3 clk_qtr cycles | 2 | `make latency` in run `full` 17 |
