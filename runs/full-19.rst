@@ -59,3 +59,8 @@ reads 163.5 mW against 168.5 mW, from the activity of the present testbench.
 Setup (-0.719 ns slow), the two SRAM output pins over 64 fF, the clock slew
 of 206 ps and the port-register skews read as in run ``full`` 17. The figures
 that the run wrote are in runs/signoff.csv.
+
+Of the project's checks in ``make signoff``, utilization passed and the clock
+report failed with the figures of run ``full`` 17. The latency, four-state
+reset and scan-shift checks were stopped unfinished, so this run has no
+figure for them; run ``full`` 17 passed them on the same RTL.
